@@ -428,6 +428,12 @@ only). Each is express or preemptable, and retried or not. Both ends of a
 link must configure every class alike. Priority follows the class number,
 the highest implemented class first (class 3 in the four-class build).
 
+A write to ``CLASS_CFG[c]`` takes effect at the next link restart (section
+2.7), and the class keeps its previous setting until then. A read returns
+the value last written. Software writes the new class set at both ends and
+then writes ``CTRL.restart`` at one end, so no frame is ever framed, queued
+for replay or received under two settings.
+
 4 Registers
 ===========
 
