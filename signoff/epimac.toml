@@ -6,10 +6,16 @@ include = "signoff/epimac.limits.toml"
 design  = "design.json"
 patience = 4
 
+# A flow folder or stage other than the release one is chosen with -D,
+# for example -D flow=build/flow-ci -D stage=gplace for an early look.
+[vars]
+flow  = "build/flow"
+stage = "final"
+
 [files]
-synth = "build/flow/synth.v"
-odb   = "build/flow/final.odb"
-gds   = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb   = "$flow/$stage.odb"
+gds   = "$flow/$stage.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -88,3 +94,67 @@ name           = ["scan_cfg_clk"]
 modes          = ["shift"]
 period_ns      = 4.0
 uncertainty_ns = [0.010, 0.060]
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["gen_rx_lane[*].buffer.command_sync.d", "gen_rx_lane[*].buffer.hold_sync.d",
+          "gen_rx_lane[*].buffer.request_sync.d"]
+reason = "lane reset handshake, one level each way through two flops (interface 5.1)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rx_rst_n*"]
+to     = ["gen_rx_lane[*].buffer.pin_reset_sync.sync_first"]
+reason = "lane reset pin, asserted at once and released through its synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["gen_rx_lane[*].buffer.write_gray"]
+to       = ["gen_rx_lane[*].buffer.write_pointer_sync.sync_first"]
+gated_by = ["gen_rx_lane[*].buffer.hold_sync.d"]
+reason   = "Gray write pointer of the lane buffer, one bit changes per word; cleared while the read side is held"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["gen_rx_lane[*].buffer.read_gray", "gen_rx_lane[*].buffer.read_binary"]
+to       = ["gen_rx_lane[*].buffer.read_pointer_sync.sync_first"]
+gated_by = ["gen_rx_lane[*].buffer.lane_rst"]
+reason   = "Gray read pointer of the lane buffer, cleared by the lane reset; synthesis merges its top bit with the binary count's"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["gen_rx_lane[*].buffer.lane_lock"]
+to       = ["gen_rx_lane[*].buffer.lock_status_sync.sync_first"]
+gated_by = ["gen_rx_lane[*].buffer.hold_sync.d"]
+reason   = "block lock level for STATUS and alignment; cleared while the lane's read side is held"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "responses are OKAY or SLVERR only, never EXOKAY or DECERR"
+
+[[allow]]
+what   = "constant_output"
+names  = ["fab_tx_credit[4]", "fab_tx_credit[5]", "fab_tx_credit[6]", "fab_tx_credit[7]"]
+reason = "the fabric ports have eight class slots and the build implements four classes"
+
+[[allow]]
+what   = "unread_input"
+names  = ["fab_rx_credit[4]", "fab_rx_credit[5]", "fab_rx_credit[6]", "fab_rx_credit[7]"]
+reason = "the fabric ports have eight class slots and the build implements four classes"
+
+[[allow]]
+what   = "unread_input"
+names  = ["time_value[0]", "time_value[1]", "time_value[2]", "time_value[3]", "time_value[4]",
+          "time_value[5]", "time_value[6]", "time_value[7]", "time_value[8]", "time_value[9]",
+          "time_value[10]", "time_value[11]", "time_value[12]", "time_value[13]", "time_value[14]",
+          "time_value[15]"]
+reason = "the fraction of a nanosecond is below the gate schedule's resolution of 1 ns"
