@@ -24,3 +24,31 @@ xprop: $(XPROP_DIR)/xprop.vvp
 xprop-negative: $(XPROP_DIR)/xprop.vvp
 	vvp -n $< +skip_reset | tee $(XPROP_DIR)/xprop-negative.log
 	grep -q "^XPROP FAIL" $(XPROP_DIR)/xprop-negative.log
+
+# ----------------------------------------------------------------------------
+# Grid feed points in the sign-off configuration
+# ----------------------------------------------------------------------------
+# The committed sources must equal those printed from the grid in use. The
+# database is read as it stands and never rebuilt from here.
+POWER_DIR := build/power
+POWER_DB  ?= $(FLOW_DIR)/pdn.odb
+
+.PHONY: power-sources power-sources-negative $(POWER_DIR)/sources.txt
+
+$(POWER_DIR)/sources.txt:
+	@mkdir -p $(@D)
+	@[ -f $(POWER_DB) ] || { echo "POWER sources FAIL no database $(POWER_DB)"; exit 1; }
+	POWER_DB=$(abspath $(POWER_DB)) openroad -exit -no_init scripts/power_sources.tcl > $(POWER_DIR)/sources.log 2>&1 \
+	  || { tail -5 $(POWER_DIR)/sources.log; exit 1; }
+	grep "^sources" $(POWER_DIR)/sources.log > $@
+
+power-sources: $(POWER_DIR)/sources.txt
+	@grep "^sources" $(CONFIG) | diff -q - $< > /dev/null \
+	  && echo "POWER sources PASS" || { echo "POWER sources FAIL $(CONFIG) differs from the grid"; exit 1; }
+
+# A configuration with one feed point moved must fail the comparison.
+power-sources-negative: $(POWER_DIR)/sources.txt
+	@sed '0,/"M9", [0-9.]*,/s//"M9", 1.000,/' $(CONFIG) > $(POWER_DIR)/moved.toml
+	@if $(MAKE) -s power-sources CONFIG=$(POWER_DIR)/moved.toml; then \
+	  echo "power-sources passed a moved feed point"; exit 1; fi
+	@echo "power-sources fails as it must on a moved feed point"

@@ -158,3 +158,15 @@ names  = ["time_value[0]", "time_value[1]", "time_value[2]", "time_value[3]", "t
           "time_value[10]", "time_value[11]", "time_value[12]", "time_value[13]", "time_value[14]",
           "time_value[15]"]
 reason = "the fraction of a nanosecond is below the gate schedule's resolution of 1 ns"
+
+# ----------------------------------------------------------------------------
+# Power and drop
+# ----------------------------------------------------------------------------
+# The feed points are the bumps' M9 straps, printed by scripts/power_sources.tcl
+# (make power-sources) from the grid; they are not edited by hand.
+
+[power]
+mode     = "func"
+workload = "test=workload"
+sources.VDD = [["M9", 222.100, 19.000], ["M9", 222.100, 25.000], ["M9", 222.100, 31.000], ["M9", 222.100, 69.000], ["M9", 222.100, 75.000], ["M9", 222.100, 81.000], ["M9", 222.100, 119.000], ["M9", 222.100, 125.000], ["M9", 222.100, 131.000], ["M9", 172.100, 19.000], ["M9", 172.100, 25.000], ["M9", 172.100, 31.000], ["M9", 172.100, 69.000], ["M9", 172.100, 75.000], ["M9", 172.100, 81.000], ["M9", 172.100, 119.000], ["M9", 172.100, 125.000], ["M9", 172.100, 131.000], ["M9", 122.100, 19.000], ["M9", 122.100, 25.000], ["M9", 122.100, 31.000], ["M9", 122.100, 69.000], ["M9", 122.100, 75.000], ["M9", 122.100, 81.000], ["M9", 122.100, 119.000], ["M9", 122.100, 125.000], ["M9", 122.100, 131.000], ["M9", 72.100, 19.000], ["M9", 72.100, 25.000], ["M9", 72.100, 31.000], ["M9", 72.100, 69.000], ["M9", 72.100, 75.000], ["M9", 72.100, 81.000], ["M9", 72.100, 119.000], ["M9", 72.100, 125.000], ["M9", 72.100, 131.000], ["M9", 22.100, 19.000], ["M9", 22.100, 25.000], ["M9", 22.100, 31.000], ["M9", 22.100, 69.000], ["M9", 22.100, 75.000], ["M9", 22.100, 81.000], ["M9", 22.100, 119.000], ["M9", 22.100, 125.000], ["M9", 22.100, 131.000]]
+sources.VSS = [["M9", 203.350, 6.000], ["M9", 203.350, 44.000], ["M9", 203.350, 50.000], ["M9", 203.350, 56.000], ["M9", 203.350, 94.000], ["M9", 203.350, 100.000], ["M9", 203.350, 106.000], ["M9", 203.350, 144.000], ["M9", 153.350, 6.000], ["M9", 153.350, 44.000], ["M9", 153.350, 50.000], ["M9", 153.350, 56.000], ["M9", 153.350, 94.000], ["M9", 153.350, 100.000], ["M9", 153.350, 106.000], ["M9", 153.350, 144.000], ["M9", 103.350, 6.000], ["M9", 103.350, 44.000], ["M9", 103.350, 50.000], ["M9", 103.350, 56.000], ["M9", 103.350, 94.000], ["M9", 103.350, 100.000], ["M9", 103.350, 106.000], ["M9", 103.350, 144.000], ["M9", 53.350, 6.000], ["M9", 53.350, 44.000], ["M9", 53.350, 50.000], ["M9", 53.350, 56.000], ["M9", 53.350, 94.000], ["M9", 53.350, 100.000], ["M9", 53.350, 106.000], ["M9", 53.350, 144.000], ["M9", 3.350, 6.000], ["M9", 3.350, 44.000], ["M9", 3.350, 50.000], ["M9", 3.350, 56.000], ["M9", 3.350, 94.000], ["M9", 3.350, 100.000], ["M9", 3.350, 106.000], ["M9", 3.350, 144.000]]
