@@ -22,4 +22,5 @@ second_placement            placement    -15.9     -0.52      -11.8     --      
 second_placement            clock trees  -146.5    -4.7       -123.0    --         --    21,874
 placement_four_classes      placement    +0.1      0.0        -10.3     --         --    --
 final_placement             placement    -4.1      -0.011     -11.2     --         --    19,775
+placement_outline           placement    -17.9     -0.273     -10.7     --         --    19,762
 =========================== ============ ========= ========== ========= ========== ===== ==========
