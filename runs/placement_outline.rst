@@ -9,7 +9,7 @@ Placement on the new outline
 1 Run
 =====
 
-The RTL of commit 98d6815 was taken from synthesis to detailed placement
+The RTL of commit 98d6815 (the same as c8e4ac4) was taken from synthesis to detailed placement
 on the outline recomputed for four classes (236.412 x 147.690 um core)::
 
     make flow-place FLOW_DIR=build/flow-main FLOW_THREADS=8
@@ -29,15 +29,15 @@ The placer's log gives::
 The smaller core costs 13.8 ps of setup against the run on the
 eight-class outline, as the table shows.
 
-=============================== ================ ================
-Figure                          final_placement  this run
-=============================== ================ ================
-Core (um)                       244.836 x 153.090 236.412 x 147.690
-Setup WNS at SS                 -4.1 ps          -17.9 ps
-Setup TNS                       -0.011 ns        -0.273 ns
-Hold WNS (ideal clocks)         -11.2 ps         -10.7 ps
-Utilization after placement     53%              57%
-=============================== ================ ================
+=============================== ================== ==================
+Figure                          final_placement    this run
+=============================== ================== ==================
+Core (um)                       244.836 x 153.090  236.412 x 147.690
+Setup WNS at SS                 -4.1 ps            -17.9 ps
+Setup TNS                       -0.011 ns          -0.273 ns
+Hold WNS (ideal clocks)         -11.2 ps           -10.7 ps
+Utilization after placement     53%                57%
+=============================== ================== ==================
 
 The worst path is the control-block error counter of ``rx_decode``, whose
 step is decided through six XNOR levels after a select register with a
