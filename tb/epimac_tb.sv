@@ -351,6 +351,7 @@ module epimac_tb;
   int      ack_interval = 64;
   int      replay_timeout = 1024;
   bit      check_tx_valid = 0;
+  int      one_buffer_class = -1;
   longint  watchdog_cycles = 200000;
 
   int      printed [string];
@@ -376,17 +377,23 @@ module epimac_tb;
       fail(text);
   endfunction
 
-  // tx_valid low in reset and high from the first cycles after it, and
-  // cfg_phase alternating. Gaps in tx_valid fail the run only where
-  // strict_tx_valid is set. Elsewhere the partner takes a block on every
-  // lane each cycle, faster than the lane rate, and the gaps are reported.
+  // tx_valid low in reset, and cfg_phase alternating. While the PMA takes
+  // blocks at lane rate (the far end paced) tx_valid must stay high once
+  // the first cycles after reset have passed. Faster than lane rate, and
+  // in the loop through the gearboxes, the gaps are only counted.
   longint reset_low_cycles = 0;
   longint reset_high_cycles = 0;
   logic   last_phase;
-  bit     strict_tx_valid = 0;
+  longint lane_rate_cycles = 0;
+  longint lane_rate_gaps = 0;
+  longint first_lane_rate_gap = -1;
   longint tx_valid_gaps = 0;
   longint first_gap_cycle = -1;
   always @(posedge core_clk) begin
+    if (partner.lane_rate_pacing && !loopback)
+      lane_rate_cycles++;
+    else
+      lane_rate_cycles = 0;
     if (!rst_n) begin
       reset_low_cycles++;
       reset_high_cycles = 0;
@@ -396,10 +403,17 @@ module epimac_tb;
       reset_low_cycles = 0;
       reset_high_cycles++;
       if (check_tx_valid && reset_high_cycles > 64 && tx_valid !== 4'b1111) begin
-        for (int i = 0; i < 4; i++)
-          tx_valid_gaps += (tx_valid[i] !== 1'b1) ? 1 : 0;
-        if (first_gap_cycle < 0)
-          first_gap_cycle = cycle;
+        if (lane_rate_cycles > 64) begin
+          for (int i = 0; i < 4; i++)
+            lane_rate_gaps += (tx_valid[i] !== 1'b1) ? 1 : 0;
+          if (first_lane_rate_gap < 0)
+            first_lane_rate_gap = cycle;
+        end else begin
+          for (int i = 0; i < 4; i++)
+            tx_valid_gaps += (tx_valid[i] !== 1'b1) ? 1 : 0;
+          if (first_gap_cycle < 0)
+            first_gap_cycle = cycle;
+        end
       end
       if (reset_high_cycles > 4 && cfg_phase === last_phase)
         fail("cfg_phase does not alternate");
@@ -503,6 +517,54 @@ module epimac_tb;
     end
   endfunction
 
+  // The design leaves rst_n with every CLASS_CFG at 0, so the far end and
+  // the fabric start each link with that set, until a new set is written
+  // at both ends and put in force by a link restart.
+  function automatic void zero_classes_to_models();
+    partner.num_classes = num_classes;
+    fabric.num_classes  = num_classes;
+    for (int c = 0; c < 8; c++) begin
+      partner.class_express[c] = 0;
+      partner.class_retried[c] = 0;
+      fabric.class_express[c]  = 0;
+      to_partner.retried[c]    = 0;
+      to_design.retried[c]     = 0;
+    end
+  endfunction
+
+  // Class set at both ends: written to the design over AXI and to the far
+  // end's pending set, both taken at the next link restart.
+  task automatic write_class_set_both_ends();
+    write_classes();
+    for (int c = 0; c < 8; c++) begin
+      partner.pending_express[c] = class_express[c];
+      partner.pending_retried[c] = class_retried[c];
+    end
+    partner.class_set_pending = 1;
+  endtask
+
+  // CTRL.restart puts the written class set in force (interface 3.3).
+  task automatic take_class_set(int limit = 8000);
+    int     restarts;
+    longint deadline;
+    if (loopback) begin
+      wait_status(32'h3F, 32'h3F, limit, "loopback link before the class set");
+      write_reg(REG_CTRL, 32'h3);
+      wait_status(32'h3F, 32'h3F, limit, "loopback link after CTRL.restart");
+    end else begin
+      wait_link(limit);
+      restarts = partner.restarts;
+      write_reg(REG_CTRL, 32'h3);
+      deadline = cycle + limit;
+      while (partner.restarts == restarts && cycle < deadline)
+        cycles(4);
+      check(partner.restarts > restarts, "CTRL.restart did not restart the far end");
+      wait_link(limit);
+      check(!partner.class_set_pending, "the far end did not take the new class set");
+    end
+    apply_classes_to_models();
+  endtask
+
   task automatic write_classes();
     for (int c = 0; c < num_classes; c++)
       write_reg(REG_CLASS_CFG + 16'(4 * c),
@@ -563,16 +625,29 @@ module epimac_tb;
     fabric.from_far_end        = to_design;
     for (int c = 0; c < 8; c++) begin
       partner.rx_buffers[c] = buffers_partner;
-      fabric.rx_buffers[c]  = buffers_design;
+      fabric.rx_buffers[c]  = (c == one_buffer_class) ? 1 : buffers_design;
     end
   endtask
 
   // Reset changes at the falling edge, clear of the sampling edge.
+  // Frames held in the design may be lost, a received frame even after its
+  // ACK left, and the far end takes the reset class set of the design at
+  // the restart that follows.
+  function automatic void design_reset_begins();
+    to_partner.make_optional();
+    to_design.make_optional();
+    for (int c = 0; c < 8; c++) begin
+      partner.pending_express[c] = 0;
+      partner.pending_retried[c] = 0;
+    end
+    partner.class_set_pending  = 1;
+    partner.expected_am_period = 4096;
+  endfunction
+
   task automatic reset_design(int low_cycles);
     @(negedge core_clk);
     rst_n = 0;
-    to_partner.make_optional();
-    partner.expected_am_period = 4096;
+    design_reset_begins();
     repeat (low_cycles) @(negedge core_clk);
     rst_n = 1;
     @(posedge core_clk);
@@ -586,7 +661,7 @@ module epimac_tb;
     to_partner = new("design to far end");
     to_design  = new("far end to design");
     configure_models(8, 32);
-    apply_classes_to_models();
+    zero_classes_to_models();
     rst_n         = 0;
     rx_rst_n      = '0;
     partner_reset = 1;
@@ -612,13 +687,19 @@ module epimac_tb;
     num_classes     = int'(value);
     slots_per_class = 64 / num_classes;
     default_classes();
-    apply_classes_to_models();
-    if (write_settings)
+    zero_classes_to_models();
+    if (write_settings) begin
       write_settings_now();
+      set_classes();
+    end
+  endtask
+
+  task automatic set_classes();
+    write_class_set_both_ends();
+    take_class_set();
   endtask
 
   task automatic write_settings_now();
-    write_classes();
     partner.expected_am_period = 0;
     write_reg(REG_AM_INTERVAL, am_interval);
     write_reg(REG_ACK_INTERVAL, ack_interval);
@@ -629,6 +710,8 @@ module epimac_tb;
     partner.last_marker_position = -1;
   endtask
 
+  // The far end comes up first, and the design once the far end's INIT
+  // with waiting clear has reached it.
   task automatic wait_link(int limit = 6000);
     logic [31:0] status;
     longint      deadline = cycle + limit;
@@ -636,6 +719,10 @@ module epimac_tb;
       cycles(16);
     check(partner.link_up, "link did not come up at the far end");
     read_reg(REG_STATUS, status);
+    while (!status[5] && cycle < deadline) begin
+      cycles(8);
+      read_reg(REG_STATUS, status);
+    end
     check(status[5:0] == 6'h3F, $sformatf("STATUS reads %08h with the link up", status));
   endtask
 
@@ -688,21 +775,20 @@ module epimac_tb;
              partner.rx_idle_blocks);
     $display("far end: %0d frames discarded, %0d duplicates, %0d ahead of the expected number",
              partner.frames_discarded, partner.duplicates_seen, partner.aheads_seen);
+    $display("far end: %0d retag(s), %0d reset(s) of its own, %0d INITs lost, %0d stale INIT answers sent",
+             partner.retags, partner.far_resets, partner.held_inits, partner.stale_answers_sent);
+    $display("far end: %0d resent frames compared, %0d paced lane slots found tx_valid low (first at cycle %0d)",
+             partner.resends_compared, partner.underruns, partner.first_underrun_cycle);
   endfunction
 
   task automatic finish_run();
     int total;
-    if (tx_valid_gaps > 0) begin
-      if (strict_tx_valid)
-        fail($sformatf("tx_valid low on %0d lane-cycles after reset, first at cycle %0d", tx_valid_gaps,
-                       first_gap_cycle));
-      else
-        $display("note: tx_valid low on %0d lane-cycles with a block taken every cycle, first at cycle %0d",
-                 tx_valid_gaps, first_gap_cycle);
-    end
-    if (partner.underruns > 0)
-      fail($sformatf("%0d lane slots at lane rate found tx_valid low, first at cycle %0d", partner.underruns,
-                     partner.first_underrun_cycle));
+    if (tx_valid_gaps > 0)
+      $display("note: tx_valid low on %0d lane-cycles above lane rate or in the loop, first at cycle %0d",
+               tx_valid_gaps, first_gap_cycle);
+    if (lane_rate_gaps > 0)
+      fail($sformatf("tx_valid low on %0d lane-cycles at lane rate, first at cycle %0d (interface 1.2)",
+                     lane_rate_gaps, first_lane_rate_gap));
     report_models();
     to_partner.final_check(0);
     to_design.final_check(0);

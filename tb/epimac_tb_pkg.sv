@@ -197,6 +197,7 @@ package epimac_tb_pkg;
     int               flip_block;
     int               header_error_block;
     int               idle_block;
+    bit               drop_end;
     longint           ready_cycle;
     bit               optional;
 
@@ -215,6 +216,7 @@ package epimac_tb_pkg;
       flip_block         = -1;
       header_error_block = -1;
       idle_block         = -1;
+      drop_end           = 0;
       ready_cycle        = 0;
       optional           = 0;
     endfunction

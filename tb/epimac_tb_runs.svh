@@ -133,6 +133,14 @@
     return 0;
   endfunction
 
+  // Frames of a class in the fabric queue, not yet started on fab_tx.
+  function automatic int fabric_queued(int c);
+    int total = 0;
+    foreach (fabric.tx_queue[k])
+      total += (fabric.tx_queue[k].cls == c) ? 1 : 0;
+    return total;
+  endfunction
+
   task automatic run_workload();
     longint start;
     int     beats_start;
@@ -145,20 +153,25 @@
     real    fixed_ns;
     gate_schedule schedule;
     longint change;
+    bit     old_retried [8];
+    int     old_restarts;
+    int     replays_before;
     watchdog_cycles = 150000;
-    strict_tx_valid = 1;
     am_interval     = 4096;
     ack_interval    = 64;
     replay_timeout  = 2048;
     power_on(0);
-    write_classes();
+    write_class_set_both_ends();
     partner.expected_am_period = am_interval;
-    wait_link(16000);
+    take_class_set(16000);
     retried = preemptable_retried();
     fabric.ready_low_percent = 5;
     fabric.ready_max_low     = 6;
 
-    phase("capacity: all classes, a block taken on every lane each cycle, NAK replays injected");
+    // The unshaped classes stay backlogged. A sporadic class keeps one frame
+    // waiting at the fabric, so that its shaper holds back only itself and
+    // the design, not the fabric's queue, sets the rate.
+    phase("capacity: a block taken on every lane each cycle, unshaped classes backlogged, NAK replays injected");
     next_injection = cycle + 1500;
     start          = cycle + 600;
     beats_start    = -1;
@@ -167,8 +180,11 @@
         start       = cycle;
         beats_start = fabric.tx_beats_accepted;
       end
+      for (int c = 0; c < num_classes; c++)
+        if (class_kind[c] == 2 && fabric_queued(c) == 0)
+          void'(send_design(c, random_length()));
       while (fabric.queued() < 12)
-        void'(send_design(random_class(), $urandom_range(3) == 0 ? random_length() : 256));
+        void'(send_design(unshaped_class(), $urandom_range(3) == 0 ? random_length() : 256));
       while (partner.queued_frames() < 6)
         void'(send_partner(random_class(), random_length()));
       if (cycle >= next_injection) begin
@@ -189,20 +205,73 @@
       fail("no beat accepted on fab_tx in the capacity phase");
     end
 
-    // The reference classes are written after a reset, so that no class
-    // changes its kind while the link carries it.
-    phase("reset, then the classes of the reference configuration");
+    // Interface section 3.3: the new set is written at both ends while the
+    // link is up, traffic goes on under the old set, and only CTRL.restart
+    // puts the new one in force.
+    phase("new class set written at both ends while the link is up");
     quiet(12000);
+    for (int c = 0; c < 8; c++)
+      old_retried[c] = class_retried[c];
     if (!bound_configuration()) begin
       fail($sformatf("no reference bound for NUM_CLASSES %0d", num_classes));
       return;
     end
-    reset_design(4);
+    write_class_set_both_ends();
+    for (int c = 0; c < num_classes; c++)
+      expect_reg(REG_CLASS_CFG + 16'(4 * c),
+                 {24'(class_interval[c]), 4'h0, class_retried[c], class_express[c], 2'(class_kind[c])},
+                 "CLASS_CFG read back before the restart");
+
+    phase("old setting in force until the restart: replays of the old retried classes");
+    old_restarts   = partner.restarts;
+    replays_before = partner.replays_started;
+    for (int c = 0; c < num_classes; c++) begin
+      if (old_retried[c]) begin
+        partner.drop_rx_starts[c] = 1;
+        for (int k = 0; k < 3; k++)
+          void'(send_design(c, random_length()));
+        begin
+          tb_frame frame = send_partner(c, 120);
+          frame.flip_block = 4;
+        end
+      end else begin
+        for (int k = 0; k < 3; k++)
+          void'(send_design(c, random_length()));
+        void'(send_partner(c, random_length()));
+      end
+    end
+    cycles(replay_timeout + 600);
+    quiet(12000);
+    for (int c = 0; c < num_classes; c++)
+      check(partner.drop_rx_starts[c] == 0, $sformatf("class %0d: no START of the design's to drop", c));
+    check(partner.restarts == old_restarts, "the link restarted before CTRL.restart");
+    check(partner.replays_started > replays_before, "the far end did not replay under the old class set");
+
+    phase("CTRL.restart: the new class set in force at both ends");
+    write_reg(REG_CTRL, 32'h3);
+    wait_link(6000);
+    check(partner.restarts == old_restarts + 1, "CTRL.restart did not restart the far end once");
+    check(!partner.class_set_pending, "the far end did not take the new class set");
     apply_classes_to_models();
-    write_classes();
+    for (int c = 0; c < num_classes; c++) begin
+      if (class_retried[c]) begin
+        partner.drop_rx_starts[c] = 1;
+        begin
+          tb_frame frame = send_partner(c, 150);
+          frame.flip_block = 5;
+        end
+      end
+      for (int k = 0; k < 4; k++) begin
+        void'(send_design(c, random_length()));
+        void'(send_partner(c, random_length()));
+      end
+    end
+    cycles(replay_timeout + 600);
+    quiet(12000);
+    for (int c = 0; c < num_classes; c++)
+      check(partner.drop_rx_starts[c] == 0, $sformatf("class %0d: no START of the design's to drop", c));
     partner.expected_am_period   = am_interval;
     partner.last_marker_position = -1;
-    wait_link(16000);
 
     phase("lane rate, gates open: fixed transmit latency of lone one-beat frames");
     partner.lane_rate_pacing = 1;
@@ -374,8 +443,7 @@
     fabric.ready_max_low     = 10;
     traffic(2500, 6, 4);
 
-    phase("reset of several cycles in mid-traffic, the design's first INIT answer lost");
-    partner.drop_rx_answers = 1;
+    phase("reset of several cycles in mid-traffic");
     reset_design(7);
     expect_reg(REG_REPLAY_TIMEOUT, 2048, "after reset");
     expect_reg(REG_CLASS_CFG + 16'(4 * (num_classes - 1)), 0, "after reset");
@@ -383,14 +451,34 @@
     write_settings_now();
     wait_link();
     check(partner.restarts >= 1, "no link restart seen at the far end after rst_n");
-    check(partner.drop_rx_answers == 0, "the design sent no INIT answer to drop");
+    drain();
+    set_classes();
     traffic(2500, 6, 4);
+
+    phase("reset while stale INIT answers of the far end are on the line");
+    quiet();
+    stale_answer_reset(0);
+    traffic(1500, 6, 4);
+
+    phase("the same, with the design's new restart tag equal to its old one");
+    quiet();
+    stale_answer_reset(1);
+    traffic(1500, 6, 4);
+
+    phase("far end reset with its old restart tag while the link is up");
+    quiet();
+    begin
+      int retags = partner.retags;
+      partner.reset_far_end(1);
+      wait_link();
+      check(partner.retags > retags, "the far end did not retag on the design's answer after its reset");
+    end
+    traffic(1500, 6, 4);
 
     phase("one-cycle pulse, with an AXI write and a fab_tx frame waiting on it");
     @(negedge core_clk);
     rst_n = 0;
-    to_partner.make_optional();
-    partner.expected_am_period = 4096;
+    design_reset_begins();
     fabric.present_in_reset = 1;
     first = send_design(preemptable_retried(), 200);
     write_id = axi.issue_write(REG_ACK_INTERVAL, ack_interval, 4'hF);
@@ -408,20 +496,79 @@
     expect_reg(REG_ACK_INTERVAL, ack_interval, "write in the first cycle after reset");
     write_settings_now();
     wait_link();
+    drain();
+    set_classes();
     traffic(2500, 6, 4);
 
-    phase("link restart by CTRL.restart, without reset");
+    phase("link restart by CTRL.restart, the design's INIT answer lost");
     to_partner.lossless = 0;
     to_partner.allow_recent();
+    partner.drop_rx_answers = 1;
     write_reg(REG_CTRL, 32'h3);
     to_partner.allow_recent();
     cycles(20);
     read_reg(REG_CTRL, value);
     check(value[1] == 0, $sformatf("CTRL.restart did not clear: CTRL reads %08h", value));
     wait_link();
+    check(partner.drop_rx_answers == 0, "the design sent no INIT answer to drop");
     traffic(2000, 6, 4);
     drain();
     check_credits_home();
+  endtask
+
+  // Interface section 2.7. While the design is in reset and until it has
+  // heard an INIT, the far end's INITs toward it are lost and the far end
+  // sends INIT answers (waiting clear, the design's old tag echoed) in place
+  // of idle blocks. The design must not take such an answer as the end of
+  // its wait. With same_tag the time is moved so that the design's new tag
+  // from bits 13:6 of the time equals its old one, and the answer then
+  // echoes its own tag.
+  task automatic stale_answer_reset(bit same_tag);
+    int          restarts = partner.restarts;
+    logic [7:0]  old_tag  = partner.far_tag;
+    logic [31:0] status;
+    longint      deadline;
+    bit          early = 0;
+    partner.stale_answers = 1;
+    partner.hold_inits    = 1;
+    partner.held_init_ack = 0;
+    cycles(40);
+    @(negedge core_clk);
+    rst_n = 0;
+    design_reset_begins();
+    if (same_tag) begin
+      longint now   = now_ns() - 2;
+      longint round = (now >> 14) + 1;
+      longint aim   = (round << 14) | (longint'(old_tag) << 6);
+      time_origin += 64'(aim - now) << 16;
+    end
+    repeat (4) @(negedge core_clk);
+    rst_n = 1;
+    @(posedge core_clk);
+    release_cycle = cycle;
+    if (same_tag)
+      check(((now_ns() >> 6) & 255) == old_tag, "time not moved onto the old restart tag");
+    write_settings_now();
+    deadline = cycle + 5000;
+    while (!partner.held_init_ack && cycle < deadline) begin
+      read_reg(REG_STATUS, status);
+      if (status[5])
+        early = 1;
+    end
+    check(partner.held_init_ack, "the design's INITs never showed that it heard one after its reset");
+    partner.stale_answers = 0;
+    partner.hold_inits    = 0;
+    deadline = cycle + 3000;
+    while (partner.restarts == restarts && cycle < deadline) begin
+      read_reg(REG_STATUS, status);
+      if (status[5])
+        early = 1;
+    end
+    check(partner.restarts > restarts, "the far end did not restart after the design's reset");
+    check(!early, $sformatf("design reached link_up on a stale INIT answer before the far end restarted (interface 2.7)%s",
+                            same_tag ? ", its new tag equal to its old one" : ""));
+    wait_link();
+    set_classes();
   endtask
 
   // ==========================================================================
@@ -488,8 +635,9 @@
     check(partner.restarts == restarts, "a lane reset restarted the link");
     traffic(1500, 4, 4);
 
-    phase("rst_n pulse while rx_clk3 is stopped");
+    phase("rst_n pulse while rx_clk3 is stopped, lanes taken at lane rate");
     quiet();
+    partner.lane_rate_pacing = 1;
     rx_clk_run[3] = 0;
     cycles(40);
     reset_design(2);
@@ -511,7 +659,8 @@
     `TB_WAIT_FOR(fabric.tx_frames_accepted, accepted + 1, 600, "fab_tx with rx_clk3 stopped")
     wait_status(32'h20, 32'h00, 10, "link with rx_clk3 stopped");
     rx_clk_run[3] = 1;
-    wait_link();
+    set_classes();
+    partner.lane_rate_pacing = 0;
     traffic(1500, 4, 4);
     drain();
     check_credits_home();
@@ -562,6 +711,25 @@
     quiet(replay_timeout + 4000);
     check_credits_home(replay_timeout + 2000);
 
+    phase("the design's timer replay, the far end's ACK arriving during the resend");
+    begin
+      int      duplicates = partner.duplicates_seen;
+      int      compared   = partner.resends_compared;
+      int      delivered  = to_partner.delivered[retried];
+      longint  deadline;
+      partner.drop_tx_acks[retried] = 1000000;
+      for (int k = 0; k < 6; k++)
+        void'(send_design(retried, 256));
+      `TB_WAIT_FOR(to_partner.delivered[retried], delivered + 6, 3000, "frames before the timer replay")
+      deadline = cycle + replay_timeout + 3000;
+      while (partner.duplicates_seen == duplicates && cycle < deadline)
+        cycles(1);
+      partner.drop_tx_acks[retried] = 0;
+      quiet(replay_timeout + 4000);
+      check(partner.duplicates_seen > duplicates, "the design did not replay after its ACKs were lost");
+      check(partner.resends_compared > compared, "no resent frame compared with its first copy");
+    end
+
     phase("ACKs from the design lost, so the far end sends duplicates");
     count = partner.replays_started;
     partner.drop_rx_acks[retried] = 1000000;
@@ -577,6 +745,14 @@
     void'(send_design(retried, 180));
     quiet(replay_timeout + 4000);
     check_credits_home(replay_timeout + 2000);
+
+    phase("lost START of a retried frame toward the design, then idle CREDIT blocks before the replay");
+    quiet();
+    count = partner.replays_started;
+    frame = send_partner(retried, 80);
+    frame.corrupt_start = 1;
+    quiet(replay_timeout + 4000);
+    check(partner.replays_started > count, "the far end did not replay the frame whose START was lost");
 
     phase("sequence wrap in both directions");
     for (int k = 0; k < 300; k++) begin
@@ -862,7 +1038,7 @@
     to_design  = new("loop");
     configure_models(8, 32);
     fabric.to_far_end = to_design;
-    apply_classes_to_models();
+    zero_classes_to_models();
     rst_n      = 0;
     rx_rst_n   = '0;
     time_valid = 1;
@@ -881,8 +1057,9 @@
       slots_per_class = 64 / num_classes;
     end
     default_classes();
-    apply_classes_to_models();
+    zero_classes_to_models();
     write_settings_now();
+    set_classes();
     wait_status(32'h3F, 32'h3F, 8000, "loopback link");
 
     deadline = cycle + 6000;
@@ -929,7 +1106,9 @@
     int     restarts;
     int     errors;
     longint deadline;
+    int     naks;
     watchdog_cycles = 60000;
+    one_buffer_class = 2;
     power_on();
     wait_link();
     held = (num_classes > 5) ? 3 : 1;
@@ -992,6 +1171,24 @@
              fabric.rx_error_frames - errors);
     check_credits_home();
 
+    phase("replay into a full fabric: one receive buffer of a retried class, its errored frame held");
+    quiet();
+    check(class_retried[one_buffer_class], "the one-buffer class is not retried");
+    naks = partner.naks_received;
+    errors = fabric.rx_error_frames;
+    fabric.rx_hold_cycles[one_buffer_class] = 600;
+    begin
+      tb_frame frame = send_partner(one_buffer_class, 120);
+      frame.flip_block = 3;
+    end
+    cycles(800);
+    fabric.rx_hold_cycles[one_buffer_class] = 0;
+    quiet(replay_timeout + 4000);
+    check(fabric.rx_error_frames == errors + 1, "the frame with a flipped bit was not delivered once with error");
+    check(partner.naks_received >= naks + 2, $sformatf("%0d NAKs for a replay that found no free buffer, 2 or more expected",
+                                                       partner.naks_received - naks));
+    check_credits_home();
+
     phase("the fabric ignores its transmit credits: fab_tx_ready holds it back");
     fabric.ignore_credit = 1;
     for (int k = 0; k < 3 * slots_per_class; k++)
@@ -1028,6 +1225,11 @@
     end
     quiet(8000);
     partner.check_idle = 0;
+
+    phase("one-beat frames back to back on one class, the line idle before");
+    for (int k = 0; k < 64; k++)
+      void'(send_design(retried, $urandom_range(1, 16)));
+    quiet(8000);
 
     phase("249 to 256 bytes in adjacent slots, with a NAK replay each way");
     partner.lane_rate_pacing = 0;
@@ -1141,7 +1343,7 @@
     expect_reg(REG_ACK_INTERVAL, 48, "simultaneous write");
 
     write_settings_now();
-    wait_link();
+    set_classes();
 
     phase("control-block errors, back to back, both cfg_clk phases");
     quiet();
@@ -1227,10 +1429,12 @@
     int          baseline;
     int          lane_loss;
     logic [31:0] value;
+    int          restarts;
     watchdog_cycles = 60000;
     power_on();
     wait_link();
     to_design.lossless = 0;
+    restarts = partner.restarts;
 
     phase("invalid sync headers, counted exactly");
     quiet();
@@ -1262,6 +1466,16 @@
       check(fabric.rx_error_frames >= closed + 2,
             $sformatf("%0d frames closed with error after an IDLE inside a frame and a lost RESUME",
                       fabric.rx_error_frames - closed));
+    end
+
+    phase("END of an express frame lost, then idle blocks");
+    begin
+      int      closed = fabric.rx_error_frames;
+      tb_frame frame  = send_partner(num_classes - 1, 100);
+      frame.drop_end = 1;
+      quiet(3000);
+      check(fabric.rx_error_frames == closed + 1, "express frame without its END not closed with error by idle blocks");
+      check(fabric.open_frames() == 0, "a frame without its END stays open on fab_rx");
     end
 
     phase("control blocks with a bad CRC-8 or an unknown type");
@@ -1297,6 +1511,6 @@
     wait_status(32'h3F, 32'h3F, 4000, "realignment after a false marker");
     traffic(2000, 4, 4);
     drain();
-    check(partner.restarts == 0, "line errors restarted the link");
+    check(partner.restarts == restarts, "line errors restarted the link");
     check_credits_home();
   endtask

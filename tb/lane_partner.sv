@@ -29,6 +29,11 @@ module lane_partner
   int      num_classes       = 8;
   bit      class_express [8];
   bit      class_retried [8];
+
+  // class set written at run time, taken at the next link restart
+  bit      class_set_pending = 0;
+  bit      pending_express [8];
+  bit      pending_retried [8];
   int      am_period         = 256;
   int      am_first          = 96;
   int      ack_interval      = 64;
@@ -93,7 +98,18 @@ module lane_partner
   logic [7:0] far_tag;
   bit      far_tag_known;
   bit      init_owed;
+  bit      fresh_after_reset;
+  int      retags;
+  int      far_resets;
   int      drop_rx_answers = 0;
+
+  // INITs from the design lost on the way (counted, ack noted), and stale
+  // answers sent in place of idle blocks while the link is up
+  bit      hold_inits = 0;
+  int      held_inits;
+  bit      held_init_ack;
+  bit      stale_answers = 0;
+  int      stale_answers_sent;
 
   // transmit side, per class
   tb_frame new_queue [8][$];
@@ -165,11 +181,15 @@ module lane_partner
   int          gate_frames_checked;
   int          rx_preemptions;
   int          rx_second_express;
+  longint      last_start_cycle [8];
+  int          resends_compared;
+  int          last_start_seq [8];
 
   // frames being received: 0 preemptable, 1 express
   tb_frame     open_frame [2];
   bit          open_active [2];
   bit          open_accept [2];
+  bit          open_duplicate [2];
   bit          open_ended [2];
   int          open_data_blocks [2];
   int          open_last_needed [2];
@@ -228,6 +248,16 @@ module lane_partner
   // Reset and link restart
   // ==========================================================================
 
+  // Sequence numbers start again at a restart, so delivered frames no
+  // longer name a number for the resend check.
+  function automatic void forget_sequence_numbers();
+    if (scoreboard == null)
+      return;
+    for (int c = 0; c < 8; c++)
+      foreach (scoreboard.history[c][k])
+        scoreboard.history[c][k].seq = -1;
+  endfunction
+
   function automatic void clear_receive_frames();
     for (int k = 0; k < 2; k++) begin
       open_active[k] = 0;
@@ -246,6 +276,7 @@ module lane_partner
   function automatic void reset_partner();
     link_up             = 0;
     init_received       = 0;
+    fresh_after_reset   = 1;
     own_tag             = new_tag(own_tag);
     far_tag_known       = 0;
     init_owed           = 0;
@@ -289,11 +320,23 @@ module lane_partner
     clear_receive_frames();
   endfunction
 
-  // An end in normal operation that receives INIT with a new far tag. A
-  // cut frame of a class that is not retried is dropped.
+  // An end in normal operation that receives INIT with waiting set and ack
+  // clear, or with a new far tag. A pending class set is taken, and a cut
+  // frame of a class that is not retried is dropped.
   function automatic void link_restart();
     tb_frame again [$];
     restarts++;
+    if (class_set_pending) begin
+      class_set_pending = 0;
+      for (int c = 0; c < 8; c++) begin
+        class_express[c] = pending_express[c];
+        class_retried[c] = pending_retried[c];
+        if (scoreboard != null)
+          scoreboard.retried[c] = pending_retried[c];
+        if (sent_scoreboard != null)
+          sent_scoreboard.retried[c] = pending_retried[c];
+      end
+    end
     for (int k = 0; k < 2; k++)
       job_active[k] = 0;
     pre_suspended = 0;
@@ -317,11 +360,52 @@ module lane_partner
       sent_scoreboard.allow_again(again);
     if (scoreboard != null)
       scoreboard.allow_recent();
+    forget_sequence_numbers();
     clear_receive_frames();
     link_up       = 0;
     init_received = 1;
     own_tag       = new_tag(own_tag);
     init_owed     = 0;
+  endfunction
+
+  // Reset of the far end alone (its rst_n) while the line keeps running.
+  // Its queued frames are lost, and frames it delivered may come again.
+  // With keep_tag the new restart tag repeats the old one, as a time-based
+  // tag can after a reset.
+  function automatic void reset_far_end(bit keep_tag);
+    logic [7:0] old_tag = own_tag;
+    far_resets++;
+    for (int k = 0; k < 2; k++)
+      job_active[k] = 0;
+    pre_suspended = 0;
+    for (int c = 0; c < 8; c++) begin
+      new_queue[c].delete();
+      window[c].delete();
+      next_seq[c]           = 0;
+      replay_index[c]       = -1;
+      ack_progress_cycle[c] = cycle;
+      far_credit[c]         = 0;
+      expected_seq[c]       = 0;
+      credit_total[c]       = rx_buffers[c];
+      nak_sent[c]           = 0;
+      pending_ack[c]        = 0;
+      pending_nak[c]        = 0;
+      pending_credit[c]     = 0;
+    end
+    free_at.delete();
+    free_class.delete();
+    if (sent_scoreboard != null)
+      sent_scoreboard.make_optional();
+    if (scoreboard != null)
+      scoreboard.allow_recent();
+    forget_sequence_numbers();
+    clear_receive_frames();
+    link_up           = 0;
+    init_received     = 0;
+    fresh_after_reset = 1;
+    far_tag_known     = 0;
+    init_owed         = 0;
+    own_tag           = keep_tag ? old_tag : new_tag(old_tag);
   endfunction
 
   function automatic void go_up();
@@ -405,6 +489,11 @@ module lane_partner
     logic [127:0] beat;
     last       = 0;
     data_index = -1;
+    if (position == 2 * beats - 1 && frame.drop_end) begin
+      frame.drop_end = 0;
+      position++;
+      job_position[slot]++;
+    end
     if (position == 2 * beats - 1) begin
       header  = HDR_CTRL;
       payload = control_payload(body_end(frame.line_crc(job_seq[slot]), frame.empty()));
@@ -613,6 +702,12 @@ module lane_partner
       control_run++;
       return;
     end
+    if (stale_answers) begin
+      stale_answers_sent++;
+      header  = HDR_CTRL;
+      payload = control_payload(body_init(1, 0, own_tag, far_tag));
+      return;
+    end
     header  = HDR_CTRL;
     payload = control_payload(body_idle());
     is_idle = 1;
@@ -764,6 +859,7 @@ module lane_partner
     int slot    = express ? 1 : 0;
     int d;
     bit accept;
+    bit duplicate = 0;
 
     if (c >= num_classes) begin
       fail($sformatf("START of class %0d beyond NUM_CLASSES", c));
@@ -802,6 +898,7 @@ module lane_partner
       open_frame[slot] = new(0, c, express);
       open_active[slot]      = 1;
       open_accept[slot]      = 0;
+      open_duplicate[slot]   = 0;
       open_ended[slot]       = 0;
       open_data_blocks[slot] = 0;
       open_words[slot].delete();
@@ -822,6 +919,7 @@ module lane_partner
         duplicates_seen++;
         replay_seen_cycle[c] = cycle;
         pending_ack[c] = 1;
+        duplicate = 1;
       end
     end else begin
       d = seq_distance(expected_seq[c], s);
@@ -844,6 +942,7 @@ module lane_partner
     open_frame[slot].start_time  = at_time;
     open_active[slot]      = 1;
     open_accept[slot]      = accept;
+    open_duplicate[slot]   = duplicate;
     open_ended[slot]       = 0;
     open_data_blocks[slot] = 0;
     open_crc[slot]         = frame_crc_seed(c, express, s);
@@ -851,6 +950,8 @@ module lane_partner
     if (accept) begin
       note_new_start(c, at_cycle);
     end
+    last_start_cycle[c] = at_cycle;
+    last_start_seq[c]   = s;
   endfunction
 
   function automatic void note_new_start(int c, longint at_cycle);
@@ -935,6 +1036,8 @@ module lane_partner
 
     if (!open_accept[slot]) begin
       frames_discarded++;
+      if (open_duplicate[slot])
+        resend_check(frame, crc_good);
       return;
     end
     if (!crc_good)
@@ -964,13 +1067,30 @@ module lane_partner
     match = scoreboard.deliver(frame);
     if (match == null)
       return;
+    match.seq = frame.seq;
     if (check_gate && schedule != null)
       gate_check(match, frame);
     if (match.accept_cycle > 0)
-      delay_check(match, at_cycle);
+      delay_check(match, frame, at_cycle);
   endfunction
 
-  function automatic void delay_check(tb_frame sent, longint end_cycle);
+  // A replayed copy of a frame already delivered carries its bytes again.
+  function automatic void resend_check(tb_frame frame, bit crc_good);
+    if (!crc_good)
+      fail($sformatf("class %0d frame %0d resent with a bad CRC-32", frame.cls, frame.seq));
+    if (scoreboard == null)
+      return;
+    for (int k = scoreboard.history[frame.cls].size() - 1; k >= 0; k--)
+      if (scoreboard.history[frame.cls][k].seq == frame.seq) begin
+        if (!scoreboard.history[frame.cls][k].same_bytes(frame))
+          fail($sformatf("class %0d frame id %0d seq %0d resent with other bytes than its first copy",
+                         frame.cls, scoreboard.history[frame.cls][k].id, frame.seq));
+        resends_compared++;
+        return;
+      end
+  endfunction
+
+  function automatic void delay_check(tb_frame sent, tb_frame seen, longint end_cycle);
     real delay_ns;
     int  c = sent.cls;
     last_delay_cycles = end_cycle - sent.accept_cycle;
@@ -984,9 +1104,15 @@ module lane_partner
     delays_checked[c]++;
     if (delay_ns > delay_max_ns[c])
       delay_max_ns[c] = delay_ns;
-    if (delay_ns > delay_bound_ns[c] + fixed_latency_ns)
-      fail($sformatf("class %0d frame id %0d: %0.2f ns from acceptance to its last block, bound %0.2f + %0.2f ns",
-                     c, sent.id, delay_ns, delay_bound_ns[c], fixed_latency_ns));
+    if (delay_ns > delay_bound_ns[c] + fixed_latency_ns) begin
+      longint accept_ns = longint'(seen.end_time >> 16) - longint'(delay_ns);
+      fail($sformatf("class %0d frame id %0d seq %0d: %0.2f ns from acceptance to its last block, bound %0.2f + %0.2f ns",
+                     c, sent.id, seen.seq, delay_ns, delay_bound_ns[c], fixed_latency_ns));
+      if (schedule != null && schedule.active)
+        $display("partner: frame id %0d accepted at cycle %0d (%0d ns, slot %0d), START at cycle %0d (%0d ns, slot %0d), last block at %0d ns",
+                 sent.id, sent.accept_cycle, accept_ns, schedule.slot_index(64'(accept_ns) << 16),
+                 seen.start_cycle, seen.start_time >> 16, schedule.slot_index(seen.start_time), seen.end_time >> 16);
+    end
   endfunction
 
   // The last block must leave within the slot in which the frame started,
@@ -1052,11 +1178,22 @@ module lane_partner
     end
   endfunction
 
+  // Link restart, interface section 2.7. A waiting end records every far
+  // tag and ends its wait on ack with its own tag echoed, except that the
+  // first INIT after its reset cannot answer the wait: if it echoes the
+  // own tag, the end takes the tag plus 1 and waits on.
   function automatic void receive_init(logic [63:0] payload);
     bit         ack     = payload[8];
     bit         waiting = payload[9];
     logic [7:0] tag     = payload[23:16];
     logic [7:0] echoed  = payload[31:24];
+    bit         first;
+    if (hold_inits) begin
+      held_inits++;
+      if (ack)
+        held_init_ack = 1;
+      return;
+    end
     if (!link_up && ack && !waiting && drop_rx_answers > 0) begin
       drop_rx_answers--;
       return;
@@ -1064,12 +1201,20 @@ module lane_partner
     if (!link_up) begin
       if (open_active[0] || open_active[1])
         clear_receive_frames();
-      far_tag       = tag;
-      far_tag_known = 1;
-      init_received = 1;
-      if (ack && echoed == own_tag)
-        go_up();
-    end else if (!far_tag_known || tag != far_tag) begin
+      first             = fresh_after_reset;
+      fresh_after_reset = 0;
+      far_tag           = tag;
+      far_tag_known     = 1;
+      init_received     = 1;
+      if (ack && echoed == own_tag) begin
+        if (first) begin
+          own_tag = own_tag + 8'd1;
+          retags++;
+        end else begin
+          go_up();
+        end
+      end
+    end else if ((waiting && !ack) || !far_tag_known || tag != far_tag) begin
       link_restart();
       far_tag       = tag;
       far_tag_known = 1;
@@ -1159,7 +1304,9 @@ module lane_partner
   endfunction
 
   // An idle block may not leave while a frame has been queued for longer
-  // than the allowance and has not started.
+  // than the allowance and has not started. The allowance counts from
+  // acceptance, as the interface states no extra gap between two frames
+  // of one class.
   function automatic void idle_check(longint at_cycle);
     if (scoreboard == null)
       return;
@@ -1170,8 +1317,9 @@ module lane_partner
           break;
         if (frame.start_cycle < 0) begin
           if (!frame.optional && frame.accept_cycle + idle_allowance < at_cycle)
-            fail($sformatf("idle block while class %0d frame id %0d has waited %0d cycles",
-                           c, frame.id, at_cycle - frame.accept_cycle));
+            fail($sformatf("idle block while class %0d frame id %0d has been queued since cycle %0d, %0d cycles (far credit %0d, last START seq %0d at cycle %0d)",
+                           c, frame.id, frame.accept_cycle, at_cycle - frame.accept_cycle,
+                           signed_8(credit_total[c] - expected_seq[c]), last_start_seq[c], last_start_cycle[c]));
           break;
         end
       end
@@ -1240,6 +1388,12 @@ module lane_partner
     cycle             = 0;
     failures          = 0;
     restarts          = 0;
+    retags            = 0;
+    resends_compared  = 0;
+    far_resets        = 0;
+    held_inits        = 0;
+    held_init_ack     = 0;
+    stale_answers_sent = 0;
     own_tag           = 8'h00;
     far_tag           = 8'h00;
     replays_started   = 0;
@@ -1274,6 +1428,8 @@ module lane_partner
       delays_checked[c] = 0;
       replay_seen_cycle[c] = -1;
       idle_exempt[c]    = 0;
+      last_start_cycle[c] = -1;
+      last_start_seq[c]   = -1;
     end
     reset_partner();
   end
