@@ -35,9 +35,12 @@ for {set lane 0} {$lane < 4} {incr lane} {
 # ----------------------------------------------------------------------------
 # The clock enters at the middle of the edge, between the two streams, so its
 # trunk reaches every quadrant in about 100 um.
+# place_pin centres the box on its location, so the box is set half its
+# height below the edge to stay inside the die.
 set north_centre [expr {$core_x0 + $core_width / 2}]
-place_pin -pin_name core_clk -layer M5 -location [list $north_centre $die_y1] \
-    -pin_size {0.024 0.480}
+set clock_pin_height 0.480
+place_pin -pin_name core_clk -layer M5 -location [list $north_centre [expr {$die_y1 - $clock_pin_height / 2}]] \
+    -pin_size [list 0.024 $clock_pin_height]
 pin_region top [expr {$core_x0 + 2.0}] [expr {$north_centre - 2.0}] fab_rx_*
 pin_region top [expr {$north_centre + 2.0}] [expr {$core_x1 - 2.0}] fab_tx_*
 
