@@ -149,7 +149,8 @@ time_value          in    64    Synchronized time: ns in bits 63:16, fraction in
 time_valid          in    1     time_value is valid in this core cycle
 =================== ===== ===== ==================================================
 
-Every ready output is low while ``rst_n`` is asserted. A write with
+Every ready output is low from the first ``cfg_clk`` edge of a reset
+(section 5.2) until the reset ends. A write with
 ``axi_wstrb`` other than 4'b1111 is answered with SLVERR and has no effect.
 An access to an address that is not listed in section 4 is answered with
 SLVERR; a read then returns 0. ``time_value`` advances by the elapsed time
@@ -521,3 +522,12 @@ that first edge at the latest and is then lost with the rest of the
 traffic. A handshake presented in the first cycle after ``rst_n`` is
 sampled high completes normally or waits on its ready signal; none is
 lost.
+
+The AXI4-Lite slave and the other cfg registers change only at
+``cfg_clk`` edges. Their first edge of a reset is the first ``cfg_clk``
+edge at or after the first ``core_clk`` edge that samples ``rst_n`` low.
+When that core edge falls outside the cfg phase, the clock gate opens for
+the next core edge, so the cfg domain enters reset at most one core cycle
+after the core. An AXI4-Lite transfer completes at that ``cfg_clk`` edge at
+the latest and is then lost. While ``rst_n`` is low, ``cfg_clk`` runs at
+the core rate, and the cfg registers only load their reset values.

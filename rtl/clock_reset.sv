@@ -83,14 +83,16 @@ module clock_reset #(
     // ------------------------------------------------------------------------
 
     // The enable toggles every core cycle, so the gate passes every second
-    // high phase of clk. While rst_n is low, and in the cycle after, the
-    // gate is held open and cfg_clk runs at the core rate to clock the cfg
-    // registers into reset. They only load constants then, so the faster
-    // edges are harmless. rst_n opens the gate directly, so the first edge
-    // that samples it low is a cfg_clk edge, at which the AXI handshake
-    // registers drop, even though cfg_phase has not announced it.
+    // high phase of clk. Every edge that samples rst_n low sets it, so the
+    // gate is open at each following edge while rst_n is low and in the
+    // cycle after, and cfg_clk runs at the core rate to clock the cfg
+    // registers into reset at the same edge as the core. They only load
+    // constants then, so the faster edges are harmless. The enable is taken
+    // from this register alone, because the gate sits near the clock root
+    // and rst_n arrives too late for its enable check. An edge outside the
+    // cfg phase that first samples rst_n low is therefore no cfg_clk edge,
+    // and the AXI handshakes drop only at the next one.
     logic cfg_enable;
-    logic cfg_gate_enable;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -102,12 +104,10 @@ module clock_reset #(
         end
     end
 
-    assign cfg_gate_enable = cfg_enable | cfg_rst | ~rst_n;
-
     // scan_en holds the gate open in shift mode
     clock_gate cfg_gate (
         .clk         (clk),
-        .enable      (cfg_gate_enable),
+        .enable      (cfg_enable),
         .test_enable (scan_en),
         .gated_clk   (cfg_clk)
     );

@@ -502,11 +502,33 @@ module config_regs #(
         end
     end
 
+    // ------------------------------------------------------------------------
+    // Class settings in use
+    // ------------------------------------------------------------------------
+
+    // CLASS_CFG reads back as written, but the units see a copy that is
+    // loaded only while the link is down, from reset or a restart until the
+    // wait ends. A frame is then never framed, replayed or received under
+    // two settings, and a class set written during the wait after reset
+    // applies when the link comes up.
+    logic [7:0][3:0]  class_kind_active;
+    logic [7:0][23:0] class_interval_active;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            class_kind_active     <= '0;
+            class_interval_active <= '0;
+        end else if (!link_up) begin
+            class_kind_active     <= class_kind_field;
+            class_interval_active <= class_interval_field;
+        end
+    end
+
     for (genvar class_index = 0; class_index < 8; class_index++) begin : gen_class_outputs
-        assign cfg_class_kind[2*class_index +: 2]       = class_kind_field[class_index][1:0];
-        assign cfg_class_express[class_index]           = class_kind_field[class_index][2];
-        assign cfg_class_retried[class_index]           = class_kind_field[class_index][3];
-        assign cfg_class_interval[24*class_index +: 24] = class_interval_field[class_index];
+        assign cfg_class_kind[2*class_index +: 2]       = class_kind_active[class_index][1:0];
+        assign cfg_class_express[class_index]           = class_kind_active[class_index][2];
+        assign cfg_class_retried[class_index]           = class_kind_active[class_index][3];
+        assign cfg_class_interval[24*class_index +: 24] = class_interval_active[class_index];
     end
 
     // ------------------------------------------------------------------------
@@ -556,6 +578,11 @@ module config_regs #(
     // the second core edge after the write. The cfg edge after that sees the
     // cleared value, and any value other than zero there comes from a new
     // event.
+    //
+    // watched_seen has no reset. Its flops sit beside the counters across
+    // the block, where cfg_rst cannot reach them within the core-to-cfg
+    // cycle. Reset marks every counter as just cleared instead, so the
+    // first cfg edge after reset compares against zero.
 
     // Watched counters, in IRQ_STATUS bit order without the swap bit
     localparam int WATCHED = 5;
@@ -593,18 +620,17 @@ module config_regs #(
     assign cfg_swap_arm = gate_swap && swap_done_toggle == swap_done_seen;
 
     always_ff @(posedge cfg_clk) begin
+        watched_seen <= watched_value;
         if (cfg_rst) begin
             clear_issued   <= '0;
-            clear_applied  <= '0;
+            clear_applied  <= '1;
             swap_done_seen <= 1'b0;
             irq_status     <= '0;
             irq            <= 1'b0;
-            watched_seen   <= '0;
         end else begin
             clear_issued   <= watched_write;
             clear_applied  <= clear_issued;
             swap_done_seen <= swap_done_toggle;
-            watched_seen   <= watched_value;
 
             // Events win over a write-one-to-clear in the same cycle
             if (register_write && write_word == ADDR_IRQ_STATUS) begin

@@ -309,13 +309,29 @@ module lane_buffer (
     // Checks
     // ------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+    // The pointers hold arbitrary values until a core reset has started the
+    // first handshake, so nothing is judged before one has been seen.
+    bit reset_seen;
+
+    initial begin
+        reset_seen = 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     always_ff @(posedge clk) begin
-        if (!read_hold) begin
+        if (reset_seen && !read_hold) begin
             fill_bound : assert (read_fill <= 6'd32)
                 else $error("lane buffer fill above 32");
             read_when_available : assert (!read_enable || read_available)
                 else $error("lane buffer read while empty");
         end
     end
+`endif
 
 endmodule

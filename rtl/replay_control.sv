@@ -72,11 +72,18 @@ module replay_control #(
     // a restart by the tag. An INIT with ack clear is sent only before its
     // sender has heard from this end, so it restarts a running link even
     // when the far tag happens to repeat.
+    //
+    // The tag taken after reset can repeat the one from before it, which
+    // the far end may still echo. The first INIT heard after reset is
+    // therefore never taken as an answer, and if it echoes the own tag,
+    // the tag steps by one so that the far end sees a new one and restarts.
     logic       tag_due;
+    logic       heard;
     logic [7:0] fresh_tag;
     logic       far_changed;
     logic       far_fresh;
     logic       echo_own;
+    logic       stale_echo;
     logic       restart_begin;
     logic       wait_ends;
     logic       answer_asked;
@@ -85,8 +92,9 @@ module replay_control #(
     assign far_changed   = peer_init_valid && peer_init_tag != far_tag;
     assign far_fresh     = peer_init_valid && peer_init_waiting && !peer_init_ack;
     assign echo_own      = peer_init_valid && peer_init_ack && peer_init_echo == own_tag;
+    assign stale_echo    = !link_up && !heard && echo_own;
     assign restart_begin = cfg_restart || (link_up && (far_changed || far_fresh));
-    assign wait_ends     = !link_up && !tag_due && echo_own;
+    assign wait_ends     = !link_up && !tag_due && heard && echo_own;
     assign answer_asked  = link_up && !far_changed && echo_own && peer_init_waiting;
 
     always_ff @(posedge clk) begin
@@ -96,6 +104,7 @@ module replay_control #(
             own_tag      <= '0;
             far_tag      <= '0;
             tag_due      <= 1'b1;
+            heard        <= 1'b0;
             init_answer  <= 1'b0;
             flush        <= 1'b0;
             link_restart <= 1'b0;
@@ -106,9 +115,12 @@ module replay_control #(
 
             if (tag_due || restart_begin) begin
                 own_tag <= fresh_tag;
+            end else if (stale_echo) begin
+                own_tag <= own_tag + 8'd1;
             end
             if (peer_init_valid) begin
                 far_tag <= peer_init_tag;
+                heard   <= 1'b1;
             end
 
             if (restart_begin) begin

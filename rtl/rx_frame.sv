@@ -728,11 +728,30 @@ module rx_frame #(
         .count (cnt_rx_drops)
     );
 
+    // ------------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+    // The queue count is arbitrary until the first reset
+    bit reset_seen;
+
+    initial begin
+        reset_seen = 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     always_ff @(posedge clk) begin
-        if (!rst) begin
+        if (reset_seen && !rst) begin
             queue_bound : assert (!(queue_push && queue_count == 4'(QUEUE_DEPTH)))
                 else $error("receive egress queue overflow");
         end
     end
+`endif
 
 endmodule
