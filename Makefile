@@ -27,7 +27,7 @@ all: test
 # Verification in CI
 # ----------------------------------------------------------------------------
 
-CI_CHECKS   ?= lock,design,bench
+CI_CHECKS   ?= lock,design,bench,coverage,mutants
 CI_FLOW_DIR := build/flow-ci
 
 # Everything CI runs: the function checks and the physical flow side by side.
