@@ -42,6 +42,24 @@ ci-physical:
 	$(MAKE) check-floorplan-negative FLOW_DIR=$(CI_FLOW_DIR) FLOW_THREADS=4
 	$(SIGNOFF) run $(CONFIG) --early $(CI_FLOW_DIR)/gplace.odb -j 4 --out build/signoff-early
 
+# ----------------------------------------------------------------------------
+# Sign-off from a clean checkout
+# ----------------------------------------------------------------------------
+# Every result is rebuilt from the committed files into build/flow, then the
+# project's own reports and the sign-off command run on it. A failing report
+# does not stop the others; the target fails at the end if any did.
+SIGNOFF_FLOW := build/flow
+SIGNOFF_STEPS := scan-sim scan-sim-negative reports reports-negative power-sources power-sources-negative
+
+signoff:
+	$(MAKE) flow-gds flow-picture FLOW_DIR=$(SIGNOFF_FLOW) FLOW_THREADS=$(THREADS) NUM_CLASSES=$(NUM_CLASSES)
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) $$step FLOW_DIR=$(SIGNOFF_FLOW) POWER_DB=$(SIGNOFF_FLOW)/final.odb || failed="$$failed $$step"; \
+	done; \
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET failed:$$failed"; exit 1; fi
+
 lock-bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff-bench
 

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 load_stage cts
+set ::clock_tree_built 1
 read_mode func
 set_dont_use $dont_use_cells
 
@@ -12,18 +13,34 @@ set_dont_use $dont_use_cells
 # ----------------------------------------------------------------------------
 # Signals stay on M2 to M7, clocks on M5 and M6. The M7 bands of the fabric
 # buses are obstructions in the database, so the router sees a third of M7
-# as taken without an adjustment of its own.
+# as taken without an adjustment of its own. Any overflow left after the
+# congestion iterations stops the stage.
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
 global_route -congestion_iterations 30 -congestion_report_file $flow_dir/route.congestion.rpt -verbose
 
 # ----------------------------------------------------------------------------
-# Timing on the global routes
+# Repair on the global routes
 # ----------------------------------------------------------------------------
-set ::clock_tree_built 1
-read_mode func
+# Wires are longer than the placement estimate, so setup and hold are
+# repaired again and the changed nets rerouted incrementally.
 estimate_parasitics -global_routing
 source $root_dir/flow/report.tcl
+report_stage route_before_repair
+
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -max_utilization 72
+repair_timing -hold -hold_margin 10 -max_utilization 72
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $flow_dir/route.congestion_incremental.rpt
+global_connect
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
 report_stage route
 
 save_stage route

@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk : epimac from synthesis to global routing, checks and CI
+# flow.mk : epimac from synthesis to GDS, checks and CI
 # ============================================================================
 
 FLOW_DIR      ?= build/flow
@@ -19,8 +19,11 @@ CELL_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS FF, \
     asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib \
     asap7sc7p5t_SIMPLE_$(vt)_$(corner)_nldm_211120.lib))
 MACROS    := fakeram_256x64 fakeram7_256x32 fakeram7_64x28 fakeregfile_32x46
+comma     := ,
+space     := $(subst ,, )
 
-.PHONY: flow-synth flow-floorplan flow-pdn flow-scan flow-gplace flow-place flow-cts flow-route flow-picture \
+.PHONY: flow-synth flow-floorplan flow-pdn flow-scan flow-gplace flow-place flow-cts flow-route flow-droute \
+        flow-final flow-gds flow-picture flow-latency \
         check-ir check-ir-negative check-floorplan check-floorplan-negative check-constraints \
         check-slvt check-slvt-negative ci-flow FORCE
 
@@ -112,6 +115,42 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.sum
 	$(FLOW_ENV) $(OPENROAD) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || { tail -20 $(FLOW_DIR)/route.log; exit 1; }
 	@grep "^ROUTE" $(FLOW_DIR)/route.log
 
+$(FLOW_DIR)/droute.sum: $(FLOW_DIR)/route.odb FORCE
+	$(call stamp,$(FLOW_DIR)/route.odb flow/settings.tcl flow/droute.tcl flow/report.tcl constraints/*.sdc,)
+
+$(FLOW_DIR)/droute.odb: $(FLOW_DIR)/droute.sum
+	$(FLOW_ENV) $(OPENROAD) flow/droute.tcl > $(FLOW_DIR)/droute.log 2>&1 || { tail -20 $(FLOW_DIR)/droute.log; exit 1; }
+	@grep "^DROUTE" $(FLOW_DIR)/droute.log
+
+$(FLOW_DIR)/final.sum: $(FLOW_DIR)/droute.odb FORCE
+	$(call stamp,$(FLOW_DIR)/droute.odb flow/settings.tcl flow/final.tcl flow/report.tcl constraints/*.sdc,)
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.sum
+	$(FLOW_ENV) $(OPENROAD) flow/final.tcl > $(FLOW_DIR)/final.log 2>&1 || { tail -20 $(FLOW_DIR)/final.log; exit 1; }
+	@grep "^FINAL" $(FLOW_DIR)/final.log
+
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb ;
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# The fakeram and fakeregfile macros have no layout in the kit and stay as
+# empty cells.
+GDS_LEFS  := $(subst $(space),$(comma),$(strip $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,$(MACROS),$(ASAP7)/lef/$(macro).lef)))
+GDS_CELLS := $(subst $(space),$(comma),$(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds))
+
+$(FLOW_DIR)/gds.sum: $(FLOW_DIR)/final.def FORCE
+	$(call stamp,$(FLOW_DIR)/final.def flow/gds.py,)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.sum
+	klayout -zz -r flow/gds.py -rd def=$(FLOW_DIR)/final.def -rd out=$@.tmp -rd top=epimac \
+	  -rd lyt=$(ASAP7)/KLayout/asap7.lyt -rd lefs=$(GDS_LEFS) -rd gds=$(GDS_CELLS) \
+	  -rd allow_empty='(fakeram|fakeregfile).*' > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+	mv $@.tmp $@
+	@grep "^GDS" $(FLOW_DIR)/gds.log
+
 flow-synth:     $(FLOW_DIR)/synth.v
 flow-floorplan: $(FLOW_DIR)/floorplan.odb
 flow-pdn:       $(FLOW_DIR)/pdn.odb
@@ -120,6 +159,9 @@ flow-gplace:    $(FLOW_DIR)/gplace.odb
 flow-place:     $(FLOW_DIR)/place.odb
 flow-cts:       $(FLOW_DIR)/cts.odb
 flow-route:     $(FLOW_DIR)/route.odb
+flow-droute:    $(FLOW_DIR)/droute.odb
+flow-final:     $(FLOW_DIR)/final.odb
+flow-gds:       $(FLOW_DIR)/final.gds
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -178,8 +220,6 @@ ci-flow:
 # ----------------------------------------------------------------------------
 # Layout picture
 # ----------------------------------------------------------------------------
-comma        := ,
-space        := $(subst ,, )
 PICTURE_LEFS := $(subst $(space),$(comma),$(strip $(ASAP7)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(foreach macro,$(MACROS),$(ASAP7)/lef/$(macro).lef)))
@@ -189,4 +229,20 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb
 	  -rd lefs=$(PICTURE_LEFS) -rd layers=M3.OBS,LVTN.OBS,RVTN.OBS,SLVTN.OBS -rd width=800 \
 	  > $(FLOW_DIR)/picture.log 2>&1
 
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def
+	klayout -zz -r flow/picture.py -rd def=$(FLOW_DIR)/final.def -rd out=$(abspath $@) \
+	  -rd lefs=$(PICTURE_LEFS) -rd layers=M3.OBS,M5,M6 -rd width=800 > $(FLOW_DIR)/picture.log 2>&1
+
 flow-picture: $(FLOW_DIR)/place.png
+
+# ----------------------------------------------------------------------------
+# Clock arrival, one corner a session
+# ----------------------------------------------------------------------------
+LATENCY_STAGE ?= cts
+
+flow-latency: $(FLOW_DIR)/$(LATENCY_STAGE).odb
+	for corner in slow fast; do \
+	  $(FLOW_ENV) STAGE=$(LATENCY_STAGE) CORNER=$$corner $(OPENROAD) flow/latency.tcl \
+	    > $(FLOW_DIR)/$(LATENCY_STAGE).latency_$$corner.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/$(LATENCY_STAGE).latency_$$corner.log; exit 1; }; \
+	  cat $(FLOW_DIR)/$(LATENCY_STAGE).latency_$$corner.rpt; done

@@ -4,7 +4,7 @@
 
 REPORT_DIR     ?= build/reports
 REPORT_THREADS ?= 4
-REPORT_STAGES  ?= floorplan pdn scan gplace place cts route
+REPORT_STAGES  ?= floorplan pdn scan gplace place cts route droute final
 REPORT_DB      ?= $(lastword $(foreach stage,$(REPORT_STAGES),$(wildcard $(FLOW_DIR)/$(stage).odb)))
 REPORT_SPEF    ?= $(wildcard $(basename $(REPORT_DB)).spef)
 REPORT_BENCH   ?= $(or $(BENCH_DIR),build/bench)

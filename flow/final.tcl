@@ -1,0 +1,51 @@
+# ============================================================================
+# final.tcl : fill, supply connection, final views and extracted timing
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+load_stage droute
+set ::clock_tree_built 1
+read_mode func
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Plain fillers only: the decap cells carry M1 shapes that can break spacing
+# to the wires already routed.
+set fillers {}
+foreach vt {L R SL} {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------------
+# Written ahead of the extraction, which drops the router's patches.
+save_stage final
+write_def $flow_dir/final.def
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[regexp {^(FILLER|TAPCELL)} [$master getName]]} { lappend physical_only [$master getName] }
+    }
+}
+write_verilog -remove_cells $physical_only $flow_dir/final.v
+write_sdc -no_timestamp $flow_dir/final.sdc
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+# The kit has one set of extraction rules, read for both corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_dir/final.spef
+foreach corner {slow fast} { read_spef -corner $corner $flow_dir/final.spef }
+source $root_dir/flow/report.tcl
+report_stage final
+report_clock_skew -scenes slow -digits 1 > $flow_dir/final.skew.rpt
+report_clock_latency -scenes slow -digits 1 >> $flow_dir/final.skew.rpt
+report_clock_latency -scenes fast -digits 1 >> $flow_dir/final.skew.rpt
