@@ -282,8 +282,14 @@ module tx_framer #(
     end
 
     // Only a frame of five beats or more can be parked, so shorter
-    // preemptable frames do not hold off the next one.
-    assign preempt_busy = preempt_jobs != 3'd0 || (active_valid && !active.express && active.beats >= 4'd4)
+    // preemptable frames do not hold off the next one. A frame whose last
+    // beat is read in this cycle can no longer be parked either, so the
+    // next preemptable frame may be picked a cycle sooner.
+    logic last_read;
+
+    assign last_read    = active_valid && !park && credit_ok && active_next == active.beats;
+    assign preempt_busy = preempt_jobs != 3'd0
+                          || (active_valid && !active.express && active.beats >= 4'd4 && !last_read)
                           || held_valid;
 
     always_comb begin
@@ -583,7 +589,10 @@ module tx_framer #(
 
     // Up to two control blocks may go ahead of each START, which the
     // scheduler reserved. While a preemptable frame is parked, every
-    // block needs the scheduler's room check instead. No idle block goes
+    // block needs the scheduler's room check instead, and a RESUME or
+    // express START that is ready goes ahead of them. Control blocks sent
+    // one a cycle would otherwise drain the lanes at lane rate and leave
+    // no slack for the pick of the next frame. No idle block goes
     // out inside a frame or while one is parked, and no frame starts
     // while an INIT answer is owed.
     logic       mid_frame;
@@ -604,7 +613,8 @@ module tx_framer #(
     assign line_idle     = starts_owed == 3'd0 && !mid_frame && !preempt_open;
     assign segment_start = stage_valid && (stage_tag.first || stage_tag.resume);
     assign control_slot  = link_up && !mid_frame
-                           && (preempt_open ? control_fits : (starts_owed == 3'd0 || control_budget != 2'd0));
+                           && (preempt_open ? control_fits && !(segment_start && !init_answer)
+                                            : (starts_owed == 3'd0 || control_budget != 2'd0));
 
     assign emit_control   = lanes_open && control_slot && control_kind != CONTROL_NONE;
     assign emit_beat      = lanes_open && !emit_control && stage_valid && link_up
