@@ -593,8 +593,15 @@ macros. The plan estimated 6,500 um2 of cells. The first synthesis at eight
 classes gave 12,258 um2 (a core of 244.8 x 153.1 um). At the chosen four
 classes synthesis gives 10,939 um2 at the floorplan, which with the 7,225
 um2 of macros (section 1.3) makes a core of about 34,920 um2, 236.4 x
-147.7 um. The outline is fixed at RTL freeze. The lane band takes 25 um of the height, and the two frame-store
+147.7 um. The lane band takes 25 um of the height, and the two frame-store
 groups, each 84 um high, fit in the east half above it.
+
+The RTL is frozen at commit 2df22fe. Its synthesis gives 87,597 cells and
+11,041 um2 at the floorplan, so the fixed core of 236.412 x 147.690 um
+(34,916 um2) starts at 52.3%. At exactly 52%, the 18,266 um2 of cells and
+macros give a core of 35,127 um2, 237.1 x 148.2 um at 1.6:1. After the
+freeze an RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit.
 
 8 Protocol model
 ================
