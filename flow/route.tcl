@@ -23,19 +23,21 @@ global_route -congestion_iterations 30 -congestion_report_file $flow_dir/route.c
 # Repair on the global routes
 # ----------------------------------------------------------------------------
 # Wires are longer than the placement estimate, so setup and hold are
-# repaired again and the changed nets rerouted incrementally.
+# repaired again on the global-route parasitics. The block is then routed
+# globally afresh: on the frozen RTL the incremental router stopped inside
+# repair_timing with an edge usage of 65535 (GRT-0228), and a whole global
+# route takes about a minute here.
 estimate_parasitics -global_routing
 source $root_dir/flow/report.tcl
 report_stage route_before_repair
 
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -max_utilization 72
 repair_timing -hold -hold_margin 10 -max_utilization 72
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $flow_dir/route.congestion_incremental.rpt
 global_connect
+global_route -congestion_iterations 30 -congestion_report_file $flow_dir/route.congestion_repaired.rpt -verbose
 
 # ----------------------------------------------------------------------------
 # Reports
