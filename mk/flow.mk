@@ -145,10 +145,10 @@ $(FLOW_DIR)/gds.sum: $(FLOW_DIR)/final.def FORCE
 	$(call stamp,$(FLOW_DIR)/final.def flow/gds.py,)
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.sum
-	klayout -zz -r flow/gds.py -rd def=$(FLOW_DIR)/final.def -rd out=$@.tmp -rd top=epimac \
+	klayout -zz -r flow/gds.py -rd def=$(FLOW_DIR)/final.def -rd out=$(FLOW_DIR)/final.tmp.gds -rd top=epimac \
 	  -rd lyt=$(ASAP7)/KLayout/asap7.lyt -rd lefs=$(GDS_LEFS) -rd gds=$(GDS_CELLS) \
 	  -rd allow_empty='(fakeram|fakeregfile).*' > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
-	mv $@.tmp $@
+	mv $(FLOW_DIR)/final.tmp.gds $@
 	@grep "^GDS" $(FLOW_DIR)/gds.log
 
 flow-synth:     $(FLOW_DIR)/synth.v
