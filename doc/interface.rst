@@ -303,8 +303,8 @@ frame keeps its number. For a retried class, go-back-N applies:
 * When b != n and no ACK has advanced b for ``REPLAY_TIMEOUT`` core cycles,
   the class replays from b.
 * While the link is idle, the receiver repeats ACK(e) for every retried
-  class and a CREDIT block for every class, one block every
-  ``ACK_INTERVAL`` core cycles in turn. While frames are queued, pending
+  class and a CREDIT block for every class, one round of these blocks
+  every ``ACK_INTERVAL`` core cycles. While frames are queued, pending
   ACK and NAK blocks and one CREDIT block per class every ``ACK_INTERVAL``
   cycles still go out, but never more than two control blocks ahead of
   each START, so with many classes and long frames a CREDIT block can
