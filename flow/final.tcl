@@ -22,6 +22,21 @@ global_connect
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
+# Net names
+# ----------------------------------------------------------------------------
+# Cells inserted with one name for the cell and its net (clocks_core_trunk)
+# make a netlist that Yosys refuses, since a module's cells and nets share
+# one name space. Such a net takes a suffix.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    $net rename ${name}_net
+    incr renamed
+}
+puts "FINAL renamed $renamed nets that shared a cell's name"
+
+# ----------------------------------------------------------------------------
 # Final views
 # ----------------------------------------------------------------------------
 # Written ahead of the extraction, which drops the router's patches.
