@@ -26,12 +26,18 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 # Cells inserted with one name for the cell and its net (clocks_core_trunk)
 # make a netlist that Yosys refuses, since a module's cells and nets share
-# one name space. Such a net takes a suffix.
+# one name space. An output register named after its port (tx_block0[2])
+# does the same to the parasitics: the node tx_block0[2]:8 of the port's net
+# reads as pin 8 of the register (STA-1652), and the port nets went
+# unannotated. Such a net takes a plain name with a suffix.
 set renamed 0
 foreach net [$block getNets] {
     set name [$net getName]
-    if {[$block findInst $name] eq "NULL"} continue
-    $net rename ${name}_net
+    set cell_name [string map {[ \\[ ] \\]} $name]
+    if {[$block findInst $name] eq "NULL" && [$block findInst $cell_name] eq "NULL"} continue
+    set new_name [string map {[ _ ] _ . _} $name]net
+    while {[$block findNet $new_name] ne "NULL"} { append new_name _ }
+    $net rename $new_name
     incr renamed
 }
 puts "FINAL renamed $renamed nets that shared a cell's name"
