@@ -29,3 +29,17 @@ bench: $(BENCH_DIR)/epimac_tb
 	  [ "$$last" = "BENCH PASS" ] || failed=1; \
 	done; \
 	exit $$failed
+
+# Runs kept out of the sign-off list, one line each
+BENCH_EXTRA_RUNS := init_flood
+
+.PHONY: bench-extra
+bench-extra: $(BENCH_DIR)/epimac_tb
+	@failed=0; \
+	for run in $(BENCH_EXTRA_RUNS); do \
+	  $(BENCH_DIR)/epimac_tb +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
+	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -n 1); \
+	  printf '%-14s %s\n' $$run "$$last"; \
+	  [ "$$last" = "BENCH PASS" ] || failed=1; \
+	done; \
+	exit $$failed

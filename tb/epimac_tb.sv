@@ -635,6 +635,7 @@ module epimac_tb;
   // the restart that follows.
   function automatic void design_reset_begins();
     to_partner.make_optional();
+    to_partner.forget_unstarted();
     to_design.make_optional();
     for (int c = 0; c < 8; c++) begin
       partner.pending_express[c] = 0;
@@ -835,6 +836,7 @@ module epimac_tb;
       "short_frames": run_short_frames();
       "registers":    run_registers();
       "line_errors":  run_line_errors();
+      "init_flood":   run_init_flood();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -327,6 +327,15 @@ package epimac_tb_pkg;
           expected[c][k].optional = 1;
     endfunction
 
+    // Frames queued in a block at its reset and not yet started are lost
+    // with the queue, so they may never arrive.
+    function void forget_unstarted();
+      for (int c = 0; c < 8; c++)
+        for (int k = expected[c].size() - 1; k >= 0; k--)
+          if (expected[c][k].start_cycle < 0)
+            expected[c].delete(k);
+    endfunction
+
     // Frames that were delivered and are sent again after a link restart.
     function void allow_again(tb_frame frames[$]);
       tb_frame again[$];

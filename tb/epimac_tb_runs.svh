@@ -1,5 +1,5 @@
 // ============================================================================
-// epimac_tb_runs.svh : the twelve runs of the epimac testbench
+// epimac_tb_runs.svh : the runs of the epimac testbench
 // ============================================================================
 
   // ==========================================================================
@@ -964,6 +964,22 @@
     for (int k = 0; k < 3; k++)
       expect_reg(REG_OPER_LIST + 16'(4 * k), list_b[k], "operational list after the second swap");
     gate_traffic(2500);
+
+    phase("list reads over AXI while the scheduler reads the operational list");
+    fork
+      gate_traffic(2000);
+      begin
+        longint reads_end = cycle + 2000;
+        int     k = 0;
+        while (cycle < reads_end) begin
+          if (k % 2 == 0)
+            expect_reg(REG_OPER_LIST + 16'(4 * ((k / 2) % 3)), list_b[(k / 2) % 3], "operational list while it runs");
+          else
+            expect_reg(REG_ADMIN_LIST + 16'(4 * ((k / 2) % 4)), list_a[(k / 2) % 4], "admin list while the other runs");
+          k++;
+        end
+      end
+    join
     $display("gate: %0d frames checked against their slots", partner.gate_frames_checked);
     check(partner.gate_frames_checked > 50, "too few frames checked against their slots");
     drain(20000);
@@ -1230,6 +1246,74 @@
     for (int k = 0; k < 64; k++)
       void'(send_design(retried, $urandom_range(1, 16)));
     quiet(8000);
+
+    // The far fabric holds every buffer it fills, so the design spends its
+    // far credit and then keeps the rest of the frames in its store.
+    phase("every slot of the frame store filled while the far end withholds credit");
+    begin
+      int     far_free [8];
+      int     delivered [8];
+      int     full_count;
+      longint deadline;
+      partner.hold_buffers = 1;
+      for (int c = 0; c < num_classes; c++) begin
+        far_free[c]  = signed_8(partner.credit_total[c] - partner.expected_seq[c]);
+        delivered[c] = to_partner.delivered[c];
+      end
+      for (int k = 0; k < 128 + slots_per_class; k++)
+        for (int c = 0; c < num_classes; c++)
+          if (k < far_free[c] + slots_per_class)
+            void'(send_design(c, $urandom_range(1, 16)));
+      deadline = cycle + 12000;
+      do begin
+        cycles(32);
+        full_count = 0;
+        for (int c = 0; c < num_classes; c++)
+          full_count += (to_partner.delivered[c] - delivered[c] >= far_free[c]) ? 1 : 0;
+      end while ((fabric.queued() > 0 || full_count < num_classes) && cycle < deadline);
+      cycles(200);
+      check(fabric.queued() == 0, $sformatf("%0d frame(s) still wait at fab_tx, so fewer than 64 slots were filled",
+                                            fabric.queued()));
+      for (int c = 0; c < num_classes; c++) begin
+        check(to_partner.delivered[c] - delivered[c] == far_free[c],
+              $sformatf("class %0d: %0d frames delivered for %0d far credits", c,
+                        to_partner.delivered[c] - delivered[c], far_free[c]));
+        check(fabric.tx_credits[c] == 0,
+              $sformatf("class %0d: %0d transmit slots offered with the frame store full", c, fabric.tx_credits[c]));
+      end
+    end
+
+    // One far buffer is freed at a time, so the design sends one frame and
+    // the fabric refills its slot. With a free list, each slot in turn is
+    // then the only free one.
+    phase("frame store kept at 63 to 64 frames, one frame let out at a time");
+    begin
+      int     c;
+      int     delivered;
+      longint limit;
+      for (int k = 0; k < 100; k++) begin
+        c         = k % num_classes;
+        delivered = to_partner.delivered[c];
+        void'(send_design(c, $urandom_range(1, 16)));
+        cycles(16);
+        if (!partner.release_buffer(c)) begin
+          check(0, $sformatf("round %0d: the far end holds no buffer of class %0d", k, c));
+          break;
+        end
+        limit = cycle + 800;
+        while ((to_partner.delivered[c] == delivered || fabric.queued() > 0) && cycle < limit)
+          cycles(4);
+        cycles(32);
+        if (to_partner.delivered[c] != delivered + 1 || fabric.queued() != 0 || fabric.tx_credits[c] != 0) begin
+          check(0, $sformatf("round %0d, class %0d: %0d frame(s) sent, %0d waiting at fab_tx and %0d slot(s) offered after one far buffer was freed",
+                             k, c, to_partner.delivered[c] - delivered, fabric.queued(), fabric.tx_credits[c]));
+          break;
+        end
+      end
+      partner.hold_buffers = 0;
+      quiet(8000);
+      check_credits_home();
+    end
 
     phase("249 to 256 bytes in adjacent slots, with a NAK replay each way");
     partner.lane_rate_pacing = 0;
@@ -1512,5 +1596,46 @@
     traffic(2000, 4, 4);
     drain();
     check(partner.restarts == restarts, "line errors restarted the link");
+    check_credits_home();
+  endtask
+
+  // ==========================================================================
+  // init_flood: a far end that stays waiting
+  // ==========================================================================
+
+  task automatic run_init_flood();
+    logic [31:0] status;
+    longint      flood_end;
+    int          reads = 0;
+    watchdog_cycles = 40000;
+    power_on();
+    wait_link();
+    traffic(1000, 4, 4);
+    quiet();
+
+    // The far end restarts and loses every INIT of the design, so it never
+    // sees the acknowledge and sends INIT in place of every idle block.
+    phase("far end waiting for 2,000 cycles, INIT in place of every idle block");
+    partner.hold_inits = 1;
+    partner.link_restart();
+    flood_end = cycle + 2000;
+    while (cycle < flood_end) begin
+      read_reg(REG_STATUS, status);
+      reads++;
+      if (status[4:0] != 5'h1F) begin
+        check(0, $sformatf("STATUS %08h %0d cycles into the wait: lanes must stay locked and aligned", status,
+                           2000 - (flood_end - cycle)));
+        break;
+      end
+    end
+    $display("init_flood: STATUS read %0d times, %0d INIT blocks of the design lost", reads, partner.held_inits);
+    check(partner.held_inits > 0, "no INIT from the design while the far end waited");
+    expect_counter(REG_CNT_LANE_LOSS, 0, "alignment loss while the far end waited");
+
+    phase("far end hears the design again, traffic on every class");
+    partner.hold_inits = 0;
+    wait_link();
+    traffic(1000, 4, 4);
+    drain();
     check_credits_home();
   endtask

@@ -48,6 +48,7 @@ module lane_partner
   int      idle_allowance    = 64;
   bit      check_gate        = 0;
   bit      record_blocks     = 0;
+  bit      hold_buffers      = 0;
 
   frame_scoreboard scoreboard;
   frame_scoreboard sent_scoreboard;
@@ -1159,6 +1160,18 @@ module lane_partner
       open_suspended = 0;
   endfunction
 
+  // One held receive buffer of class c freed, oldest first.
+  function automatic bit release_buffer(int c);
+    foreach (free_class[k])
+      if (free_class[k] == c) begin
+        free_class.delete(k);
+        free_at.delete(k);
+        credit_frames(c, 1);
+        return 1;
+      end
+    return 0;
+  endfunction
+
   function automatic void receive_credit(logic [63:0] payload);
     int c     = int'(payload[10:8]);
     int total = int'(payload[19:12]);
@@ -1474,7 +1487,8 @@ module lane_partner
       end
 
       // receive buffers freed
-      while (free_at.size() > 0 && free_at[0] <= cycle) begin
+      // the far fabric keeps its buffers while hold_buffers is set
+      while (!hold_buffers && free_at.size() > 0 && free_at[0] <= cycle) begin
         void'(free_at.pop_front());
         credit_frames(free_class.pop_front(), 1);
       end
