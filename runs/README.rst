@@ -23,4 +23,7 @@ second_placement            clock trees  -146.5    -4.7       -123.0    --      
 placement_four_classes      placement    +0.1      0.0        -10.3     --         --    --
 final_placement             placement    -4.1      -0.011     -11.2     --         --    19,775
 placement_outline           placement    -17.9     -0.273     -10.7     --         --    19,762
+balanced_clock_trees        clock trees  +0.5      0.0        +5.5      --         --    20,354
+first_routed_block          global route -1.3      -0.0013    +10.0     0          --    20,396
+first_routed_block          final (SS)   +2.2      0.0        -0.7 (FF) 0          0     20,396
 =========================== ============ ========= ========== ========= ========== ===== ==========
