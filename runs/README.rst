@@ -26,4 +26,8 @@ placement_outline           placement    -17.9     -0.273     -10.7     --      
 balanced_clock_trees        clock trees  +0.5      0.0        +5.5      --         --    20,354
 first_routed_block          global route -1.3      -0.0013    +10.0     0          --    20,396
 first_routed_block          final (SS)   +2.2      0.0        -0.7 (FF) 0          0     20,396
+frozen_rtl_routed           placement    -20.6     -1.11      -11.0     --         --    19,834
+frozen_rtl_routed           clock trees  -13.4     -0.095     +7.8      --         --    20,431
+frozen_rtl_routed           global route -15.3     -0.105     +4.0      0          --    20,490
+frozen_rtl_routed           final (SS)   -14.6     -0.054     +1.8      0          0     20,490
 =========================== ============ ========= ========== ========= ========== ===== ==========
