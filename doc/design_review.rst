@@ -107,13 +107,21 @@ DR-12  At line rate 16-beat frames take about 1,403   moderate  ``cycles_per_kbe
 DR-13  The macros alone draw 41 mW (1.56 W/mm2), 3.4  serious   Sources spread over a 16 um pad at each bump   grid analysis at the floorplan with
        W/mm2 over the frame store. Point feeds at a             site, the frame store split into two groups    macro currents alone, under 1.6%;
        50 um bump pitch give about 3.6% on average              with logic between them, and straps sized from ``signoff run --only power,ir`` on
-       and 5.7% over the store, against 3%.                     a power density map.                           the routed database
+       and 5.7% over the store, against 3%.                     a power density map.                           the routed database. On the frozen
+                                                                                                               RTL (runs/frozen_rtl_routed) the
+                                                                                                               floorplan check gives 0.67% and the
+                                                                                                               routed one 3.19% (VDD) and 3.44%
+                                                                                                               (VSS) at the lane buffers: open
 
 DR-14  A divider flop and its own tree put            serious   ``cfg_clk`` is the output of an ICG on the     insertion report after the first
        ``cfg_clk`` insertion at 630 to 690 ps at SS.            core tree, open every second cycle (``-edges   tree at SS (``cfg_clk`` 420 ps,
        Clocking it from the root mux gives 385 to 445           {1 2 5}``), so its insertion is the core's     ``core_clk`` 350 ps); hold at FF on
        ps and puts the cfg registers 85 to 145 ps               plus one gate.                                 core-to-cfg paths in
-       after the core registers.                                                                               ``signoff run --only timing``
+       after the core registers.                                                                               ``signoff run --only timing``. On
+                                                                                                               the frozen RTL's final database
+                                                                                                               (runs/frozen_rtl_routed): cfg_clk
+                                                                                                               294.1 ps, core_clk 340.1 ps at SS,
+                                                                                                               hold at FF clean in the whole run
 
 R-1    A reset at one end leaves the ends with        serious   A lane reset alone keeps the receive sequence  ``bench test=reset_lane``;
        different sequence numbers. After                        and credit state (section 5). ``rst_n`` starts ``bench test=reset_core``;
