@@ -39,12 +39,14 @@ its commit.
 | Same at FF | -- | core_clk 243.0 ps (skew 57.5), cfg_clk 196.4 ps (16.2) | as above | as above |
 | scan_clk skew in shift mode | 80 ps | 365.2 ps at SS, 272.9 ps at FF (miss: lane trees are shorter than the core tree) | as above | as above |
 | Gray pointer buses: bit arrival / spread, SS | 600 / 150 ps | 474.9 / 26.3 ps (FF 291.3 / 20.7 ps) | `make report-gray` on the final database | 2df22fe RTL, flow 2d22a1f |
+| Scan shift of all 16 chains | every chain | SCAN PASS, 13,433 flops | `make scan-sim` on the final database | 2df22fe RTL, flow 2d22a1f |
+| SLVT share / utilization of the placed core | 35% / 65% | 8.1% / 58.7% | `make check-slvt`, `make report-utilization` | as above |
+| Static IR drop per rail, workload activity | 3% | VDD 3.19%, VSS 3.44% (miss, at the lane buffers); 0.663% with macro currents alone at the floorplan | whole `signoff run` on the frozen RTL; `make check-ir` | as above |
 | Receive latency | 18 core cycles | 14 | bench `test=latency` | 2df22fe |
 | Throughput, cycles_per_kbeat | 1,320 | 1,115 | bench `test=workload` | 2df22fe, bench 6e026de |
 | Bench runs | 12 of 12 BENCH PASS | 12 of 12 | `signoff run --only lock,design,bench` and the whole run | 2df22fe, bench 6e026de |
 | Coverage (lines, branches) | 90% | 98.8%, 97.2% | `signoff run --only coverage` | 2df22fe, bench 6e026de |
 | Mutants, all modules / control | 85% / 70% | 22 of 30 (73%, miss) / 14 of 20 (70%) | `signoff run --only mutants` | 2df22fe, bench 6e026de |
-| Static IR drop per rail | 3% | 0.663% with macro currents alone at the floorplan (limit there 1.6%) | `make check-ir` in the CI flow | 35bb560 |
 | Cells (planned about 50,000) | 150,000 (size check) | 87,597 at NUM_CLASSES = 4 | release synthesis | 2df22fe |
 
 ## Closed and open
