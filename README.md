@@ -71,8 +71,13 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 
+- The whole `signoff run` on the frozen RTL finished every check but `rtl`
+  (the proof of the final netlist against the RTL), which was still running
+  after more than an hour when this state was recorded.
 - Setup misses by 14.6 ps after routing; the ECO stage on the routed
   database is not written.
+- The static drop with the workload's activity is 3.19% (VDD) and 3.44%
+  (VSS) at the lane buffers, against 3% (DR-13).
 - Shift mode: the lane trees are 260 ps shorter than the core tree under
   `scan_clk`, so shift-mode hold misses on inputs and synchronizer first
   stages that `scan_en` does not select and on the lane chains' `scan_out`
