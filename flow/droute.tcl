@@ -3,7 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
-load_stage route
+load_stage hold
 set ::clock_tree_built 1
 read_mode func
 
@@ -12,7 +12,7 @@ read_mode func
 # ----------------------------------------------------------------------------
 # The router follows the global guides. Pins are reached on M1 from M2, and
 # the supply straps on M8 and M9 are left alone.
-if {![grt::have_routes]} { error "route.odb holds no global routes" }
+if {![grt::have_routes]} { error "hold.odb holds no global routes" }
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
 detailed_route -output_drc $flow_dir/droute.drc.rpt \
     -drc_report_iter_step 5 -verbose 1

@@ -12,7 +12,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 load_stage droute
 set ::clock_tree_built 1
-read_mode func
 set block [ord::get_db_block]
 
 set setup_target 5.0
@@ -30,6 +29,10 @@ if {[info exists ::env(ECO_SPEF)]} {
     set spef $flow_dir/eco.spef
     write_spef $spef
 }
+# The port budgets refer to a register at the clock's mean arrival, chosen
+# when the constraints are read, so the parasitics are read on both sides.
+foreach corner {slow fast} { read_spef -corner $corner $spef }
+read_mode func
 foreach corner {slow fast} { read_spef -corner $corner $spef }
 
 proc worst_slack {kind corner} {

@@ -83,6 +83,9 @@ write_sdc -no_timestamp $flow_dir/final.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $flow_dir/final.spef
+# The port budgets' reference registers are chosen again on the extraction.
+foreach corner {slow fast} { read_spef -corner $corner $flow_dir/final.spef }
+read_mode func
 foreach corner {slow fast} { read_spef -corner $corner $flow_dir/final.spef }
 source $root_dir/flow/report.tcl
 report_stage final

@@ -1,26 +1,27 @@
 # ============================================================================
-# hold.tcl : shift-mode hold ECO with delay buffers on the routed block
+# hold.tcl : shift-mode hold repair on the globally routed block
 # ============================================================================
 # In shift mode every register runs on scan_clk through four lane trees and
 # the core tree, so the synchronizer first stages between them, and the
 # registers behind inputs held at the scan clock's mean arrival, miss hold
 # that no functional repair sees. Each such endpoint gets buffers on its own
 # load pin until it holds with a margin at both corners, within the setup
-# budget that hold_budget.tcl wrote for the functional mode. New buffers are
-# legalized with every other cell locked, and only their nets are routed again.
+# budget that hold_budget.tcl wrote for the functional mode. This runs before
+# detailed routing: as an ECO on the routed block, the router lost the pin
+# access of other cells near the new buffers in every attempt
+# (runs/hold_eco_attempt).
 
 source [file join [file dirname [info script]] settings.tcl]
-load_stage droute
+load_stage route
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # The port budgets refer to a register at the clock's mean arrival, which is
-# chosen when the constraints are read, so the parasitics come first and are
-# read again after the constraints.
-foreach corner {slow fast} { read_spef -corner $corner $flow_dir/hold.spef }
+# chosen when the constraints are read, so the wire estimate comes first and
+# is made again after the constraints.
+estimate_parasitics -global_routing
 read_mode shift
-foreach corner {slow fast} { read_spef -corner $corner $flow_dir/hold.spef }
 
 # The cfg registers hang behind an ICG whose test enable the shift mode ties
 # high, and OpenSTA passes no edge through such a gate. With both corners
@@ -31,9 +32,11 @@ foreach corner {slow fast} { read_spef -corner $corner $flow_dir/hold.spef }
 # through the gate, which is what the generated clock describes.
 unset_case_analysis [get_ports scan_en]
 delete_generated_clock [get_clocks scan_cfg_clk]
+estimate_parasitics -global_routing
 
-set hold_margin   8.0
-set setup_keep    8.0
+# The margins cover the step from wire estimates to extraction.
+set hold_margin   12.0
+set setup_keep    15.0
 set delay_cell    BUFx2_ASAP7_75t_R
 set max_buffers   12
 
@@ -87,9 +90,9 @@ note [format "endpoints under %.1f ps at SS or FF: %d" $hold_margin [dict size $
 # ----------------------------------------------------------------------------
 # The added delay at SS is read off the endpoint's hold slack there, and a
 # buffer is added only while the functional setup slack keeps its reserve.
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
-set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
-global_route -start_incremental
+# insert_buffer legalizes each new buffer on the detailed placer's grid,
+# which only a placement command sets up (it crashed without one).
+detailed_placement
 
 set buffers {}
 set short   {}
@@ -109,7 +112,7 @@ foreach name [dict keys $endpoints] {
         set added [expr {$slow - $start_slow}]
         if {$count >= $max_buffers} { lappend short $name; break }
         if {$added + max($step, 1.0) > $allowed} { lappend capped $name; break }
-        set buffer_name "hold_eco_[llength $buffers]_"
+        set buffer_name "hold_buffer_[llength $buffers]_"
         insert_buffer -buffer_cell $delay_cell -load_pins $pin \
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
             -buffer_name $buffer_name -net_name $buffer_name
@@ -125,16 +128,16 @@ foreach name $capped { note "setup budget reached: $name" }
 foreach name $short  { note "buffer limit reached: $name" }
 
 # ----------------------------------------------------------------------------
-# Legalization and routing
+# Legalization and global routing
 # ----------------------------------------------------------------------------
+# Only the new buffers move. Each keeps a site free on both sides, so that
+# it takes no pin access from the cells beside it.
 set new_insts {}
 foreach inst [$block getInsts] {
-    if {[string match hold_eco_* [$inst getName]]} { lappend new_insts $inst; continue }
+    if {[string match hold_buffer_* [$inst getName]]} { lappend new_insts $inst; continue }
     set status([$inst getName]) [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
 }
-# Each new buffer keeps a site free on both sides, so that it takes no pin
-# access from the routed cells beside it.
 set_placement_padding -masters $delay_cell -left 1 -right 1
 detailed_placement
 set_placement_padding -masters $delay_cell -left 0 -right 0
@@ -142,56 +145,14 @@ foreach inst [$block getInsts] {
     if {[info exists status([$inst getName])]} { $inst setPlacementStatus $status([$inst getName]) }
 }
 check_placement -verbose
-
-set touched [dict create]
-foreach inst $new_insts {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        dict set touched [$net getName] $net
-    }
-}
-
-# On this block the router lost the access points of pins beside none of the
-# new buffers (DRT-1231), so those cells' nets are routed again as well.
-set lost_access {framer.context_crc\\[0\\]\\[20\\] store.buffer_entry\\[1\\]\\[136\\]}
-foreach name $lost_access {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { error "hold ECO: no cell $name" }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        dict set touched [$net getName] $net
-    }
-}
-
-foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-note [format "nets routed again: %d" [dict size $touched]]
 global_connect
-global_route -end_incremental
 
-if {[catch {detailed_route -output_drc $flow_dir/hold.drc.rpt -drc_report_iter_step 5 -verbose 1} message]} {
-    write_db $flow_dir/hold_failed.odb
-    error "the hold ECO's routing stopped: $message"
-}
-
-set violations 0
-if {[file exists $flow_dir/hold.drc.rpt]} {
-    set drc [open $flow_dir/hold.drc.rpt]
-    foreach line [split [read $drc] "\n"] {
-        if {[string match "*violation type:*" $line]} { incr violations }
-    }
-    close $drc
-}
-note [format "router violations %d" $violations]
-if {![design_is_routed] || $violations > 0} {
-    write_db $flow_dir/hold_failed.odb
-    error "the hold ECO's routing left $violations violations or unrouted nets"
-}
-
-note [format "after, on the earlier extraction: shift hold SS %.1f ps, FF %.1f ps" [worst_hold slow] [worst_hold fast]]
+# The block is routed globally afresh, as after the repairs of the route
+# stage; any overflow left stops the stage.
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
+set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
+global_route -congestion_iterations 30 -congestion_report_file $flow_dir/hold.congestion.rpt -verbose
+estimate_parasitics -global_routing
+note [format "after: shift hold SS %.1f ps, FF %.1f ps" [worst_hold slow] [worst_hold fast]]
 close $report
 save_stage hold

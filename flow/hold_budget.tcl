@@ -1,27 +1,21 @@
 # ============================================================================
-# hold_budget.tcl : extracted parasitics and setup budgets for the hold ECO
+# hold_budget.tcl : functional setup budgets for the shift-mode hold repair
 # ============================================================================
-# The hold ECO works in shift mode, which cannot see how much delay a
-# functional path can take. This first session extracts the routed block and
-# writes the functional setup slack at SS of every endpoint within 300 ps of
-# missing, as the delay budget of the second session.
+# The hold repair works in shift mode, which cannot see how much delay a
+# functional path can take. This first session times the globally routed
+# block in func mode and writes the setup slack at SS of every endpoint
+# within 300 ps of missing, as the delay budget of the second session.
 
 source [file join [file dirname [info script]] settings.tcl]
-load_stage droute
+load_stage route
 set ::clock_tree_built 1
 
-# ----------------------------------------------------------------------------
-# Extraction
-# ----------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_dir/hold.spef
-
 # The port budgets refer to a register at the clock's mean arrival, chosen
-# when the constraints are read, so the parasitics are read on both sides.
-foreach corner {slow fast} { read_spef -corner $corner $flow_dir/hold.spef }
+# when the constraints are read, so the wire estimate comes first and is made
+# again after the constraints.
+estimate_parasitics -global_routing
 read_mode func
-foreach corner {slow fast} { read_spef -corner $corner $flow_dir/hold.spef }
+estimate_parasitics -global_routing
 
 # ----------------------------------------------------------------------------
 # Setup budgets

@@ -27,6 +27,12 @@ global_route -congestion_iterations 30 -congestion_report_file $flow_dir/route.c
 # globally afresh: on the frozen RTL the incremental router stopped inside
 # repair_timing with an edge usage of 65535 (GRT-0228), and a whole global
 # route takes about a minute here.
+# The port budgets refer to a register at the clock's mean arrival, which is
+# chosen when the constraints are read, so they are read again on the wire
+# estimate (the functional hold misses of 5 ps at FF on scan_in[11] came
+# from a reference chosen without wires).
+estimate_parasitics -global_routing
+read_mode func
 estimate_parasitics -global_routing
 source $root_dir/flow/report.tcl
 report_stage route_before_repair

@@ -47,6 +47,12 @@ read_slang -D SYNTHESIS --top epimac -G NUM_CLASSES=$num_classes \
     --ignore-assertions {*}$rtl_files
 hierarchy -check -top epimac
 
+# Register arrays become flops word by word before synthesis can widen them,
+# so each flop keeps its array element's name.
+yosys proc
+memory_collect
+memory_map
+
 # ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------

@@ -115,24 +115,22 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.sum
 	$(FLOW_ENV) $(OPENROAD) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || { tail -20 $(FLOW_DIR)/route.log; exit 1; }
 	@grep "^ROUTE" $(FLOW_DIR)/route.log
 
-$(FLOW_DIR)/droute.sum: $(FLOW_DIR)/route.odb FORCE
-	$(call stamp,$(FLOW_DIR)/route.odb flow/settings.tcl flow/droute.tcl flow/report.tcl constraints/*.sdc,)
-
-$(FLOW_DIR)/droute.odb: $(FLOW_DIR)/droute.sum
-	$(FLOW_ENV) $(OPENROAD) flow/droute.tcl > $(FLOW_DIR)/droute.log 2>&1 || { tail -20 $(FLOW_DIR)/droute.log; exit 1; }
-	@grep "^DROUTE" $(FLOW_DIR)/droute.log
-
-# The shift-mode hold ECO adds delay buffers on the routed block and routes
-# their nets, within functional setup budgets that a first session writes.
-# It is not yet in the chain to GDS: its routing stopped on DRT-1231
-# (runs/hold_eco_attempt).
-$(FLOW_DIR)/hold.sum: $(FLOW_DIR)/droute.odb FORCE
-	$(call stamp,$(FLOW_DIR)/droute.odb flow/settings.tcl flow/hold_budget.tcl flow/hold.tcl constraints/*.sdc,)
+# Shift-mode hold is repaired on the global routes, within functional setup
+# budgets that a first session writes, before detailed routing.
+$(FLOW_DIR)/hold.sum: $(FLOW_DIR)/route.odb FORCE
+	$(call stamp,$(FLOW_DIR)/route.odb flow/settings.tcl flow/hold_budget.tcl flow/hold.tcl constraints/*.sdc,)
 
 $(FLOW_DIR)/hold.odb: $(FLOW_DIR)/hold.sum
 	$(FLOW_ENV) $(OPENROAD) flow/hold_budget.tcl > $(FLOW_DIR)/hold_budget.log 2>&1 || { tail -20 $(FLOW_DIR)/hold_budget.log; exit 1; }
 	$(FLOW_ENV) $(OPENROAD) flow/hold.tcl > $(FLOW_DIR)/hold.log 2>&1 || { tail -20 $(FLOW_DIR)/hold.log; exit 1; }
 	@grep "^HOLD [a-z]" $(FLOW_DIR)/hold.log | grep -v "reached:"
+
+$(FLOW_DIR)/droute.sum: $(FLOW_DIR)/hold.odb FORCE
+	$(call stamp,$(FLOW_DIR)/hold.odb flow/settings.tcl flow/droute.tcl flow/report.tcl constraints/*.sdc,)
+
+$(FLOW_DIR)/droute.odb: $(FLOW_DIR)/droute.sum
+	$(FLOW_ENV) $(OPENROAD) flow/droute.tcl > $(FLOW_DIR)/droute.log 2>&1 || { tail -20 $(FLOW_DIR)/droute.log; exit 1; }
+	@grep "^DROUTE" $(FLOW_DIR)/droute.log
 
 # The ECO stage writes a list of threshold-voltage swaps, which the final
 # stage applies to the routed database.
