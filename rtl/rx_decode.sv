@@ -94,6 +94,8 @@ module rx_decode (
     logic [1:0]  traffic;
     logic [31:0] share_low [2];
     logic [31:0] share_high[2];
+    logic        init_repeat;
+    logic [1:0]  event_kept;
 
     for (genvar block = 0; block < 2; block++) begin : gen_block
         logic [65:0] line;
@@ -182,6 +184,15 @@ module rx_decode (
         end
     end
 
+    // A waiting far end sends INIT in place of every idle block, 1.5 a cycle
+    // against a queue that drains one. Two equal INITs of one read are taken
+    // as one, so such a flood never holds the lane reads. Equal blocks pass
+    // or fail the CRC-8 check alike, so the compare runs beside it.
+    assign init_repeat   = half_block[65:0] == half_block[131:66] && half_header_error[0] == half_header_error[1]
+                        && half_block[75:68] == TYPE_INIT;
+    assign event_kept[0] = event_in[0];
+    assign event_kept[1] = event_in[1] && !init_repeat;
+
     // ------------------------------------------------------------------------
     // Decode register
     // ------------------------------------------------------------------------
@@ -220,7 +231,7 @@ module rx_decode (
             header_errors    <= half_valid ? 2'(header_error[0]) + 2'(header_error[1]) : 2'd0;
             control_errors   <= half_valid ? 2'(control_error[0]) + 2'(control_error[1]) : 2'd0;
             for (int block = 0; block < 2; block++) begin
-                decoded_event[block] <= half_valid && event_in[block];
+                decoded_event[block] <= half_valid && event_kept[block];
                 if (half_valid) begin
                     decoded_kind[block]       <= kind[block];
                     decoded_payload[block]    <= payload[block];
@@ -284,6 +295,7 @@ module rx_decode (
     logic [1:0][31:0] end_crc;
     logic [1:0][3:0] end_empty;
     logic [1:0]      frame_bad;
+    logic [1:0][3:0] frame_beats;
 
     logic            active_next;
     logic            active_express_next;
@@ -298,6 +310,7 @@ module rx_decode (
     logic [1:0][31:0] end_crc_next;
     logic [1:0][3:0] end_empty_next;
     logic [1:0]      frame_bad_next;
+    logic [1:0][3:0] frame_beats_next;
     slot_t           slot_next;
     logic [31:0]     start_advanced [2];
 
@@ -315,7 +328,10 @@ module rx_decode (
 
     // A frame that the line can no longer complete is closed, and the close
     // bit of its context goes out with the slot. A close follows any beat
-    // of the same slot.
+    // of the same slot. A 16th beat without END closes its frame, because
+    // a lost END and a lost START run two frames together. At most one beat
+    // that is not a frame's last is packed per read, so the registered beat
+    // count serves that check.
     always_comb begin
         logic        emit;
         logic        last;
@@ -340,6 +356,7 @@ module rx_decode (
         end_crc_next        = end_crc;
         end_empty_next      = end_empty;
         frame_bad_next      = frame_bad;
+        frame_beats_next    = frame_beats;
         slot_next           = '0;
 
         for (int block = 0; block < 2; block++) begin
@@ -400,6 +417,7 @@ module rx_decode (
                     end_crc_next[target]        = '0;
                     end_empty_next[target]      = '0;
                     frame_bad_next[target]      = 1'b0;
+                    frame_beats_next[target]    = '0;
                 end
 
                 // An odd block count before END spoils the frame
@@ -474,9 +492,14 @@ module rx_decode (
                 emitted.close           = slot_next.close;
                 sop_pending_next[target] = 1'b0;
                 slot_next                = emitted;
+                frame_beats_next[target] = frame_beats_next[target] + 4'd1;
                 if (last) begin
                     frame_open_next[target] = 1'b0;
                     active_next             = 1'b0;
+                end else if (&frame_beats[target]) begin
+                    frame_open_next[target] = 1'b0;
+                    active_next             = 1'b0;
+                    slot_next.close[target] = 1'b1;
                 end
             end
         end
@@ -505,6 +528,7 @@ module rx_decode (
             end_crc        <= '0;
             end_empty      <= '0;
             frame_bad      <= '0;
+            frame_beats    <= '0;
         end else if (decoded_valid) begin
             active         <= active_next;
             active_express <= active_express_next;
@@ -519,6 +543,7 @@ module rx_decode (
             end_crc        <= end_crc_next;
             end_empty      <= end_empty_next;
             frame_bad      <= frame_bad_next;
+            frame_beats    <= frame_beats_next;
         end
     end
 
