@@ -469,9 +469,9 @@ module tx_framer #(
     logic [7:0]  nak_wanted;
     logic [7:0]  ack_wanted;
     logic [15:0] repeat_timer;
-    logic        repeat_due;
-    logic [3:0]  repeat_entry;
-    logic        repeat_entry_valid;
+    logic [7:0]  repeat_due;
+    logic [7:0]  repeat_wanted;
+    logic        line_idle;
 
     // The choice of control block is made one cycle ahead and held in a
     // register. A block emitted now is masked out of the next choice, and
@@ -495,7 +495,6 @@ module tx_framer #(
     logic          emit_control;
     logic [7:0]    ack_emitting;
     logic [7:0]    credit_emitting;
-    logic          repeat_emitting;
     logic          init_emitting;
     logic [15:0]   credit_timer;
     logic [7:0]    credit_due;
@@ -506,7 +505,6 @@ module tx_framer #(
             ack_emitting[c]    = emit_control && control_kind == CONTROL_ACK && control_class == 3'(c);
             credit_emitting[c] = emit_control && control_kind == CONTROL_CREDIT && control_class == 3'(c);
         end
-        repeat_emitting = emit_control && control_repeat;
         init_emitting   = emit_control && control_kind == CONTROL_INIT;
     end
 
@@ -521,11 +519,8 @@ module tx_framer #(
             credit_pending[c] = (credit_changed[c] || credit_due[c]) && !credit_sent_pulse[c] && !credit_emitting[c];
             nak_wanted[c]     = implemented && rx_nak_pending[c] && !ack_masked;
             ack_wanted[c]     = implemented && rx_ack_pending[c] && !ack_masked;
-        end
-        if (repeat_entry[3]) begin
-            repeat_entry_valid = 32'(repeat_entry[2:0]) < NUM_CLASSES;
-        end else begin
-            repeat_entry_valid = 32'(repeat_entry[2:0]) < NUM_CLASSES && cfg_class_retried[repeat_entry[2:0]];
+            repeat_wanted[c]  = implemented && repeat_due[c] && line_idle
+                                && !(control_kind == CONTROL_ACK && control_class == 3'(c));
         end
     end
 
@@ -558,14 +553,14 @@ module tx_framer #(
                     choice_class = 3'(c);
                 end
             end
-        end else if (repeat_due && repeat_entry_valid && !repeat_emitting) begin
-            if (repeat_entry[3]) begin
-                choice_kind = CONTROL_CREDIT;
-            end else begin
-                choice_kind = CONTROL_ACK;
-            end
-            choice_class  = repeat_entry[2:0];
+        end else if (repeat_wanted != '0) begin
+            choice_kind   = CONTROL_ACK;
             choice_repeat = 1'b1;
+            for (int c = 0; c < 8; c++) begin
+                if (repeat_wanted[c]) begin
+                    choice_class = 3'(c);
+                end
+            end
         end
     end
 
@@ -600,7 +595,6 @@ module tx_framer #(
     logic [1:0] control_budget;
     logic [2:0] starts_owed;
     logic [1:0] lane_pointer;
-    logic       line_idle;
     logic       lanes_open;
     logic       lanes_low;
     logic       control_slot;
@@ -814,8 +808,7 @@ module tx_framer #(
             ack_recent        <= '0;
             credit_dirty      <= 8'((1 << NUM_CLASSES) - 1);
             repeat_timer      <= '0;
-            repeat_due        <= 1'b0;
-            repeat_entry      <= '0;
+            repeat_due        <= '0;
             credit_timer      <= '0;
             credit_due        <= '0;
             for (int c = 0; c < 8; c++) begin
@@ -834,12 +827,14 @@ module tx_framer #(
                                         && control_class == 3'(c);
             end
 
+            // A repeated ACK leaves the receive side's requests standing, so
+            // a NAK raised while it goes out is still sent.
             for (int c = 0; c < 8; c++) begin
                 logic sent_ack;
                 logic sent_credit;
                 sent_ack    = emit_control && control_kind == CONTROL_ACK && control_class == 3'(c);
                 sent_credit = emit_control && control_kind == CONTROL_CREDIT && control_class == 3'(c);
-                ack_sent[c] <= c < NUM_CLASSES && sent_ack;
+                ack_sent[c] <= c < NUM_CLASSES && sent_ack && !control_repeat;
                 if (c >= NUM_CLASSES) begin
                     credit_dirty[c] <= 1'b0;
                     credit_sent[c]  <= '0;
@@ -852,22 +847,19 @@ module tx_framer #(
             end
             ack_recent        <= ack_sent;
 
-            // Repeats while the line is idle
-            if (emit_control && control_repeat) begin
-                repeat_due   <= 1'b0;
-                repeat_entry <= repeat_entry + 4'd1;
-            end else if (repeat_due && !repeat_entry_valid) begin
-                repeat_entry <= repeat_entry + 4'd1;
-            end
+            // Repeated ACKs while idle. CREDIT blocks come from the interval
+            // below on an idle line too, so they are left out of the round.
             if (!link_up) begin
                 repeat_timer <= '0;
-            end else if (line_idle && !repeat_due) begin
-                if (repeat_timer + 16'd1 >= cfg_ack_interval) begin
-                    repeat_timer <= '0;
-                    repeat_due   <= 1'b1;
-                end else begin
+                repeat_due   <= '0;
+            end else if (line_idle && repeat_timer + 16'd1 >= cfg_ack_interval) begin
+                repeat_timer <= '0;
+                repeat_due   <= cfg_class_retried & 8'((1 << NUM_CLASSES) - 1);
+            end else begin
+                if (line_idle) begin
                     repeat_timer <= repeat_timer + 16'd1;
                 end
+                repeat_due <= repeat_due & ~(ack_emitting & {8{!control_nak}});
             end
 
             // One CREDIT of every class per interval, busy or idle
