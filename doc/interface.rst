@@ -280,7 +280,11 @@ in these cases:
   open (that frame);
 * a data block or END arrives with no frame current, which means that a
   RESUME was lost (the suspended frame). Blocks up to the next START are
-  then discarded.
+  then discarded;
+* a data block completes the 16th beat of a frame whose END has not
+  arrived, which happens when a lost END and a lost START run two frames
+  together (that frame, closed with that beat). Blocks up to the next START
+  are then discarded.
 
 2.5 Sequence numbers, acknowledgment and replay
 -----------------------------------------------

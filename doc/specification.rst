@@ -286,6 +286,12 @@ a group leaves one cycle after the first)                   4.0
 Total, against a limit of 18                                15.1
 =========================================================== ========
 
+The decoder hands at most one control event a cycle to the link logic and
+stops the lane reads while more than four are queued. Two equal INIT blocks
+of one read count as one event, so a far end that waits for a restart,
+which sends INIT in place of every idle block (about 1.5 a cycle), gives at
+most 0.76 events a cycle, so the queue does not build up.
+
 Frames are forwarded cut-through. END precedes the last beat and carries the
 frame CRC and the last beat's empty count, so the CRC verdict and the beat's
 length are known before its data arrives. The last beat therefore leaves as
