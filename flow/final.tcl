@@ -11,20 +11,23 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # ECO swaps
 # ----------------------------------------------------------------------------
-# The threshold-voltage swaps of the ECO stage keep each cell's outline and
-# pins, so they change no placement and no wire.
-set swap_file [open $flow_dir/eco.swaps]
+# The threshold-voltage swaps of the ECO stage, for timing and for the
+# lanes' scan clock balance, keep each cell's outline and pins, so they
+# change no placement and no wire.
 set applied 0
-foreach line [split [read $swap_file] "\n"] {
-    if {$line eq "" || [string index $line 0] eq "#"} continue
-    lassign $line name from to
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { error "ECO swap names $name, which is not in the routed database" }
-    if {[[$inst getMaster] getName] ne $from} { error "ECO swap of $name expects $from, finds [[$inst getMaster] getName]" }
-    $inst swapMaster [[ord::get_db] findMaster $to]
-    incr applied
+foreach list {eco.swaps scan_balance.swaps} {
+    set swap_file [open $flow_dir/$list]
+    foreach line [split [read $swap_file] "\n"] {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        lassign $line name from to
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "$list names $name, which is not in the routed database" }
+        if {[[$inst getMaster] getName] ne $from} { error "$list: $name expects $from, finds [[$inst getMaster] getName]" }
+        $inst swapMaster [[ord::get_db] findMaster $to]
+        incr applied
+    }
+    close $swap_file
 }
-close $swap_file
 puts "FINAL applied $applied ECO swaps"
 
 # ----------------------------------------------------------------------------

@@ -132,17 +132,23 @@ $(FLOW_DIR)/droute.odb: $(FLOW_DIR)/droute.sum
 	$(FLOW_ENV) $(OPENROAD) flow/droute.tcl > $(FLOW_DIR)/droute.log 2>&1 || { tail -20 $(FLOW_DIR)/droute.log; exit 1; }
 	@grep "^DROUTE" $(FLOW_DIR)/droute.log
 
-# The ECO stage writes a list of threshold-voltage swaps, which the final
+# The ECO stage writes lists of threshold-voltage swaps, for timing and for
+# the lanes' scan clock balance (one session a corner), which the final
 # stage applies to the routed database.
 $(FLOW_DIR)/eco.sum: $(FLOW_DIR)/droute.odb FORCE
-	$(call stamp,$(FLOW_DIR)/droute.odb flow/settings.tcl flow/eco.tcl constraints/*.sdc,)
+	$(call stamp,$(FLOW_DIR)/droute.odb flow/settings.tcl flow/eco.tcl flow/scan_balance.tcl constraints/*.sdc,)
 
 $(FLOW_DIR)/eco.swaps: $(FLOW_DIR)/eco.sum
 	$(FLOW_ENV) $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || { tail -20 $(FLOW_DIR)/eco.log; exit 1; }
 	@grep "^ECO" $(FLOW_DIR)/eco.log
+	for corner in slow fast; do \
+	  $(FLOW_ENV) SCAN_BALANCE_CORNER=$$corner $(OPENROAD) flow/scan_balance.tcl > $(FLOW_DIR)/scan_balance_$$corner.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/scan_balance_$$corner.log; exit 1; }; \
+	done
+	@grep "^SCAN_BALANCE" $(FLOW_DIR)/scan_balance_fast.log
 
 $(FLOW_DIR)/final.sum: $(FLOW_DIR)/droute.odb $(FLOW_DIR)/eco.swaps FORCE
-	$(call stamp,$(FLOW_DIR)/droute.odb $(FLOW_DIR)/eco.swaps flow/settings.tcl flow/final.tcl flow/report.tcl constraints/*.sdc,)
+	$(call stamp,$(FLOW_DIR)/droute.odb $(FLOW_DIR)/eco.swaps $(FLOW_DIR)/scan_balance.swaps flow/settings.tcl flow/final.tcl flow/report.tcl constraints/*.sdc,)
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.sum
 	$(FLOW_ENV) $(OPENROAD) flow/final.tcl > $(FLOW_DIR)/final.log 2>&1 || { tail -20 $(FLOW_DIR)/final.log; exit 1; }

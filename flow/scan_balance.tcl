@@ -1,0 +1,177 @@
+# ============================================================================
+# scan_balance.tcl : lane scan-clock balance by Vt swaps when routed
+# ============================================================================
+# The clock tree stage balances each lane's scan_clk arrival against the
+# core registers on placement estimates, which read the long core tree
+# about 60 ps slower than extraction and the short lane trees about right.
+# On the routed block the lanes then came 12 to 84 ps late at SS, and
+# scan_clk skew reached 119 ps against 80. The lane paths (RVT balance
+# chain, short tree) also speed up more from SS to FF than the core tree,
+# so a lane that is late at SS can be early at FF.
+#
+# The balance buffers carry scan_clk alone. Swapping the first k of a
+# lane's chain to SLVT keeps each cell's outline and pins, so no wire
+# changes (LVT gives half a step). One session a corner (SCAN_BALANCE_CORNER, slow then fast) times
+# the extracted block in shift mode, as the clock report does, for every k
+# of every lane; the fast session then takes for each lane the k that gives
+# the smallest skew over both corners and writes the swaps, which the final
+# stage applies with the ECO swaps.
+
+source [file join [file dirname [info script]] settings.tcl]
+set corner $::env(SCAN_BALANCE_CORNER)
+set ::clock_tree_built 1
+read_db $flow_dir/droute.odb
+source $platform/liberty_suppressions.tcl
+suppress_message STA 1111
+foreach lib $lib_files($corner) { read_liberty $lib }
+set_parasitics_model
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Lane registers
+# ----------------------------------------------------------------------------
+# The port clocks alone sort the registers, before the constraints are read.
+create_clock -name core_clk -period 969.697 [get_ports core_clk]
+foreach lane {0 1 2 3} {
+    create_clock -name rx_clk$lane -period 1241.212 [get_ports rx_clk$lane]
+}
+set_case_analysis 0 [get_ports {test_mode scan_en scan_clk}]
+set lane_of [dict create]
+foreach lane {0 1 2 3} {
+    foreach pin [all_registers -clock rx_clk$lane -clock_pins -edge_triggered] {
+        dict set lane_of [get_full_name $pin] $lane
+    }
+}
+foreach clock [all_clocks] { delete_clock $clock }
+unset_case_analysis [get_ports {test_mode scan_en scan_clk}]
+
+# ----------------------------------------------------------------------------
+# Shift mode, extracted
+# ----------------------------------------------------------------------------
+# The port budgets' reference registers are chosen when the constraints are
+# read, so the parasitics are read on both sides. The clock gate's test
+# enable is set free, as in the clock report, so that the cfg registers see
+# their edge.
+read_spef $flow_dir/eco.spef
+read_sdc $root_dir/constraints/epimac_shift.sdc
+read_spef $flow_dir/eco.spef
+unset_case_analysis [get_ports scan_en]
+
+# Every flop clock pin and every macro clock pin, as in the clock report
+set sinks [dict create]
+foreach pin [all_registers -clock_pins] { dict set sinks [get_full_name $pin] $pin }
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        if {[get_property $pin is_clock]} { dict set sinks [get_full_name $pin] $pin }
+    }
+}
+set groups [dict create core {} 0 {} 1 {} 2 {} 3 {}]
+dict for {name pin} $sinks {
+    if {[dict exists $lane_of $name]} {
+        dict lappend groups [dict get $lane_of $name] $pin
+    } elseif {[regexp {^gen_rx_lane\[(\d)\]\..*/wclk$} $name -> lane]} {
+        dict lappend groups $lane $pin
+    } else {
+        dict lappend groups core $pin
+    }
+}
+
+proc arrival_range {pins} {
+    set low  1e30
+    set high -1e30
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival < -1e20 || $arrival > 1e20} continue
+        set low  [expr {min($low, $arrival)}]
+        set high [expr {max($high, $arrival)}]
+    }
+    if {$high < $low} { error "no scan_clk arrival on [llength $pins] clock pins" }
+    return [list $low $high]
+}
+
+# ----------------------------------------------------------------------------
+# Arrivals for every number of swaps
+# ----------------------------------------------------------------------------
+set table [open $flow_dir/scan_balance_$corner.tmp w]
+puts $table "# lane swaps earliest latest (ps, $corner, shift mode; core as lane 'core')"
+puts $table "core 0 [arrival_range [dict get $groups core]]"
+set chains [dict create]
+foreach lane {0 1 2 3} {
+    set chain {}
+    foreach inst [$block getInsts] {
+        if {[regexp "^clocks_scan_balance_${lane}_(\\d+)_" [$inst getName] -> number]} { lappend chain [list $number $inst] }
+    }
+    if {![llength $chain]} { error "lane $lane has no scan balance buffers" }
+    set chain [lsort -integer -index 0 $chain]
+    dict set chains $lane $chain
+    puts $table "$lane 0 [arrival_range [dict get $groups $lane]]"
+    set count 0
+    foreach entry $chain {
+        set inst [lindex $entry 1]
+        if {![regexp {^(.*)_ASAP7_75t_R$} [[$inst getMaster] getName] -> base]} { error "[$inst getName] is not an RVT buffer" }
+        # Half a step: this buffer in LVT after count buffers in SLVT
+        $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+        puts $table "$lane $count.5 [arrival_range [dict get $groups $lane]]"
+        $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+        incr count
+        puts $table "$lane $count [arrival_range [dict get $groups $lane]]"
+    }
+}
+close $table
+file rename -force $flow_dir/scan_balance_$corner.tmp $flow_dir/scan_balance_$corner.txt
+if {$corner ne "fast"} { exit }
+
+# ----------------------------------------------------------------------------
+# Choice
+# ----------------------------------------------------------------------------
+# Each lane takes the number of swaps that gives the smallest wider skew of
+# the two corners over the core registers and that lane.
+foreach side {slow fast} {
+    set file [open $flow_dir/scan_balance_$side.txt]
+    foreach line [split [read $file] "\n"] {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        lassign $line lane count low high
+        set range($side,$lane,$count) [list $low $high]
+    }
+    close $file
+}
+proc span {side lane count} {
+    global range
+    lassign $range($side,core,0) core_low core_high
+    lassign $range($side,$lane,$count) low high
+    return [expr {max($core_high, $high) - min($core_low, $low)}]
+}
+set report [open $flow_dir/scan_balance.rpt w]
+set swaps {}
+foreach lane {0 1 2 3} {
+    set chain [dict get $chains $lane]
+    set best 0
+    set best_span 1e30
+    foreach count [lsort -real [lmap key [array names range slow,$lane,*] {lindex [split $key ,] 2}]] {
+        set wider [expr {max([span slow $lane $count], [span fast $lane $count])}]
+        if {$wider < $best_span - 0.5} { set best $count; set best_span $wider }
+    }
+    set whole [expr {int($best)}]
+    set index 0
+    foreach entry $chain {
+        set inst [lindex $entry 1]
+        regexp {^(.*)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> base
+        if {$index < $whole} {
+            dict set swaps [$inst getName] [list ${base}_ASAP7_75t_R ${base}_ASAP7_75t_SL]
+        } elseif {$index == $whole && $best != $whole} {
+            dict set swaps [$inst getName] [list ${base}_ASAP7_75t_R ${base}_ASAP7_75t_L]
+        }
+        incr index
+    }
+    puts $report [format "lane %d: skew with the core SS %.1f, FF %.1f ps unswapped; SS %.1f, FF %.1f ps with %s of %d buffers in SLVT (.5: the next in LVT)" \
+        $lane [span slow $lane 0] [span fast $lane 0] [span slow $lane $best] [span fast $lane $best] $best [llength $chain]]
+}
+close $report
+foreach line [split [string trim [exec cat $flow_dir/scan_balance.rpt]] "\n"] { puts "SCAN_BALANCE $line" }
+
+set file [open $flow_dir/scan_balance.swaps.tmp w]
+puts $file "# instance from to (written by flow/scan_balance.tcl)"
+dict for {name change} $swaps { puts $file "[list $name] [lindex $change 0] [lindex $change 1]" }
+close $file
+file rename -force $flow_dir/scan_balance.swaps.tmp $flow_dir/scan_balance.swaps
