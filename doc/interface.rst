@@ -409,20 +409,72 @@ either list returns the entry as last written or swapped.
 
 In every core cycle the scheduler picks at most one frame to start or
 resume. A class is eligible when it has a frame queued or due for replay,
-its gate is open, the frame (or remainder) with its START, END, worst-case
-marker and fragment overhead ends at the pins before the slot ends (the
-earlier of the slot end and ``CHANGE_TIME``), it has credit (new frames
-only), its shaper allows it (sporadic classes), and the link is up. The
-highest eligible class number wins. An express class preempts a
-preemptable frame in flight only if the preemptable frame's remainder,
-with its RESUME overhead, still ends before its own slot ends after the
-express frame. The same check applies to every express frame and control
-block sent while a frame is suspended, so a suspended frame can always
-resume within its slot.
+its gate is open, the frame fits the room left in the slot (below), it has
+credit (new frames only), its shaper allows it (sporadic classes), and the
+link is up. The highest eligible class number wins. A RESUME is picked
+without a room check. An express class preempts a preemptable frame in
+flight only if the preemptable frame's remainder, with its RESUME overhead,
+still ends before its own slot ends after the express frame. The same check
+applies to every express frame and control block sent while a frame is
+suspended, so a suspended frame can always resume within its slot.
 
-A block takes 0.64 ns of line time (four lanes at 25.78125 Gb/s). The time
-at the pins is ``time_value`` plus the fixed transmit latency plus the
-blocks already committed to the lane FIFOs.
+Room and check size are counted in blocks of 0.64 ns, the line time of one
+block over four lanes. A frame of N beats may start by a pick in core cycle
+P only if its check size K is at most the room
+
+.. code-block:: text
+
+   R(P) = S(E - t) - 40 - F - B
+   S(d) = d + floor(d / 2) + floor(d / 16)       d in whole ns, 0 to 16383
+
+where d below 0 counts as 0 and d above 16383 as 16383. A room of 64 or
+more passes every frame. The terms are listed in the following table.
+
+====== ========================================================================
+Term   Value
+====== ========================================================================
+t      ``time_value[63:16]`` (whole ns, the fraction dropped) presented in
+       cycle P - 9, or the last value presented with ``time_valid`` high
+       before it
+E      End in ns of the slot that holds the time value of cycle P - 12 or,
+       while ``GATE_CTRL.swap`` is set, ``CHANGE_TIME`` when it is earlier
+       (always before the first swap)
+40     Fixed allowance from the pick to the pins
+F      Lane term. For each lane, the blocks in its FIFO (0 to 6) plus 1 if
+       ``tx_block<i>`` holds a block other than a marker that has not been
+       taken, in cycle P - 4, summed over the four lanes (0 to 28). Idle
+       blocks count like any other.
+B      START, data and END blocks of the frames picked in cycles up to P - 2,
+       less those of their blocks that the framer had passed to the lanes by
+       the end of cycle P - 3 (never below 0). It is 0 on an idle line.
+K      2N + 9 for a frame whose last beat has two blocks (empty bytes below 8),
+       2N + 8 when it has one. This is the START, 2N - 2 data blocks, END,
+       the last beat and a reserve of seven blocks (four marker blocks, one
+       RESUME and two control blocks ahead of the START). It is 41 at most.
+====== ========================================================================
+
+In the cycle after a pick the room is taken as R - 42, so that a second
+frame is picked in consecutive cycles only from a room of 42 blocks more.
+An express frame is checked against R - 1 while a preemptable frame of
+four or more beats is in flight or suspended. With ``GATE_CTRL.enable``
+clear, or before the first swap with no swap armed, the room is unlimited.
+
+The framer passes the START of a frame picked in cycle P to its lane (the
+next in round-robin order) in cycle P + 7 at the earliest, later when a
+control block goes first or a lane FIFO holds more than four blocks. The
+START leaves on ``tx_block<i>`` once the blocks ahead of it in that lane
+have been taken. On an idle line the framer sends a group of idle blocks
+whenever a lane FIFO falls below three entries.
+
+As an example, take a gate list of one 100 ns entry that opens every class,
+a lane term F = 16, and a 4-beat frame with a full last beat (K = 17)
+queued alone. It needs S(E - t) >= 40 + 16 + 17 = 73, which holds for
+E - t = 48 ns (S = 75) and fails for 47 ns (S = 72). The last cycle P in
+which it can be picked is therefore the last whose time value of cycle
+P - 9 lies 48 ns or more before the slot end. The same frame with a last
+beat of one block (K = 16) is still picked at 47 ns. A frame that misses
+its slot is picked in the next slot that opens its gate, no earlier than 12
+cycles after the cycle in which the time value reaches the slot start.
 
 3.3 Classes
 -----------

@@ -304,13 +304,47 @@ would have taken 17.7 cycles, or 20.4 with a marker group between them.
 
 The transmit pick must finish in one cycle, because a late decision overruns
 the slot, so it works on registered inputs only. These are the gate mask,
-the shaper, credit and window states, the size of each class's head frame
-and the room left in the slot, both counted in block times of 0.64 ns. A
-head frame's size is its START, END and data blocks plus a reserve for
-markers, a RESUME and the control blocks that may go ahead of its START. The
-room is the time to the earlier of the slot end and the change time, less
-the fixed latency from commit to the pins, the blocks committed but not yet
-sent and the lane FIFO backlog, so it is referred to the pins.
+the shaper, credit and window states, the check size of each class's head
+frame and the room left in the slot. The rule at the ports is given in the
+Epimedium-MAC interface specification, section 3.2. The room is built in a
+pipeline of registers that ends in the pick cycle P, as listed in the
+following table.
+
+========= ==================================================================
+Cycle     Register content
+========= ==================================================================
+P - 8     ``time_value[63:16]`` of cycle P - 9
+P - 7     Time in ns, and E, the slot end or change time, from the slot
+          state of cycle P - 8, which follows the time of cycle P - 12
+P - 6     E less the time, in two 24-bit halves
+P - 5     The remainder d, held to 0 to 16383 ns
+P - 4     d + floor(d / 2) and floor(d / 16)
+P - 3     Their sum less the 40-block allowance (window), or open
+P - 2     Window less the lane term F, the sum of the four lane fill
+          counts of cycle P - 3 (FIFO entries and the output register of
+          cycle P - 4)
+P - 1     Less the backlog B, the blocks committed by picks up to P - 3 and
+          not yet passed to the lanes in cycle P - 3
+P         Less the blocks committed by the pick of cycle P - 2, in three
+          variants (plain, less one RESUME, less 42 blocks)
+========= ==================================================================
+
+The scaling by 25/16 is rounded down in each term, so it never adds room,
+while the dropped fraction of the time value can add up to 1.6 blocks. A
+pick commits its START, data and END blocks. Its check size adds a reserve
+of four marker blocks, one RESUME and two control blocks that may go ahead
+of its START. The pick of cycle P - 1 is not yet in the room, and the
+largest check size is 41 blocks, so a pick in the cycle after another is
+judged against the room less 42.
+
+The allowance of 40 blocks (26.4 cycles) stands for the time from the
+sample of ``time_value`` to the START entering its lane FIFO, 17 cycles
+(25.8 blocks) on an idle line, and for the blocks that reach the lanes after
+the lane sample but ahead of the START, which neither F nor B holds: the
+framer's output register, the blocks passed in cycles P - 5 to P - 3 and an
+idle group sent while the frame is read. The lane term counts idle blocks
+too, although they also drain during those 17 cycles, so on an idle line
+the check is conservative.
 
 The framer reads the chosen frame's beats from the store and computes the
 CRC-32 as they pass, so a replay sends the same value. Fragments are cut
@@ -411,9 +445,13 @@ T_fixed     Fixed latency of the transmit pipeline, the delay of a lone
 ``AM_INTERVAL`` is at least 64, so a frame meets at most one marker group.
 A frame is picked only if it ends at the pins before its slot does, so the
 pick windows of class c are [t_k, t_k + len_k - G_c - L] for every slot k
-whose mask opens c. Up to two control blocks may go ahead of every START,
-so every frame counts as D_k + C on the line, the blocking frame and the
-frame of class c included. The blocking and the interferers follow from
+whose mask opens c. The room check of section 3.2 also takes off the lane
+term F and works on a time value nine cycles (8.7 ns) old, so the window
+closes (F - 13.6) x 0.64 ns earlier than this, which is later for F below
+14 blocks. A new slot reaches the room 12 cycles after the time value
+reaches its start, so the window opens 11.6 ns after t_k. Up to two
+control blocks may go ahead of every START, so every frame counts as
+D_k + C on the line, the blocking frame and the frame of class c included. The blocking and the interferers follow from
 the pick and the preemption rules:
 
 * An express class c is blocked by the largest frame of any preemptable
