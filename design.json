@@ -35,7 +35,7 @@
     {"port": "rx_clk1", "period_ns": 1.241212, "target_ns": 1.241212},
     {"port": "rx_clk2", "period_ns": 1.241212, "target_ns": 1.241212},
     {"port": "rx_clk3", "period_ns": 1.241212, "target_ns": 1.241212},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 4.0}
+    {"port": "scan_clk", "period_ns": 4.0, "target_ns": 4.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "more_resets": [

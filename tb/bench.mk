@@ -11,35 +11,83 @@ BENCH_SOURCES := tb/epimac_tb_pkg.sv tb/lane_gearbox.sv tb/lane_partner.sv tb/fa
 BENCH_RUNS    := workload latency reset_core reset_lane replay gate preempt skew backpressure \
                  short_frames registers line_errors
 
+# Runs kept out of the sign-off list
+BENCH_EXTRA_RUNS := init_flood idle_repeats scan_stopped
+
+# The model is compiled at -O1 in three jobs, except the files of more than
+# 4 MB, which hold the runs as one coroutine and are compiled without
+# optimization. At -O1 that one file alone takes over half an hour. The
+# precompiled headers are made again at -O1 for the other files, and the
+# large objects are touched so that make keeps them.
+BENCH_JOBS   ?= 3
+BENCH_VFLAGS := --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Itb \
+                --x-initial unique --x-assign unique --output-groups $(BENCH_JOBS) \
+                --output-split-cfuncs 1000 --prefix Vepimac_tb
+BENCH_MAKE   := $(MAKE) -s -C $(BENCH_DIR)/obj -f Vepimac_tb.mk -j $(BENCH_JOBS) OBJCACHE=
+
 $(BENCH_DIR)/epimac_tb: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) tb/epimac_tb_runs.svh
 	@mkdir -p $(BENCH_DIR)
-	verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style -Itb \
-	  --Mdir $(BENCH_DIR)/obj --top-module epimac_tb -o ../epimac_tb \
+	@rm -rf $(BENCH_DIR)/obj
+	verilator $(BENCH_VFLAGS) --Mdir $(BENCH_DIR)/obj --top-module epimac_tb -o ../epimac_tb \
 	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -n 40 $(BENCH_DIR)/build.log; exit 1)
+	large=$$(cd $(BENCH_DIR)/obj && find . -name '*.cpp' -size +4M -printf '%f\n' | sed 's/cpp$$/o/'); \
+	( [ -z "$$large" ] || $(BENCH_MAKE) OPT_FAST=-O0 $$large ) >> $(BENCH_DIR)/build.log 2>&1 \
+	  && rm -f $(BENCH_DIR)/obj/*.gch \
+	  && $(BENCH_MAKE) OPT_FAST=-O1 OPT_GLOBAL=-O1 Vepimac_tb__pch.h.fast.gch Vepimac_tb__pch.h.slow.gch \
+	     >> $(BENCH_DIR)/build.log 2>&1 \
+	  && (cd $(BENCH_DIR)/obj && touch $$large) \
+	  && $(BENCH_MAKE) OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $(BENCH_DIR)/build.log 2>&1 \
+	  || (tail -n 40 $(BENCH_DIR)/build.log; exit 1)
 
-# One line per run; the target fails when any run does.
-.PHONY: bench
+# ----------------------------------------------------------------------------
+# One line per run, failing when any run fails
+# ----------------------------------------------------------------------------
+
+define bench_loop
+	@failed=0; \
+	for run in $(1); do \
+	  $(BENCH_DIR)/epimac_tb +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
+	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -n 1); \
+	  printf '%-14s %s\n' $$run "$$last"; \
+	  [ "$$last" = "BENCH PASS" ] || failed=1; \
+	done; \
+	exit $$failed
+endef
+
+.PHONY: bench bench-extra
 bench: $(BENCH_DIR)/epimac_tb
-	@failed=0; \
-	for run in $(BENCH_RUNS); do \
-	  $(BENCH_DIR)/epimac_tb +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
-	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -n 1); \
-	  printf '%-14s %s\n' $$run "$$last"; \
-	  [ "$$last" = "BENCH PASS" ] || failed=1; \
-	done; \
-	exit $$failed
+	$(call bench_loop,$(BENCH_RUNS))
 
-# Runs kept out of the sign-off list, one line each
-BENCH_EXTRA_RUNS := init_flood idle_repeats
-
-.PHONY: bench-extra
 bench-extra: $(BENCH_DIR)/epimac_tb
-	@failed=0; \
-	for run in $(BENCH_EXTRA_RUNS); do \
-	  $(BENCH_DIR)/epimac_tb +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
-	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -n 1); \
-	  printf '%-14s %s\n' $$run "$$last"; \
-	  [ "$$last" = "BENCH PASS" ] || failed=1; \
+	$(call bench_loop,$(BENCH_EXTRA_RUNS))
+
+# ----------------------------------------------------------------------------
+# Seed sweep
+# ----------------------------------------------------------------------------
+
+# Each run once per Verilator seed 1 to SEEDS, a line for each failing run
+# and seed. A run passes only when its last line is BENCH PASS and it
+# printed no BENCH FAIL.
+SEEDS ?= 40
+RUNS  ?= $(BENCH_RUNS) $(BENCH_EXTRA_RUNS)
+
+.PHONY: bench-seeds
+bench-seeds: $(BENCH_DIR)/epimac_tb
+	@mkdir -p $(BENCH_DIR)/seeds
+	@passed=0; total=0; \
+	for run in $(RUNS); do \
+	  for seed in $$(seq 1 $(SEEDS)); do \
+	    log=$(BENCH_DIR)/seeds/$$run.$$seed.log; \
+	    $(BENCH_DIR)/epimac_tb +verilator+seed+$$seed +test=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    last=$$(grep -v '^- ' $$log | tail -n 1); \
+	    total=$$((total + 1)); \
+	    if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	      passed=$$((passed + 1)); \
+	    else \
+	      printf '%-14s seed %-3s %s\n' $$run $$seed "$$(grep -m 1 'BENCH FAIL' $$log || echo "$${last:-no output}")"; \
+	    fi; \
+	  done; \
 	done; \
-	exit $$failed
+	echo "BENCH SEEDS passed $$passed of $$total"; \
+	[ $$passed -eq $$total ]

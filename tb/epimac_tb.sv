@@ -63,11 +63,19 @@ module epimac_tb;
   // Clocks, reset, time
   // ==========================================================================
 
-  localparam real RX_PERIOD_NS = 1.241212;
+  localparam real RX_PERIOD_NS   = 1.241212;
+  localparam real SCAN_PERIOD_NS = 4.0;
 
-  logic        core_clk = 0;
+  logic        core_clk;
+  logic        functional_clk = 0;
+  logic        scan_clk = 0;
   logic [3:0]  rx_clk   = '0;
   bit   [3:0]  rx_clk_run = 4'b1111;
+  bit   [3:0]  rx_clk_stop_level = '0;
+  bit          scan_clock_run = 0;
+  bit          scan_clock_on = 0;
+  logic        test_mode = 0;
+  logic [3:0]  word_clk;
   logic        rst_n    = 0;
   logic [3:0]  rx_rst_n = '0;
   logic [63:0] time_value = '0;
@@ -77,14 +85,25 @@ module epimac_tb;
   longint      release_cycle = 0;
   logic [63:0] time_origin = 64'h0000_0100_0000_0000;
 
+  // functional_clock_hold stops functional_clk at its next edge, and the edges
+  // that follow keep the period from the moment it is released.
+  bit      functional_clock_hold = 0;
+  realtime functional_clock_shift = 0;
+
   initial begin : core_clock
-    longint edges;
+    longint  edges;
+    realtime held_at;
     edges = 0;
     #0.2;
     forever begin
       edges++;
-      #(0.2 + edges * period_ns / 2.0 - $realtime);
-      core_clk = ~core_clk;
+      #(0.2 + functional_clock_shift + edges * period_ns / 2.0 - $realtime);
+      if (functional_clock_hold) begin
+        held_at = $realtime;
+        wait (!functional_clock_hold);
+        functional_clock_shift += $realtime - held_at;
+      end
+      functional_clk = ~functional_clk;
     end
   end
 
@@ -109,10 +128,32 @@ module epimac_tb;
         if (rx_clk_run[i])
           rx_clk[i] = ~rx_clk[i];
         else
-          rx_clk[i] = 0;
+          rx_clk[i] = rx_clk_stop_level[i];
       end
     end
   end
+
+  // scan_clk starts low and stops only after a falling edge, so every
+  // pulse it gives is whole.
+  initial begin : scan_clock
+    forever begin
+      wait (scan_clock_run);
+      scan_clock_on = 1;
+      while (scan_clock_run) begin
+        #(SCAN_PERIOD_NS / 2.0);
+        scan_clk = 1;
+        #(SCAN_PERIOD_NS / 2.0);
+        scan_clk = 0;
+      end
+      scan_clock_on = 0;
+    end
+  end
+
+  // The models follow the design's clock roots. test_mode changes only
+  // while every clock is low (see enter_test_mode), so neither the design
+  // nor the models see a glitch.
+  assign core_clk = test_mode ? scan_clk : functional_clk;
+  assign word_clk = test_mode ? {4{scan_clk}} : rx_clk;
 
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
@@ -169,7 +210,7 @@ module epimac_tb;
   logic         axi_rready;
 
   epimac dut (
-    .core_clk      (core_clk),
+    .core_clk      (functional_clk),
     .rx_clk0       (rx_clk[0]),
     .rx_clk1       (rx_clk[1]),
     .rx_clk2       (rx_clk[2]),
@@ -181,9 +222,9 @@ module epimac_tb;
     .rx_rst_n3     (rx_rst_n[3]),
     .cfg_phase     (cfg_phase),
     .irq           (irq),
-    .scan_clk      (1'b0),
+    .scan_clk      (scan_clk),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (16'h0000),
     .scan_out      (scan_out),
     .rx_data0      (rx_data[0]),
@@ -276,16 +317,16 @@ module epimac_tb;
 
   lane_gearbox gear0 (.core_clk(core_clk), .block(gear_block[0]), .block_tag(gear_tag[0]),
                       .block_valid(gear_valid[0]), .block_ready(gear_ready[0]),
-                      .rx_clk(rx_clk[0]), .rx_data(rx_data[0]));
+                      .rx_clk(word_clk[0]), .rx_data(rx_data[0]));
   lane_gearbox gear1 (.core_clk(core_clk), .block(gear_block[1]), .block_tag(gear_tag[1]),
                       .block_valid(gear_valid[1]), .block_ready(gear_ready[1]),
-                      .rx_clk(rx_clk[1]), .rx_data(rx_data[1]));
+                      .rx_clk(word_clk[1]), .rx_data(rx_data[1]));
   lane_gearbox gear2 (.core_clk(core_clk), .block(gear_block[2]), .block_tag(gear_tag[2]),
                       .block_valid(gear_valid[2]), .block_ready(gear_ready[2]),
-                      .rx_clk(rx_clk[2]), .rx_data(rx_data[2]));
+                      .rx_clk(word_clk[2]), .rx_data(rx_data[2]));
   lane_gearbox gear3 (.core_clk(core_clk), .block(gear_block[3]), .block_tag(gear_tag[3]),
                       .block_valid(gear_valid[3]), .block_ready(gear_ready[3]),
-                      .rx_clk(rx_clk[3]), .rx_data(rx_data[3]));
+                      .rx_clk(word_clk[3]), .rx_data(rx_data[3]));
 
   fabric_model fabric (
     .core_clk      (core_clk),
@@ -435,6 +476,18 @@ module epimac_tb;
   task automatic cycles(int count);
     repeat (count) @(posedge core_clk);
   endtask
+
+  function automatic bit gearboxes_stocked();
+    return gear0.queue.size() >= 3 && gear1.queue.size() >= 3 && gear2.queue.size() >= 3
+           && gear3.queue.size() >= 3;
+  endfunction
+
+  function automatic void gearbox_empty_blocks(output int count [4]);
+    count[0] = gear0.empty_blocks;
+    count[1] = gear1.empty_blocks;
+    count[2] = gear2.empty_blocks;
+    count[3] = gear3.empty_blocks;
+  endfunction
 
   task automatic axi_write(logic [15:0] address, logic [31:0] data, logic [3:0] strobe,
                            output logic [1:0] response);
@@ -838,6 +891,7 @@ module epimac_tb;
       "line_errors":  run_line_errors();
       "init_flood":   run_init_flood();
       "idle_repeats": run_idle_repeats();
+      "scan_stopped": run_scan_stopped();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

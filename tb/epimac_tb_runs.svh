@@ -589,7 +589,8 @@
   endtask
 
   // ==========================================================================
-  // reset_lane: each rx_rst_n alone, a preempted frame, a stopped rx_clk3
+  // reset_lane: each rx_rst_n alone, a preempted frame, a stopped rx_clk3,
+  // lanes on scan_clk
   // ==========================================================================
 
   task automatic pulse_lane_reset(int lane);
@@ -700,6 +701,10 @@
     set_classes();
     partner.lane_rate_pacing = 0;
     traffic(1500, 4, 4);
+
+    phase("test_mode with scan_clk running, rx_clk2 stopped high");
+    scan_clock_lanes();
+    traffic(1000, 4, 4);
     drain();
     check_credits_home();
   endtask
@@ -1781,21 +1786,30 @@
   endtask
 
   // ==========================================================================
-  // idle_repeats: ACK(e) of each retried class once per ACK_INTERVAL
+  // idle_repeats: ACK(e) and CREDIT blocks once per ACK_INTERVAL
   // ==========================================================================
 
   // Interface section 2.5: while the link is idle, one round of ACK(e) for
   // every retried class and a CREDIT block for every class goes out every
   // ACK_INTERVAL core cycles. A few cycles are allowed for the blocks of a
-  // round and the lanes.
+  // round and the lanes. A CREDIT block that carries a changed total goes
+  // out at once, so the spacing of a class's CREDIT blocks is judged only
+  // between blocks of an unchanged total.
+  localparam int ROUND_CYCLES = 16;
+
   task automatic run_idle_repeats();
-    int watched = 0;
+    int     watched = 0;
+    longint watch_start;
+    longint watch_cycles;
+    int     least;
     watchdog_cycles = 40000;
     power_on();
     wait_link();
     quiet();
 
-    phase("idle link: ACK(e) of every retried class once every ACK_INTERVAL");
+    phase("idle link: ACK(e) of every retried class and CREDIT of every class once every ACK_INTERVAL");
+    partner.watch_credits(1);
+    watch_start = cycle;
     for (int c = 0; c < num_classes; c++) begin
       real mean_spacing;
       if (!class_retried[c])
@@ -1812,9 +1826,166 @@
       watched++;
     end
     partner.watch_acks(-1);
+    partner.credit_watch = 0;
     check(watched > 0, "no retried class to watch");
+
+    watch_cycles = cycle - watch_start;
+    least        = int'(watch_cycles / ack_interval) - 4;
+    for (int c = 0; c < num_classes; c++) begin
+      $display("class %0d: CREDIT blocks %0d times %0d to %0d cycles apart, %0d with a changed total, ACK_INTERVAL %0d",
+               c, partner.credit_watch_count[c], partner.credit_watch_min[c], partner.credit_watch_max[c],
+               partner.credit_watch_changes[c], ack_interval);
+      check(partner.credit_watch_count[c] >= least
+            && partner.credit_watch_min[c] >= ack_interval - ROUND_CYCLES
+            && partner.credit_watch_max[c] <= ack_interval + ROUND_CYCLES,
+            $sformatf("class %0d: CREDIT blocks %0d times %0d to %0d cycles apart in %0d idle cycles, ACK_INTERVAL %0d (interface 2.5)",
+                      c, partner.credit_watch_count[c], partner.credit_watch_min[c], partner.credit_watch_max[c],
+                      watch_cycles, ack_interval));
+    end
     traffic(1000, 4, 4);
     drain();
     check_credits_home();
   endtask
 
+  // ==========================================================================
+  // Test mode: scan_clk at every clock root
+  // ==========================================================================
+
+  // Every clock is brought low before test_mode changes: scan_clk after its
+  // last falling edge, the functional core clock held, and the rx clocks
+  // stopped at their next edge.
+  task automatic stop_clocks_low();
+    scan_clock_run = 0;
+    wait (!scan_clock_on);
+    @(negedge functional_clk);
+    functional_clock_hold = 1;
+    rx_clk_stop_level     = '0;
+    rx_clk_run            = '0;
+    #(RX_PERIOD_NS);
+  endtask
+
+  // core_clk and the rx clocks run on in test mode, where the design must
+  // ignore them.
+  task automatic enter_test_mode(bit run_scan_clock);
+    bit [3:0] running = rx_clk_run;
+    stop_clocks_low();
+    test_mode             = 1;
+    scan_clock_run        = run_scan_clock;
+    rx_clk_run            = running;
+    functional_clock_hold = 0;
+  endtask
+
+  task automatic leave_test_mode();
+    stop_clocks_low();
+    test_mode             = 0;
+    rx_clk_run            = 4'b1111;
+    functional_clock_hold = 0;
+  endtask
+
+  // Interface section 1.1: test_mode puts scan_clk on every clock root.
+  // rx_clk2 is held high while core_clk and the other rx clocks run on, so a
+  // root left on its functional clock stalls or runs at the wrong rate. A
+  // PMA word lasts one scan_clk cycle here, so 64 blocks take 132 cycles and
+  // lane 2 must read unlocked for 100 cycles after its reset ends.
+  task automatic scan_clock_lanes();
+    longint      released;
+    logic [31:0] status;
+    int          reads;
+    quiet();
+    enter_test_mode(1);
+    rx_clk_stop_level[2] = 1;
+    rx_clk_run[2]        = 0;
+    cycles(400);
+    wait_status(32'h3F, 32'h3F, 10, "lanes on scan_clk with rx_clk2 stopped high");
+
+    void'(send_partner(preemptable_plain(), 200));
+    void'(send_partner(preemptable_retried(), 96));
+    void'(send_design(preemptable_retried(), 64));
+    drain(4000);
+
+    @(negedge core_clk);
+    rx_rst_n[2] = 0;
+    #20.0;
+    rx_rst_n[2] = 1;
+    released = cycle;
+    reads    = 0;
+    while (cycle < released + 100) begin
+      read_reg(REG_STATUS, status);
+      if (cycle >= released + 100)
+        break;
+      reads++;
+      if (status[2]) begin
+        fail($sformatf("lane 2 in block lock %0d cycles after its reset ended in test mode (interface 2.1)",
+                       cycle - released));
+        break;
+      end
+    end
+    check(reads > 4, "lane 2: too few STATUS reads after its reset in test mode");
+    wait_status(32'h3F, 32'h3F, 3000, "realignment of lane 2 on scan_clk");
+    void'(send_partner(preemptable_plain(), 120));
+    void'(send_design(preemptable_plain(), 120));
+    drain(4000);
+
+    leave_test_mode();
+    wait_status(32'h3F, 32'h3F, 3000, "lanes back on their rx clocks");
+  endtask
+
+  // ==========================================================================
+  // scan_stopped: test_mode with scan_clk stopped
+  // ==========================================================================
+
+  // Interface section 1.1: with test_mode high every clock root takes
+  // scan_clk, so while scan_clk stands still no register of the block moves,
+  // whatever core_clk and the rx clocks do. The models stop with it, and the
+  // block must then go on without a header error or a lane loss. A pause
+  // starts only with three blocks or more in every gearbox, because a
+  // gearbox that runs dry sends an invalid header of its own.
+  task automatic stopped_scan_clock(int pause_ns);
+    int          header_errors;
+    int          lane_losses;
+    int          empty_before [4];
+    int          empty_after [4];
+    logic [31:0] status;
+    longint      deadline;
+    quiet();
+    read_counter(REG_CNT_HDR, header_errors);
+    read_counter(REG_CNT_LANE_LOSS, lane_losses);
+    deadline = cycle + 200;
+    do
+      @(negedge core_clk);
+    while (!gearboxes_stocked() && cycle < deadline);
+    check(gearboxes_stocked(), "gearboxes short of blocks before a scan_clk pause");
+    gearbox_empty_blocks(empty_before);
+    enter_test_mode(0);
+    #(real'(pause_ns));
+    leave_test_mode();
+    repeat (20) begin
+      read_reg(REG_STATUS, status);
+      check(status[5:0] == 6'h3F, $sformatf("STATUS reads %08h after %0d ns in test mode with scan_clk stopped",
+                                            status, pause_ns));
+      if (status[5:0] != 6'h3F)
+        break;
+      cycles(16);
+    end
+    gearbox_empty_blocks(empty_after);
+    for (int i = 0; i < 4; i++)
+      check(empty_after[i] == empty_before[i],
+            $sformatf("bench fault: gearbox %0d sent %0d empty blocks around a %0d ns scan_clk pause", i,
+                      empty_after[i] - empty_before[i], pause_ns));
+    expect_counter(REG_CNT_HDR, header_errors, $sformatf("%0d ns in test mode with scan_clk stopped", pause_ns));
+    expect_counter(REG_CNT_LANE_LOSS, lane_losses, $sformatf("%0d ns in test mode with scan_clk stopped", pause_ns));
+  endtask
+
+  // The pauses follow the lane resets, the stopped rx_clk3 and the scan_clk
+  // phase of the reset_lane run.
+  task automatic run_scan_stopped();
+    run_reset_lane();
+    watchdog_cycles = 80000;
+
+    phase("test_mode with scan_clk stopped while core_clk and the rx clocks run");
+    for (int k = 0; k < 8; k++)
+      stopped_scan_clock(400 + 53 * k);
+    traffic(1000, 4, 4);
+    drain();
+    check_credits_home();
+  endtask

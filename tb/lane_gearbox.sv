@@ -19,6 +19,9 @@ module lane_gearbox (
   int          filler_bits = 0;
   bit          record      = 0;
 
+  // zero blocks sent for want of a queued one
+  int          empty_blocks = 0;
+
   logic [65:0] queue [$];
   int          tags [$];
 
@@ -77,6 +80,7 @@ module lane_gearbox (
       end else begin
         // nothing to send: zeros, an invalid header
         append('0, 66, -1);
+        empty_blocks++;
       end
     end
 

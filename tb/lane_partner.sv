@@ -192,6 +192,18 @@ module lane_partner
   longint      ack_watch_last;
   longint      ack_watch_sum;
   int          ack_watch_count;
+
+  // spacing of the design's CREDIT blocks of every class. A block whose
+  // total differs from the class's last one goes out when the count
+  // changes, off the interval, so the spacing is taken only between two
+  // blocks that follow it with the same total.
+  bit          credit_watch = 0;
+  longint      credit_watch_last [8];
+  int          credit_watch_total [8];
+  int          credit_watch_count [8];
+  int          credit_watch_changes [8];
+  longint      credit_watch_min [8];
+  longint      credit_watch_max [8];
   int          resends_compared;
   int          last_start_seq [8];
 
@@ -259,6 +271,40 @@ module lane_partner
     ack_watch_last  = -1;
     ack_watch_sum   = 0;
     ack_watch_count = 0;
+  endfunction
+
+  function automatic void watch_credits(bit on);
+    credit_watch = on;
+    for (int c = 0; c < 8; c++) begin
+      credit_watch_last[c]    = -1;
+      credit_watch_total[c]   = -1;
+      credit_watch_count[c]   = 0;
+      credit_watch_changes[c] = 0;
+      credit_watch_min[c]     = -1;
+      credit_watch_max[c]     = -1;
+    end
+  endfunction
+
+  function automatic void note_credit_spacing(int c, int total, longint at_cycle);
+    longint gap;
+    if (total != credit_watch_total[c]) begin
+      if (credit_watch_total[c] >= 0)
+        credit_watch_changes[c]++;
+      credit_watch_total[c] = total;
+      credit_watch_last[c]  = -1;
+      return;
+    end
+    if (credit_watch_last[c] < 0) begin
+      credit_watch_last[c] = at_cycle;
+      return;
+    end
+    gap = at_cycle - credit_watch_last[c];
+    credit_watch_count[c]++;
+    if (credit_watch_min[c] < 0 || gap < credit_watch_min[c])
+      credit_watch_min[c] = gap;
+    if (gap > credit_watch_max[c])
+      credit_watch_max[c] = gap;
+    credit_watch_last[c] = at_cycle;
   endfunction
 
   // ==========================================================================
@@ -1321,6 +1367,8 @@ module lane_partner
         end
       end
       TYPE_CREDIT: begin
+        if (credit_watch && int'(payload[10:8]) < 8)
+          note_credit_spacing(int'(payload[10:8]), int'(payload[19:12]), at_cycle);
         if (link_up)
           receive_credit(payload);
       end
