@@ -499,7 +499,7 @@ module rx_decode (
                 end else if (&frame_beats[target]) begin
                     frame_open_next[target] = 1'b0;
                     active_next             = 1'b0;
-                    slot_next.close[target] = 1'b1;
+                    slot_next.close         = slot_next.close | (target ? 2'b10 : 2'b01);
                 end
             end
         end
