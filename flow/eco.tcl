@@ -61,6 +61,10 @@ set swaps {}
 proc slvt_twin {inst} {
     set master [$inst getMaster]
     if {[$master isBlock] || [$inst isDoNotTouch]} { return "" }
+    # The shift-mode hold buffers keep their delay: this functional session
+    # cannot see the hold they were placed for (one SLVT swap left
+    # fab_tx_data[76] 3 ps short at FF at sign-off).
+    if {[string match hold_buffer_* [$inst getName]]} { return "" }
     set name [$master getName]
     if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $name -> base]} { return "" }
     set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
