@@ -671,6 +671,15 @@ macros give a core of 35,127 um2, 237.1 x 148.2 um at 1.6:1. After the
 freeze an RTL change needs a reason from a report, a review finding or a
 failing test, named in its commit.
 
+Three such changes followed, each named by a failing run: ea7e560
+(``rx_decode`` closes a frame at a 16th beat without END and merges two
+equal INIT blocks of one read), ebc8c7f (``tx_framer`` repeats the ACK of
+every retried class once per ``ACK_INTERVAL`` on an idle link) and 5020332
+(the same ``rx_decode`` logic in a form that Icarus elaborates). With the
+flow of 4f30c60, which maps register arrays before synthesis, the RTL of
+ebc8c7f gives 83,550 cells and 10,789 um2 at the floorplan, so the fixed
+core starts at 51.6%.
+
 8 Protocol model
 ================
 

@@ -35,6 +35,10 @@ second_pass                 clock trees  -28.9     -0.52      +8.7      --      
 second_pass                 global route +2.2      0.0        -0.6      0          --    20,535
 second_pass                 final (SS)   +10.8     0.0        -5.0 (FF) 0          0     20,535
 hold_eco_attempt            hold ECO     --        --         --        --         --    --
+third_pass                  placement    -6.8      -0.086     -11.5     --         --    --
+third_pass                  clock trees  -27.6     -0.595     -34.9     --         --    --
+third_pass                  global route +7.3      0.0        +1.7      0          --    --
+third_pass                  final (SS)   +7.4      0.0        +4.0 (FF) 0          0     --
 =========================== ============ ========= ========== ========= ========== ===== ==========
 
 The final row of second_pass is the flow's own extracted timing in the
@@ -42,4 +46,7 @@ functional mode. The sign-off command's whole run on the same database gave
 +10.816 ps of setup and -136.2 ps of hold, the latter in the shift mode
 (runs/second_pass.rst), and its figures stand in runs/signoff.csv. The
 shift-mode hold ECO on that block (hold_eco_attempt) placed 501 buffers but
-its routing stopped on lost pin access, so it has no figures.
+its routing stopped on lost pin access, so it has no figures. The third
+pass repairs shift-mode hold before detailed routing instead, and its final
+row is again the flow's functional view; its sign-off figures are in
+runs/third_pass.rst and runs/signoff.csv.

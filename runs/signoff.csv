@@ -1,16 +1,16 @@
 name,figure,value
-epimac,bench_cycles_per_kbeat,1115
+epimac,bench_cycles_per_kbeat,1112
 epimac,bench_rx_latency_cycles,14
-epimac,cell_area_um2,13099
+epimac,cell_area_um2,12972.1
 epimac,core_area_um2,34915.7
 epimac,die_area_um2,35960.1
 epimac,excepted_endpoints,136
 epimac,exceptions,8
-epimac,hold_slack_ns,-0.136186
+epimac,hold_slack_ns,0.000164
 epimac,max_delays_ns,0.6
 epimac,period_ns,0.969697
-epimac,power_mw,159.223
-epimac,setup_slack_ns,0.010816
-epimac,synth_cells,87578
-epimac,timed_endpoints,56800
-epimac,wire_length_um,611258
+epimac,power_mw,159.045
+epimac,setup_slack_ns,0.007385
+epimac,synth_cells,83531
+epimac,timed_endpoints,56740
+epimac,wire_length_um,602386
