@@ -18,7 +18,9 @@ endpoint's functional setup slack at SS, and ``flow/hold.tcl`` adds
 BUFx2 RVT buffers on each missing endpoint's own pin until it holds by
 8 ps at SS and FF, stopping 8 ps short of that setup slack. The new cells
 are legalized with every other cell locked, and their nets are routed
-again. The stage is ``make flow-hold`` and is not yet in the chain to GDS.
+again. The stage was ``make flow-hold``, outside the chain to GDS (flow of
+5a87427). From 4f30c60 the same scripts run on the globally routed block,
+before detailed routing, as the chain's ``hold`` stage (runs/third_pass).
 It was run by hand on a copy of the second pass's routed database, on 8
 threads (4 for the first attempt).
 
