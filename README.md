@@ -92,10 +92,13 @@ Open (each stands in `signoff/pending` with its figure):
 - `scan_clk` skew at FF is 89.3 ps against 80 ps. The lane trees speed up
   more from SS to FF than the core tree, and the latest pins at FF are
   frame-store macro clock pins; a fix belongs in the clock tree stage.
-- Seed-dependent bench failures: a class 3 frame over its bound (one seed
-  of 40), credits after a core reset (two seeds), an idle block while a
-  frame was queued (one seed), and the test-mode phase of `reset_lane`
-  (four seeds). `make bench-seeds` shows them.
+- Seed-dependent bench failures, shown by `make bench-seeds`: credits one
+  high after a link restart that coincides with a frame's end (two seeds
+  of 40, `rx_frame`), an idle group while a picked frame's START was owed
+  (one seed, `tx_framer`), a class 3 frame over a bound that the reference
+  model computes too small (one seed), and the test-mode phase of
+  `reset_lane` (four seeds, cause not yet known). The two RTL fixes passed
+  on patched copies and wait for a flow rerun.
 - `make bench-extra` runs `scan_stopped`, which fails on a fault of the
   bench's far-end model.
 - The locked limits plan 100,000 cells where the requirements give about
