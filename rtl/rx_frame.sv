@@ -531,6 +531,17 @@ module rx_frame #(
 
         assign expected_latest[class_index] = selected_late && late_sequence_change ? late_sequence_value : expected[class_index];
 
+        // A frame that closes in the cycle of a link restart still counts in
+        // the rebase, since the late stage is cleared with the restart.
+        logic       selected_now;
+        logic [7:0] expected_now;
+        logic [7:0] adjust_now;
+
+        assign selected_now = update.valid && update.class_number == 3'(class_index);
+        assign expected_now = selected_now && (update.sequence_increment || update.sequence_load) ? update.sequence_value
+                                                                                              : expected_latest[class_index];
+        assign adjust_now   = selected_now && update.credit_adjust ? update.credit_delta + 8'(update.credit_extra) : 8'd0;
+
         // Expected sequence number and receive credit total
         always_ff @(posedge clk) begin
             if (rst) begin
@@ -540,7 +551,7 @@ module rx_frame #(
                 expected[class_index] <= '0;
                 credit[class_index]   <= credit[class_index] + 8'(credit_pulse[class_index])
                                        + (adjusted ? late_credit_delta + 8'(late_credit_extra) : 8'd0)
-                                       - expected_latest[class_index];
+                                       + adjust_now - expected_now;
             end else begin
                 if (selected_late && late_sequence_change) begin
                     expected[class_index] <= late_sequence_value;

@@ -600,6 +600,8 @@ module tx_framer #(
     logic       control_slot;
     logic       emit_beat;
     logic       emit_fill;
+    logic       fill_wanted;
+    logic       fill_held;
     logic       segment_start;
 
     assign lanes_open    = lane_space == 4'hF;
@@ -613,8 +615,19 @@ module tx_framer #(
     assign emit_control   = lanes_open && control_slot && control_kind != CONTROL_NONE;
     assign emit_beat      = lanes_open && !emit_control && stage_valid && link_up
                             && (mid_frame || (segment_start && !init_answer));
-    assign emit_fill      = lanes_open && !emit_control && !emit_beat && lanes_low && !mid_frame
+    assign fill_wanted    = lanes_open && !emit_control && !emit_beat && lanes_low && !mid_frame
                             && !preempt_open;
+    assign emit_fill      = fill_wanted && (starts_owed == 3'd0 || fill_held);
+
+    // After a one-beat frame the stage is empty for a cycle, so a fill waits
+    // one cycle while a START is owed to keep idle blocks out of a queued run.
+    always_ff @(posedge clk) begin
+        if (rst || flush) begin
+            fill_held <= 1'b0;
+        end else begin
+            fill_held <= fill_wanted && !emit_fill;
+        end
+    end
     assign stage_consumed = emit_beat;
 
     // ------------------------------------------------------------------------
