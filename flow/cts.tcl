@@ -240,12 +240,22 @@ foreach {iterm root} $macro_clocks {
 # shorter than the core tree, which left 365 ps of skew under scan_clk at SS,
 # hold misses between the domains and lane port registers far from the scan
 # clock's mean. Delay buffers ahead of each lane mux's scan input bring the
-# lane's mean arrival to that of the core registers. They carry scan_clk alone,
+# lane's arrival to that of the core registers. They carry scan_clk alone,
 # so the functional trees are unchanged. They are not marked dont_touch: the
 # electrical repair below buffers the scan clock net, and a dont_touch load
 # stops it (RSZ-3006).
-set balance_cell  BUFx2_ASAP7_75t_R
-set balance_limit 20
+#
+# The buffers are SLVT, as the tree buffers are. An RVT chain speeds up 1.9
+# times from SS to FF against 1.5 for the core tree, so a lane balanced at SS
+# came up to 60 ps early at FF and scan_clk skew at FF reached 89 ps. Each
+# new buffer is legalized before the lane is measured again, since a chain
+# piled on the mux and spread later read up to 60 ps short. The lanes are
+# set 25 ps ahead of the core on these estimates, which read the long core
+# tree slower than extraction does. The routed stage can only slow a lane
+# (by Vt swaps, flow/scan_balance.tcl), so the chain errs on the early side.
+set balance_cell  BUFx2_ASAP7_75t_SL
+set balance_limit 32
+set balance_lead  25.0
 set core_sinks [all_registers -clock core_clk -clock_pins -edge_triggered]
 foreach lane {0 1 2 3} {
     dict set lane_sinks $lane [all_registers -clock rx_clk$lane -clock_pins -edge_triggered]
@@ -259,11 +269,13 @@ set_propagated_clock [get_clocks scan_clk]
 set_case_analysis 1 [get_ports test_mode]
 estimate_parasitics -placement
 
-proc mean_arrival {pins} {
+# With both corners loaded the late arrival is the slow corner's and the
+# early one the fast corner's.
+proc mean_arrival {pins {property arrival_max_rise}} {
     set total 0.0
     set count 0
     foreach pin $pins {
-        set arrival [get_property $pin arrival_max_rise]
+        set arrival [get_property $pin $property]
         if {$arrival eq "" || $arrival < -1e20 || $arrival > 1e20} continue
         set total [expr {$total + $arrival}]
         incr count
@@ -280,8 +292,10 @@ proc lane_mux {lane} {
 }
 
 set core_mean [mean_arrival $core_sinks]
+set core_fast [mean_arrival $core_sinks arrival_min_rise]
 set balance_file [open $flow_dir/cts.balance.rpt w]
-puts $balance_file [format "scan_clk mean arrival at the core registers: %.1f ps (SS)" $core_mean]
+puts $balance_file [format "scan_clk mean arrival at the core registers: %.1f ps (SS), %.1f ps (FF); lane target %.1f ps (SS)" \
+    $core_mean $core_fast [expr {$core_mean - $balance_lead}]]
 proc insert_balance {mux lane count} {
     global balance_cell dbu
     set box [$mux getBBox]
@@ -297,6 +311,7 @@ proc insert_balance {mux lane count} {
         if {![string match $name* [$buffer getName]]} { error "B1 of lane $lane's mux is not driven by the new buffer" }
         dict lappend ::balance_cells $lane [$buffer getName]
     }
+    detailed_placement
     estimate_parasitics -placement
 }
 
@@ -308,13 +323,14 @@ foreach lane {0 1 2 3} {
     set mux   [lane_mux $lane]
     set start [mean_arrival [dict get $lane_sinks $lane]]
     set lane_mean $start
-    if {$core_mean - $lane_mean >= 10.0} {
+    set target [expr {$core_mean - $balance_lead}]
+    if {$target - $lane_mean >= 10.0} {
         insert_balance $mux $lane 1
         set lane_mean  [mean_arrival [dict get $lane_sinks $lane]]
         set step_delay [expr {$lane_mean - $start}]
         if {$step_delay <= 1.0} { error "a balance buffer adds [format %.1f $step_delay] ps on lane $lane" }
         while {[llength [dict get $::balance_cells $lane]] < $balance_limit} {
-            set deficit [expr {$core_mean - $lane_mean}]
+            set deficit [expr {$target - $lane_mean}]
             if {$deficit < $step_delay / 2.0} break
             set batch [expr {max(1, int($deficit / $step_delay))}]
             set batch [expr {min($batch, $balance_limit - [llength [dict get $::balance_cells $lane]])}]
@@ -326,11 +342,12 @@ foreach lane {0 1 2 3} {
     }
     set added [llength [dict get $::balance_cells $lane]]
     set lane_mean [mean_arrival [dict get $lane_sinks $lane]]
-    puts $balance_file [format "lane %d: %.1f ps before, %d buffers, %.1f ps after (%+.1f against the core)" \
-        $lane $start $added $lane_mean [expr {$lane_mean - $core_mean}]]
-    if {abs($lane_mean - $core_mean) > 40.0} {
+    set lane_fast [mean_arrival [dict get $lane_sinks $lane] arrival_min_rise]
+    puts $balance_file [format "lane %d: %.1f ps before, %d buffers, %.1f ps after (%+.1f against the core at SS, %+.1f at FF)" \
+        $lane $start $added $lane_mean [expr {$lane_mean - $core_mean}] [expr {$lane_fast - $core_fast}]]
+    if {abs($lane_mean - $target) > 40.0} {
         close $balance_file
-        error "lane $lane scan_clk arrival stays [expr {$lane_mean - $core_mean}] ps from the core mean"
+        error "lane $lane scan_clk arrival stays [expr {$lane_mean - $target}] ps from its target"
     }
 }
 close $balance_file

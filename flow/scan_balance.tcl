@@ -2,20 +2,18 @@
 # scan_balance.tcl : lane scan-clock balance by Vt swaps when routed
 # ============================================================================
 # The clock tree stage balances each lane's scan_clk arrival against the
-# core registers on placement estimates, which read the long core tree
-# about 60 ps slower than extraction and the short lane trees about right.
-# On the routed block the lanes then came 12 to 84 ps late at SS, and
-# scan_clk skew reached 119 ps against 80. The lane paths (RVT balance
-# chain, short tree) also speed up more from SS to FF than the core tree,
-# so a lane that is late at SS can be early at FF.
+# core registers on placement estimates, and sets the lanes early there,
+# since extraction reads the long core tree faster. The lane paths (balance
+# chain, short tree) also speed up a little more from SS to FF than the core
+# tree, so a lane that is late at SS can be early at FF.
 #
 # The balance buffers carry scan_clk alone. Swapping the first k of a
-# lane's chain to SLVT keeps each cell's outline and pins, so no wire
-# changes (LVT gives half a step). One session a corner (SCAN_BALANCE_CORNER, slow then fast) times
-# the extracted block in shift mode, as the clock report does, for every k
-# of every lane; the fast session then takes for each lane the k that gives
-# the smallest skew over both corners and writes the swaps, which the final
-# stage applies with the ECO swaps.
+# lane's SLVT chain to RVT keeps each cell's outline and pins, so no wire
+# changes (LVT gives half a step). One session a corner (SCAN_BALANCE_CORNER,
+# slow then fast) times the extracted block in shift mode, as the clock
+# report does, for every k of every lane; the fast session then takes for
+# each lane the k that gives the smallest skew over both corners and writes
+# the swaps, which the final stage applies with the ECO swaps.
 
 source [file join [file dirname [info script]] settings.tcl]
 set corner $::env(SCAN_BALANCE_CORNER)
@@ -109,11 +107,11 @@ foreach lane {0 1 2 3} {
     set count 0
     foreach entry $chain {
         set inst [lindex $entry 1]
-        if {![regexp {^(.*)_ASAP7_75t_R$} [[$inst getMaster] getName] -> base]} { error "[$inst getName] is not an RVT buffer" }
-        # Half a step: this buffer in LVT after count buffers in SLVT
+        if {![regexp {^(.*)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> base]} { error "[$inst getName] is not an SLVT buffer" }
+        # Half a step: this buffer in LVT after count buffers in RVT
         $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
         puts $table "$lane $count.5 [arrival_range [dict get $groups $lane]]"
-        $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+        $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
         incr count
         puts $table "$lane $count [arrival_range [dict get $groups $lane]]"
     }
@@ -156,15 +154,15 @@ foreach lane {0 1 2 3} {
     set index 0
     foreach entry $chain {
         set inst [lindex $entry 1]
-        regexp {^(.*)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> base
+        regexp {^(.*)_ASAP7_75t_R$} [[$inst getMaster] getName] -> base
         if {$index < $whole} {
-            dict set swaps [$inst getName] [list ${base}_ASAP7_75t_R ${base}_ASAP7_75t_SL]
+            dict set swaps [$inst getName] [list ${base}_ASAP7_75t_SL ${base}_ASAP7_75t_R]
         } elseif {$index == $whole && $best != $whole} {
-            dict set swaps [$inst getName] [list ${base}_ASAP7_75t_R ${base}_ASAP7_75t_L]
+            dict set swaps [$inst getName] [list ${base}_ASAP7_75t_SL ${base}_ASAP7_75t_L]
         }
         incr index
     }
-    puts $report [format "lane %d: skew with the core SS %.1f, FF %.1f ps unswapped; SS %.1f, FF %.1f ps with %s of %d buffers in SLVT (.5: the next in LVT)" \
+    puts $report [format "lane %d: skew with the core SS %.1f, FF %.1f ps unswapped; SS %.1f, FF %.1f ps with %s of %d buffers in RVT (.5: the next in LVT)" \
         $lane [span slow $lane 0] [span fast $lane 0] [span slow $lane $best] [span fast $lane $best] $best [llength $chain]]
 }
 close $report
