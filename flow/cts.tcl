@@ -247,15 +247,25 @@ foreach {iterm root} $macro_clocks {
 #
 # The buffers are SLVT, as the tree buffers are. An RVT chain speeds up 1.9
 # times from SS to FF against 1.5 for the core tree, so a lane balanced at SS
-# came up to 60 ps early at FF and scan_clk skew at FF reached 89 ps. Each
-# new buffer is legalized before the lane is measured again, since a chain
-# piled on the mux and spread later read up to 60 ps short. The lanes are
-# set 25 ps ahead of the core on these estimates, which read the long core
-# tree slower than extraction does. The routed stage can only slow a lane
-# (by Vt swaps, flow/scan_balance.tcl), so the chain errs on the early side.
-set balance_cell  BUFx2_ASAP7_75t_SL
-set balance_limit 32
-set balance_lead  25.0
+# came up to 60 ps early at FF and scan_clk skew at FF reached 89 ps. Even in
+# SLVT a lane still gains more from SS to FF than the core, so each lane is
+# placed for the smallest skew over both corners, not for equal means at SS.
+# With both corners loaded the late arrival is the slow corner's and the
+# early one the fast corner's.
+#
+# The skew is predicted for the routed block. On the third pass the
+# placement estimates read the core registers' scan_clk arrival 50 ps (SS)
+# and 33 ps (FF) later than extraction did, and the lanes within 10 ps, and
+# the routed lane windows were 35 ps (SS) and 25 ps (FF) wide where the
+# estimates gave 10 to 34. The core window is moved and the lane windows
+# widened by those figures. Each batch is legalized before the lane is
+# measured again, since a chain piled on the mux and spread later read up
+# to 30 ps short. The routed stage can only slow a lane (Vt swaps,
+# flow/scan_balance.tcl), so of two chains within 3 ps the shorter is taken.
+set balance_cell    BUFx2_ASAP7_75t_SL
+set balance_limit   32
+set core_early      {slow 50.0 fast 33.0}
+set lane_width      {slow 35.0 fast 25.0}
 set core_sinks [all_registers -clock core_clk -clock_pins -edge_triggered]
 foreach lane {0 1 2 3} {
     dict set lane_sinks $lane [all_registers -clock rx_clk$lane -clock_pins -edge_triggered]
@@ -269,19 +279,23 @@ set_propagated_clock [get_clocks scan_clk]
 set_case_analysis 1 [get_ports test_mode]
 estimate_parasitics -placement
 
-# With both corners loaded the late arrival is the slow corner's and the
-# early one the fast corner's.
-proc mean_arrival {pins {property arrival_max_rise}} {
+# Earliest, latest and mean arrival of the pins at one corner
+proc arrival_window {pins corner} {
+    set property [expr {$corner eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]
     set total 0.0
     set count 0
+    set low   1e30
+    set high  -1e30
     foreach pin $pins {
         set arrival [get_property $pin $property]
         if {$arrival eq "" || $arrival < -1e20 || $arrival > 1e20} continue
         set total [expr {$total + $arrival}]
+        set low   [expr {min($low, $arrival)}]
+        set high  [expr {max($high, $arrival)}]
         incr count
     }
     if {!$count} { error "no scan_clk arrival on [llength $pins] clock pins" }
-    return [expr {$total / $count}]
+    return [list $low $high [expr {$total / $count}]]
 }
 
 proc lane_mux {lane} {
@@ -291,11 +305,6 @@ proc lane_mux {lane} {
     error "no root mux for lane $lane"
 }
 
-set core_mean [mean_arrival $core_sinks]
-set core_fast [mean_arrival $core_sinks arrival_min_rise]
-set balance_file [open $flow_dir/cts.balance.rpt w]
-puts $balance_file [format "scan_clk mean arrival at the core registers: %.1f ps (SS), %.1f ps (FF); lane target %.1f ps (SS)" \
-    $core_mean $core_fast [expr {$core_mean - $balance_lead}]]
 proc insert_balance {mux lane count} {
     global balance_cell dbu
     set box [$mux getBBox]
@@ -315,39 +324,86 @@ proc insert_balance {mux lane count} {
     estimate_parasitics -placement
 }
 
-# One buffer gives the delay of a step; the rest go in batches of whole steps
-# short of the deficit, so the chain never overshoots by more than half a step.
+# Predicted routed skew over the core and one lane, the wider of the two
+# corners, with the lane moved by the given delays
+proc predicted_skew {lane_windows shift} {
+    global core_window core_early lane_width
+    set worst 0.0
+    foreach corner {slow fast} {
+        lassign [dict get $core_window $corner] core_low core_high
+        set core_low  [expr {$core_low - [dict get $core_early $corner]}]
+        set core_high [expr {$core_high - [dict get $core_early $corner]}]
+        lassign [dict get $lane_windows $corner] low high mean
+        set half [expr {max(($high - $low) / 2.0, [dict get $lane_width $corner] / 2.0)}]
+        set center [expr {($low + $high) / 2.0 + [dict get $shift $corner]}]
+        set skew [expr {max($core_high, $center + $half) - min($core_low, $center - $half)}]
+        set worst [expr {max($worst, $skew)}]
+    }
+    return $worst
+}
+
+# Number of further buffers, at the given delay a buffer, that gives the
+# smallest predicted skew; the shortest within 3 ps of it
+proc best_count {lane_windows step room} {
+    set skews {}
+    for {set count 0} {$count <= $room} {incr count} {
+        set shift [dict create]
+        foreach corner {slow fast} { dict set shift $corner [expr {$count * [dict get $step $corner]}] }
+        lappend skews [predicted_skew $lane_windows $shift]
+    }
+    set least [tcl::mathfunc::min {*}$skews]
+    for {set count 0} {$count <= $room} {incr count} {
+        if {[lindex $skews $count] <= $least + 3.0} { return $count }
+    }
+}
+
+proc lane_windows {lane} {
+    global lane_sinks
+    return [dict create slow [arrival_window [dict get $lane_sinks $lane] slow] \
+                        fast [arrival_window [dict get $lane_sinks $lane] fast]]
+}
+
+set core_window [dict create slow [arrival_window $core_sinks slow] fast [arrival_window $core_sinks fast]]
+set balance_file [open $flow_dir/cts.balance.rpt w]
+puts $balance_file [format "scan_clk at the core registers, estimated: SS %.1f to %.1f ps, FF %.1f to %.1f ps" \
+    {*}[lrange [dict get $core_window slow] 0 1] {*}[lrange [dict get $core_window fast] 0 1]]
+set zero_shift {slow 0.0 fast 0.0}
 set ::balance_cells {}
 foreach lane {0 1 2 3} {
     dict set ::balance_cells $lane {}
-    set mux   [lane_mux $lane]
-    set start [mean_arrival [dict get $lane_sinks $lane]]
-    set lane_mean $start
-    set target [expr {$core_mean - $balance_lead}]
-    if {$target - $lane_mean >= 10.0} {
-        insert_balance $mux $lane 1
-        set lane_mean  [mean_arrival [dict get $lane_sinks $lane]]
-        set step_delay [expr {$lane_mean - $start}]
-        if {$step_delay <= 1.0} { error "a balance buffer adds [format %.1f $step_delay] ps on lane $lane" }
-        while {[llength [dict get $::balance_cells $lane]] < $balance_limit} {
-            set deficit [expr {$target - $lane_mean}]
-            if {$deficit < $step_delay / 2.0} break
-            set batch [expr {max(1, int($deficit / $step_delay))}]
-            set batch [expr {min($batch, $balance_limit - [llength [dict get $::balance_cells $lane]])}]
-            set before $lane_mean
-            insert_balance $mux $lane $batch
-            set lane_mean  [mean_arrival [dict get $lane_sinks $lane]]
-            set step_delay [expr {max(1.0, ($lane_mean - $before) / $batch)}]
+    set mux     [lane_mux $lane]
+    set windows [lane_windows $lane]
+    set start   [predicted_skew $windows $zero_shift]
+    # The first buffer gives the delay of a step at each corner.
+    insert_balance $mux $lane 1
+    set after [lane_windows $lane]
+    set step  [dict create]
+    foreach corner {slow fast} {
+        dict set step $corner [expr {[lindex [dict get $after $corner] 2] - [lindex [dict get $windows $corner] 2]}]
+    }
+    if {[dict get $step slow] <= 1.0} { error "a balance buffer adds [format %.1f [dict get $step slow]] ps on lane $lane" }
+    set windows $after
+    # Half the predicted count at a time, measured again after each batch
+    while {[llength [dict get $::balance_cells $lane]] < $balance_limit} {
+        set room  [expr {$balance_limit - [llength [dict get $::balance_cells $lane]]}]
+        set count [best_count $windows $step $room]
+        if {$count == 0} break
+        set batch [expr {$count > 2 ? ($count + 1) / 2 : $count}]
+        insert_balance $mux $lane $batch
+        set after [lane_windows $lane]
+        foreach corner {slow fast} {
+            set moved [expr {[lindex [dict get $after $corner] 2] - [lindex [dict get $windows $corner] 2]}]
+            dict set step $corner [expr {max(0.5, $moved / $batch)}]
         }
+        set windows $after
     }
     set added [llength [dict get $::balance_cells $lane]]
-    set lane_mean [mean_arrival [dict get $lane_sinks $lane]]
-    set lane_fast [mean_arrival [dict get $lane_sinks $lane] arrival_min_rise]
-    puts $balance_file [format "lane %d: %.1f ps before, %d buffers, %.1f ps after (%+.1f against the core at SS, %+.1f at FF)" \
-        $lane $start $added $lane_mean [expr {$lane_mean - $core_mean}] [expr {$lane_fast - $core_fast}]]
-    if {abs($lane_mean - $target) > 40.0} {
+    set skew  [predicted_skew $windows $zero_shift]
+    puts $balance_file [format "lane %d: %d buffers, SS %.1f to %.1f ps, FF %.1f to %.1f ps; predicted routed skew %.1f ps (%.1f ps unbalanced)" \
+        $lane $added {*}[lrange [dict get $windows slow] 0 1] {*}[lrange [dict get $windows fast] 0 1] $skew $start]
+    if {$skew > 120.0} {
         close $balance_file
-        error "lane $lane scan_clk arrival stays [expr {$lane_mean - $target}] ps from its target"
+        error "lane $lane: predicted scan_clk skew [format %.1f $skew] ps"
     }
 }
 close $balance_file

@@ -473,6 +473,7 @@ module rx_frame #(
     logic        interval_tick;
     logic [15:0] interval_count;
     logic [NUM_CLASSES-1:0] credit_pulse;
+    logic        restart_late;
 
     // The credit total takes the fabric's pulses from a register, so the
     // port delay stays off its adder
@@ -484,8 +485,19 @@ module rx_frame #(
         end
     end
 
+    // The late stage keeps the update of a frame that closes in the cycle of
+    // a link restart. Its sequence step is taken off the rebased credit total
+    // a cycle later, and its acknowledges are dropped with the old numbering.
     always_ff @(posedge clk) begin
-        if (rst || link_restart) begin
+        if (rst) begin
+            restart_late <= 1'b0;
+        end else begin
+            restart_late <= link_restart;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
             late_valid           <= 1'b0;
             late_class           <= '0;
             late_ack             <= 1'b0;
@@ -529,18 +541,24 @@ module rx_frame #(
         assign adjusted      = selected_late && late_credit_adjust;
         assign opened        = staged_push && staged_beat.sop && staged_beat.class_number == 3'(class_index);
 
-        assign expected_latest[class_index] = selected_late && late_sequence_change ? late_sequence_value : expected[class_index];
+        logic       carried;
+        logic [7:0] restart_base;
+        logic [7:0] restart_step;
 
-        // A frame that closes in the cycle of a link restart still counts in
-        // the rebase, since the late stage is cleared with the restart.
-        logic       selected_now;
-        logic [7:0] expected_now;
-        logic [7:0] adjust_now;
+        assign carried      = restart_late && selected_late && late_sequence_change;
+        assign restart_step = carried ? late_sequence_value - restart_base : 8'd0;
 
-        assign selected_now = update.valid && update.class_number == 3'(class_index);
-        assign expected_now = selected_now && (update.sequence_increment || update.sequence_load) ? update.sequence_value
-                                                                                              : expected_latest[class_index];
-        assign adjust_now   = selected_now && update.credit_adjust ? update.credit_delta + 8'(update.credit_extra) : 8'd0;
+        assign expected_latest[class_index] = selected_late && late_sequence_change && !restart_late ? late_sequence_value
+                                                                                                     : expected[class_index];
+
+        // Expected sequence number at the last restart
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                restart_base <= '0;
+            end else if (link_restart) begin
+                restart_base <= expected_latest[class_index];
+            end
+        end
 
         // Expected sequence number and receive credit total
         always_ff @(posedge clk) begin
@@ -551,13 +569,14 @@ module rx_frame #(
                 expected[class_index] <= '0;
                 credit[class_index]   <= credit[class_index] + 8'(credit_pulse[class_index])
                                        + (adjusted ? late_credit_delta + 8'(late_credit_extra) : 8'd0)
-                                       + adjust_now - expected_now;
+                                       - restart_step - expected_latest[class_index];
             end else begin
-                if (selected_late && late_sequence_change) begin
+                if (selected_late && late_sequence_change && !restart_late) begin
                     expected[class_index] <= late_sequence_value;
                 end
                 credit[class_index] <= credit[class_index] + 8'(credit_pulse[class_index])
-                                     + (adjusted ? late_credit_delta + 8'(late_credit_extra) : 8'd0);
+                                     + (adjusted ? late_credit_delta + 8'(late_credit_extra) : 8'd0)
+                                     - restart_step;
             end
         end
 
@@ -572,7 +591,7 @@ module rx_frame #(
 
         // ACK and NAK requests
         always_ff @(posedge clk) begin
-            if (rst || link_restart) begin
+            if (rst || link_restart || restart_late) begin
                 ack_pending[class_index]  <= 1'b0;
                 nak_pending[class_index]  <= 1'b0;
                 nak_suppress[class_index] <= 1'b0;
