@@ -222,7 +222,8 @@ module rx_frame #(
         crc_failure         = 1'b0;
         frame_dropped       = 1'b0;
 
-        close_request  = slot_close | close_pending | {2{!aligned}};
+        // A link restart cuts open frames, whose numbering the rebase ends
+        close_request  = slot_close | close_pending | {2{!aligned}} | {2{link_restart}};
         close_context  = 1'b0;
         context_index  = beat_express;
         other_index    = !beat_express;
