@@ -473,11 +473,13 @@ from the ``core_clk`` edge at which its last beat is accepted on
 ``fab_tx_*`` to the edge at which its last block leaves on a
 ``tx_block<i>``, with the lanes at line rate. L enters only through the
 pick windows, because T_fixed already contains it. As an example, an
-express class of 4-beat frames with no interferers (D = 8.96 ns) is blocked
-by a 16-beat preemptable frame and its control blocks (25.60 ns). Its pick
-window closes G + L = 36.48 ns before the slot ends, and a frame that just
-misses it gets a bound of 36.48 + 25.60 + 10.24 = 72.32 ns plus Pi and
-T_fixed.
+express class of 4-beat frames with no interferers (D = 8.96 ns), opened by
+every slot, is blocked by a 16-beat preemptable frame and its control blocks
+(25.60 ns). With the lane term at its largest (F = 28) and a time value
+8.73 ns old, its pick window closes G + L + (28 - 13.64) x 0.64 = 36.48 +
+9.19 = 45.67 ns before the slot ends, and the next window opens 11.64 ns
+after the next slot starts. A frame that just misses the window gets a bound
+of 45.67 + 11.64 + 25.60 + 10.24 = 93.15 ns plus Pi and T_fixed.
 
 There is no bound for an aperiodic class, for a class whose G_c + L is
 longer than every slot that opens it, for a class with an aperiodic interferer, or when the iteration does

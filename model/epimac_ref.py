@@ -13,6 +13,7 @@ import sys
 # ============================================================================
 
 BLOCK_NS = 0.64
+CORE_PERIOD_NS = 1.0 / 1.03125
 MARKER_BLOCKS = 4
 RESUME_BLOCKS = 1
 CONTROL_AHEAD_BLOCKS = 2
@@ -359,14 +360,48 @@ def load_config(path):
     return classes, slots, timing
 
 
-def start_windows(slots, traffic_class, guard):
+# ============================================================================
+# Pick windows
+# ============================================================================
+
+LANE_TERM_MAX_BLOCKS = 28
+TIME_AGE_CYCLES = 9
+SLOT_OPEN_CYCLES = 12
+
+
+class PickTiming:
+    """Edges of the pick windows as the room check places them in a slot."""
+
+    def __init__(self, allowance_ns=0.0, lane_blocks=0, age_cycles=0, open_cycles=0):
+        self.allowance_ns = allowance_ns
+        self.lane_blocks = lane_blocks
+        self.age_cycles = age_cycles
+        self.open_cycles = open_cycles
+
+    def window(self, slot_start, slot_length, guard):
+        # The lane term takes room off, and the age of the time value gives
+        # some back, so a full lane closes the window earlier.
+        late = self.lane_blocks * BLOCK_NS - self.age_cycles * CORE_PERIOD_NS
+        opens = slot_start + self.open_cycles * CORE_PERIOD_NS
+        closes = slot_start + slot_length - guard - self.allowance_ns - late
+        return opens, closes
+
+
+def design_timing(allowance_ns):
+    """Room check of the design, with the lane term at its largest."""
+    return PickTiming(allowance_ns, LANE_TERM_MAX_BLOCKS, TIME_AGE_CYCLES, SLOT_OPEN_CYCLES)
+
+
+def start_windows(slots, traffic_class, guard, timing):
     """Pick windows of a class in one cycle of the list. A pick must leave
-    the guard (frame reserve and pick-to-pin latency) before the slot end."""
+    the guard (frame reserve) and the room allowance before the slot end."""
     windows = []
     time = 0.0
     for mask, length in slots:
-        if mask & (1 << traffic_class) and length >= guard:
-            windows.append((time, time + length - guard))
+        if mask & (1 << traffic_class):
+            opens, closes = timing.window(time, length, guard)
+            if closes >= opens:
+                windows.append((opens, closes))
         time += length
     return windows, time
 
@@ -430,13 +465,13 @@ def interferers(config, classes):
     return result
 
 
-def delay_bound(config, classes, slots, precision=0.0, guard_latency=0.0):
+def delay_bound(config, classes, slots, precision=0.0, timing=PickTiming()):
     """Worst-case delay of one class, ns, from eligibility to its last block,
     less the pick-to-pin latency."""
     if config.kind == KIND_APERIODIC:
         return None
     cost = config.cost_ns()
-    windows, cycle = start_windows(slots, config.number, config.guard_ns() + guard_latency)
+    windows, cycle = start_windows(slots, config.number, config.guard_ns(), timing)
     if not windows:
         raise ValueError("class %d: no slot fits its largest frame" % config.number)
 
@@ -476,7 +511,7 @@ def bounds(path):
     result = {}
     for number in sorted(classes, reverse=True):
         bound = delay_bound(classes[number], classes, slots, timing["precision"],
-                            timing["guard_latency"])
+                            design_timing(timing["guard_latency"]))
         result[number] = None if bound is None else bound + timing["latency"]
     return result
 
@@ -589,8 +624,10 @@ def selftest():
     # back 7.04 ns with the RESUME reserve. It can miss the pick window by
     # a hair, wait 7.04 ns for the next one, then for a whole 25.60 ns
     # preemptable frame with its control blocks, and take 6.40 ns itself:
-    # 39.04 ns. A pick-to-pin latency of 25.60 ns moves the window end
-    # earlier by as much: 64.64 ns.
+    # 39.04 ns. The design's room check closes the window earlier by the
+    # 25.60 ns allowance and a full lane term of 17.92 ns, less the 9-cycle
+    # age of the time value, and opens it 12 cycles into the slot, which
+    # gives 82.56 ns and 3 cycles.
     classes = {
         1: ClassConfig(1, {"kind": "sporadic", "express": True, "retried": False,
                            "interval_ns": 100000, "max_beats": 1}),
@@ -599,8 +636,9 @@ def selftest():
     }
     check("bound of a hand-worked case",
           delay_bound(classes[1], classes, [(0x03, 1000.0)]), 39.04)
-    check("bound with a pick-to-pin latency",
-          delay_bound(classes[1], classes, [(0x03, 1000.0)], guard_latency=25.6), 64.64)
+    check("bound with the design's room check",
+          delay_bound(classes[1], classes, [(0x03, 1000.0)], timing=design_timing(25.6)),
+          82.56 + 3 * CORE_PERIOD_NS)
 
     # bound of a preemptable class 0 under that express class: one block of
     # blocking, and one express frame with its RESUME and two control blocks

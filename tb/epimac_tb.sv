@@ -287,6 +287,7 @@ module epimac_tb;
   int           line_tag [4];
   logic         line_valid;
   logic [3:0]   gear_ready;
+  logic [3:0]   gear_low;
   logic [3:0]   partner_ready;
   logic [65:0]  gear_block [4];
   int           gear_tag [4];
@@ -300,7 +301,7 @@ module epimac_tb;
     .line_block (line_block),
     .line_tag   (line_tag),
     .line_valid (line_valid),
-    .line_ready (gear_ready),
+    .line_ready (gear_ready & {4{|gear_low}}),
     .peer_block (tx_block),
     .peer_valid (tx_valid & {4{!loopback}}),
     .peer_ready (partner_ready)
@@ -310,23 +311,23 @@ module epimac_tb;
     for (int i = 0; i < 4; i++) begin
       gear_block[i] = loopback ? tx_block[i] : line_block[i];
       gear_tag[i]   = loopback ? -1 : line_tag[i];
-      gear_valid[i] = loopback ? tx_valid[i] : line_valid;
+      gear_valid[i] = loopback ? tx_valid[i] && gear_low[i] : line_valid;
     end
-    tx_ready = loopback ? gear_ready : partner_ready;
+    tx_ready = loopback ? gear_low : partner_ready;
   end
 
   lane_gearbox gear0 (.core_clk(core_clk), .block(gear_block[0]), .block_tag(gear_tag[0]),
                       .block_valid(gear_valid[0]), .block_ready(gear_ready[0]),
-                      .rx_clk(word_clk[0]), .rx_data(rx_data[0]));
+                      .block_low(gear_low[0]), .rx_clk(word_clk[0]), .rx_data(rx_data[0]));
   lane_gearbox gear1 (.core_clk(core_clk), .block(gear_block[1]), .block_tag(gear_tag[1]),
                       .block_valid(gear_valid[1]), .block_ready(gear_ready[1]),
-                      .rx_clk(word_clk[1]), .rx_data(rx_data[1]));
+                      .block_low(gear_low[1]), .rx_clk(word_clk[1]), .rx_data(rx_data[1]));
   lane_gearbox gear2 (.core_clk(core_clk), .block(gear_block[2]), .block_tag(gear_tag[2]),
                       .block_valid(gear_valid[2]), .block_ready(gear_ready[2]),
-                      .rx_clk(word_clk[2]), .rx_data(rx_data[2]));
+                      .block_low(gear_low[2]), .rx_clk(word_clk[2]), .rx_data(rx_data[2]));
   lane_gearbox gear3 (.core_clk(core_clk), .block(gear_block[3]), .block_tag(gear_tag[3]),
                       .block_valid(gear_valid[3]), .block_ready(gear_ready[3]),
-                      .rx_clk(word_clk[3]), .rx_data(rx_data[3]));
+                      .block_low(gear_low[3]), .rx_clk(word_clk[3]), .rx_data(rx_data[3]));
 
   fabric_model fabric (
     .core_clk      (core_clk),

@@ -336,21 +336,45 @@ package epimac_tb_pkg;
             expected[c].delete(k);
     endfunction
 
-    // Frames that were delivered and are sent again after a link restart.
+    // Frames that are sent again after a link restart. A frame still
+    // pending may also arrive once from before the restart, late through
+    // the receive path, so it gets one optional copy. A match removes every
+    // entry ahead of it, so the copy goes ahead of the repeated frames of
+    // its class, or just behind its own entry when the class has none.
     function void allow_again(tb_frame frames[$]);
       tb_frame again[$];
+      tb_frame early[$];
+      bit      repeated[8];
       bit      pending;
       foreach (frames[k]) begin
         pending = 0;
         foreach (expected[frames[k].cls][j])
           if (expected[frames[k].cls][j] == frames[k])
             pending = 1;
-        if (!pending)
+        if (pending) begin
+          early.push_back(frames[k]);
+        end else begin
           again.push_back(frames[k]);
+          repeated[frames[k].cls] = 1;
+        end
       end
       for (int k = again.size() - 1; k >= 0; k--) begin
         again[k].optional = 1;
         expected[again[k].cls].push_front(again[k]);
+      end
+      for (int k = early.size() - 1; k >= 0; k--) begin
+        tb_frame copy = new early[k];
+        int      c = copy.cls;
+        int      place = -1;
+        copy.optional = 1;
+        if (repeated[c]) begin
+          expected[c].push_front(copy);
+        end else begin
+          foreach (expected[c][j])
+            if (place < 0 && expected[c][j] == early[k])
+              place = j;
+          expected[c].insert(place + 1, copy);
+        end
       end
     endfunction
 

@@ -104,9 +104,9 @@
       class_kind[3] = 1;  class_express[3] = 1;  class_retried[3] = 1;
       class_kind[2] = 2;  class_express[2] = 1;  class_interval[2] = 200;
       class_kind[1] = 2;  class_retried[1] = 1;  class_interval[1] = 1000;
-      bound_ns[3] = 82.56;    source_spacing_ns[3] = 250.0;    largest_bytes[3] = 128;
-      bound_ns[2] = 97.92;    source_spacing_ns[2] = 307.92;   largest_bytes[2] = 128;
-      bound_ns[1] = 2568.96;  source_spacing_ns[1] = 3578.96;
+      bound_ns[3] = 103.39;   source_spacing_ns[3] = 250.0;    largest_bytes[3] = 128;
+      bound_ns[2] = 118.75;   source_spacing_ns[2] = 328.75;   largest_bytes[2] = 128;
+      bound_ns[1] = 2589.79;  source_spacing_ns[1] = 3599.79;
       bound_list[0] = 32'h0007D00E;
       bound_list[1] = 32'h0007D00D;
       bound_list[2] = 32'h0007D00F;
@@ -119,11 +119,11 @@
       class_kind[5] = 2;  class_retried[5] = 1;  class_interval[5] = 4000;
       class_kind[4] = 2;  class_retried[4] = 1;  class_interval[4] = 4000;
       class_kind[3] = 2;  class_retried[3] = 1;  class_interval[3] = 8000;
-      bound_ns[7] = 72.32;    source_spacing_ns[7] = 2000.0;    largest_bytes[7] = 64;
-      bound_ns[6] = 82.56;    source_spacing_ns[6] = 1092.56;   largest_bytes[6] = 64;
-      bound_ns[5] = 2163.84;  source_spacing_ns[5] = 6173.84;
-      bound_ns[4] = 4277.12;  source_spacing_ns[4] = 8287.12;
-      bound_ns[3] = 2215.04;  source_spacing_ns[3] = 10225.04;
+      bound_ns[7] = 93.15;    source_spacing_ns[7] = 2000.0;    largest_bytes[7] = 64;
+      bound_ns[6] = 103.39;   source_spacing_ns[6] = 1113.39;   largest_bytes[6] = 64;
+      bound_ns[5] = 2184.67;  source_spacing_ns[5] = 6194.67;
+      bound_ns[4] = 4297.95;  source_spacing_ns[4] = 8307.95;
+      bound_ns[3] = 2235.87;  source_spacing_ns[3] = 10245.87;
       bound_list[0] = 32'h0007D0F0;
       bound_list[1] = 32'h0007D0CC;
       bound_list[2] = 32'h0007D0E3;
@@ -1887,16 +1887,26 @@
   // root left on its functional clock stalls or runs at the wrong rate. A
   // PMA word lasts one scan_clk cycle here, so 64 blocks take 132 cycles and
   // lane 2 must read unlocked for 100 cycles after its reset ends.
+  // Every clock stops low for the switch and no block is lost, so the lanes
+  // keep their alignment. A realignment would wait for the next marker
+  // group, 528 scan_clk cycles apart at AM_INTERVAL 256, so the counters
+  // are checked as well as STATUS.
   task automatic scan_clock_lanes();
     longint      released;
     logic [31:0] status;
     int          reads;
+    int          header_errors;
+    int          lane_losses;
     quiet();
+    read_counter(REG_CNT_HDR, header_errors);
+    read_counter(REG_CNT_LANE_LOSS, lane_losses);
     enter_test_mode(1);
     rx_clk_stop_level[2] = 1;
     rx_clk_run[2]        = 0;
     cycles(400);
     wait_status(32'h3F, 32'h3F, 10, "lanes on scan_clk with rx_clk2 stopped high");
+    expect_counter(REG_CNT_HDR, header_errors, "lanes switched to scan_clk");
+    expect_counter(REG_CNT_LANE_LOSS, lane_losses, "lanes switched to scan_clk");
 
     void'(send_partner(preemptable_plain(), 200));
     void'(send_partner(preemptable_retried(), 96));

@@ -8,12 +8,23 @@ module lane_gearbox (
   input  int          block_tag,
   input  logic        block_valid,
   output logic        block_ready,
+  output logic        block_low,
 
   input  logic        rx_clk,
   output logic [31:0] rx_data
 );
 
-  localparam int DEPTH = 4;
+  // The far end sends a group while any lane holds fewer than REFILL
+  // blocks, so a lane that holds more from an earlier stall does not starve
+  // the others. ROOM bounds the queue of such a lane.
+  localparam int REFILL = 4;
+  localparam int ROOM   = 12;
+
+  // A lane whose word clock has missed STOP_EDGES core edges has stopped,
+  // and the blocks sent to it meanwhile are lost on the line. Kept, they
+  // would leave the lane that far behind the others once it runs again.
+  localparam int STOP_EDGES = 4;
+  int          idle_edges = 0;
 
   // filler bits go out ahead of the next block: lane skew and bit slips
   int          filler_bits = 0;
@@ -44,14 +55,17 @@ module lane_gearbox (
     word_tag     = -1;
     rx_data      = '0;
     block_ready  = 0;
+    block_low    = 0;
   end
 
   always @(posedge core_clk) begin
-    if (block_valid && block_ready) begin
+    idle_edges++;
+    if (block_valid && block_ready && idle_edges <= STOP_EDGES) begin
       queue.push_back(block);
       tags.push_back(block_tag);
     end
-    block_ready <= (queue.size() < DEPTH);
+    block_ready <= (queue.size() < ROOM) || idle_edges > STOP_EDGES;
+    block_low   <= (queue.size() < REFILL);
   end
 
   function automatic void append(logic [65:0] value, int width, int tag);
@@ -65,6 +79,8 @@ module lane_gearbox (
   endfunction
 
   always @(posedge rx_clk) begin
+    idle_edges = 0;
+
     // block completed by the word sampled at this edge
     if (word_tag >= 0 && record)
       done_time[word_tag] = $realtime;
