@@ -150,10 +150,13 @@ still reaches the cfg registers.
 In the shift mode ``test_mode`` and ``scan_en`` are 1 by case analysis, the
 gate's test enable holds ``cfg_clk`` open, and all six trees carry
 ``scan_clk``. In the functional mode both are 0. The lane trees are local to
-their slices and much shorter than the core tree, so a chain of delay
-buffers ahead of each lane mux's scan input brings the lane's mean
-``scan_clk`` arrival to that of the core registers. The chains carry
-``scan_clk`` alone and leave the functional trees unchanged.
+their slices and much shorter than the core tree, so a chain of SLVT delay
+buffers ahead of each lane mux's scan input brings the lane's ``scan_clk``
+arrival into the window of the core registers. The chains carry
+``scan_clk`` alone and leave the functional trees unchanged. A lane path
+speeds up more from SS to FF than the core tree, so each chain is sized for
+the smallest skew over both corners, and the routed block's chains are
+trimmed by Vt swaps.
 
 The clock tree targets are given in the following table. Insertion is
 measured from the ``core_clk`` port for both core-derived clocks.
