@@ -448,12 +448,21 @@ T_fixed     Fixed latency of the transmit pipeline, the delay of a lone
 ``AM_INTERVAL`` is at least 64, so a frame meets at most one marker group.
 A frame is picked only if it ends at the pins before its slot does, so the
 pick windows of class c are [t_k, t_k + len_k - G_c - L] for every slot k
-whose mask opens c. The room check of section 3.2 also takes off the lane
-term F and works on a time value nine cycles (8.7 ns) old, so the window
-closes (F - 13.6) x 0.64 ns earlier than this, which is later for F below
-14 blocks. A new slot reaches the room 12 cycles after the time value
-reaches its start, so the window opens 11.6 ns after t_k. Up to two
-control blocks may go ahead of every START, so every frame counts as
+whose mask opens c. The room check of section 3.2 moves both edges, and
+the bound takes each at its worst. It takes the lane term F at its largest,
+28 blocks (six FIFO entries and the output register in each lane). The
+scaling by 25/16 rounds each term down and can lose 1.44 blocks. An express
+frame is judged against one block less while a preemptable frame is in
+flight, which the bound assumes for every express class when any class is
+preemptable (e = 1, else 0). In the cycle after a pick the room is lowered
+by 42 blocks, so a frame that fits can be held off for one cycle. The time
+value is nine cycles old, which moves the edge later by the other eight.
+The window therefore closes (F + 1.44 + e) x 0.64 - 8 x 0.97 ns earlier,
+which is 11.08 ns for a preemptable class and 11.72 ns for an express one
+at F = 28. A new slot reaches the room 12 cycles after the first cycle
+whose time value reaches t_k, and that cycle can come up to one cycle after
+t_k, so the window opens 13 cycles (12.61 ns) after t_k. Up to two control
+blocks may go ahead of every START, so every frame counts as
 D_k + C on the line, the blocking frame and the frame of class c included. The blocking and the interferers follow from
 the pick and the preemption rules:
 
@@ -478,11 +487,11 @@ from the ``core_clk`` edge at which its last beat is accepted on
 pick windows, because T_fixed already contains it. As an example, an
 express class of 4-beat frames with no interferers (D = 8.96 ns), opened by
 every slot, is blocked by a 16-beat preemptable frame and its control blocks
-(25.60 ns). With the lane term at its largest (F = 28) and a time value
-8.73 ns old, its pick window closes G + L + (28 - 13.64) x 0.64 = 36.48 +
-9.19 = 45.67 ns before the slot ends, and the next window opens 11.64 ns
-after the next slot starts. A frame that just misses the window gets a bound
-of 45.67 + 11.64 + 25.60 + 10.24 = 93.15 ns plus Pi and T_fixed.
+(25.60 ns). With F = 28 and e = 1, its pick window closes G + L + 11.72 =
+36.48 + 11.72 = 48.20 ns before the slot ends, and the next window opens
+12.61 ns after the next slot starts. A frame that just misses the window
+gets a bound of 48.20 + 12.61 + 25.60 + 10.24 = 96.65 ns plus Pi and
+T_fixed.
 
 There is no bound for an aperiodic class, for a class whose G_c + L is
 longer than every slot that opens it, for a class with an aperiodic interferer, or when the iteration does

@@ -366,22 +366,30 @@ def load_config(path):
 
 LANE_TERM_MAX_BLOCKS = 28
 TIME_AGE_CYCLES = 9
-SLOT_OPEN_CYCLES = 12
+SLOT_OPEN_CYCLES = 13
+SCALE_LOSS_BLOCKS = 1.4375
+FOLLOW_CYCLES = 1
 
 
 class PickTiming:
     """Edges of the pick windows as the room check places them in a slot."""
 
-    def __init__(self, allowance_ns=0.0, lane_blocks=0, age_cycles=0, open_cycles=0):
+    def __init__(self, allowance_ns=0.0, lane_blocks=0, age_cycles=0, open_cycles=0,
+                 loss_blocks=0.0, follow_cycles=0, resume_blocks=0):
         self.allowance_ns = allowance_ns
         self.lane_blocks = lane_blocks
         self.age_cycles = age_cycles
         self.open_cycles = open_cycles
+        self.loss_blocks = loss_blocks
+        self.follow_cycles = follow_cycles
+        self.resume_blocks = resume_blocks
 
     def window(self, slot_start, slot_length, guard):
-        # The lane term takes room off, and the age of the time value gives
-        # some back, so a full lane closes the window earlier.
-        late = self.lane_blocks * BLOCK_NS - self.age_cycles * CORE_PERIOD_NS
+        # The lane term and the rounding of the scaled remainder take room
+        # off, and the age of the time value gives some back. A pick in the
+        # cycle before can hold the next one off for a cycle.
+        late = ((self.lane_blocks + self.loss_blocks) * BLOCK_NS
+                - (self.age_cycles - self.follow_cycles) * CORE_PERIOD_NS)
         opens = slot_start + self.open_cycles * CORE_PERIOD_NS
         closes = slot_start + slot_length - guard - self.allowance_ns - late
         return opens, closes
@@ -389,7 +397,8 @@ class PickTiming:
 
 def design_timing(allowance_ns):
     """Room check of the design, with the lane term at its largest."""
-    return PickTiming(allowance_ns, LANE_TERM_MAX_BLOCKS, TIME_AGE_CYCLES, SLOT_OPEN_CYCLES)
+    return PickTiming(allowance_ns, LANE_TERM_MAX_BLOCKS, TIME_AGE_CYCLES, SLOT_OPEN_CYCLES,
+                      SCALE_LOSS_BLOCKS, FOLLOW_CYCLES, RESUME_BLOCKS)
 
 
 def start_windows(slots, traffic_class, guard, timing):
@@ -471,7 +480,14 @@ def delay_bound(config, classes, slots, precision=0.0, timing=PickTiming()):
     if config.kind == KIND_APERIODIC:
         return None
     cost = config.cost_ns()
-    windows, cycle = start_windows(slots, config.number, config.guard_ns(), timing)
+
+    # An express frame is judged against one block less while a
+    # preemptable frame is in flight.
+    guard = config.guard_ns()
+    if config.express and any(not other.express for other in classes.values()):
+        guard += timing.resume_blocks * BLOCK_NS
+
+    windows, cycle = start_windows(slots, config.number, guard, timing)
     if not windows:
         raise ValueError("class %d: no slot fits its largest frame" % config.number)
 
@@ -625,9 +641,11 @@ def selftest():
     # a hair, wait 7.04 ns for the next one, then for a whole 25.60 ns
     # preemptable frame with its control blocks, and take 6.40 ns itself:
     # 39.04 ns. The design's room check closes the window earlier by the
-    # 25.60 ns allowance and a full lane term of 17.92 ns, less the 9-cycle
-    # age of the time value, and opens it 12 cycles into the slot, which
-    # gives 82.56 ns and 3 cycles.
+    # 25.60 ns allowance, a full lane term of 17.92 ns, the 0.92 ns lost to
+    # rounding and the 0.64 ns RESUME block for a preemptable frame in
+    # flight, and later by the 9-cycle age of the time value less one cycle
+    # for a pick just before. It opens 13 cycles into the slot, which gives
+    # 84.12 ns and 5 cycles.
     classes = {
         1: ClassConfig(1, {"kind": "sporadic", "express": True, "retried": False,
                            "interval_ns": 100000, "max_beats": 1}),
@@ -638,7 +656,7 @@ def selftest():
           delay_bound(classes[1], classes, [(0x03, 1000.0)]), 39.04)
     check("bound with the design's room check",
           delay_bound(classes[1], classes, [(0x03, 1000.0)], timing=design_timing(25.6)),
-          82.56 + 3 * CORE_PERIOD_NS)
+          84.12 + 5 * CORE_PERIOD_NS)
 
     # bound of a preemptable class 0 under that express class: one block of
     # blocking, and one express frame with its RESUME and two control blocks

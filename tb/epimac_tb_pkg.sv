@@ -200,6 +200,8 @@ package epimac_tb_pkg;
     bit               drop_end;
     longint           ready_cycle;
     bit               optional;
+    int               send_mark;
+    int               delivery_mark;
 
     function new(int frame_id, int frame_class, bit frame_express);
       id                 = frame_id;
@@ -219,6 +221,8 @@ package epimac_tb_pkg;
       drop_end           = 0;
       ready_cycle        = 0;
       optional           = 0;
+      send_mark          = 0;
+      delivery_mark      = 0;
     endfunction
 
     function int beats();
@@ -288,11 +292,15 @@ package epimac_tb_pkg;
     int      failures;
     string   first_failure;
     tb_frame history[8][$];
+    tb_frame spare[8][$];
+    int      deliveries;
+    tb_frame acknowledged[$];
 
     function new(string board_name);
       name     = board_name;
-      lossless = 1;
-      failures = 0;
+      lossless   = 1;
+      failures   = 0;
+      deliveries = 0;
       for (int c = 0; c < 8; c++) begin
         retried[c]   = 0;
         delivered[c] = 0;
@@ -322,6 +330,7 @@ package epimac_tb_pkg;
 
     // Frames still held inside a block that is reset may or may not arrive.
     function void make_optional();
+      acknowledged.delete();
       for (int c = 0; c < 8; c++)
         foreach (expected[c][k])
           expected[c][k].optional = 1;
@@ -336,45 +345,20 @@ package epimac_tb_pkg;
             expected[c].delete(k);
     endfunction
 
-    // Frames that are sent again after a link restart. A frame still
-    // pending may also arrive once from before the restart, late through
-    // the receive path, so it gets one optional copy. A match removes every
-    // entry ahead of it, so the copy goes ahead of the repeated frames of
-    // its class, or just behind its own entry when the class has none.
+    // Frames that may arrive once more after a link restart: those sent
+    // again, and those still pending, which can also come late from before
+    // the restart. Each gets one spare copy, taken by deliver() when the
+    // frame matches no expected entry. The spare stays out of the expected
+    // order, because a late copy can come either side of the resend.
     function void allow_again(tb_frame frames[$]);
-      tb_frame again[$];
-      tb_frame early[$];
-      bit      repeated[8];
-      bit      pending;
       foreach (frames[k]) begin
-        pending = 0;
-        foreach (expected[frames[k].cls][j])
-          if (expected[frames[k].cls][j] == frames[k])
-            pending = 1;
-        if (pending) begin
-          early.push_back(frames[k]);
-        end else begin
-          again.push_back(frames[k]);
-          repeated[frames[k].cls] = 1;
-        end
-      end
-      for (int k = again.size() - 1; k >= 0; k--) begin
-        again[k].optional = 1;
-        expected[again[k].cls].push_front(again[k]);
-      end
-      for (int k = early.size() - 1; k >= 0; k--) begin
-        tb_frame copy = new early[k];
-        int      c = copy.cls;
-        int      place = -1;
-        copy.optional = 1;
-        if (repeated[c]) begin
-          expected[c].push_front(copy);
-        end else begin
-          foreach (expected[c][j])
-            if (place < 0 && expected[c][j] == early[k])
-              place = j;
-          expected[c].insert(place + 1, copy);
-        end
+        int c    = frames[k].cls;
+        bit held = 0;
+        foreach (spare[c][j])
+          if (spare[c][j] == frames[k])
+            held = 1;
+        if (!held)
+          spare[c].push_back(frames[k]);
       end
     endfunction
 
@@ -425,13 +409,17 @@ package epimac_tb_pkg;
             void'(expected[c].pop_front());
           end
           void'(expected[c].pop_front());
-          delivered[c]++;
-          history[c].push_back(match);
-          if (history[c].size() > 64)
-            void'(history[c].pop_front());
+          remember(match);
           return match;
         end
       end
+      foreach (spare[c][k])
+        if (spare[c][k].same_bytes(frame)) begin
+          tb_frame match = spare[c][k];
+          spare[c].delete(k);
+          remember(match);
+          return match;
+        end
       foreach (history[c][k])
         if (history[c][k].same_bytes(frame)) begin
           fail($sformatf("class %0d frame id %0d delivered again", c, history[c][k].id));
@@ -442,6 +430,21 @@ package epimac_tb_pkg;
       return null;
     endfunction
 
+    function void remember(tb_frame match);
+      int c = match.cls;
+      deliveries++;
+      match.delivery_mark = deliveries;
+      foreach (acknowledged[k])
+        if (acknowledged[k] == match) begin
+          acknowledged.delete(k);
+          break;
+        end
+      delivered[c]++;
+      history[c].push_back(match);
+      if (history[c].size() > 64)
+        void'(history[c].pop_front());
+    endfunction
+
     function int frame_id_field(tb_frame frame);
       int value = 0;
       for (int j = 0; j < 3 && j < frame.data.size(); j++)
@@ -449,7 +452,19 @@ package epimac_tb_pkg;
       return value;
     endfunction
 
+    // A frame that the far end saw acknowledged must reach the fabric after
+    // its first START since the last link restart, which send_mark holds as
+    // a delivery count. A copy delivered before that START does not count,
+    // because the restart set the expected number back to 0.
+    function void acknowledge(tb_frame frame);
+      if (frame.delivery_mark <= frame.send_mark)
+        acknowledged.push_back(frame);
+    endfunction
+
     function void final_check(bit drained);
+      foreach (acknowledged[k])
+        fail($sformatf("class %0d frame id %0d acknowledged but not delivered since its first START after the restart",
+                       acknowledged[k].cls, acknowledged[k].id));
       for (int c = 0; c < 8; c++)
         if (drained && outstanding(c) > 0)
           fail($sformatf("class %0d: %0d frame(s) never delivered, first id %0d",

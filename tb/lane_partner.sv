@@ -524,6 +524,8 @@ module lane_partner
     end else begin
       frame = new_queue[c].pop_front();
       frame.start_cycle = cycle;
+      if (sent_scoreboard != null)
+        frame.send_mark = sent_scoreboard.deliveries;
       seq   = next_seq[c];
       frame.seq = seq;
       next_seq[c] = (next_seq[c] + 1) & 255;
@@ -880,8 +882,11 @@ module lane_partner
     if (seq_distance(b, m) > seq_distance(b, next_seq[c]))
       return;
     freed = seq_distance(b, m);
-    for (int k = 0; k < freed; k++)
-      void'(window[c].pop_front());
+    for (int k = 0; k < freed; k++) begin
+      tb_frame done = window[c].pop_front();
+      if (sent_scoreboard != null)
+        sent_scoreboard.acknowledge(done);
+    end
     if (freed > 0)
       ack_progress_cycle[c] = cycle;
     if (replay_index[c] >= 0) begin
