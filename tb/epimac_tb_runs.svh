@@ -590,7 +590,7 @@
 
   // ==========================================================================
   // reset_lane: each rx_rst_n alone, a preempted frame, a stopped rx_clk3,
-  // lanes on scan_clk
+  // lanes on scan_clk, a stopped rx_clk0
   // ==========================================================================
 
   task automatic pulse_lane_reset(int lane);
@@ -705,8 +705,30 @@
     phase("test_mode with scan_clk running, rx_clk2 stopped high");
     scan_clock_lanes();
     traffic(1000, 4, 4);
+
+    phase("rst_n pulse while rx_clk0 is stopped");
+    reset_with_stopped_clock(0);
     drain();
     check_credits_home();
+  endtask
+
+  // Interface section 5.1: a lane whose rx clock has stopped cannot finish
+  // its handshake after rst_n, so its read side stays in reset. STATUS
+  // shows the lane without block lock and the lanes not aligned.
+  task automatic reset_with_stopped_clock(int lane);
+    logic [31:0] status;
+    quiet();
+    rx_clk_run[lane] = 0;
+    cycles(40);
+    reset_design(2);
+    cycles(200);
+    write_settings_now();
+    read_reg(REG_STATUS, status);
+    check(status[lane] == 1'b0 && status[5:4] == 2'b00,
+          $sformatf("STATUS reads %08h with rx_clk%0d stopped since before rst_n", status, lane));
+    rx_clk_run[lane] = 1;
+    set_classes();
+    traffic(1500, 4, 4);
   endtask
 
   // ==========================================================================
@@ -1082,6 +1104,40 @@
              partner.rx_preemptions, partner.rx_second_express);
     check(partner.rx_preemptions > 0, "the design never preempted a frame");
     check(partner.rx_second_express > 0, "no second express frame seen while a frame was suspended");
+
+    // Interface section 2.4 and specification section 5.2: only one
+    // preemptable frame is in flight, so an express frame waits for one
+    // preemptable frame at most. Two long frames are queued while
+    // CTRL.tx_enable is clear, and an express frame that arrives early in
+    // the first of them must cut that one.
+    phase("design side: two preemptable frames released together, an express frame behind them");
+    for (int k = 0; k < 4; k++) begin
+      int     preemptions;
+      longint deadline;
+      write_reg(REG_CTRL, 32'h0);
+      void'(send_design(preemptable_retried(), 256));
+      void'(send_design(preemptable_plain(), 256));
+      deadline = cycle + 400;
+      while (fabric.queued() > 0 && cycle < deadline)
+        cycles(1);
+      cycles(40);
+      preemptions = partner.rx_preemptions;
+      write_reg(REG_CTRL, 32'h1);
+      void'(send_design(top, $urandom_range(1, 16), cycle + k));
+      deadline = cycle + 400;
+      while (partner.rx_preemptions == preemptions && cycle < deadline)
+        cycles(1);
+      if (partner.rx_preemptions == preemptions) begin
+        fail("express frame behind two released preemptable frames preempted neither");
+      end else begin
+        $display("express frame %0d cycles after the release cut class %0d after %0d beats", k,
+                 partner.open_frame[0].cls, partner.open_data_blocks[0] / 2);
+        check(partner.open_frame[0].cls == preemptable_retried(),
+              $sformatf("express frame cut the second preemptable frame (class %0d), not the first one in flight",
+                        partner.open_frame[0].cls));
+      end
+      quiet();
+    end
 
     phase("far-end side: smallest and largest first fragment, two express frames");
     partner.lane_rate_pacing = 0;
@@ -1654,8 +1710,8 @@
 
     // Repeated at random points of the 64-block window, which runs on from
     // the last lock.
-    phase("31 invalid sync headers in a row on lane 0, four times, each losing block lock");
-    for (int k = 0; k < 4; k++) begin
+    phase("31 invalid sync headers in a row on lane 0, twelve times, each losing block lock");
+    for (int k = 0; k < 12; k++) begin
       cycles($urandom_range(20, 200));
       partner.bad_headers_on_lane[0] = 31;
       cycles(150);
