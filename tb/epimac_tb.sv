@@ -281,8 +281,10 @@ module epimac_tb;
     .time_valid    (time_valid)
   );
 
-  // far end, with the gearboxes between its lanes and rx_data
+  // far end, with the gearboxes between its lanes and rx_data. tx_hold
+  // holds tx_ready low on its lanes, out of sight of the far end.
   bit           loopback = 0;
+  bit   [3:0]   tx_hold = '0;
   logic [65:0]  line_block [4];
   int           line_tag [4];
   logic         line_valid;
@@ -303,7 +305,7 @@ module epimac_tb;
     .line_valid (line_valid),
     .line_ready (gear_ready & {4{|gear_low}}),
     .peer_block (tx_block),
-    .peer_valid (tx_valid & {4{!loopback}}),
+    .peer_valid (tx_valid & ~tx_hold & {4{!loopback}}),
     .peer_ready (partner_ready)
   );
 
@@ -313,7 +315,7 @@ module epimac_tb;
       gear_tag[i]   = loopback ? -1 : line_tag[i];
       gear_valid[i] = loopback ? tx_valid[i] && gear_low[i] : line_valid;
     end
-    tx_ready = loopback ? gear_low : partner_ready;
+    tx_ready = loopback ? gear_low : partner_ready & ~tx_hold;
   end
 
   lane_gearbox gear0 (.core_clk(core_clk), .block(gear_block[0]), .block_tag(gear_tag[0]),

@@ -1072,7 +1072,208 @@
     void'(send_design(preemptable_plain(), 100));
     void'(send_partner(preemptable_plain(), 100));
     drain(20000);
+
+    phase("picks at the room limit, lanes and time held");
+    room_limit_cases(all);
     check_credits_home();
+  endtask
+
+  // ==========================================================================
+  // Room limit: picks one block either side of the room
+  // ==========================================================================
+
+  // Every non-marker block taken on lane i since reset is counted, so the
+  // m-th of them is stream block 4m + i. The stream position of each START
+  // is kept while room_watch is set.
+  bit          room_watch = 0;
+  longint      lane_taken [4];
+  logic [57:0] lane_history [4];
+  longint      start_position [$];
+  int          start_class [$];
+
+  always @(posedge core_clk) begin
+    logic [63:0] payload;
+    logic [57:0] history;
+    if (!rst_n) begin
+      for (int i = 0; i < 4; i++)
+        lane_taken[i] = 0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        if (tx_valid[i] && tx_ready[i]
+            && !(tx_block[i][1:0] == HDR_CTRL && tx_block[i][65:2] == marker_payload(i))) begin
+          history         = lane_history[i];
+          payload         = descramble(history, tx_block[i][65:2]);
+          lane_history[i] = history;
+          if (room_watch && tx_block[i][1:0] == HDR_CTRL && payload[7:0] == TYPE_START) begin
+            start_position.push_back(4 * lane_taken[i] + i);
+            start_class.push_back(int'(payload[10:8]));
+          end
+          lane_taken[i]++;
+        end
+      end
+    end
+  end
+
+  function automatic int scaled_room(longint remain_ns);
+    longint d = (remain_ns < 0) ? 0 : (remain_ns > 16383) ? 16383 : remain_ns;
+    return int'(d + d / 2 + d / 16);
+  endfunction
+
+  // Bytes of a frame whose check size is k (10 to 41). Its blocks are k - 7.
+  function automatic int length_for_check(int k);
+    return (k % 2 == 0) ? 16 * ((k - 8) / 2 - 1) + 4 : 16 * ((k - 9) / 2 - 1) + 12;
+  endfunction
+
+  // One case in a fresh open slot. tx_ready and time_valid are held low,
+  // so F, B and S(E - t) stay fixed and the room check of interface
+  // section 3.2 gives the same answer in every cycle. A 256-byte frame is
+  // picked first, then one frame per class is offered, each one check
+  // size below the class above it (class 0 always fits). The next START
+  // must be that of the highest class whose check size is within the room.
+  // F + B is not visible while the lanes are held, so it is taken from the
+  // stream position of that START once they are let go. Every block ahead
+  // of it had been taken, was in a lane, or belonged to the 256-byte frame.
+  task automatic room_limit_case(gate_schedule schedule, int lowest_rung, inout int lanes_guess,
+                                 inout int decisive);
+    localparam int BIG_BLOCKS = 34;
+    longint      slot;
+    longint      slot_end_ns;
+    longint      remain_ns;
+    longint      deadline;
+    logic [63:0] presented;
+    longint      taken_at_hold [4];
+    longint      taken_total;
+    longint      big_position;
+    longint      second_position;
+    bit          lane3_counts;
+    int          lanes_blocks;
+    int          room;
+    int          expected;
+    int          rung_check [8];
+    string       lane3_note;
+    tb_frame     big;
+    tb_frame     ladder [8];
+
+    // next open slot
+    slot = schedule.slot_index(time_value);
+    while (schedule.slot_index(time_value) == slot || schedule.slot_index(time_value) % 2 != 0)
+      cycles(1);
+    slot        = schedule.slot_index(time_value);
+    slot_end_ns = longint'(schedule.slot_end(slot) >> 16);
+    cycles(40);
+
+    @(negedge core_clk);
+    tx_hold = 4'hF;
+    cycles(60);
+
+    // time held at the remainder that aims the room at the lowest rung
+    remain_ns = 0;
+    while (scaled_room(remain_ns) < 40 + lanes_guess + BIG_BLOCKS + lowest_rung)
+      remain_ns++;
+    do
+      @(negedge core_clk);
+    while (longint'(time_value >> 16) < slot_end_ns - remain_ns);
+    presented = time_value;
+    @(negedge core_clk);
+    time_valid = 0;
+    remain_ns  = slot_end_ns - longint'(presented >> 16);
+    check(schedule.slot_index(presented) == slot, "room limit: time held outside the open slot");
+
+    taken_total = 0;
+    for (int i = 0; i < 4; i++) begin
+      taken_at_hold[i] = lane_taken[i];
+      taken_total += lane_taken[i];
+    end
+    lane3_counts = tx_valid[3] && !(tx_block[3][1:0] == HDR_CTRL && tx_block[3][65:2] == marker_payload(3));
+    start_position.delete();
+    start_class.delete();
+    room_watch = 1;
+
+    big = send_design(num_classes - 1, 256);
+    deadline = cycle + 1000;
+    while (big.accept_cycle == 0 && cycle < deadline)
+      cycles(4);
+    cycles(100);
+    for (int c = num_classes - 1; c >= 0; c--) begin
+      rung_check[c] = (c == 0) ? 10 : lowest_rung + c - 1;
+      ladder[c]     = send_design(c, length_for_check(rung_check[c]));
+    end
+    deadline = cycle + 1000;
+    while (ladder[0].accept_cycle == 0 && cycle < deadline)
+      cycles(4);
+    check(ladder[0].accept_cycle > 0, "room limit: frames not accepted on fab_tx");
+    cycles(150);
+
+    // The slot has ended once the time runs again, so nothing more is picked.
+    @(negedge core_clk);
+    time_valid = 1;
+    cycles(20);
+    @(negedge core_clk);
+    tx_hold = 4'h0;
+    `TB_WAIT_FOR(start_position.size(), 2, 400, "room limit: START blocks after the lanes were let go")
+    room_watch = 0;
+    if (start_position.size() < 2)
+      return;
+
+    big_position    = start_position[0];
+    second_position = start_position[1];
+    lanes_blocks    = int'(second_position - taken_total);
+    room            = scaled_room(remain_ns) - 40 - lanes_blocks;
+    expected        = -1;
+    for (int c = num_classes - 1; c >= 0 && expected < 0; c--)
+      if (rung_check[c] <= room)
+        expected = c;
+    lane3_note      = lane3_counts ? "" : ", tx_block3 empty or a marker";
+    $display("room limit: E - t %0d ns, S %0d, F + B %0d, room %0d, rungs %0d to %0d, class %0d picked, expected %0d%s",
+             remain_ns, scaled_room(remain_ns), lanes_blocks, room, lowest_rung, lowest_rung + num_classes - 2,
+             start_class[1], expected, lane3_note);
+    check(start_class[0] == num_classes - 1, "room limit: the 256-byte frame did not start first");
+    for (int i = 0; i < 4; i++) begin
+      longint held = (big_position - i + 3) / 4 - taken_at_hold[i];
+      check(held >= 0 && held <= 7, $sformatf("room limit: lane %0d held %0d blocks", i, held));
+    end
+    if (second_position != big_position + BIG_BLOCKS) begin
+      fail($sformatf("room limit: second START at stream block %0d, %0d after the first",
+                     second_position, second_position - big_position));
+    end else begin
+      check(start_class[1] == expected,
+            $sformatf("room limit: room %0d (E - t %0d ns, F + B %0d), class %0d picked, expected class %0d",
+                      room, remain_ns, lanes_blocks, start_class[1], expected));
+      // F is at most 28, so B is above 0
+      if (room >= lowest_rung - 1 && room <= lowest_rung + num_classes - 3 && lane3_counts && lanes_blocks > 28)
+        decisive++;
+    end
+    lanes_guess = lanes_blocks - BIG_BLOCKS;
+  endtask
+
+  task automatic room_limit_cases(logic [7:0] all);
+    logic [31:0]  list_d [256];
+    longint       change;
+    gate_schedule schedule = new();
+    int           lanes_guess = 22;
+    int           decisive = 0;
+    // A repeated control block or a replay between the two STARTs would
+    // move the second one, so both are kept out of the cases.
+    partner.lane_rate_pacing = 0;
+    write_reg(REG_ACK_INTERVAL, 16'hFFFF);
+    write_reg(REG_REPLAY_TIMEOUT, 16'hFFFF);
+    list_d[0] = {24'd400, all};
+    list_d[1] = {24'd2000, 8'h00};
+    write_list(list_d, 2);
+    change = now_ns() + 1200;
+    write_reg(REG_CHANGE_LO, 32'(change));
+    write_reg(REG_CHANGE_HI, 32'(change >> 32));
+    write_reg(REG_GATE_CTRL, 32'h3);
+    wait_swap(3000, change, "room limit list");
+    schedule.load(change, 2, list_d);
+    for (int k = 0; k < 4; k++) begin
+      room_limit_case(schedule, 18, lanes_guess, decisive);
+      drain(8000);
+    end
+    check(decisive >= 2, $sformatf("room limit: %0d of 4 cases one block either side of the room", decisive));
+    write_reg(REG_GATE_CTRL, 32'h0);
+    write_reg(REG_ACK_INTERVAL, ack_interval);
+    write_reg(REG_REPLAY_TIMEOUT, replay_timeout);
   endtask
 
   // ==========================================================================
