@@ -4,9 +4,9 @@
 # In shift mode every register runs on scan_clk through four lane trees and
 # the core tree, so the synchronizer first stages between them, and the
 # registers behind inputs held at the scan clock's mean arrival, miss hold
-# that no functional repair sees. Each such endpoint gets buffers on its own
-# load pin until it holds with a margin at both corners, within the setup
-# budget that hold_budget.tcl wrote for the functional mode. This runs before
+# that no functional repair sees. Each such endpoint gets buffers on its
+# worst hold path until it holds with a margin at both corners, within the
+# pin setup budgets that hold_budget.tcl wrote for the functional mode. This runs before
 # detailed routing: as an ECO on the routed block, the router lost the pin
 # access of other cells near the new buffers in every attempt
 # (runs/hold_eco_attempt).
@@ -88,39 +88,100 @@ note [format "endpoints under %.1f ps at SS or FF: %d" $hold_margin [dict size $
 # ----------------------------------------------------------------------------
 # Buffers
 # ----------------------------------------------------------------------------
-# The added delay at SS is read off the endpoint's hold slack there, and a
-# buffer is added only while the functional setup slack keeps its reserve.
-# insert_buffer legalizes each new buffer on the detailed placer's grid,
-# which only a placement command sets up (it crashed without one).
+# Each buffer goes on the load pin of the endpoint's worst hold path that has
+# the most functional setup budget, the nearest to the endpoint among equals.
+# On an input register that is the data bit's own gate pin rather than the D
+# pin, which the enable's long path shares. The delay added on a path is charged
+# against the budget of every pin buffered on it. The added delay at SS is
+# read off the endpoint's hold slack there. insert_buffer legalizes each new
+# buffer on the detailed placer's grid, which only a placement command sets
+# up (it crashed without one).
 detailed_placement
+
+# A path found by one search is freed by the next, so each one's load pins
+# are read before the other corner is searched.
+proc worst_hold_pins {pin} {
+    set worst_slack 1e9
+    set worst_pins {}
+    foreach corner {slow fast} {
+        set found [find_timing_paths -path_delay min -corner $corner -to $pin -group_path_count 1]
+        if {![llength $found]} continue
+        set path [lindex $found 0]
+        set slack [get_property $path slack]
+        if {$slack >= $worst_slack} continue
+        set worst_slack $slack
+        set worst_pins {}
+        foreach point [get_property $path points] {
+            set point_pin [get_property $point pin]
+            if {[get_property $point_pin is_port] || [get_property $point_pin direction] ne "input"} continue
+            set worst_pins [linsert $worst_pins 0 [get_full_name $point_pin]]
+        }
+    }
+    return $worst_pins
+}
+
+proc pin_budget {name} {
+    global budget setup_keep
+    return [expr {([dict exists $budget $name] ? [dict get $budget $name] : 300.0) - $setup_keep}]
+}
 
 set buffers {}
 set short   {}
 set capped  {}
+set added   [dict create]
 foreach name [dict keys $endpoints] {
     set pin [dict get $endpoints $name]
-    set allowed [expr {([dict exists $budget $name] ? [dict get $budget $name] : 300.0) - $setup_keep}]
     set start_slow [endpoint_hold $pin slow]
-    set step 0.0
+    set step 30.0
     set count 0
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    lassign [$inst getLocation] x y
+    set moved {}
     while {1} {
         set slow [endpoint_hold $pin slow]
         set fast [endpoint_hold $pin fast]
         if {min($slow, $fast) >= $hold_margin} break
-        set added [expr {$slow - $start_slow}]
         if {$count >= $max_buffers} { lappend short $name; break }
-        if {$added + max($step, 1.0) > $allowed} { lappend capped $name; break }
+
+        # Pick the pin
+        set path_pins [worst_hold_pins $pin]
+        set spent 0.0
+        foreach load $path_pins {
+            if {[dict exists $added $load]} { set spent [expr {$spent + [dict get $added $load]}] }
+        }
+        set room 1
+        foreach load $path_pins {
+            if {[dict exists $added $load] && $spent + $step > [pin_budget $load]} { set room 0 }
+        }
+        set chosen ""
+        set chosen_budget 0.0
+        if {$room} {
+            foreach load $path_pins {
+                set load_budget [pin_budget $load]
+                if {$spent + $step <= $load_budget && $load_budget > $chosen_budget} {
+                    set chosen $load
+                    set chosen_budget $load_budget
+                }
+            }
+        }
+        if {$chosen eq ""} { lappend capped $name; break }
+
+        # Insert
+        set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $chosen]]]
+        lassign [$inst getLocation] x y
         set buffer_name "hold_buffer_[llength $buffers]_"
-        insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+        insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $chosen] \
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
             -buffer_name $buffer_name -net_name $buffer_name
         lappend buffers $buffer_name
         incr count
-        set step [expr {[endpoint_hold $pin slow] - $slow}]
+        set step [expr {max(1.0, [endpoint_hold $pin slow] - $slow)}]
+        set before [expr {[dict exists $added $chosen] ? [dict get $added $chosen] : 0.0}]
+        dict set added $chosen [expr {$before + $step}]
+        if {$chosen ne $name && $chosen ni $moved} { lappend moved $chosen }
     }
-    if {$count} { puts $report [format "%s: %d buffers, %.1f ps more at SS" $name $count [expr {[endpoint_hold $pin slow] - $start_slow}]] }
+    if {$count} {
+        puts $report [format "%s: %d buffers, %.1f ps more at SS%s" $name $count \
+            [expr {[endpoint_hold $pin slow] - $start_slow}] [expr {[llength $moved] ? ", on [join $moved {, }]" : ""}]]
+    }
 }
 note [format "buffers inserted: %d; endpoints left short after %d buffers: %d; held by the setup budget: %d" \
     [llength $buffers] $max_buffers [llength $short] [llength $capped]]
@@ -154,5 +215,12 @@ set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
 global_route -congestion_iterations 30 -congestion_report_file $flow_dir/hold.congestion.rpt -verbose
 estimate_parasitics -global_routing
 note [format "after: shift hold SS %.1f ps, FF %.1f ps" [worst_hold slow] [worst_hold fast]]
+foreach corner {slow fast} {
+    set found [find_timing_paths -path_delay min -corner $corner -group_path_count 1 -sort_by_slack]
+    if {[llength $found]} {
+        set path [lindex $found 0]
+        note [format "worst at %s: %s, %.1f ps" $corner [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
+}
 close $report
 save_stage hold
