@@ -17,6 +17,24 @@ set ::clock_tree_built 1
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# ----------------------------------------------------------------------------
+# Lane registers
+# ----------------------------------------------------------------------------
+# The port clocks alone sort the registers, before the constraints are read.
+create_clock -name core_clk -period 969.697 [get_ports core_clk]
+foreach lane {0 1 2 3} {
+    create_clock -name rx_clk$lane -period 1241.212 [get_ports rx_clk$lane]
+}
+set_case_analysis 0 [get_ports {test_mode scan_en scan_clk}]
+set lane_of [dict create]
+foreach lane {0 1 2 3} {
+    foreach cell [all_registers -clock rx_clk$lane -edge_triggered] {
+        dict set lane_of [get_full_name $cell] $lane
+    }
+}
+foreach clock [all_clocks] { delete_clock $clock }
+unset_case_analysis [get_ports {test_mode scan_en scan_clk}]
+
 # The port budgets refer to a register at the clock's mean arrival, which is
 # chosen when the constraints are read, so the wire estimate comes first and
 # is made again after the constraints.
@@ -34,8 +52,12 @@ unset_case_analysis [get_ports scan_en]
 delete_generated_clock [get_clocks scan_cfg_clk]
 estimate_parasitics -global_routing
 
-# The margins cover the step from wire estimates to extraction.
+# The margins cover the step from wire estimates to extraction. A path
+# between a lane tree and the core tree or a port takes the larger one, since
+# extraction moves the lane trees against the core: the fourth pass held such
+# paths by 12 ps on estimates and missed them by up to 10.2 ps at sign-off.
 set hold_margin   12.0
+set cross_margin  32.0
 set setup_keep    15.0
 set delay_cell    BUFx2_ASAP7_75t_R
 set max_buffers   12
@@ -72,18 +94,34 @@ proc endpoint_hold {pin corner} {
 
 note [format "before: shift hold SS %.1f ps, FF %.1f ps" [worst_hold slow] [worst_hold fast]]
 
+proc tree_of {pin} {
+    global lane_of
+    if {[get_property $pin is_port]} { return port }
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    return [expr {[dict exists $lane_of $cell] ? [dict get $lane_of $cell] : "core"}]
+}
+
 set endpoints [dict create]
+set margins   [dict create]
 foreach corner {slow fast} {
-    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 5000 \
-                      -endpoint_path_count 1 -slack_max $hold_margin] {
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 20000 \
+                      -endpoint_path_count 4 -slack_max $cross_margin] {
         set pin [get_property $path endpoint]
         if {[get_property $pin is_port]} continue
         # The scan enables are held by case analysis at sign-off.
-        if {[string match */SE [get_full_name $pin]]} continue
-        dict set endpoints [get_full_name $pin] $pin
+        set name [get_full_name $pin]
+        if {[string match */SE $name]} continue
+        set margin $hold_margin
+        if {[tree_of [get_property $path startpoint]] ne [tree_of $pin]} { set margin $cross_margin }
+        if {[get_property $path slack] >= $margin} continue
+        dict set endpoints $name $pin
+        if {![dict exists $margins $name] || [dict get $margins $name] < $margin} { dict set margins $name $margin }
     }
 }
-note [format "endpoints under %.1f ps at SS or FF: %d" $hold_margin [dict size $endpoints]]
+set crossing 0
+dict for {name margin} $margins { if {$margin == $cross_margin} { incr crossing } }
+note [format "endpoints under %.1f ps at SS or FF: %d, of them %d between trees under %.1f ps" \
+    $hold_margin [dict size $endpoints] $crossing $cross_margin]
 
 # ----------------------------------------------------------------------------
 # Buffers
@@ -138,7 +176,7 @@ foreach name [dict keys $endpoints] {
     while {1} {
         set slow [endpoint_hold $pin slow]
         set fast [endpoint_hold $pin fast]
-        if {min($slow, $fast) >= $hold_margin} break
+        if {min($slow, $fast) >= [dict get $margins $name]} break
         if {$count >= $max_buffers} { lappend short $name; break }
 
         # Pick the pin

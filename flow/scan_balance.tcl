@@ -123,8 +123,15 @@ if {$corner ne "fast"} { exit }
 # ----------------------------------------------------------------------------
 # Choice
 # ----------------------------------------------------------------------------
-# Each lane takes the number of swaps that gives the smallest wider skew of
-# the two corners over the core registers and that lane.
+# A lane whose wider skew of the two corners over the core registers and
+# that lane is within the target keeps its chain, and any other lane takes
+# the fewest swaps that bring it within the target, or else the number that
+# gives the smallest skew. A swap slows the lane clock and with it the hold
+# of the core-to-lane synchronizers: in the fourth pass two swaps that only
+# trimmed a skew already under the limit left lane 1's command synchronizer
+# 10.2 ps short of shift hold at SS. The target is the 80 ps limit less the
+# steps of the extraction.
+set skew_target 77.0
 foreach side {slow fast} {
     set file [open $flow_dir/scan_balance_$side.txt]
     foreach line [split [read $file] "\n"] {
@@ -148,6 +155,7 @@ foreach lane {0 1 2 3} {
     set best_span 1e30
     foreach count [lsort -real [lmap key [array names range slow,$lane,*] {lindex [split $key ,] 2}]] {
         set wider [expr {max([span slow $lane $count], [span fast $lane $count])}]
+        if {$wider <= $skew_target} { set best $count; set best_span $wider; break }
         if {$wider < $best_span - 0.5} { set best $count; set best_span $wider }
     }
     set whole [expr {int($best)}]
