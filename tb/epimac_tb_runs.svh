@@ -917,7 +917,7 @@
     int           last_error;
     int           errors;
     longint       swap_cycle;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 75000;
     power_on();
     wait_link();
     top    = num_classes - 1;
@@ -1126,15 +1126,16 @@
 
   // One case in a fresh open slot. tx_ready and time_valid are held low,
   // so F, B and S(E - t) stay fixed and the room check of interface
-  // section 3.2 gives the same answer in every cycle. A 256-byte frame is
-  // picked first, then one frame per class is offered, each one check
-  // size below the class above it (class 0 always fits). The next START
-  // must be that of the highest class whose check size is within the room.
-  // F + B is not visible while the lanes are held, so it is taken from the
-  // stream position of that START once they are let go. Every block ahead
-  // of it had been taken, was in a lane, or belonged to the 256-byte frame.
-  task automatic room_limit_case(gate_schedule schedule, int lowest_rung, inout int lanes_guess,
-                                 inout int decisive);
+  // section 3.2 gives the same answer in every cycle. A 256-byte frame of
+  // class big_class is picked first, then one frame per class is offered,
+  // each one check size below the class above it (class 0 always fits).
+  // The next START must be that of the highest class whose check size is
+  // within the room. F + B is not visible while the lanes are held, so it
+  // is taken from the stream position of that START once they are let go.
+  // Every block ahead of it had been taken, was in a lane, or belonged to
+  // the 256-byte frame. The time is aimed at a room of aim_room blocks.
+  task automatic room_limit_case(gate_schedule schedule, int big_class, int lowest_rung, int aim_room,
+                                 inout int lanes_guess, inout int decisive);
     localparam int BIG_BLOCKS = 34;
     longint      slot;
     longint      slot_end_ns;
@@ -1150,6 +1151,8 @@
     int          room;
     int          expected;
     int          rung_check [8];
+    int          rung;
+    int          top_rung;
     string       lane3_note;
     tb_frame     big;
     tb_frame     ladder [8];
@@ -1166,9 +1169,9 @@
     tx_hold = 4'hF;
     cycles(60);
 
-    // time held at the remainder that aims the room at the lowest rung
+    // time held at the remainder that aims the room at aim_room
     remain_ns = 0;
-    while (scaled_room(remain_ns) < 40 + lanes_guess + BIG_BLOCKS + lowest_rung)
+    while (scaled_room(remain_ns) < 40 + lanes_guess + BIG_BLOCKS + aim_room)
       remain_ns++;
     do
       @(negedge core_clk);
@@ -1189,15 +1192,25 @@
     start_class.delete();
     room_watch = 1;
 
-    big = send_design(num_classes - 1, 256);
+    big = send_design(big_class, 256);
     deadline = cycle + 1000;
     while (big.accept_cycle == 0 && cycle < deadline)
       cycles(4);
     cycles(100);
-    for (int c = num_classes - 1; c >= 0; c--) begin
-      rung_check[c] = (c == 0) ? 10 : lowest_rung + c - 1;
-      ladder[c]     = send_design(c, length_for_check(rung_check[c]));
+    // A sporadic class waits out its interval after the 256-byte frame,
+    // and the held time never ends the wait, so it gets no rung.
+    rung = lowest_rung;
+    for (int c = 0; c < num_classes; c++) begin
+      rung_check[c] = -1;
+      if (c == 0)
+        rung_check[c] = 10;
+      else if (!(c == big_class && class_kind[c] == 2))
+        rung_check[c] = rung++;
     end
+    top_rung = rung - 1;
+    for (int c = num_classes - 1; c >= 0; c--)
+      if (rung_check[c] > 0)
+        ladder[c] = send_design(c, length_for_check(rung_check[c]));
     deadline = cycle + 1000;
     while (ladder[0].accept_cycle == 0 && cycle < deadline)
       cycles(4);
@@ -1221,13 +1234,13 @@
     room            = scaled_room(remain_ns) - 40 - lanes_blocks;
     expected        = -1;
     for (int c = num_classes - 1; c >= 0 && expected < 0; c--)
-      if (rung_check[c] <= room)
+      if (rung_check[c] > 0 && rung_check[c] <= room)
         expected = c;
     lane3_note      = lane3_counts ? "" : ", tx_block3 empty or a marker";
-    $display("room limit: E - t %0d ns, S %0d, F + B %0d, room %0d, rungs %0d to %0d, class %0d picked, expected %0d%s",
-             remain_ns, scaled_room(remain_ns), lanes_blocks, room, lowest_rung, lowest_rung + num_classes - 2,
+    $display("room limit: class %0d ahead, E - t %0d ns, S %0d, F + B %0d, room %0d, rungs %0d to %0d, class %0d picked, expected %0d%s",
+             big_class, remain_ns, scaled_room(remain_ns), lanes_blocks, room, lowest_rung, top_rung,
              start_class[1], expected, lane3_note);
-    check(start_class[0] == num_classes - 1, "room limit: the 256-byte frame did not start first");
+    check(start_class[0] == big_class, "room limit: the 256-byte frame did not start first");
     for (int i = 0; i < 4; i++) begin
       longint held = (big_position - i + 3) / 4 - taken_at_hold[i];
       check(held >= 0 && held <= 7, $sformatf("room limit: lane %0d held %0d blocks", i, held));
@@ -1240,7 +1253,7 @@
             $sformatf("room limit: room %0d (E - t %0d ns, F + B %0d), class %0d picked, expected class %0d",
                       room, remain_ns, lanes_blocks, start_class[1], expected));
       // F is at most 28, so B is above 0
-      if (room >= lowest_rung - 1 && room <= lowest_rung + num_classes - 3 && lane3_counts && lanes_blocks > 28)
+      if (room >= lowest_rung - 1 && room <= top_rung - 1 && lane3_counts && lanes_blocks > 28)
         decisive++;
     end
     lanes_guess = lanes_blocks - BIG_BLOCKS;
@@ -1267,10 +1280,19 @@
     wait_swap(3000, change, "room limit list");
     schedule.load(change, 2, list_d);
     for (int k = 0; k < 4; k++) begin
-      room_limit_case(schedule, 18, lanes_guess, decisive);
+      room_limit_case(schedule, num_classes - 1, 18, 18, lanes_guess, decisive);
       drain(8000);
     end
     check(decisive >= 2, $sformatf("room limit: %0d of 4 cases one block either side of the room", decisive));
+
+    // B is checked again with the sporadic class's frame ahead
+    decisive = 0;
+    for (int k = 0; k < 3; k++) begin
+      room_limit_case(schedule, num_classes - 2, 18, 17, lanes_guess, decisive);
+      drain(8000);
+    end
+    check(decisive >= 2, $sformatf("room limit: %0d of 3 cases with class %0d ahead one block either side of the room",
+                                   decisive, num_classes - 2));
     write_reg(REG_GATE_CTRL, 32'h0);
     write_reg(REG_ACK_INTERVAL, ack_interval);
     write_reg(REG_REPLAY_TIMEOUT, replay_timeout);
