@@ -39,6 +39,8 @@ third_pass                  placement    -6.8      -0.086     -11.5     --      
 third_pass                  clock trees  -27.6     -0.595     -34.9     --         --    --
 third_pass                  global route +7.3      0.0        +1.7      0          --    --
 third_pass                  final (SS)   +7.4      0.0        +4.0 (FF) 0          0     --
+fourth_pass                 final (SS)   +10.4     0.0        -10.2 sh  0          0     --
+fifth_pass                  final (SS)   +10.0     0.0        -2.8 sh   0          0     --
 =========================== ============ ========= ========== ========= ========== ===== ==========
 
 The final row of second_pass is the flow's own extracted timing in the
@@ -50,3 +52,7 @@ its routing stopped on lost pin access, so it has no figures. The third
 pass repairs shift-mode hold before detailed routing instead, and its final
 row is again the flow's functional view; its sign-off figures are in
 runs/third_pass.rst and runs/signoff.csv.
+
+The fourth_pass and fifth_pass rows (runs/fourth_fifth_pass) are the
+whole sign-off runs on the post-freeze RTL of c587482; hold is in the shift
+mode at SS, where both missed.
