@@ -65,6 +65,9 @@ proc slvt_twin {inst} {
     # cannot see the hold they were placed for (one SLVT swap left
     # fab_tx_data[76] 3 ps short at FF at sign-off).
     if {[string match hold_buffer_* [$inst getName]]} { return "" }
+    # The scan clock balance buffers are LVT, and only flow/scan_balance.tcl
+    # sets their flavor.
+    if {[string match clocks_scan_balance_* [$inst getName]]} { return "" }
     set name [$master getName]
     if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $name -> base]} { return "" }
     set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]

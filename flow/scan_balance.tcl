@@ -7,13 +7,14 @@
 # chain, short tree) also speed up a little more from SS to FF than the core
 # tree, so a lane that is late at SS can be early at FF.
 #
-# The balance buffers carry scan_clk alone. Swapping the first k of a
-# lane's SLVT chain to RVT keeps each cell's outline and pins, so no wire
-# changes (LVT gives half a step). One session a corner (SCAN_BALANCE_CORNER,
-# slow then fast) times the extracted block in shift mode, as the clock
-# report does, for every k of every lane; the fast session then takes for
-# each lane the k that gives the smallest skew over both corners and writes
-# the swaps, which the final stage applies with the ECO swaps.
+# The balance buffers carry scan_clk alone and are LVT. Swapping the first k
+# of a lane's chain to SLVT speeds the lane up, and to RVT slows it down;
+# either keeps each cell's outline and pins, so no wire changes. One
+# session a corner (SCAN_BALANCE_CORNER, slow then fast) times the extracted
+# block in shift mode, as the clock report does, for every k of every lane
+# in both directions; the fast session then takes for each lane the k that
+# gives the smallest skew over both corners and writes the swaps, which the
+# final stage applies with the ECO swaps.
 
 source [file join [file dirname [info script]] settings.tcl]
 set corner $::env(SCAN_BALANCE_CORNER)
@@ -102,18 +103,27 @@ foreach lane {0 1 2 3} {
     }
     if {![llength $chain]} { error "lane $lane has no scan balance buffers" }
     set chain [lsort -integer -index 0 $chain]
-    dict set chains $lane $chain
-    puts $table "$lane 0 [arrival_range [dict get $groups $lane]]"
-    set count 0
     foreach entry $chain {
         set inst [lindex $entry 1]
-        if {![regexp {^(.*)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> base]} { error "[$inst getName] is not an SLVT buffer" }
-        # Half a step: this buffer in LVT after count buffers in RVT
-        $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
-        puts $table "$lane $count.5 [arrival_range [dict get $groups $lane]]"
-        $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
-        incr count
-        puts $table "$lane $count [arrival_range [dict get $groups $lane]]"
+        if {![string match *_ASAP7_75t_L [[$inst getMaster] getName]]} { error "[$inst getName] is not an LVT buffer" }
+    }
+    dict set chains $lane $chain
+    puts $table "$lane 0 [arrival_range [dict get $groups $lane]]"
+    # Negative counts: the first k buffers in SLVT; positive: in RVT
+    foreach {flavor sign} {SL -1 R 1} {
+        set count 0
+        foreach entry $chain {
+            set inst [lindex $entry 1]
+            if {![regexp {^(.*)_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] -> base]} { error "[$inst getName] is not a kit buffer" }
+            $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_$flavor]
+            incr count
+            puts $table "$lane [expr {$sign * $count}] [arrival_range [dict get $groups $lane]]"
+        }
+        foreach entry $chain {
+            set inst [lindex $entry 1]
+            regexp {^(.*)_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] -> base
+            $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+        }
     }
 }
 close $table
@@ -125,12 +135,12 @@ if {$corner ne "fast"} { exit }
 # ----------------------------------------------------------------------------
 # A lane whose wider skew of the two corners over the core registers and
 # that lane is within the target keeps its chain, and any other lane takes
-# the fewest swaps that bring it within the target, or else the number that
-# gives the smallest skew. A swap slows the lane clock and with it the hold
-# of the core-to-lane synchronizers: in the fourth pass two swaps that only
-# trimmed a skew already under the limit left lane 1's command synchronizer
-# 10.2 ps short of shift hold at SS. The target is the 80 ps limit less the
-# steps of the extraction.
+# the fewest swaps, either way, that bring it within the target, or else
+# the number that gives the smallest skew. A swap moves the lane clock and
+# with it the hold of the paths between the lane and the core: in the
+# fourth pass two swaps that only trimmed a skew already under the limit
+# left lane 1's command synchronizer 10.2 ps short of shift hold at SS. The
+# target is the 80 ps limit less the steps of the extraction.
 set skew_target 77.0
 foreach side {slow fast} {
     set file [open $flow_dir/scan_balance_$side.txt]
@@ -151,27 +161,33 @@ set report [open $flow_dir/scan_balance.rpt w]
 set swaps {}
 foreach lane {0 1 2 3} {
     set chain [dict get $chains $lane]
+    set counts [lmap key [array names range slow,$lane,*] {lindex [split $key ,] 2}]
+    # Fewest swaps first; of equal numbers, the faster flavor first
+    set counts [lsort -command {apply {{a b} {
+        set order [expr {abs($a) - abs($b)}]
+        expr {$order ? $order : $a - $b}
+    }}} $counts]
     set best 0
     set best_span 1e30
-    foreach count [lsort -real [lmap key [array names range slow,$lane,*] {lindex [split $key ,] 2}]] {
+    foreach count $counts {
+        if {![info exists range(fast,$lane,$count)]} { error "lane $lane: no fast-corner arrival for $count swaps" }
         set wider [expr {max([span slow $lane $count], [span fast $lane $count])}]
         if {$wider <= $skew_target} { set best $count; set best_span $wider; break }
         if {$wider < $best_span - 0.5} { set best $count; set best_span $wider }
     }
-    set whole [expr {int($best)}]
+    set flavor [expr {$best < 0 ? "SL" : "R"}]
     set index 0
     foreach entry $chain {
         set inst [lindex $entry 1]
-        regexp {^(.*)_ASAP7_75t_R$} [[$inst getMaster] getName] -> base
-        if {$index < $whole} {
-            dict set swaps [$inst getName] [list ${base}_ASAP7_75t_SL ${base}_ASAP7_75t_R]
-        } elseif {$index == $whole && $best != $whole} {
-            dict set swaps [$inst getName] [list ${base}_ASAP7_75t_SL ${base}_ASAP7_75t_L]
+        regexp {^(.*)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base
+        if {$index < abs($best)} {
+            dict set swaps [$inst getName] [list ${base}_ASAP7_75t_L ${base}_ASAP7_75t_$flavor]
         }
         incr index
     }
-    puts $report [format "lane %d: skew with the core SS %.1f, FF %.1f ps unswapped; SS %.1f, FF %.1f ps with %s of %d buffers in RVT (.5: the next in LVT)" \
-        $lane [span slow $lane 0] [span fast $lane 0] [span slow $lane $best] [span fast $lane $best] $best [llength $chain]]
+    puts $report [format "lane %d: skew with the core SS %.1f, FF %.1f ps unswapped; SS %.1f, FF %.1f ps with %d of %d buffers in %s" \
+        $lane [span slow $lane 0] [span fast $lane 0] [span slow $lane $best] [span fast $lane $best] [expr {abs($best)}] [llength $chain] \
+        [expr {$best < 0 ? "SLVT" : "RVT"}]]
 }
 close $report
 foreach line [split [string trim [exec cat $flow_dir/scan_balance.rpt]] "\n"] { puts "SCAN_BALANCE $line" }

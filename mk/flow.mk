@@ -102,11 +102,14 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.sum
 	@grep "^PLACE" $(FLOW_DIR)/place.log
 
 $(FLOW_DIR)/cts.sum: $(FLOW_DIR)/place.odb FORCE
-	$(call stamp,$(FLOW_DIR)/place.odb flow/settings.tcl flow/cts.tcl flow/report.tcl constraints/*.sdc,)
+	$(call stamp,$(FLOW_DIR)/place.odb flow/settings.tcl flow/cts.tcl flow/cts_balance.tcl flow/report.tcl constraints/*.sdc,)
 
+# The lanes' scan clock balance follows the repair, in a session without
+# the functional constraints.
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.sum
 	$(FLOW_ENV) $(OPENROAD) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || { tail -20 $(FLOW_DIR)/cts.log; exit 1; }
-	@grep "^CTS" $(FLOW_DIR)/cts.log
+	$(FLOW_ENV) $(OPENROAD) flow/cts_balance.tcl > $(FLOW_DIR)/cts_balance.log 2>&1 || { tail -20 $(FLOW_DIR)/cts_balance.log; exit 1; }
+	@grep "^CTS" $(FLOW_DIR)/cts_balance.log
 
 $(FLOW_DIR)/route.sum: $(FLOW_DIR)/cts.odb FORCE
 	$(call stamp,$(FLOW_DIR)/cts.odb flow/settings.tcl flow/route.tcl flow/report.tcl constraints/*.sdc,)
