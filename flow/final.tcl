@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 # lanes' scan clock balance, keep each cell's outline and pins, so they
 # change no placement and no wire.
 set applied 0
-foreach list {eco.swaps scan_balance.swaps} {
+foreach list {eco.swaps scan_balance.swaps hold.swaps} {
     set swap_file [open $flow_dir/$list]
     foreach line [split [read $swap_file] "\n"] {
         if {$line eq "" || [string index $line 0] eq "#"} continue
