@@ -82,9 +82,11 @@ Closed:
 - The self-checking testbench: twelve runs pass, with coverage and the
   mutant score above their bars. Coverage and mutants run in CI.
 - The flow from synthesis to GDS through make, one script a stage, with
-  balanced clock trees, shift-mode hold repair before detailed routing,
-  routing with no router violation, an ECO stage with the lanes' scan clock
-  balance, fill, final views and a GDS.
+  balanced clock trees, the lanes' scan clock balance sized after the
+  tree repair, shift-mode hold repair before detailed routing, routing
+  with no router violation, an ECO stage of Vt swaps (timing, the lanes'
+  scan clock balance in either direction, shift-mode hold), fill, final
+  views and a GDS.
 - DR-13 (IR drop) and DR-14 (cfg_clk insertion) of the review.
 - Every check of the sign-off command that applies to the block on the
   third pass's RTL (SIGNOFF PASS, runs/third_pass). On the current RTL
@@ -120,7 +122,7 @@ rumur (Debian package `rumur`).
 | `make bench` | every testbench run under Verilator, one line each (`make bench-seeds SEEDS=40` repeats them over seeds) |
 | `make bench-extra` | the bench's runs outside the twelve: `init_flood`, `idle_repeats` and `scan_stopped` |
 | `make flow-place` | synthesis, floorplan, power grid, scan swap, global placement with scan stitch, detailed placement (`build/flow/`) |
-| `make flow-cts`, `flow-route`, `flow-hold`, `flow-droute`, `flow-eco`, `flow-final`, `flow-gds` | clock trees, global routing with repair, shift-mode hold repair, detailed routing, Vt swaps for timing and the lanes' scan clock balance, fill and final views, GDS; each stage reruns when its inputs' content changes |
+| `make flow-cts`, `flow-route`, `flow-hold`, `flow-droute`, `flow-eco`, `flow-final`, `flow-gds` | clock trees with the lanes' scan clock balance, global routing with repair, shift-mode hold repair, detailed routing, Vt swaps for timing, the lanes' scan clock balance and shift-mode hold, fill and final views, GDS; each stage reruns when its inputs' content changes |
 | `make check-ir`, `check-floorplan`, `check-slvt` | grid analysis at the floorplan, floorplan and scan targets, SLVT share (each has a `-negative` target) |
 | `make reports` | clock skew and insertion, Gray buses, utilization, receive latency (each has a `-negative` target) |
 | `make scan-sim` | shifts patterns through all 16 scan chains of the placed netlist (`scan-sim-negative` breaks one) |
