@@ -104,7 +104,9 @@ Open (each stands in `signoff/pending` with its figure):
   without a proof.
 - Weaknesses of the bench: the priority inversion after a pick is not
   driven at the ports, the scoreboard's spare copies, the far-end restart
-  check only at the end of a run, and the room-limit cases' fixed waits.
+  check only at the end of a run, and the room-limit cases, which keep
+  only one preemptable frame ahead because the block holds a preemptable
+  pick until the START of the one ahead has left its lane.
 - The locked limits plan 100,000 cells where the requirements give about
   50,000.
 
