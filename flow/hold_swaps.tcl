@@ -129,7 +129,7 @@ if {$step eq "check"} {
     dict for {name change} $chosen { puts $file "[list $name] [lindex $change 0] [lindex $change 1]" }
     close $file
     file rename -force $flow_dir/hold.swaps.tmp $flow_dir/hold.swaps
-    set worst [get_property [lindex [find_timing_paths -path_delay max] 0] slack]
+    set worst [get_property [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0] slack]
     note [format "%d swaps kept, %d dropped; func setup WNS at SS %.1f ps" [dict size $chosen] $dropped $worst]
     close $report
     exit
