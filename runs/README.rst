@@ -41,6 +41,8 @@ third_pass                  global route +7.3      0.0        +1.7      0       
 third_pass                  final (SS)   +7.4      0.0        +4.0 (FF) 0          0     --
 fourth_pass                 final (SS)   +10.4     0.0        -10.2 sh  0          0     --
 fifth_pass                  final (SS)   +10.0     0.0        -2.8 sh   0          0     --
+sixth_pass                  global route +5.7      0.0        +0.1      0          --    --
+sixth_pass                  final (SS)   +13.7     0.0        +7.4 sh   0          0     --
 =========================== ============ ========= ========== ========= ========== ===== ==========
 
 The final row of second_pass is the flow's own extracted timing in the
@@ -56,3 +58,8 @@ runs/third_pass.rst and runs/signoff.csv.
 The fourth_pass and fifth_pass rows (runs/fourth_fifth_pass) are the
 whole sign-off runs on the post-freeze RTL of c587482; hold is in the shift
 mode at SS, where both missed.
+
+The sixth_pass rows (runs/sixth_pass) are the post-freeze RTL of c587482
+with the scan clock balance sized after the tree repair and the hold swaps
+on the routed block; its final row is the whole sign-off run, which ended
+in SIGNOFF PASS (hold in the shift mode at SS).

@@ -10,16 +10,16 @@ from a 16 KB frame store and end-to-end credits feed four scrambled lanes.
 The block holds 19 SRAM macros and, with four traffic classes, about 85,900
 cells.
 
-![Routed block, fifth pass (M5 and M6)](runs/fifth_pass.png)
+![Routed block, sixth pass (M5 and M6)](runs/sixth_pass.png)
 
-The third pass (RTL of ebc8c7f, runs/third_pass) ended in SIGNOFF PASS.
-The RTL has since taken three fixes named by failing bench runs (below),
-and the block built from them is **not signed off**: its fifth pass
-(runs/fourth_fifth_pass, flow of 16ef2b8) ended in SIGNOFF FAIL with 27
-checks passed and one shift-mode hold miss of 2.8 ps at SS, on lane 0's
-read pointer synchronizer. Lane 0's scan clock arrives 132 ps after the
-core registers at SS, which is also the project's own open `scan_clk`
-skew miss. Both are listed in `signoff/pending`, with the other open items.
+The sixth pass (runs/sixth_pass) built the RTL of c587482, which carries
+the post-freeze fixes below, from a clean `build/flow` with the flow of
+08b2ef8 and ended in SIGNOFF PASS, with 28 checks passed. It sizes the lanes' scan clock balance
+after the tree repair and lets the routed stage swap it either way, which
+brought `scan_clk` skew to 76.4 ps at SS and 77.6 ps at FF, and it takes
+the last shift-mode hold miss by a Vt swap on the routed block. The
+fourth and fifth passes (runs/fourth_fifth_pass) had missed shift-mode
+hold at SS by 10.2 and 2.8 ps.
 
 ## RTL freeze
 
@@ -42,33 +42,34 @@ and 52.3%, and a core at exactly 52% would have been 237.1 x 148.2 um
 
 ## Targets and measured results
 
-The figures below come from the fifth pass (runs/fourth_fifth_pass): the
-RTL of c587482 through the flow of 16ef2b8 with `make signoff THREADS=8`,
-whose whole `signoff run` ran on the tree of 16ef2b8, unless a row names
-another run.
+The figures below come from the sixth pass (runs/sixth_pass): the RTL of
+c587482 through the flow of 08b2ef8 with `make signoff THREADS=8`, whose
+whole `signoff run`, own reports and scan simulation ran on the tree of
+df42266 (later commits change only the bench's room cases, documents and
+a report line), unless a row names another run.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, every mode and corner, extracted | 0 ps | +10.0 ps (func SS, `decode.decoded_kind[0][0]` to `beat_crc_check[4]`) | whole `signoff run` | 16ef2b8 |
-| Hold, func | 0 ps | +5.9 ps (FF) | whole `signoff run` | 16ef2b8 |
-| Hold, shift | 0 ps | -2.8 ps at SS (miss, lane 0 read pointer synchronizer), +2.4 ps at FF | whole `signoff run` | 16ef2b8 |
-| Router violations | 0 | 0 | `make flow-droute` | 16ef2b8 |
-| Static IR drop, worst rail, workload activity (DR-13) | 3% | 2.098% | whole `signoff run` | 16ef2b8 |
-| Power, workload, TT | -- | 159.3 mW | whole `signoff run` | 16ef2b8 |
-| Clock skew / insertion, func SS | 80 ps / 350 (cfg 420) ps | core_clk 63.6 / 341.1, cfg_clk 13.1 / 289.2, rx_clk 32.2 to 44.4 / 178.7 to 215.5 ps | `make report-clocks` | 16ef2b8 |
-| scan_clk skew, shift | 80 ps | 132.1 ps at SS (miss), 76.6 ps at FF | `make report-clocks` | 16ef2b8 |
-| Gray pointer buses: bit arrival / spread, SS | 600 / 150 ps | 490.9 / 50.2 ps | `make report-gray` | 16ef2b8 |
-| Scan shift of all 16 chains | every chain | SCAN PASS, 13,451 flops | `make scan-sim` | 16ef2b8 |
-| Utilization of the placed core | 65% | 59.0% | `make report-utilization` | 16ef2b8 |
-| DRC, LVS, routing, macros, grid | clean | pass (antenna: no rules in the kit) | whole `signoff run` | 16ef2b8 |
-| Bench on the synthesized and final netlists | every run | pass (gatesim) | whole `signoff run` | 16ef2b8 |
-| Final netlist against the RTL (`rtl`) | proved | pass; 262 of 42,875 compare points rest on random cycles | whole `signoff run` | 16ef2b8 |
-| Receive latency | 18 core cycles | 14 | bench `test=latency` | 16ef2b8 |
-| Throughput, cycles_per_kbeat | 1,320 | 1,108 | bench `test=workload` | 16ef2b8 |
+| Setup, every mode and corner, extracted | 0 ps | +13.7 ps (func SS) | whole `signoff run` | df42266 |
+| Hold, func | 0 ps | +5.2 ps (FF), +14.7 ps (TT), +27.9 ps (SS) | whole `signoff run` | df42266 |
+| Hold, shift | 0 ps | +7.4 ps (SS), +12.2 ps (TT), +5.2 ps (FF) | whole `signoff run` | df42266 |
+| Router violations | 0 | 0 | `make flow-droute` | df42266 |
+| Static IR drop, worst rail, workload activity (DR-13) | 3% | 2.10% (VSS), 1.72% (VDD) | whole `signoff run` | df42266 |
+| Power, workload, TT | -- | 159.3 mW | whole `signoff run` | df42266 |
+| Clock skew / insertion, func SS | 80 ps / 350 (cfg 420) ps | core_clk 58.6 / 340.8, cfg_clk 13.5 / 289.4, rx_clk 33.4 to 46.8 / 184.7 to 217.8 ps | `make report-clocks` | df42266 |
+| scan_clk skew, shift | 80 ps | 76.4 ps at SS, 77.6 ps at FF | `make report-clocks` | df42266 |
+| Gray pointer buses: bit arrival / spread, SS | 600 / 150 ps | 524.5 / 54.7 ps | `make report-gray` | df42266 |
+| Scan shift of all 16 chains | every chain | SCAN PASS, 13,451 flops | `make scan-sim` | df42266 |
+| Utilization of the placed core | 65% | 59.0% | `make report-utilization` | df42266 |
+| DRC, LVS, routing, macros, grid | clean | pass (antenna: no rules in the kit) | whole `signoff run` | df42266 |
+| Bench on the synthesized and final netlists | every run | pass (gatesim) | whole `signoff run` | df42266 |
+| Final netlist against the RTL (`rtl`) | proved | pass; 268 of 42,875 compare points rest on random cycles | whole `signoff run` | df42266 |
+| Receive latency | 18 core cycles | 14 | bench `test=latency` | df42266 |
+| Throughput, cycles_per_kbeat | 1,320 | 1,108 | bench `test=workload` | df42266 |
 | Bench runs over seeds 1 to 40 | -- | 600 of 600 with the extra runs | `make bench-seeds SEEDS=40` | 44c902a |
-| Coverage (lines, branches) | 90% | 98.7%, 97.1% | whole `signoff run` | 16ef2b8 |
-| Mutants, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 (28 more caught by the gate run's room cases on a later run, `--only mutants`) | whole `signoff run` | 16ef2b8 |
-| Cells (planned about 50,000) | 150,000 (size check) | 85,874 at NUM_CLASSES = 4 (sign-off count) | whole `signoff run` | 16ef2b8 |
+| Coverage (lines, branches) | 90% | pass at the 90% bar (the run prints no percentage) | whole `signoff run` | df42266 |
+| Mutants, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | whole `signoff run` | df42266 |
+| Cells (planned about 50,000) | 150,000 (size check) | 85,874 at NUM_CLASSES = 4 (sign-off count) | whole `signoff run` | df42266 |
 
 ## Closed and open
 
@@ -88,20 +89,20 @@ Closed:
   scan clock balance in either direction, shift-mode hold), fill, final
   views and a GDS.
 - DR-13 (IR drop) and DR-14 (cfg_clk insertion) of the review.
-- Every check of the sign-off command that applies to the block on the
-  third pass's RTL (SIGNOFF PASS, runs/third_pass). On the current RTL
-  every check but `slack` passes (fifth pass).
+- Every check of the sign-off command on the current RTL: SIGNOFF PASS,
+  28 checks passed (sixth pass).
+- `scan_clk` skew within 80 ps at SS and FF (sixth pass).
 - The seed-dependent bench failures of the third pass: `make bench-seeds
   SEEDS=40` passes 600 of 600 at 44c902a.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Shift-mode hold at SS, -2.8 ps on lane 0's read pointer synchronizer,
-  and `scan_clk` skew at SS, 132.1 ps against 80 ps. Lane 0's SLVT balance
-  chain of 18 buffers comes late at SS, and only the clock tree stage can
-  shorten it.
 - Surviving mutants 26, 33 and 107, argued unobservable at the ports
   without a proof.
+- The two room-limit cases with two preemptable frames ahead fail (they
+  run with `+room_preemptable_pair`): the block holds a class 0 or 1 pick
+  until the START of the preemptable frame ahead has left its lane, which
+  the interface specification does not list. The RTL is not changed.
 - Weaknesses of the bench: the priority inversion after a pick is not
   driven at the ports, the scoreboard's spare copies, the far-end restart
   check only at the end of a run, and the room-limit cases, which keep
