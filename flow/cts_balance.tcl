@@ -23,8 +23,8 @@ set dbu   [$block getDbUnitsPerMicron]
 #
 # The chains are sized after the repair of the clock tree stage, in a
 # session of their own, since that repair buffers the scan clock net from
-# the port to the muxes. Sized before it, lane 0 came 50 ps later than its
-# prediction and lane 1 8 ps later (placement estimates, shift mode).
+# the port to the muxes. Sized before it, the lanes moved against the core
+# registers by -27 to +15 ps (placement estimates, shift mode).
 #
 # The buffers are LVT, the middle of the three flavors, so that the routed
 # stage can move a lane either way by Vt swaps (flow/scan_balance.tcl):

@@ -17,14 +17,14 @@ buffers had been sized for 76.4 ps of routed skew.
 This pass rebuilt the block from a clean ``build/flow`` on a new machine
 (RTL of c587482, unchanged since the fifth pass). A first clock tree run
 with LVT chains, still sized before the repair that follows the trees,
-showed where the prediction went wrong. In shift mode on the clock tree
-stage's own database (placement estimates, the clock report's view),
-lane 0 came 50 ps later than its balance had predicted and lane 1 8 ps
-later, while the core registers and lanes 2 and 3 moved with the port
-driver and derate alone. The repair buffers the scan clock net from the
-port to the lane muxes (two BUFx16f on the south edge) after the chains
-were sized, so lane 0, fed straight from the port buffer, lost the share
-of the long net's delay that its balance had counted on.
+showed where the prediction went wrong. In the clock report's view of
+that stage's own database (shift mode, placement estimates, port driver
+and derate), the core registers came about 35 ps later than the balance
+had estimated, lane 0 50 ps, lane 2 30 to 48 ps, lane 3 27 ps and lane 1
+only 8 to 10 ps, so the lanes moved against the core by -27 to +15 ps
+after they were balanced. The repair had put two BUFx16f on the scan
+clock net along the south edge, which feed lanes 1 to 3, while lane 0
+stays on the port buffer.
 
 2 Changes
 =========
@@ -34,8 +34,8 @@ The changes are given in the following table.
 =================================== ==========================================
 Change                              Reason
 =================================== ==========================================
-Balance sized after the tree        The repair moves the lanes against the
-repair, in a session of its own     core by up to 42 ps (35660cc)
+Balance sized after the tree        The repair moved the lanes against the
+repair, in a session of its own     core by -27 to +15 ps (35660cc)
 (``flow/cts_balance.tcl``)
 Balance windows with the macro      The clock report counts them, and the
 clock pins, the port driver and     port driver and derate shift the windows
