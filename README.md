@@ -45,8 +45,8 @@ and 52.3%, and a core at exactly 52% would have been 237.1 x 148.2 um
 The figures below come from the sixth pass (runs/sixth_pass): the RTL of
 c587482 through the flow of 08b2ef8 with `make signoff THREADS=8`, whose
 whole `signoff run`, own reports and scan simulation ran on the tree of
-df42266 (later commits change only the bench's room cases, documents and
-a report line), unless a row names another run.
+df42266 (later commits change only a report line, a comment and the
+documents), unless a row names another run.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
