@@ -70,4 +70,5 @@ $(foreach s,$(REPLAY_SWITCHES),$(eval $(call model_break,replay,$(s))))
 model-reference:
 	python3 model/epimac_ref.py selftest
 	python3 model/epimac_ref.py bound --config tests/cases/workload_gate.json
+	python3 model/epimac_ref.py bound --config tests/cases/window_edge_gate4.json
 	! python3 model/epimac_ref.py bound --config tests/cases/gate_too_short.json
