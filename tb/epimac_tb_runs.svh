@@ -917,7 +917,7 @@
     int           last_error;
     int           errors;
     longint       swap_cycle;
-    watchdog_cycles = 75000;
+    watchdog_cycles = 150000;
     power_on();
     wait_link();
     top    = num_classes - 1;
@@ -1075,6 +1075,9 @@
 
     phase("picks at the room limit, lanes and time held");
     room_limit_cases(all);
+
+    phase("delay bound at the window edge, lanes at line rate");
+    window_edge_cases(all);
     check_credits_home();
   endtask
 
@@ -1396,6 +1399,292 @@
     write_reg(REG_GATE_CTRL, 32'h0);
     write_reg(REG_ACK_INTERVAL, ack_interval);
     write_reg(REG_REPLAY_TIMEOUT, replay_timeout);
+  endtask
+
+  // ==========================================================================
+  // Window edge: delay bound after a lower pick and behind a preemptable frame
+  // ==========================================================================
+
+  // The class set of the workload run's bounded phase, with class 3 frames
+  // of one beat, under a list of 400 ns open to every class and 200 ns
+  // closed. The reference model gives the bounds below (ns), to the last
+  // block. A START is due by the bound less the line time D of the class's
+  // largest frame, plus the latency of a lone frame's START.
+  localparam real EDGE_BOUND_TOP  = 320.64;
+  localparam real EDGE_BOUND_HELD = 421.12;
+  localparam real EDGE_LINE_TOP   = 5.12;
+  localparam real EDGE_LINE_HELD  = 24.32;
+
+  // Times (ns) before the slot end at which the frames are offered, from
+  // both frames missing the slot to both fitting in it
+  localparam int EDGE_TOP_FIRST  = 36;
+  localparam int EDGE_TOP_LAST   = 60;
+  localparam int EDGE_TOP_STEP   = 2;
+  localparam int EDGE_HELD_FIRST = 70;
+  localparam int EDGE_HELD_LAST  = 130;
+  localparam int EDGE_HELD_STEP  = 4;
+
+  logic [31:0] edge_list [256];
+  real         edge_start_ns;
+  real         edge_less_ns;
+
+  // Largest delay of lone frames on an idle line with the gates open: to
+  // the last block less its 2.56 ns, and to the START.
+  task automatic lone_frame_latency(output real fixed_ns, output real start_ns);
+    fixed_ns = 0.0;
+    start_ns = 0.0;
+    for (int k = 0; k < 12; k++) begin
+      tb_frame frame = send_design(preemptable_plain(), $urandom_range(1, 16));
+      `TB_WAIT_FOR(to_partner.delivered[frame.cls], to_partner.delivered[frame.cls] + 1, 2000, "lone frame")
+      if (real'(partner.last_delay_cycles) * period_ns - 2.56 > fixed_ns)
+        fixed_ns = real'(partner.last_delay_cycles) * period_ns - 2.56;
+      if (frame.start_cycle >= 0 && real'(frame.start_cycle - frame.accept_cycle) * period_ns > start_ns)
+        start_ns = real'(frame.start_cycle - frame.accept_cycle) * period_ns;
+      cycles($urandom_range(60, 140));
+    end
+  endtask
+
+  // Next open slot, then lead_ns before its end
+  task automatic edge_aim(gate_schedule schedule, int lead_ns, output longint end_cycle);
+    longint slot = schedule.slot_index(time_value);
+    longint end_ns;
+    while (schedule.slot_index(time_value) == slot || schedule.slot_index(time_value) % 2 != 0)
+      cycles(1);
+    slot   = schedule.slot_index(time_value);
+    end_ns = longint'(schedule.slot_end(slot) >> 16);
+    while (now_ns() < end_ns - lead_ns)
+      cycles(1);
+    @(negedge core_clk);
+    end_cycle = cycle + longint'(real'(end_ns - now_ns()) / period_ns);
+    start_position.delete();
+    start_class.delete();
+    room_watch = 1;
+  endtask
+
+  task automatic edge_wait_starts(tb_frame frames [$], string what);
+    longint deadline = cycle + 3000;
+    bit     started = 0;
+    while (!started && cycle < deadline) begin
+      cycles(4);
+      started = 1;
+      foreach (frames[k])
+        if (frames[k].start_cycle < 0)
+          started = 0;
+    end
+    room_watch = 0;
+    check(started, $sformatf("%s: START not seen within 3000 cycles", what));
+  endtask
+
+  function automatic longint edge_position(int c);
+    foreach (start_class[k])
+      if (start_class[k] == c)
+        return start_position[k];
+    return -1;
+  endfunction
+
+  // A one-beat class 0 frame and then a one-beat class 3 frame, so that
+  // class 0 is picked in the cycle before class 3 has a candidate, and
+  // class 3 is then judged against the room less 42 blocks.
+  task automatic inversion_trial(gate_schedule schedule, int lead_ns, real bound_ns, inout real worst_ns,
+                                 inout int worst_lead, inout int lower_first, inout int pushed, inout int inverted);
+    longint  end_cycle;
+    tb_frame lower;
+    tb_frame higher;
+    tb_frame started [$];
+    real     wait_ns;
+    bit      first;
+    bit      late;
+    string   order;
+    string   window;
+
+    edge_aim(schedule, lead_ns, end_cycle);
+    lower  = send_design(preemptable_plain(), 16);
+    higher = send_design(num_classes - 1, 16);
+    started = {lower, higher};
+    edge_wait_starts(started, "pick inversion");
+    if (higher.start_cycle < 0 || lower.start_cycle < 0)
+      return;
+
+    wait_ns = real'(higher.start_cycle - higher.accept_cycle) * period_ns;
+    first   = edge_position(preemptable_plain()) < edge_position(num_classes - 1);
+    late    = higher.start_cycle > end_cycle;
+    lower_first += first ? 1 : 0;
+    pushed      += late ? 1 : 0;
+    inverted    += (first && late) ? 1 : 0;
+    if (wait_ns > worst_ns) begin
+      worst_ns   = wait_ns;
+      worst_lead = lead_ns;
+    end
+    order  = "behind";
+    window = "";
+    if (first)
+      order = "ahead of";
+    if (late)
+      window = ", in the next window";
+    $display("pick inversion: %0d ns before the slot end, class 0 START %s class 3, class 3 waits %0.2f ns%s",
+             lead_ns, order, wait_ns, window);
+    check(wait_ns <= bound_ns, $sformatf("pick inversion: class 3 START %0.2f ns after its acceptance, bound %0.2f ns",
+                                         wait_ns, bound_ns));
+    drain(4000);
+  endtask
+
+  // A 16-beat class 0 frame, a 16-beat class 1 frame that becomes eligible
+  // while the class 0 frame is in flight, then one-beat class 3 and 8-beat
+  // class 2 frames. The block holds the class 1 pick while a preemptable
+  // frame is in flight, and an express frame that preempts the class 0
+  // frame lengthens the hold.
+  task automatic hold_trial(gate_schedule schedule, int lead_ns, real bound_ns, inout real worst_ns,
+                            inout int worst_lead, inout int exposed, inout int preempted, inout int pushed);
+    longint  end_cycle;
+    tb_frame blocking;
+    tb_frame held;
+    tb_frame top_frame;
+    tb_frame second_frame;
+    tb_frame started [$];
+    real     wait_ns;
+    int      preemptions;
+    int      lead_cycles;
+    bit      early;
+    bit      late;
+    string   order;
+    string   window;
+
+    edge_aim(schedule, lead_ns, end_cycle);
+    preemptions  = partner.rx_preemptions;
+    blocking     = send_design(preemptable_plain(), 256);
+    held         = send_design(preemptable_retried(), 256);
+    top_frame    = send_design(num_classes - 1, 16);
+    second_frame = send_design(num_classes - 2, 128);
+    started = {blocking, held, top_frame, second_frame};
+    edge_wait_starts(started, "preemptable hold");
+    if (held.start_cycle < 0 || blocking.start_cycle < 0)
+      return;
+
+    wait_ns     = real'(held.start_cycle - held.accept_cycle) * period_ns;
+    early       = held.accept_cycle < blocking.start_cycle && blocking.start_cycle < held.start_cycle;
+    late        = held.start_cycle > end_cycle;
+    preemptions = partner.rx_preemptions - preemptions;
+    exposed    += early ? 1 : 0;
+    preempted  += (preemptions > 0) ? 1 : 0;
+    pushed     += late ? 1 : 0;
+    if (wait_ns > worst_ns) begin
+      worst_ns   = wait_ns;
+      worst_lead = lead_ns;
+    end
+    lead_cycles = int'(blocking.start_cycle - held.accept_cycle);
+    order       = "behind";
+    window      = "";
+    if (blocking.start_cycle < held.start_cycle)
+      order = "ahead of";
+    if (late)
+      window = ", in the next window";
+    $display("preemptable hold: %0d ns before the slot end, class 1 accepted %0d cycles before the class 0 START, class 0 START %s class 1, %0d preemption(s), class 1 waits %0.2f ns%s",
+             lead_ns, lead_cycles, order, preemptions, wait_ns, window);
+    check(wait_ns <= bound_ns, $sformatf("preemptable hold: class 1 START %0.2f ns after its acceptance, bound %0.2f ns",
+                                         wait_ns, bound_ns));
+    drain(4000);
+  endtask
+
+  task automatic window_edge_cases(logic [7:0] all);
+    gate_schedule schedule = new();
+    longint       change;
+    longint       next_held;
+    real          fixed_ns;
+    real          top_bound;
+    real          held_bound;
+    real          worst_ns;
+    int           worst_lead;
+    int           lower_first;
+    int           exposed;
+    int           inverted;
+    int           preempted;
+    int           pushed;
+    int           trials;
+    int           top = num_classes - 1;
+    int           held = preemptable_retried();
+
+    if (!bound_configuration() || num_classes != 4) begin
+      fail($sformatf("window edge: no reference bound for NUM_CLASSES %0d", num_classes));
+      return;
+    end
+    // +edge_bound_less_ns=N lowers every bound of these cases by N ns, to
+    // see their checks fail.
+    edge_less_ns = 0.0;
+    void'($value$plusargs("edge_bound_less_ns=%f", edge_less_ns));
+    write_class_set_both_ends();
+    take_class_set();
+    partner.lane_rate_pacing = 1;
+    cycles(200);
+    lone_frame_latency(fixed_ns, edge_start_ns);
+    top_bound  = EDGE_BOUND_TOP - edge_less_ns - EDGE_LINE_TOP + edge_start_ns;
+    held_bound = EDGE_BOUND_HELD - edge_less_ns - EDGE_LINE_HELD + edge_start_ns;
+    $display("window edge: lone frames %0.2f ns to the START, fixed transmit latency %0.2f ns", edge_start_ns, fixed_ns);
+
+    edge_list[0] = {24'd400, all};
+    edge_list[1] = {24'd200, 8'h00};
+    write_list(edge_list, 2);
+    change = now_ns() + 1200;
+    write_reg(REG_CHANGE_LO, 32'(change));
+    write_reg(REG_CHANGE_HI, 32'(change >> 32));
+    write_reg(REG_GATE_CTRL, 32'h3);
+    wait_swap(3000, change, "window edge list");
+    schedule.load(change, 2, edge_list);
+    partner.schedule          = schedule;
+    partner.next_schedule     = null;
+    partner.check_gate        = 1;
+    partner.fixed_latency_ns  = fixed_ns;
+    partner.period_ns         = period_ns;
+    partner.delay_bound_ns[top]  = EDGE_BOUND_TOP - edge_less_ns;
+    partner.delay_bound_ns[held] = EDGE_BOUND_HELD - edge_less_ns;
+    partner.bound_from_cycle  = cycle;
+
+    phase("class 3 one cycle after a class 0 pick, across the window edge");
+    worst_ns    = 0.0;
+    worst_lead  = 0;
+    lower_first = 0;
+    pushed      = 0;
+    inverted    = 0;
+    trials      = 0;
+    for (int lead = EDGE_TOP_FIRST; lead <= EDGE_TOP_LAST; lead += EDGE_TOP_STEP) begin
+      inversion_trial(schedule, lead, top_bound, worst_ns, worst_lead, lower_first, pushed, inverted);
+      trials++;
+    end
+    $display("pick inversion: %0d trials, class 0 first in %0d, class 3 in the next window in %0d, both in %0d, largest wait %0.2f ns at %0d ns before the slot end, bound %0.2f ns",
+             trials, lower_first, pushed, inverted, worst_ns, worst_lead, top_bound);
+    check(inverted > 0, "pick inversion: no trial in which class 0 went first and class 3 missed the window");
+
+    phase("class 1 behind a preemptable frame and express preemptions, across the window edge");
+    worst_ns   = 0.0;
+    worst_lead = 0;
+    exposed    = 0;
+    preempted  = 0;
+    pushed     = 0;
+    trials     = 0;
+    next_held  = cycle;
+    for (int lead = EDGE_HELD_FIRST; lead <= EDGE_HELD_LAST; lead += EDGE_HELD_STEP) begin
+      while (cycle < next_held)
+        cycles(8);
+      hold_trial(schedule, lead, held_bound, worst_ns, worst_lead, exposed, preempted, pushed);
+      next_held = cycle + longint'((1010.0 + EDGE_BOUND_HELD + fixed_ns) / period_ns);
+      trials++;
+    end
+    $display("preemptable hold: %0d trials, class 1 behind a class 0 frame in flight in %0d, class 0 preempted in %0d, class 1 in the next window in %0d, largest wait %0.2f ns at %0d ns before the slot end, bound %0.2f ns",
+             trials, exposed, preempted, pushed, worst_ns, worst_lead, held_bound);
+    check(exposed > 0, "preemptable hold: class 1 never became eligible while the class 0 frame was in flight");
+
+    partner.bound_from_cycle = -1;
+    partner.check_gate       = 0;
+    for (int c = 0; c < 8; c++)
+      partner.delay_bound_ns[c] = 0.0;
+    for (int c = 0; c < num_classes; c++)
+      if (c == top || c == held) begin
+        $display("window edge: class %0d, %0d frames held to %0.2f + %0.2f ns at the last block, largest %0.2f ns", c,
+                 partner.delays_checked[c], (c == top ? EDGE_BOUND_TOP : EDGE_BOUND_HELD) - edge_less_ns, fixed_ns,
+                 partner.delay_max_ns[c]);
+        check(partner.delays_checked[c] > 0, $sformatf("window edge: no class %0d frame checked against its bound", c));
+      end
+    write_reg(REG_GATE_CTRL, 32'h0);
+    drain(8000);
   endtask
 
   // ==========================================================================
