@@ -515,6 +515,15 @@ lanes. The bound of such a class therefore holds only for frames offered at
 least T_c + 10 ns plus its bound and T_fixed apart, because the shaper
 would otherwise hold a frame back behind the one before it.
 
+Measured by ``bench test=gate``, with the lanes at line rate and a list of
+400 ns open to every class and 200 ns closed, a one-beat frame of a
+periodic express class 3, offered in the cycle after a class 0 pick at the
+window edge, started at most 272.48 ns after its acceptance, against
+339.76 ns. A 16-beat frame of a sporadic preemptable class 1, held while a
+16-beat class 0 frame was in flight, started at most 300.61 ns after,
+against 421.04 ns. Each limit is the bound (320.64 ns and 421.12 ns) less
+D_c, plus the 24.24 ns from acceptance to the START of a lone frame.
+
 6 Resets
 ========
 
