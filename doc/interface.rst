@@ -456,7 +456,8 @@ K      2N + 9 for a frame whose last beat has two blocks (empty bytes below 8),
 In the cycle after a pick the room is taken as R - 42, so that a second
 frame is picked in consecutive cycles only from a room of 42 blocks more.
 An express frame is checked against R - 1 while a preemptable frame of
-four or more beats is in flight or suspended. With ``GATE_CTRL.enable``
+five or more beats is in flight or suspended. A frame of four beats cannot
+be suspended (section 2.4), so it does not take the block. With ``GATE_CTRL.enable``
 clear, or before the first swap with no swap armed, the room is unlimited.
 
 The framer passes the START of a frame picked in cycle P to its lane (the
