@@ -66,10 +66,11 @@ bench-extra: $(BENCH_DIR)/epimac_tb
 # Seed sweep
 # ----------------------------------------------------------------------------
 
-# Each run once per Verilator seed 1 to SEEDS, a line for each failing run
-# and seed. A run passes only when its last line is BENCH PASS and it
-# printed no BENCH FAIL.
-SEEDS ?= 40
+# Each run once per Verilator seed FIRST_SEED to SEEDS, a line for each
+# failing run and seed. A run passes only when its last line is BENCH PASS
+# and it printed no BENCH FAIL.
+FIRST_SEED ?= 1
+SEEDS      ?= 40
 RUNS  ?= $(BENCH_RUNS) $(BENCH_EXTRA_RUNS)
 
 .PHONY: bench-seeds
@@ -77,7 +78,7 @@ bench-seeds: $(BENCH_DIR)/epimac_tb
 	@mkdir -p $(BENCH_DIR)/seeds
 	@passed=0; total=0; \
 	for run in $(RUNS); do \
-	  for seed in $$(seq 1 $(SEEDS)); do \
+	  for seed in $$(seq $(FIRST_SEED) $(SEEDS)); do \
 	    log=$(BENCH_DIR)/seeds/$$run.$$seed.log; \
 	    $(BENCH_DIR)/epimac_tb +verilator+seed+$$seed +test=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	    last=$$(grep -v '^- ' $$log | tail -n 1); \
