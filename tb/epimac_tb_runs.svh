@@ -1381,6 +1381,8 @@
     drain(8000);
     room_limit_case(schedule, preemptable_plain(), 1, 18, preemptable_plain(), preemptable_retried(), 37);
     drain(8000);
+    room_after_restart(schedule);
+    drain(8000);
 
     // The block holds a preemptable pick until the START of the preemptable
     // frame ahead has been taken from its lane, which interface section 3.2
@@ -1396,6 +1398,58 @@
     write_reg(REG_GATE_CTRL, 32'h0);
     write_reg(REG_ACK_INTERVAL, ack_interval);
     write_reg(REG_REPLAY_TIMEOUT, replay_timeout);
+  endtask
+
+  // Interface sections 2.7 and 3.2: a link restart cuts the frames in
+  // flight, and the line is idle once it comes up again, so B is 0. Two
+  // frames are picked behind held lanes, which keeps most of their blocks
+  // in B when CTRL.restart cuts them. A case at the room limit follows, in
+  // which a block of theirs still counted would move the pick.
+  task automatic room_after_restart(gate_schedule schedule);
+    longint  slot;
+    longint  deadline;
+    int      restarts;
+    int      starts_cut;
+    tb_frame cut [2];
+
+    // next open slot
+    slot = schedule.slot_index(time_value);
+    while (schedule.slot_index(time_value) == slot || schedule.slot_index(time_value) % 2 != 0)
+      cycles(1);
+    cycles(20);
+
+    // frames picked behind held lanes
+    @(negedge core_clk);
+    tx_hold = 4'hF;
+    cycles(30);
+    start_position.delete();
+    start_class.delete();
+    room_watch = 1;
+    cut[0] = send_design(preemptable_retried(), 256);
+    cut[1] = send_design(num_classes - 2, 256);
+    deadline = cycle + 1000;
+    while (cut[1].accept_cycle == 0 && cycle < deadline)
+      cycles(4);
+    check(cut[1].accept_cycle > 0, "restart cut: frames not accepted on fab_tx");
+    cycles(40);
+
+    // CTRL.restart, then the lanes let go
+    restarts = partner.restarts;
+    write_reg(REG_CTRL, 32'h3);
+    @(negedge core_clk);
+    tx_hold  = 4'h0;
+    deadline = cycle + 3000;
+    while (partner.restarts == restarts && cycle < deadline)
+      cycles(1);
+    starts_cut = start_position.size();
+    room_watch = 0;
+    check(partner.restarts > restarts, "restart cut: CTRL.restart did not restart the far end");
+    check(starts_cut > 0, "restart cut: no START of the cut frames reached the line ahead of the INIT blocks");
+    wait_link();
+    drain(8000);
+    $display("restart cut: %0d START block(s) on the line ahead of the INIT blocks", starts_cut);
+
+    room_limit_case(schedule, num_classes - 1, 1, 18, preemptable_retried(), num_classes - 2, 25);
   endtask
 
   // ==========================================================================
