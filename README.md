@@ -97,8 +97,9 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Surviving mutants 26, 33 and 107, argued unobservable at the ports
-  without a proof.
+- Surviving mutants 26, 33 and 107, unobservable at the ports by
+  argument and by a probe that saw identical port traces with each one
+  on, without a proof.
 - The two room-limit cases with two preemptable frames ahead fail (they
   run with `+room_preemptable_pair`): the block holds a class 0 or 1 pick
   until the START of the preemptable frame ahead has left its lane, which
