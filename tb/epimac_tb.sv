@@ -472,6 +472,18 @@ module epimac_tb;
       finish_run();
     end
 
+  // Bench fault, off in every run: +stop_cycle=N ends the run early on a
+  // failure of its own.
+  longint  stop_cycle = -1;
+  initial
+    if (!$value$plusargs("stop_cycle=%d", stop_cycle))
+      stop_cycle = -1;
+  always @(posedge core_clk)
+    if (cycle == stop_cycle) begin
+      fail($sformatf("run stopped at cycle %0d by +stop_cycle", stop_cycle));
+      finish_run();
+    end
+
   // ==========================================================================
   // Basic tasks
   // ==========================================================================
@@ -692,6 +704,7 @@ module epimac_tb;
   function automatic void design_reset_begins();
     to_partner.make_optional();
     to_partner.forget_unstarted();
+    to_partner.forget_recent();
     to_design.make_optional();
     for (int c = 0; c < 8; c++) begin
       partner.pending_express[c] = 0;

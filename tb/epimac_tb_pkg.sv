@@ -281,6 +281,15 @@ package epimac_tb_pkg;
   // delivers every required frame exactly once. Another class delivers each
   // frame at most once, and loses none when lossless is set. An optional
   // frame may be skipped or delivered once.
+  //
+  // A frame comes twice only across a link restart of its sender, which
+  // sends its unacknowledged frames again from number 0 ahead of new ones.
+  // After the restart a class first delivers, at most, a leading run of the
+  // frames that were still on their way (late copies, kept in late), and
+  // then every resent frame in order. A late copy can be told from the
+  // resend only when the resend has some frame ahead of it, so a delivery
+  // that fits both is taken as the resend and kept in echo, until a second
+  // copy of the first one shows that they were late copies.
   class frame_scoreboard;
     string   name;
     tb_frame expected[8][$];
@@ -292,7 +301,12 @@ package epimac_tb_pkg;
     int      failures;
     string   first_failure;
     tb_frame history[8][$];
-    tb_frame spare[8][$];
+    tb_frame late[8][$];
+    bit      late_head[8][$];
+    tb_frame echo[8][$];
+    int      ahead[8];
+    tb_frame recent[8][$];
+    bit      resume_open[8];
     int      deliveries;
     tb_frame acknowledged[$];
 
@@ -306,6 +320,8 @@ package epimac_tb_pkg;
         delivered[c] = 0;
         lost[c]      = 0;
         errored[c]   = 0;
+        resume_open[c] = 0;
+        ahead[c]       = 0;
       end
     endfunction
 
@@ -345,30 +361,67 @@ package epimac_tb_pkg;
             expected[c].delete(k);
     endfunction
 
-    // Frames that may arrive once more after a link restart: those sent
-    // again, and those still pending, which can also come late from before
-    // the restart. Each gets one spare copy, taken by deliver() when the
-    // frame matches no expected entry. The spare stays out of the expected
-    // order, because a late copy can come either side of the resend.
-    function void allow_again(tb_frame frames[$]);
-      foreach (frames[k]) begin
-        int c    = frames[k].cls;
-        bit held = 0;
-        foreach (spare[c][j])
-          if (spare[c][j] == frames[k])
-            held = 1;
-        if (!held)
-          spare[c].push_back(frames[k]);
+    // Link restart of a sender that knows its unacknowledged frames, given
+    // in order per class (interface sections 2.5 and 2.7). Each is required
+    // again in its resend place ahead of the later frames of its class (if
+    // the class set in force after the restart still retries it), and
+    // those not yet delivered may first come once late. Frames acknowledged
+    // before the restart and not yet delivered stay ahead of both. A frame
+    // optional since the receiver's reset cannot be on its way any more.
+    function void restart_with(tb_frame frames[$]);
+      tb_frame resent[8][$];
+      foreach (frames[k])
+        resent[frames[k].cls].push_back(frames[k]);
+      for (int c = 0; c < 8; c++) begin
+        bit head = 1;
+        int first = -1;
+        echo[c].delete();
+        if (resent[c].size() == 0)
+          continue;
+
+        foreach (expected[c][j])
+          foreach (resent[c][k])
+            if (first < 0 && expected[c][j] == resent[c][k])
+              first = j;
+        foreach (resent[c][k])
+          for (int j = expected[c].size() - 1; j >= 0; j--)
+            if (expected[c][j] == resent[c][k]) begin
+              if (!expected[c][j].optional) begin
+                late[c].push_back(expected[c][j]);
+                late_head[c].push_back(head);
+                head = 0;
+              end
+              expected[c].delete(j);
+            end
+
+        ahead[c] = (first < 0) ? expected[c].size() : first;
+        for (int k = resent[c].size() - 1; k >= 0; k--) begin
+          if (retried[c])
+            resent[c][k].optional = 0;
+          else if (resent[c][k].delivery_mark > 0)
+            resent[c][k].optional = 1;
+          expected[c].insert(ahead[c], resent[c][k]);
+        end
       end
     endfunction
 
-    // After a link restart of the sending end, recent frames may come again.
+    // Link restart of a sender whose unacknowledged frames are not known
+    // here. It sends again from some frame it delivered, and every later
+    // delivery of that class follows in order.
     function void allow_recent();
-      tb_frame recent[$];
-      for (int c = 0; c < 8; c++)
-        foreach (history[c][k])
-          recent.push_back(history[c][k]);
-      allow_again(recent);
+      for (int c = 0; c < 8; c++) begin
+        echo[c].delete();
+        resume_open[c] = retried[c] && recent[c].size() > 0;
+      end
+    endfunction
+
+    // The sender lost its queue in a reset, so nothing delivered before
+    // comes again.
+    function void forget_recent();
+      for (int c = 0; c < 8; c++) begin
+        recent[c].delete();
+        resume_open[c] = 0;
+      end
     endfunction
 
     // Frames that must still arrive.
@@ -391,35 +444,79 @@ package epimac_tb_pkg;
 
     // Returns the expected frame that matches, or null.
     function tb_frame deliver(tb_frame frame);
-      int c = frame.cls;
+      int      c = frame.cls;
+      int      place = -1;
+      int      copy = -1;
+      bit      clean = 1;
+      tb_frame match;
       if (frame.error) begin
         errored[c]++;
         return null;
       end
-      for (int k = 0; k < expected[c].size(); k++) begin
-        if (expected[c][k].same_bytes(frame)) begin
-          tb_frame match = expected[c][k];
-          for (int j = 0; j < k; j++) begin
-            if (!expected[c][0].optional) begin
-              lost[c]++;
-              if (retried[c] || lossless)
-                fail($sformatf("class %0d frame id %0d missing before id %0d",
-                               c, expected[c][0].id, match.id));
-            end
-            void'(expected[c].pop_front());
-          end
-          void'(expected[c].pop_front());
-          remember(match);
-          return match;
-        end
+
+      for (int k = 0; k < expected[c].size() && place < 0; k++) begin
+        if (expected[c][k].same_bytes(frame))
+          place = k;
+        else if (!expected[c][k].optional)
+          clean = 0;
       end
-      foreach (spare[c][k])
-        if (spare[c][k].same_bytes(frame)) begin
-          tb_frame match = spare[c][k];
-          spare[c].delete(k);
-          remember(match);
-          return match;
+
+      // late copy, the next of its run or the first of a later restart's
+      foreach (late[c][k])
+        if (copy < 0 && (k == 0 || late_head[c][k]) && late[c][k].same_bytes(frame))
+          copy = k;
+      if (copy >= 0) begin
+        match = late[c][copy];
+        for (int k = 0; k <= copy; k++) begin
+          void'(late[c].pop_front());
+          void'(late_head[c].pop_front());
         end
+        if (place >= 0 && clean) begin
+          echo[c].push_back(match);
+          take_expected(c, place, match);
+        end else begin
+          skip_expected(c, ahead[c], match);
+        end
+        remember(match);
+        return match;
+      end
+
+      // first frame taken both ways comes again: all were late copies
+      if (echo[c].size() > 0 && echo[c][0].same_bytes(frame)) begin
+        match = echo[c][0];
+        for (int k = echo[c].size() - 1; k >= 1; k--)
+          expected[c].push_front(echo[c][k]);
+        close_restart(c);
+        remember(match);
+        return match;
+      end
+
+      // resend from a frame delivered before the sender's restart
+      if (resume_open[c]) begin
+        resume_open[c] = 0;
+        for (int k = recent[c].size() - 1; k >= 0; k--)
+          if (recent[c][k].same_bytes(frame)) begin
+            match = recent[c][k];
+            for (int j = recent[c].size() - 1; j > k; j--) begin
+              recent[c][j].optional = 0;
+              expected[c].push_front(recent[c][j]);
+            end
+            close_restart(c);
+            remember(match);
+            return match;
+          end
+      end
+
+      if (place >= 0) begin
+        match = expected[c][place];
+        if (place >= ahead[c])
+          close_restart(c);
+        take_expected(c, place, match);
+        overtaken(match);
+        remember(match);
+        return match;
+      end
+
       foreach (history[c][k])
         if (history[c][k].same_bytes(frame)) begin
           fail($sformatf("class %0d frame id %0d delivered again", c, history[c][k].id));
@@ -428,6 +525,37 @@ package epimac_tb_pkg;
       fail($sformatf("class %0d frame of %0d bytes (id field %0d) matches no expected frame, %0d outstanding",
                      c, frame.data.size(), frame_id_field(frame), expected[c].size()));
       return null;
+    endfunction
+
+    // The resend has begun: late copies can no longer come.
+    function void close_restart(int c);
+      late[c].delete();
+      late_head[c].delete();
+      echo[c].delete();
+      resume_open[c] = 0;
+      ahead[c]       = 0;
+    endfunction
+
+    // Drops the first count entries, a required one as lost, before match.
+    function void skip_expected(int c, int count, tb_frame match);
+      for (int j = 0; j < count; j++) begin
+        if (!expected[c][0].optional) begin
+          lost[c]++;
+          if (retried[c] || lossless)
+            fail($sformatf("class %0d frame id %0d missing before id %0d",
+                           c, expected[c][0].id, match.id));
+        end
+        void'(expected[c].pop_front());
+        if (ahead[c] > 0)
+          ahead[c]--;
+      end
+    endfunction
+
+    function void take_expected(int c, int place, tb_frame match);
+      skip_expected(c, place, match);
+      void'(expected[c].pop_front());
+      if (ahead[c] > 0)
+        ahead[c]--;
     endfunction
 
     function void remember(tb_frame match);
@@ -443,6 +571,9 @@ package epimac_tb_pkg;
       history[c].push_back(match);
       if (history[c].size() > 64)
         void'(history[c].pop_front());
+      recent[c].push_back(match);
+      if (recent[c].size() > 64)
+        void'(recent[c].pop_front());
     endfunction
 
     function int frame_id_field(tb_frame frame);
@@ -459,6 +590,19 @@ package epimac_tb_pkg;
     function void acknowledge(tb_frame frame);
       if (frame.delivery_mark <= frame.send_mark)
         acknowledged.push_back(frame);
+    endfunction
+
+    // Frames of a class leave fab_rx in the order of their STARTs, so an
+    // acknowledged frame started ahead of a resent or new frame that is
+    // delivered can no longer come.
+    function void overtaken(tb_frame match);
+      for (int k = acknowledged.size() - 1; k >= 0; k--)
+        if (acknowledged[k].cls == match.cls && acknowledged[k] != match
+            && acknowledged[k].start_cycle < match.start_cycle) begin
+          fail($sformatf("class %0d frame id %0d acknowledged but not delivered since its first START after the restart, overtaken by id %0d",
+                         match.cls, acknowledged[k].id, match.id));
+          acknowledged.delete(k);
+        end
     endfunction
 
     function void final_check(bit drained);

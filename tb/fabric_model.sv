@@ -48,6 +48,10 @@ module fabric_model
   frame_scoreboard to_far_end;
   frame_scoreboard from_far_end;
 
+  // Bench fault, off in every run: +hide_resend keeps the first delivery
+  // of a frame delivered before from the scoreboard.
+  bit      hide_resend;
+
   // ==========================================================================
   // State
   // ==========================================================================
@@ -219,6 +223,14 @@ module fabric_model
     longint  delay;
     if (from_far_end == null)
       return;
+    if (hide_resend && !frame.error)
+      foreach (from_far_end.history[frame.cls][k])
+        if (from_far_end.history[frame.cls][k].same_bytes(frame)) begin
+          hide_resend = 0;
+          $display("fabric: class %0d frame id %0d delivered again, hidden from the scoreboard", frame.cls,
+                   from_far_end.history[frame.cls][k].id);
+          return;
+        end
     match = from_far_end.deliver(frame);
     if (match == null)
       return;
@@ -317,6 +329,7 @@ module fabric_model
   initial begin
     cycle        = 0;
     failures     = 0;
+    hide_resend  = $test$plusargs("hide_resend");
     was_in_reset = 0;
     reset_cycles = 0;
     tx_frame     = null;

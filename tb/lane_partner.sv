@@ -72,6 +72,19 @@ module lane_partner
   int      corrupt_credits   = 0;
   logic [55:0] extra_control [$];
 
+  // Bench faults for the scoreboard's restart rules, off in every run.
+  // With +stale_duplicate a frame resent after a restart, one not yet
+  // delivered if there is one, is sent once more as a new frame after its
+  // resend was delivered. With
+  // +resend_swapped the first two
+  // resent frames of a class, both delivered before the restart, go out
+  // in swapped order.
+  bit      stale_duplicate = 0;
+  bit      resend_swapped  = 0;
+  tb_frame stale_frame;
+  bit      stale_sent;
+  bit      swap_done;
+
   // Delay of the far end's frames from acceptance on fab_tx to their last
   // block at the pins, held to a bound plus the fixed transmit latency for
   // frames accepted from bound_from_cycle on. A replay of the class or a
@@ -389,17 +402,6 @@ module lane_partner
   function automatic void link_restart();
     tb_frame again [$];
     restarts++;
-    if (class_set_pending) begin
-      class_set_pending = 0;
-      for (int c = 0; c < 8; c++) begin
-        class_express[c] = pending_express[c];
-        class_retried[c] = pending_retried[c];
-        if (scoreboard != null)
-          scoreboard.retried[c] = pending_retried[c];
-        if (sent_scoreboard != null)
-          sent_scoreboard.retried[c] = pending_retried[c];
-      end
-    end
     for (int k = 0; k < 2; k++)
       job_active[k] = 0;
     pre_suspended = 0;
@@ -419,16 +421,52 @@ module lane_partner
       pending_nak[c]    = 0;
       pending_credit[c] = 0;
     end
-    if (sent_scoreboard != null)
-      sent_scoreboard.allow_again(again);
+    if (resend_swapped)
+      swap_resend();
+    if (stale_duplicate && !stale_sent) begin
+      stale_frame = null;
+      foreach (again[k])
+        if (stale_frame == null && again[k].delivery_mark == 0)
+          stale_frame = again[k];
+      if (stale_frame == null && again.size() > 0)
+        stale_frame = again[again.size() - 1];
+    end
+
+    // The design resends under the class set it sent with, the far end
+    // under the set in force after the restart.
     if (scoreboard != null)
       scoreboard.allow_recent();
+    if (class_set_pending) begin
+      class_set_pending = 0;
+      for (int c = 0; c < 8; c++) begin
+        class_express[c] = pending_express[c];
+        class_retried[c] = pending_retried[c];
+        if (scoreboard != null)
+          scoreboard.retried[c] = pending_retried[c];
+        if (sent_scoreboard != null)
+          sent_scoreboard.retried[c] = pending_retried[c];
+      end
+    end
+    if (sent_scoreboard != null)
+      sent_scoreboard.restart_with(again);
     forget_sequence_numbers();
     clear_receive_frames();
     link_up       = 0;
     init_received = 1;
     own_tag       = new_tag(own_tag);
     init_owed     = 0;
+  endfunction
+
+  function automatic void swap_resend();
+    for (int c = 0; c < 8 && !swap_done; c++)
+      if (new_queue[c].size() >= 2 && new_queue[c][0].delivery_mark > 0 && new_queue[c][1].delivery_mark > 0
+          && new_queue[c][0].start_cycle >= 0 && new_queue[c][1].start_cycle >= 0) begin
+        tb_frame first = new_queue[c].pop_front();
+        new_queue[c].insert(1, first);
+        swap_done = 1;
+        $display("far end: class %0d frame ids %0d and %0d resent in swapped order", c, new_queue[c][0].id,
+                 first.id);
+      end
   endfunction
 
   // Reset of the far end alone (its rst_n) while the line keeps running.
@@ -515,6 +553,13 @@ module lane_partner
     tb_frame frame;
     int      seq;
     int      slot = class_express[c] ? 1 : 0;
+    if (stale_frame != null && !stale_sent && stale_frame.delivery_mark > stale_frame.send_mark) begin
+      tb_frame copy = new stale_frame;
+      copy.ready_cycle = 0;
+      new_queue[copy.cls].push_front(copy);
+      stale_sent = 1;
+      $display("far end: class %0d frame id %0d sent again as a new frame", copy.cls, copy.id);
+    end
     if (replay_index[c] >= 0 && replay_index[c] < window[c].size()) begin
       frame = window[c][replay_index[c]];
       seq   = frame.seq;
@@ -1512,6 +1557,11 @@ module lane_partner
     last_delay_cycles = 0;
     scoreboard        = null;
     sent_scoreboard   = null;
+    stale_duplicate   = $test$plusargs("stale_duplicate");
+    resend_swapped    = $test$plusargs("resend_swapped");
+    stale_frame       = null;
+    stale_sent        = 0;
+    swap_done         = 0;
     schedule          = null;
     next_schedule     = null;
     for (int c = 0; c < 8; c++) begin
