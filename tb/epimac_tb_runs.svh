@@ -512,12 +512,21 @@
     to_partner.lossless = 0;
     to_partner.allow_recent();
     partner.drop_rx_answers = 1;
+
+    // The design's ACKs are lost for a while first, so that frames already
+    // delivered on fab_rx are still unacknowledged at the far end and come
+    // again after the restart.
+    for (int c = 0; c < num_classes; c++)
+      partner.drop_rx_acks[c] = 1000;
+    traffic(300, 6, 4);
     write_reg(REG_CTRL, 32'h3);
     to_partner.allow_recent();
     cycles(20);
     read_reg(REG_CTRL, value);
     check(value[1] == 0, $sformatf("CTRL.restart did not clear: CTRL reads %08h", value));
     wait_link();
+    for (int c = 0; c < num_classes; c++)
+      partner.drop_rx_acks[c] = 0;
     check(partner.drop_rx_answers == 0, "the design sent no INIT answer to drop");
     traffic(2000, 6, 4);
     drain();
