@@ -104,10 +104,14 @@ Open (each stands in `signoff/pending` with its figure):
   until the START of the preemptable frame ahead has left its lane, which
   the interface specification does not list. The RTL is not changed.
 - Weaknesses of the bench: the priority inversion after a pick is not
-  driven at the ports, the scoreboard's spare copies, the far-end restart
-  check only at the end of a run, and the room-limit cases, which keep
+  driven at the ports, late copies before a resend that no run delivers,
+  acknowledged frames that nothing overtakes before a reset, and the
+  room-limit cases, which keep
   only one preemptable frame ahead because the block holds a preemptable
   pick until the START of the one ahead has left its lane.
+- `test=reset_lane` fails: a class set written during the restart wait
+  after `rst_n` is taken by the block when the link comes up, and by the
+  far end only at its next restart, so one frame is delivered twice.
 - The locked limits plan 100,000 cells where the requirements give about
   50,000.
 
