@@ -485,11 +485,13 @@ only). Each is express or preemptable, and retried or not. Both ends of a
 link must configure every class alike. Priority follows the class number,
 the highest implemented class first (class 3 in the four-class build).
 
-A write to ``CLASS_CFG[c]`` takes effect at the next link restart (section
-2.7), and the class keeps its previous setting until then. A read returns
-the value last written. Software writes the new class set at both ends and
-then writes ``CTRL.restart`` at one end, so no frame is ever framed, queued
-for replay or received under two settings.
+A write to ``CLASS_CFG[c]`` while the link is up takes effect at the next
+link restart (section 2.7), and the class keeps its previous setting until
+then. A write while the link is down, during the wait of a restart
+(``STATUS.link_up`` clear), takes effect when that wait ends. A read
+returns the value last written. Software writes the new class set at both
+ends and then writes ``CTRL.restart`` at one end, so no frame is ever
+framed, queued for replay or received under two settings.
 
 4 Registers
 ===========
