@@ -601,7 +601,8 @@ module epimac_tb;
   endfunction
 
   // Class set at both ends: written to the design over AXI and to the far
-  // end's pending set, both taken at the next link restart.
+  // end's pending set. Each end takes it when its restart wait ends if it
+  // is written during that wait, else at its next link restart.
   task automatic write_class_set_both_ends();
     write_classes();
     for (int c = 0; c < 8; c++) begin
@@ -611,7 +612,8 @@ module epimac_tb;
     partner.class_set_pending = 1;
   endtask
 
-  // CTRL.restart puts the written class set in force (interface 3.3).
+  // CTRL.restart puts the written class set in force at both ends, also
+  // one that an end took early at the end of its restart wait.
   task automatic take_class_set(int limit = 8000);
     int     restarts;
     longint deadline;

@@ -30,10 +30,17 @@ module lane_partner
   bit      class_express [8];
   bit      class_retried [8];
 
-  // class set written at run time, taken at the next link restart
+  // Class set written at run time, as at the design (interface 3.3): one
+  // written while the link is up is taken at the next link restart, one
+  // written during the wait of a restart when that wait ends.
   bit      class_set_pending = 0;
   bit      pending_express [8];
   bit      pending_retried [8];
+
+  // Bench case, off in every run: +class_set_at_next_restart holds a set
+  // written during the wait until the next restart instead.
+  bit      class_set_at_next_restart = 0;
+
   int      am_period         = 256;
   int      am_first          = 96;
   int      ack_interval      = 64;
@@ -436,17 +443,8 @@ module lane_partner
     // under the set in force after the restart.
     if (scoreboard != null)
       scoreboard.allow_recent();
-    if (class_set_pending) begin
-      class_set_pending = 0;
-      for (int c = 0; c < 8; c++) begin
-        class_express[c] = pending_express[c];
-        class_retried[c] = pending_retried[c];
-        if (scoreboard != null)
-          scoreboard.retried[c] = pending_retried[c];
-        if (sent_scoreboard != null)
-          sent_scoreboard.retried[c] = pending_retried[c];
-      end
-    end
+    if (class_set_pending)
+      take_pending_class_set();
     if (sent_scoreboard != null)
       sent_scoreboard.restart_with(again);
     forget_sequence_numbers();
@@ -455,6 +453,18 @@ module lane_partner
     init_received = 1;
     own_tag       = new_tag(own_tag);
     init_owed     = 0;
+  endfunction
+
+  function automatic void take_pending_class_set();
+    class_set_pending = 0;
+    for (int c = 0; c < 8; c++) begin
+      class_express[c] = pending_express[c];
+      class_retried[c] = pending_retried[c];
+      if (scoreboard != null)
+        scoreboard.retried[c] = pending_retried[c];
+      if (sent_scoreboard != null)
+        sent_scoreboard.retried[c] = pending_retried[c];
+    end
   endfunction
 
   function automatic void swap_resend();
@@ -509,7 +519,10 @@ module lane_partner
     own_tag           = keep_tag ? old_tag : new_tag(old_tag);
   endfunction
 
+  // A set written during the wait is in force from here.
   function automatic void go_up();
+    if (class_set_pending && !class_set_at_next_restart)
+      take_pending_class_set();
     link_up   = 1;
     init_owed = 1;
     for (int c = 0; c < num_classes; c++) begin
@@ -1557,6 +1570,7 @@ module lane_partner
     last_delay_cycles = 0;
     scoreboard        = null;
     sent_scoreboard   = null;
+    class_set_at_next_restart = $test$plusargs("class_set_at_next_restart");
     stale_duplicate   = $test$plusargs("stale_duplicate");
     resend_swapped    = $test$plusargs("resend_swapped");
     stale_frame       = null;
