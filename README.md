@@ -109,9 +109,12 @@ Open (each stands in `signoff/pending` with its figure):
   room-limit cases, which keep
   only one preemptable frame ahead because the block holds a preemptable
   pick until the START of the one ahead has left its lane.
-- `test=reset_lane` fails: a class set written during the restart wait
-  after `rst_n` is taken by the block when the link comes up, and by the
-  far end only at its next restart, so one frame is delivered twice.
+- `test=reset_lane` fails with `+class_set_at_next_restart`, the older
+  reading of interface section 3.3: a far end that holds a class set
+  written during its restart wait until the next restart takes it later
+  than the block, so the block delivers one class 1 frame twice. Every
+  run follows the clarified section, in which such a write takes effect
+  when the wait ends.
 - The locked limits plan 100,000 cells where the requirements give about
   50,000.
 
