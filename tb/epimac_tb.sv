@@ -472,6 +472,18 @@ module epimac_tb;
       finish_run();
     end
 
+  // Bench fault, off in every run: +stop_cycle=N ends the run early on a
+  // failure of its own.
+  longint  stop_cycle = -1;
+  initial
+    if (!$value$plusargs("stop_cycle=%d", stop_cycle))
+      stop_cycle = -1;
+  always @(posedge core_clk)
+    if (cycle == stop_cycle) begin
+      fail($sformatf("run stopped at cycle %0d by +stop_cycle", stop_cycle));
+      finish_run();
+    end
+
   // ==========================================================================
   // Basic tasks
   // ==========================================================================
@@ -589,7 +601,8 @@ module epimac_tb;
   endfunction
 
   // Class set at both ends: written to the design over AXI and to the far
-  // end's pending set, both taken at the next link restart.
+  // end's pending set. Each end takes it when its restart wait ends if it
+  // is written during that wait, else at its next link restart.
   task automatic write_class_set_both_ends();
     write_classes();
     for (int c = 0; c < 8; c++) begin
@@ -599,7 +612,8 @@ module epimac_tb;
     partner.class_set_pending = 1;
   endtask
 
-  // CTRL.restart puts the written class set in force (interface 3.3).
+  // CTRL.restart puts the written class set in force at both ends, also
+  // one that an end took early at the end of its restart wait.
   task automatic take_class_set(int limit = 8000);
     int     restarts;
     longint deadline;
@@ -692,6 +706,7 @@ module epimac_tb;
   function automatic void design_reset_begins();
     to_partner.make_optional();
     to_partner.forget_unstarted();
+    to_partner.forget_recent();
     to_design.make_optional();
     for (int c = 0; c < 8; c++) begin
       partner.pending_express[c] = 0;

@@ -105,10 +105,17 @@ Open (each stands in `signoff/pending` with its figure):
   until the START of the preemptable frame ahead has left its lane, which
   the interface specification does not list. The RTL is not changed.
 - Weaknesses of the bench: the priority inversion after a pick is not
-  driven at the ports, the scoreboard's spare copies, the far-end restart
-  check only at the end of a run, and the room-limit cases, which keep
+  driven at the ports, late copies before a resend that no run delivers,
+  acknowledged frames that nothing overtakes before a reset, and the
+  room-limit cases, which keep
   only one preemptable frame ahead because the block holds a preemptable
   pick until the START of the one ahead has left its lane.
+- `test=reset_lane` fails with `+class_set_at_next_restart`, the older
+  reading of interface section 3.3: a far end that holds a class set
+  written during its restart wait until the next restart takes it later
+  than the block, so the block delivers one class 1 frame twice. Every
+  run follows the clarified section, in which such a write takes effect
+  when the wait ends.
 - The locked limits plan 100,000 cells where the requirements give about
   50,000.
 
