@@ -159,12 +159,12 @@ frame at the sender to the arrival of its ACK, including the far end's
 costs line time but loses nothing, because the receiver discards the
 duplicates.
 
-Frames of a retried class are delivered exactly once while neither end is
-reset, and frames of other classes at most once. A reset of the receiving
-end makes delivery at least once, because frames that it delivered before
-the reset, and whose ACK had not reached the sender, are sent again after
-the link restart. The fabric behind a block that has been reset must
-tolerate such repeats.
+Frames of a retried class are delivered exactly once between link
+restarts, and frames of other classes at most once. A link restart, after
+``rst_n`` at either end or a write of ``CTRL.restart``, makes delivery at
+least once, because frames that were delivered before it, and whose ACK had
+not reached the sender, are sent again after it. The fabric must tolerate
+such repeats.
 
 6 Time bus
 ==========

@@ -379,9 +379,9 @@ own tag echoed is answered with one INIT with ``waiting`` clear, so a far
 end whose answer was lost still ends its wait. ``STATUS.link_up`` shows
 normal operation.
 
-Frames delivered by the far end before its own reset may be sent again
-after a link restart, so delivery across a reset of the far end is at
-least once.
+Frames delivered before a link restart whose ACK had not reached the
+sender are sent again after it, so delivery across a link restart, whether
+``rst_n`` or ``CTRL.restart`` started it, is at least once.
 
 3 Scheduling
 ============
