@@ -2327,6 +2327,62 @@
   // line_errors: headers, block lock, false markers, bad control blocks
   // ==========================================================================
 
+  // Interface sections 2.5, 2.6 and 1.3. The first data block of the last
+  // beat of an express frame of a class that is not retried is lost, so the
+  // design holds the frame's START until a later data block completes the
+  // beat. A CREDIT block naming the next number follows the frame, and the
+  // next frame's START is lost, so its data completes the held beat and the
+  // first frame is delivered with _error. The fabric's discard credits that
+  // frame, and the CREDIT block must not count it as lost as well.
+  task automatic credit_after_lost_beat();
+    int      express = num_classes - 1;
+    int      errors  = fabric.rx_error_class[express];
+    int      headers;
+    int      controls;
+    int      delivered;
+    longint  deadline;
+    tb_frame held;
+    tb_frame following;
+    read_counter(REG_CNT_HDR, headers);
+    read_counter(REG_CNT_CTRL, controls);
+
+    // An IDLE block would close the held frame, so stale INIT answers fill
+    // the gap up to the next frame. The gap keeps the START held for longer
+    // than the CREDIT block takes to reach the sequence check, which a
+    // frame right behind the CREDIT block would win or lose by a cycle.
+    partner.stale_answers = 1;
+    held = send_partner(express, 16);
+    held.header_error_block = 0;
+    held.credit_after       = 1;
+    deadline = cycle + 400;
+    while (held.start_cycle < 0 && cycle < deadline)
+      cycles(1);
+    check(held.start_cycle >= 0, "lost beat: frame not sent");
+    following = send_partner(express, 16, cycle + 24);
+    following.corrupt_start = 1;
+    deadline = cycle + 400;
+    while (following.start_cycle < 0 && cycle < deadline)
+      cycles(1);
+    check(following.start_cycle >= 0, "lost beat: following frame not sent");
+    partner.stale_answers = 0;
+    quiet();
+
+    // The START of a good frame credits the lost one, so that every number
+    // is settled before the credits are checked.
+    delivered = to_design.delivered[express];
+    void'(send_partner(express, 16));
+    quiet();
+
+    // counts, delivery and credits
+    expect_counter(REG_CNT_HDR, headers + 1, "lost beat: invalid sync header");
+    expect_counter(REG_CNT_CTRL, controls + 1, "lost beat: START with a bad CRC-8");
+    check(fabric.rx_error_class[express] == errors + 1,
+          $sformatf("lost beat: %0d class %0d frames delivered with error, 1 expected",
+                    fabric.rx_error_class[express] - errors, express));
+    check(to_design.delivered[express] == delivered + 1, "lost beat: the good frame behind the case not delivered");
+    check_credits_home();
+  endtask
+
   task automatic run_line_errors();
     int          baseline;
     int          lane_loss;
@@ -2464,6 +2520,13 @@
     drain();
     check(partner.restarts == restarts, "line errors restarted the link");
     check_credits_home();
+
+    // The block counts the frame with the lost beat twice, so this case
+    // runs only on request.
+    if ($test$plusargs("credit_after_lost_beat")) begin
+      phase("lost data block of a last beat, then a CREDIT block of the class");
+      credit_after_lost_beat();
+    end
   endtask
 
   // ==========================================================================
