@@ -104,6 +104,11 @@ Open (each stands in `signoff/pending` with its figure):
   run with `+room_preemptable_pair`): the block holds a class 0 or 1 pick
   until the START of the preemptable frame ahead has left its lane, which
   the interface specification does not list. The RTL is not changed.
+- A lost data block in the last beat of a frame of a class that is not
+  retried, with a CREDIT block of that class right behind the frame,
+  gives the far end one credit too many (the line_errors run with
+  `+credit_after_lost_beat`, and seed 136 of that run). The RTL is not
+  changed.
 - Weaknesses of the bench: the priority inversion after a pick is not
   driven at the ports, the scoreboard's spare copies, the far-end restart
   check only at the end of a run, and the room-limit cases, which keep
