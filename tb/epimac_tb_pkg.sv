@@ -370,6 +370,9 @@ package epimac_tb_pkg;
     // those not yet delivered may first come once late. Frames acknowledged
     // before the restart and not yet delivered stay ahead of both. A frame
     // optional since the receiver's reset cannot be on its way any more.
+    // Frames not yet started follow the resend, which is numbered first,
+    // also when every resent frame was delivered before the restart and
+    // none of them is expected any more.
     function void restart_with(tb_frame frames[$]);
       tb_frame resent[8][$];
       foreach (frames[k])
@@ -381,10 +384,13 @@ package epimac_tb_pkg;
         if (resent[c].size() == 0)
           continue;
 
-        foreach (expected[c][j])
+        foreach (expected[c][j]) begin
+          if (first < 0 && expected[c][j].start_cycle < 0)
+            first = j;
           foreach (resent[c][k])
             if (first < 0 && expected[c][j] == resent[c][k])
               first = j;
+        end
         foreach (resent[c][k])
           for (int j = expected[c].size() - 1; j >= 0; j--)
             if (expected[c][j] == resent[c][k]) begin
