@@ -1879,9 +1879,12 @@
 
     phase("a bit slip on lane 2 moves its skew, and the lanes realign");
     to_design.lossless = 0;
-    gear2.filler_bits = 33;
+    gear2.slip_bits = 33;
     cycles(300);
     wait_status(32'h3F, 32'h3F, 6000, "realignment after a bit slip");
+    if (gear2.false_controls > 0)
+      $display("note: %0d block(s) at the old phase of lane 2 passed as control blocks, sent with a broken CRC-8",
+               gear2.false_controls);
     drain(8000);
     errors = fabric.rx_error_frames;
     read_counter(REG_CNT_CRC, crc_before);
@@ -2443,10 +2446,13 @@
       traffic(3000, 4, 4);
       begin
         cycles(400);
-        gear1.filler_bits = 29;
+        gear1.slip_bits = 29;
       end
     join
     wait_status(32'h3F, 32'h3F, 4000, "relock after a bit slip");
+    if (gear1.false_controls > 0)
+      $display("note: %0d block(s) at the old phase of lane 1 passed as control blocks, sent with a broken CRC-8",
+               gear1.false_controls);
     read_counter(REG_CNT_LANE_LOSS, baseline);
     check(baseline > lane_loss, "no lane loss counted after a bit slip");
     read_reg(REG_IRQ_STATUS, value);
