@@ -63,3 +63,9 @@ The sixth_pass rows (runs/sixth_pass) are the post-freeze RTL of c587482
 with the scan clock balance sized after the tree repair and the hold swaps
 on the routed block; its final row is the whole sign-off run, which ended
 in SIGNOFF PASS (hold in the shift mode at SS).
+
+runs/bench_seed_sweep records the bench's sweep over seeds 41 to 400 after
+the sixth pass, the two RTL faults and the bench faults that it found, and
+a second whole sign-off run on the extended bench (f8ee74b) over the sixth
+pass database, which again ended in SIGNOFF PASS. It is not a flow run and
+has no row in the table.

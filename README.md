@@ -21,6 +21,14 @@ the last shift-mode hold miss by a Vt swap on the routed block. The
 fourth and fifth passes (runs/fourth_fifth_pass) had missed shift-mode
 hold at SS by 10.2 and 2.8 ps.
 
+After the sixth pass the bench was extended and swept over seeds up to
+400 (runs/bench_seed_sweep). A second whole `signoff run`, on the extended
+bench of f8ee74b and the same database, again ended in SIGNOFF PASS. The
+sweep found two faults of the RTL on single seeds, a one-cycle gap in
+`tx_valid` at lane rate and one credit too many after a lost data block.
+Both are listed below with their causes, and neither is fixed, because an
+RTL change now needs a new pass from synthesis.
+
 ## RTL freeze
 
 The RTL was frozen at commit 2df22fe. After the freeze an RTL change needs
@@ -46,7 +54,9 @@ The figures below come from the sixth pass (runs/sixth_pass): the RTL of
 c587482 through the flow of 08b2ef8 with `make signoff THREADS=8`, whose
 whole `signoff run`, own reports and scan simulation ran on the tree of
 df42266 (later commits change only a report line, a comment and the
-documents), unless a row names another run.
+documents), unless a row names another run. The rows of commit f8ee74b
+come from the second whole run on the extended bench, over the same
+database, whose other figures were the same.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -62,13 +72,13 @@ documents), unless a row names another run.
 | Scan shift of all 16 chains | every chain | SCAN PASS, 13,451 flops | `make scan-sim` | df42266 |
 | Utilization of the placed core | 65% | 59.0% | `make report-utilization` | df42266 |
 | DRC, LVS, routing, macros, grid | clean | pass (antenna: no rules in the kit) | whole `signoff run` | df42266 |
-| Bench on the synthesized and final netlists | every run | pass (gatesim) | whole `signoff run` | df42266 |
+| Bench on the synthesized and final netlists | every run | pass (gatesim) | whole `signoff run` | f8ee74b |
 | Final netlist against the RTL (`rtl`) | proved | pass; 268 of 42,875 compare points rest on random cycles | whole `signoff run` | df42266 |
 | Receive latency | 18 core cycles | 14 | bench `test=latency` | df42266 |
 | Throughput, cycles_per_kbeat | 1,320 | 1,108 | bench `test=workload` | df42266 |
-| Bench runs over seeds 1 to 40 | -- | 600 of 600 with the extra runs | `make bench-seeds SEEDS=40` | 44c902a |
-| Coverage (lines, branches) | 90% / 90% | 98.7% / 97.1% (figures of the run's report.json) | whole `signoff run` | df42266 |
-| Mutants, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | whole `signoff run` | df42266 |
+| Bench runs over seeds 1 to 200, with the extra runs | -- | 2,995 of 3,000 (the five failures are listed) | sweep of every run and seed with the rule of `make bench-seeds` (runs/bench_seed_sweep) | f8ee74b |
+| Coverage (lines, branches) | 90% / 90% | 98.7% / 97.0% (figures of the run's report.json) | whole `signoff run` | f8ee74b |
+| Mutants, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | whole `signoff run` | f8ee74b |
 | Cells (planned about 50,000) | 150,000 (size check) | 85,874 at NUM_CLASSES = 4 (sign-off count) | whole `signoff run` | df42266 |
 
 ## Closed and open
@@ -94,33 +104,45 @@ Closed:
 - `scan_clk` skew within 80 ps at SS and FF (sixth pass).
 - The seed-dependent bench failures of the third pass: `make bench-seeds
   SEEDS=40` passes 600 of 600 at 44c902a.
+- The priority inversion after a pick and the preemptable hold, driven at
+  the ports by the gate run and held to the delay bound of the
+  specification, section 5.2 (runs/bench_seed_sweep).
+- A strict scoreboard for repeats across a link restart, with its check
+  of acknowledged frames at every delivery and at the end of every run.
+- A whole `signoff run` on the extended bench: SIGNOFF PASS (f8ee74b).
 
 Open (each stands in `signoff/pending` with its figure):
 
+- Two faults of the RTL, found on single seeds and not fixed. On an idle
+  line the framer sends control blocks one a cycle, below lane rate, so
+  `tx_valid` can fall for one cycle in which `tx_ready` is low (gate seeds
+  94 and 111, workload seed 44; no block left late). A CREDIT block right
+  behind a frame whose last beat lost a data block counts the frame as
+  lost before it is delivered, so the far end gets one credit too many
+  (line_errors seed 136, and every seed with `+credit_after_lost_beat`).
+  Each has a candidate fix for the next pass (runs/bench_seed_sweep).
+- A corrupted control block that passes its CRC-8 by chance can add
+  credits to a class that is not retried (line_errors seed 322 of the
+  frozen bench). This is a weakness of the protocol.
 - Surviving mutants 26, 33 and 107, unobservable at the ports by
   argument and by a probe that saw identical port traces with each one
   on, without a proof.
 - The two room-limit cases with two preemptable frames ahead fail (they
   run with `+room_preemptable_pair`): the block holds a class 0 or 1 pick
   until the START of the preemptable frame ahead has left its lane, which
-  the interface specification does not list. The RTL is not changed.
-- A lost data block in the last beat of a frame of a class that is not
-  retried, with a CREDIT block of that class right behind the frame,
-  gives the far end one credit too many (the line_errors run with
-  `+credit_after_lost_beat`, and seed 136 of that run). The RTL is not
-  changed.
-- Weaknesses of the bench: the priority inversion after a pick is not
-  driven at the ports, late copies before a resend that no run delivers,
-  acknowledged frames that nothing overtakes before a reset, and the
-  room-limit cases, which keep
-  only one preemptable frame ahead because the block holds a preemptable
-  pick until the START of the one ahead has left its lane.
+  the interface specification does not list. At line rate the hold kept
+  class 1 within its delay bound. The RTL is not changed.
 - `test=reset_lane` fails with `+class_set_at_next_restart`, the older
   reading of interface section 3.3: a far end that holds a class set
   written during its restart wait until the next restart takes it later
   than the block, so the block delivers one class 1 frame twice. Every
   run follows the clarified section, in which such a write takes effect
   when the wait ends.
+- Weaknesses of the bench: a run of lower picks in consecutive cycles is
+  not driven, late copies before a resend that no run delivers,
+  acknowledged frames that nothing overtakes before a reset, the
+  room-limit cases, which keep only one preemptable frame ahead, and two
+  cases that single seeds do not reach (gate seed 55, preempt seed 375).
 - The locked limits plan 100,000 cells where the requirements give about
   50,000.
 
