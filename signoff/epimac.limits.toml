@@ -83,3 +83,8 @@ max = 1320
 [[goal]]
 figure = "bench_rx_latency_cycles"
 max = 18
+
+# Fixed outline from RTL freeze: core 236.412 x 147.690 um (1.6:1, 52% start)
+[[goal]]
+figure = "die_area_um2"
+max = 35961
