@@ -338,6 +338,14 @@ Credits count frames, per class, as 8-bit running totals.
   of a retried class that finds no free buffer is discarded with its frame
   and answered with NAK(e). This happens when a replay overtakes the
   fabric's discard of an errored copy.
+* A CREDIT block is guarded only by its CRC-8, which a corrupted block
+  passes about once in 256, so no CREDIT block acts alone. Each end keeps
+  the last CREDIT block of every class that it received since its link
+  came up. A new CREDIT block gives as the credit total received the
+  smaller of its own total and the kept block's (by their signed difference,
+  mod 256), and its next transmit number counts lost frames only when the
+  kept block named the same number. It then becomes the kept block. After a
+  link restart, the first CREDIT block of a class is only kept.
 * The fabric holds at most 127 buffers of a class, so the signed 8-bit
   compares hold.
 * The sender charges each new frame once, at its first transmission, so its

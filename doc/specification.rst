@@ -685,6 +685,22 @@ of a class at a time. Running totals survive a lost CREDIT block, because
 the next one carries the whole count. A new frame is charged once, so the
 frames charged equal the next sequence number and a replay is never charged.
 
+A corrupted control block passes its CRC-8 with a probability of about
+2^-8, and a false CREDIT block once credited 26 frames to a class of eight
+receive buffers. A CREDIT block therefore acts only together with the one
+before it of its class (interface specification, section 2.6). Its total
+counts only up to the earlier block's, and its next transmit number counts
+lost frames only when the earlier block named the same number. One false
+block can hold credit back until the next CREDIT block of its class, but
+never adds any. Credit is added falsely only when two CREDIT blocks of one
+class in a row are both corrupted, both pass their CRC-8 and both carry a
+total above the true one, which for random corruption is about 2^-16 per
+pair of corrupted CREDIT blocks of a class. Lost frames are counted falsely
+only when the two also agree on the 8-bit transmit number, about 2^-24. The
+cost is a credit total one CREDIT block late, ``ACK_INTERVAL`` cycles (64
+after reset) on an idle link, and a class waits for two CREDIT blocks after
+a link restart before its first new frame.
+
 7.6 Outline
 -----------
 
