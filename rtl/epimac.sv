@@ -438,6 +438,7 @@ module epimac #(
     logic [7:0]    peer_credit_total;
     logic [7:0]    peer_credit_next;
     logic          peer_credit_live;
+    logic          start_held;
     logic          peer_init_valid;
     logic          peer_init_ack;
     logic          peer_init_waiting;
@@ -508,6 +509,7 @@ module epimac #(
         .beat_crc_data      (beat_crc_data),
         .beat_crc_check     (beat_crc_check),
         .beat_bad           (beat_bad),
+        .start_held         (start_held),
         .peer_ack_valid     (peer_ack_valid),
         .peer_ack_nak       (peer_ack_nak),
         .peer_ack_class     (peer_ack_class),
@@ -553,6 +555,7 @@ module epimac #(
         .beat_crc_data     (beat_crc_data),
         .beat_crc_check    (beat_crc_check),
         .beat_bad          (beat_bad),
+        .start_held        (start_held),
         .aligned           (aligned),
         .read_reserve      (read_reserve),
         .reserve_return    (reserve_return),

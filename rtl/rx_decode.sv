@@ -30,6 +30,7 @@ module rx_decode (
     output logic [31:0]  beat_crc_data,
     output logic [31:0]  beat_crc_check,
     output logic         beat_bad,
+    output logic         start_held,
 
     // Control events from the far end
     output logic         peer_ack_valid,
@@ -580,6 +581,9 @@ module rx_decode (
     assign beat_crc_data  = slot.crc_data;
     assign beat_crc_check = slot.crc_check;
     assign beat_bad      = slot.bad;
+
+    // A START whose first beat is still being packed
+    assign start_held    = |(frame_open & sop_pending);
 
     // ========================================================================
     // Control events

@@ -24,6 +24,7 @@ module rx_frame #(
     input  logic [31:0]  beat_crc_data,
     input  logic [31:0]  beat_crc_check,
     input  logic         beat_bad,
+    input  logic         start_held,
 
     // Alignment and read permission
     input  logic         aligned,
@@ -164,6 +165,9 @@ module rx_frame #(
     // A credit-block event waits for a cycle without a beat or a close. It
     // reaches this unit after the beats of its own read, and a late or
     // overwritten event only delays the credit to the next credit block.
+    // It also waits while the decoder holds a START without its first beat.
+    // When a data block of that beat is lost, a CREDIT block behind the START
+    // would otherwise count the frame as lost before the frame is delivered.
     logic        credit_event_valid;
     logic [2:0]  credit_event_class;
     logic [7:0]  credit_event_next;
@@ -377,7 +381,7 @@ module rx_frame #(
 
         // Frames lost before their START, from a credit block of a class
         // that is not retried
-        if (credit_event_valid && !beat_valid && close_request == 2'b00) begin
+        if (credit_event_valid && !beat_valid && close_request == 2'b00 && !start_held) begin
             credit_event_taken = 1'b1;
             if (32'(credit_event_class) < NUM_CLASSES && !cfg_class_retried[credit_event_class]) begin
                 current               = expected_latest[credit_event_class[CLASS_BITS-1:0]];
