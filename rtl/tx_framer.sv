@@ -703,7 +703,9 @@ module tx_framer #(
     assign high_block   = {stage_data[127:64], HEADER_DATA};
     assign short_last   = stage_tag.last && stage_tag.empty[3];
 
-    // Blocks of this cycle in line order, then dealt to the lanes
+    // Blocks of this cycle in line order, then dealt to the lanes. On an
+    // idle line a control block takes three idle blocks with it while a lane
+    // FIFO is low, since one block a cycle is below lane rate.
     logic [65:0] ordered      [4];
     logic [2:0]  ordered_count;
     logic [2:0]  frame_count;
@@ -717,7 +719,7 @@ module tx_framer #(
         frame_count = '0;
         if (emit_control) begin
             ordered[0] = control_block;
-            position   = 3'd1;
+            position   = line_idle && lanes_low ? 3'd4 : 3'd1;
         end else if (emit_beat) begin
             if (stage_tag.first || stage_tag.resume) begin
                 ordered[position[1:0]] = header_block;
