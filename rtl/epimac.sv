@@ -437,6 +437,7 @@ module epimac #(
     logic [2:0]    peer_credit_class;
     logic [7:0]    peer_credit_total;
     logic [7:0]    peer_credit_next;
+    logic          peer_credit_agreed;
     logic          peer_credit_live;
     logic          start_held;
     logic          peer_init_valid;
@@ -485,9 +486,12 @@ module epimac #(
         .cnt_lane_loss      (cnt_lane_loss)
     );
 
-    rx_decode decode (
+    rx_decode #(
+        .NUM_CLASSES (NUM_CLASSES)
+    ) decode (
         .clk                (clk),
         .rst                (unit_rst[RESET_DECODE]),
+        .link_up            (link_up),
         .aligned            (aligned),
         .half_valid         (half_valid),
         .half_reserved      (half_reserved),
@@ -518,6 +522,7 @@ module epimac #(
         .peer_credit_class  (peer_credit_class),
         .peer_credit_total  (peer_credit_total),
         .peer_credit_next   (peer_credit_next),
+        .peer_credit_agreed (peer_credit_agreed),
         .peer_init_valid    (peer_init_valid),
         .peer_init_ack      (peer_init_ack),
         .peer_init_waiting  (peer_init_waiting),
@@ -533,7 +538,8 @@ module epimac #(
     // A CREDIT block that arrives while the link restarts was sent before
     // the far end restarted. Its next number would credit frames against
     // the rebased expected number, so it is dropped until the link is up.
-    assign peer_credit_live = peer_credit_valid && link_up;
+    // Its next number counts only when two copies in a row agree on it.
+    assign peer_credit_live = peer_credit_valid && peer_credit_agreed && link_up;
 
     rx_frame #(
         .NUM_CLASSES (NUM_CLASSES)

@@ -2,9 +2,12 @@
 // rx_decode.sv : block decode, control events and beat packing
 // ============================================================================
 
-module rx_decode (
+module rx_decode #(
+    parameter int NUM_CLASSES = 8
+) (
     input  logic         clk,
     input  logic         rst,
+    input  logic         link_up,
 
     // Half groups from the aligner
     input  logic         aligned,
@@ -41,6 +44,7 @@ module rx_decode (
     output logic [2:0]   peer_credit_class,
     output logic [7:0]   peer_credit_total,
     output logic [7:0]   peer_credit_next,
+    output logic         peer_credit_agreed,
     output logic         peer_init_valid,
     output logic         peer_init_ack,
     output logic         peer_init_waiting,
@@ -642,6 +646,10 @@ module rx_decode (
     // ------------------------------------------------------------------------
 
     event_entry_t head;
+    logic         credit_valid;
+    logic [2:0]   credit_class;
+    logic [7:0]   credit_total;
+    logic [7:0]   credit_next;
 
     assign head = queue[queue_head];
 
@@ -651,10 +659,10 @@ module rx_decode (
             peer_ack_nak       <= 1'b0;
             peer_ack_class     <= '0;
             peer_ack_seq       <= '0;
-            peer_credit_valid  <= 1'b0;
-            peer_credit_class  <= '0;
-            peer_credit_total  <= '0;
-            peer_credit_next   <= '0;
+            credit_valid       <= 1'b0;
+            credit_class       <= '0;
+            credit_total       <= '0;
+            credit_next        <= '0;
             peer_init_valid    <= 1'b0;
             peer_init_ack      <= 1'b0;
             peer_init_waiting  <= 1'b0;
@@ -666,16 +674,66 @@ module rx_decode (
             peer_ack_nak       <= head.fields[11];
             peer_ack_class     <= head.fields[10:8];
             peer_ack_seq       <= head.fields[19:12];
-            peer_credit_valid  <= pop && head.kind == EVENT_CREDIT;
-            peer_credit_class  <= head.fields[10:8];
-            peer_credit_total  <= head.fields[19:12];
-            peer_credit_next   <= head.fields[27:20];
+            credit_valid       <= pop && head.kind == EVENT_CREDIT;
+            credit_class       <= head.fields[10:8];
+            credit_total       <= head.fields[19:12];
+            credit_next        <= head.fields[27:20];
             peer_init_valid    <= pop && head.kind == EVENT_INIT;
             peer_init_ack      <= head.fields[8];
             peer_init_waiting  <= head.fields[9];
             peer_init_tag      <= head.fields[23:16];
             peer_init_echo     <= head.fields[31:24];
             peer_traffic_valid <= decoded_traffic;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // CREDIT copies
+    // ------------------------------------------------------------------------
+    // A corrupted block passes its CRC-8 about once in 256, so one CREDIT
+    // block is never trusted alone. The total taken is the smaller of the
+    // last two copies of a class, and the next transmit number may count
+    // frames as lost only when the copy before named the same number. The
+    // copies are forgotten while the link is down.
+
+    localparam int CLASS_BITS = NUM_CLASSES > 1 ? $clog2(NUM_CLASSES) : 1;
+
+    logic [7:0]             copy_total [NUM_CLASSES];
+    logic [7:0]             copy_next  [NUM_CLASSES];
+    logic [NUM_CLASSES-1:0] copy_seen;
+    logic                   credit_known;
+    logic [CLASS_BITS-1:0]  credit_index;
+    logic [7:0]             credit_rise;
+
+    assign credit_known = credit_valid && 32'(credit_class) < NUM_CLASSES;
+    assign credit_index = credit_class[CLASS_BITS-1:0];
+    assign credit_rise  = credit_total - copy_total[credit_index];
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            copy_seen          <= '0;
+            peer_credit_valid  <= 1'b0;
+            peer_credit_agreed <= 1'b0;
+            peer_credit_class  <= '0;
+            peer_credit_total  <= '0;
+            peer_credit_next   <= '0;
+            for (int c = 0; c < NUM_CLASSES; c++) begin
+                copy_total[c] <= '0;
+                copy_next[c]  <= '0;
+            end
+        end else begin
+            peer_credit_valid  <= credit_known && copy_seen[credit_index] && link_up;
+            peer_credit_agreed <= credit_next == copy_next[credit_index];
+            peer_credit_class  <= credit_class;
+            peer_credit_total  <= credit_rise[7] ? credit_total : copy_total[credit_index];
+            peer_credit_next   <= credit_next;
+            if (!link_up) begin
+                copy_seen <= '0;
+            end else if (credit_known) begin
+                copy_seen[credit_index]  <= 1'b1;
+                copy_total[credit_index] <= credit_total;
+                copy_next[credit_index]  <= credit_next;
+            end
         end
     end
 
