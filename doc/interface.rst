@@ -468,6 +468,15 @@ five or more beats is in flight or suspended. A frame of four beats cannot
 be suspended (section 2.4), so it does not take the block. With ``GATE_CTRL.enable``
 clear, or before the first swap with no swap armed, the room is unlimited.
 
+Only one preemptable frame may be in flight (section 2.4). A preemptable
+frame is therefore not picked while a preemptable frame of five or more
+beats picked before it waits in the framer, is read up to its last beat,
+or is suspended, and in the cycle after such a frame is picked. Express
+frames are not held. With two such frames queued, the second is picked
+only once the framer has read the last beat of the first, so the blocks of
+at most one of them count in B. The delay bound of the Epimedium-MAC
+specification, section 5.2, covers this wait.
+
 The framer passes the START of a frame picked in cycle P to its lane (the
 next in round-robin order) in cycle P + 7 at the earliest, later when a
 control block goes first or a lane FIFO holds more than four blocks. The

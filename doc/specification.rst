@@ -391,10 +391,11 @@ for Distributed Mixed-Criticality Systems based on Multi-Core Chips, section
   CRC.
 
 Priority follows the class number, the highest implemented class first.
-The block is built with ``NUM_CLASSES = 4``, the setting nearest the
-planned 50,000 cells (86,253 cells at four classes, about 92,000 at eight),
-so classes 0 to 3 are implemented. Both ends of a link must configure
-every class alike.
+The requirements estimate the block at about 50,000 cells. Every setting of
+``NUM_CLASSES`` from 4 to 8 lies above that, and four classes, the nearest,
+give about 86,000 cells (86,253 at synthesis), which is the block's planned
+size. The block is built with ``NUM_CLASSES = 4``, so classes 0 to 3 are
+implemented. Both ends of a link must configure every class alike.
 
 The gate lists take the place of the gateway's message-scheduling service,
 the shaper that of its traffic-shaping service and the one-cycle pick that
@@ -480,6 +481,12 @@ the pick and the preemption rules:
   express class. Its interferers are the higher express classes.
 * A preemptable class c is blocked by the largest frame of any lower class.
   Its interferers are every express class and every higher class.
+
+A preemptable frame is also held from the pick while a preemptable frame of
+five or more beats ahead of it has not had its last beat read by the framer
+(interface specification, section 3.2). That read comes before the frame
+ahead has left the pins, so the hold is covered by the blocking of a lower
+class and by the interference of a higher one, and adds no term.
 
 Starting from r = D_c + C, the busy window is iterated until r' = r:
 
