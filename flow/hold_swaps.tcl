@@ -1,21 +1,24 @@
 # ============================================================================
-# hold_swaps.tcl : shift-mode hold by Vt swaps on the routed block
+# hold_swaps.tcl : hold by Vt swaps on the routed block
 # ============================================================================
-# The hold stage repairs the shift mode on wire estimates, before detailed
-# routing. What extraction then leaves short is taken here by slowing cells
-# on the short paths one flavor (SLVT to LVT, LVT to RVT), which keeps each
-# cell's outline and pins, so no wire changes. New buffers on the routed
-# block cost the router the pin access of their neighbours
-# (runs/hold_eco_attempt).
+# The hold stage repairs hold on wire estimates, before detailed routing.
+# What extraction then leaves short is taken here by slowing cells on the
+# short paths one flavor (SLVT to LVT, LVT to RVT), which keeps each cell's
+# outline and pins, so no wire changes. New buffers on the routed block cost
+# the router the pin access of their neighbours (runs/hold_eco_attempt).
 #
-# Three sessions: shift mode at SS, then at FF (HOLD_SWAP_STEP slow, fast),
-# each choosing swaps for its own misses on top of the swaps before it, then
-# func mode at SS (check), which drops every swap on a path that the swaps
-# leave under the setup margin. The final stage applies the list.
+# One session a mode and corner (HOLD_SWAP_STEP slow and fast for shift,
+# func_slow and func_fast for func), each choosing swaps for its own misses
+# on top of the swaps before it, then func mode at SS (check), which drops
+# every swap on a path that the swaps leave under the setup margin. The
+# final stage applies the list. The hold margin is kept above the 6 ps that
+# a chip's flat timing needs, since hold inside a block reads 4 to 6 ps
+# worse there than in the block alone.
 
 source [file join [file dirname [info script]] settings.tcl]
 set step $::env(HOLD_SWAP_STEP)
-set corner [expr {$step eq "check" ? "slow" : $step}]
+set corner [expr {$step in {fast func_fast} ? "fast" : "slow"}]
+set mode   [expr {$step in {func_slow func_fast check} ? "func" : "shift"}]
 set ::clock_tree_built 1
 read_db $flow_dir/droute.odb
 source $platform/liberty_suppressions.tcl
@@ -24,8 +27,8 @@ foreach lib $lib_files($corner) { read_liberty $lib }
 set_parasitics_model
 set block [ord::get_db_block]
 
-set hold_margin  4.0
-set setup_margin 10.0
+set hold_margin  8.0
+set setup_margin 15.0
 set max_swaps    6
 
 # ----------------------------------------------------------------------------
@@ -47,11 +50,12 @@ proc apply_list {file_name} {
 }
 apply_list $flow_dir/eco.swaps
 apply_list $flow_dir/scan_balance.swaps
-# The fast session starts from the slow one's list, and the check from the
-# fast one's, which holds both.
+# Each session starts from the list of the one before, so the check reads
+# every swap.
+set previous [dict create fast slow func_slow fast func_fast func_slow check func_fast]
 set chosen [dict create]
 if {$step ne "slow"} {
-    set file [open $flow_dir/hold.swaps.[expr {$step eq "fast" ? "slow" : "fast"}]]
+    set file [open $flow_dir/hold.swaps.[dict get $previous $step]]
     foreach line [split [read $file] "\n"] {
         if {$line eq "" || [string index $line 0] eq "#"} continue
         dict set chosen [lindex $line 0] [lrange $line 1 2]
@@ -68,13 +72,9 @@ if {$step ne "slow"} {
 # As in the clock report, the parasitics are read on both sides of the
 # constraints, and the cfg gate's test enable is set free in shift mode.
 read_spef $flow_dir/eco.spef
-if {$step eq "check"} {
-    read_sdc $root_dir/constraints/epimac_func.sdc
-} else {
-    read_sdc $root_dir/constraints/epimac_shift.sdc
-}
+read_sdc $root_dir/constraints/epimac_$mode.sdc
 read_spef $flow_dir/eco.spef
-if {$step ne "check"} { unset_case_analysis [get_ports scan_en] }
+if {$mode eq "shift"} { unset_case_analysis [get_ports scan_en] }
 
 proc slower_twin {inst} {
     set master [$inst getMaster]
@@ -136,7 +136,7 @@ if {$step eq "check"} {
 }
 
 # ----------------------------------------------------------------------------
-# Shift hold at this corner
+# Hold of the mode at this corner
 # ----------------------------------------------------------------------------
 # Each short endpoint takes the cell of its worst path whose swap gains the
 # most hold there, measured, until it holds by the margin.
@@ -191,7 +191,7 @@ foreach {end start_slack} $ends {
     note [format "%s: %.1f to %.1f ps" $end $start_slack $slack]
 }
 set file [open $flow_dir/hold.swaps.$step.tmp w]
-puts $file "# instance from to, shift hold at $step (written by flow/hold_swaps.tcl)"
+puts $file "# instance from to, $mode hold at $corner (written by flow/hold_swaps.tcl)"
 dict for {name change} $chosen { puts $file "[list $name] [lindex $change 0] [lindex $change 1]" }
 close $file
 file rename -force $flow_dir/hold.swaps.$step.tmp $flow_dir/hold.swaps.$step

@@ -136,8 +136,8 @@ $(FLOW_DIR)/droute.odb: $(FLOW_DIR)/droute.sum
 	@grep "^DROUTE" $(FLOW_DIR)/droute.log
 
 # The ECO stage writes lists of threshold-voltage swaps, for timing, for
-# the lanes' scan clock balance (one session a corner) and for the shift
-# mode's hold, which the final stage applies to the routed database.
+# the lanes' scan clock balance (one session a corner) and for hold in both
+# modes, which the final stage applies to the routed database.
 $(FLOW_DIR)/eco.sum: $(FLOW_DIR)/droute.odb FORCE
 	$(call stamp,$(FLOW_DIR)/droute.odb flow/settings.tcl flow/eco.tcl flow/scan_balance.tcl flow/hold_swaps.tcl constraints/*.sdc,)
 
@@ -149,11 +149,11 @@ $(FLOW_DIR)/eco.swaps: $(FLOW_DIR)/eco.sum
 	    || { tail -20 $(FLOW_DIR)/scan_balance_$$corner.log; exit 1; }; \
 	done
 	@grep "^SCAN_BALANCE" $(FLOW_DIR)/scan_balance_fast.log
-	for step in slow fast check; do \
+	for step in slow fast func_slow func_fast check; do \
 	  $(FLOW_ENV) HOLD_SWAP_STEP=$$step $(OPENROAD) flow/hold_swaps.tcl > $(FLOW_DIR)/hold_swaps_$$step.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/hold_swaps_$$step.log; exit 1; }; \
 	done
-	@grep -h "^HOLD_SWAP [a-z]*: [0-9]" $(FLOW_DIR)/hold_swaps_slow.log $(FLOW_DIR)/hold_swaps_fast.log $(FLOW_DIR)/hold_swaps_check.log
+	@grep -h "^HOLD_SWAP [a-z_]*: [0-9]" $(foreach step,slow fast func_slow func_fast check,$(FLOW_DIR)/hold_swaps_$(step).log)
 
 $(FLOW_DIR)/final.sum: $(FLOW_DIR)/droute.odb $(FLOW_DIR)/eco.swaps FORCE
 	$(call stamp,$(FLOW_DIR)/droute.odb $(FLOW_DIR)/eco.swaps $(FLOW_DIR)/scan_balance.swaps $(FLOW_DIR)/hold.swaps flow/settings.tcl flow/final.tcl flow/report.tcl constraints/*.sdc,)
