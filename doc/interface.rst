@@ -329,7 +329,8 @@ Credits count frames, per class, as 8-bit running totals.
   ``_error``. It is sent in CREDIT blocks.
 * A frame of a non-retried class counts as lost when its START is
   skipped: a START of that class with number s, or a CREDIT block of that
-  class whose next transmit number is s, while e is behind s, credits
+  class whose next transmit number is s and agrees with the copy before it
+  (below), while e is behind s, credits
   s - e frames and sets e to s (or s + 1 for a START). The next transmit
   number of a retried class is ignored, because its lost frames are
   replayed.
@@ -340,12 +341,14 @@ Credits count frames, per class, as 8-bit running totals.
   fabric's discard of an errored copy.
 * A CREDIT block is guarded only by its CRC-8, which a corrupted block
   passes about once in 256, so no CREDIT block acts alone. Each end keeps
-  the last CREDIT block of every class that it received since its link
-  came up. A new CREDIT block gives as the credit total received the
-  smaller of its own total and the kept block's (by their signed difference,
-  mod 256), and its next transmit number counts lost frames only when the
-  kept block named the same number. It then becomes the kept block. After a
-  link restart, the first CREDIT block of a class is only kept.
+  the last CREDIT block of every implemented class that it received since
+  its link came up, and discards a CREDIT block of a class that it does not
+  implement. Of a new CREDIT block and the kept one, the credit total
+  received is the total that leaves fewer new frames to start, judged by
+  each total minus n (mod 256, signed). The new block's next transmit
+  number counts lost frames only when the kept block named the same
+  number. The new block then becomes the kept one. After a link restart,
+  the first CREDIT block of a class is only kept.
 * The fabric holds at most 127 buffers of a class, so the signed 8-bit
   compares hold.
 * The sender charges each new frame once, at its first transmission, so its

@@ -693,20 +693,24 @@ the next one carries the whole count. A new frame is charged once, so the
 frames charged equal the next sequence number and a replay is never charged.
 
 A corrupted control block passes its CRC-8 with a probability of about
-2^-8, and a false CREDIT block once credited 26 frames to a class of eight
-receive buffers. A CREDIT block therefore acts only together with the one
-before it of its class (interface specification, section 2.6). Its total
-counts only up to the earlier block's, and its next transmit number counts
-lost frames only when the earlier block named the same number. One false
-block can hold credit back until the next CREDIT block of its class, but
-never adds any. Credit is added falsely only when two CREDIT blocks of one
-class in a row are both corrupted, both pass their CRC-8 and both carry a
-total above the true one, which for random corruption is about 2^-16 per
-pair of corrupted CREDIT blocks of a class. Lost frames are counted falsely
-only when the two also agree on the 8-bit transmit number, about 2^-24. The
-cost is a credit total one CREDIT block late, ``ACK_INTERVAL`` cycles (64
-after reset) on an idle link, and a class waits for two CREDIT blocks after
-a link restart before its first new frame.
+2^-8 (a corruption of an odd number of bits never passes), and a false
+CREDIT block once credited 26 frames to a class of eight receive buffers. A
+CREDIT block therefore acts only together with the one before it of its
+class (interface specification, section 2.6). Of the two totals, the one
+that leaves the sender fewer new frames is taken, and the next transmit
+number counts lost frames only when both blocks name it. One false block
+can then hold credit back until the second CREDIT block of its class after
+it, but never adds any, also while the sender's headroom is below zero.
+Credit is added falsely only when two CREDIT blocks of one class in a row
+are both false, pass their CRC-8 and both allow more frames than the truth.
+For independent corruptions this is at most about 2^-16 per pair of
+corrupted CREDIT blocks of a class, and lost frames are counted falsely only
+when the two also agree on the 8-bit transmit number, at most about 2^-24.
+After a bit slip, every misframed block of a lane is a candidate until the
+lane loses block lock, so the pair can come from one burst. The cost is a
+credit total one CREDIT block late, ``ACK_INTERVAL`` cycles (64 after
+reset) on an idle link and more while frames are queued, and a class waits
+for two CREDIT blocks after a link restart before its first new frame.
 
 7.6 Outline
 -----------

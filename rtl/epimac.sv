@@ -437,6 +437,7 @@ module epimac #(
     logic [2:0]    peer_credit_class;
     logic [7:0]    peer_credit_total;
     logic [7:0]    peer_credit_next;
+    logic [7:0]    peer_credit_kept;
     logic          peer_credit_agreed;
     logic          peer_credit_live;
     logic          start_held;
@@ -522,6 +523,7 @@ module epimac #(
         .peer_credit_class  (peer_credit_class),
         .peer_credit_total  (peer_credit_total),
         .peer_credit_next   (peer_credit_next),
+        .peer_credit_kept   (peer_credit_kept),
         .peer_credit_agreed (peer_credit_agreed),
         .peer_init_valid    (peer_init_valid),
         .peer_init_ack      (peer_init_ack),
@@ -821,6 +823,7 @@ module epimac #(
         .peer_credit_valid  (peer_credit_valid),
         .peer_credit_class  (peer_credit_class),
         .peer_credit_total  (peer_credit_total),
+        .peer_credit_kept   (peer_credit_kept),
         .pick_valid         (pick_valid),
         .pick_class         (pick_class),
         .pick_slot          (pick_slot),

@@ -64,6 +64,7 @@ module gate_scheduler #(
     input  logic         peer_credit_valid,
     input  logic [2:0]   peer_credit_class,
     input  logic [7:0]   peer_credit_total,
+    input  logic [7:0]   peer_credit_kept,
 
     // Pick
     output logic         pick_valid,
@@ -625,6 +626,8 @@ module gate_scheduler #(
                 logic [7:0]  total_next;
                 logic [7:0]  charged_next;
                 logic [7:0]  headroom;
+                logic [7:0]  headroom_new;
+                logic [7:0]  headroom_kept;
 
                 logic        expires;
                 logic        allows;
@@ -641,20 +644,26 @@ module gate_scheduler #(
                     wait_next = shaper_wait[c] - {16'd0, step_ns};
                 end
 
-                // A CREDIT block that arrives during a restart was sent
-                // before the far end restarted, so its old total is ignored.
-                if (c >= NUM_CLASSES || flush) begin
-                    total_next = '0;
-                end else if (peer_credit_valid && link_up && peer_credit_class == 3'(c)) begin
-                    total_next = peer_credit_total;
-                end else begin
-                    total_next = far_total[c];
-                end
-
                 if (c >= NUM_CLASSES || flush) begin
                     charged_next = '0;
                 end else begin
                     charged_next = charged[c] + {7'd0, picked_new[c]};
+                end
+
+                // A CREDIT block that arrives during a restart was sent
+                // before the far end restarted, so its old total is ignored.
+                // Of a new block and the copy before it, the total that
+                // leaves fewer frames to start is taken, so that one false
+                // block never adds credit, even while the headroom is below
+                // zero.
+                headroom_new  = peer_credit_total - charged_next;
+                headroom_kept = peer_credit_kept - charged_next;
+                if (c >= NUM_CLASSES || flush) begin
+                    total_next = '0;
+                end else if (peer_credit_valid && link_up && peer_credit_class == 3'(c)) begin
+                    total_next = $signed(headroom_new) < $signed(headroom_kept) ? peer_credit_total : peer_credit_kept;
+                end else begin
+                    total_next = far_total[c];
                 end
 
                 headroom = total_next - charged_next;

@@ -44,6 +44,7 @@ module rx_decode #(
     output logic [2:0]   peer_credit_class,
     output logic [7:0]   peer_credit_total,
     output logic [7:0]   peer_credit_next,
+    output logic [7:0]   peer_credit_kept,
     output logic         peer_credit_agreed,
     output logic         peer_init_valid,
     output logic         peer_init_ack,
@@ -691,10 +692,11 @@ module rx_decode #(
     // CREDIT copies
     // ------------------------------------------------------------------------
     // A corrupted block passes its CRC-8 about once in 256, so one CREDIT
-    // block is never trusted alone. The total taken is the smaller of the
-    // last two copies of a class, and the next transmit number may count
-    // frames as lost only when the copy before named the same number. The
-    // copies are forgotten while the link is down.
+    // block is never trusted alone. Each goes out with the copy before it
+    // of its class, whose total the scheduler weighs against its own, and
+    // its next transmit number may count frames as lost only when the copy
+    // before named the same number. The copies are forgotten while the
+    // link is down.
 
     localparam int CLASS_BITS = NUM_CLASSES > 1 ? $clog2(NUM_CLASSES) : 1;
 
@@ -703,11 +705,9 @@ module rx_decode #(
     logic [NUM_CLASSES-1:0] copy_seen;
     logic                   credit_known;
     logic [CLASS_BITS-1:0]  credit_index;
-    logic [7:0]             credit_rise;
 
     assign credit_known = credit_valid && 32'(credit_class) < NUM_CLASSES;
     assign credit_index = credit_class[CLASS_BITS-1:0];
-    assign credit_rise  = credit_total - copy_total[credit_index];
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -717,6 +717,7 @@ module rx_decode #(
             peer_credit_class  <= '0;
             peer_credit_total  <= '0;
             peer_credit_next   <= '0;
+            peer_credit_kept   <= '0;
             for (int c = 0; c < NUM_CLASSES; c++) begin
                 copy_total[c] <= '0;
                 copy_next[c]  <= '0;
@@ -725,8 +726,9 @@ module rx_decode #(
             peer_credit_valid  <= credit_known && copy_seen[credit_index] && link_up;
             peer_credit_agreed <= credit_next == copy_next[credit_index];
             peer_credit_class  <= credit_class;
-            peer_credit_total  <= credit_rise[7] ? credit_total : copy_total[credit_index];
+            peer_credit_total  <= credit_total;
             peer_credit_next   <= credit_next;
+            peer_credit_kept   <= copy_total[credit_index];
             if (!link_up) begin
                 copy_seen <= '0;
             end else if (credit_known) begin
