@@ -132,6 +132,16 @@ must grant at most 127 buffers of a class at a time (Epimedium-MAC
 specification, section 7.5). A discarded ``_error`` frame must still have
 its credit returned, or the class loses that buffer for good.
 
+A credit reaches the far end's sender only with the second CREDIT block
+that carries it, because a CREDIT block acts only together with the copy
+before it (Epimedium-MAC interface specification, section 2.6). The credit
+loop of a class is therefore one CREDIT interval longer than the line and
+pipeline delays, ``ACK_INTERVAL`` cycles (64 after reset) on an idle link
+and more while frames are queued. A class that must run at full rate needs
+enough receive buffers to cover that loop. With eight buffers a class, the
+workload run of the testbench measured 1,109 cycles per 1,000 beats
+(RTL of c8d079e), against 1,108 before the rule.
+
 4.3 Receive stream
 ------------------
 
