@@ -138,7 +138,7 @@ before it (Epimedium-MAC interface specification, section 2.6). The credit
 loop of a class is therefore one CREDIT interval longer than the line and
 pipeline delays, ``ACK_INTERVAL`` cycles (64 after reset) on an idle link
 and more while frames are queued. A class that must run at full rate needs
-enough receive buffers to cover that loop. With eight buffers a class, the
+enough receive buffers to cover that loop. The
 workload run of the testbench measured 1,109 cycles per 1,000 beats
 (RTL of c8d079e), against 1,108 before the rule.
 
