@@ -141,6 +141,9 @@ module lane_partner
   int      replay_index [8];
   longint  ack_progress_cycle [8];
   int      far_credit [8];
+  bit      credit_kept [8];
+  int      kept_total [8];
+  int      kept_next [8];
   int      replays_started;
   int      naks_received;
   int      acks_received;
@@ -525,6 +528,8 @@ module lane_partner
       take_pending_class_set();
     link_up   = 1;
     init_owed = 1;
+    for (int c = 0; c < 8; c++)
+      credit_kept[c] = 0;
     for (int c = 0; c < num_classes; c++) begin
       pending_credit[c]     = 1;
       ack_progress_cycle[c] = cycle;
@@ -1306,17 +1311,30 @@ module lane_partner
     return 0;
   endfunction
 
+  // Interface section 2.6: a CREDIT block acts only together with the
+  // block kept before it of its class. The first block of a class after the
+  // link came up is only kept.
   function automatic void receive_credit(logic [63:0] payload);
     int c     = int'(payload[10:8]);
     int total = int'(payload[19:12]);
     int s     = int'(payload[27:20]);
     int d;
+    bit agreed;
     if (c >= num_classes) begin
       fail($sformatf("CREDIT for class %0d beyond NUM_CLASSES", c));
       return;
     end
-    far_credit[c] = total;
-    if (!class_retried[c]) begin
+    if (!credit_kept[c]) begin
+      credit_kept[c] = 1;
+      kept_total[c]  = total;
+      kept_next[c]   = s;
+      return;
+    end
+    far_credit[c] = (signed_8(total - kept_total[c]) < 0) ? total : kept_total[c];
+    agreed        = (s == kept_next[c]);
+    kept_total[c] = total;
+    kept_next[c]  = s;
+    if (!class_retried[c] && agreed) begin
       d = seq_distance(expected_seq[c], s);
       if (d > 0 && d < 128) begin
         credit_frames(c, d);
