@@ -2342,10 +2342,11 @@
   // Interface sections 2.5, 2.6 and 1.3. The first data block of the last
   // beat of an express frame of a class that is not retried is lost, so the
   // design holds the frame's START until a later data block completes the
-  // beat. A CREDIT block naming the next number follows the frame, and the
-  // next frame's START is lost, so its data completes the held beat and the
+  // beat. Two CREDIT blocks naming the next number follow the frame, because
+  // the first of them only agrees with the one kept before it. The next
+  // frame's START is lost, so its data completes the held beat and the
   // first frame is delivered with _error. The fabric's discard credits that
-  // frame, and the CREDIT block must not count it as lost as well.
+  // frame, and the CREDIT blocks must not count it as lost as well.
   task automatic credit_after_lost_beat();
     int      express = num_classes - 1;
     int      errors  = fabric.rx_error_class[express];
@@ -2365,7 +2366,7 @@
     partner.stale_answers = 1;
     held = send_partner(express, 16);
     held.header_error_block = 0;
-    held.credit_after       = 1;
+    held.credits_after      = 2;
     deadline = cycle + 400;
     while (held.start_cycle < 0 && cycle < deadline)
       cycles(1);
@@ -2536,12 +2537,9 @@
     check(partner.restarts == restarts, "line errors restarted the link");
     check_credits_home();
 
-    // The block counts the frame with the lost beat twice, so this case
-    // runs only on request.
-    if ($test$plusargs("credit_after_lost_beat")) begin
-      phase("lost data block of a last beat, then a CREDIT block of the class");
-      credit_after_lost_beat();
-    end
+
+    phase("lost data block of a last beat, then CREDIT blocks of the class");
+    credit_after_lost_beat();
   endtask
 
   // ==========================================================================

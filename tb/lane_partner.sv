@@ -869,12 +869,12 @@ module lane_partner
     end
   endfunction
 
-  // On request a CREDIT block of the frame's class follows the frame.
+  // On request CREDIT blocks of the frame's class follow the frame.
   function automatic void finish_job(int slot);
     tb_frame frame = job_frame[slot];
     job_active[slot] = 0;
-    if (frame.credit_after)
-      pending_credit[frame.cls] = 1;
+    repeat (frame.credits_after)
+      extra_control.push_back(body_credit(frame.cls, credit_total[frame.cls], next_seq[frame.cls]));
     if (record_blocks) begin
       frame_beat_group.delete();
       foreach (current_beat_group[slot][k])
