@@ -465,6 +465,23 @@ module epimac_tb;
     last_phase <= cfg_phase;
   end
 
+  // Credits held by the far end, interface 2.6: never more of a class than
+  // the fabric has receive buffers. The count falls below zero only while
+  // frames of a retried class delivered with _error wait for their discard,
+  // so a count below minus the buffers is a total wrapped past 127 and
+  // fails as well. A run of cycles out of range counts as one failure.
+  bit credit_over [8];
+  always @(posedge core_clk)
+    if (!loopback && partner.link_up)
+      for (int c = 0; c < num_classes; c++) begin
+        automatic int  held   = signed_8(partner.far_credit[c] - partner.next_seq[c]);
+        automatic bit  over   = held > fabric.rx_buffers[c] || held < -fabric.rx_buffers[c];
+        if (over && !credit_over[c])
+          fail($sformatf("class %0d: far end holds %0d credits (%0d mod 256) for %0d receive buffers", c, held,
+                         held & 255, fabric.rx_buffers[c]));
+        credit_over[c] = over;
+      end
+
   // watchdog
   always @(posedge core_clk)
     if (cycle == watchdog_cycles) begin

@@ -2396,6 +2396,45 @@
     check_credits_home();
   endtask
 
+  // Interface section 2.6. The far end holds every receive buffer of the
+  // class, with more frames of the class waiting at fab_tx, and then sends
+  // one CREDIT block with a good CRC-8 that is false. Its total is 127
+  // above the frames that the design has started, and its next transmit
+  // number is 127 ahead of the design's expected number, which counts the
+  // most frames as lost when a block acts alone. The design must start no
+  // frame until buffers are freed, and the far end must get no credit
+  // beyond the fabric's receive buffers, which the credit monitor checks
+  // in every cycle.
+  task automatic false_credit_block(int c);
+    int     controls;
+    int     started;
+    longint deadline;
+    quiet();
+    read_counter(REG_CNT_CTRL, controls);
+    partner.hold_buffers = 1;
+    repeat (partner.rx_buffers[c] + 8)
+      void'(send_design(c, $urandom_range(1, 16)));
+    deadline = cycle + 4000;
+    while (signed_8(partner.credit_total[c] - partner.expected_seq[c]) > 0 && cycle < deadline)
+      cycles(4);
+    check(signed_8(partner.credit_total[c] - partner.expected_seq[c]) == 0,
+          $sformatf("false CREDIT: class %0d holds %0d free receive buffers at the far end, 0 expected", c,
+                    signed_8(partner.credit_total[c] - partner.expected_seq[c])));
+    started = partner.expected_seq[c];
+
+    partner.extra_control.push_back(body_credit(c, partner.expected_seq[c] + 127, partner.next_seq[c] + 127));
+    cycles(4 * ack_interval + 200);
+    check(partner.extra_control.size() == 0, "false CREDIT: block not sent");
+    check(partner.expected_seq[c] == started,
+          $sformatf("false CREDIT: class %0d started %0d frames with every receive buffer held", c,
+                    seq_distance(started, partner.expected_seq[c])));
+    expect_counter(REG_CNT_CTRL, controls, "false CREDIT: a block with a good CRC-8");
+
+    partner.hold_buffers = 0;
+    drain();
+    check_credits_home();
+  endtask
+
   task automatic run_line_errors();
     int          baseline;
     int          lane_loss;
@@ -2540,6 +2579,10 @@
 
     phase("lost data block of a last beat, then CREDIT blocks of the class");
     credit_after_lost_beat();
+
+    phase("false CREDIT blocks with a good CRC-8, for a class not retried and a retried class");
+    false_credit_block(preemptable_plain());
+    false_credit_block(preemptable_retried());
   endtask
 
   // ==========================================================================
