@@ -672,6 +672,11 @@
         rx_rst_n[1] = 0;
         #($urandom_range(3, 20) * 1.0);
         rx_rst_n[1] = 1;
+
+        // STATUS still reads aligned for a few cycles after the reset, and
+        // the frames are closed only when alignment is lost, so the loss is
+        // awaited before the realignment.
+        wait_status(32'h10, 32'h00, 400, "alignment lost after a reset during preemption");
         wait_status(32'h3F, 32'h3F, 3000, "realignment after a reset during preemption");
         check(fabric.pending_error_closes() == 0, "preempted frames open at the lane reset were not closed");
         break;
