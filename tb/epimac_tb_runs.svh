@@ -672,6 +672,11 @@
         rx_rst_n[1] = 0;
         #($urandom_range(3, 20) * 1.0);
         rx_rst_n[1] = 1;
+
+        // STATUS still reads aligned for a few cycles after the reset, and
+        // the frames are closed only when alignment is lost, so the loss is
+        // awaited before the realignment.
+        wait_status(32'h10, 32'h00, 400, "alignment lost after a reset during preemption");
         wait_status(32'h3F, 32'h3F, 3000, "realignment after a reset during preemption");
         check(fabric.pending_error_closes() == 0, "preempted frames open at the lane reset were not closed");
         break;
@@ -2342,10 +2347,11 @@
   // Interface sections 2.5, 2.6 and 1.3. The first data block of the last
   // beat of an express frame of a class that is not retried is lost, so the
   // design holds the frame's START until a later data block completes the
-  // beat. A CREDIT block naming the next number follows the frame, and the
-  // next frame's START is lost, so its data completes the held beat and the
+  // beat. Two CREDIT blocks naming the next number follow the frame, because
+  // the first of them only agrees with the one kept before it. The next
+  // frame's START is lost, so its data completes the held beat and the
   // first frame is delivered with _error. The fabric's discard credits that
-  // frame, and the CREDIT block must not count it as lost as well.
+  // frame, and the CREDIT blocks must not count it as lost as well.
   task automatic credit_after_lost_beat();
     int      express = num_classes - 1;
     int      errors  = fabric.rx_error_class[express];
@@ -2365,7 +2371,7 @@
     partner.stale_answers = 1;
     held = send_partner(express, 16);
     held.header_error_block = 0;
-    held.credit_after       = 1;
+    held.credits_after      = 2;
     deadline = cycle + 400;
     while (held.start_cycle < 0 && cycle < deadline)
       cycles(1);
@@ -2392,6 +2398,45 @@
           $sformatf("lost beat: %0d class %0d frames delivered with error, 1 expected",
                     fabric.rx_error_class[express] - errors, express));
     check(to_design.delivered[express] == delivered + 1, "lost beat: the good frame behind the case not delivered");
+    check_credits_home();
+  endtask
+
+  // Interface section 2.6. The far end holds every receive buffer of the
+  // class, with more frames of the class waiting at fab_tx, and then sends
+  // one CREDIT block with a good CRC-8 that is false. Its total is 127
+  // above the frames that the design has started, and its next transmit
+  // number is 127 ahead of the design's expected number, which counts the
+  // most frames as lost when a block acts alone. The design must start no
+  // frame until buffers are freed, and the far end must get no credit
+  // beyond the fabric's receive buffers, which the credit monitor checks
+  // in every cycle.
+  task automatic false_credit_block(int c);
+    int     controls;
+    int     started;
+    longint deadline;
+    quiet();
+    read_counter(REG_CNT_CTRL, controls);
+    partner.hold_buffers = 1;
+    repeat (partner.rx_buffers[c] + 8)
+      void'(send_design(c, $urandom_range(1, 16)));
+    deadline = cycle + 4000;
+    while (signed_8(partner.credit_total[c] - partner.expected_seq[c]) > 0 && cycle < deadline)
+      cycles(4);
+    check(signed_8(partner.credit_total[c] - partner.expected_seq[c]) == 0,
+          $sformatf("false CREDIT: class %0d holds %0d free receive buffers at the far end, 0 expected", c,
+                    signed_8(partner.credit_total[c] - partner.expected_seq[c])));
+    started = partner.expected_seq[c];
+
+    partner.extra_control.push_back(body_credit(c, partner.expected_seq[c] + 127, partner.next_seq[c] + 127));
+    cycles(4 * ack_interval + 200);
+    check(partner.extra_control.size() == 0, "false CREDIT: block not sent");
+    check(partner.expected_seq[c] == started,
+          $sformatf("false CREDIT: class %0d started %0d frames with every receive buffer held", c,
+                    seq_distance(started, partner.expected_seq[c])));
+    expect_counter(REG_CNT_CTRL, controls, "false CREDIT: a block with a good CRC-8");
+
+    partner.hold_buffers = 0;
+    drain();
     check_credits_home();
   endtask
 
@@ -2536,12 +2581,13 @@
     check(partner.restarts == restarts, "line errors restarted the link");
     check_credits_home();
 
-    // The block counts the frame with the lost beat twice, so this case
-    // runs only on request.
-    if ($test$plusargs("credit_after_lost_beat")) begin
-      phase("lost data block of a last beat, then a CREDIT block of the class");
-      credit_after_lost_beat();
-    end
+
+    phase("lost data block of a last beat, then CREDIT blocks of the class");
+    credit_after_lost_beat();
+
+    phase("false CREDIT blocks with a good CRC-8, for a class not retried and a retried class");
+    false_credit_block(preemptable_plain());
+    false_credit_block(preemptable_retried());
   endtask
 
   // ==========================================================================
