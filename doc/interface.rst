@@ -346,8 +346,9 @@ Credits count frames, per class, as 8-bit running totals.
   implement. Of a new CREDIT block and the kept one, the credit total
   received is the total that leaves fewer new frames to start, judged by
   each total minus n (mod 256, signed). The new block's next transmit
-  number counts lost frames only when the kept block named the same
-  number. The new block then becomes the kept one. After a link restart,
+  number counts lost frames only when the kept block named the same number
+  and no START of the class has arrived since the kept block. The new block
+  then becomes the kept one. After a link restart,
   the first CREDIT block of a class is only kept.
 * The fabric holds at most 127 buffers of a class, so the signed 8-bit
   compares hold.

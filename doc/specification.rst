@@ -698,7 +698,10 @@ CREDIT block once credited 26 frames to a class of eight receive buffers. A
 CREDIT block therefore acts only together with the one before it of its
 class (interface specification, section 2.6). Of the two totals, the one
 that leaves the sender fewer new frames is taken, and the next transmit
-number counts lost frames only when both blocks name it. One false block
+number counts lost frames only when both blocks name it with no START of
+the class between them. Without that last condition a false block that
+repeated a kept number left 128 or more frames behind would read as ahead
+of the expected number. One false block
 can then hold credit back until the second CREDIT block of its class after
 it, but never adds any, also while the sender's headroom is below zero.
 Credit is added falsely only when two CREDIT blocks of one class in a row

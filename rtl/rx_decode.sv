@@ -697,21 +697,38 @@ module rx_decode #(
     // its next transmit number may count frames as lost only when the copy
     // before named the same number. The copies are forgotten while the
     // link is down.
+    //
+    // A START of a class makes the kept copy's number stale. A false block
+    // that repeated a number left 128 or more frames behind would otherwise
+    // read as ahead of the expected number and count frames as lost.
 
     localparam int CLASS_BITS = NUM_CLASSES > 1 ? $clog2(NUM_CLASSES) : 1;
 
     logic [7:0]             copy_total [NUM_CLASSES];
     logic [7:0]             copy_next  [NUM_CLASSES];
     logic [NUM_CLASSES-1:0] copy_seen;
+    logic [NUM_CLASSES-1:0] copy_current;
+    logic [NUM_CLASSES-1:0] started_classes;
     logic                   credit_known;
     logic [CLASS_BITS-1:0]  credit_index;
 
     assign credit_known = credit_valid && 32'(credit_class) < NUM_CLASSES;
     assign credit_index = credit_class[CLASS_BITS-1:0];
 
+    always_comb begin
+        started_classes = '0;
+        for (int block = 0; block < 2; block++) begin
+            if (decoded_valid && decoded_kind[block] == KIND_START
+                && 32'(decoded_payload[block][10:8]) < NUM_CLASSES) begin
+                started_classes[decoded_payload[block][CLASS_BITS+7:8]] = 1'b1;
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (rst) begin
             copy_seen          <= '0;
+            copy_current       <= '0;
             peer_credit_valid  <= 1'b0;
             peer_credit_agreed <= 1'b0;
             peer_credit_class  <= '0;
@@ -724,17 +741,24 @@ module rx_decode #(
             end
         end else begin
             peer_credit_valid  <= credit_known && copy_seen[credit_index] && link_up;
-            peer_credit_agreed <= credit_next == copy_next[credit_index];
+            peer_credit_agreed <= copy_current[credit_index] && credit_next == copy_next[credit_index];
             peer_credit_class  <= credit_class;
             peer_credit_total  <= credit_total;
             peer_credit_next   <= credit_next;
             peer_credit_kept   <= copy_total[credit_index];
             if (!link_up) begin
-                copy_seen <= '0;
-            end else if (credit_known) begin
-                copy_seen[credit_index]  <= 1'b1;
-                copy_total[credit_index] <= credit_total;
-                copy_next[credit_index]  <= credit_next;
+                copy_seen    <= '0;
+                copy_current <= '0;
+            end else begin
+                if (credit_known) begin
+                    copy_seen[credit_index]    <= 1'b1;
+                    copy_current[credit_index] <= 1'b1;
+                    copy_total[credit_index]   <= credit_total;
+                    copy_next[credit_index]    <= credit_next;
+                end
+                for (int c = 0; c < NUM_CLASSES; c++) begin
+                    if (started_classes[c]) copy_current[c] <= 1'b0;
+                end
             end
         end
     end
