@@ -610,6 +610,43 @@ module gate_scheduler #(
         end
     end
 
+    // Credit copies, weighed a cycle ahead
+    // Of a new CREDIT block and the copy before it, the total that leaves
+    // fewer frames to start is taken, so that one false block never adds
+    // credit. A total below the frames charged is taken as no credit at
+    // all, so that picks in the cycles between cannot wrap the headroom.
+    logic       credit_pending;
+    logic [2:0] credit_pending_class;
+    logic [7:0] credit_pending_total;
+    logic [7:0] credit_charged;
+    logic [7:0] headroom_new;
+    logic [7:0] headroom_kept;
+    logic [7:0] credit_chosen;
+
+    assign credit_charged = charged[peer_credit_class];
+    assign headroom_new   = peer_credit_total - credit_charged;
+    assign headroom_kept  = peer_credit_kept - credit_charged;
+
+    always_comb begin
+        if ($signed(headroom_new) < $signed(headroom_kept)) begin
+            credit_chosen = headroom_new[7] ? credit_charged : peer_credit_total;
+        end else begin
+            credit_chosen = headroom_kept[7] ? credit_charged : peer_credit_kept;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            credit_pending       <= 1'b0;
+            credit_pending_class <= '0;
+            credit_pending_total <= '0;
+        end else begin
+            credit_pending       <= peer_credit_valid && link_up && !flush;
+            credit_pending_class <= peer_credit_class;
+            credit_pending_total <= credit_chosen;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (rst) begin
             gate_open <= '0;
@@ -626,8 +663,6 @@ module gate_scheduler #(
                 logic [7:0]  total_next;
                 logic [7:0]  charged_next;
                 logic [7:0]  headroom;
-                logic [7:0]  headroom_new;
-                logic [7:0]  headroom_kept;
 
                 logic        expires;
                 logic        allows;
@@ -644,26 +679,20 @@ module gate_scheduler #(
                     wait_next = shaper_wait[c] - {16'd0, step_ns};
                 end
 
+                // A CREDIT block that arrives during a restart was sent
+                // before the far end restarted, so its old total is ignored.
+                if (c >= NUM_CLASSES || flush) begin
+                    total_next = '0;
+                end else if (credit_pending && link_up && credit_pending_class == 3'(c)) begin
+                    total_next = credit_pending_total;
+                end else begin
+                    total_next = far_total[c];
+                end
+
                 if (c >= NUM_CLASSES || flush) begin
                     charged_next = '0;
                 end else begin
                     charged_next = charged[c] + {7'd0, picked_new[c]};
-                end
-
-                // A CREDIT block that arrives during a restart was sent
-                // before the far end restarted, so its old total is ignored.
-                // Of a new block and the copy before it, the total that
-                // leaves fewer frames to start is taken, so that one false
-                // block never adds credit, even while the headroom is below
-                // zero.
-                headroom_new  = peer_credit_total - charged_next;
-                headroom_kept = peer_credit_kept - charged_next;
-                if (c >= NUM_CLASSES || flush) begin
-                    total_next = '0;
-                end else if (peer_credit_valid && link_up && peer_credit_class == 3'(c)) begin
-                    total_next = $signed(headroom_new) < $signed(headroom_kept) ? peer_credit_total : peer_credit_kept;
-                end else begin
-                    total_next = far_total[c];
                 end
 
                 headroom = total_next - charged_next;
