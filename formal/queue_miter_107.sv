@@ -244,6 +244,17 @@ module queue_miter_107 (
     // The head of class 2 differs only while its list is empty with nothing
     // to free, its busy flag only while nothing is to be freed, and its
     // fetch pointer only while it is not valid.
+`ifdef REACH
+    // The assumption still lets the mutant act and both lists move after it
+    always_comb begin
+        if (started) begin
+            heads_apart : cover (a.queue_head[CLASS] != b.queue_head[CLASS]);
+            head_written : cover (a.queue_filled[CLASS] && a.head_busy[CLASS] != b.head_busy[CLASS]);
+            released_after : cover (a.queue_filled[CLASS] && original.released_valid && original.released_class == 3'(CLASS));
+        end
+    end
+`endif
+
 `ifndef PORTS_ONLY
     always_comb begin
         if (started) begin

@@ -7,10 +7,12 @@ FORMAL_MUTANTS := $(FORMAL_DIR)/mutants
 FORMAL_LIMIT   := 1200
 FORMAL_SBY     := timeout $(FORMAL_LIMIT) sby -f
 
-# Proof tasks as file:task, each of which must close
-FORMAL_PROOFS := queue_107:proof queue_26:proof scheduler_33:proof
+# Proof tasks as file:task, each of which must close. queue_107:reach
+# reaches the mutant's effect under the proof's assumption, so that the
+# assumption is seen not to exclude it.
+FORMAL_PROOFS := queue_107:proof queue_107:reach queue_26:proof scheduler_33:proof
 
-.PHONY: formal formal-caught formal-unconstrained
+.PHONY: formal formal-caught formal-unconstrained formal-given
 
 $(FORMAL_MUTANTS)/queue_manager_%.sv: rtl/queue_manager.sv formal/mutate.py
 	python3 formal/mutate.py $* $@
@@ -56,3 +58,12 @@ formal-unconstrained: $(FORMAL_SOURCES)
 	    > $(FORMAL_DIR)/$$file.unconstrained.log 2>&1; \
 	  echo "$$file unconstrained: $$(grep -o 'DONE ([A-Z]*' $(FORMAL_DIR)/$$file.unconstrained.log || echo 'no result')"; \
 	done
+
+# Mutant 33 with the backlog held at zero or above as an assumption. It
+# shows that this one invariant is all the proof lacks.
+formal-given: $(FORMAL_MUTANTS)/gate_scheduler_33.sv
+	@mkdir -p $(FORMAL_DIR)/given
+	$(FORMAL_SBY) --prefix $(FORMAL_DIR)/given/scheduler_33 formal/scheduler_33.sby backlog_given \
+	  > $(FORMAL_DIR)/scheduler_33.backlog_given.log 2>&1 \
+	  && echo "scheduler_33 backlog_given: PASS" \
+	  || { echo "scheduler_33 backlog_given: FAIL"; exit 1; }

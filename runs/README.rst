@@ -69,3 +69,7 @@ the sixth pass, the two RTL faults and the bench faults that it found, and
 a second whole sign-off run on the extended bench (f8ee74b) over the sixth
 pass database, which again ended in SIGNOFF PASS. It is not a flow run and
 has no row in the table.
+
+runs/mutant_proofs records the equivalence proofs of the three surviving
+mutants, which one closed and what the other two lack. It is not a flow
+run and has no row in the table.

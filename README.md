@@ -124,9 +124,13 @@ Open (each stands in `signoff/pending` with its figure):
 - A corrupted control block that passes its CRC-8 by chance can add
   credits to a class that is not retried (line_errors seed 322 of the
   frozen bench). This is a weakness of the protocol.
-- Surviving mutants 26, 33 and 107, unobservable at the ports by
-  argument and by a probe that saw identical port traces with each one
-  on, without a proof.
+- Surviving mutants 26, 33 and 107 (runs/mutant_proofs). The k-induction
+  miter of 107 closes, given that a class with an empty list gets no free.
+  33 fails in its module alone, because a free `frame_blocks_sent` can
+  make the backlog negative, and closes when the backlog is given as zero
+  or more, which needs `tx_framer` in the proof. 26 is undecided, since
+  its induction lacks the shape of the class lists. The probe saw
+  identical port traces with each one on.
 - The two room-limit cases with two preemptable frames ahead fail (they
   run with `+room_preemptable_pair`): the block holds a class 0 or 1 pick
   until the START of the preemptable frame ahead has left its lane, which
@@ -165,6 +169,7 @@ rumur (Debian package `rumur`).
 | `make reports` | clock skew and insertion, Gray buses, utilization, receive latency (each has a `-negative` target) |
 | `make scan-sim` | shifts patterns through all 16 scan chains of the placed netlist (`scan-sim-negative` breaks one) |
 | `make model` | the Murphi link and replay models and the reference model |
+| `make formal` | k-induction miters of the surviving mutants against the RTL, after a check that mutant 1 gives a difference (`formal-unconstrained` and `formal-given` run the variants of runs/mutant_proofs) |
 
 `build/` is a scratch folder; every result is rebuilt from the committed
 files. The documents are in `doc/`: the specification, the interface
