@@ -33,14 +33,16 @@ Number Module         Change
 2 Method
 ========
 
-``formal/mutate.py`` writes the mutated copy of the module into
-``build/formal/mutants``, with the module renamed, from the text in
-``rtl/``. Each miter in ``formal/`` holds the module as written and its
-mutant with every input shared and with ``NUM_CLASSES`` at 4, as in the
-block. Both copies power up in the same state and ``rst`` is asserted in
-the first cycle. After that ``rst`` is free, so a one-cycle reset at any
-time is covered, as the integration notes allow. Every output is compared
-in every cycle after the first.
+The proofs ran on the RTL of c17a06e, which for these modules equals the
+RTL of the draw. ``formal/mutate.py`` writes the mutated copy of the
+module into ``build/formal/mutants``, with the module renamed, from the
+text in ``rtl/``. Each miter in ``formal/`` holds the module as written
+and its mutant with every input shared and with ``NUM_CLASSES`` at 4, as
+in the block. Both copies power up in the same state and ``rst`` is
+asserted in the first cycle. After that ``rst`` is free, so a one-cycle
+reset at any time is covered, as the Epimedium-MAC integration notes,
+section 3, allow. Every output
+is compared in every cycle after the first.
 
 The miters assert, besides the outputs, that every register of the two
 copies agrees except those that the mutant may change, and give the
@@ -71,17 +73,17 @@ machine with at most three solver processes.
 Run                          Assumption      Result       Time    Failing assertion or depth
 ============================ =============== ============ ======= ===================================
 107 proof                    frees queued    PASS         110 s   k-induction, depth 2
-107 reach (cover)            frees queued    PASS         8 s     heads apart at step 1, busy flags
+107 reach (cover)            frees queued    PASS         13 s    heads apart at step 1, busy flags
                                                                   apart on a filled list at step 3,
                                                                   class 2 released at step 5
 107 unconstrained (BMC)      none            FAIL         15 s    ``ports_equal`` at step 4
-26 proof                     none            UNKNOWN      13 s    base case passes to depth 2,
+26 proof                     none            UNKNOWN      11 s    base case passes to depth 2,
                                                                   induction fails at the head check
 26 unconstrained (BMC)       none            UNKNOWN      1200 s  steps 0 to 7 pass, step 8 undecided
-33 proof                     none            FAIL         10 s    ``backlog_held`` at step 1
+33 proof                     none            FAIL         7 s     ``backlog_held`` at step 1
 33 unconstrained (BMC)       none            FAIL         95 s    ``ports_equal`` at step 4
 33 backlog given             backlog >= 0    PASS         17 s    k-induction, depth 2
-1 caught (BMC)               none            FAIL         93 s    ``ports_equal`` at step 2, required
+1 caught (BMC)               none            FAIL         89 s    ``ports_equal`` at step 2, required
 ============================ =============== ============ ======= ===================================
 
 4 Findings
@@ -133,4 +135,7 @@ a member of its own class, in order) and two contracts of the environment:
 an enqueued slot is in no list, and a release never removes the slot at a
 valid fetch pointer. Neither was written. Whether a late acknowledgment
 after a rewind can release the head of a class while its fetch pointer,
-reset to that head, is still valid was not checked.
+reset to that head, is still valid was not checked. If it can, the RTL
+leaves the fetch pointer on the freed slot, and once the list has been
+emptied and a frame enqueued again, the next fetch reads the link of that
+slot, which is the read that mutant 26 changes when the slot is 48.
