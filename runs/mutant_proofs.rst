@@ -41,8 +41,7 @@ and its mutant with every input shared and with ``NUM_CLASSES`` at 4, as
 in the block. Both copies power up in the same state and ``rst`` is
 asserted in the first cycle. After that ``rst`` is free, so a one-cycle
 reset at any time is covered, as the Epimedium-MAC integration notes,
-section 3, allow. Every output
-is compared in every cycle after the first.
+section 3, allow. Every output is compared in every cycle after the first.
 
 The miters assert, besides the outputs, that every register of the two
 copies agrees except those that the mutant may change, and give the
@@ -81,7 +80,7 @@ Run                          Assumption      Result       Time    Failing assert
                                                                   induction fails at the head check
 26 unconstrained (BMC)       none            UNKNOWN      1200 s  steps 0 to 7 pass, step 8 undecided
 33 proof                     none            FAIL         7 s     ``backlog_held`` at step 1
-33 unconstrained (BMC)       none            FAIL         95 s    ``ports_equal`` at step 4
+33 unconstrained (BMC)       none            FAIL         100 s   ``ports_equal`` at step 4
 33 backlog given             backlog >= 0    PASS         17 s    k-induction, depth 2
 1 caught (BMC)               none            FAIL         89 s    ``ports_equal`` at step 2, required
 ============================ =============== ============ ======= ===================================
