@@ -2431,7 +2431,7 @@
     cycles(4 * ack_interval + 200);
     check(partner.extra_control.size() == 0, "false CREDIT: block not sent");
     check(partner.expected_seq[c] == started,
-          $sformatf("false CREDIT: class %0d started %0d frames with every receive buffer held", c,
+          $sformatf("false CREDIT: class %0d started %0d frame(s) with every receive buffer held", c,
                     seq_distance(started, partner.expected_seq[c])));
     expect_counter(REG_CNT_CTRL, controls, "false CREDIT: a block with a good CRC-8");
 

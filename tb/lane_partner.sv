@@ -1313,7 +1313,11 @@ module lane_partner
 
   // Interface section 2.6: a CREDIT block acts only together with the
   // block kept before it of its class. The first block of a class after the
-  // link came up is only kept.
+  // link came up is only kept. Of the two totals, the one with the smaller
+  // headroom against the own next number is taken, so that a false block
+  // adds no credit while the headroom is below zero. A block of a class
+  // that is not implemented is discarded, and it fails as well, because the
+  // design must never send one.
   function automatic void receive_credit(logic [63:0] payload);
     int c     = int'(payload[10:8]);
     int total = int'(payload[19:12]);
@@ -1330,7 +1334,10 @@ module lane_partner
       kept_next[c]   = s;
       return;
     end
-    far_credit[c] = (signed_8(total - kept_total[c]) < 0) ? total : kept_total[c];
+    if (signed_8(total - next_seq[c]) < signed_8(kept_total[c] - next_seq[c]))
+      far_credit[c] = total;
+    else
+      far_credit[c] = kept_total[c];
     agreed        = (s == kept_next[c]);
     kept_total[c] = total;
     kept_next[c]  = s;
