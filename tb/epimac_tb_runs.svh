@@ -2440,6 +2440,56 @@
     check_credits_home();
   endtask
 
+  // Interface section 2.6. Frames of a retried class delivered with _error
+  // still hold their receive buffers, so the far end's true total lies below
+  // the design's next number. One false CREDIT block with a good CRC-8 then
+  // names a total 127 below the kept one. Its headroom wraps to about +125,
+  // and the smaller total by the difference of the two totals would be the
+  // false one. The design must start no frame of the class beyond the far
+  // end's free receive buffers, here none.
+  task automatic false_credit_below_zero(int c);
+    int     controls;
+    int     started;
+    int     headroom;
+    int     allowed;
+    int     frames;
+    longint deadline;
+    longint lowered;
+    quiet();
+    read_counter(REG_CNT_CTRL, controls);
+    partner.hold_buffers = 1;
+    repeat (partner.rx_buffers[c] + 8)
+      void'(send_design(c, $urandom_range(1, 16)));
+    deadline = cycle + 4000;
+    while (signed_8(partner.credit_total[c] - partner.expected_seq[c]) > 0 && cycle < deadline)
+      cycles(4);
+    check(signed_8(partner.credit_total[c] - partner.expected_seq[c]) == 0,
+          $sformatf("headroom below zero: class %0d holds %0d free receive buffers at the far end, 0 expected", c,
+                    signed_8(partner.credit_total[c] - partner.expected_seq[c])));
+
+    // genuine total four below the design's next number
+    lowered = cycle;
+    partner.take_error_buffers(c, 4);
+    cycles(ack_interval + 100);
+    check(partner.last_credit_sent[c] > lowered, "headroom below zero: no CREDIT block with the lowered total");
+    started  = partner.expected_seq[c];
+    headroom = signed_8(partner.credit_total[c] - started);
+    allowed  = (headroom > 0) ? headroom : 0;
+
+    partner.extra_control.push_back(body_credit(c, partner.credit_total[c] - 127, partner.next_seq[c]));
+    cycles(4 * ack_interval + 200);
+    check(partner.extra_control.size() == 0, "headroom below zero: false CREDIT block not sent");
+    frames = seq_distance(started, partner.expected_seq[c]);
+    check(frames <= allowed,
+          $sformatf("headroom below zero: class %0d started %0d frame(s) after a false CREDIT block, with %0d free receive buffers (headroom %0d)",
+                    c, frames, allowed, headroom));
+    expect_counter(REG_CNT_CTRL, controls, "headroom below zero: a block with a good CRC-8");
+
+    partner.hold_buffers = 0;
+    drain();
+    check_credits_home();
+  endtask
+
   task automatic run_line_errors();
     int          baseline;
     int          lane_loss;
@@ -2588,6 +2638,9 @@
     phase("false CREDIT blocks with a good CRC-8, for a class not retried and a retried class");
     false_credit_block(preemptable_plain());
     false_credit_block(preemptable_retried());
+
+    phase("false CREDIT block with a good CRC-8 while the headroom of a retried class is below zero");
+    false_credit_below_zero(preemptable_retried());
   endtask
 
   // ==========================================================================

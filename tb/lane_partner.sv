@@ -1311,6 +1311,17 @@ module lane_partner
     return 0;
   endfunction
 
+  // Receive buffers of class c taken by frames delivered with _error, held
+  // and given back as complete_frame does for a retried class.
+  function automatic void take_error_buffers(int c, int count);
+    repeat (count) begin
+      credit_total[c] = (credit_total[c] - 1) & 255;
+      free_at.push_back(cycle);
+      free_class.push_back(c);
+    end
+    pending_credit[c] = 1;
+  endfunction
+
   // Interface section 2.6: a CREDIT block acts only together with the
   // block kept before it of its class. The first block of a class after the
   // link came up is only kept. Of the two totals, the one with the smaller
