@@ -1311,9 +1311,24 @@ module lane_partner
     return 0;
   endfunction
 
+  // Receive buffers of class c taken by frames delivered with _error, held
+  // and given back as complete_frame does for a retried class.
+  function automatic void take_error_buffers(int c, int count);
+    repeat (count) begin
+      credit_total[c] = (credit_total[c] - 1) & 255;
+      free_at.push_back(cycle);
+      free_class.push_back(c);
+    end
+    pending_credit[c] = 1;
+  endfunction
+
   // Interface section 2.6: a CREDIT block acts only together with the
   // block kept before it of its class. The first block of a class after the
-  // link came up is only kept.
+  // link came up is only kept. Of the two totals, the one with the smaller
+  // headroom against the own next number is taken, so that a false block
+  // adds no credit while the headroom is below zero. A block of a class
+  // that is not implemented is discarded, and it fails as well, because the
+  // design must never send one.
   function automatic void receive_credit(logic [63:0] payload);
     int c     = int'(payload[10:8]);
     int total = int'(payload[19:12]);
@@ -1330,7 +1345,10 @@ module lane_partner
       kept_next[c]   = s;
       return;
     end
-    far_credit[c] = (signed_8(total - kept_total[c]) < 0) ? total : kept_total[c];
+    if (signed_8(total - next_seq[c]) < signed_8(kept_total[c] - next_seq[c]))
+      far_credit[c] = total;
+    else
+      far_credit[c] = kept_total[c];
     agreed        = (s == kept_next[c]);
     kept_total[c] = total;
     kept_next[c]  = s;
