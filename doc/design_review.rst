@@ -13,7 +13,9 @@ own hazards. Every finding below was shown by a failing case, taken into the
 design and given a test or run. No target was relaxed. Rows DR-1 to DR-14
 come from the review of the plan, and rows R-1 to R-6 from a second reading
 of the revised plan. Any later change to the architecture is reviewed the
-same way and adds its rows here.
+same way and adds its rows here. Rows R-7 to R-12 come from the bench's seed
+sweep after the sixth pass, from the reading of section 3 below and from
+the link model.
 
 A serious finding loses or corrupts data, hangs the link or misses a target.
 A moderate one gives a wrong outcome in a corner case or leaves a figure
@@ -166,6 +168,46 @@ R-6    The receive latency budget left out the wait   serious   END is sent befo
        for END. A last beat waiting for END in the              the CRC and the last beat's empty count, so
        next group took 17.7 cycles, and 20.4 with a             the last beat leaves once its own data is
        marker group between.                                    decoded (section 2.4).
+
+R-7    A CREDIT block that passed its CRC-8 by chance serious   A CREDIT block acts only together with the     ``bench test=line_errors`` (false CREDIT
+       after a bit slip (line_errors seed 322 of the            copy before it of its class. The total that    blocks with a good CRC-8 for a class that is
+       frozen bench) named transmit number 35 while e           leaves fewer frames to start is taken, and     not retried and a retried one); ``link.m``
+       was 9. The block credited 26 frames of class             lost frames count only when both name the      with ``CREDIT_COPIES``
+       0, and the far end held 34 credits for 8                 number (section 2.6, specification section
+       receive buffers.                                         7.5).
+
+R-8    In the first form of the R-7 rule the smaller  serious   Each total is judged by itself minus n, and a  ``bench test=line_errors`` (false total at a
+       of the two totals was judged by their own                total below the frames charged counts as no    headroom below zero); ``link.m`` with
+       difference. While the sender's headroom was              credit (section 2.6).                          ``CREDIT_COPIES``
+       below zero, a false total about 128 below the
+       kept one counted as smaller and gave up to 127
+       credits.
+
+R-9    With a false CREDIT block in ``link.m``, a     serious   A START of the class makes the kept number     ``link.m`` with ``CREDIT_COPIES``
+       kept transmit number left 128 or more frames             stale (section 2.6).
+       behind, repeated by the false block, read as
+       ahead of e and counted frames as lost.
+
+R-10   A CREDIT block right behind a one-beat frame   serious   ``rx_frame`` takes a CREDIT block's transmit   ``bench test=line_errors`` (lost beat with
+       whose data block was lost reached the sequence           number only while no START waits for its first two CREDIT blocks behind the frame, every
+       check while the START still waited for its               beat, so the START counts first, as section    seed)
+       first beat, so the frame counted as lost and             2.6 assumes.
+       was credited again after its delivery with
+       ``_error``. The far end held 9 credits of
+       class 3 for 8 receive buffers (line_errors
+       seed 136).
+
+R-11   On an idle line the framer supplied one        moderate  A control block on an idle line takes three    ``bench test=gate`` and ``test=workload``
+       control block a cycle against the 1.52 that              idle blocks with it while a lane FIFO is low   (``tx_valid`` at lane rate), seeds 1 to 400
+       the lanes drain, so ``tx_valid2`` fell for one           (section 3.2).
+       cycle at lane rate (gate seeds 94 and 111,
+       workload seed 44).
+
+R-12   The transmit pick held a preemptable frame     moderate  The hold is listed (section 3.2), and the      ``bench test=gate`` (window-edge cases at
+       behind a preemptable frame of five or more               delay bound covers it (specification section   line rate); the other reading fails with
+       beats in flight, which the interface did not             5.2).                                          ``+room_preemptable_pair`` and is listed
+       list. The room-limit cases with two
+       preemptable frames ahead failed.
 ====== ============================================== ========= ============================================== ====================================
 
 2 Budgets without a fault
@@ -191,3 +233,22 @@ Gray pointer bounds, M7 reservation, SLVT share        met
 ``core_clk`` insertion                                 0 to 50 ps under 350 ps,
                                                        reported at the first tree
 ====================================================== ============================
+
+3 Reading of the CREDIT rule
+============================
+
+The first form of the fix of R-7 (RTL of 980fadc, interface section 2.6 as
+then written) was read against the requirements and the interface
+specification by an engineer who had not written it, with a unit probe of
+``rx_decode`` and the twelve bench runs. The RTL did what section 2.6 then
+said. The reading found that the rule itself let one false block add
+credit while the sender's headroom was below zero (R-8), that the lost-beat
+case no longer tested the fix of R-10 because a single CREDIT block behind
+the held START could not agree with the copy before it, and that section
+2.6 left open a tie of the totals, a block of a class that is not
+implemented and how long a false low total holds credit back. The rule,
+the RTL (c8d079e and 2a87f97) and the text were corrected, the lost-beat
+case now puts two CREDIT blocks behind the frame, and a false total at a
+headroom below zero is a case of ``bench test=line_errors``. The link
+model, run on the first form with one false CREDIT block, found R-8 too,
+and R-9, which 83233ae closes.
