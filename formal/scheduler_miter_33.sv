@@ -38,7 +38,8 @@ module scheduler_miter_33 (
     input  logic [15:0]  lane_fill,
     input  logic         peer_credit_valid,
     input  logic [2:0]   peer_credit_class,
-    input  logic [7:0]   peer_credit_total
+    input  logic [7:0]   peer_credit_total,
+    input  logic [7:0]   peer_credit_kept
 );
 
     localparam int NUM_CLASSES = 4;
@@ -111,6 +112,7 @@ module scheduler_miter_33 (
         .peer_credit_valid  (peer_credit_valid),
         .peer_credit_class  (peer_credit_class),
         .peer_credit_total  (peer_credit_total),
+        .peer_credit_kept   (peer_credit_kept),
         .pick_valid         (original.pick_valid),
         .pick_class         (original.pick_class),
         .pick_slot          (original.pick_slot),
@@ -169,6 +171,7 @@ module scheduler_miter_33 (
         .peer_credit_valid  (peer_credit_valid),
         .peer_credit_class  (peer_credit_class),
         .peer_credit_total  (peer_credit_total),
+        .peer_credit_kept   (peer_credit_kept),
         .pick_valid         (mutant.pick_valid),
         .pick_class         (mutant.pick_class),
         .pick_slot          (mutant.pick_slot),
