@@ -132,9 +132,25 @@ another slot. The invariant that slot 48 is never ahead of its tail while
 its link is unwritten needs the shape of every list (each member linked to
 a member of its own class, in order) and two contracts of the environment:
 an enqueued slot is in no list, and a release never removes the slot at a
-valid fetch pointer. Neither was written. Whether a late acknowledgment
-after a rewind can release the head of a class while its fetch pointer,
-reset to that head, is still valid was not checked. If it can, the RTL
-leaves the fetch pointer on the freed slot, and once the list has been
-emptied and a frame enqueued again, the next fetch reads the link of that
-slot, which is the read that mutant 26 changes when the slot is 48.
+valid fetch pointer. Neither was written.
+
+If a late acknowledgment after a rewind could release the head of a class
+while its fetch pointer, reset to that head, was still valid, the fetch
+pointer would stay on the freed slot, and the next fetch after the list
+refilled would read the link that mutant 26 changes. A reading of
+``queue_manager`` and ``replay_control`` found that it cannot happen: any
+acknowledgment that frees frames while no frame has been picked since the
+rewind rewinds the class again on the same edge as the release, so the
+release count reaches the queues only after the fetch pointer is cleared,
+and every later release follows a pick, which follows a fetch that moved
+the pointer off the head. A directed probe in a copy of the bench (60
+sweeps of one acknowledgment moved a cycle at a time across a timer
+replay, on RTL equal to that of 6e85794) reached the window 6 times, each
+with a rewind in the same cycle, and its monitor of a release at a valid
+fetch pointer never fired. The same monitor fired at once on a copy of
+``queue_manager`` with the pointer reset's condition removed, which then
+delivered 187 frames for 183 accepted. The argument is not a proof, and
+it leaves a weakness: the release rule itself has no guard against the
+fetch pointer, so its safety rests on ``replay_control`` raising the
+rewind on the same edge as the release for every overtaking
+acknowledgment.
