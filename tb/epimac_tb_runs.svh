@@ -1136,51 +1136,22 @@
     return (k % 2 == 0) ? 16 * ((k - 8) / 2 - 1) + 4 : 16 * ((k - 9) / 2 - 1) + 12;
   endfunction
 
-  // One case in a fresh open slot. One or two 256-byte frames of
-  // ahead_class are picked while the lanes are held, and the lanes then
-  // take the stream one block at a time, in order, until ahead_left of
-  // their 34 blocks each are still ahead. With the lanes held again and
-  // time_valid low, F, B and S(E - t) stay fixed, so the room check of
-  // interface section 3.2 gives the same answer in every cycle, and F + B
-  // is the count of blocks still ahead. Each case takes F + B from its own
-  // stream before the time is aimed, so no case depends on the one before.
-  //
-  // More than 28 blocks left keep B above 0, since F is at most 28. With 18
-  // left each lane holds four or five of them, which its six FIFO entries
-  // and output register take whole, so B is 0.
-  //
-  // The time is held where the room comes to aim_room or up to two blocks
-  // more, and one frame per class is offered: picked_class exactly at the
-  // room, missed_class one block over it, other higher classes at 41 and
-  // lower ones below the room. The next START must be that of picked_class,
-  // and a room one block off either way would change it.
-  task automatic room_limit_case(gate_schedule schedule, int ahead_class, int ahead_count, int ahead_left,
-                                 int picked_class, int missed_class, int aim_room);
-    localparam int FRAME_BLOCKS = 34;
-    longint      slot;
-    longint      slot_end_ns;
-    longint      remain_ns;
-    longint      deadline;
-    logic [63:0] presented;
-    longint      taken_at_hold [4];
-    longint      next_block;
-    longint      keep_from;
-    longint      ahead_position;
-    longint      decided_position;
-    bit          preemptable_ahead;
-    bit          lanes_plain;
-    int          next_lane;
-    int          ahead_blocks;
-    int          blocks_ahead;
-    int          room;
-    int          expected;
-    int          last_class;
-    int          rung_check [8];
-    string       rungs;
-    string       backlog_note;
-    string       lanes_note;
-    tb_frame     ahead [2];
-    tb_frame     ladder [8];
+  // One or two 256-byte frames of ahead_class are picked in a fresh open
+  // slot while the lanes are held, and the lanes then take the stream one
+  // block at a time, in order, until ahead_left of their 34 blocks each
+  // are still ahead. With the lanes held, F + B is then the count of
+  // blocks still ahead, taken from the case's own stream, so no case
+  // depends on the one before. Returns with held clear, the lanes let go
+  // and room_watch clear when the stream could not be held there.
+  localparam int FRAME_BLOCKS = 34;
+
+  task automatic hold_frames_ahead(gate_schedule schedule, int ahead_class, int ahead_count, int ahead_left,
+                                   string what, output longint slot, output longint slot_end_ns,
+                                   output longint keep_from, output longint taken_at_hold [4], output bit held);
+    longint  deadline;
+    longint  next_block;
+    int      next_lane;
+    tb_frame ahead [2];
 
     // next open slot
     slot = schedule.slot_index(time_value);
@@ -1200,13 +1171,12 @@
     room_watch = 1;
 
     // frames ahead, picked with room to spare
-    ahead_blocks = ahead_count * FRAME_BLOCKS;
     for (int k = 0; k < ahead_count; k++)
       ahead[k] = send_design(ahead_class, 256);
     deadline = cycle + 1000;
     while (ahead[ahead_count - 1].accept_cycle == 0 && cycle < deadline)
       cycles(4);
-    check(ahead[ahead_count - 1].accept_cycle > 0, "room limit: frames ahead not accepted on fab_tx");
+    check(ahead[ahead_count - 1].accept_cycle > 0, $sformatf("%s: frames ahead not accepted on fab_tx", what));
     cycles(40);
 
     // stream taken in order up to the blocks kept ahead
@@ -1221,31 +1191,32 @@
           next_lane = i;
       next_block = 4 * lane_taken[next_lane] + next_lane;
       if (keep_from < 0 && start_position.size() > 0)
-        keep_from = start_position[0] + ahead_blocks - ahead_left;
+        keep_from = start_position[0] + ahead_count * FRAME_BLOCKS - ahead_left;
       if (keep_from >= 0 && next_block >= keep_from)
         break;
       tx_hold = 4'hF & ~(4'b1 << next_lane);
     end
     tx_hold = 4'hF;
+    held    = 1;
     if (keep_from < 0 || next_block != keep_from) begin
-      fail($sformatf("room limit: stream not held %0d blocks before the end of the class %0d frames",
-                     ahead_left, ahead_class));
+      fail($sformatf("%s: stream not held %0d blocks before the end of the class %0d frames",
+                     what, ahead_left, ahead_class));
       room_watch = 0;
       tx_hold    = 4'h0;
-      return;
+      held       = 0;
     end
-    cycles(30);
-    lanes_plain = 1;
-    for (int i = 0; i < 4; i++)
-      if (!tx_valid[i] || (tx_block[i][1:0] == HDR_CTRL && tx_block[i][65:2] == marker_payload(i)))
-        lanes_plain = 0;
+  endtask
 
-    // time held at the remainder that aims the room at aim_room
+  // The time is held where the room comes to aim_room or up to two blocks
+  // more, with ahead_left blocks still ahead.
+  task automatic hold_time_at_room(gate_schedule schedule, longint slot, longint slot_end_ns, int ahead_left,
+                                   int aim_room, string what, output longint remain_ns, output int room);
+    logic [63:0] presented;
     remain_ns = 0;
     while (scaled_room(remain_ns) - 40 - ahead_left < aim_room)
       remain_ns++;
     check(longint'(time_value >> 16) < slot_end_ns - remain_ns,
-          $sformatf("room limit: less than %0d ns left in the slot to aim the time", remain_ns));
+          $sformatf("%s: less than %0d ns left in the slot to aim the time", what, remain_ns));
     do
       @(negedge core_clk);
     while (longint'(time_value >> 16) < slot_end_ns - remain_ns);
@@ -1254,7 +1225,57 @@
     time_valid = 0;
     remain_ns  = slot_end_ns - longint'(presented >> 16);
     room       = scaled_room(remain_ns) - 40 - ahead_left;
-    check(schedule.slot_index(presented) == slot, "room limit: time held outside the open slot");
+    check(schedule.slot_index(presented) == slot, $sformatf("%s: time held outside the open slot", what));
+  endtask
+
+  // One room-limit case. With the lanes and the time held, F, B and
+  // S(E - t) stay fixed, so the room check of interface section 3.2 gives
+  // the same answer in every cycle.
+  //
+  // More than 28 blocks left keep B above 0, since F is at most 28. With 18
+  // left each lane holds four or five of them, which its six FIFO entries
+  // and output register take whole, so B is 0.
+  //
+  // One frame per class is offered: picked_class exactly at the room,
+  // missed_class one block over it, other higher classes at 41 and lower
+  // ones below the room. The next START must be that of picked_class, and
+  // a room one block off either way would change it.
+  task automatic room_limit_case(gate_schedule schedule, int ahead_class, int ahead_count, int ahead_left,
+                                 int picked_class, int missed_class, int aim_room);
+    longint      slot;
+    longint      slot_end_ns;
+    longint      remain_ns;
+    longint      deadline;
+    longint      taken_at_hold [4];
+    longint      keep_from;
+    longint      ahead_position;
+    longint      decided_position;
+    bit          held;
+    bit          preemptable_ahead;
+    bit          lanes_plain;
+    int          ahead_blocks;
+    int          blocks_ahead;
+    int          room;
+    int          expected;
+    int          last_class;
+    int          rung_check [8];
+    string       rungs;
+    string       backlog_note;
+    string       lanes_note;
+    tb_frame     ladder [8];
+
+    ahead_blocks = ahead_count * FRAME_BLOCKS;
+    hold_frames_ahead(schedule, ahead_class, ahead_count, ahead_left, "room limit", slot, slot_end_ns, keep_from,
+                      taken_at_hold, held);
+    if (!held)
+      return;
+    cycles(30);
+    lanes_plain = 1;
+    for (int i = 0; i < 4; i++)
+      if (!tx_valid[i] || (tx_block[i][1:0] == HDR_CTRL && tx_block[i][65:2] == marker_payload(i)))
+        lanes_plain = 0;
+
+    hold_time_at_room(schedule, slot, slot_end_ns, ahead_left, aim_room, "room limit", remain_ns, room);
     check(room >= 11 && room <= 39, $sformatf("room limit: room %0d outside the rungs", room));
 
     // Behind a preemptable frame an express class may be judged against
@@ -1490,6 +1511,7 @@
   logic [31:0] edge_list [256];
   real         edge_start_ns;
   real         edge_less_ns;
+  int          edge_room_offset;
 
   // Largest delay of lone frames on an idle line with the gates open: to
   // the last block less its 2.56 ns, and to the START.
@@ -1591,6 +1613,146 @@
     drain(4000);
   endtask
 
+  // A class 0 frame and then a one-beat class 3 frame, offered behind lanes
+  // held with a 256-byte class 0 frame 33 blocks from its end and a time
+  // held at an aimed room R, so that the outcome does not rest on the
+  // seed's timing. Class 0 is picked first if it fits R. Class 3 gets its
+  // candidate in the next cycle, when it is judged against R - 42, and is
+  // then judged against R less the class 0 blocks, less one more when the
+  // class 0 frame has five beats or more. A one-beat class 2 frame of
+  // 8 bytes may follow as a further lower pick. The lanes are let go and
+  // the time runs again once the slot has ended, and a class 3 frame that
+  // missed the window starts after the next slot of the list opens.
+  //
+  // With 18 blocks left the framer can still pass blocks of the class 0
+  // frame to the held lanes, and blocks passed in cycles P - 4 and P - 3
+  // count in neither F nor B, so the room rises for a cycle. With 33 left
+  // B stays above 0 and the lanes take no block.
+  // Whether the frame ahead counts as in flight for the R - 1 of class 3
+  // is not decided there, so a room one block from the class 3 limit
+  // behind a one-beat class 0 frame is not checked.
+  task automatic aimed_edge_trial(gate_schedule schedule, string what, int lower_bytes, bit with_second,
+                                  int aim_room, real bound_ns, inout real worst_ns, inout int inverted);
+    localparam int AHEAD_LEFT = 33;
+    longint  slot;
+    longint  slot_end_ns;
+    longint  remain_ns;
+    longint  deadline;
+    longint  taken_at_hold [4];
+    longint  keep_from;
+    longint  open_cycle;
+    longint  lower_position;
+    longint  higher_position;
+    longint  second_position;
+    bit      held;
+    bit      first;
+    bit      late;
+    bit      expect_late;
+    bit      decided;
+    int      room;
+    int      room_meant;
+    int      lower_beats;
+    int      lower_blocks;
+    int      lower_check;
+    real     wait_ns;
+    string   order;
+    string   window;
+    string   wanted;
+    string   second_note;
+    tb_frame lower;
+    tb_frame higher;
+    tb_frame second_lower;
+    tb_frame started [$];
+
+    partner.lane_rate_pacing = 0;
+    hold_frames_ahead(schedule, preemptable_plain(), 1, AHEAD_LEFT, what, slot, slot_end_ns, keep_from,
+                      taken_at_hold, held);
+    if (!held) begin
+      partner.lane_rate_pacing = 1;
+      return;
+    end
+    cycles(30);
+    hold_time_at_room(schedule, slot, slot_end_ns, AHEAD_LEFT, aim_room + edge_room_offset, what, remain_ns, room);
+
+    lower  = send_design(preemptable_plain(), lower_bytes);
+    higher = send_design(num_classes - 1, 16);
+    started = {lower, higher};
+    if (with_second) begin
+      second_lower = send_design(num_classes - 2, 8);
+      started.push_back(second_lower);
+    end
+    deadline = cycle + 1000;
+    while (started[started.size() - 1].accept_cycle == 0 && cycle < deadline)
+      cycles(4);
+    check(started[started.size() - 1].accept_cycle > 0, $sformatf("%s: frames not accepted on fab_tx", what));
+    cycles(40);
+
+    // time and lanes let go after the slot end
+    while (now_ns() < slot_end_ns + 4)
+      cycles(1);
+    @(negedge core_clk);
+    time_valid = 1;
+    cycles(20);
+    @(negedge core_clk);
+    tx_hold = 4'h0;
+    partner.lane_rate_pacing = 1;
+    while (now_ns() < slot_end_ns + longint'(edge_list[1][31:8]))
+      cycles(1);
+    open_cycle = cycle;
+    edge_wait_starts(started, what);
+    if (higher.start_cycle < 0 || lower.start_cycle < 0)
+      return;
+
+    // STARTs behind the frame ahead, which is the first one seen
+    lower_position  = -1;
+    higher_position = -1;
+    second_position = -1;
+    for (int k = 1; k < start_position.size(); k++) begin
+      if (start_class[k] == preemptable_plain() && lower_position < 0)
+        lower_position = start_position[k];
+      if (start_class[k] == num_classes - 1 && higher_position < 0)
+        higher_position = start_position[k];
+      if (start_class[k] == num_classes - 2 && second_position < 0)
+        second_position = start_position[k];
+    end
+    lower_beats  = (lower_bytes + 15) / 16;
+    lower_blocks = 2 * lower_beats + ((lower_bytes % 16 == 0 || lower_bytes % 16 > 8) ? 2 : 1);
+    lower_check  = lower_blocks + 7;
+    room_meant   = room - edge_room_offset;
+    expect_late  = room_meant - lower_blocks - (lower_beats >= 5 ? 1 : 0) < 11;
+    decided      = lower_beats >= 5 || room_meant - lower_blocks != 11;
+    first        = lower_position >= 0 && lower_position < higher_position;
+    late         = higher.start_cycle >= open_cycle;
+    inverted    += (first && late) ? 1 : 0;
+    wait_ns      = real'(higher.start_cycle - higher.accept_cycle) * period_ns;
+    if (wait_ns > worst_ns)
+      worst_ns = wait_ns;
+    order  = "behind";
+    window = ", in the slot";
+    wanted = "the slot";
+    if (first)
+      order = "ahead of";
+    if (late)
+      window = ", in the next window";
+    if (expect_late)
+      wanted = "the next window";
+    second_note = "";
+    if (with_second && second_position >= 0 && second_lower.start_cycle < open_cycle)
+      second_note = ", class 2 in the slot";
+    else if (with_second)
+      second_note = ", class 2 in the next window";
+    $display("%s: E - t %0d ns, room %0d, class 0 of %0d bytes START %s class 3, class 3 waits %0.2f ns%s%s",
+             what, remain_ns, room, lower_bytes, order, wait_ns, window, second_note);
+    check(room >= lower_check, $sformatf("%s: room %0d below the class 0 check size %0d", what, room, lower_check));
+    check(first, $sformatf("%s: room %0d, class 3 START ahead of the class 0 frame picked before it", what, room));
+    check(!decided || late == expect_late,
+          $sformatf("%s: room %0d less %0d class 0 blocks, class 3%s, expected in %s", what, room_meant,
+                    lower_blocks, window, wanted));
+    check(wait_ns <= bound_ns, $sformatf("%s: class 3 START %0.2f ns after its acceptance, bound %0.2f ns",
+                                         what, wait_ns, bound_ns));
+    drain(4000);
+  endtask
+
   // A 16-beat class 0 frame, a 16-beat class 1 frame that becomes eligible
   // while the class 0 frame is in flight, then one-beat class 3 and 8-beat
   // class 2 frames. The block holds the class 1 pick while a preemptable
@@ -1665,6 +1827,8 @@
     int           trials;
     int           top = num_classes - 1;
     int           held = preemptable_retried();
+    real          aimed_worst_ns;
+    int           aimed_inverted;
 
     if (!bound_configuration() || num_classes != 4) begin
       fail($sformatf("window edge: no reference bound for NUM_CLASSES %0d", num_classes));
@@ -1674,6 +1838,11 @@
     // see their checks fail.
     edge_less_ns = 0.0;
     void'($value$plusargs("edge_bound_less_ns=%f", edge_less_ns));
+    // +edge_room_offset=N aims every held room N blocks higher and still
+    // expects the outcome of the room meant, to see the checks of the aimed
+    // trials fail.
+    edge_room_offset = 0;
+    void'($value$plusargs("edge_room_offset=%d", edge_room_offset));
     write_class_set_both_ends();
     take_class_set();
     partner.lane_rate_pacing = 1;
@@ -1714,7 +1883,25 @@
     end
     $display("pick inversion: %0d trials, class 0 first in %0d, class 3 in the next window in %0d, both in %0d, largest wait %0.2f ns at %0d ns before the slot end, bound %0.2f ns",
              trials, lower_first, pushed, inverted, worst_ns, worst_lead, top_bound);
+
+    // Repeated control blocks and replays would add blocks ahead of the
+    // held stream, so both are kept out of the aimed trials.
+    phase("class 3 one cycle after a class 0 pick, lanes and time held at an aimed room");
+    partner.check_gate = 0;
+    write_reg(REG_ACK_INTERVAL, 16'hFFFF);
+    write_reg(REG_REPLAY_TIMEOUT, 16'hFFFF);
+    aimed_worst_ns    = 0.0;
+    aimed_inverted    = 0;
+    aimed_edge_trial(schedule, "aimed inversion", 16, 0, 11, top_bound, aimed_worst_ns, aimed_inverted);
+    aimed_edge_trial(schedule, "aimed inversion", 16, 0, 17, top_bound, aimed_worst_ns, aimed_inverted);
+    inverted += aimed_inverted;
+    $display("aimed trials: class 3 in the next window behind one-beat class 0 in %0d, largest wait %0.2f ns, bound %0.2f ns",
+             aimed_inverted, aimed_worst_ns, top_bound);
     check(inverted > 0, "pick inversion: no trial in which class 0 went first and class 3 missed the window");
+
+    write_reg(REG_ACK_INTERVAL, ack_interval);
+    write_reg(REG_REPLAY_TIMEOUT, replay_timeout);
+    partner.check_gate = 1;
 
     phase("class 1 behind a preemptable frame and express preemptions, across the window edge");
     worst_ns   = 0.0;
