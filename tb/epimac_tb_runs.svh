@@ -1516,8 +1516,18 @@
   // Largest delay of lone frames on an idle line with the gates open: to
   // the last block less its 2.56 ns, and to the START.
   task automatic lone_frame_latency(output real fixed_ns, output real start_ns);
+    tb_frame first;
     fixed_ns = 0.0;
     start_ns = 0.0;
+
+    // After a link restart the first frame of a class waits for the far
+    // end's first CREDIT block, so one frame is delivered before any is
+    // timed. Timed with the others, it lifted every bound of the window
+    // edge by up to 180 ns.
+    first = send_design(preemptable_plain(), 16);
+    `TB_WAIT_FOR(to_partner.delivered[first.cls], to_partner.delivered[first.cls] + 1, 2000, "first lone frame")
+    cycles(100);
+
     for (int k = 0; k < 12; k++) begin
       tb_frame frame = send_design(preemptable_plain(), $urandom_range(1, 16));
       `TB_WAIT_FOR(to_partner.delivered[frame.cls], to_partner.delivered[frame.cls] + 1, 2000, "lone frame")
