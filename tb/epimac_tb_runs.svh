@@ -1623,6 +1623,14 @@
     drain(4000);
   endtask
 
+  function automatic bit far_buffers_credited();
+    for (int c = 0; c < num_classes; c++)
+      if (signed_8(partner.credit_total[c] - partner.expected_seq[c]) != partner.rx_buffers[c]
+          || partner.pending_credit[c] || fabric.tx_credits[c] != slots_per_class)
+        return 0;
+    return 1;
+  endfunction
+
   // A class 0 frame and then a one-beat class 3 frame, offered behind lanes
   // held with a 256-byte class 0 frame 33 blocks from its end and a time
   // held at an aimed room R, so that the outcome does not rest on the
@@ -1674,6 +1682,14 @@
     tb_frame higher;
     tb_frame second_lower;
     tb_frame started [$];
+
+    // A class whose far-end buffers are still taken is not eligible in the
+    // held slot, so every buffer is freed and credited first.
+    deadline = cycle + 6000;
+    while (!far_buffers_credited() && cycle < deadline)
+      cycles(32);
+    check(far_buffers_credited(), $sformatf("%s: far-end receive buffers not all credited", what));
+    cycles(200);
 
     partner.lane_rate_pacing = 0;
     hold_frames_ahead(schedule, preemptable_plain(), 1, AHEAD_LEFT, what, slot, slot_end_ns, keep_from,
