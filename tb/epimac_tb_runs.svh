@@ -1632,7 +1632,7 @@
   endfunction
 
   // A class 0 frame and then a one-beat class 3 frame, offered behind lanes
-  // held with a 256-byte class 0 frame 33 blocks from its end and a time
+  // held with a 256-byte frame 33 blocks from its end and a time
   // held at an aimed room R, so that the outcome does not rest on the
   // seed's timing. Class 0 is picked first if it fits R. Class 3 gets its
   // candidate in the next cycle, when it is judged against R - 42, and is
@@ -1646,12 +1646,12 @@
   // With 18 blocks left the framer can still pass blocks of the class 0
   // frame to the held lanes, and blocks passed in cycles P - 4 and P - 3
   // count in neither F nor B, so the room rises for a cycle. With 33 left
-  // B stays above 0 and the lanes take no block.
-  // Whether the frame ahead counts as in flight for the R - 1 of class 3
-  // is not decided there, so a room one block from the class 3 limit
-  // behind a one-beat class 0 frame is not checked.
-  task automatic aimed_edge_trial(gate_schedule schedule, string what, int lower_bytes, int second_at,
-                                  int aim_room, real bound_ns, inout real worst_ns, inout int inverted);
+  // B stays above 0 and the lanes take no block. The frame ahead is
+  // express, because a preemptable one with 33 blocks left still holds
+  // every preemptable pick on some seeds.
+  task automatic aimed_edge_trial(gate_schedule schedule, string what, int ahead_class, int lower_bytes,
+                                  int second_at, int aim_room, real bound_ns, inout real worst_ns,
+                                  inout int inverted);
     localparam int AHEAD_LEFT = 33;
     longint  slot;
     longint  slot_end_ns;
@@ -1667,7 +1667,6 @@
     bit      first;
     bit      late;
     bit      expect_late;
-    bit      decided;
     int      room;
     int      room_meant;
     int      lower_beats;
@@ -1692,7 +1691,7 @@
     cycles(200);
 
     partner.lane_rate_pacing = 0;
-    hold_frames_ahead(schedule, preemptable_plain(), 1, AHEAD_LEFT, what, slot, slot_end_ns, keep_from,
+    hold_frames_ahead(schedule, ahead_class, 1, AHEAD_LEFT, what, slot, slot_end_ns, keep_from,
                       taken_at_hold, held);
     if (!held) begin
       partner.lane_rate_pacing = 1;
@@ -1750,7 +1749,6 @@
     lower_check  = lower_blocks + 7;
     room_meant   = room - edge_room_offset;
     expect_late  = room_meant - lower_blocks - (lower_beats >= 5 ? 1 : 0) < 11;
-    decided      = lower_beats >= 5 || room_meant - lower_blocks != 11;
     first        = lower_position >= 0 && lower_position < higher_position;
     late         = higher.start_cycle >= open_cycle;
     inverted    += (first && late) ? 1 : 0;
@@ -1777,7 +1775,7 @@
              what, remain_ns, room, lower_bytes, order, wait_ns, window, second_note);
     check(room >= lower_check, $sformatf("%s: room %0d below the class 0 check size %0d", what, room, lower_check));
     check(first, $sformatf("%s: room %0d, class 3 START ahead of the class 0 frame picked before it", what, room));
-    check(!decided || late == expect_late,
+    check(late == expect_late,
           $sformatf("%s: room %0d less %0d class 0 blocks, class 3%s, expected in %s", what, room_meant,
                     lower_blocks, window, wanted));
     check(wait_ns <= bound_ns, $sformatf("%s: class 3 START %0.2f ns after its acceptance, bound %0.2f ns",
@@ -1926,8 +1924,10 @@
     write_reg(REG_REPLAY_TIMEOUT, 16'hFFFF);
     aimed_worst_ns    = 0.0;
     aimed_inverted    = 0;
-    aimed_edge_trial(schedule, "aimed inversion", 16, 0, 11, top_bound, aimed_worst_ns, aimed_inverted);
-    aimed_edge_trial(schedule, "aimed inversion", 16, 0, 17, top_bound, aimed_worst_ns, aimed_inverted);
+    aimed_edge_trial(schedule, "aimed inversion", num_classes - 2, 16, 0, 11, top_bound,
+                     aimed_worst_ns, aimed_inverted);
+    aimed_edge_trial(schedule, "aimed inversion", num_classes - 2, 16, 0, 17, top_bound,
+                     aimed_worst_ns, aimed_inverted);
     inverted += aimed_inverted;
     $display("aimed trials: class 3 in the next window behind one-beat class 0 in %0d, largest wait %0.2f ns, bound %0.2f ns",
              aimed_inverted, aimed_worst_ns, top_bound);
@@ -1940,23 +1940,28 @@
     phase("class 3 behind a run of lower picks, lanes and time held at an aimed room");
     aimed_run_ns      = 0.0;
     aimed_run_missed  = 0;
-    aimed_edge_trial(schedule, "lower run", 256, 1, 41, top_bound, aimed_run_ns, aimed_run_missed);
-    aimed_edge_trial(schedule, "lower run", 256, 1, 44, top_bound, aimed_run_ns, aimed_run_missed);
-    aimed_edge_trial(schedule, "lower run", 256, 1, 46, top_bound, aimed_run_ns, aimed_run_missed);
-    aimed_edge_trial(schedule, "lower run", 256, 1, 49, top_bound, aimed_run_ns, aimed_run_missed);
+    aimed_edge_trial(schedule, "lower run", num_classes - 2, 256, 1, 41, top_bound,
+                     aimed_run_ns, aimed_run_missed);
+    aimed_edge_trial(schedule, "lower run", num_classes - 2, 256, 1, 44, top_bound,
+                     aimed_run_ns, aimed_run_missed);
+    aimed_edge_trial(schedule, "lower run", num_classes - 2, 256, 1, 46, top_bound,
+                     aimed_run_ns, aimed_run_missed);
+    aimed_edge_trial(schedule, "lower run", num_classes - 2, 256, 1, 49, top_bound,
+                     aimed_run_ns, aimed_run_missed);
     $display("lower run: 4 trials, class 3 in the next window in %0d, largest wait %0.2f ns, bound %0.2f ns",
              aimed_run_missed, aimed_run_ns, top_bound);
     check(aimed_run_missed > 0, "lower run: no trial in which class 3 missed the window behind the lower picks");
 
-    // With the class 2 frame ahead of class 3, class 0 and class 2 are
-    // picked in consecutive cycles from a room of 52, and class 3 then
-    // fits the 14 blocks that are left. The block picks nothing while two
-    // picked frames wait to start in the framer, which interface section
-    // 3.2 does not list, and behind held lanes the class 0 frame never
-    // starts, so class 3 waits for the next window. The case runs only on
-    // request.
+    // With a class 0 frame ahead and the class 2 frame ahead of class 3,
+    // class 0 and class 2 are picked in consecutive cycles from a room of
+    // 52, and class 3 then fits the 14 blocks that are left. The block
+    // picks nothing while two picked frames wait to start in the framer,
+    // which interface section 3.2 does not list, and behind held lanes the
+    // class 0 frame never starts, so class 3 waits for the next window.
+    // The case runs only on request.
     if ($test$plusargs("lower_run_pair")) begin
-      aimed_edge_trial(schedule, "lower run pair", 256, 2, 52, top_bound, aimed_run_ns, aimed_run_missed);
+      aimed_edge_trial(schedule, "lower run pair", preemptable_plain(), 256, 2, 52, top_bound,
+                     aimed_run_ns, aimed_run_missed);
       $display("lower run pair: largest wait %0.2f ns, bound %0.2f ns", aimed_run_ns, top_bound);
     end
 
