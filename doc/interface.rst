@@ -481,6 +481,11 @@ only once the framer has read the last beat of the first, so the blocks of
 at most one of them count in B. The delay bound of the Epimedium-MAC
 specification, section 5.2, covers this wait.
 
+The framer queues at most two picked frames or RESUMEs that it has not yet
+started, and no frame is picked while two wait. A run of lower picks in
+consecutive cycles therefore ends after two picks until the framer starts
+the first of them.
+
 The framer passes the START of a frame picked in cycle P to its lane (the
 next in round-robin order) in cycle P + 7 at the earliest, later when a
 control block goes first or a lane FIFO holds more than four blocks. The
