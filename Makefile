@@ -22,6 +22,7 @@ all: test
 -include mk/checks.mk
 -include mk/reports.mk
 -include mk/scan.mk
+-include mk/views.mk
 
 # ----------------------------------------------------------------------------
 # Verification in CI

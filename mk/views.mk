@@ -1,0 +1,130 @@
+# ============================================================================
+# views.mk : hand-off views of the routed block and their check
+# ============================================================================
+
+VIEWS_DIR      ?= $(patsubst %/,%,$(dir $(FLOW_DIR)))/views
+VIEWS_THREADS  ?= 4
+VIEWS_CORNERS  := slow typical fast
+VIEWS_SOURCES  := final.odb final.gds final.v final.spef
+VIEWS_OPENROAD  = openroad -exit -no_init -threads $(VIEWS_THREADS)
+VIEWS_ENV       = FLOW_DIR=$(abspath $(FLOW_DIR)) FLOW_THREADS=$(VIEWS_THREADS) VIEWS_DIR=$(abspath $(VIEWS_DIR))
+VIEWS_WORK      = $(VIEWS_DIR)/work
+
+.PHONY: views views-database views-copies views-sdc views-lef views-liberty views-reports \
+        views-check views-check-negative
+
+# ----------------------------------------------------------------------------
+# Routed database as it stands
+# ----------------------------------------------------------------------------
+# The views read the final stage's files without naming them as
+# prerequisites, so that a hand-off never starts the flow again.
+views-database:
+	@for file in $(VIEWS_SOURCES) lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib; do \
+	  [ -f $(FLOW_DIR)/$$file ] || { echo "VIEWS FAIL no $(FLOW_DIR)/$$file"; exit 1; }; done
+	@mkdir -p $(VIEWS_WORK)
+
+# ----------------------------------------------------------------------------
+# Layout, netlist and parasitics
+# ----------------------------------------------------------------------------
+views-copies: views-database
+	cp $(FLOW_DIR)/final.odb  $(VIEWS_DIR)/epimac.odb
+	cp $(FLOW_DIR)/final.gds  $(VIEWS_DIR)/epimac.gds
+	cp $(FLOW_DIR)/final.v    $(VIEWS_DIR)/epimac.v
+	cp $(FLOW_DIR)/final.spef $(VIEWS_DIR)/epimac.spef
+
+# ----------------------------------------------------------------------------
+# Constraints of both modes
+# ----------------------------------------------------------------------------
+views-sdc: views-database
+	for mode in func shift; do \
+	  $(VIEWS_ENV) VIEW_MODE=$$mode $(VIEWS_OPENROAD) flow/view_constraints.tcl > $(VIEWS_WORK)/sdc_$$mode.log 2>&1 \
+	    || { tail -20 $(VIEWS_WORK)/sdc_$$mode.log; exit 1; }; \
+	  grep "^VIEWS" $(VIEWS_WORK)/sdc_$$mode.log; done
+
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+views-lef: views-database
+	$(VIEWS_ENV) $(VIEWS_OPENROAD) flow/abstract.tcl > $(VIEWS_WORK)/abstract.log 2>&1 \
+	  || { tail -20 $(VIEWS_WORK)/abstract.log; exit 1; }
+	@grep "^VIEWS" $(VIEWS_WORK)/abstract.log
+
+# ----------------------------------------------------------------------------
+# Liberty models, one corner a session
+# ----------------------------------------------------------------------------
+# Each reads the functional SDC of views-sdc.
+views-liberty: views-database
+	@[ -f $(VIEWS_DIR)/epimac_func.sdc ] || { echo "VIEWS FAIL no $(VIEWS_DIR)/epimac_func.sdc, run views-sdc first"; exit 1; }
+	for corner in $(VIEWS_CORNERS); do \
+	  $(VIEWS_ENV) VIEW_CORNER=$$corner $(VIEWS_OPENROAD) flow/timing_model.tcl > $(VIEWS_WORK)/liberty_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS_WORK)/liberty_$$corner.log; exit 1; }; \
+	  grep "^VIEWS" $(VIEWS_WORK)/liberty_$$corner.log; done
+
+# ----------------------------------------------------------------------------
+# Gray-bus and latency reports
+# ----------------------------------------------------------------------------
+# The project's own reports, on the final database and its SPEF, with their
+# output kept as text among the views.
+views-reports: views-database
+	$(MAKE) --no-print-directory report-gray FLOW_DIR=$(FLOW_DIR) REPORT_DIR=$(VIEWS_WORK)/reports \
+	  REPORT_DB=$(FLOW_DIR)/final.odb REPORT_SPEF=$(FLOW_DIR)/final.spef > $(VIEWS_WORK)/gray.log 2>&1 \
+	  || { tail -20 $(VIEWS_WORK)/gray.log; exit 1; }
+	for corner in slow fast; do \
+	  grep -v '$(REPORT_BANNER)' $(VIEWS_WORK)/reports/gray_$$corner.log \
+	    > $(VIEWS_DIR)/epimac_gray_$$([ $$corner = slow ] && echo ss || echo ff).rpt; done
+	@grep -h "^REPORT" $(VIEWS_DIR)/epimac_gray_ss.rpt $(VIEWS_DIR)/epimac_gray_ff.rpt
+	$(MAKE) --no-print-directory report-latency REPORT_DIR=$(VIEWS_WORK)/reports LATENCY_LOG= \
+	  > $(VIEWS_DIR)/epimac_latency.rpt
+	@{ echo; echo "Testbench log"; echo; cat $(VIEWS_WORK)/reports/latency.log; } >> $(VIEWS_DIR)/epimac_latency.rpt
+	@grep "^REPORT" $(VIEWS_DIR)/epimac_latency.rpt
+
+# ----------------------------------------------------------------------------
+# All views
+# ----------------------------------------------------------------------------
+views: views-database
+	$(MAKE) --no-print-directory views-copies views-sdc views-lef
+	$(MAKE) --no-print-directory views-liberty views-reports
+	@ls $(VIEWS_DIR)
+
+# ----------------------------------------------------------------------------
+# Check of the views
+# ----------------------------------------------------------------------------
+# The LEF and the three models against the netlist's ports, then the port
+# slacks of a top that holds the block as its model against those of the
+# flat block, at SS and FF. Every step runs, and the target fails at the
+# end if any did.
+VIEWS_CHECK_ENV = FLOW_DIR=$(abspath $(FLOW_DIR)) VIEWS_DIR=$(abspath $(VIEWS_DIR))
+
+define views_check_step
+$(VIEWS_CHECK_ENV) $(1) sta -no_init -exit scripts/check_views.tcl > $(2) 2>&1; code=$$?; \
+grep -E "^(LEF|Liberty|corner|SS|FF|left out|FAIL|VIEWS_CHECK)" $(2) | head -40; \
+[ $$code -eq 0 ] && grep -q "^VIEWS_CHECK .* PASS\|^VIEWS_CHECK flat-.* done" $(2)
+endef
+
+views-check:
+	@mkdir -p $(VIEWS_WORK)
+	@status=0; summary=""; \
+	if $(call views_check_step,CHECK_STEP=pins,$(VIEWS_WORK)/check_pins.log); then summary="$$summary pins PASS"; \
+	else summary="$$summary pins FAIL"; status=1; fi; \
+	for corner in slow fast; do \
+	  if $(call views_check_step,CHECK_STEP=flat CHECK_CORNER=$$corner,$(VIEWS_WORK)/check_flat_$$corner.log) && \
+	     $(call views_check_step,CHECK_STEP=top CHECK_CORNER=$$corner,$(VIEWS_WORK)/check_top_$$corner.log); then \
+	    summary="$$summary liberty-$$corner PASS"; \
+	  else summary="$$summary liberty-$$corner FAIL"; status=1; fi; done; \
+	echo "VIEWS_CHECK $$([ $$status -eq 0 ] && echo PASS || echo FAIL)$$summary"; exit $$status
+
+# The check must fail on an abstract that lacks one pin, and on a
+# comparison held to 0.01 ps.
+views-check-negative:
+	@mkdir -p $(VIEWS_DIR)/tests
+	tclsh tests/cases/lef_missing_pin.tcl $(VIEWS_DIR)/epimac.lef $(VIEWS_DIR)/tests/epimac_missing_pin.lef
+	@if $(call views_check_step,CHECK_STEP=pins CHECK_LEF=$(abspath $(VIEWS_DIR))/tests/epimac_missing_pin.lef, \
+	      $(VIEWS_WORK)/check_pins_negative.log); then \
+	  echo "check_views passed an abstract without a pin"; exit 1; fi
+	@grep -q "^FAIL  port .* of the netlist has no LEF pin" $(VIEWS_WORK)/check_pins_negative.log
+	@[ -f $(VIEWS_WORK)/check_flat_slow.txt ] || { echo "VIEWS FAIL no flat slacks, run views-check first"; exit 1; }
+	@if $(call views_check_step,CHECK_STEP=top CHECK_CORNER=slow CHECK_LIMIT_PS=0.01, \
+	      $(VIEWS_WORK)/check_top_negative.log); then \
+	  echo "check_views passed a limit of 0.01 ps"; exit 1; fi
+	@grep -q "^FAIL  .* differs by .* above 0.0" $(VIEWS_WORK)/check_top_negative.log
+	@echo "check_views fails as it must on an abstract without a pin and on a limit of 0.01 ps"
