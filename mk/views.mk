@@ -89,9 +89,9 @@ views: views-database
 # ----------------------------------------------------------------------------
 # Check of the views
 # ----------------------------------------------------------------------------
-# The LEF and the three models against the netlist's ports, then the port
-# slacks of a top that holds the block as its model against those of the
-# flat block, at SS and FF. Every step runs, and the target fails at the
+# The LEF and the three models against the netlist's ports, each SDC as
+# written on the flat block, then the port slacks of a top that holds the
+# block as its model against those of the flat block, at SS and FF. Every step runs, and the target fails at the
 # end if any did.
 VIEWS_CHECK_ENV = FLOW_DIR=$(abspath $(FLOW_DIR)) VIEWS_DIR=$(abspath $(VIEWS_DIR))
 
@@ -106,6 +106,10 @@ views-check:
 	@status=0; summary=""; \
 	if $(call views_check_step,CHECK_STEP=pins,$(VIEWS_WORK)/check_pins.log); then summary="$$summary pins PASS"; \
 	else summary="$$summary pins FAIL"; status=1; fi; \
+	for mode in func shift; do \
+	  if $(call views_check_step,CHECK_STEP=sdc CHECK_MODE=$$mode,$(VIEWS_WORK)/check_sdc_$$mode.log) && \
+	     ! grep -E "^Warning: .*(not found|no match)" $(VIEWS_WORK)/check_sdc_$$mode.log; then summary="$$summary sdc-$$mode PASS"; \
+	  else summary="$$summary sdc-$$mode FAIL"; status=1; fi; done; \
 	for corner in slow fast; do \
 	  if $(call views_check_step,CHECK_STEP=flat CHECK_CORNER=$$corner,$(VIEWS_WORK)/check_flat_$$corner.log) && \
 	     $(call views_check_step,CHECK_STEP=top CHECK_CORNER=$$corner,$(VIEWS_WORK)/check_top_$$corner.log); then \

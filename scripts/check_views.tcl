@@ -145,6 +145,23 @@ if {$step eq "pins"} {
 }
 
 # ----------------------------------------------------------------------------
+# Stand-alone SDC on the flat block
+# ----------------------------------------------------------------------------
+# The written SDC as it is, drivers and derates included, on the netlist and
+# SPEF at SS. Every object it names must be found.
+if {$step eq "sdc"} {
+    set mode $::env(CHECK_MODE)
+    foreach lib [corner_libraries slow] { read_liberty $lib }
+    read_verilog $views_dir/epimac.v
+    link_design epimac
+    read_spef $views_dir/epimac.spef
+    if {[catch {read_sdc $views_dir/epimac_$mode.sdc} message]} { lappend problems "epimac_$mode.sdc: $message" }
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    finish "sdc-$mode" [format "worst setup %.1f ps, hold %.1f ps at SS" $setup $hold]
+}
+
+# ----------------------------------------------------------------------------
 # Port slacks of one corner
 # ----------------------------------------------------------------------------
 # Every port's worst setup and hold slack, from the port for an input and to
