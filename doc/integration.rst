@@ -218,24 +218,121 @@ power analysis of the routed database.
 9 Hand-off views
 ================
 
-The views delivered for the block are listed in the following table. All are
-built by make, the physical views from the routed database.
+The views are built by ``make views`` from the final database of a flow
+folder (``FLOW_DIR``, by default ``build/flow``) into ``VIEWS_DIR`` (by
+default ``build/views``), and ``make views-check`` checks them. Each view,
+its file and the target that writes it are listed in the following table.
 
-=============================== ==========================================
-View                            Content
-=============================== ==========================================
-GDS                             Layout of the block
-LEF                             Abstract with pins, the M7 bands and
-                                obstructions
-Liberty                         Timing model of the ports at the slow and
-                                fast corners
-Verilog netlist                 Routed netlist with scan chains
-SPEF                            Extracted parasitics of the routed block
-SDC, functional mode            Clocks, port budgets, crossings
-SDC, shift mode                 ``scan_clk`` at every clock root
-Gray-bus report                 Path and arrival spread of every bit of the
-                                eight Gray pointer buses, slow and fast
-                                corners
-Latency report                  Largest receive latency over lane phases,
-                                in core cycles, from the testbench
-=============================== ==========================================
+=================== ========================= =================== ===============================================
+View                File                      Target              Content
+=================== ========================= =================== ===============================================
+Routed database     ``epimac.odb``            ``views-copies``    Final database with fill and supply connection
+GDS                 ``epimac.gds``            ``views-copies``    Layout of the block
+Verilog netlist     ``epimac.v``              ``views-copies``    Routed netlist with the 16 scan chains
+SPEF                ``epimac.spef``           ``views-copies``    Extracted parasitics of the final database
+LEF                 ``epimac.lef``            ``views-lef``       Abstract with pins, M7 bands and obstructions
+Liberty             ``epimac_ss.lib``,        ``views-liberty``   Functional mode at SS, TT and FF
+                    ``epimac_tt.lib``,
+                    ``epimac_ff.lib``
+SDC, functional     ``epimac_func.sdc``       ``views-sdc``       Clocks, port budgets, crossings, derates
+SDC, shift          ``epimac_shift.sdc``      ``views-sdc``       ``scan_clk`` at every clock root
+Gray-bus report     ``epimac_gray_ss.rpt``,   ``views-reports``   Path and arrival spread of every bit of the
+                    ``epimac_gray_ff.rpt``                        eight Gray pointer buses
+Latency report      ``epimac_latency.rpt``    ``views-reports``   Largest receive latency from the testbench
+=================== ========================= =================== ===============================================
+
+9.1 Abstract
+------------
+
+The LEF keeps the pins of the routed block, the signal pins on M4 (west
+edge) and M5 (north and south edges) and ``VDD`` and ``VSS`` on M9.
+Obstructions cover M1 to M9 over the whole outline, except for one track
+pitch around each pin on its own layer and the 24 reserved bands on M7 of
+section 8.1. Each band is 3.2 um wide, the bands repeat every 9.6 um from
+x = 7.556 um to x = 231.556 um, and they run over the whole height.
+
+9.2 Timing models
+-----------------
+
+Each Liberty model is written by ``write_timing_model`` in a session of its
+own with only its corner loaded, from the functional SDC without its driving
+cells. With a driver on the clock port, every arc would include that
+driver's delay. The model carries the block's clock tree as clock tree
+paths, so the chip must propagate its clocks into it. ``cfg_clk`` starts
+on an inner pin, where the tool makes no arcs, so the models refer the AXI
+and ``irq`` arcs to ``core_clk``, and the chip times them as the two-cycle
+paths of section 2.
+
+The tool sets the SDC's derates aside, so the models are nominal. They
+include neither the 5% variation derate nor any clock uncertainty, which
+the chip adds. Every input that reaches a ``cfg_clk`` register must then
+get the setup uncertainty of ``cfg_clk``. The macros have typical-only
+views, read at every corner under a 10% derate, so every arc that passes a
+macro is an estimate. Each library says so in its comment.
+
+An output's model gives only its late clock-to-output, so the chip cannot
+judge hold at the outputs from the models. Hold at the outputs rests on the
+block's own sign-off against its budget of 0 ps, counted from the mean
+clock arrival. The models also give the outputs a clock-to-output up to a
+few ps earlier than the flat block. The figures of ``make views-check`` on the sixth pass's
+database are listed in the following table (runs/views_trial).
+
+=========================== ============= ============= ===============
+Port check, top less flat   SS            FF            Judged
+=========================== ============= ============= ===============
+Input setup                 0.0 ps        0.0 ps        within 5 ps
+Input hold                  0.0 ps        0.0 ps        within 5 ps
+Output setup                +6.2 ps       +8.4 ps       within 5 ps
+Output hold                 +103.8 ps     +52.2 ps      not judged
+=========================== ============= ============= ===============
+
+The output setup figures miss the check's 5 ps, so ``make views-check``
+fails on this database. A chip that times the block from its models must
+keep 9 ps of setup margin at the block's outputs, or time them on the
+netlist and SPEF.
+
+9.3 Constraints
+---------------
+
+Both SDC files are written by ``write_sdc`` after the project's constraints
+have been read with the clock trees built and the SPEF loaded at both
+corners. Every budget is a number, counted from the clock pin of the
+register whose arrival lies nearest the mean of its clock at both corners
+(``-reference_pin``), so it follows the tree at every corner. The files
+source no other file. The macro derates name the macro cells in any
+library, so the kit's own macro views match them. Read on the netlist and
+SPEF at SS, the functional file gives the sign-off figures of the sixth
+pass (setup +13.7 ps, hold +27.9 ps). The shift file gives -253.0 ps of
+hold there, as the project's own shift constraints do in OpenSTA, because
+OpenSTA starts ``scan_cfg_clk`` at the clock gate with no source latency
+while ``scan_en`` holds the gate open. The sign-off command read +7.4 ps.
+A chip that times the shift mode in OpenSTA must add that latency to
+``scan_cfg_clk`` itself.
+
+9.4 Figures for the chip
+------------------------
+
+The figures that the chip's own analysis needs are listed in the following
+table, from runs that are named with each.
+
+================================ ============================================ ==============================
+Figure                           Value                                        Run
+================================ ============================================ ==============================
+Static IR drop of the block      2.10% on VSS and 1.72% on VDD, against 3%    whole ``signoff run``, sixth
+                                 per rail, with the bump feed of section 8.2  pass (runs/sixth_pass)
+                                 and the workload's activity
+Clock insertion, SS              ``core_clk`` 340.8 ps, ``cfg_clk`` 289.4     ``make report-clocks``, sixth
+                                 ps, ``rx_clk0`` to ``rx_clk3`` 188.7,        pass (runs/sixth_pass)
+                                 187.7, 184.7 and 217.8 ps
+Clock insertion, FF              ``core_clk`` 243.4 ps, ``cfg_clk`` 190.9     ``make report-clocks``, sixth
+                                 ps, ``rx_clk0`` to ``rx_clk3`` 119.4,        pass (runs/sixth_pass)
+                                 116.8, 115.7 and 141.5 ps
+Clock insertion, shift           ``scan_clk`` 510.4 ps at SS, 343.7 ps at FF  ``make report-clocks``, sixth
+                                                                              pass (runs/sixth_pass)
+Reserved M7 bands                24 bands of 50 tracks, 3.2 um wide every     ``make views-lef``
+                                 9.6 um, from x = 7.556 um to 231.556 um      (runs/views_trial)
+================================ ============================================ ==============================
+
+The drop of the chip grid adds to the block's own, so the chip's budget
+must leave the block at least the figures above. The insertion is measured
+from each clock port to the register clock pins.

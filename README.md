@@ -69,7 +69,9 @@ database, whose other figures were the same.
 | Clock skew / insertion, func SS | 80 ps / 350 (cfg 420) ps | core_clk 58.6 / 340.8, cfg_clk 13.5 / 289.4, rx_clk 33.4 to 46.8 / 184.7 to 217.8 ps | `make report-clocks` | df42266 |
 | scan_clk skew, shift | 80 ps | 76.4 ps at SS, 77.6 ps at FF | `make report-clocks` | df42266 |
 | Gray pointer buses: bit arrival / spread, SS | 600 / 150 ps | 524.5 / 54.7 ps | `make report-gray` | df42266 |
-| Scan shift of all 16 chains | every chain | SCAN PASS, 13,451 flops | `make scan-sim` | df42266 |
+| Scan shift of all 16 chains | every chain | SCAN PASS, 13,451 flops | `make views` | the hand-off views from the final database of `FLOW_DIR` into `VIEWS_DIR` (default `build/views`): database, GDS, netlist, SPEF, LEF abstract, Liberty models at SS, TT and FF, SDC of both modes, Gray-bus and latency reports |
+| `make views-check` | the LEF's and the models' pins against the netlist, and the port slacks of a top holding each SS and FF model against the flat block (`views-check-negative` breaks the LEF) |
+| `make scan-sim` | df42266 |
 | Utilization of the placed core | 65% | 59.0% | `make report-utilization` | df42266 |
 | DRC, LVS, routing, macros, grid | clean | pass (antenna: no rules in the kit) | whole `signoff run` | df42266 |
 | Bench on the synthesized and final netlists | every run | pass (gatesim) | whole `signoff run` | f8ee74b |
