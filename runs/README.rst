@@ -69,3 +69,8 @@ the sixth pass, the two RTL faults and the bench faults that it found, and
 a second whole sign-off run on the extended bench (f8ee74b) over the sixth
 pass database, which again ended in SIGNOFF PASS. It is not a flow run and
 has no row in the table.
+
+The hand-off views of the sixth pass's database were built and checked
+without a flow stage (runs/views_trial). Their check fails at the outputs'
+setup, where the Liberty models read up to 8.4 ps more slack than the flat
+block.
