@@ -13,7 +13,8 @@ Hand-off views, first trial
 sixth pass (runs/sixth_pass), a copy of its flow folder with
 ``final.odb``, ``final.v``, ``final.def``, ``final.gds``, ``final.spef`` and
 the run-time Liberty copies. This is the sixth pass's database and not a
-release. The commands were::
+release. ``make views`` ran on the scripts of 4d1a4c6 and the check on
+those of 3bedb56, which adds the SDC step. The commands were::
 
     make views FLOW_DIR=<sixth pass flow folder> VIEWS_DIR=build/views VIEWS_THREADS=4
     make views-check FLOW_DIR=<sixth pass flow folder> VIEWS_DIR=build/views
