@@ -23,6 +23,7 @@ all: test
 -include mk/reports.mk
 -include mk/scan.mk
 -include mk/formal.mk
+-include mk/views.mk
 
 # ----------------------------------------------------------------------------
 # Verification in CI
