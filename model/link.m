@@ -12,7 +12,12 @@
 -- is START, END and one data block for its last beat, and a preemptable
 -- frame may be suspended between its START and END. Each direction is an
 -- ordered channel of one block that may lose any block. A block whose
--- corruption a CRC detects counts as lost.
+-- corruption a CRC detects counts as lost. In the second start state, one
+-- corrupted block in either direction passes its CRC-8 as a CREDIT block
+-- of any class, total and transmit number, and each end keeps the last
+-- CREDIT block of each class. A false block in the forward direction acts
+-- only through its transmit number and one in the reverse direction only
+-- through its total, since frames go only from A to B.
 --
 -- Three start states split the work to keep the run under five minutes:
 -- class 0 retried with a reset, class 0 not retried with a reset, and one
@@ -21,7 +26,9 @@
 -- loses the old tag. To stay under five minutes, a repeated tag is tried
 -- only in the second start state and when A alone is reset, and an end
 -- takes a second tag on a stale echo only after a reset, not at power-up,
--- when nothing stale is in flight.
+-- when nothing stale is in flight. The other two start states keep no
+-- CREDIT blocks and see no false one, because the kept blocks alone took
+-- the first start state past five minutes.
 --
 -- Left out: frames from B to A (the rules are symmetric), ACK blocks sent
 -- by A, a retried express class and the express class's own sequence
@@ -67,6 +74,8 @@ const
   FRESH_INIT_RESTARTS : true;
   -- an end that hears its own tag echoed before any INIT takes a new tag
   STALE_ECHO_RETAGS : true;
+  -- a CREDIT block acts only together with the kept one before it
+  CREDIT_COPIES : true;
 
 type
   class_t    : 0..CLASSES-1;
@@ -114,6 +123,7 @@ type
     send     : sequence_t;
     queued   : count_t;
     far_total : sequence_t;
+    kept_total : sequence_t;
     identity : identity_t;
     stage    : stage_t;
     on_wire  : identity_t;
@@ -132,6 +142,7 @@ type
     total    : sequence_t;
     pending  : pending_t;
     fabric   : buffer_t;
+    kept_next : sequence_t;
     frame    : receive_frame_t;
     -- delivery check
     next_identity : identity_t;
@@ -143,6 +154,8 @@ var
   retried       : array [class_t] of boolean;
   frames_left   : array [class_t] of 0..UNLIMITED;
   resets_left   : 0..RESETS;
+  false_credits_left : 0..1;
+  copies_kept   : boolean;
 
   a_link        : link_t;
   a_tag         : tag_t;
@@ -176,6 +189,16 @@ end;
 function distance(origin : sequence_t; target : sequence_t) : sequence_t;
 begin
   return (target + SEQUENCES - origin) % SEQUENCES;
+end;
+
+function signed_distance(origin : sequence_t; target : sequence_t)
+  : -(SEQUENCES / 2)..SEQUENCES / 2 - 1;
+begin
+  if distance(origin, target) < SEQUENCES / 2 then
+    return distance(origin, target);
+  else
+    return distance(origin, target) - SEQUENCES;
+  end;
 end;
 
 -- ahead by 1 to half the space less one
@@ -302,6 +325,7 @@ begin
   a_class[c].next := 0;
   a_class[c].send := 0;
   a_class[c].far_total := 0;
+  undefine a_class[c].kept_total;
   a_class[c].stage := TX_NONE;
   undefine a_class[c].on_wire;
 end;
@@ -422,6 +446,26 @@ begin
   return a_link = LINK_UP;
 end;
 
+-- the first CREDIT block after a restart is only kept
+procedure a_receive_credit(c : class_t; total : sequence_t);
+var s : sender_class_t;
+begin
+  s := a_class[c];
+  if !copies_kept then
+    s.far_total := total;
+  elsif !isundefined(s.kept_total) then
+    if signed_distance(s.kept_total, total) < 0 then
+      s.far_total := total;
+    else
+      s.far_total := s.kept_total;
+    end;
+  end;
+  if copies_kept then
+    s.kept_total := total;
+  end;
+  a_class[c] := s;
+end;
+
 procedure a_receive(block : reverse_block_t);
 begin
   if a_receive_link(block) then
@@ -429,10 +473,7 @@ begin
     case R_ACK:
       a_receive_ack(block.class, block.value, block.nak);
     case R_CREDIT:
-      a_class[block.class].far_total := block.value;
-      assert available(block.class) <= BUFFERS
-          | available(block.class) >= SEQUENCES / 2
-        "credit above the far buffers";
+      a_receive_credit(block.class, block.value);
     end;
   end;
 end;
@@ -639,6 +680,7 @@ begin
     b_class[c].expected := 0;
     b_class[c].total := BUFFERS - b_class[c].fabric;
     b_class[c].pending := PEND_NONE;
+    undefine b_class[c].kept_next;
   end;
   b_link := LINK_WAIT;
   if !same_tag then
@@ -656,6 +698,7 @@ begin
     b_class[c].total := distance(b_class[c].expected, b_class[c].total);
     b_class[c].expected := 0;
     b_class[c].pending := PEND_NONE;
+    undefine b_class[c].kept_next;
   end;
   b_link := LINK_SEEN;
   b_tag := (b_tag + 1) % TAGS;
@@ -714,6 +757,29 @@ begin
   return b_link = LINK_UP;
 end;
 
+-- A retried class ignores the transmit number, so none is kept for it.
+procedure b_receive_credit(c : class_t; s : sequence_t);
+var r : receiver_class_t;
+    counts : boolean;
+begin
+  r := b_class[c];
+  if retried[c] & SKIP_RETRIED then
+    return;
+  end;
+
+  counts := true;
+  if copies_kept then
+    counts := !isundefined(r.kept_next) & r.kept_next = s;
+    r.kept_next := s;
+  end;
+
+  if counts & ahead(r.expected, s) then
+    r.total := plus(r.total, distance(r.expected, s));
+    r.expected := s;
+  end;
+  b_class[c] := r;
+end;
+
 procedure b_receive(block : forward_block_t);
 begin
   if b_receive_link(block) then
@@ -744,12 +810,7 @@ begin
       if IDLE_CLOSES then
         b_close_all();
       end;
-      if (!retried[block.class] | !SKIP_RETRIED)
-         & ahead(b_class[block.class].expected, block.sequence) then
-        b_class[block.class].total := plus(b_class[block.class].total,
-          distance(b_class[block.class].expected, block.sequence));
-        b_class[block.class].expected := block.sequence;
-      end;
+      b_receive_credit(block.class, block.sequence);
     end;
   end;
 end;
@@ -765,6 +826,8 @@ startstate "power up"
   retried[PREEMPTABLE] := scenario != 1;
   retried[EXPRESS] := false;
   resets_left := (scenario = 2 ? 0 : RESETS);
+  false_credits_left := (scenario = 1 ? 1 : 0);
+  copies_kept := CREDIT_COPIES & scenario = 1;
   frames_left[PREEMPTABLE] := (scenario = 2 ? 1 : UNLIMITED);
   frames_left[EXPRESS] := (scenario = 2 ? 2 : 0);
   for c : class_t do
@@ -777,6 +840,7 @@ startstate "power up"
     b_class[c].total := BUFFERS;
     b_class[c].pending := PEND_NONE;
     b_class[c].fabric := 0;
+    undefine b_class[c].kept_next;
     b_class[c].next_identity := 0;
     b_class[c].may_repeat := false;
     b_class[c].may_skip := 0;
@@ -1037,6 +1101,31 @@ ruleset v : sequence_t do
   end;
 end;
 
+-- The corrupted block, or the idle block in an empty channel, is replaced.
+ruleset c : class_t; v : sequence_t do
+  rule "false forward CREDIT passes its CRC-8"
+    false_credits_left > 0
+  ==>
+  begin
+    false_credits_left := false_credits_left - 1;
+    if forward_count = FORWARD_SIZE then
+      pop_forward();
+    end;
+    push_forward(F_CREDIT, c, v, 0);
+  end;
+
+  rule "false reverse CREDIT passes its CRC-8"
+    false_credits_left > 0
+  ==>
+  begin
+    false_credits_left := false_credits_left - 1;
+    if reverse_count = REVERSE_SIZE then
+      pop_reverse();
+    end;
+    push_reverse(R_CREDIT, c, v, false);
+  end;
+end;
+
 -- ============================================================================
 -- Resets
 -- ============================================================================
@@ -1080,9 +1169,20 @@ invariant "descriptors within the class share"
 invariant "fabric buffers within the class share"
   forall c : class_t do b_class[c].fabric <= BUFFERS end;
 
+-- A stale CREDIT block can leave A short of credit, never over it. The far
+-- room is B's total less A's frames charged, or less e where B has counted
+-- as lost frames that A has not numbered.
 invariant "credit never above the far buffers"
-  a_link != LINK_UP | available(PREEMPTABLE) <= BUFFERS
-  | available(PREEMPTABLE) >= SEQUENCES / 2;
+  a_link != LINK_UP | b_link != LINK_UP
+  | signed_distance(a_class[PREEMPTABLE].next,
+                    a_class[PREEMPTABLE].far_total) <= 0
+  | signed_distance(a_class[PREEMPTABLE].next,
+                    a_class[PREEMPTABLE].far_total)
+    <= signed_distance(ahead(a_class[PREEMPTABLE].next,
+                             b_class[PREEMPTABLE].expected)
+                       ? b_class[PREEMPTABLE].expected
+                       : a_class[PREEMPTABLE].next,
+                       b_class[PREEMPTABLE].total);
 
 invariant "receiver credit total matches its free buffers"
   b_link = LINK_WAIT
