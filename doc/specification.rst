@@ -750,11 +750,12 @@ Model         Scope and size                     Left out
               of either end or both. One         alignment and markers, ``CTRL.restart``, the
               preemptable class with the         NAK hold-off. Timers may expire at any moment,
               sequence, window and credit        and a corrupted data block counts as lost.
-              rules, one express class that
-              only interrupts. Sequence numbers
-              and credit totals of 2 bits, two
-              descriptors per class, one fabric
-              buffer, one-block channels.
+              rules, one express class that      Kept and false CREDIT blocks with class 0
+              only interrupts. Sequence numbers  retried. A false block acts at one end only,
+              and credit totals of 2 bits, two   by its total at the sender or by its transmit
+              descriptors per class, one fabric  number at the receiver.
+              buffer, one-block channels, one
+              false CREDIT block a run.
 ``replay.m``  The transmit queue and replay      Bank conflicts and the write buffer, lane
               pipeline cycle by cycle, with the  back-pressure, the gate, credits, shapers,
               single-port descriptor table and   preemption, sequence numbers, the link
@@ -765,7 +766,10 @@ Model         Scope and size                     Left out
 
 Both sizes were cut to finish within five minutes. Sequence numbers of 3
 bits with both classes in full, or four descriptors in the queue model, did
-not.
+not. Kept CREDIT blocks raised the two start states with class 0 retried
+from 7.8 to about 14 million states, more than five minutes allow, so only
+the start state with class 0 not retried keeps them and sees a false CREDIT
+block.
 
 The properties are listed in the following table. Besides these, each model
 stops on an error wherever a state receives a message it does not expect.
@@ -779,7 +783,9 @@ loss                                                         class, repeats only
                                                              own reset
 frame sent without a fabric buffer              ``link.m``   The fabric never gets a frame it has no
                                                              buffer for
-credit never above the far buffers              ``link.m``   Sender credit within the far buffers
+credit never above the far buffers              ``link.m``   Sender credit within the far buffers that
+                                                             are free and not taken by a frame on its
+                                                             way
 receiver credit total matches its free buffers  ``link.m``   No credit leaks or is counted twice
 descriptors within the class share              ``link.m``   Sender descriptors within bounds
 fabric buffers within the class share           ``link.m``   Receiver buffers within bounds
@@ -842,6 +848,19 @@ that had not been lost and move e. The frame CRC-32 protects the delivered
 data but not the actions taken at the START, and ACK and CREDIT blocks have
 no other check. This confirms the CRC-8 of every control block. Covered by
 ``bench test=replay``.
+
+Kept copies of CREDIT blocks (``link.m``, serious, section 2.6). A CREDIT
+block acted alone, so a corrupted one that passed its CRC-8 set the credit
+total received and skipped e at once. In the model a false total gave the
+sender a credit for the one receive buffer while its frame still held it,
+and a false transmit number ahead of e counted frames lost that had not
+been sent, which the next CREDIT block passed on as credit. Each end now
+keeps the last CREDIT block of every class and lets a new one act only
+together with it. With the rule as written the model still fails. A kept
+transmit number that lags e by more than half the sequence space reads as
+ahead of e, so a false block that repeats it counts as lost frames that
+were delivered, and the sender again holds a credit for a full buffer.
+Covered by ``bench test=line_errors``.
 
 Frames whose END or last data is lost (``link.m``, serious, section 2.4). A
 frame whose END was lost stayed open on ``fab_rx_*`` for ever, holding its
