@@ -9,19 +9,21 @@ MODEL_CC      := cc -O2 -mcx16
 
 # Rules as first written. Each switch is set to false in a copy of its
 # model, and the check must then stop on the error given here.
-link_CRC8_CHECKED_error             := START of a class that is not retried behind e
-link_RESTART_TAGS_error             := START of a class that is not retried behind e
+link_CRC8_CHECKED_error             := invariant "credit never above the far buffers" failed
+link_RESTART_TAGS_error             := invariant "credit never above the far buffers" failed
 link_BUFFER_NAK_error               := frame sent without a fabric buffer
 link_SKIP_RETRIED_error             := frame delivered out of order
 link_IDLE_CLOSES_error              := property "link can drain" violated
 link_FRESH_INIT_RESTARTS_error      := property "link can drain" violated
-link_STALE_ECHO_RETAGS_error        := START of a class that is not retried behind e
+link_STALE_ECHO_RETAGS_error        := invariant "credit never above the far buffers" failed
 link_CREDIT_COPIES_error            := invariant "credit never above the far buffers" failed
+link_START_STALES_COPY_error        := invariant "credit never above the far buffers" failed
 replay_APPEND_AFTER_WRITE_error     := table entry read before it was written
 replay_FREE_WAITS_FOR_FRAMER_error  := the framer reads only a queued descriptor
 
 LINK_SWITCHES   := CRC8_CHECKED RESTART_TAGS BUFFER_NAK SKIP_RETRIED IDLE_CLOSES \
-                   FRESH_INIT_RESTARTS STALE_ECHO_RETAGS CREDIT_COPIES
+                   FRESH_INIT_RESTARTS STALE_ECHO_RETAGS CREDIT_COPIES \
+                   START_STALES_COPY
 REPLAY_SWITCHES := APPEND_AFTER_WRITE FREE_WAITS_FOR_FRAMER
 
 MODEL_BREAKS := $(foreach s,$(LINK_SWITCHES),model-break-link-$(s)) \

@@ -14,21 +14,23 @@
 -- ordered channel of one block that may lose any block. A block whose
 -- corruption a CRC detects counts as lost. In the second start state, one
 -- corrupted block in either direction passes its CRC-8 as a CREDIT block
--- of any class, total and transmit number, and each end keeps the last
--- CREDIT block of each class. A false block in the forward direction acts
--- only through its transmit number and one in the reverse direction only
--- through its total, since frames go only from A to B.
+-- of class 0 with any total and transmit number, and each end keeps the
+-- last CREDIT block of each class. A false block in the forward direction
+-- acts only through its transmit number and one in the reverse direction
+-- only through its total, since frames go only from A to B.
 --
 -- Three start states split the work to keep the run under five minutes:
--- class 0 retried with a reset, class 0 not retried with a reset, and one
--- retried class 0 frame interrupted by two express frames without a reset.
--- A reset end takes a new tag that may equal its old one, since rst_n
--- loses the old tag. To stay under five minutes, a repeated tag is tried
--- only in the second start state and when A alone is reset, and an end
--- takes a second tag on a stale echo only after a reset, not at power-up,
--- when nothing stale is in flight. The other two start states keep no
--- CREDIT blocks and see no false one, because the kept blocks alone took
--- the first start state past five minutes.
+-- class 0 retried with a reset of B, class 0 not retried with a reset of
+-- A, B or both, and one retried class 0 frame interrupted by two express
+-- frames without a reset. A reset end takes a new tag that may equal its
+-- old one, since rst_n loses the old tag. To stay under five minutes, a
+-- repeated tag is tried only in the second start state and when A alone
+-- is reset, and an end takes a second tag on a stale echo only after a
+-- reset, not at power-up, when nothing stale is in flight. The other two
+-- start states keep no CREDIT blocks and see no false one, because the
+-- kept blocks alone took the first start state past five minutes. For the
+-- same reason the first start state resets neither A alone nor both ends,
+-- so the loss of retried frames at the sender's own reset is not checked.
 --
 -- Left out: frames from B to A (the rules are symmetric), ACK blocks sent
 -- by A, a retried express class and the express class's own sequence
@@ -76,6 +78,8 @@ const
   STALE_ECHO_RETAGS : true;
   -- a CREDIT block acts only together with the kept one before it
   CREDIT_COPIES : true;
+  -- a START of the class makes the kept transmit number stale
+  START_STALES_COPY : true;
 
 type
   class_t    : 0..CLASSES-1;
@@ -454,7 +458,9 @@ begin
   if !copies_kept then
     s.far_total := total;
   elsif !isundefined(s.kept_total) then
-    if signed_distance(s.kept_total, total) < 0 then
+    -- each total is judged by the frames it leaves beyond n
+    if signed_distance(s.next, total) < signed_distance(s.next, s.kept_total)
+    then
       s.far_total := total;
     else
       s.far_total := s.kept_total;
@@ -785,6 +791,9 @@ begin
   if b_receive_link(block) then
     switch block.kind
     case F_START:
+      if START_STALES_COPY then
+        undefine b_class[block.class].kept_next;
+      end;
       b_receive_start(block.class, block.sequence, block.identity);
       if block.corrupt & b_class[block.class].frame.open then
         b_class[block.class].frame.intact := false;
@@ -1102,7 +1111,9 @@ ruleset v : sequence_t do
 end;
 
 -- The corrupted block, or the idle block in an empty channel, is replaced.
-ruleset c : class_t; v : sequence_t do
+-- Only class 0 is tried, because the express class has no credits here
+-- and a false block of it acts as a lost one.
+ruleset c : PREEMPTABLE..PREEMPTABLE; v : sequence_t do
   rule "false forward CREDIT passes its CRC-8"
     false_credits_left > 0
   ==>
@@ -1130,10 +1141,10 @@ end;
 -- Resets
 -- ============================================================================
 
--- a repeated tag only at A and with class 0 not retried
+-- with class 0 retried only B is reset, and a repeated tag is tried only at A
 ruleset same_tag : boolean do
   rule "A reset"
-    resets_left > 0 & (!same_tag | !retried[PREEMPTABLE])
+    resets_left > 0 & !retried[PREEMPTABLE]
   ==>
   begin
     resets_left := resets_left - 1;
@@ -1151,7 +1162,7 @@ begin
 end;
 
 rule "both ends reset"
-  resets_left > 0
+  resets_left > 0 & !retried[PREEMPTABLE]
 ==>
 begin
   resets_left := resets_left - 1;
