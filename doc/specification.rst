@@ -765,11 +765,11 @@ Model         Scope and size                     Left out
               preemptable class with the         NAK hold-off. Timers may expire at any moment,
               sequence, window and credit        and a corrupted data block counts as lost.
               rules, one express class that      Kept and false CREDIT blocks with class 0
-              only interrupts. Sequence numbers  retried. A false block acts at one end only,
-              and credit totals of 2 bits, two   by its total at the sender or by its transmit
-              descriptors per class, one fabric  number at the receiver.
-              buffer, one-block channels, one
-              false CREDIT block a run.
+              only interrupts. Sequence numbers  retried, and a reset of the sender or of both
+              and credit totals of 2 bits, two   ends with class 0 retried. A false block is
+              descriptors per class, one fabric  of class 0 and acts at one end only, by its
+              buffer, one-block channels, one    total at the sender or by its transmit number
+              false CREDIT block a run.          at the receiver.
 ``replay.m``  The transmit queue and replay      Bank conflicts and the write buffer, lane
               pipeline cycle by cycle, with the  back-pressure, the gate, credits, shapers,
               single-port descriptor table and   preemption, sequence numbers, the link
@@ -783,7 +783,14 @@ bits with both classes in full, or four descriptors in the queue model, did
 not. Kept CREDIT blocks raised the two start states with class 0 retried
 from 7.8 to about 14 million states, more than five minutes allow, so only
 the start state with class 0 not retried keeps them and sees a false CREDIT
-block.
+block. With the copy rule of the interface specification (section 2.6) the
+three start states came to 10.65 million states in 259 s, and the check
+with ``IDLE_CLOSES`` false ran past five minutes on the drain property. The
+start state with class 0 retried therefore resets only the receiver, which
+gives 6.57 million states in 155 s. The loss of retried frames at the
+sender's own reset is then left unchecked. A false CREDIT block of the
+express class is not tried, because that class has no credits in the model
+and such a block acts as a lost one.
 
 The properties are listed in the following table. Besides these, each model
 stops on an error wherever a state receives a message it does not expect.
@@ -813,6 +820,39 @@ table entry read before it was written          ``replay.m`` Descriptor reads fo
 class 0 frame sent out of go-back-N order       ``replay.m`` Replays restart at the right frame
 queues can drain                                ``replay.m`` From every state every queue empties
 =============================================== ============ ==========================================
+
+The checks with a switch set to false stop on the errors in the following
+table. Three of them stop on the credit invariant before the error that
+first showed their rule, because their traces over-credit the sender
+earlier. None of those traces holds a false CREDIT block.
+
+========================= ======================================= ==================================================
+Switch set to false       Error the check stops on                Cause in the trace
+========================= ======================================= ==================================================
+``CRC8_CHECKED``          credit never above the far buffers      A corrupted CREDIT total passes and credits the
+                                                                  buffer that a frame on its way will take
+``RESTART_TAGS``          credit never above the far buffers      B ends its wait on a stale INIT, A restarts and
+                                                                  renumbers, and B's total credits A for the
+                                                                  buffer of the frame sent before the restart
+``BUFFER_NAK``            frame sent without a fabric buffer      A timer replay arrives while the errored copy
+                                                                  holds the buffer
+``SKIP_RETRIED``          frame delivered out of order, twice or  A CREDIT moves e past a lost retried frame
+                          after a loss
+``IDLE_CLOSES``           link can drain                          A frame whose last data block was lost stays
+                                                                  open
+``FRESH_INIT_RESTARTS``   link can drain                          A reset end that took its old tag is ignored
+``STALE_ECHO_RETAGS``     credit never above the far buffers      A, reset with its old tag, ends its wait on a
+                                                                  stale echo and is credited with the buffer that
+                                                                  its frame from before the reset still holds
+``CREDIT_COPIES``         credit never above the far buffers      One false CREDIT total acts alone
+``START_STALES_COPY``     credit never above the far buffers      A false block repeats a kept transmit number
+                                                                  that e has passed and counts a delivered frame
+                                                                  as lost
+``APPEND_AFTER_WRITE``    table entry read before it was written  A one-beat frame is listed before its entry is
+                                                                  written
+``FREE_WAITS_FOR_FRAMER`` the framer reads only a queued          An ACK frees the descriptor that the framer
+                          descriptor                              reads
+========================= ======================================= ==================================================
 
 8.2 Rules found by the models
 -----------------------------
@@ -870,11 +910,27 @@ sender a credit for the one receive buffer while its frame still held it,
 and a false transmit number ahead of e counted frames lost that had not
 been sent, which the next CREDIT block passed on as credit. Each end now
 keeps the last CREDIT block of every class and lets a new one act only
-together with it. With the rule as written the model still fails. A kept
-transmit number that lags e by more than half the sequence space reads as
-ahead of e, so a false block that repeats it counts as lost frames that
-were delivered, and the sender again holds a credit for a full buffer.
-Covered by ``bench test=line_errors``.
+together with it. The first form of that rule had two faults, which the
+rule of section 2.6 closes.
+
+* The smaller total was taken by the difference of the two totals. While
+  the kept total is below n, a false new total ahead of it is then taken
+  and can add up to 127 credits. The total taken is now the one whose
+  difference from n is smaller. This fault was not found by the model.
+  With the first form of the compare restored the model still passes, so
+  it does not reach a kept total below n followed by a false total ahead
+  of it, and the fault has no switch.
+* The new block's transmit number counted lost frames whenever the kept
+  block named it. In the model a kept number 0, named before three frames
+  were delivered, was repeated by a false block when e was 3. It read as
+  one ahead of e and counted a delivered frame as lost, so the sender held
+  a credit for the buffer that the frame still used. At 8 bits this takes a
+  kept number left 128 or more frames behind. A START of the class now
+  makes the kept number stale, and ``START_STALES_COPY`` restores the first
+  form.
+
+With both corrections the model passes. Covered by
+``bench test=line_errors``.
 
 Frames whose END or last data is lost (``link.m``, serious, section 2.4). A
 frame whose END was lost stayed open on ``fab_rx_*`` for ever, holding its
