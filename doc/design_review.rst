@@ -177,8 +177,8 @@ R-7    A CREDIT block that passed its CRC-8 by chance serious   A CREDIT block a
        receive buffers.                                         7.5).
 
 R-8    In the first form of the R-7 rule the smaller  serious   Each total is judged by itself minus n, and a  ``bench test=line_errors`` (false total at a
-       of the two totals was judged by their own                total below the frames charged counts as no    headroom below zero); ``link.m`` with
-       difference. While the sender's headroom was              credit (section 2.6).                          ``CREDIT_COPIES``
+       of the two totals was judged by their own                total below the frames charged counts as no    headroom below zero, which fails on the
+       difference. While the sender's headroom was              credit (section 2.6).                          RTL of 980fadc); not reached by ``link.m``
        below zero, a false total about 128 below the
        kept one counted as smaller and gave up to 127
        credits.
@@ -250,5 +250,8 @@ implemented and how long a false low total holds credit back. The rule,
 the RTL (c8d079e and 2a87f97) and the text were corrected, the lost-beat
 case now puts two CREDIT blocks behind the frame, and a false total at a
 headroom below zero is a case of ``bench test=line_errors``. The link
-model, run on the first form with one false CREDIT block, found R-8 too,
-and R-9, which 83233ae closes.
+model, run on the first form with one false CREDIT block, found R-9,
+which 83233ae closes. A wider run of the model had shown R-8 as well, but
+the model that fits its time limit keeps false blocks out of the start
+state in which the headroom can fall below zero, so R-8 rests on the bench
+case alone.

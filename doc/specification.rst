@@ -701,7 +701,10 @@ that leaves the sender fewer new frames is taken, and the next transmit
 number counts lost frames only when both blocks name it with no START of
 the class between them. Without that last condition a false block that
 repeated a kept number left 128 or more frames behind would read as ahead
-of the expected number. One false block
+of the expected number. The RTL takes the mark of a START a few cycles
+ahead of CREDIT blocks received before it, because the two travel different
+paths, so such a block can be kept as current; its number then lies at
+most a few frames behind e and cannot read as ahead. One false block
 can then hold credit back until the second CREDIT block of its class after
 it, but never adds any, also while the sender's headroom is below zero.
 Credit is added falsely only when two CREDIT blocks of one class in a row
