@@ -183,7 +183,7 @@ R-8    In the first form of the R-7 rule the smaller  serious   Each total is ju
        kept one counted as smaller and gave up to 127
        credits.
 
-R-9    With a false CREDIT block in ``link.m``, a     serious   A START of the class makes the kept number     ``link.m`` with ``CREDIT_COPIES``
+R-9    With a false CREDIT block in ``link.m``, a     serious   A START of the class makes the kept number     ``link.m`` (``START_STALES_COPY``)
        kept transmit number left 128 or more frames             stale (section 2.6).
        behind, repeated by the false block, read as
        ahead of e and counted frames as lost.
