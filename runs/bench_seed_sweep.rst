@@ -31,6 +31,7 @@ strict scoreboard (bf42d56)  1 to 200    2,993/3,000  gate 55, 94, 111; workload
                                                       line_errors 136; reset_core 53, 79
 final bench (f8ee74b)        1 to 200    2,995/3,000  gate 55, 94, 111; workload 44;
                                                       line_errors 136
+fixed RTL (7090728)          1 to 400    6,000/6,000  none
 ============================ =========== ============ =====================================
 
 3 Findings
@@ -85,12 +86,12 @@ corrected on the way: delivery is at least once across any link restart
 (interface 2.7 and the integration notes), and the R - 1 check applies
 behind a preemptable frame of five or more beats (interface 3.2).
 
-5 Candidate RTL fixes, not applied
-==================================
+5 Candidate RTL fixes
+=====================
 
-Both RTL faults have a candidate fix that passed the failing seeds and the
-twelve runs in a scratch tree. Neither is applied, because any RTL change
-after the sixth pass needs a new pass from synthesis.
+Both RTL faults had a candidate fix that passed the failing seeds and the
+twelve runs in a scratch tree. Both are applied since (753c48f and ec9e018)
+and built in the seventh pass (runs/seventh_pass).
 
 * Lane-rate gap: on an idle line with a lane FIFO below three entries, a
   control block takes three idle blocks with it (``tx_framer``). The path
@@ -123,8 +124,32 @@ same survivors 26, 33 and 107. The physical figures are those of the
 sixth pass, since the database is the same. The flow's clock tree stage
 was not rerun for 4dc1830, which changed only a comment in its script.
 
-7 Not checked
+7 Sweep of the fixed RTL
+========================
+
+The RTL of 2a87f97 carries both fixes and the CREDIT copy rule of interface
+section 2.6. Its bench of 7090728 runs the lost-beat case and three false
+CREDIT blocks with a good CRC-8 in ``line_errors`` on every seed, aims the
+pick-inversion and lower-run trials in ``gate`` and the express pairs in
+``preempt`` so that every seed reaches them, and waits in ``scan_stopped``
+for the alignment to be lost before it checks the closed frames. The twelve
+runs passed in 14.5 to 21.3 s together, the three extra runs passed, and
+four ``make bench-seeds`` calls of 100 seeds each (FIRST_SEED 1, 101, 201
+and 301) passed 6,000 of 6,000 runs::
+
+    BENCH SEEDS passed 1500 of 1500
+    BENCH SEEDS passed 1500 of 1500
+    BENCH SEEDS passed 1500 of 1500
+    BENCH SEEDS passed 1500 of 1500
+
+The cases kept behind plusargs still fail as listed: ``+room_preemptable_pair``
+and ``+lower_run_pair`` (gate), ``+class_set_at_next_restart``
+(reset_lane).
+
+8 Not checked
 =============
 
-The sweeps ran on the RTL simulation only, not on the netlists. The weakness
-of the CRC-8 guard is a property of the protocol and has no test.
+The sweeps ran on the RTL simulation only, not on the netlists. No run
+injects two false CREDIT blocks of one class in a row, the residual that
+the specification, section 7.5, states, and no run puts a false CREDIT
+block on the path from the block to the far end.
