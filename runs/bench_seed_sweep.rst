@@ -142,9 +142,10 @@ and 301) passed 6,000 of 6,000 runs::
     BENCH SEEDS passed 1500 of 1500
     BENCH SEEDS passed 1500 of 1500
 
-The cases kept behind plusargs still fail as listed: ``+room_preemptable_pair``
-and ``+lower_run_pair`` (gate), ``+class_set_at_next_restart``
-(reset_lane).
+Of the cases kept behind plusargs, ``+room_preemptable_pair`` and
+``+lower_run_pair`` (gate) still fail on the default seed as listed, and
+``+class_set_at_next_restart`` (reset_lane) now passes on seeds 1 to 8,
+so it no longer shows its reading failing.
 
 8 Not checked
 =============
