@@ -16,6 +16,12 @@ foreach corner {slow fast} { read_spef -corner $corner $flow_dir/final.spef }
 set ::clock_tree_built 1
 read_mode $mode
 
+# scan_en free in shift mode
+# The written file must time the cfg clock gate in OpenSTA, as the flow's
+# own shift sessions do, so the case analysis on scan_en is dropped. The
+# port has no budget, so no path starts there.
+if {$mode eq "shift"} { unset_case_analysis [get_ports scan_en] }
+
 set sdc_file $views_dir/epimac_$mode.sdc
 write_sdc -no_timestamp -digits 3 $sdc_file.tmp
 
@@ -27,7 +33,16 @@ set written [open $sdc_file.tmp]
 set lines [split [string trimright [read $written] "\n"] "\n"]
 close $written
 set kept {}
+set free_note {
+# scan_en is left free, unlike in the sign-off mode. Held at 1 by case
+# analysis, the cfg clock gate passes no edge in OpenSTA, and scan_cfg_clk
+# then starts at the gate's output with no source latency, which reads a
+# false hold miss on every path from scan_clk.}
 foreach line $lines {
+    if {$mode eq "shift" && [string match "set_case_analysis *" $line] && $free_note ne ""} {
+        lappend kept {*}[split [string trim $free_note "\n"] "\n"]
+        set free_note ""
+    }
     if {[regexp {^(set_timing_derate .*)\[get_lib_cells \{[^/]+/([^\}]+)\}\]$} $line -> command cell]} {
         set line "$command\[get_lib_cells {*/$cell}\]"
         if {$line in $kept} continue
