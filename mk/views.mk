@@ -90,9 +90,9 @@ views: views-database
 # Check of the views
 # ----------------------------------------------------------------------------
 # The LEF and the three models against the netlist's ports, each SDC as
-# written on the flat block, then the port slacks of a top that holds the
-# block as its model against those of the flat block, at SS and FF. Every step runs, and the target fails at the
-# end if any did.
+# written on the flat block at SS and FF, then the port slacks of a top that
+# holds the block as its model against those of the flat block, at SS and
+# FF. Every step runs, and the target fails at the end if any did.
 VIEWS_CHECK_ENV = FLOW_DIR=$(abspath $(FLOW_DIR)) VIEWS_DIR=$(abspath $(VIEWS_DIR))
 
 define views_check_step
@@ -106,10 +106,11 @@ views-check:
 	@status=0; summary=""; \
 	if $(call views_check_step,CHECK_STEP=pins,$(VIEWS_WORK)/check_pins.log); then summary="$$summary pins PASS"; \
 	else summary="$$summary pins FAIL"; status=1; fi; \
-	for mode in func shift; do \
-	  if $(call views_check_step,CHECK_STEP=sdc CHECK_MODE=$$mode,$(VIEWS_WORK)/check_sdc_$$mode.log) && \
-	     ! grep -E "^Warning: .*(not found|no match)" $(VIEWS_WORK)/check_sdc_$$mode.log; then summary="$$summary sdc-$$mode PASS"; \
-	  else summary="$$summary sdc-$$mode FAIL"; status=1; fi; done; \
+	for mode in func shift; do for corner in slow fast; do \
+	  log=$(VIEWS_WORK)/check_sdc_$${mode}_$$corner.log; \
+	  if $(call views_check_step,CHECK_STEP=sdc CHECK_MODE=$$mode CHECK_CORNER=$$corner,$$log) && \
+	     ! grep -E "^Warning: .*(not found|no match)" $$log; then summary="$$summary sdc-$$mode-$$corner PASS"; \
+	  else summary="$$summary sdc-$$mode-$$corner FAIL"; status=1; fi; done; done; \
 	for corner in slow fast; do \
 	  if $(call views_check_step,CHECK_STEP=flat CHECK_CORNER=$$corner,$(VIEWS_WORK)/check_flat_$$corner.log) && \
 	     $(call views_check_step,CHECK_STEP=top CHECK_CORNER=$$corner,$(VIEWS_WORK)/check_top_$$corner.log); then \
@@ -117,10 +118,15 @@ views-check:
 	  else summary="$$summary liberty-$$corner FAIL"; status=1; fi; done; \
 	echo "VIEWS_CHECK $$([ $$status -eq 0 ] && echo PASS || echo FAIL)$$summary"; exit $$status
 
-# The check must fail on an abstract that lacks one pin, and on a
-# comparison held to 0.01 ps.
+# The check must fail on an abstract that lacks one pin, on a shift SDC
+# that holds scan_en again, and on a comparison held to 0.01 ps.
 views-check-negative:
 	@mkdir -p $(VIEWS_DIR)/tests
+	tclsh tests/cases/shift_scan_en_held.tcl $(VIEWS_DIR)/epimac_shift.sdc $(VIEWS_DIR)/tests/epimac_shift_held.sdc
+	@if $(call views_check_step,CHECK_STEP=sdc CHECK_MODE=shift CHECK_CORNER=slow \
+	      CHECK_SDC=$(abspath $(VIEWS_DIR))/tests/epimac_shift_held.sdc,$(VIEWS_WORK)/check_sdc_negative.log); then \
+	  echo "check_views passed a shift SDC that holds scan_en"; exit 1; fi
+	@grep -q "^FAIL  shift mode hold at SS misses by" $(VIEWS_WORK)/check_sdc_negative.log
 	tclsh tests/cases/lef_missing_pin.tcl $(VIEWS_DIR)/epimac.lef $(VIEWS_DIR)/tests/epimac_missing_pin.lef
 	@if $(call views_check_step,CHECK_STEP=pins CHECK_LEF=$(abspath $(VIEWS_DIR))/tests/epimac_missing_pin.lef, \
 	      $(VIEWS_WORK)/check_pins_negative.log); then \
@@ -131,4 +137,4 @@ views-check-negative:
 	      $(VIEWS_WORK)/check_top_negative.log); then \
 	  echo "check_views passed a limit of 0.01 ps"; exit 1; fi
 	@grep -q "^FAIL  .* differs by .* above 0.0" $(VIEWS_WORK)/check_top_negative.log
-	@echo "check_views fails as it must on an abstract without a pin and on a limit of 0.01 ps"
+	@echo "check_views fails as it must on an abstract without a pin, on scan_en held in shift and on a limit of 0.01 ps"

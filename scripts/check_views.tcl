@@ -148,17 +148,33 @@ if {$step eq "pins"} {
 # Stand-alone SDC on the flat block
 # ----------------------------------------------------------------------------
 # The written SDC as it is, drivers and derates included, on the netlist and
-# SPEF at SS. Every object it names must be found.
+# SPEF at one corner. Every object it names must be found, and the routed
+# block must meet setup and hold under it, as it does at sign-off.
 if {$step eq "sdc"} {
-    set mode $::env(CHECK_MODE)
-    foreach lib [corner_libraries slow] { read_liberty $lib }
+    set mode   $::env(CHECK_MODE)
+    set corner $::env(CHECK_CORNER)
+    set sdc_file [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "$views_dir/epimac_$mode.sdc"}]
+    foreach lib [corner_libraries $corner] { read_liberty $lib }
     read_verilog $views_dir/epimac.v
     link_design epimac
     read_spef $views_dir/epimac.spef
-    if {[catch {read_sdc $views_dir/epimac_$mode.sdc} message]} { lappend problems "epimac_$mode.sdc: $message" }
-    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    finish "sdc-$mode" [format "worst setup %.1f ps, hold %.1f ps at SS" $setup $hold]
+    if {[catch {read_sdc $sdc_file} message]} { lappend problems "[file tail $sdc_file]: $message" }
+    set corner_name [dict get $corner_names $corner]
+    foreach {check min_max} {setup max hold min} {
+        set path [lindex [find_timing_paths -path_delay $min_max -group_path_count 1 -sort_by_slack] 0]
+        if {$path eq ""} {
+            lappend problems "no $check path in $mode mode at $corner_name"
+            set slack($check) none
+            continue
+        }
+        set value [get_property $path slack]
+        set slack($check) [format "%.1f ps" $value]
+        if {$value < 0} {
+            lappend problems [format "%s mode %s at %s misses by %.1f ps, to %s" $mode $check $corner_name \
+                $value [get_full_name [get_property $path endpoint]]]
+        }
+    }
+    finish "sdc-$mode-$corner" "worst setup $slack(setup), hold $slack(hold) at $corner_name"
 }
 
 # ----------------------------------------------------------------------------
