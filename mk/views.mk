@@ -97,7 +97,7 @@ VIEWS_CHECK_ENV = FLOW_DIR=$(abspath $(FLOW_DIR)) VIEWS_DIR=$(abspath $(VIEWS_DI
 
 define views_check_step
 $(VIEWS_CHECK_ENV) $(1) sta -no_init -exit scripts/check_views.tcl > $(2) 2>&1; code=$$?; \
-grep -E "^(LEF|Liberty|corner|SS|FF|left out|FAIL|VIEWS_CHECK)" $(2) | head -40; \
+grep -E "^(LEF|Liberty|corner|SS|FF|left out|FAIL|Error|VIEWS_CHECK)" $(2) | head -40; \
 [ $$code -eq 0 ] && grep -q "^VIEWS_CHECK .* PASS\|^VIEWS_CHECK flat-.* done" $(2)
 endef
 
