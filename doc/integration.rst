@@ -245,7 +245,7 @@ Liberty             ``epimac_ss.lib``,        ``views-liberty``   Functional mod
                     ``epimac_tt.lib``,
                     ``epimac_ff.lib``
 SDC, functional     ``epimac_func.sdc``       ``views-sdc``       Clocks, port budgets, crossings, derates
-SDC, shift          ``epimac_shift.sdc``      ``views-sdc``       ``scan_clk`` at every clock root
+SDC, shift          ``epimac_shift.sdc``      ``views-sdc``       ``scan_clk`` at every clock root, ``scan_en`` free
 Gray-bus report     ``epimac_gray_ss.rpt``,   ``views-reports``   Path and arrival spread of every bit of the
                     ``epimac_gray_ff.rpt``                        eight Gray pointer buses
 Latency report      ``epimac_latency.rpt``    ``views-reports``   Largest receive latency from the testbench
@@ -283,9 +283,34 @@ macro is an estimate. Each library says so in its comment.
 An output's model gives only its late clock-to-output, so the chip cannot
 judge hold at the outputs from the models. Hold at the outputs rests on the
 block's own sign-off against its budget of 0 ps, counted from the mean
-clock arrival. The models also give the outputs a clock-to-output up to a
-few ps earlier than the flat block. The figures of ``make views-check`` on the sixth pass's
-database are listed in the following table (runs/views_trial).
+clock arrival.
+
+The models give an output a clock-to-output that is early by an amount
+that grows with the chip's load on the pin. The output buffers of the two
+ports below stand about 57 and 59 um from their pins, so each of their
+port nets has 1.66 kohm and 10 to 13 fF of its own. In the flat block, each
+fF at the pin adds 1.4 to 1.5 ps of wire delay through that resistance.
+``write_timing_model`` times the outputs on the SPEF but sets the SDC's
+port loads aside, and it builds each output's table from the buffer's own
+delay over the load. The wire delay that the chip's load causes is
+therefore missing from the model, which matches the flat block only at no
+load. The arrival at the two outputs with the largest difference is listed
+in the following table, in the flat block and in the model, at three loads
+(runs/views_trial).
+
+========================= ======= =========== =========== ===============
+Port, corner              Load    Flat        Model       Model early by
+========================= ======= =========== =========== ===============
+``fab_tx_credit[0]``, SS  0 fF    454.8 ps    454.8 ps    0.0 ps
+``fab_tx_credit[0]``, SS  10 fF   473.8 ps    467.6 ps    6.2 ps
+``fab_tx_credit[0]``, SS  20 fF   492.5 ps    480.5 ps    12.1 ps
+``tx_block0[59]``, FF     0 fF    263.8 ps    263.8 ps    0.0 ps
+``tx_block0[59]``, FF     10 fF   278.0 ps    269.6 ps    8.4 ps
+``tx_block0[59]``, FF     20 fF   291.8 ps    275.4 ps    16.5 ps
+========================= ======= =========== =========== ===============
+
+The figures of ``make views-check`` on the sixth pass's database, at the
+10 fF of the port budgets, are listed in the following table.
 
 =========================== ============= ============= ===============
 Port check, top less flat   SS            FF            Judged
@@ -298,8 +323,9 @@ Output hold                 +103.8 ps     +52.2 ps      not judged
 
 The output setup figures miss the check's 5 ps, so ``make views-check``
 fails on this database. A chip that times the block from its models must
-keep 9 ps of setup margin at the block's outputs, or time them on the
-netlist and SPEF.
+keep a setup margin at each of the block's outputs of 0.9 ps for every fF
+of its own load on the pin, which is 9 ps at 10 fF, or time the outputs on
+the netlist and SPEF. The rate is the largest measured, at FF, up to 20 fF.
 
 9.3 Constraints
 ---------------
@@ -310,14 +336,31 @@ corners. Every budget is a number, counted from the clock pin of the
 register whose arrival lies nearest the mean of its clock at both corners
 (``-reference_pin``), so it follows the tree at every corner. The files
 source no other file. The macro derates name the macro cells in any
-library, so the kit's own macro views match them. Read on the netlist and
-SPEF at SS, the functional file gives the sign-off figures of the sixth
-pass (setup +13.7 ps, hold +27.9 ps). The shift file gives -253.0 ps of
-hold there, as the project's own shift constraints do in OpenSTA, because
-OpenSTA starts ``scan_cfg_clk`` at the clock gate with no source latency
-while ``scan_en`` holds the gate open. The sign-off command read +7.4 ps.
-A chip that times the shift mode in OpenSTA must add that latency to
-``scan_cfg_clk`` itself.
+library, so the kit's own macro views match them.
+
+The shift file leaves ``scan_en`` free, where the sign-off mode holds it at
+1 by case analysis, and says so in a comment. With the enable held,
+OpenSTA passes no edge through the cfg clock gate and starts
+``scan_cfg_clk`` at the gate's output with no source latency, which read
+-253.0 ps of hold at SS. The flow's own shift sessions free the enable for
+the same reason. ``scan_en`` has no budget, so no path starts there.
+
+Each file, read on the netlist and SPEF in OpenSTA, gives the worst slacks
+listed in the following table against those of the sign-off command on the
+sixth pass.
+
+========== ======== =============== =============== =============== ===============
+Mode       Corner   Setup, file     Setup, sign-off Hold, file      Hold, sign-off
+========== ======== =============== =============== =============== ===============
+func       SS       +13.7 ps        +13.7 ps        +27.9 ps        +27.9 ps
+func       FF       +140.0 ps       +140.2 ps       +5.2 ps         +5.2 ps
+shift      SS       +2,373.2 ps     +2,373.0 ps     +7.8 ps         +7.4 ps
+shift      FF       +2,611.7 ps     +2,611.7 ps     +5.2 ps         +5.2 ps
+========== ======== =============== =============== =============== ===============
+
+The worst shift hold path at SS is the same in both, from ``scan_in[2]`` to
+``gen_rx_lane[2].receive.shift_stage[888]``. Its budget counts from another
+register in each, whose clock arrives 0.4 ps later in the file.
 
 9.4 Figures for the chip
 ------------------------

@@ -77,4 +77,6 @@ run and has no row in the table.
 The hand-off views of the sixth pass's database were built and checked
 without a flow stage (runs/views_trial). Their check fails at the outputs'
 setup, where the Liberty models read up to 8.4 ps more slack than the flat
-block.
+block, since the model writer sets the port loads aside and loses the
+wire delay that the load adds on a resistive port net. The shift SDC,
+with ``scan_en`` left free, times in OpenSTA within 0.4 ps of sign-off.

@@ -69,9 +69,7 @@ database, whose other figures were the same.
 | Clock skew / insertion, func SS | 80 ps / 350 (cfg 420) ps | core_clk 58.6 / 340.8, cfg_clk 13.5 / 289.4, rx_clk 33.4 to 46.8 / 184.7 to 217.8 ps | `make report-clocks` | df42266 |
 | scan_clk skew, shift | 80 ps | 76.4 ps at SS, 77.6 ps at FF | `make report-clocks` | df42266 |
 | Gray pointer buses: bit arrival / spread, SS | 600 / 150 ps | 524.5 / 54.7 ps | `make report-gray` | df42266 |
-| Scan shift of all 16 chains | every chain | SCAN PASS, 13,451 flops | `make views` | the hand-off views from the final database of `FLOW_DIR` into `VIEWS_DIR` (default `build/views`): database, GDS, netlist, SPEF, LEF abstract, Liberty models at SS, TT and FF, SDC of both modes, Gray-bus and latency reports |
-| `make views-check` | the LEF's and the models' pins against the netlist, and the port slacks of a top holding each SS and FF model against the flat block (`views-check-negative` breaks the LEF) |
-| `make scan-sim` | df42266 |
+| Scan shift of all 16 chains | every chain | SCAN PASS, 13,451 flops | `make scan-sim` | df42266 |
 | Utilization of the placed core | 65% | 59.0% | `make report-utilization` | df42266 |
 | DRC, LVS, routing, macros, grid | clean | pass (antenna: no rules in the kit) | whole `signoff run` | df42266 |
 | Bench on the synthesized and final netlists | every run | pass (gatesim) | whole `signoff run` | f8ee74b |
@@ -151,6 +149,12 @@ Open (each stands in `signoff/pending` with its figure):
   cases that single seeds do not reach (gate seed 55, preempt seed 375).
 - The locked limits plan 100,000 cells where the requirements give about
   50,000.
+- `make views-check` fails at output setup: the Liberty models read up to
+  6.2 ps (SS) and 8.4 ps (FF) more slack than the flat block, against its
+  5 ps. `write_timing_model` sets the port loads aside, so the wire delay
+  that the chip's load adds on a resistive port net is not in the models.
+  The integration notes, section 9.2, give the chip a margin of 0.9 ps per
+  fF of its load at each output (runs/views_trial).
 
 ## Using the repository
 
@@ -170,6 +174,8 @@ rumur (Debian package `rumur`).
 | `make check-ir`, `check-floorplan`, `check-slvt` | grid analysis at the floorplan, floorplan and scan targets, SLVT share (each has a `-negative` target) |
 | `make reports` | clock skew and insertion, Gray buses, utilization, receive latency (each has a `-negative` target) |
 | `make scan-sim` | shifts patterns through all 16 scan chains of the placed netlist (`scan-sim-negative` breaks one) |
+| `make views` | the hand-off views from the final database of `FLOW_DIR` into `VIEWS_DIR` (default `build/views`): database, GDS, netlist, SPEF, LEF abstract, Liberty models at SS, TT and FF, SDC of both modes, Gray-bus and latency reports |
+| `make views-check` | the LEF's and the models' pins against the netlist, each SDC on the netlist and SPEF at SS and FF, and the port slacks of a top holding each SS and FF model against the flat block (`views-check-negative` breaks the LEF, holds `scan_en` in the shift SDC and tightens the limit) |
 | `make model` | the Murphi link and replay models and the reference model |
 | `make formal` | k-induction miters of the surviving mutants against the RTL, after a check that mutant 1 gives a difference (`formal-unconstrained` and `formal-given` run the variants of runs/mutant_proofs) |
 
