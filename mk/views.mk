@@ -126,7 +126,7 @@ views-check-negative:
 	@if $(call views_check_step,CHECK_STEP=sdc CHECK_MODE=shift CHECK_CORNER=slow \
 	      CHECK_SDC=$(abspath $(VIEWS_DIR))/tests/epimac_shift_held.sdc,$(VIEWS_WORK)/check_sdc_negative.log); then \
 	  echo "check_views passed a shift SDC that holds scan_en"; exit 1; fi
-	@grep -q "^FAIL  shift mode hold at SS misses by" $(VIEWS_WORK)/check_sdc_negative.log
+	@grep -q "^FAIL  shift mode hold at SS is -" $(VIEWS_WORK)/check_sdc_negative.log
 	tclsh tests/cases/lef_missing_pin.tcl $(VIEWS_DIR)/epimac.lef $(VIEWS_DIR)/tests/epimac_missing_pin.lef
 	@if $(call views_check_step,CHECK_STEP=pins CHECK_LEF=$(abspath $(VIEWS_DIR))/tests/epimac_missing_pin.lef, \
 	      $(VIEWS_WORK)/check_pins_negative.log); then \

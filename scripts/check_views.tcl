@@ -170,7 +170,7 @@ if {$step eq "sdc"} {
         set value [get_property $path slack]
         set slack($check) [format "%.1f ps" $value]
         if {$value < 0} {
-            lappend problems [format "%s mode %s at %s misses by %.1f ps, to %s" $mode $check $corner_name \
+            lappend problems [format "%s mode %s at %s is %.1f ps, to %s" $mode $check $corner_name \
                 $value [get_full_name [get_property $path endpoint]]]
         }
     }
