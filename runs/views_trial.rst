@@ -97,6 +97,8 @@ path to ``tx_valid1`` comes from another register than its latest.
 
 The second run used the same database, read in place and not copied, with
 the scripts of 0180184 for ``views-sdc`` and of 68bc78d for the check.
+``views-check-negative`` ran again on 5f2d734, which changes only the wording
+of the SDC step's failure line.
 ``views-copies``, ``views-sdc``, ``views-lef`` and ``views-liberty`` were
 run one by one on at most two threads, and ``views-reports`` was not run
 again. The commands were::
@@ -208,7 +210,7 @@ views-check-negative`` also fails the shift file with ``scan_en`` held
 again, which reads as the first trial's file did::
 
     scan_en held at 1 in epimac_shift_held.sdc
-    FAIL  shift mode hold at SS misses by -253.0 ps, to scheduler.change_high[0]/D
+    FAIL  shift mode hold at SS is -253.0 ps, to scheduler.change_high[0]/D
     VIEWS_CHECK sdc-shift-slow FAIL worst setup 2067.0 ps, hold -253.0 ps at SS
     check_views fails as it must on an abstract without a pin, on scan_en held in shift and on a limit of 0.01 ps
 
