@@ -97,11 +97,10 @@ path to ``tx_valid1`` comes from another register than its latest.
 
 The second run used the same database, read in place and not copied, with
 the scripts of 0180184 for ``views-sdc`` and of 68bc78d for the check.
-``views-check-negative`` ran again on 5f2d734, which changes only the wording
-of the SDC step's failure line.
-``views-copies``, ``views-sdc``, ``views-lef`` and ``views-liberty`` were
-run one by one on at most two threads, and ``views-reports`` was not run
-again. The commands were::
+``views-check-negative`` ran again on 5f2d734, which changes only the
+wording of the SDC step's failure line. ``views-copies``, ``views-sdc``,
+``views-lef`` and ``views-liberty`` were run one by one on at most two
+threads, and ``views-reports`` was not run again. The commands were::
 
     make views-copies views-sdc FLOW_DIR=<sixth pass flow folder> VIEWS_DIR=build/views VIEWS_THREADS=2
     make views-liberty FLOW_DIR=<sixth pass flow folder> VIEWS_DIR=build/views VIEWS_THREADS=1 VIEWS_CORNERS="slow fast"
