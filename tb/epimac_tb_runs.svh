@@ -2306,6 +2306,7 @@
   task automatic run_short_frames();
     int      retried = preemptable_retried();
     int      plain   = preemptable_plain();
+    int      one_block_classes [2] = '{plain, retried};
     tb_frame frame;
     int      sent = 0;
     watchdog_cycles = 60000;
@@ -2331,6 +2332,28 @@
     for (int k = 0; k < 64; k++)
       void'(send_design(retried, $urandom_range(1, 16)));
     quiet(8000);
+
+    // Interface sections 2.5 and 2.6. A frame of one data block whose START
+    // shares a half group with the last block of the frame before reaches
+    // the sequence check in the cycle after it, while the expected number
+    // set by that frame is still in flight. Eight such frames in a row put
+    // the boundary on every lane. Each frame is taken in order, so none
+    // counts as lost on a class that is not retried and no NAK is sent on a
+    // retried class.
+    phase("one-block frames back to back from the far end, one class at a time");
+    foreach (one_block_classes[i]) begin
+      int c         = one_block_classes[i];
+      int delivered = to_design.delivered[c];
+      int naks      = partner.naks_received;
+      for (int k = 0; k < 8; k++)
+        void'(send_partner(c, $urandom_range(1, 8)));
+      quiet(8000);
+      check(to_design.delivered[c] == delivered + 8,
+            $sformatf("one-block frames: %0d of 8 class %0d frames delivered", to_design.delivered[c] - delivered, c));
+      check(partner.naks_received == naks,
+            $sformatf("one-block frames: %0d NAK(s) for class %0d frames sent in order", partner.naks_received - naks, c));
+      check_credits_home();
+    end
 
     // The far fabric holds every buffer it fills, so the design spends its
     // far credit and then keeps the rest of the frames in its store.
