@@ -2306,7 +2306,6 @@
   task automatic run_short_frames();
     int      retried = preemptable_retried();
     int      plain   = preemptable_plain();
-    int      one_block_classes [2] = '{plain, retried};
     tb_frame frame;
     int      sent = 0;
     watchdog_cycles = 60000;
@@ -2337,12 +2336,12 @@
     // shares a half group with the last block of the frame before reaches
     // the sequence check in the cycle after it, while the expected number
     // set by that frame is still in flight. Eight such frames in a row put
-    // the boundary on every lane. Each frame is taken in order, so none
-    // counts as lost on a class that is not retried and no NAK is sent on a
-    // retried class.
+    // the boundary on every lane. Each class keeps its own expected number,
+    // so every class is sent. Each frame is taken in order, so none counts as
+    // lost on a class that is not retried and no NAK is sent on a retried
+    // class.
     phase("one-block frames back to back from the far end, one class at a time");
-    foreach (one_block_classes[i]) begin
-      int c         = one_block_classes[i];
+    for (int c = 0; c < num_classes; c++) begin
       int delivered = to_design.delivered[c];
       int naks      = partner.naks_received;
       for (int k = 0; k < 8; k++)
