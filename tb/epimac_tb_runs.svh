@@ -2337,11 +2337,13 @@
     // the sequence check in the cycle after it, while the expected number
     // set by that frame is still in flight. Eight such frames in a row put
     // the boundary on every lane. Each class keeps its own expected number,
-    // so every class is sent. Each frame is taken in order, so none counts as
-    // lost on a class that is not retried and no NAK is sent on a retried
-    // class.
+    // so every class is sent, and each twice, because the lane timing decides
+    // whether the next half group is read in the very next cycle. Each frame
+    // is taken in order, so none counts as lost on a class that is not
+    // retried and no NAK is sent on a retried class.
     phase("one-block frames back to back from the far end, one class at a time");
-    for (int c = 0; c < num_classes; c++) begin
+    for (int k = 0; k < 2 * num_classes; k++) begin
+      int c         = k % num_classes;
       int delivered = to_design.delivered[c];
       int naks      = partner.naks_received;
       for (int k = 0; k < 8; k++)
