@@ -2342,8 +2342,8 @@
     // is taken in order, so none counts as lost on a class that is not
     // retried and no NAK is sent on a retried class.
     phase("one-block frames back to back from the far end, one class at a time");
-    for (int k = 0; k < 2 * num_classes; k++) begin
-      int c         = k % num_classes;
+    for (int chain = 0; chain < 2 * num_classes; chain++) begin
+      int c         = chain % num_classes;
       int delivered = to_design.delivered[c];
       int naks      = partner.naks_received;
       for (int k = 0; k < 8; k++)
