@@ -41,8 +41,8 @@ third_pass                  global route +7.3      0.0        +1.7      0       
 third_pass                  final (SS)   +7.4      0.0        +4.0 (FF) 0          0     --
 fourth_pass                 final (SS)   +10.4     0.0        -10.2 sh  0          0     --
 fifth_pass                  final (SS)   +10.0     0.0        -2.8 sh   0          0     --
-sixth_pass                  global route +5.7      0.0        +0.1      0          --    --
-sixth_pass                  final (SS)   +13.7     0.0        +7.4 sh   0          0     --
+sixth_pass                  global route +5.7      0.0        +0.1      0          --    20,442
+sixth_pass                  final (SS)   +13.7     0.0        +7.4 sh   0          0     20,592
 =========================== ============ ========= ========== ========= ========== ===== ==========
 
 The final row of second_pass is the flow's own extracted timing in the

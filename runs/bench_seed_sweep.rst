@@ -142,6 +142,14 @@ and 301) passed 6,000 of 6,000 runs::
     BENCH SEEDS passed 1500 of 1500
     BENCH SEEDS passed 1500 of 1500
 
+The bench of 4a1f6b1 adds to ``short_frames`` chains of one-block frames
+of every class back to back from the far end, which catch the lost bypass
+of the late sequence update (mutant 32 of the sign-off draw on this RTL).
+Its runs passed 300 of 300 over seeds 1 to 20 of every run, and
+``short_frames`` over seeds 21 to 400 passed 380 of 380::
+
+    BENCH SEEDS passed 380 of 380
+
 Of the cases kept behind plusargs, ``+room_preemptable_pair`` and
 ``+lower_run_pair`` (gate) still fail on the default seed as listed, and
 ``+class_set_at_next_restart`` (reset_lane) now passes on seeds 1 to 8,
