@@ -43,6 +43,9 @@ fourth_pass                 final (SS)   +10.4     0.0        -10.2 sh  0       
 fifth_pass                  final (SS)   +10.0     0.0        -2.8 sh   0          0     --
 sixth_pass                  global route +5.7      0.0        +0.1      0          --    20,442
 sixth_pass                  final (SS)   +13.7     0.0        +7.4 sh   0          0     20,592
+seventh_pass                placement    -17.9     -0.531     -10.6     --         --    19,817
+seventh_pass                global route -8.7      -0.025     +1.4      0          --    20,472
+seventh_pass                final (SS)   +10.7     0.0        +6.5      0          0     --
 =========================== ============ ========= ========== ========= ========== ===== ==========
 
 The final row of second_pass is the flow's own extracted timing in the
@@ -80,3 +83,7 @@ setup, where the Liberty models read up to 8.4 ps more slack than the flat
 block, since the model writer sets the port loads aside and loses the
 wire delay that the load adds on a resistive port net. The shift SDC,
 with ``scan_en`` left free, times in OpenSTA within 0.4 ps of sign-off.
+
+The seventh_pass rows (runs/seventh_pass) are the fixed RTL of 2a87f97
+from a clean checkout; its final row is the flow's own extracted view, and
+its whole sign-off run had not ended when the record was written.

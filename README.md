@@ -7,27 +7,24 @@ two-clock lane buffer; the core deskews the lanes on alignment markers,
 decodes a 128-bit receive stream and checks frames in two CRC contexts. On
 the transmit side, time-slotted gates, express preemption, go-back-N replay
 from a 16 KB frame store and end-to-end credits feed four scrambled lanes.
-The block holds 19 SRAM macros and, with four traffic classes, about 85,900
-cells.
+The block holds 19 SRAM macros and, with four traffic classes, about 86,000
+cells, against the requirements' estimate of 50,000 (specification,
+section 5.1).
 
-![Routed block, sixth pass (M5 and M6)](runs/sixth_pass.png)
+![Placed block, seventh pass](runs/seventh_pass.png)
 
-The sixth pass (runs/sixth_pass) built the RTL of c587482, which carries
-the post-freeze fixes below, from a clean `build/flow` with the flow of
-08b2ef8 and ended in SIGNOFF PASS, with 28 checks passed. It sizes the lanes' scan clock balance
-after the tree repair and lets the routed stage swap it either way, which
-brought `scan_clk` skew to 76.4 ps at SS and 77.6 ps at FF, and it takes
-the last shift-mode hold miss by a Vt swap on the routed block. The
-fourth and fifth passes (runs/fourth_fifth_pass) had missed shift-mode
-hold at SS by 10.2 and 2.8 ps.
-
-After the sixth pass the bench was extended and swept over seeds up to
-400 (runs/bench_seed_sweep). A second whole `signoff run`, on the extended
-bench of f8ee74b and the same database, again ended in SIGNOFF PASS. The
-sweep found two faults of the RTL on single seeds, a one-cycle gap in
-`tx_valid` at lane rate and one credit too many after a lost data block.
-Both are listed below with their causes, and neither is fixed, because an
-RTL change now needs a new pass from synthesis.
+**Status: not signed off on the current RTL.** The RTL of 2a87f97 fixes
+the lane-rate gap, the credit overtake and the false CREDIT block found
+after the sixth pass (design review R-7 to R-12). Its bench passes 6,000 of
+6,000 runs over seeds 1 to 400 (runs/bench_seed_sweep), and
+`signoff run --only lock,design,bench,coverage,mutants` passed on cd51392
+(coverage 98.64% lines, 97.03% branches; mutants 27 of 30 and 19 of 20,
+with survivor 32 since caught by the bench of 4a1f6b1). The seventh pass
+(runs/seventh_pass) built it from a clean checkout to GDS with no router
+violation, func setup +10.7 ps and hold +6.5 ps in the flow's own
+extracted view, but its whole `signoff run` had not ended when this was
+written. The figures below are those of the sixth pass, the last SIGNOFF
+PASS, on the RTL before the fixes.
 
 ## RTL freeze
 
