@@ -1,55 +1,79 @@
 # ============================================================================
 # eco.tcl : timing ECO on the routed block by threshold-voltage swaps
 # ============================================================================
-# The routed block is extracted and timed at both corners. Cells on the
-# paths that miss setup (with a small margin) and drivers of pins over the
-# slew limit are swapped to their SLVT twin, which has the same outline and
-# pins, so no cell moves and no wire changes. A swap that would break hold at
-# either corner is taken back. The swaps are written as a list that the final
-# stage applies to the routed database; the extraction itself is not kept,
-# since it drops the router's patches from the database it runs on.
+# The routed block is extracted and timed one corner a session
+# (ECO_CORNER). At SS, cells on the paths that miss setup (with a margin)
+# and drivers of pins over the slew limit are swapped to their SLVT twin,
+# which has the same outline and pins, so no cell moves and no wire changes;
+# a swap that takes an SS hold path below its floor is taken back. At FF the
+# same swaps are applied and those on FF hold paths below the floor go back.
+# With both corners in one session, a generated clock's latency mixes them:
+# in the seventh pass the FF hold of rst_n to the cfg_clk register
+# axi_wready read 6.5 ps there and 73.4 ps with FF alone, and the swap that
+# setup needed on that path was taken back. The swaps are written as a list
+# that the final stage applies to the routed database; the extraction itself
+# is not kept, since it drops the router's patches from the database it runs
+# on.
 
 source [file join [file dirname [info script]] settings.tcl]
-load_stage droute
+set corner $::env(ECO_CORNER)
+if {$corner ni {slow fast}} { error "ECO_CORNER is '$corner', not slow or fast" }
 set ::clock_tree_built 1
+read_db $flow_dir/droute.odb
 set block [ord::get_db_block]
+# Nets named as cells are renamed ahead of the extraction, as in the final
+# stage, so that every net of the SPEF is annotated.
+source $root_dir/flow/net_names.tcl
+puts "ECO $corner: renamed [rename_shared_nets] nets that shared a cell's name"
+source $platform/liberty_suppressions.tcl
+suppress_message STA 1111
+foreach lib $lib_files($corner) { read_liberty $lib }
+set_parasitics_model
 
-set setup_target 5.0
+# The setup target keeps the functional margin that the sixth pass signed
+# off with (+13.7 ps at SS), with room for the few ps by which the flow's
+# extraction and sign-off's differ; hold_swaps.tcl keeps 15 ps of setup too.
+set setup_target 16.0
 set max_passes   12
 set slew_limit   320.0
 
 # ----------------------------------------------------------------------------
 # Extracted timing
 # ----------------------------------------------------------------------------
+# The SS session extracts; the FF session reads its SPEF.
 if {[info exists ::env(ECO_SPEF)]} {
     set spef $::env(ECO_SPEF)
-} else {
+} elseif {$corner eq "slow"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     set spef $flow_dir/eco.spef
     write_spef $spef
+} else {
+    set spef $flow_dir/eco.spef
 }
 # The port budgets refer to a register at the clock's mean arrival, chosen
 # when the constraints are read, so the parasitics are read on both sides.
-foreach corner {slow fast} { read_spef -corner $corner $spef }
+read_spef $spef
 read_mode func
-foreach corner {slow fast} { read_spef -corner $corner $spef }
+read_spef $spef
 
-proc worst_slack {kind corner} {
-    set found [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1 -sort_by_slack]
+proc worst_slack {kind} {
+    set found [find_timing_paths -path_delay $kind -group_path_count 1 -sort_by_slack]
     if {![llength $found]} { return 1e9 }
     return [get_property [lindex $found 0] slack]
 }
 
 proc summary {label} {
-    return [format "%s: setup SS %.1f ps, hold SS %.1f ps, hold FF %.1f ps" $label \
-        [worst_slack max slow] [worst_slack min slow] [worst_slack min fast]]
+    global corner
+    set name [expr {$corner eq "slow" ? "SS" : "FF"}]
+    return [format "%s: setup %s %.1f ps, hold %s %.1f ps" $label $name [worst_slack max] $name [worst_slack min]]
 }
 
-set report [open $flow_dir/eco.rpt w]
+set report [open $flow_dir/eco_$corner.rpt w]
 puts $report [summary "before"]
-set hold_floor(slow) [expr {min(0.0, [worst_slack min slow])}]
-set hold_floor(fast) [expr {min(0.0, [worst_slack min fast])}]
+# A swap may not take a hold path below the lesser of the corner's worst
+# hold before the swaps and the 8 ps that hold_swaps.tcl then restores.
+set hold_floor [expr {min(8.0, [worst_slack min])}]
 
 # ----------------------------------------------------------------------------
 # Swap candidates
@@ -98,97 +122,117 @@ proc path_instances {path} {
 }
 
 # ----------------------------------------------------------------------------
-# Setup
+# Swaps of the SS session
 # ----------------------------------------------------------------------------
-for {set pass 1} {$pass <= $max_passes} {incr pass} {
-    set paths [find_timing_paths -path_delay max -corner slow -group_path_count 400 \
-        -endpoint_path_count 1 -slack_max $setup_target -sort_by_slack]
-    if {![llength $paths]} break
-    set changed 0
-    foreach path $paths {
-        foreach inst [path_instances $path] {
+proc apply_slow_list {} {
+    global flow_dir block
+    set file [open $flow_dir/eco.swaps.slow]
+    foreach line [split [read $file] "\n"] {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        lassign $line name from to
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "eco.swaps.slow names $name, which is not in the routed database" }
+        if {[[$inst getMaster] getName] ne $from} { error "eco.swaps.slow: $name expects $from, finds [[$inst getMaster] getName]" }
+        swap_cell $inst [[ord::get_db] findMaster $to]
+    }
+    close $file
+}
+
+# ----------------------------------------------------------------------------
+# Setup and slew, at SS
+# ----------------------------------------------------------------------------
+if {$corner eq "slow"} {
+    for {set pass 1} {$pass <= $max_passes} {incr pass} {
+        set paths [find_timing_paths -path_delay max -group_path_count 400 \
+            -endpoint_path_count 1 -slack_max $setup_target -sort_by_slack]
+        if {![llength $paths]} break
+        set changed 0
+        foreach path $paths {
+            foreach inst [path_instances $path] {
+                set twin [slvt_twin $inst]
+                if {$twin eq ""} continue
+                swap_cell $inst $twin
+                incr changed
+            }
+        }
+        puts $report [format "setup pass %d: %d paths under %.1f ps, %d cells swapped" \
+            $pass [llength $paths] $setup_target $changed]
+        if {!$changed} break
+    }
+
+    # Slew: each pin over the sign-off limit at SS gets the driver of its net swapped.
+    proc slew_violators {limit} {
+        sta::redirect_string_begin
+        report_check_types -max_slew -violators
+        set text [sta::redirect_string_end]
+        set pins {}
+        foreach line [split $text "\n"] {
+            if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> pin lim slew slack]} {
+                if {$slew > $limit} { lappend pins $pin }
+            }
+        }
+        return $pins
+    }
+
+    # The scan nets, constant in the functional mode, are set free for the
+    # check, since shift mode times them.
+    foreach port {scan_en test_mode scan_clk} { unset_case_analysis [get_ports $port] }
+    set slew_swaps 0
+    set slew_list [slew_violators $slew_limit]
+    puts $report [format "slew: %d pins over %.0f ps at SS" [llength $slew_list] $slew_limit]
+    foreach pin_name $slew_list {
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} { error "slew report names $pin_name, which is not found" }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
             set twin [slvt_twin $inst]
             if {$twin eq ""} continue
             swap_cell $inst $twin
-            incr changed
+            incr slew_swaps
         }
     }
-    puts $report [format "setup pass %d: %d paths under %.1f ps, %d cells swapped" \
-        $pass [llength $paths] $setup_target $changed]
-    if {!$changed} break
+    puts $report [format "slew: %d drivers swapped" $slew_swaps]
+    foreach port {scan_en test_mode scan_clk} { set_case_analysis 0 [get_ports $port] }
+} else {
+    apply_slow_list
+    puts $report [format "applied %d swaps of the SS session" [dict size $swaps]]
 }
-
-# ----------------------------------------------------------------------------
-# Slew
-# ----------------------------------------------------------------------------
-# Each pin over the sign-off limit at SS gets the driver of its net swapped.
-proc slew_violators {limit} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators -corner slow
-    set text [sta::redirect_string_end]
-    set pins {}
-    foreach line [split $text "\n"] {
-        if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> pin lim slew slack]} {
-            if {$slew > $limit} { lappend pins $pin }
-        }
-    }
-    return $pins
-}
-
-# The scan nets, constant in the functional mode, are set free for the check,
-# since shift mode times them.
-foreach port {scan_en test_mode scan_clk} { unset_case_analysis [get_ports $port] }
-set slew_swaps 0
-set slew_list [slew_violators $slew_limit]
-puts $report [format "slew: %d pins over %.0f ps at SS" [llength $slew_list] $slew_limit]
-foreach pin_name $slew_list {
-    set pin [get_pins -quiet $pin_name]
-    if {$pin eq ""} { error "slew report names $pin_name, which is not found" }
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-        set twin [slvt_twin $inst]
-        if {$twin eq ""} continue
-        swap_cell $inst $twin
-        incr slew_swaps
-    }
-}
-puts $report [format "slew: %d drivers swapped" $slew_swaps]
-foreach port {scan_en test_mode scan_clk} { set_case_analysis 0 [get_ports $port] }
 
 # ----------------------------------------------------------------------------
 # Hold guard
 # ----------------------------------------------------------------------------
-# A faster cell shortens its hold paths too. Swaps on a path that now misses
-# hold, or misses it by more than before, go back, at either corner.
+# A faster cell shortens its hold paths too. Swaps on a path that now lies
+# below the floor go back.
 for {set pass 1} {$pass <= $max_passes} {incr pass} {
     set reverted 0
-    foreach corner {slow fast} {
-        set paths [find_timing_paths -path_delay min -corner $corner -group_path_count 200 \
-            -endpoint_path_count 1 -slack_max [expr {$hold_floor($corner) - 0.001}] -sort_by_slack]
-        foreach path $paths {
-            foreach inst [path_instances $path] {
-                set name [$inst getName]
-                if {![dict exists $swaps $name]} continue
-                $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $swaps $name] 0]]
-                dict unset swaps $name
-                incr reverted
-            }
+    set paths [find_timing_paths -path_delay min -group_path_count 200 \
+        -endpoint_path_count 1 -slack_max [expr {$hold_floor - 0.001}] -sort_by_slack]
+    foreach path $paths {
+        foreach inst [path_instances $path] {
+            set name [$inst getName]
+            if {![dict exists $swaps $name]} continue
+            $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $swaps $name] 0]]
+            dict unset swaps $name
+            incr reverted
         }
     }
-    puts $report [format "hold pass %d: %d swaps taken back" $pass $reverted]
+    puts $report [format "hold pass %d: %d swaps taken back (floor %.1f ps)" $pass $reverted $hold_floor]
     if {!$reverted} break
 }
 
 # ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
+# The SS session writes eco.swaps.slow, which the FF session reads and
+# narrows to eco.swaps.
 puts $report [summary "after"]
 puts $report [format "swaps kept: %d" [dict size $swaps]]
 close $report
-foreach line [split [string trim [exec cat $flow_dir/eco.rpt]] "\n"] { puts "ECO $line" }
+foreach line [split [string trim [exec cat $flow_dir/eco_$corner.rpt]] "\n"] { puts "ECO $corner: $line" }
 
-set file [open $flow_dir/eco.swaps.tmp w]
+set list_name [expr {$corner eq "slow" ? "eco.swaps.slow" : "eco.swaps"}]
+set file [open $flow_dir/$list_name.tmp w]
 puts $file "# instance from to (written by flow/eco.tcl)"
 dict for {name change} $swaps { puts $file "[list $name] [lindex $change 0] [lindex $change 1]" }
 close $file
-file rename -force $flow_dir/eco.swaps.tmp $flow_dir/eco.swaps
+file rename -force $flow_dir/$list_name.tmp $flow_dir/$list_name

@@ -46,23 +46,10 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 # Net names
 # ----------------------------------------------------------------------------
-# Cells inserted with one name for the cell and its net (clocks_core_trunk)
-# make a netlist that Yosys refuses, since a module's cells and nets share
-# one name space. An output register named after its port (tx_block0[2])
-# does the same to the parasitics: the node tx_block0[2]:8 of the port's net
-# reads as pin 8 of the register (STA-1652), and the port nets went
-# unannotated. Such a net takes a plain name with a suffix.
-set renamed 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    set cell_name [string map {[ \\[ ] \\]} $name]
-    if {[$block findInst $name] eq "NULL" && [$block findInst $cell_name] eq "NULL"} continue
-    set new_name [string map {[ _ ] _ . _} $name]net
-    while {[$block findNet $new_name] ne "NULL"} { append new_name _ }
-    $net rename $new_name
-    incr renamed
-}
-puts "FINAL renamed $renamed nets that shared a cell's name"
+# Nets that share a cell's name break the netlist and the parasitics
+# (flow/net_names.tcl).
+source $root_dir/flow/net_names.tcl
+puts "FINAL renamed [rename_shared_nets] nets that shared a cell's name"
 
 # ----------------------------------------------------------------------------
 # Final views

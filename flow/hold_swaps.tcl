@@ -21,6 +21,9 @@ set corner [expr {$step in {fast func_fast} ? "fast" : "slow"}]
 set mode   [expr {$step in {func_slow func_fast check} ? "func" : "shift"}]
 set ::clock_tree_built 1
 read_db $flow_dir/droute.odb
+# The ECO stage's SPEF names the nets as flow/net_names.tcl renames them.
+source $root_dir/flow/net_names.tcl
+rename_shared_nets
 source $platform/liberty_suppressions.tcl
 suppress_message STA 1111
 foreach lib $lib_files($corner) { read_liberty $lib }

@@ -135,31 +135,45 @@ $(FLOW_DIR)/droute.odb: $(FLOW_DIR)/droute.sum
 	$(FLOW_ENV) $(OPENROAD) flow/droute.tcl > $(FLOW_DIR)/droute.log 2>&1 || { tail -20 $(FLOW_DIR)/droute.log; exit 1; }
 	@grep "^DROUTE" $(FLOW_DIR)/droute.log
 
+# A session that reads parasitics must annotate every net: a node that the
+# reader takes for a cell's pin (STA-1652) leaves its net without wires.
+annotated_sh = if grep -m3 "STA-1652" $(1); then echo "FLOW FAIL $(1): nets left without parasitics"; exit 1; fi
+define annotated
+	@$(call annotated_sh,$(1))
+endef
+
 # The ECO stage writes lists of threshold-voltage swaps, for timing, for
-# the lanes' scan clock balance (one session a corner) and for hold in both
-# modes, which the final stage applies to the routed database.
+# the lanes' scan clock balance and for hold in both modes, each timed one
+# corner a session, which the final stage applies to the routed database.
 $(FLOW_DIR)/eco.sum: $(FLOW_DIR)/droute.odb FORCE
-	$(call stamp,$(FLOW_DIR)/droute.odb flow/settings.tcl flow/eco.tcl flow/scan_balance.tcl flow/hold_swaps.tcl constraints/*.sdc,)
+	$(call stamp,$(FLOW_DIR)/droute.odb flow/settings.tcl flow/net_names.tcl flow/eco.tcl flow/scan_balance.tcl flow/hold_swaps.tcl constraints/*.sdc,)
 
 $(FLOW_DIR)/eco.swaps: $(FLOW_DIR)/eco.sum
-	$(FLOW_ENV) $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || { tail -20 $(FLOW_DIR)/eco.log; exit 1; }
-	@grep "^ECO" $(FLOW_DIR)/eco.log
+	for corner in slow fast; do \
+	  $(FLOW_ENV) ECO_CORNER=$$corner $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/eco_$$corner.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/eco_$$corner.log; exit 1; }; \
+	  $(call annotated_sh,$(FLOW_DIR)/eco_$$corner.log); \
+	done
+	@grep -h "^ECO" $(FLOW_DIR)/eco_slow.log $(FLOW_DIR)/eco_fast.log
 	for corner in slow fast; do \
 	  $(FLOW_ENV) SCAN_BALANCE_CORNER=$$corner $(OPENROAD) flow/scan_balance.tcl > $(FLOW_DIR)/scan_balance_$$corner.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/scan_balance_$$corner.log; exit 1; }; \
+	  $(call annotated_sh,$(FLOW_DIR)/scan_balance_$$corner.log); \
 	done
 	@grep "^SCAN_BALANCE" $(FLOW_DIR)/scan_balance_fast.log
 	for step in slow fast func_slow func_fast check; do \
 	  $(FLOW_ENV) HOLD_SWAP_STEP=$$step $(OPENROAD) flow/hold_swaps.tcl > $(FLOW_DIR)/hold_swaps_$$step.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/hold_swaps_$$step.log; exit 1; }; \
+	  $(call annotated_sh,$(FLOW_DIR)/hold_swaps_$$step.log); \
 	done
 	@grep -h "^HOLD_SWAP [a-z_]*: [0-9]" $(foreach step,slow fast func_slow func_fast check,$(FLOW_DIR)/hold_swaps_$(step).log)
 
 $(FLOW_DIR)/final.sum: $(FLOW_DIR)/droute.odb $(FLOW_DIR)/eco.swaps FORCE
-	$(call stamp,$(FLOW_DIR)/droute.odb $(FLOW_DIR)/eco.swaps $(FLOW_DIR)/scan_balance.swaps $(FLOW_DIR)/hold.swaps flow/settings.tcl flow/final.tcl flow/report.tcl constraints/*.sdc,)
+	$(call stamp,$(FLOW_DIR)/droute.odb $(FLOW_DIR)/eco.swaps $(FLOW_DIR)/scan_balance.swaps $(FLOW_DIR)/hold.swaps flow/settings.tcl flow/net_names.tcl flow/final.tcl flow/report.tcl constraints/*.sdc,)
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.sum
 	$(FLOW_ENV) $(OPENROAD) flow/final.tcl > $(FLOW_DIR)/final.log 2>&1 || { tail -20 $(FLOW_DIR)/final.log; exit 1; }
+	$(call annotated,$(FLOW_DIR)/final.log)
 	@grep "^FINAL" $(FLOW_DIR)/final.log
 
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb ;
