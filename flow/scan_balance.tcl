@@ -143,8 +143,13 @@ if {$corner ne "fast"} { exit }
 # with it the hold of the paths between the lane and the core: in the
 # fourth pass two swaps that only trimmed a skew already under the limit
 # left lane 1's command synchronizer 10.2 ps short of shift hold at SS. The
-# target is the 80 ps limit less the steps of the extraction.
-set skew_target 77.0
+# target was 77 ps, 3 ps under the limit for the step between this stage's
+# extraction and the final one. With every net annotated the two agree to
+# 0.1 ps, and each swap that is not needed costs hold: lane 2's third RVT
+# buffer left shift hold from scan_in[2] to its first register at -2.0 ps
+# at SS after the hold swaps (seventh pass). The target now keeps the 77.6
+# ps that the sixth pass signed off with at FF.
+set skew_target 77.5
 foreach side {slow fast} {
     set file [open $flow_dir/scan_balance_$side.txt]
     foreach line [split [read $file] "\n"] {

@@ -286,7 +286,8 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def
 	klayout -zz -r flow/picture.py -rd def=$(FLOW_DIR)/final.def -rd out=$(abspath $@) \
 	  -rd lefs=$(PICTURE_LEFS) -rd layers=M3.OBS,M5,M6 -rd width=800 > $(FLOW_DIR)/picture.log 2>&1
 
-flow-picture: $(FLOW_DIR)/place.png
+# The placed block (cells by flavor) and the routed block (M5 and M6).
+flow-picture: $(FLOW_DIR)/place.png $(FLOW_DIR)/final.png
 
 # ----------------------------------------------------------------------------
 # Clock arrival, one corner a session
