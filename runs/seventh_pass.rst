@@ -91,13 +91,102 @@ lanes' scan clock balance 9 swaps::
     SCAN_BALANCE lane 2: skew with the core SS 64.6, FF 88.7 ps unswapped; SS 74.7, FF 76.7 ps with 5 of 9 buffers in RVT
     FINAL setup WNS 10.7 ps, TNS 0.0 ps, hold WNS 6.5 ps
 
-The functional setup of +10.7 ps is below the sixth pass's +13.7 ps.
+The functional setup of +10.7 ps is below the sixth pass's +13.7 ps. The
+final area is 20,615 um2 (59% of the core, ``final.log``).
 
-4 Not done
-==========
+4 Sign-off of the routed block
+==============================
 
-``make signoff`` on this database (own reports, scan simulation and the
-whole ``signoff run``) was started on the tree of 3f52986 and had not
-ended when this record was written, so the pass has no sign-off verdict,
-and ``make views`` on it had not ended either. The last SIGNOFF PASS
-remains the sixth pass's, on the RTL before the fixes.
+``make signoff THREADS=8`` on the tree of 1a021b6 (no flow stage rerun)
+ended with SIGNOFF FAIL and a failing clock report::
+
+    REPORT clocks-slow-shift FAIL skew/insertion ps: scan_clk 96.9/534.4
+    FAIL  slack        35 of 36 items passed, 586 s
+        fail hold/shift/SS: -0.015253 ns (at least 0), scan_in[2] to gen_rx_lane[2].receive.shift_stage[884]/SI; 3 of 28193 endpoints miss, by 0.02087 ns in all
+    SIGNOFF FAIL epimac (not signed off): 26 passed; failed: slack
+
+Every other check passed: func setup +10.7 ps at SS, func hold +8.1 ps at
+FF, IR drop 2.09%, mutants 28 of 30 and 19 of 20 (survivor 32 is now
+caught), coverage 98.64% and 97.03%.
+
+The cause lay in the ECO stage. Its sessions read a SPEF of the routed
+block in which 2,438 nets that share a cell's name, the hold buffers' and
+the lanes' scan clock balance chains among them, stayed without wires::
+
+    [WARNING STA-1652] .../eco.spef line 193391, pin hold_buffer_329_14132:18 not found.
+
+The final stage renames those nets before its extraction, so its SPEF and
+the clock report saw the wires, and the ECO stage did not. The lane balance
+read lane 1 at SS 29 ps early (the chain's nets at 0.5 fF instead of 0.7
+to 2.0 fF), set lanes 1 to 3 later by RVT swaps where lanes 0 and 1 needed
+to be earlier, and the shift hold swaps were chosen on the same wrong
+delays. The ECO stage also timed both corners in one session, where a
+generated clock's latency mixes them. There, the FF hold of ``rst_n`` to
+the ``cfg_clk`` register ``axi_wready`` read 6.5 ps against 73.4 ps with
+FF alone, so the swap of ``hold13395``, which the worst setup path
+(``rst_n`` to ``scheduler.rst``, +10.7 ps) needed, was taken back.
+
+5 ECO stage again
+=================
+
+The fix (aa7ac91) moves the renaming into ``flow/net_names.tcl`` and runs
+it in every ECO session ahead of the SPEF, and the ECO's timing swaps now
+run one corner a session, with a setup target of 16 ps. A session whose log
+holds STA-1652 fails the stage. On the log of section 4 that check gives::
+
+    [WARNING STA-1652] .../eco.spef line 193391, pin hold_buffer_329_14132:18 not found.
+    FLOW FAIL eco.log: nets left without parasitics
+
+From the same routed database (``droute.odb`` unchanged, copied), the
+stages from the ECO on were run again with ``make flow-gds`` on aa7ac91::
+
+    ECO slow: before: setup SS 10.7 ps, hold SS 30.8 ps
+    ECO slow: setup pass 1: 6 paths under 16.0 ps, 10 cells swapped
+    ECO slow: after: setup SS 17.9 ps, hold SS 30.8 ps
+    ECO fast: hold pass 1: 0 swaps taken back (floor 4.6 ps)
+    SCAN_BALANCE lane 0: skew with the core SS 86.2, FF 63.9 ps unswapped; SS 75.5, FF 67.5 ps with 2 of 16 buffers in SLVT
+    SCAN_BALANCE lane 1: skew with the core SS 83.0, FF 66.7 ps unswapped; SS 75.2, FF 69.3 ps with 2 of 12 buffers in SLVT
+    SCAN_BALANCE lane 2: skew with the core SS 64.6, FF 83.7 ps unswapped; SS 73.9, FF 75.3 ps with 3 of 9 buffers in RVT
+    SCAN_BALANCE lane 3: skew with the core SS 64.6, FF 81.7 ps unswapped; SS 64.6, FF 76.4 ps with 1 of 8 buffers in RVT
+    HOLD_SWAP fast: 18 swaps, 1 endpoints still under 8.0 ps
+    HOLD_SWAP fast: align.read_block[220]/SI: 1.6 to 5.4 ps
+    HOLD_SWAP check: 18 swaps kept, 0 dropped; func setup WNS at SS 17.9 ps
+
+The final stage's own summary (``FINAL setup WNS 17.9 ps, hold WNS 3.1
+ps``) still times both corners in one session, and its hold figure is the
+mixed one of section 4.
+
+``make signoff THREADS=8`` on that database (tree of aa7ac91) passed the
+own reports (``scan_clk`` 75.5 ps at SS and 76.4 ps at FF) and every check
+of the sign-off command but one::
+
+    FAIL  slack        35 of 36 items passed, 1187 s
+        fail hold/shift/SS: -0.001984 ns (at least 0), scan_in[2] to gen_rx_lane[2].receive.shift_stage[884]/SI; 1 of 28193 endpoints miss, by 0.001984 ns in all
+
+That path holds only the port's input buffer and one hold buffer, both
+RVT already, and lane 2 had taken three RVT balance buffers to reach the
+balance's target of 77 ps, which kept 3 ps for the step between the two
+extractions. With every net annotated the balance's table now equals the
+clock report to 0.1 ps (lane 0 75.5 ps at SS, lane 3 76.4 ps at FF in
+both), so the target became 77.5 ps (24682a6), and lane 2 takes two
+buffers. From the same routed database again::
+
+    SCAN_BALANCE lane 2: skew with the core SS 64.6, FF 83.7 ps unswapped; SS 68.2, FF 77.2 ps with 2 of 9 buffers in RVT
+    HOLD_SWAP slow: gen_rx_lane[2].receive.shift_stage[884]/SI: -12.9 to 3.5 ps
+
+The sign-off of this database, SIGNOFF PASS, is the release run
+(runs/release_1_0).
+
+The figures before and after the two fixes are listed in the following
+table (sign-off figures where marked).
+
+=============================== ============ ============ ============
+Figure                          Section 4    aa7ac91      24682a6
+=============================== ============ ============ ============
+Func setup, SS (sign-off)       +10.7 ps     +17.9 ps     +17.9 ps
+Shift hold, SS (sign-off)       -15.3 ps     -2.0 ps      +3.5 ps
+Shift hold, FF (sign-off)       +5.9 ps      +5.4 ps      +5.3 ps
+Func hold, FF (sign-off)        +8.1 ps      +8.1 ps      +8.1 ps
+``scan_clk`` skew, SS / FF      96.9 / 74.3  75.5 / 76.4  75.5 / 77.2
+Timing / balance / hold swaps   0 / 9 / 19   10 / 8 / 18  10 / 7 / 18
+=============================== ============ ============ ============
