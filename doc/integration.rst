@@ -286,10 +286,11 @@ block's own sign-off against its budget of 0 ps, counted from the mean
 clock arrival.
 
 The models give an output a clock-to-output that is early by an amount
-that grows with the chip's load on the pin. The output buffers of the two
-ports below stand about 57 and 59 um from their pins, so each of their
-port nets has 1.66 kohm and 10 to 13 fF of its own. In the flat block, each
-fF at the pin adds 1.4 to 1.5 ps of wire delay through that resistance.
+that grows with the chip's load on the pin. On the sixth pass the output
+buffers of the two ports below stood about 57 and 59 um from their pins,
+so each of their port nets had 1.66 kohm and 10 to 13 fF of its own. In
+the flat block, each fF at the pin added 1.4 to 1.5 ps of wire delay
+through that resistance.
 ``write_timing_model`` times the outputs on the SPEF but sets the SDC's
 port loads aside, and it builds each output's table from the buffer's own
 delay over the load. The wire delay that the chip's load causes is
@@ -309,23 +310,25 @@ Port, corner              Load    Flat        Model       Model early by
 ``tx_block0[59]``, FF     20 fF   291.8 ps    275.4 ps    16.5 ps
 ========================= ======= =========== =========== ===============
 
-The figures of ``make views-check`` on the sixth pass's database, at the
-10 fF of the port budgets, are listed in the following table.
+The figures of ``make views-check`` on the release database, at the 10 fF
+of the port budgets, are listed in the following table (runs/release_1_0).
 
 =========================== ============= ============= ===============
 Port check, top less flat   SS            FF            Judged
 =========================== ============= ============= ===============
 Input setup                 0.0 ps        0.0 ps        within 5 ps
 Input hold                  0.0 ps        0.0 ps        within 5 ps
-Output setup                +6.2 ps       +8.4 ps       within 5 ps
-Output hold                 +103.8 ps     +52.2 ps      not judged
+Output setup                +7.9 ps       +10.2 ps      within 5 ps
+Output hold                 +144.7 ps     +77.7 ps      not judged
 =========================== ============= ============= ===============
 
-The output setup figures miss the check's 5 ps, so ``make views-check``
-fails on this database. A chip that times the block from its models must
-keep a setup margin at each of the block's outputs of 0.9 ps for every fF
-of its own load on the pin, which is 9 ps at 10 fF, or time the outputs on
-the netlist and SPEF. The rate is the largest measured, at FF, up to 20 fF.
+The output setup figures miss the check's 5 ps (both at ``tx_valid1``), so
+``make views-check`` fails on this database. A chip that times the block
+from its models must keep a setup margin at each of the block's outputs of
+1.1 ps for every fF of its own load on the pin, which is 11 ps at 10 fF,
+or time the outputs on the netlist and SPEF. The largest rate measured is
+10.2 ps at 10 fF (FF, release run). The rates above 10 fF were measured
+only on the sixth pass, in the table of three loads above.
 
 9.3 Constraints
 ---------------
@@ -347,43 +350,46 @@ the same reason. ``scan_en`` has no budget, so no path starts there.
 
 Each file, read on the netlist and SPEF in OpenSTA, gives the worst slacks
 listed in the following table against those of the sign-off command on the
-sixth pass.
+release database (runs/release_1_0).
 
 ========== ======== =============== =============== =============== ===============
 Mode       Corner   Setup, file     Setup, sign-off Hold, file      Hold, sign-off
 ========== ======== =============== =============== =============== ===============
-func       SS       +13.7 ps        +13.7 ps        +27.9 ps        +27.9 ps
-func       FF       +140.0 ps       +140.2 ps       +5.2 ps         +5.2 ps
-shift      SS       +2,373.2 ps     +2,373.0 ps     +7.8 ps         +7.4 ps
-shift      FF       +2,611.7 ps     +2,611.7 ps     +5.2 ps         +5.2 ps
+func       SS       +17.9 ps        +17.9 ps        +30.8 ps        +30.8 ps
+func       FF       +135.7 ps       +135.9 ps       +8.1 ps         +8.1 ps
+shift      SS       +2,358.9 ps     +2,357.3 ps     +2.4 ps         +3.5 ps
+shift      FF       +2,604.9 ps     +2,606.2 ps     +6.9 ps         +5.3 ps
 ========== ======== =============== =============== =============== ===============
 
-The worst shift hold path at SS is the same in both, from ``scan_in[2]`` to
-``gen_rx_lane[2].receive.shift_stage[888]``. Its budget counts from another
-register in each, whose clock arrives 0.4 ps later in the file.
+The worst shift hold paths start at scan inputs, whose budgets count from
+a register chosen by its clock's mean arrival, and the file and the sign-off
+command choose different registers. At SS both report the path from
+``scan_in[2]`` to ``gen_rx_lane[2].receive.shift_stage[884]``. At FF the
+sign-off command reports ``scan_in[12]`` to ``align.read_block[220]``
+(+5.3 ps), which the file reads 1.6 ps better. The chip must take the
+block's shift hold at its scan inputs from the sign-off figures.
 
 9.4 Figures for the chip
 ------------------------
 
 The figures that the chip's own analysis needs are listed in the following
-table, from runs that are named with each.
+table, from the release run (runs/release_1_0).
 
 ================================ ============================================ ==============================
 Figure                           Value                                        Run
 ================================ ============================================ ==============================
-Static IR drop of the block      2.10% on VSS and 1.72% on VDD, against 3%    whole ``signoff run``, sixth
-                                 per rail, with the bump feed of section 8.2  pass (runs/sixth_pass)
+Static IR drop of the block      2.09% on VSS and 1.73% on VDD, against 3%    whole ``signoff run``
+                                 per rail, with the bump feed of section 8.2
                                  and the workload's activity
-Clock insertion, SS              ``core_clk`` 340.8 ps, ``cfg_clk`` 289.4     ``make report-clocks``, sixth
-                                 ps, ``rx_clk0`` to ``rx_clk3`` 188.7,        pass (runs/sixth_pass)
-                                 187.7, 184.7 and 217.8 ps
-Clock insertion, FF              ``core_clk`` 243.4 ps, ``cfg_clk`` 190.9     ``make report-clocks``, sixth
-                                 ps, ``rx_clk0`` to ``rx_clk3`` 119.4,        pass (runs/sixth_pass)
-                                 116.8, 115.7 and 141.5 ps
-Clock insertion, shift           ``scan_clk`` 510.4 ps at SS, 343.7 ps at FF  ``make report-clocks``, sixth
-                                                                              pass (runs/sixth_pass)
+Clock insertion, SS              ``core_clk`` 342.2 ps, ``cfg_clk`` 292.0     ``make report-clocks``
+                                 ps, ``rx_clk0`` to ``rx_clk3`` 169.1,
+                                 189.8, 174.2 and 188.9 ps
+Clock insertion, FF              ``core_clk`` 242.7 ps, ``cfg_clk`` 196.1     ``make report-clocks``
+                                 ps, ``rx_clk0`` to ``rx_clk3`` 105.7,
+                                 119.9, 111.6 and 117.0 ps
+Clock insertion, shift           ``scan_clk`` 513.1 ps at SS, 343.6 ps at FF  ``make report-clocks``
 Reserved M7 bands                24 bands of 50 tracks, 3.2 um wide every     ``make views-lef``
-                                 9.6 um, from x = 7.556 um to 231.556 um      (runs/views_trial)
+                                 9.6 um, from x = 7.556 um to 231.556 um
 ================================ ============================================ ==============================
 
 The drop of the chip grid adds to the block's own, so the chip's budget

@@ -45,7 +45,9 @@ sixth_pass                  global route +5.7      0.0        +0.1      0       
 sixth_pass                  final (SS)   +13.7     0.0        +7.4 sh   0          0     20,592
 seventh_pass                placement    -17.9     -0.531     -10.6     --         --    19,817
 seventh_pass                global route -8.7      -0.025     +1.4      0          --    20,472
-seventh_pass                final (SS)   +10.7     0.0        +6.5      0          0     --
+seventh_pass                final (SS)   +10.7     0.0        +6.5      0          0     20,615
+seventh_pass                sign-off     +10.7     0.0        -15.3 sh  0          0     20,615
+release_1_0                 sign-off     +17.9     0.0        +3.5 sh   0          0     20,615
 =========================== ============ ========= ========== ========= ========== ===== ==========
 
 The final row of second_pass is the flow's own extracted timing in the
@@ -85,5 +87,10 @@ wire delay that the load adds on a resistive port net. The shift SDC,
 with ``scan_en`` left free, times in OpenSTA within 0.4 ps of sign-off.
 
 The seventh_pass rows (runs/seventh_pass) are the fixed RTL of 2a87f97
-from a clean checkout; its final row is the flow's own extracted view, and
-its whole sign-off run had not ended when the record was written.
+from a clean checkout. Its final row is the flow's own extracted view, and
+its sign-off row the whole sign-off run, which failed on shift hold at SS
+because the ECO stage had timed 2,438 nets without parasitics. The
+release_1_0 row (runs/release_1_0) is the same routed database with the
+ECO stage of 24682a6, whose whole sign-off run ended in SIGNOFF PASS. The
+areas are the final stage's design area (cells and macros), which Vt
+swaps leave unchanged.
