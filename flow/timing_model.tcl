@@ -78,7 +78,9 @@ close $written
 # (the port net then counts only the pin load), so the loads of each step
 # are set first and the SPEF is read again before any path is timed. The
 # paths include the unconstrained ones, since the model makes arcs from
-# every clocked path, and the worst arrival of all clocks is taken.
+# every clocked path, and the worst arrival of all clocks is taken. The
+# model is written without the SDC's derates, which write_timing_model sets
+# aside, so the flat block is timed without them too.
 proc table_at {axis values x} {
     set last [expr {[llength $axis] - 1}]
     set i 0
@@ -127,6 +129,7 @@ foreach line [split $text "\n"] {
 if {![dict size $outputs]} { error "no output table found in $library.lib" }
 
 # Flat block at no added load, then at each load of the axis
+unset_timing_derate
 set steps [expr {max(0, [tcl::mathfunc::max {*}[lmap pin [dict keys $outputs] { llength [dict get $outputs $pin axis] }]])}]
 set spef_reads 0
 set measured [dict create]
@@ -203,7 +206,7 @@ foreach line [split $text "\n"] {
 set text [join $lines "\n"]
 puts [format "VIEWS liberty %s: %d tables of %d outputs from the flat block in %d SPEF reads, largest change %+.1f ps (%s)" \
     $corner_name $corrected [dict size $outputs] $spef_reads $largest_change $largest_pin]
-puts [format "VIEWS liberty %s: model at no added load less the flat worst arrival of all clocks: %d delay tables beyond 1 ps, largest %+.1f ps (%s)" \
+puts [format "VIEWS liberty %s: model at no added load less the flat worst arrival of all clocks, both without derates: %d delay tables beyond 1 ps, largest %+.1f ps (%s)" \
     $corner_name $offsets_above_1ps $largest_offset $offset_pin]
 
 # Note in the library
@@ -217,7 +220,9 @@ if {[regsub {\n  comment +: "";} $text "\n  comment : \"$note\";" text] != 1} {
 set model [open $views_dir/$library.lib w]
 puts -nonewline $model $text
 close $model
-file delete $views_dir/$library.lib.tmp
+# The model as write_timing_model gave it stays among the work files, where
+# the check of the views shows that it misses the flat block at the outputs.
+file rename -force $views_dir/$library.lib.tmp $views_dir/work/$library.written.lib
 
 set arcs [regexp -all {timing\(\) \{} $text]
 puts "VIEWS liberty $corner_name: $library.lib, $arcs timing arcs"

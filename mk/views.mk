@@ -11,7 +11,7 @@ VIEWS_ENV       = FLOW_DIR=$(abspath $(FLOW_DIR)) FLOW_THREADS=$(VIEWS_THREADS) 
 VIEWS_WORK      = $(VIEWS_DIR)/work
 
 .PHONY: views views-database views-copies views-sdc views-lef views-liberty views-reports \
-        views-check views-check-negative
+        views-check views-check-negative views-check-loads views-check-loads-negative
 
 # ----------------------------------------------------------------------------
 # Routed database as it stands
@@ -138,3 +138,32 @@ views-check-negative:
 	  echo "check_views passed a limit of 0.01 ps"; exit 1; fi
 	@grep -q "^FAIL  .* differs by .* above 0.0" $(VIEWS_WORK)/check_top_negative.log
 	@echo "check_views fails as it must on an abstract without a pin, on scan_en held in shift and on a limit of 0.01 ps"
+
+# ----------------------------------------------------------------------------
+# Models against the flat block at other loads
+# ----------------------------------------------------------------------------
+# views-check compares at the port budgets' 10 fF. This compares the port
+# slacks of the SS and FF models with the flat block's at each chip load of
+# VIEWS_CHECK_LOADS on every output, under the same 5 ps limit.
+VIEWS_CHECK_LOADS ?= 0 20 50
+
+views-check-loads:
+	@mkdir -p $(VIEWS_WORK)
+	@status=0; summary=""; \
+	for load in $(VIEWS_CHECK_LOADS); do for corner in slow fast; do \
+	  if $(call views_check_step,CHECK_STEP=flat CHECK_CORNER=$$corner CHECK_OUTPUT_LOAD=$$load,$(VIEWS_WORK)/check_flat_$${corner}_load$$load.log) && \
+	     $(call views_check_step,CHECK_STEP=top CHECK_CORNER=$$corner CHECK_OUTPUT_LOAD=$$load,$(VIEWS_WORK)/check_top_$${corner}_load$$load.log); then \
+	    summary="$$summary liberty-$$corner-$${load}fF PASS"; \
+	  else summary="$$summary liberty-$$corner-$${load}fF FAIL"; status=1; fi; done; done; \
+	echo "VIEWS_CHECK_LOADS $$([ $$status -eq 0 ] && echo PASS || echo FAIL)$$summary"; exit $$status
+
+# The check must fail on the SS model as write_timing_model wrote it, before
+# its output tables were taken from the flat block, at 20 fF.
+views-check-loads-negative:
+	@[ -f $(VIEWS_WORK)/check_flat_slow_load20.txt ] || { echo "VIEWS FAIL no flat slacks at 20 fF, run views-check-loads first"; exit 1; }
+	@[ -f $(VIEWS_WORK)/epimac_ss.written.lib ] || { echo "VIEWS FAIL no $(VIEWS_WORK)/epimac_ss.written.lib, run views-liberty first"; exit 1; }
+	@if $(call views_check_step,CHECK_STEP=top CHECK_CORNER=slow CHECK_OUTPUT_LOAD=20 \
+	      CHECK_LIBERTY=$(abspath $(VIEWS_WORK))/epimac_ss.written.lib,$(VIEWS_WORK)/check_top_negative_load20.log); then \
+	  echo "check_views passed the model as written at 20 fF"; exit 1; fi
+	@grep -q "^FAIL  .* output setup differs by .* above 5.00" $(VIEWS_WORK)/check_top_negative_load20.log
+	@echo "check_views fails as it must on the model as write_timing_model wrote it, at 20 fF"

@@ -197,6 +197,33 @@ foreach line [split [string map [list "\\\n" " "] [read_text $views_dir/epimac_f
     lappend sdc_lines $line
 }
 
+# Chip load on the outputs
+# CHECK_OUTPUT_LOAD (fF) puts that load on every output in place of the
+# budget's, for a comparison at another load than the port budgets' own.
+# The work files then carry the load in their names.
+set load_tag ""
+if {[info exists ::env(CHECK_OUTPUT_LOAD)]} {
+    set output_load $::env(CHECK_OUTPUT_LOAD)
+    if {![string is double -strict $output_load] || $output_load < 0} {
+        error "CHECK_OUTPUT_LOAD '$output_load' is no load in fF"
+    }
+    set load_tag "_load$output_load"
+    set replaced 0
+    set loaded_lines {}
+    foreach line $sdc_lines {
+        if {[regexp {^set_load (?:-pin_load )?[-0-9.eE+]+ (\[get_ports .*)$} $line -> objects]} {
+            set line "set_load -pin_load $output_load $objects"
+            incr replaced
+        } elseif {[string match "set_load *" $line]} {
+            error "set_load line not understood: $line"
+        }
+        lappend loaded_lines $line
+    }
+    if {!$replaced} { error "epimac_func.sdc has no set_load to replace" }
+    set sdc_lines $loaded_lines
+    puts "output load $output_load fF on $replaced set_load lines"
+}
+
 # Ports left out of the comparison: the clock ports, whose paths are the
 # tree, and the lane reset pins, which the block bounds by its own maximum
 # delay to an inner synchronizer that the model does not carry.
@@ -292,14 +319,14 @@ if {$step eq "flat"} {
     set cfg_inputs [lsort $cfg_inputs]
     delete_clock [all_clocks]
 
-    comparison_constraints $work_dir/check_$corner.sdc $cfg_inputs
-    read_sdc $work_dir/check_$corner.sdc
+    comparison_constraints $work_dir/check_$corner$load_tag.sdc $cfg_inputs
+    read_sdc $work_dir/check_$corner$load_tag.sdc
     unset_timing_derate
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
-    write_table $work_dir/check_flat_$corner.txt [port_slacks [get_ports *]]
+    write_table $work_dir/check_flat_$corner$load_tag.txt [port_slacks [get_ports *]]
     puts "inputs into cfg_clk registers: [llength $cfg_inputs]"
-    puts "VIEWS_CHECK flat-$corner done"
+    puts "VIEWS_CHECK flat-$corner$load_tag done"
     exit 0
 }
 
@@ -334,7 +361,9 @@ puts $top_file "  epimac block ([join [lmap name $names { string cat .$name ( $n
 puts $top_file "endmodule"
 close $top_file
 
-read_liberty $views_dir/$library.lib
+set library_file [expr {[info exists ::env(CHECK_LIBERTY)] ? $::env(CHECK_LIBERTY) : "$views_dir/$library.lib"}]
+if {![file exists $library_file]} { error "no model $library_file" }
+read_liberty $library_file
 read_verilog $work_dir/epimac_top.v
 link_design epimac_top
 
@@ -342,9 +371,9 @@ link_design epimac_top
 # The flat session's constraints less the block's own derates and inner
 # exceptions, which the model holds. The clocks propagate, since the model
 # gives the block's tree as clock tree paths.
-set top_sdc $work_dir/check_top_$corner.sdc
+set top_sdc $work_dir/check_top_$corner$load_tag.sdc
 set file [open $top_sdc w]
-foreach line [split [read_text $work_dir/check_$corner.sdc] "\n"] {
+foreach line [split [read_text $work_dir/check_$corner$load_tag.sdc] "\n"] {
     if {[regexp {^(create_clock|set_clock_uncertainty|set_case_analysis|set_load|set_input_delay|set_output_delay|set_multicycle_path) } $line]} {
         puts $file $line
     }
@@ -361,9 +390,9 @@ report_worst_slack -min -digits 1
 # Inputs are judged at setup and hold, outputs at setup. The model gives an
 # output only its late clock-to-output, so an output's hold at the top is
 # optimistic by the spread of its paths, and is shown without a verdict.
-set flat [read_table $work_dir/check_flat_$corner.txt]
+set flat [read_table $work_dir/check_flat_$corner$load_tag.txt]
 set top  [port_slacks [get_ports *]]
-write_table $work_dir/check_top_$corner.txt $top
+write_table $work_dir/check_top_$corner$load_tag.txt $top
 set compared 0
 set untimed 0
 set largest [dict create]
@@ -411,5 +440,5 @@ foreach key {"input setup" "input hold" "output setup" "output hold"} {
     }
 }
 puts "left out: [join [lmap {port reason} $skipped { string cat "$port ($reason)" }] {, }]"
-finish "liberty-$corner" [format "%d port checks, %d untimed in both; largest difference in ps: %s (limit %.2f)" \
+finish "liberty-$corner$load_tag" [format "%d port checks, %d untimed in both; largest difference in ps: %s (limit %.2f)" \
     $compared $untimed [join $summary {, }] $limit_ps]
