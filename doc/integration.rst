@@ -285,50 +285,37 @@ judge hold at the outputs from the models. Hold at the outputs rests on the
 block's own sign-off against its budget of 0 ps, counted from the mean
 clock arrival.
 
-The models give an output a clock-to-output that is early by an amount
-that grows with the chip's load on the pin. On the sixth pass the output
-buffers of the two ports below stood about 57 and 59 um from their pins,
-so each of their port nets had 1.66 kohm and 10 to 13 fF of its own. In
-the flat block, each fF at the pin added 1.4 to 1.5 ps of wire delay
-through that resistance.
-``write_timing_model`` times the outputs on the SPEF but sets the SDC's
-port loads aside, and it builds each output's table from the buffer's own
-delay over the load. The wire delay that the chip's load causes is
-therefore missing from the model, which matches the flat block only at no
-load. The arrival at the two outputs with the largest difference is listed
-in the following table, in the flat block and in the model, at three loads
-(runs/views_trial).
+``write_timing_model`` gives each output pin the capacitance of its port
+net and builds the pin's table from the output buffer's own delay over the
+load, so the resistance of the wire from the buffer to the pin is missing.
+On ports whose buffer stands far from the pin that made the model early by
+about 1 ps for each fF of the chip's load. On the sixth pass the output
+buffers of ``fab_tx_credit[0]`` and ``tx_block0[59]`` stood about 57 and
+59 um from their pins, each of their port nets had 1.66 kohm and 10 to 13
+fF of its own, and at 10 fF the models were early by 6.2 ps (SS) and 8.4 ps
+(FF) (runs/views_trial). On the release database the tool's own models
+were early by @RAW@ at ``tx_valid1`` (runs/release_1_0).
 
-========================= ======= =========== =========== ===============
-Port, corner              Load    Flat        Model       Model early by
-========================= ======= =========== =========== ===============
-``fab_tx_credit[0]``, SS  0 fF    454.8 ps    454.8 ps    0.0 ps
-``fab_tx_credit[0]``, SS  10 fF   473.8 ps    467.6 ps    6.2 ps
-``fab_tx_credit[0]``, SS  20 fF   492.5 ps    480.5 ps    12.1 ps
-``tx_block0[59]``, FF     0 fF    263.8 ps    263.8 ps    0.0 ps
-``tx_block0[59]``, FF     10 fF   278.0 ps    269.6 ps    8.4 ps
-``tx_block0[59]``, FF     20 fF   291.8 ps    275.4 ps    16.5 ps
-========================= ======= =========== =========== ===============
+``flow/timing_model.tcl`` therefore rewrites every output table above the
+pin's own capacitance from the flat block. For each load of the table's
+axis it sets the chip's part of that load on every output port, reads the
+SPEF again (OpenSTA sets a port net's parasitics aside when its load
+changes after timing) and times the worst arrival and transition at each
+port without derates. A table's value at that load is the model's value at
+no added load plus the growth of the flat block's figure. Loads at or below
+the pin's capacitance keep the written values, and each library says in its
+comment that its output tables were so taken.
 
 The figures of ``make views-check`` on the release database, at the 10 fF
-of the port budgets, are listed in the following table (runs/release_1_0).
+of the port budgets, and of ``make views-check-loads`` at 0, 20 and 50 fF
+on every output, are listed in the following table (runs/release_1_0).
 
-=========================== ============= ============= ===============
-Port check, top less flat   SS            FF            Judged
-=========================== ============= ============= ===============
-Input setup                 0.0 ps        0.0 ps        within 5 ps
-Input hold                  0.0 ps        0.0 ps        within 5 ps
-Output setup                +7.9 ps       +10.2 ps      within 5 ps
-Output hold                 +144.7 ps     +77.7 ps      not judged
-=========================== ============= ============= ===============
+@TABLE@
 
-The output setup figures miss the check's 5 ps (both at ``tx_valid1``), so
-``make views-check`` fails on this database. A chip that times the block
-from its models must keep a setup margin at each of the block's outputs of
-1.1 ps for every fF of its own load on the pin, which is 11 ps at 10 fF,
-or time the outputs on the netlist and SPEF. The largest rate measured is
-10.2 ps at 10 fF (FF, release run). The rates above 10 fF were measured
-only on the sixth pass, in the table of three loads above.
+Output hold is shown without a verdict, since a model gives an output only
+its late clock-to-output. The check compares the worst slack of each port,
+so it judges the model on the port's worst path at each load and not on
+every path to the port.
 
 9.3 Constraints
 ---------------

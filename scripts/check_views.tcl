@@ -354,7 +354,8 @@ foreach name $names {
     }
     lappend lines "  [dict get $declarations $name] $range$name;"
 }
-set top_file [open $work_dir/epimac_top.v w]
+# One top netlist a corner and load, so that the steps can run side by side
+set top_file [open $work_dir/epimac_top_$corner$load_tag.v w]
 puts $top_file "module epimac_top ([join $names {, }]);"
 puts $top_file [join $lines "\n"]
 puts $top_file "  epimac block ([join [lmap name $names { string cat .$name ( $name ) }] {, }]);"
@@ -364,7 +365,7 @@ close $top_file
 set library_file [expr {[info exists ::env(CHECK_LIBERTY)] ? $::env(CHECK_LIBERTY) : "$views_dir/$library.lib"}]
 if {![file exists $library_file]} { error "no model $library_file" }
 read_liberty $library_file
-read_verilog $work_dir/epimac_top.v
+read_verilog $work_dir/epimac_top_$corner$load_tag.v
 link_design epimac_top
 
 # Top constraints
