@@ -230,7 +230,8 @@ power analysis of the routed database.
 
 The views are built by ``make views`` from the final database of a flow
 folder (``FLOW_DIR``, by default ``build/flow``) into ``VIEWS_DIR`` (by
-default ``build/views``), and ``make views-check`` checks them. Each view,
+default ``build/views``), and ``make views-check`` and ``make
+views-check-loads`` check them. Each view,
 its file and the target that writes it are listed in the following table.
 
 =================== ========================= =================== ===============================================
@@ -294,7 +295,8 @@ buffers of ``fab_tx_credit[0]`` and ``tx_block0[59]`` stood about 57 and
 59 um from their pins, each of their port nets had 1.66 kohm and 10 to 13
 fF of its own, and at 10 fF the models were early by 6.2 ps (SS) and 8.4 ps
 (FF) (runs/views_trial). On the release database the tool's own models
-were early by @RAW@ at ``tx_valid1`` (runs/release_1_0).
+were early by 7.9 ps (SS) and 10.2 ps (FF) at ``tx_valid1`` at 10 fF
+(runs/release_1_0).
 
 ``flow/timing_model.tcl`` therefore rewrites every output table above the
 pin's own capacitance from the flat block. For each load of the table's
@@ -310,7 +312,25 @@ The figures of ``make views-check`` on the release database, at the 10 fF
 of the port budgets, and of ``make views-check-loads`` at 0, 20 and 50 fF
 on every output, are listed in the following table (runs/release_1_0).
 
-@TABLE@
+=============================== ============= ============= ===============
+Port check, top less flat       SS            FF            Judged
+=============================== ============= ============= ===============
+Input setup, every load         0.0 ps        0.0 ps        within 5 ps
+Input hold, every load          0.0 ps        0.0 ps        within 5 ps
+Output setup, 0 fF              -0.9 ps       -1.2 ps       within 5 ps
+Output setup, 10 fF             +0.3 ps       +0.2 ps       within 5 ps
+Output setup, 20 fF             -0.6 ps       -0.6 ps       within 5 ps
+Output setup, 50 fF             +2.0 ps       +2.1 ps       within 5 ps
+Output hold, 10 fF              +146.6 ps     +79.9 ps      not judged
+=============================== ============= ============= ===============
+
+The same comparison on the models as ``write_timing_model`` wrote them, kept
+among the work files of the views, gave an output setup of 0.0 ps at 0 fF,
+and at 10, 20 and 50 fF +7.9, +14.5 and +35.5 ps at SS and +10.2, +20.5
+and +51.2 ps at FF, all six at ``tx_valid1``. The negative target of
+``make views-check-loads`` fails on the SS one at 20 fF. A positive figure
+is a model that is early. The largest load of an output table is 184 fF
+(``tx_valid1``), and loads above 50 fF were not compared.
 
 Output hold is shown without a verdict, since a model gives an output only
 its late clock-to-output. The check compares the worst slack of each port,

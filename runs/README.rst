@@ -47,6 +47,9 @@ seventh_pass                placement    -17.9     -0.531     -10.6     --      
 seventh_pass                global route -8.7      -0.025     +1.4      0          --    20,472
 seventh_pass                final (SS)   +10.7     0.0        +6.5      0          0     20,615
 seventh_pass                sign-off     +10.7     0.0        -15.3 sh  0          0     20,615
+release_1_0                 placement    -17.9     -0.531     -10.6     --         --    --
+release_1_0                 global route -8.7      -0.025     +1.4      0          --    --
+release_1_0                 final (SS)   +17.9     0.0        +3.1      0          0     20,615
 release_1_0                 sign-off     +17.9     0.0        +3.5 sh   0          0     20,615
 =========================== ============ ========= ========== ========= ========== ===== ==========
 
@@ -90,7 +93,9 @@ The seventh_pass rows (runs/seventh_pass) are the fixed RTL of 2a87f97
 from a clean checkout. Its final row is the flow's own extracted view, and
 its sign-off row the whole sign-off run, which failed on shift hold at SS
 because the ECO stage had timed 2,438 nets without parasitics. The
-release_1_0 row (runs/release_1_0) is the same routed database with the
-ECO stage of 24682a6, whose whole sign-off run ended in SIGNOFF PASS. The
+release_1_0 rows (runs/release_1_0) are a rebuild of every stage from an
+empty ``build/`` on 87f12c0, whose flow inputs are those of 24682a6: the
+detailed-routing database is the seventh pass's, the ECO stage is that of
+24682a6, and the whole sign-off run ended in SIGNOFF PASS. The
 areas are the final stage's design area (cells and macros), which Vt
 swaps leave unchanged.

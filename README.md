@@ -14,49 +14,49 @@ of 50,000 (specification, section 5.1).
 ![Routed block of release 1.0, M5 and M6 over the macros](runs/release_1_0.png)
 
 **Release 1.0 is not signed off.** The sign-off command passes it:
-`signoff run --release` on the release build gave SIGNOFF PASS (29 checks
-passed), as did the whole `signoff run` of `make signoff`, and every own
-report and the scan simulation pass, all on commit 24682a6
-(runs/release_1_0). It stays open because `make views-check` fails at the
-outputs' setup, because the release build reran only the ECO, final and
-GDS stages on the seventh pass's routed database instead of starting from
-an empty `build/`, and for the other items listed under Open below.
+`signoff run --release` on the release build gave SIGNOFF PASS (29 checks passed),
+as did the whole `signoff run` of `make signoff`, run from a clean clone of
+87f12c0 with an empty `build/`; every own report, the scan simulation, the
+hand-off views and their checks (`make views-check`, `make
+views-check-loads`) pass on that build (runs/release_1_0). It stays open for
+the items listed under Open below: the two margins, the surviving mutants
+and the bench's listed readings and weaknesses.
 
 ## Targets and measured results
 
-The figures below come from the release run (runs/release_1_0): the RTL of
-2a87f97 routed from a clean checkout with an empty `build/`, the ECO,
-final and GDS stages of 24682a6 run again on that routed database, and
-`make signoff THREADS=8` on 24682a6, whose whole `signoff run` and own
-reports gave every figure unless a row names another run. The timing
-figures rest on the macros' typical-only views, so they are estimates
-where a path touches a macro.
+The figures below come from the release run (runs/release_1_0): `make
+signoff THREADS=8` on a clean clone of 87f12c0 with an empty `build/`,
+which rebuilt every flow stage from synthesis to GDS and whose whole
+`signoff run` and own reports gave every figure unless a row names another
+run. The timing figures rest on the macros' typical-only views, so they are
+estimates where a path touches a macro.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, func, SS with OCV, extracted | 0 ps | +17.9 ps (TT +98.6, FF +135.9) | whole `signoff run` | 24682a6 |
-| Setup, shift, SS | 0 ps | +2,357.3 ps | whole `signoff run` | 24682a6 |
-| Hold, func, SS / TT / FF | 0 ps | +30.8 / +15.9 / +8.1 ps | whole `signoff run` | 24682a6 |
-| Hold, shift, SS / TT / FF | 0 ps | +3.5 / +10.4 / +5.3 ps | whole `signoff run` | 24682a6 |
-| Clock skew, func, SS | 80 ps | core_clk 59.8, cfg_clk 14.3, rx_clk0 to rx_clk3 32.4, 34.7, 40.6, 34.8 ps | `make report-clocks` | 24682a6 |
-| Clock skew, func, FF | 80 ps | core_clk 53.9, cfg_clk 15.9, rx_clk0 to rx_clk3 21.6, 26.4, 29.3, 24.3 ps | `make report-clocks` | 24682a6 |
-| Clock skew, shift (scan_clk), SS / FF | 80 ps | 75.5 / 77.2 ps | `make report-clocks` | 24682a6 |
-| Insertion, SS | 350 ps (cfg_clk 420) | core_clk 342.2, cfg_clk 292.0, rx_clk0 to rx_clk3 169.1, 189.8, 174.2, 188.9 ps | `make report-clocks` | 24682a6 |
-| Gray pointer buses: bit arrival / spread, SS | 600 / 150 ps | 489.2 / 34.5 ps (FF 296.5 / 20.1) | `make report-gray` | 24682a6 |
-| Receive latency | 18 core cycles | 14 | `make report-latency` (bench `test=latency`) | 24682a6 |
-| SLVT share of cells | 35% | 6.4% (5,300 of 82,940) | `make check-slvt` | 24682a6 |
-| Static IR drop per rail, workload activity | 3% | 2.09% (VSS), 1.73% (VDD) | whole `signoff run` | 24682a6 |
-| Die area (fixed outline) | 35,961 um2 | 35,960.1 um2 (239.112 x 150.390 um) | whole `signoff run` | 24682a6 |
-| Utilization of the core | 65% | 59.0% | `make report-utilization` | 24682a6 |
-| Router violations, DRC, LVS, routing, macros, grid | clean | pass (DRC deck on 77 of the die's 384 windows; antenna: no rules in the kit) | whole `signoff run` | 24682a6 |
-| Scan shift of all 16 chains | every chain | SCAN PASS, 13,564 flops | `make scan-sim` | 24682a6 |
-| Final netlist against the RTL | proved | pass with scan_en and test_mode at 0; 271 of 43,246 compare points rest on 20,000 random cycles | whole `signoff run` | 24682a6 |
-| Bench on RTL, synthesized and final netlists | every run | pass | whole `signoff run` | 24682a6 |
-| Throughput, cycles_per_kbeat | 1,320 | 1,107 | whole `signoff run` (bench `test=workload`) | 24682a6 |
-| Coverage, lines / branches | 90% / 90% | 98.64% / 97.03% | whole `signoff run` | 24682a6 |
-| Mutants, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | whole `signoff run` | 24682a6 |
-| Power, workload, TT | -- | 159.4 mW | whole `signoff run` | 24682a6 |
-| Cells (planned about 50,000) | 150,000 (size check) | 91,131 placed, 84,480 after synthesis | whole `signoff run` | 24682a6 |
+| Setup, func, SS with OCV, extracted | 0 ps | +17.9 ps (TT +98.6, FF +135.9) | whole `signoff run` | 87f12c0 |
+| Setup, shift, SS | 0 ps | +2,357.3 ps | whole `signoff run` | 87f12c0 |
+| Hold, func, SS / TT / FF | 0 ps | +30.8 / +15.9 / +8.1 ps | whole `signoff run` | 87f12c0 |
+| Hold, shift, SS / TT / FF | 0 ps | +3.5 / +10.4 / +5.3 ps | whole `signoff run` | 87f12c0 |
+| Clock skew, func, SS | 80 ps | core_clk 59.8, cfg_clk 14.3, rx_clk0 to rx_clk3 32.4, 34.7, 40.6, 34.8 ps | `make report-clocks` | 87f12c0 |
+| Clock skew, func, FF | 80 ps | core_clk 53.9, cfg_clk 15.9, rx_clk0 to rx_clk3 21.6, 26.4, 29.3, 24.3 ps | `make report-clocks` | 87f12c0 |
+| Clock skew, shift (scan_clk), SS / FF | 80 ps | 75.5 / 77.2 ps | `make report-clocks` | 87f12c0 |
+| Insertion, SS | 350 ps (cfg_clk 420) | core_clk 342.2, cfg_clk 292.0, rx_clk0 to rx_clk3 169.1, 189.8, 174.2, 188.9 ps | `make report-clocks` | 87f12c0 |
+| Gray pointer buses: bit arrival / spread, SS | 600 / 150 ps | 489.2 / 34.5 ps (FF 296.5 / 20.1) | `make report-gray` | 87f12c0 |
+| Receive latency | 18 core cycles | 14 | `make report-latency` (bench `test=latency`) | 87f12c0 |
+| SLVT share of cells | 35% | 6.4% (5,300 of 82,940) | `make check-slvt` | 87f12c0 |
+| Static IR drop per rail, workload activity | 3% | 2.09% (VSS), 1.73% (VDD) | whole `signoff run` | 87f12c0 |
+| Die area (fixed outline) | 35,961 um2 | 35,960.1 um2 (239.112 x 150.390 um) | whole `signoff run` | 87f12c0 |
+| Utilization of the core | 65% | 59.0% | `make report-utilization` | 87f12c0 |
+| Router violations, DRC, LVS, routing, macros, grid | clean | pass (DRC deck on 77 of the die's 384 windows; antenna: no rules in the kit) | whole `signoff run` | 87f12c0 |
+| Scan shift of all 16 chains | every chain | SCAN PASS, 13,564 flops | `make scan-sim` | 87f12c0 |
+| Final netlist against the RTL | proved | pass with scan_en and test_mode at 0; 271 of 43,246 compare points rest on 20,000 random cycles | whole `signoff run` | 87f12c0 |
+| Bench on RTL, synthesized and final netlists | every run | pass | whole `signoff run` | 87f12c0 |
+| Throughput, cycles_per_kbeat | 1,320 | 1,107 | whole `signoff run` (bench `test=workload`) | 87f12c0 |
+| Coverage, lines / branches | 90% / 90% | 98.64% / 97.03% | whole `signoff run` | 87f12c0 |
+| Mutants, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | whole `signoff run` | 87f12c0 |
+| Power, workload, TT | -- | 159.4 mW | whole `signoff run` | 87f12c0 |
+| Cells (planned about 50,000) | 150,000 (size check) | 91,131 placed, 84,480 after synthesis | whole `signoff run` | 87f12c0 |
+| Liberty models against the flat block, output setup, SS / FF | 5 ps (own check) | 0.3 / 0.2 ps at 10 fF; within 2.1 ps at 0, 20 and 50 fF | `make views-check`, `make views-check-loads` | cca3b63, 27ee53e |
 
 ## Closed and open
 
@@ -81,8 +81,13 @@ Closed:
 - Every requirement target in the release run: setup and hold in both
   modes at SS, TT and FF, skew and insertion in every domain, the Gray
   buses, receive latency, SLVT share, IR drop, and the die-area goal.
-- The hand-off views by `make views`, with their check (`make
-  views-check`), on the release database (runs/release_1_0).
+- The hand-off views by `make views` on the release database, with their
+  checks: `make views-check` passes the LEF and models against the
+  netlist, both SDC files against the sign-off figures, and the models'
+  port slacks against the flat block's within 0.3 ps at the port budgets'
+  10 fF, and `make views-check-loads` within 2.1 ps at 0, 20 and 50 fF,
+  where the models as `write_timing_model` wrote them were early by up to
+  51.2 ps (runs/release_1_0).
 
 Open (each stands in `signoff/pending` or in runs/release_1_0 with its
 figure and cause):
@@ -94,9 +99,6 @@ figure and cause):
   a chip's flat timing needs. Its path holds only the port's buffer and a
   wire buffer, both RVT already, so it needs a delay buffer on the routed
   block or a larger hold budget before routing (runs/release_1_0).
-- The release build reran the ECO, final and GDS stages on the routed
-  database of the seventh pass instead of starting from an empty `build/`
-  (runs/release_1_0, section 1).
 - Surviving mutants 26, 33 and 107 (runs/mutant_proofs): 107 closes under
   one argued assumption, 33 only with the backlog given as zero or more,
   and 26 is undecided.
@@ -108,11 +110,6 @@ figure and cause):
 - Weaknesses of the bench: late copies before a resend that no run
   delivers, acknowledged frames that nothing overtakes before a reset, and
   room limits that are not decided at their edge.
-- `make views-check` fails at output setup: the Liberty models read up to
-  7.9 ps (SS) and 10.2 ps (FF) more slack than the flat block, because
-  `write_timing_model` sets the port loads aside. The integration notes,
-  section 9.2, give the chip a margin of 1.1 ps per fF of its load at each
-  output.
 
 ## Using the repository
 
@@ -134,6 +131,7 @@ rumur (Debian package `rumur`), and `make formal` SymbiYosys with Yices.
 | `make scan-sim` | shifts patterns through all 16 scan chains of the placed netlist (`scan-sim-negative` breaks one) |
 | `make views` | the hand-off views from the final database of `FLOW_DIR` into `VIEWS_DIR` (default `build/views`): database, GDS, netlist, SPEF, LEF abstract, Liberty models at SS, TT and FF, SDC of both modes, Gray-bus and latency reports |
 | `make views-check` | the LEF's and the models' pins against the netlist, each SDC on the netlist and SPEF at SS and FF, and the port slacks of a top holding each SS and FF model against the flat block (`views-check-negative` breaks the LEF, holds `scan_en` in the shift SDC and tightens the limit) |
+| `make views-check-loads` | the port slacks of the SS and FF models against the flat block at each output load of `VIEWS_CHECK_LOADS` (0, 20 and 50 fF) (`views-check-loads-negative` checks the model as `write_timing_model` wrote it at 20 fF) |
 | `make model` | the Murphi link and replay models and the reference model |
 | `make formal` | k-induction miters of the surviving mutants against the RTL, after a check that mutant 1 gives a difference (`formal-unconstrained` and `formal-given` run the variants of runs/mutant_proofs) |
 
