@@ -722,8 +722,85 @@
 
     phase("rst_n pulse while rx_clk0 is stopped");
     reset_with_stopped_clock(0);
+    if ($test$plusargs("class_set_wait_frame"))
+      class_set_wait_frame();
     drain();
     check_credits_home();
+  endtask
+
+  // Interface section 3.3, run only on request. After rst_n every class is
+  // plain, and a set that retries class 1 is written while both ends wait,
+  // with a class 1 frame already taken on fab_tx. The far end holds back
+  // its ACKs of class 1, and CTRL.restart is written once the frame has
+  // been delivered, so the block sends it again after the restart. Both
+  // ends retry class 1 from the end of the wait, so the resend is the
+  // at-least-once delivery of interface 2.7. A far end that keeps the old
+  // set until the restart (+class_set_at_next_restart) sends no ACK of the
+  // frame and takes the resend as a second delivery.
+  task automatic class_set_wait_frame();
+    int          retried = preemptable_retried();
+    int          restarts;
+    int          accepted;
+    tb_frame     frame;
+    logic [31:0] status;
+    longint      deadline;
+    longint      up_cycle;
+    longint      restart_cycle;
+    phase("class set written during the restart wait, a frame of a newly retried class taken");
+    quiet();
+    rx_clk_run[3] = 0;
+    cycles(40);
+    restarts = partner.restarts;
+    reset_design(2);
+    cycles(64);
+    write_settings_now();
+    accepted = fabric.tx_frames_accepted;
+    frame    = send_design(retried, 64);
+    `TB_WAIT_FOR(fabric.tx_frames_accepted, accepted + 1, 600, "fab_tx during the restart wait")
+
+    // write inside the wait of both ends
+    check(partner.restarts > restarts, "the far end had not restarted before the class set was written");
+    write_class_set_both_ends();
+    read_reg(REG_STATUS, status);
+    check(!status[5] && !partner.link_up,
+          $sformatf("class set written outside the restart wait (STATUS %08h, far end link_up %0d)", status,
+                    partner.link_up));
+
+    // frame delivered and not acknowledged at CTRL.restart
+    partner.drop_tx_acks[retried] = 100000;
+    rx_clk_run[3] = 1;
+    deadline = cycle + 6000;
+    while (!partner.link_up && cycle < deadline)
+      cycles(1);
+    up_cycle = cycle;
+    wait_link();
+    deadline = cycle + 3000;
+    while (frame.delivery_mark == 0 && cycle < deadline)
+      cycles(1);
+    check(frame.delivery_mark > 0, $sformatf("class %0d frame id %0d not delivered before CTRL.restart", retried,
+                                             frame.id));
+    $display("class set wait: far end up at cycle %0d, frame id %0d START at cycle %0d, delivered at cycle %0d",
+             up_cycle, frame.id, frame.start_cycle, cycle);
+    restarts = partner.restarts;
+    write_reg(REG_CTRL, 32'h3);
+    deadline = cycle + 8000;
+    while (partner.restarts == restarts && cycle < deadline)
+      cycles(1);
+    check(partner.restarts > restarts, "CTRL.restart did not restart the far end");
+    restart_cycle = cycle;
+    partner.drop_tx_acks[retried] = 0;
+    wait_link();
+    check(!partner.class_set_pending, "the far end did not take the new class set");
+    apply_classes_to_models();
+
+    // resend awaited before new frames of the class
+    deadline = cycle + 3000;
+    while (partner.last_start_cycle[retried] < restart_cycle && cycle < deadline)
+      cycles(1);
+    check(partner.last_start_cycle[retried] >= restart_cycle,
+          $sformatf("class %0d frame id %0d not sent again after CTRL.restart, its ACKs held back", retried, frame.id));
+    cycles(100);
+    traffic(1500, 4, 4);
   endtask
 
   // Interface section 5.1: a lane whose rx clock has stopped cannot finish
