@@ -30,8 +30,9 @@ xprop-negative: $(XPROP_DIR)/xprop.vvp
 # ----------------------------------------------------------------------------
 # The committed sources must equal those printed from the grid in use. The
 # database is read as it stands and never rebuilt from here.
-POWER_DIR := build/power
-POWER_DB  ?= $(FLOW_DIR)/pdn.odb
+POWER_DIR    := build/power
+POWER_DB     ?= $(FLOW_DIR)/pdn.odb
+POWER_CONFIG ?= signoff/epimac.common.toml
 
 .PHONY: power-sources power-sources-negative $(POWER_DIR)/sources.txt
 
@@ -44,12 +45,12 @@ $(POWER_DIR)/sources.txt:
 	rm $@.tmp
 
 power-sources: $(POWER_DIR)/sources.txt
-	@grep "^sources" $(CONFIG) | diff -q - $< > /dev/null \
-	  && echo "POWER sources PASS" || { echo "POWER sources FAIL $(CONFIG) differs from the grid"; exit 1; }
+	@grep "^sources" $(POWER_CONFIG) | diff -q - $< > /dev/null \
+	  && echo "POWER sources PASS" || { echo "POWER sources FAIL $(POWER_CONFIG) differs from the grid"; exit 1; }
 
 # A configuration with one feed point moved must fail the comparison.
 power-sources-negative: $(POWER_DIR)/sources.txt
-	@sed '0,/"M9", [0-9.]*,/s//"M9", 1.000,/' $(CONFIG) > $(POWER_DIR)/moved.toml
-	@if $(MAKE) -s power-sources CONFIG=$(POWER_DIR)/moved.toml; then \
+	@sed '0,/"M9", [0-9.]*,/s//"M9", 1.000,/' $(POWER_CONFIG) > $(POWER_DIR)/moved.toml
+	@if $(MAKE) -s power-sources POWER_CONFIG=$(POWER_DIR)/moved.toml; then \
 	  echo "power-sources passed a moved feed point"; exit 1; fi
 	@echo "power-sources fails as it must on a moved feed point"

@@ -1,7 +1,7 @@
 # ============================================================================
 # power_sources.tcl : bump feed points for the sign-off grid analysis
 # ============================================================================
-# Writes the [power] sources of signoff/epimac.toml from a database with the
+# Writes the [power] sources of signoff/epimac.common.toml from a database with the
 # grid: run with openroad on pdn.odb or a later stage, POWER_DB naming it and
 # POWER_SOURCES the file to write. The lines go to a file because OpenROAD's
 # standard output mangles lines of several kilobytes.
