@@ -2,8 +2,9 @@
 # picture.py : layout picture of a DEF for the run records
 # ============================================================================
 # klayout -zz -r flow/picture.py -rd def=FILE -rd out=FILE.png
-#         -rd lefs=A.lef,B.lef -rd layers=M5,M6 [-rd width=1600]
-# Macros show as their M3 obstruction, cells as their Vt implant.
+#         -rd lefs=A.lef,B.lef -rd layers=M5,M6 [-rd width=1600] [-rd marks=FILE]
+# Macros show as their M3 obstruction, cells as their Vt implant. A marks
+# file holds one point in um a line, drawn as a 2 um square.
 
 import pya
 
@@ -12,7 +13,7 @@ colours = {
     "M3": 0x40ffc0, "M4": 0x60c020, "M5": 0xe0a000, "M6": 0xff6020,
     "M7": 0xff2080, "M8": 0xa040ff, "M9": 0x4040c0,
     "M3.OBS": 0x808080, "LVTN.OBS": 0x2060ff, "RVTN.OBS": 0x20b040,
-    "SLVTN.OBS": 0xff3030,
+    "SLVTN.OBS": 0xff3030, "MARK": 0xd000d0,
 }
 
 options = pya.LoadLayoutOptions()
@@ -35,6 +36,16 @@ index = view.load_layout(globals()["def"], options, True)
 layout = view.cellview(index).layout()
 view.clear_layers()
 shown = ["OUTLINE", "BLOCKAGE"] + layers.split(",")
+if "marks" in globals():
+    mark_layer = layout.layer(pya.LayerInfo(1000, 0, "MARK"))
+    top = layout.top_cell()
+    with open(marks) as listing:
+        for line in listing:
+            if not line.strip() or line.startswith("#"):
+                continue
+            x, y = (float(word) for word in line.split()[:2])
+            top.shapes(mark_layer).insert(pya.DBox(x - 1.0, y - 1.0, x + 1.0, y + 1.0))
+    shown.append("MARK")
 for name in shown:
     for layer in layout.layer_indexes():
         info = layout.get_info(layer)

@@ -248,16 +248,18 @@ check-constraints: $(FLOW_DIR)/gplace.odb
 	  if grep -E "WARNING STA-[0-9]+\].*not found" $(FLOW_DIR)/check_constraints_$$mode.log; then exit 1; fi; \
 	  grep "^CONSTRAINTS" $(FLOW_DIR)/check_constraints_$$mode.log; done
 
-# Both read the placed database as it stands, as the reports do, so that a
-# report never starts the flow again.
+# Both read a database as it stands, the detail-placed one unless SLVT_DB
+# names another, so that a check never starts the flow again.
+SLVT_DB ?= $(FLOW_DIR)/place.odb
+
 check-slvt:
-	@[ -f $(FLOW_DIR)/place.odb ] || { echo "SLVT FAIL no database $(FLOW_DIR)/place.odb"; exit 1; }
-	$(FLOW_ENV) $(OPENROAD) scripts/check_slvt.tcl 2>&1 | grep -E "SLVT|PASS|FAIL"; exit $${PIPESTATUS[0]}
+	@[ -f $(SLVT_DB) ] || { echo "SLVT FAIL no database $(SLVT_DB)"; exit 1; }
+	$(FLOW_ENV) CHECK_DB=$(abspath $(SLVT_DB)) $(OPENROAD) scripts/check_slvt.tcl 2>&1 | grep -E "SLVT|PASS|FAIL"; exit $${PIPESTATUS[0]}
 
 # The check must fail on a netlist that is all SLVT.
 check-slvt-negative:
-	@[ -f $(FLOW_DIR)/place.odb ] || { echo "SLVT FAIL no database $(FLOW_DIR)/place.odb"; exit 1; }
-	$(FLOW_ENV) $(OPENROAD) tests/cases/slvt_everywhere.tcl > $(FLOW_DIR)/tests_slvt.log 2>&1
+	@[ -f $(SLVT_DB) ] || { echo "SLVT FAIL no database $(SLVT_DB)"; exit 1; }
+	$(FLOW_ENV) SLVT_SOURCE=$(abspath $(SLVT_DB)) $(OPENROAD) tests/cases/slvt_everywhere.tcl > $(FLOW_DIR)/tests_slvt.log 2>&1
 	if $(FLOW_ENV) CHECK_DB=$(abspath $(FLOW_DIR))/tests/slvt_everywhere.odb $(OPENROAD) \
 	     scripts/check_slvt.tcl > $(FLOW_DIR)/check_slvt_negative.log 2>&1; then \
 	  echo "check_slvt passed an all-SLVT netlist"; exit 1; fi

@@ -2,12 +2,14 @@
 # views.mk : hand-off views of the routed block and their check
 # ============================================================================
 
-VIEWS_DIR      ?= $(patsubst %/,%,$(dir $(FLOW_DIR)))/views
+# The views are release 1.1's, from the ECO's folder.
+VIEWS_FLOW     ?= build/flow-eco
+VIEWS_DIR      ?= build/views
 VIEWS_THREADS  ?= 4
 VIEWS_CORNERS  := slow typical fast
 VIEWS_SOURCES  := final.odb final.gds final.v final.spef
 VIEWS_OPENROAD  = openroad -exit -no_init -threads $(VIEWS_THREADS)
-VIEWS_ENV       = FLOW_DIR=$(abspath $(FLOW_DIR)) FLOW_THREADS=$(VIEWS_THREADS) VIEWS_DIR=$(abspath $(VIEWS_DIR))
+VIEWS_ENV       = FLOW_DIR=$(abspath $(VIEWS_FLOW)) FLOW_THREADS=$(VIEWS_THREADS) VIEWS_DIR=$(abspath $(VIEWS_DIR))
 VIEWS_WORK      = $(VIEWS_DIR)/work
 
 .PHONY: views views-database views-copies views-sdc views-lef views-liberty views-reports \
@@ -20,17 +22,17 @@ VIEWS_WORK      = $(VIEWS_DIR)/work
 # prerequisites, so that a hand-off never starts the flow again.
 views-database:
 	@for file in $(VIEWS_SOURCES) lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib; do \
-	  [ -f $(FLOW_DIR)/$$file ] || { echo "VIEWS FAIL no $(FLOW_DIR)/$$file"; exit 1; }; done
+	  [ -f $(VIEWS_FLOW)/$$file ] || { echo "VIEWS FAIL no $(VIEWS_FLOW)/$$file"; exit 1; }; done
 	@mkdir -p $(VIEWS_WORK)
 
 # ----------------------------------------------------------------------------
 # Layout, netlist and parasitics
 # ----------------------------------------------------------------------------
 views-copies: views-database
-	cp $(FLOW_DIR)/final.odb  $(VIEWS_DIR)/epimac.odb
-	cp $(FLOW_DIR)/final.gds  $(VIEWS_DIR)/epimac.gds
-	cp $(FLOW_DIR)/final.v    $(VIEWS_DIR)/epimac.v
-	cp $(FLOW_DIR)/final.spef $(VIEWS_DIR)/epimac.spef
+	cp $(VIEWS_FLOW)/final.odb  $(VIEWS_DIR)/epimac.odb
+	cp $(VIEWS_FLOW)/final.gds  $(VIEWS_DIR)/epimac.gds
+	cp $(VIEWS_FLOW)/final.v    $(VIEWS_DIR)/epimac.v
+	cp $(VIEWS_FLOW)/final.spef $(VIEWS_DIR)/epimac.spef
 
 # ----------------------------------------------------------------------------
 # Constraints of both modes
@@ -66,8 +68,8 @@ views-liberty: views-database
 # The project's own reports, on the final database and its SPEF, with their
 # output kept as text among the views.
 views-reports: views-database
-	$(MAKE) --no-print-directory report-gray FLOW_DIR=$(FLOW_DIR) REPORT_DIR=$(VIEWS_WORK)/reports \
-	  REPORT_DB=$(FLOW_DIR)/final.odb REPORT_SPEF=$(FLOW_DIR)/final.spef > $(VIEWS_WORK)/gray.log 2>&1 \
+	$(MAKE) --no-print-directory report-gray FLOW_DIR=$(VIEWS_FLOW) REPORT_DIR=$(VIEWS_WORK)/reports \
+	  REPORT_DB=$(VIEWS_FLOW)/final.odb REPORT_SPEF=$(VIEWS_FLOW)/final.spef > $(VIEWS_WORK)/gray.log 2>&1 \
 	  || { tail -20 $(VIEWS_WORK)/gray.log; exit 1; }
 	for corner in slow fast; do \
 	  grep -v '$(REPORT_BANNER)' $(VIEWS_WORK)/reports/gray_$$corner.log \
@@ -93,7 +95,7 @@ views: views-database
 # written on the flat block at SS and FF, then the port slacks of a top that
 # holds the block as its model against those of the flat block, at SS and
 # FF. Every step runs, and the target fails at the end if any did.
-VIEWS_CHECK_ENV = FLOW_DIR=$(abspath $(FLOW_DIR)) VIEWS_DIR=$(abspath $(VIEWS_DIR))
+VIEWS_CHECK_ENV = FLOW_DIR=$(abspath $(VIEWS_FLOW)) VIEWS_DIR=$(abspath $(VIEWS_DIR))
 
 define views_check_step
 $(VIEWS_CHECK_ENV) $(1) sta -no_init -exit scripts/check_views.tcl > $(2) 2>&1; code=$$?; \

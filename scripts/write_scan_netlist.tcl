@@ -201,4 +201,22 @@ foreach inst [$block getInsts] {
     }
 }
 puts "SCAN $total scan flops, $outside outside every chain, longest chain [tcl::mathfunc::max {*}$lengths]"
-if {$broken || $outside} { exit 1 }
+
+# Spare flops of an ECO have no scan input and stay outside the chains,
+# also once a metal change takes one into use. Any other flop without a
+# scan input is a fault.
+set spares 0
+set stray 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match DFF* $master] && ![string match SDF* $master]} continue
+    if {[is_scan_flop $inst]} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+    } else {
+        puts "SCAN flop without a scan input: [$inst getName]"
+        incr stray
+    }
+}
+puts "SCAN $spares spare flops outside the chains"
+if {$broken || $outside || $stray} { exit 1 }

@@ -3,7 +3,7 @@
 # ============================================================================
 # Input for the negative run of scripts/check_slvt.tcl.
 
-read_db $::env(FLOW_DIR)/place.odb
+read_db [expr {[info exists ::env(SLVT_SOURCE)] ? $::env(SLVT_SOURCE) : "$::env(FLOW_DIR)/place.odb"}]
 set db [ord::get_db]
 foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
