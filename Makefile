@@ -57,7 +57,7 @@ ci-physical:
 SIGNOFF_FLOW  := build/flow
 ECO_FLOW      := build/flow-eco
 ECO_CONFIG    := signoff/epimac_eco.toml
-SIGNOFF_STEPS := scan-sim scan-sim-negative reports reports-negative power-sources power-sources-negative
+SIGNOFF_STEPS := scan-sim scan-sim-negative scan-netlist-negative reports reports-negative power-sources power-sources-negative
 ECO_STEP_VARS := FLOW_DIR=$(ECO_FLOW) POWER_DB=$(ECO_FLOW)/final.odb SCAN_DIR=build/scan-eco \
                  REPORT_DIR=build/reports-eco SLVT_DB=$(ECO_FLOW)/final.odb
 

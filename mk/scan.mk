@@ -11,7 +11,7 @@ SCAN_MACROS   := $(wildcard tb/models/fake*.sv)
 SCAN_MASKS    := 1111 2222 4444 8888
 SCAN_BROKEN   := 5 500
 
-.PHONY: scan-netlist scan-sim scan-sim-negative
+.PHONY: scan-netlist scan-sim scan-sim-negative scan-netlist-negative
 
 # ----------------------------------------------------------------------------
 # Netlist, chain listing and cell models
@@ -83,3 +83,16 @@ scan-sim-negative: scan-netlist
 	@if grep -q "^SCAN PASS" $(SCAN_DIR)/negative/shift.log; then echo "the shift test passed a broken chain"; exit 1; fi
 	@grep -q "^SCAN FAIL chain $(firstword $(SCAN_BROKEN)) bit" $(SCAN_DIR)/negative/shift.log
 	@echo "the shift test fails as it must on a broken chain"
+
+# On a block with spares, the writer must fail on a flop without a scan
+# input that is not a spare.
+scan-netlist-negative:
+	@test -n "$(SCAN_DB)" || { echo "SCAN FAIL no placed database in $(SCAN_FLOW_DIR)"; exit 1; }
+	SCAN_DB=$(SCAN_DB) STRAY_DB=$(abspath $(SCAN_DIR))/negative/stray_flop.odb openroad -exit -no_init \
+	  tests/cases/scan_stray_flop.tcl > $(SCAN_DIR)/stray_flop.log 2>&1 || { tail -5 $(SCAN_DIR)/stray_flop.log; exit 1; }
+	@if SCAN_DB=$(abspath $(SCAN_DIR))/negative/stray_flop.odb SCAN_DIR=$(abspath $(SCAN_DIR))/negative \
+	     openroad -exit -no_init -threads 4 scripts/write_scan_netlist.tcl > $(SCAN_DIR)/negative/write.log 2>&1; then \
+	  echo "the scan netlist writer passed a flop without a scan input"; exit 1; fi
+	@grep -q "^SCAN flop without a scan input: stray_flop" $(SCAN_DIR)/negative/write.log
+	@echo "the scan netlist writer fails as it must on a flop without a scan input"
+
