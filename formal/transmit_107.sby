@@ -13,7 +13,7 @@ proof: depth 2
 broken: mode bmc
 broken: depth 6
 reach: mode cover
-reach: depth 8
+reach: depth 12
 
 [engines]
 smtbmc yices

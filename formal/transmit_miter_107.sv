@@ -868,8 +868,8 @@ module transmit_miter_107 (
     always_comb begin
         if (started) begin
             heads_apart : cover (a.queue_head[CLASS] != b.queue_head[CLASS]);
-            queued_after : cover (!class_unqueued && a.queue_filled[CLASS] && original.released_valid
-                                  && original.released_class == 3'(CLASS));
+            picked_after : cover (!class_unqueued && scheduler_a.pick_valid && !scheduler_a.pick_resume
+                                  && scheduler_a.pick_class == 3'(CLASS));
         end
     end
 `endif
