@@ -4,11 +4,14 @@
 
 [tasks]
 proof
+broken
 unconstrained
 
 [options]
 proof: mode prove
-proof: depth 2
+proof: depth 1
+broken: mode bmc
+broken: depth 8
 unconstrained: mode bmc
 unconstrained: depth 10
 
@@ -17,6 +20,7 @@ smtbmc yices
 
 [script]
 proof: read_slang --top queue_miter_26 fakeram7_64x28.sv descriptor_ram.sv queue_manager.sv queue_manager_26.sv queue_miter_26.sv
+broken: read_slang -D BROKEN_ORDER --top queue_miter_26 fakeram7_64x28.sv descriptor_ram.sv queue_manager.sv queue_manager_26.sv queue_miter_26.sv
 unconstrained: read_slang -D PORTS_ONLY --top queue_miter_26 fakeram7_64x28.sv descriptor_ram.sv queue_manager.sv queue_manager_26.sv queue_miter_26.sv
 prep -top queue_miter_26
 memory_map

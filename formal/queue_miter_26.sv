@@ -216,21 +216,157 @@ module queue_miter_26 (
     end
 
     // ------------------------------------------------------------------------
+    // List shape
+    // ------------------------------------------------------------------------
+
+    // For each slot, the class list that holds it, its place in the order
+    // of enqueue and whether its link was written since it joined, kept
+    // from the original's own enqueue and release decisions.
+    logic       member       [64];
+    logic [1:0] member_class [64];
+    logic [6:0] rank         [64];
+    logic       linked       [64];
+    logic [6:0] next_rank    [NUM_CLASSES];
+    logic       slot_written;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            for (int i = 0; i < 64; i++) begin
+                member[i]       <= 1'b0;
+                member_class[i] <= '0;
+                rank[i]         <= '0;
+                linked[i]       <= 1'b0;
+            end
+            for (int c = 0; c < NUM_CLASSES; c++) begin
+                next_rank[c] <= '0;
+            end
+            slot_written <= 1'b0;
+        end else begin
+            if (a.release_fire) begin
+                member[a.release_slot] <= 1'b0;
+            end
+            if (a.enqueue_pop && a.queue_filled[a.head_class]) begin
+                linked[a.queue_tail[a.head_class]] <= 1'b1;
+                if (a.queue_tail[a.head_class] == 6'(SLOT)) begin
+                    slot_written <= 1'b1;
+                end
+            end
+            if (a.enqueue_pop && a.head_class < 3'(NUM_CLASSES)) begin
+                member[a.head_slot]          <= 1'b1;
+                member_class[a.head_slot]    <= a.head_class[1:0];
+                rank[a.head_slot]            <= next_rank[a.head_class[1:0]];
+                linked[a.head_slot]          <= 1'b0;
+                next_rank[a.head_class[1:0]] <= next_rank[a.head_class[1:0]] + 7'd1;
+            end
+        end
+    end
+
+    logic [6:0] member_count [NUM_CLASSES];
+
+    always_comb begin
+        for (int c = 0; c < NUM_CLASSES; c++) begin
+            member_count[c] = '0;
+            for (int i = 0; i < 64; i++) begin
+                member_count[c] = member_count[c] + {6'd0, member[i] && member_class[i] == 2'(c)};
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Environment
+    // ------------------------------------------------------------------------
+
+    // The frame store enqueues only a slot that the pool gave out, so it is
+    // in no list and not waiting in the enqueue register. The queue only
+    // frees a frame after it was fetched and picked, so a release never
+    // takes the slot at a valid fetch pointer.
+`ifndef PORTS_ONLY
+    always_comb begin
+        if (started) begin
+            enqueue_fresh : assume (!enqueue_valid
+                                    || (!member[enqueue_slot] && !(a.enqueue_full && a.head_slot == enqueue_slot)));
+            release_fetched : assume (!(a.release_fire && a.fetch_valid[a.release_choice]
+                                        && a.fetch_pointer[a.release_choice] == a.release_slot));
+        end
+    end
+`endif
+
+    // ------------------------------------------------------------------------
     // Invariants
     // ------------------------------------------------------------------------
 
-    // While slot 48 has not been linked since reset, no list holds it
-    // ahead of its tail, neither at its head nor at its fetch pointer.
+    // Every list runs from its head to its tail in the order of enqueue,
+    // each member but the tail linked to the next, with no slot twice.
+    // Slot 48 joins a list only as its tail, and its link is written
+    // before it is anything else, so the mutant's reset value of that link
+    // is never read.
+    logic ends_held;
+    logic fetch_held;
+    logic members_ranked;
+    logic members_linked;
+    logic ranks_distinct;
+
+    always_comb begin
+        ends_held      = 1'b1;
+        fetch_held     = 1'b1;
+        members_ranked = 1'b1;
+        members_linked = 1'b1;
+        ranks_distinct = 1'b1;
+        for (int c = 0; c < NUM_CLASSES; c++) begin
+            if (a.queue_filled[c]) begin
+                ends_held = ends_held
+                            && member[a.queue_head[c]] && member_class[a.queue_head[c]] == 2'(c)
+                            && member[a.queue_tail[c]] && member_class[a.queue_tail[c]] == 2'(c)
+                            && rank[a.queue_tail[c]] == next_rank[c] - 7'd1
+                            && rank[a.queue_tail[c]] - rank[a.queue_head[c]] + 7'd1 == member_count[c];
+            end else begin
+                ends_held = ends_held && member_count[c] == '0;
+            end
+            if (a.fetch_valid[c]) begin
+                fetch_held = fetch_held
+                             && member[a.fetch_pointer[c]] && member_class[a.fetch_pointer[c]] == 2'(c);
+            end
+            fetch_held = fetch_held && !(a.rewind_pending[c] && a.fetch_valid[c]);
+        end
+        for (int i = 0; i < 64; i++) begin
+            logic [5:0] head;
+            logic [5:0] tail;
+            logic [5:0] next;
+            head = a.queue_head[member_class[i]];
+            tail = a.queue_tail[member_class[i]];
+            next = a.next_pointer[i];
+            if (member[i]) begin
+                members_ranked = members_ranked && rank[i] - rank[head] <= rank[tail] - rank[head];
+                if (6'(i) != tail) begin
+                    members_linked = members_linked
+                                     && linked[i] && member[next] && member_class[next] == member_class[i]
+`ifdef BROKEN_ORDER
+                                     && rank[next] == rank[i] + 7'd2;
+`else
+                                     && rank[next] == rank[i] + 7'd1;
+`endif
+                end
+            end
+            for (int j = i + 1; j < 64; j++) begin
+                ranks_distinct = ranks_distinct
+                                 && !(member[i] && member[j] && member_class[i] == member_class[j]
+                                      && rank[i] == rank[j]);
+            end
+        end
+    end
+
 `ifndef PORTS_ONLY
     always_comb begin
         if (started) begin
             state_equal : assert (others_equal);
-            for (int c = 0; c < 8; c++) begin
-                if (!apart_equal) begin
-                    assert (!(a.queue_filled[c] && a.queue_head[c] == 6'(SLOT) && a.queue_tail[c] != 6'(SLOT)));
-                    assert (!(a.fetch_valid[c] && a.fetch_pointer[c] == 6'(SLOT) && a.queue_tail[c] != 6'(SLOT)));
-                end
-            end
+            link_apart : assert (apart_equal || !slot_written);
+            link_written : assert (!linked[SLOT] || slot_written);
+            waiting_free : assert (!a.enqueue_full || !member[a.head_slot]);
+            list_ends : assert (ends_held);
+            fetch_member : assert (fetch_held);
+            ranked : assert (members_ranked);
+            order : assert (members_linked);
+            distinct : assert (ranks_distinct);
             if (a.return_stage_valid) begin
                 read_used : assert (a.descriptor_table.ram.rd_out[7:0] == b.descriptor_table.ram.rd_out[7:0]);
             end

@@ -7,12 +7,23 @@ FORMAL_MUTANTS := $(FORMAL_DIR)/mutants
 FORMAL_LIMIT   := 1200
 FORMAL_SBY     := timeout $(FORMAL_LIMIT) sby -f
 
-# Proof tasks as file:task, each of which must close. queue_107:reach
-# reaches the mutant's effect under the proof's assumption, so that the
-# assumption is seen not to exclude it.
-FORMAL_PROOFS := queue_107:proof queue_107:reach queue_26:proof scheduler_33:proof
+# Proof tasks as file:task, each of which must close. The three tasks of
+# mutant 33 make one proof: transmit_33:walk and transmit_33:count prove
+# the backlog held at zero or more on the original with its framer, and
+# scheduler_33:backlog_given proves the ports equal given that backlog.
+# transmit_107:reach shows the mutant's head apart and class 2 picked
+# after it, so the proof is seen not to exclude the mutant's effect.
+FORMAL_PROOFS := transmit_107:proof transmit_107:reach transmit_33:walk transmit_33:count \
+                 scheduler_33:backlog_given queue_26:proof
 
-.PHONY: formal formal-caught formal-unconstrained formal-given
+# Tasks that must fail on a fault put in on purpose
+FORMAL_NEGATIVE := transmit_107:broken:head_apart transmit_33:walk_broken:queue_owed \
+                   transmit_33:count_broken:pending_owed queue_26:broken:order
+
+# Tasks that did not close within FORMAL_LIMIT, kept to be run again
+FORMAL_UNDECIDED := transmit_33:proof
+
+.PHONY: formal formal-caught formal-negative formal-undecided formal-unconstrained formal-given
 
 $(FORMAL_MUTANTS)/queue_manager_%.sv: rtl/queue_manager.sv formal/mutate.py
 	python3 formal/mutate.py $* $@
@@ -28,7 +39,7 @@ FORMAL_SOURCES := $(FORMAL_MUTANTS)/queue_manager_107.sv $(FORMAL_MUTANTS)/queue
 # ----------------------------------------------------------------------------
 # Each proof runs alone, since k-induction already takes two solver
 # processes. A time-out or an error counts as a proof that did not close.
-formal: $(FORMAL_SOURCES) formal-caught
+formal: $(FORMAL_SOURCES) formal-caught formal-negative
 	@failed=""; \
 	for entry in $(FORMAL_PROOFS); do \
 	  file=$${entry%%:*}; task=$${entry##*:}; \
@@ -49,6 +60,32 @@ formal-caught: $(FORMAL_MUTANTS)/gate_scheduler_1.sv
 	  && echo "formal-caught: mutant 1 differs at the ports, as it must" \
 	  || { echo "formal-caught FAIL: no difference found for mutant 1"; exit 1; }
 
+# Each negative task must fail, on the assertion named after its task
+formal-negative: $(FORMAL_SOURCES)
+	@failed=""; \
+	for entry in $(FORMAL_NEGATIVE); do \
+	  file=$${entry%%:*}; rest=$${entry#*:}; task=$${rest%%:*}; name=$${rest#*:}; \
+	  $(FORMAL_SBY) --prefix $(FORMAL_DIR)/$$file formal/$$file.sby $$task > $(FORMAL_DIR)/$$file.$$task.log 2>&1; \
+	  if grep -q "DONE (FAIL" $(FORMAL_DIR)/$$file.$$task.log \
+	     && grep -q "failed assertion [a-z_0-9]*\.$$name " $(FORMAL_DIR)/$$file.$$task.log; then \
+	    echo "$$file $$task: fails on $$name, as it must"; \
+	  else \
+	    echo "$$file $$task: no failure on $$name"; failed="$$failed $$file:$$task"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FORMAL NEGATIVE FAIL:$$failed"; exit 1; fi
+
+# Proofs that stay undecided. The target fails while any of them does.
+formal-undecided: $(FORMAL_SOURCES)
+	@failed=""; \
+	for entry in $(FORMAL_UNDECIDED); do \
+	  file=$${entry%%:*}; task=$${entry##*:}; \
+	  $(FORMAL_SBY) --prefix $(FORMAL_DIR)/$$file formal/$$file.sby $$task > $(FORMAL_DIR)/$$file.$$task.log 2>&1; \
+	  grep -q "DONE (PASS" $(FORMAL_DIR)/$$file.$$task.log || failed="$$failed $$file:$$task"; \
+	  echo "$$file $$task: $$(grep -o 'DONE ([A-Z]*' $(FORMAL_DIR)/$$file.$$task.log || echo 'no result')"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FORMAL UNDECIDED:$$failed"; exit 1; fi
+
 # The same miters with free inputs and the port comparison alone. They are
 # expected to fail, and show what the environment has to exclude.
 formal-unconstrained: $(FORMAL_SOURCES)
@@ -59,11 +96,14 @@ formal-unconstrained: $(FORMAL_SOURCES)
 	  echo "$$file unconstrained: $$(grep -o 'DONE ([A-Z]*' $(FORMAL_DIR)/$$file.unconstrained.log || echo 'no result')"; \
 	done
 
-# Mutant 33 with the backlog held at zero or above as an assumption. It
-# shows that this one invariant is all the proof lacks.
-formal-given: $(FORMAL_MUTANTS)/gate_scheduler_33.sv
+# The earlier proofs that rest on an assumption or fail without one:
+# mutant 107 given that an empty class gets no free, and gate_scheduler
+# alone with its backlog asserted, which fails at step 1.
+formal-given: $(FORMAL_SOURCES)
 	@mkdir -p $(FORMAL_DIR)/given
-	$(FORMAL_SBY) --prefix $(FORMAL_DIR)/given/scheduler_33 formal/scheduler_33.sby backlog_given \
-	  > $(FORMAL_DIR)/scheduler_33.backlog_given.log 2>&1 \
-	  && echo "scheduler_33 backlog_given: PASS" \
-	  || { echo "scheduler_33 backlog_given: FAIL"; exit 1; }
+	@for entry in queue_107:proof scheduler_33:proof; do \
+	  file=$${entry%%:*}; task=$${entry##*:}; \
+	  $(FORMAL_SBY) --prefix $(FORMAL_DIR)/given/$$file formal/$$file.sby $$task \
+	    > $(FORMAL_DIR)/given/$$file.$$task.log 2>&1; \
+	  echo "$$file $$task: $$(grep -o 'DONE ([A-Z]*' $(FORMAL_DIR)/given/$$file.$$task.log || echo 'no result')"; \
+	done
