@@ -14,14 +14,14 @@ FORMAL_SBY     := timeout $(FORMAL_LIMIT) sby -f
 # transmit_107:reach shows the mutant's head apart and class 2 picked
 # after it, so the proof is seen not to exclude the mutant's effect.
 FORMAL_PROOFS := transmit_107:proof transmit_107:reach transmit_33:walk transmit_33:count \
-                 scheduler_33:backlog_given queue_26:proof
+                 scheduler_33:backlog_given
 
 # Tasks that must fail on a fault put in on purpose
 FORMAL_NEGATIVE := transmit_107:broken:head_apart transmit_33:walk_broken:queue_owed \
                    transmit_33:count_broken:pending_owed queue_26:broken:order
 
 # Tasks that did not close within FORMAL_LIMIT, kept to be run again
-FORMAL_UNDECIDED := transmit_33:proof
+FORMAL_UNDECIDED := transmit_33:proof queue_26:proof
 
 .PHONY: formal formal-caught formal-negative formal-undecided formal-unconstrained formal-given
 

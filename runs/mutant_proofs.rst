@@ -11,10 +11,9 @@ Equivalence proofs of the surviving mutants
 
 The sign-off mutant draw leaves three survivors, numbers 26, 33 and 107 of
 its mutants.csv. The bench catches 28 of 30 and 19 of 20, which meets both
-bars, but each survivor needs a written reason. A probe build had seen
-identical port traces with each mutant and argued why. Each survivor was
-therefore given to a proof that the mutated module equals the module as
-written at its ports. The RTL and the draw were not changed.
+bars, but each survivor needs a written reason. Each survivor is therefore
+given to a proof that the mutated module equals the module as written at
+its ports. The RTL and the draw were not changed.
 
 The three mutants are listed in the following table, as the draw gives
 them and as the proofs read them.
@@ -33,57 +32,93 @@ Number Module         Change
 2 Method
 ========
 
-The proofs ran on the RTL of c17a06e, which for these modules equals the
-RTL of the draw. ``formal/mutate.py`` writes the mutated copy of the
-module into ``build/formal/mutants``, with the module renamed, from the
-text in ``rtl/``. Each miter in ``formal/`` holds the module as written
-and its mutant with every input shared and with ``NUM_CLASSES`` at 4, as
-in the block. Both copies power up in the same state and ``rst`` is
-asserted in the first cycle. After that ``rst`` is free, so a one-cycle
-reset at any time is covered, as the Epimedium-MAC integration notes,
-section 3, allow. Every output is compared in every cycle after the first.
+``formal/mutate.py`` writes the mutated copy of a module into
+``build/formal/mutants``, renamed, from the text in ``rtl/``. Each miter
+holds the module as written (copy a) and its mutant (copy b) with
+``NUM_CLASSES`` at 4, as in the block. Both copies power up in the same
+state and ``rst`` is asserted in the first cycle. After that ``rst`` is
+free, so a one-cycle reset at any time is covered, as the Epimedium-MAC
+integration notes, section 3, allow. Every unit of the block takes its
+reset from its own register of ``rst_n``, so one ``rst`` drives every module
+of a miter. Every output is compared in every cycle after the first.
 
-The miters assert, besides the outputs, that every register of the two
-copies agrees except those that the mutant may change, and give the
-condition under which each of those may differ. The SRAM read data, which
-the kit's model leaves unknown after a cycle without ``ce_in``, is a free
-value in each copy and is compared only where it is used. In the gate
-scheduler's proofs the mutant reads the original's gate list macros, which
-is sound while both drive the same macro pins, and that is asserted.
+The earlier miters held the mutated module alone, with its neighbours'
+outputs as free inputs. Mutants 33 and 107 closed there only under an
+assumption on those inputs. The present miters instantiate the neighbours
+from ``rtl/`` instead, so that the assumption becomes an assertion:
 
-The proofs run SymbiYosys with smtbmc and yices, k-induction of depth 2,
-with memories mapped to registers. ``make formal`` runs the three proofs,
-and a cover run that shows the assumption of 107 still lets its mutant
-act, and fails unless all of them close. It first runs ``formal-caught``, which
-puts mutant 1 of the draw (``eligible[c]`` no longer gated by
-``c < NUM_CLASSES && link_up && job_ready && !class_blocked[c]``) into the
-gate scheduler's miter and must find a difference at the ports.
-``make formal-unconstrained`` runs the miters with the port comparison
-alone and no assumption, and ``make formal-given`` runs the gate
-scheduler's proof with its invariant assumed.
+* ``formal/transmit_miter_107.sv`` gives each queue copy its own
+  ``gate_scheduler``, ``replay_control`` and ``tx_framer``, because the
+  mutant's candidates reach all three through the picks. The mutant's
+  scheduler reads the original's gate list macros, which is sound while
+  both drive the same macro pins, and that is asserted.
+* ``formal/transmit_miter_33.sv`` gives each scheduler copy its own
+  ``tx_framer`` and ``frame_store``, and one ``replay_control`` drives the
+  link state of both. The frame store takes free writes, so only its read
+  return timing reaches the framer. The replay unit's pick inputs are
+  free, since its link state does not depend on them.
+
+Every input that no neighbour drives stays free. Registers that only gate
+when a pick or a block may happen (the scheduler's gate, shaper, credit and
+room registers, the framer's control block choice and frame state) are cut
+to free values in the 33 tasks with WALK and COUNT. A cut adds behaviour
+and removes none, so a proof with cuts holds for the design.
+
+Strengthening invariants are assertions, so k-induction proves them with
+the rest. Ghost registers in the miters (list membership and order for 26,
+an unqueued flag for 107, block ledgers for 33) are written from the
+original copy's own signals and change no design state. The proofs run
+SymbiYosys with smtbmc and yices, memories mapped to registers, each task
+under ``timeout 1200`` (``FORMAL_LIMIT``).
 
 3 Results
 =========
 
-The runs are listed in the following table. Times are wall clock on one
-machine with at most three solver processes.
+The runs on the RTL of f6b2d32 (equal to the RTL of the draw for these
+modules) are listed in the following table. Times are wall clock of one
+task on one machine with at most three solver processes. The earlier runs
+from the first record are marked as such.
 
-============================ =============== ============ ======= ===================================
-Run                          Assumption      Result       Time    Failing assertion or depth
-============================ =============== ============ ======= ===================================
-107 proof                    frees queued    PASS         110 s   k-induction, depth 2
-107 reach (cover)            frees queued    PASS         13 s    heads apart at step 1, busy flags
-                                                                  apart on a filled list at step 3,
-                                                                  class 2 released at step 5
-107 unconstrained (BMC)      none            FAIL         15 s    ``ports_equal`` at step 4
-26 proof                     none            UNKNOWN      11 s    base case passes to depth 2,
-                                                                  induction fails at the head check
-26 unconstrained (BMC)       none            UNKNOWN      1200 s  steps 0 to 7 pass, step 8 undecided
-33 proof                     none            FAIL         7 s     ``backlog_held`` at step 1
-33 unconstrained (BMC)       none            FAIL         100 s   ``ports_equal`` at step 4
-33 backlog given             backlog >= 0    PASS         17 s    k-induction, depth 2
-1 caught (BMC)               none            FAIL         89 s    ``ports_equal`` at step 2, required
-============================ =============== ============ ======= ===================================
+================================ ================== ============ ======= =======================================
+Task                             Assumption left    Result       Time    Depth or failing assertion
+================================ ================== ============ ======= =======================================
+transmit_107:proof               none               PASS         348 s   k-induction, depth 2
+transmit_107:reach (cover)       none               PASS         56 s    heads apart at step 1, class 2 picked
+                                                                         after its first enqueue at step 7
+transmit_107:broken (BMC)        none               FAIL         46 s    ``head_apart`` at step 3, required
+transmit_33:walk                 none               PASS         20 s    k-induction, depth 1
+transmit_33:count                walk facts, proved PASS         10 s    k-induction, depth 1
+                                 by transmit_33:walk
+scheduler_33:backlog_given       backlog >= 0,      PASS         17 s    k-induction, depth 2
+                                 proved above
+transmit_33:proof (one miter)    none               TIMEOUT      1200 s  base case passes to depth 2,
+                                                                         induction undecided
+transmit_33:walk_broken (BMC)    none               FAIL         14 s    ``queue_owed`` at step 5, required
+transmit_33:count_broken (BMC)   walk facts         FAIL         13 s    ``pending_owed`` at step 1, required
+queue_26:proof, depth 2          two contracts      TIMEOUT      1200 s  base case passes to depth 2,
+                                 (section 4.3)                           induction undecided
+queue_26:proof, depth 1          two contracts      TIMEOUT      1200 s  base case passes to depth 1,
+                                                                         induction undecided
+queue_26:broken (BMC)            two contracts      FAIL         171 s   ``order`` at step 4, required
+107 proof (earlier)              frees queued       PASS         110 s   k-induction, depth 2
+26 proof (earlier)               none               UNKNOWN      11 s    induction fails at the head check
+33 proof (earlier)               none               FAIL         7 s     ``backlog_held`` at step 1
+1 caught (earlier, BMC)          none               FAIL         89 s    ``ports_equal`` at step 2, required
+================================ ================== ============ ======= =======================================
+
+3.1 Commands
+------------
+
+Each task ran as ``make formal`` runs it, for example::
+
+   timeout 1200 sby -f --prefix build/formal/transmit_107 formal/transmit_107.sby proof
+
+``make formal`` runs ``formal-caught`` and ``formal-negative`` first, then
+every task of ``FORMAL_PROOFS``, and fails unless all of them close. The
+whole target was not run as one command; each task was run alone with the
+command above, and the times in the table are from those runs.
+``make formal-undecided`` runs the proofs that did not close, and
+``make formal-given`` the earlier proofs with an assumption or none.
 
 4 Findings
 ==========
@@ -91,66 +126,65 @@ Run                          Assumption      Result       Time    Failing assert
 4.1 Mutant 107
 --------------
 
-The proof closes with one assumption on the inputs. A class whose list is
-empty gets no free, that is no ``release_valid`` of a nonzero count, no
-``done_valid`` and no ``flush`` with its ``cut_classes`` bit. It rests on
-the driving modules. ``replay_control`` releases at most
-``newest - oldest`` frames, which counts frames picked and not yet
-acknowledged. ``tx_framer`` raises ``done_valid`` for the last beat of a
-frame that it walks, and ``cut_classes`` for a frame that is active or
-parked. Each is a picked frame, and a picked frame stays in its class list
-until it is released. This argument is not itself proved.
-
-Without the assumption the difference reaches the ports in four cycles. A
-reset meets a release of class 2, so the mutant's head of class 2 keeps a
-slot while the original's is 0. In the next cycle a flush cuts class 2
-although its list is empty, and its free count becomes 1. A class 2 frame
-is then enqueued while ``pick_slot`` names the mutant's stale head, so the
-mutant marks the head busy and the original does not. The original frees
-the frame a cycle earlier, and ``released_valid`` differs.
+The mutant's head of class 2 can differ from the original's only from a
+reset until the first class 2 frame joins its list. The mutated write acts
+only in the reset cycle, every other register of the class is reset with
+it, and the first enqueue writes the head of the empty list in both
+copies. The miter keeps a flag, set by reset and cleared by that enqueue,
+and asserts that while it is set nothing of class 2 is anywhere in the
+transmit path: the queue holds no member, candidate, fetch or pending free
+of it, the scheduler picks none, the framer holds none, and the replay
+unit's window of class 2 is empty. The earlier assumption, that a class
+with an empty list gets no free, is then asserted for class 2 over that
+time (``frees_queued``) and proved, and the ports are proved equal with no
+assumption left. Its general form, for every class at every time, is not
+proved and is no longer needed.
 
 4.2 Mutant 33
 -------------
 
-With ``frame_blocks_sent`` free, the backlog is -1 in the first cycle after
-reset (one block reported sent and none picked), the mutant keeps 511
-pending blocks, and ``control_fits`` differs three cycles later. The
-framer cannot report a block of a frame that was not picked, but that is
-a property of ``tx_framer`` and the frame store, which the miter does not
-hold. Given the backlog as zero or more, the miter closes, so that single
-invariant is what the proof lacks. Proving it needs ``tx_framer`` in the
-model with an accounting of the blocks still owed for each job, which was
-not done.
+The backlog is proved to be zero or more on the original scheduler with
+its framer. Four ledgers, moved by the framer's own events, count the frame
+blocks owed in its job queue, in the frames it reads, in the read return
+and in its beat buffer, and the walk facts tie each ledger to the stage it
+counts. The count then shows that the scheduler's pending count is the sum
+of the ledgers plus ``frame_blocks_sent``, so the backlog is never below
+zero. It rests on the link state: ``flush`` is only raised with ``link_up``
+low, so no block of a cut frame is counted after the pending count is
+cleared. Given that backlog, ``scheduler_33:backlog_given`` proves the
+ports equal. Both copies of the scheduler see the same inputs in that
+task, which holds in the block because the proof shows their outputs equal
+in every cycle.
+
+The same invariants in one miter, with both copies and both framers, did
+not close in 1200 s. An earlier form of the walk task, which compared the
+total with one sum of all four ledgers, timed out at 1200 s as well, and
+that sum alone, with every other fact assumed, did not close in 240 s. The
+solver closes each ledger and each sum of two ledgers in seconds, which is
+why the accounting is split into running totals of two parts.
 
 4.3 Mutant 26
 -------------
 
-The base case holds for two cycles, but the induction step starts from a
-state that is not reachable, in which the link of the head of class 2
-still points to slot 48 from an earlier list while the tail of class 2 is
-another slot. The invariant that slot 48 is never ahead of its tail while
-its link is unwritten needs the shape of every list (each member linked to
-a member of its own class, in order) and two contracts of the environment:
-an enqueued slot is in no list, and a release never removes the slot at a
-valid fetch pointer. Neither was written.
+The miter keeps, for each slot, the class list that holds it, its place in
+the order of enqueue and whether its link was written since it joined. It
+asserts that every list runs from head to tail in that order, each member
+but the tail linked to the next, with no place taken twice, that a valid
+fetch pointer is a member of its class, and that the link of slot 48 is the
+mutant's reset value only while that link has not been written since
+reset. Two contracts of the environment remain as assumptions: an enqueued
+slot is in no list and not in the enqueue register, and a release never
+takes the slot at a valid fetch pointer. The second is argued from
+``replay_control`` in the earlier record (an acknowledgment that frees
+frames before any pick since a rewind rewinds the class on the same edge)
+and is not proved. The negative task, with the order taken as two places
+per link, fails at step 4, so the shape is checked.
 
-If a late acknowledgment after a rewind could release the head of a class
-while its fetch pointer, reset to that head, was still valid, the fetch
-pointer would stay on the freed slot, and the next fetch after the list
-refilled would read the link that mutant 26 changes. A reading of
-``queue_manager`` and ``replay_control`` found that it cannot happen: any
-acknowledgment that frees frames while no frame has been picked since the
-rewind rewinds the class again on the same edge as the release, so the
-release count reaches the queues only after the fetch pointer is cleared,
-and every later release follows a pick, which follows a fetch that moved
-the pointer off the head. A directed probe in a copy of the bench (60
-sweeps of one acknowledgment moved a cycle at a time across a timer
-replay, on RTL equal to that of 6e85794) reached the window 6 times, each
-with a rewind in the same cycle, and its monitor of a release at a valid
-fetch pointer never fired. The same monitor fired at once on a copy of
-``queue_manager`` with the pointer reset's condition removed, which then
-delivered 187 frames for 183 accepted. The argument is not a proof, and
-it leaves a weakness: the release rule itself has no guard against the
-fetch pointer, so its safety rests on ``replay_control`` raising the
-rewind on the same edge as the release for every overtaking
-acknowledgment.
+The proof stays undecided. Its base case holds, and its induction step ran
+out of time at depth 2 and again at depth 1, each after 1200 s. The step
+must show that no two members of a class share a place, over 64 slots, and
+that the places of a list stay within its length, which for the solver is
+a counting argument over every slot. It was not split as the ledgers of
+mutant 33 were, for want of time, so mutant 26 keeps its written reason
+from the bench probe and the argument in the earlier record, and its
+proof is listed in ``FORMAL_UNDECIDED``.
