@@ -255,3 +255,45 @@ which 83233ae closes. A wider run of the model had shown R-8 as well, but
 the model that fits its time limit keeps false blocks out of the start
 state in which the headroom can fall below zero, so R-8 rests on the bench
 case alone.
+
+4 Release 1.1 ECO
+=================
+
+The plan for an ECO on the routed release 1.0 block (hold margin and spare
+cells) was read against the project as released before the ECO was
+written. Its findings and their cover are listed in the following table.
+The runs are recorded in runs/eco_1_1.
+
+====== ============================================== ========= ============================================== ============================================
+ID     Failing case                                   Severity  Fix                                            Covered by
+====== ============================================== ========= ============================================== ============================================
+E-1    The scan simulation, the own reports, the      serious   The ECO writes ``final.*`` in a flow folder of ``make signoff`` runs every own report, the
+       picture and the views read ``final.*`` of the            its own (``build/flow-eco``). The reports, the scan simulation and the views on
+       flow folder, and ``check-slvt`` reads                    scan simulation, the pictures, the views and   ``build/flow-eco``; the frozen check
+       ``place.odb``. An ECO stage after the final              ``signoff/epimac_eco.toml`` read that folder,  compares with ``build/flow/final.odb``
+       stage would be judged by the sign-off command            and release 1.0's ``final.odb`` stays the
+       while every own report came from release 1.0,            frozen start.
+       and writing over ``final.*`` destroys the
+       start.
+E-2    A shift hold ECO on an earlier routed database serious   The ECO routes its own nets in a scratch       ``flow/eco_compare.py`` (fails on a moved
+       of this block stopped five times with DRT-1231           session in which every other wire is special   start cell, a rewired net outside the routed
+       on untouched nets, and the router moves clock            wiring, so the router cannot move it. Spares   list or a routed clock net,
+       trunks, which the frozen clock-tree check does           come in clusters with their own tie cells (two ``eco-compare-negative``); ``make
+       not see, against 2.8 ps of ``scan_clk`` skew             short nets each), and only two delay cells are report-clocks`` on the ECO's block
+       and 7.8 ps of ``core_clk`` insertion margin.             added. Held signal nets that block a new pin
+                                                                are released by name, clock nets never.
+E-3    The README read the rows of                    judged    The README states the command's verdict and    README, table of releases
+       ``signoff/pending`` as keeping the release               the own scripts' result, says signed off only
+       from being signed off, though none is a missed           where both hold, and lists each row as a
+       target or a fault of the command.                        listed miss or a weakness with its figure.
+E-4    The only flip-flop with a reset in the kit's   serious   Spares are non-scan ``DFFHQNx1`` flops without ``make scan-sim`` on the ECO's block and
+       views has an asynchronous reset, which the               reset and gates that the flow allows. The scan ``scan-sim-negative``
+       flow bars, and a scan flop outside the chains            netlist writer counts spare flops outside the
+       stops the scan netlist writer.                           16 chains and fails on any other flop without
+                                                                a scan input.
+E-5    The frozen check fails on an ``except``        serious   The ECO's configuration starts with no         The frozen check's figures in runs/eco_1_1
+       pattern that matches no change, skips fill and           ``except`` and lists only names that a failing
+       ignores gates that reach no register, so                 run prints.
+       planned patterns for fill, delay cells and
+       spares would fail.
+====== ============================================== ========= ============================================== ============================================

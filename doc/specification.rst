@@ -265,6 +265,17 @@ under it, along the whole footprint, so the sources tile those straps in
 macro currents alone must stay under 1.6%, which leaves room for the cells
 within the limit of 3% per rail.
 
+2.5 Spare cells
+---------------
+
+Release 1.1 places 910 spare cells, about 1% of the 91,131 cells of
+release 1.0, in 65 clusters of 14 with their own tie cells: inverters,
+buffers, NAND, NOR, AOI, OAI and XOR gates and non-scan flops without
+reset (Epimedium-MAC integration notes, section 9.5). They sit in free
+sites of the standard-cell rows, in proportion to each region's logic and
+denser at the transmit pick, the framer and the receive decode. No cell of
+release 1.0 moved.
+
 3 Pipeline
 ==========
 

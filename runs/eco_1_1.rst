@@ -1,0 +1,92 @@
+.. ===========================================================================
+.. eco_1_1.rst : release 1.1 ECO on the routed release 1.0 block
+.. ===========================================================================
+
+==========================
+Release 1.1 ECO, first run
+==========================
+
+1 Start
+=======
+
+The ECO starts from the routed block of release 1.0 in the release build
+(clean clone of 87f12c0, runs/release_1_0). Its detailed-routing database
+has the release record's checksum (sha256 ``e4b0c2dcef170888...``), and
+its ``final.odb`` (sha256 ``a17d55ec626ef54c...``) is the frozen start of
+``signoff/epimac_eco.toml``. A second clean clone, of f6b2d32 with an
+empty ``build/``, was started beside this work to rebuild release 1.0 for
+the 1.1 release run, and its detailed routing gave the same checksum.
+
+The ECO's scripts ran by hand, one stage at a time, into
+``build/flow-eco``, with the commands that ``mk/eco.mk`` gives. The make
+targets themselves have not yet run end to end.
+
+2 Hold endpoints
+================
+
+``flow/eco_timing.tcl`` times the start one mode and corner a session. Its
+figures equal those of the whole sign-off run of release 1.0 to 0.1 ps, as
+the following table shows.
+
+============ ============= ============= ==========================================
+Mode, corner Setup (ps)    Hold (ps)     Endpoints under 8 ps
+============ ============= ============= ==========================================
+func, SS     +17.9         +30.8         none
+func, FF     +135.9        +8.1          none
+shift, SS    +2,357.3      +3.5          ``gen_rx_lane[2].receive.shift_stage[884]/SI``
+shift, FF    +2,606.2      +5.3          ``align.read_block[220]/SI``
+============ ============= ============= ==========================================
+
+Both endpoints are scan inputs of the first flop of a chain. Their paths
+hold only the port's input buffer and one more buffer (``hold_buffer_18``
+and the wire buffer ``wire6853``), both RVT, so no Vt swap can slow them.
+``flow/eco_edit.tcl`` puts one ``BUFx2_ASAP7_75t_R`` on each flop's pin
+(``eco_hold_0`` and ``eco_hold_1``). Functional setup at SS on these pins
+was +557.1 and +266.9 ps before and +529.5 and +254.4 ps after, without the
+new nets' wires.
+
+The hand-off shift SDC of release 1.0 read +2.4 ps at SS and +6.9 ps at FF
+(views-check) against sign-off's +3.5 and +5.3 ps. It fixes each port's
+budget to one reference register (``gen_rx_lane[3].buffer.read_valid``),
+while sign-off chooses the register nearest the mean arrival at each
+corner (``tx_block0[48]`` at SS and ``scheduler.change_low[21]`` at FF), so
+the clock arrivals that the budget starts from differ by about 1 ps.
+
+3 Spares and routing
+====================
+
+The edit placed 65 clusters (910 spares, 130 tie cells) with every start
+cell locked; the legalizer moved no new cell more than 4.8 um. The changed
+nets (134: four around the delay cells and two tie nets a cluster) were
+routed in the scratch session of ``flow/eco_route.py``, as the following
+table shows.
+
+================================== =============================================
+Round                              Outcome
+================================== =============================================
+All other wires held               503, 179, 162, 113, 93 violations after
+                                   iterations 0 to 4 (17 min, 15.1 GB); 72 held
+                                   signal nets and no clock net in them
+Those 72 nets released             884, 94, 77, 6, 6; two more held nets named
+74 nets released, no iteration cap 914, 91, 73, 1, 1, 0 (22 min, 8 threads)
+================================== =============================================
+
+A first trial that released every signal net with M1 or M2 metal near a
+new pin (1,748 nets) had 3,251 violations at 60% of the first iteration
+and was stopped. Two runs of the second round beside the release
+rebuild's detailed routing were ended by the kernel for want of memory.
+
+4 Result so far
+===============
+
+The spliced block compares with the start as follows
+(``flow/eco_compare.py``)::
+
+    ECO_COMPARE cells added 1042 (delay 2, spare 1040), removed 0, resized 0, moved 0
+    ECO_COMPARE nets routed by the ECO 208 (134 made or cut by the edit, 74 neighbours over new pins), other nets rewired 0, clock nets rewired 0 of 768
+    ECO_COMPARE PASS
+
+Its GDS was written. The ECO's timing sessions, the sign-off run of
+``signoff/epimac_eco.toml``, the own reports, the scan simulation and the
+views have not run on it, so the hold figures after the ECO, the frozen
+check's figures and the leakage of the spares are not yet known.
