@@ -52,6 +52,7 @@ puts "ECO_EDIT [dict size $endpoints] hold endpoints under $hold_target ps"
 set hold_file [open $eco_dir/hold_cells.tmp w]
 puts $hold_file "# endpoint worst_hold_ps setup_ss_ps delay_cell (flow/eco_edit.tcl)"
 set index 0
+set hold_cells {}
 dict for {end slack} $endpoints {
     set pin [get_pins $end]
     set setup [get_property $pin slack_max]
@@ -74,6 +75,7 @@ dict for {end slack} $endpoints {
     [$buffer findITerm A] connect $old_net
     [$buffer findITerm Y] connect $new_net
     lappend changed_nets [$old_net getName] [$new_net getName]
+    lappend hold_cells $buffer
     set after [get_property $pin slack_max]
     puts $hold_file [format "%s %.1f %.1f %s %s" $end $slack $setup $name [format "%.1f" $after]]
     incr index
@@ -161,6 +163,7 @@ dict for {bin count} $counts {
         foreach point $members { incr sum_x [lindex $point 0]; incr sum_y [lindex $point 1] }
         set x [expr {$sum_x / [llength $members]}]
         set y [expr {$sum_y / [llength $members]}]
+        lappend cluster_places [list $x $y]
         set prefix spare_$cluster
         set low  [odb::dbNet_create $block ${prefix}_low]
         set high [odb::dbNet_create $block ${prefix}_high]
@@ -198,6 +201,7 @@ puts "ECO_EDIT $cluster spare clusters, [llength $new_cells] cells with their ti
 # Every cell of the start is locked, so the legalizer moves the new cells
 # alone; the start's fill is taken out first and placed again after.
 remove_fillers
+set changed_sorted [lsort $changed_nets]
 set held {}
 foreach inst [$block getInsts] {
     if {[string match eco_hold_* [$inst getName]] || [string match spare_* [$inst getName]]} continue
@@ -207,6 +211,184 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement -max_displacement {20 10}
+
+# ----------------------------------------------------------------------------
+# Start metal over the new cells
+# ----------------------------------------------------------------------------
+# A gap in the rows can lie under the start's M1 and M2 wires, and the
+# flop and XOR spares carry M2 of their own. The legalizer sees no wires,
+# and the router holds them as fixed metal and reports no clash between
+# two fixed shapes, so a new cell whose metal would touch or crowd a start
+# wire is moved: a locked copy of it marks its place as taken, and the
+# legalizer finds it the next free place.
+set tile [to_dbu 2.0]
+set reach [to_dbu 24.0]
+set wanted [dict create]
+foreach place $cluster_places {
+    lassign $place x y
+    for {set column [expr {($x - $reach) / $tile}]} {$column <= ($x + $reach) / $tile} {incr column} {
+        for {set row [expr {($y - $reach) / $tile}]} {$row <= ($y + $reach) / $tile} {incr row} {
+            dict set wanted $column,$row 1
+        }
+    }
+}
+
+# A via's M1, V1 and M2 boxes, each on its own layer.
+set via_shapes [dict create]
+proc via_boxes {item} {
+    upvar #0 via_shapes via_shapes
+    set via [$item getTechVia]
+    if {$via eq "NULL"} { set via [$item getVia] }
+    set name [$via getName]
+    if {![dict exists $via_shapes $name]} {
+        set boxes {}
+        foreach box [$via getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {$layer in {M1 V1 M2}} { lappend boxes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+        }
+        dict set via_shapes $name $boxes
+    }
+    lassign [$item getViaXY] x y
+    set placed {}
+    foreach box [dict get $via_shapes $name] {
+        lassign $box layer x0 y0 x1 y1
+        lappend placed [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+    }
+    return $placed
+}
+
+set start_metal [dict create]
+set metal_shapes 0
+set paths [odb::dbWirePathItr]
+set path  [odb::dbWirePath]
+set shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [lsearch -exact -sorted $changed_sorted [$net getName]] >= 0} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $shape]} {
+            set item [$shape cget -shape]
+            if {[$item isVia]} {
+                set boxes [via_boxes $item]
+            } elseif {[[$item getTechLayer] getName] in {M1 M2}} {
+                set boxes [list [list [[$item getTechLayer] getName] [$item xMin] [$item yMin] [$item xMax] [$item yMax]]]
+            } else {
+                continue
+            }
+            foreach box $boxes {
+                lassign $box layer x0 y0 x1 y1
+                for {set column [expr {$x0 / $tile}]} {$column <= $x1 / $tile} {incr column} {
+                    for {set row [expr {$y0 / $tile}]} {$row <= $y1 / $tile} {incr row} {
+                        if {![dict exists $wanted $column,$row]} continue
+                        dict lappend start_metal $column,$row $box
+                        incr metal_shapes
+                    }
+                }
+            }
+        }
+    }
+}
+puts "ECO_EDIT $metal_shapes start M1, V1 and M2 shapes near the clusters"
+
+# Each master's M1, V1 and M2, its pins and obstructions. Clearance is
+# the layers' spacing across a track and the tip-to-tip keep-out along it
+# (M1 runs vertical, M2 horizontal).
+set clearance [dict create M1 [list [to_dbu 0.018] [to_dbu 0.031]] M2 [list [to_dbu 0.031] [to_dbu 0.018]] \
+                           V1 [list [to_dbu 0.018] [to_dbu 0.018]]]
+set master_metal [dict create]
+proc master_boxes {master} {
+    set boxes {}
+    set shapes [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] { lappend shapes {*}[$mpin getGeometry] }
+    }
+    foreach box $shapes {
+        if {[$box getTechLayer] eq "NULL"} continue
+        set layer [[$box getTechLayer] getName]
+        if {$layer in {M1 V1 M2}} { lappend boxes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+    }
+    return $boxes
+}
+
+proc crowded_cells {cells} {
+    upvar #0 master_metal master_metal start_metal start_metal clearance clearance tile tile \
+        crowded_layers crowded_layers
+    set crowded_layers [dict create]
+    set crowded {}
+    foreach inst $cells {
+        set master [$inst getMaster]
+        if {![dict exists $master_metal [$master getName]]} {
+            dict set master_metal [$master getName] [master_boxes $master]
+        }
+        set width  [$master getWidth]
+        set height [$master getHeight]
+        set origin [$inst getBBox]
+        set orient [$inst getOrient]
+        set hit 0
+        foreach box [dict get $master_metal [$master getName]] {
+            lassign $box layer x0 y0 x1 y1
+            if {$orient in {MX R180}} { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
+            if {$orient in {MY R180}} { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
+            lassign [dict get $clearance $layer] gap_x gap_y
+            set x0 [expr {[$origin xMin] + $x0 - $gap_x}]
+            set x1 [expr {[$origin xMin] + $x1 + $gap_x}]
+            set y0 [expr {[$origin yMin] + $y0 - $gap_y}]
+            set y1 [expr {[$origin yMin] + $y1 + $gap_y}]
+            for {set column [expr {$x0 / $tile}]} {$column <= $x1 / $tile && !$hit} {incr column} {
+                for {set row [expr {$y0 / $tile}]} {$row <= $y1 / $tile && !$hit} {incr row} {
+                    if {![dict exists $start_metal $column,$row]} continue
+                    foreach wire [dict get $start_metal $column,$row] {
+                        lassign $wire wire_layer wx0 wy0 wx1 wy1
+                        if {$wire_layer eq $layer && $wx1 > $x0 && $wx0 < $x1 && $wy1 > $y0 && $wy0 < $y1} {
+                            set hit 1
+                            dict incr crowded_layers $layer
+                            break
+                        }
+                    }
+                }
+            }
+            if {$hit} break
+        }
+        if {$hit} { lappend crowded $inst }
+    }
+    return $crowded
+}
+
+# A spare still under start metal after the last round is left out.
+set blockers {}
+set rounds 40
+for {set round 1} {1} {incr round} {
+    set crowded [crowded_cells [concat $hold_cells $new_cells]]
+    puts "ECO_EDIT placement round $round: [llength $crowded] new cells on start metal ($crowded_layers)"
+    if {![llength $crowded]} break
+    if {$round == $rounds} {
+        foreach inst $crowded {
+            if {[lsearch -exact $hold_cells $inst] >= 0 || [string match TIE* [[$inst getMaster] getName]]} {
+                error "ECO_EDIT [$inst getName] under start metal"
+            }
+            puts "ECO_EDIT [$inst getName] left out: no place clear of start metal"
+            set new_cells [lsearch -all -inline -not -exact $new_cells $inst]
+            foreach iterm [$inst getITerms] { $iterm disconnect }
+            odb::dbInst_destroy $inst
+        }
+        break
+    }
+    foreach inst [concat $hold_cells $new_cells] { $inst setPlacementStatus LOCKED }
+    foreach inst $crowded {
+        set blocker [odb::dbInst_create $block [$inst getMaster] eco_blocker_[llength $blockers]]
+        $blocker setOrient [$inst getOrient]
+        $blocker setLocation {*}[$inst getLocation]
+        $blocker setPlacementStatus LOCKED
+        lappend blockers $blocker
+        $inst setPlacementStatus PLACED
+    }
+    detailed_placement -max_displacement {20 10}
+}
+puts "ECO_EDIT [llength $blockers] places under start metal marked and left"
+foreach blocker $blockers { odb::dbInst_destroy $blocker }
+foreach inst [concat $hold_cells $new_cells] { $inst setPlacementStatus PLACED }
 foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement -verbose
 

@@ -152,8 +152,10 @@ Its runs passed 300 of 300 over seeds 1 to 20 of every run, and
 
 Of the cases kept behind plusargs, ``+room_preemptable_pair`` and
 ``+lower_run_pair`` (gate) still fail on the default seed as listed, and
-``+class_set_at_next_restart`` (reset_lane) now passes on seeds 1 to 8,
-so it no longer shows its reading failing.
+``+class_set_at_next_restart`` (reset_lane) passed on seeds 1 to 8 here,
+so it no longer showed its reading failing. The bench of 9906a6a aims it
+again at the restart wait with ``+class_set_wait_frame``, and with both
+plusargs it fails on seeds 1 to 12 as the listed miss (runs/class_set_wait).
 
 8 Not checked
 =============

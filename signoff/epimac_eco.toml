@@ -20,6 +20,8 @@ gds   = "$flow/final.gds"
 [frozen]
 start  = "build/flow/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
+# The spare flops, as the first run printed them under clock_tree and logic.
+except = ["spare_*_dff_*"]
 reason = "release 1.1 adds delay cells on two scan inputs and spare clusters to the routed release 1.0 block"
 
 # ----------------------------------------------------------------------------
