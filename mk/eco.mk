@@ -53,27 +53,38 @@ $(ECO_DIR)/edit.def: $(ECO_DIR)/edit.sum
 # Route: the changed nets alone, every other wire held
 # ----------------------------------------------------------------------------
 $(ECO_DIR)/route.sum: $(ECO_DIR)/edit.def FORCE
-	$(call stamp,$(ECO_DIR)/edit.def $(ECO_DIR)/changed_nets.txt flow/eco_route.py flow/eco_splice.py,)
+	$(call stamp,$(ECO_DIR)/edit.def $(ECO_DIR)/changed_nets.txt flow/eco_route.py flow/eco_splice.py flow/eco_check.tcl,)
 
-# Up to three rounds: the first two stop after four router iterations, and
-# each later round also routes the held signal nets that the violations
-# left by the round before name. The router's own process is the one that
-# the kernel ends first if memory runs short.
+# Up to four rounds: the first two stop after four router iterations. A
+# round whose scratch route is clean is spliced and checked again on the
+# whole block (flow/eco_check.tcl). Each later round also routes the held
+# signal nets that the violations left by the round before name. The
+# router's own process is the one that the kernel ends first if memory
+# runs short.
 ECO_ROUTE_RUN = $(ECO_ENV) sh -c 'echo 1000 > /proc/self/oom_score_adj; exec openroad -python -exit -threads $(FLOW_THREADS) flow/eco_route.py'
+ECO_ROUNDS   := 1 2 3 4
 
 $(ECO_DIR)/eco.def: $(ECO_DIR)/route.sum
-	rm -f $(ECO_DIR)/route_release.txt
-	@for round in 1 2 3; do \
+	rm -f $(ECO_DIR)/route_release.txt $@
+	@for round in $(ECO_ROUNDS); do \
 	  iterations=$$([ $$round -lt 3 ] && echo 4); \
 	  ECO_ROUTE_ITERATIONS=$$iterations ECO_RELEASE=$(abspath $(ECO_DIR))/route_release.txt \
 	    $(ECO_ROUTE_RUN) > $(ECO_DIR)/route_$$round.log 2>&1; status=$$?; \
 	  grep "^ECO_ROUTE" $(ECO_DIR)/route_$$round.log | sed "s/^/round $$round: /"; \
-	  if [ $$status -eq 0 ]; then break; fi; \
-	  if [ $$status -ne 3 ] || [ $$round -eq 3 ]; then tail -5 $(ECO_DIR)/route_$$round.log; exit 1; fi; \
+	  if [ $$status -ne 0 ] && [ $$status -ne 3 ]; then tail -5 $(ECO_DIR)/route_$$round.log; exit 1; fi; \
 	  cp $(ECO_DIR)/route_offenders.txt $(ECO_DIR)/route_release.txt; \
-	done
-	python3 flow/eco_splice.py $(ECO_DIR)/edit.def $(ECO_DIR)/route_scratch.def $(ECO_DIR)/routed_nets.txt $@.tmp
-	mv $@.tmp $@
+	  if [ $$status -eq 0 ]; then \
+	    python3 flow/eco_splice.py $(ECO_DIR)/edit.def $(ECO_DIR)/route_scratch.def $(ECO_DIR)/routed_nets.txt \
+	      $(ECO_DIR)/eco_$$round.def || exit 1; \
+	    $(ECO_ENV) ECO_CHECK_DEF=$(abspath $(ECO_DIR))/eco_$$round.def \
+	      $(OPENROAD) flow/eco_check.tcl > $(ECO_DIR)/check_$$round.log 2>&1; status=$$?; \
+	    grep "^ECO_CHECK" $(ECO_DIR)/check_$$round.log | sed "s/^/round $$round: /"; \
+	    if [ $$status -eq 0 ]; then mv $(ECO_DIR)/eco_$$round.def $@; break; fi; \
+	    if [ $$status -ne 3 ]; then tail -5 $(ECO_DIR)/check_$$round.log; exit 1; fi; \
+	    cat $(ECO_DIR)/check_offenders.txt >> $(ECO_DIR)/route_release.txt; \
+	  fi; \
+	done; \
+	[ -f $@ ] || { echo "ECO route not clean after $(words $(ECO_ROUNDS)) rounds"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Final: the ECO's block, its comparison with the start and its timing
