@@ -86,7 +86,65 @@ The spliced block compares with the start as follows
     ECO_COMPARE nets routed by the ECO 208 (134 made or cut by the edit, 74 neighbours over new pins), other nets rewired 0, clock nets rewired 0 of 768
     ECO_COMPARE PASS
 
-Its GDS was written. The ECO's timing sessions, the sign-off run of
-``signoff/epimac_eco.toml``, the own reports, the scan simulation and the
-views have not run on it, so the hold figures after the ECO, the frozen
-check's figures and the leakage of the spares are not yet known.
+Its GDS was written.
+
+5 Sign-off of the first run
+===========================
+
+The whole ``signoff run signoff/epimac_eco.toml -j 3`` on this block (with
+no ``except``) failed three groups, and passed the others, timing among
+them. Its lines for the failed groups were::
+
+    FAIL  frozen       5 of 7 items passed, 522 s
+            fail clock_tree: 130 changes: spare_0_dff_0 (added), spare_0_dff_1 (added), spare_10_dff_0 (added), spare_10_dff_1 (added), spare_11_dff_0 (added) and 125 more
+            fail logic: 130 changes: spare_0_dff_0 (added), spare_0_dff_1 (added), spare_10_dff_0 (added), spare_10_dff_1 (added), spare_11_dff_0 (added) and 125 more
+    FAIL  lvs          6 of 7 items passed, 751 s
+            fail shorts: 113 shorts: net5595 to net5731 to spare_13_low to the inside of spare_13_dff_1, net3908 to spare_10_low, _000436_ to spare_11_low, _039597_ to spare_15_low, _028389_ to spare_18_low and 108 more
+    FAIL  routing      4 of 11 items passed, 5930 s
+            fail rules/Short/M2: 205 in .../routing/violations.txt: _000084_ and inst:spare_16_dff_0 at 52.452 45.819 um, ...
+    FAIL  drc          3 of 5 items passed, 7262 s
+            fail rule/M2.S.6: 16 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+            fail rule/M3.S.6: 16 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+
+The frozen check names exactly the 130 spare flops, under ``clock_tree``
+and ``logic``, so ``except = ["spare_*_dff_*"]`` was added under the
+table's one reason. Placement, ports, pins, pin order and outline passed
+with no start cell moved.
+
+The shorts have two causes. The flop and XOR spares carry M2 of their own
+(an obstruction in the cell's LEF), and 87 new cells had been legalized
+under M2 wires of the start, 120 nets of them (one a clock net) touching
+that metal. The legalizer does not see wires, and the scratch route holds
+them as fixed special wiring, against which the router reported no clash.
+The remaining violations lie between wires that the scratch route laid
+(tie nets and released neighbours) and held wires: corner spacing and
+end-of-line rules on M2 and M3, and some shorts, which the router did not
+report against special wiring either.
+
+Two changes followed. ``flow/eco_edit.tcl`` now reads the start's M1, V1
+and M2 shapes near the clusters and moves each new cell whose metal
+touches or comes within the layer's spacing (end-of-line keep-out along a
+track) of them: a locked copy marks the place as taken and the legalizer
+finds the next, up to 40 rounds, and a spare still crowded after that is
+left out. The route stage splices each clean scratch route and runs the
+router's own rule checker (``drt::check_drc``) on the whole block in
+windows of 60 by 50 um around the ECO's nets and cells
+(``flow/eco_check.tcl``). A violation that touches the ECO fails the round,
+and the held signal nets in it are routed again in the next. On this
+block the check found 367 violations touching the ECO, 240 held signal
+nets and two clock nets in them (13 min, 17.4 GB at 8 threads). A check of
+the whole die in one call was stopped by the kernel at 39 GB.
+
+Timing passed in every mode and corner, and the worst slacks in the run's
+reports were as follows (ps).
+
+============ ============= ============= ============= =============
+Mode         Setup SS      Hold SS       Hold TT       Hold FF
+============ ============= ============= ============= =============
+func         +17.7         +30.8         +15.9         +8.1
+shift        +2,357.4      +13.7         +15.9         +8.1
+============ ============= ============= ============= =============
+
+Both shift hold endpoints of the start now lie above the 6 ps goal (the
+worst shift hold at SS rose from +3.5 to +13.7 ps, at FF from +5.3 to
++8.1 ps), and functional setup at SS stays at +17.7 ps.

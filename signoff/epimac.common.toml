@@ -3,7 +3,9 @@
 # ============================================================================
 
 design  = "design.json"
-patience = 4
+# The RTL comparison took 10,646 s on the first ECO's block, on a machine
+# shared with routing, against about 3,500 s for release 1.0.
+patience = 6
 
 # ----------------------------------------------------------------------------
 # Modes
