@@ -8,7 +8,7 @@ ECO_START_SPEF := $(FLOW_DIR)/final.spef
 ECO_ENV       = FLOW_DIR=$(abspath $(ECO_DIR)) FLOW_THREADS=$(FLOW_THREADS) ECO_DIR=$(abspath $(ECO_DIR))
 ECO_SESSIONS := func_slow func_fast shift_slow shift_fast
 
-.PHONY: flow-eco-start flow-eco-edit flow-eco-route flow-eco flow-eco-gds flow-eco-picture \
+.PHONY: flow-eco-start flow-eco-edit flow-eco-route flow-eco-final flow-eco-gds flow-eco-picture \
         eco-compare eco-compare-negative
 
 # The ECO's folder reads the released block's Liberty copies.
@@ -142,7 +142,7 @@ $(ECO_DIR)/spares.png: $(ECO_DIR)/final.def
 flow-eco-start:   $(ECO_DIR)/start.timing
 flow-eco-edit:    $(ECO_DIR)/edit.def
 flow-eco-route:   $(ECO_DIR)/eco.def
-flow-eco:         $(ECO_DIR)/final.odb
+flow-eco-final:   $(ECO_DIR)/final.odb
 flow-eco-gds:     $(ECO_DIR)/final.gds
 flow-eco-picture: $(ECO_DIR)/final.png $(ECO_DIR)/spares.png
 eco-compare:      $(ECO_DIR)/final.odb

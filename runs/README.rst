@@ -51,6 +51,7 @@ release_1_0                 placement    -17.9     -0.531     -10.6     --      
 release_1_0                 global route -8.7      -0.025     +1.4      0          --    --
 release_1_0                 final (SS)   +17.9     0.0        +3.1      0          0     20,615
 release_1_0                 sign-off     +17.9     0.0        +3.5 sh   0          0     20,615
+eco_1_1                     sign-off     +17.7     0.0        +8.1      0          32    --
 =========================== ============ ========= ========== ========= ========== ===== ==========
 
 The final row of second_pass is the flow's own extracted timing in the
@@ -99,3 +100,11 @@ detailed-routing database is the seventh pass's, the ECO stage is that of
 24682a6, and the whole sign-off run ended in SIGNOFF PASS. The
 areas are the final stage's design area (cells and macros), which Vt
 swaps leave unchanged.
+
+The eco_1_1 row (runs/eco_1_1) is the whole sign-off run of
+``signoff/epimac_eco.toml`` on the first ECO's block, built by hand from
+the release 1.0 database with the ECO's scripts as they then stood. Its
+hold is the worst over both modes (FF), and its DRC count the deck's
+corner-spacing markers on M2 and M3 in the windows it ran. That run failed
+the frozen, LVS, routing, DRC and RTL checks, and the record gives their
+causes and the changes to the ECO's placement and routing.
