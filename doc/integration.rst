@@ -408,7 +408,9 @@ from each clock port to the register clock pins.
 
 Release 1.1 adds 65 clusters of spare cells to the routed block for later
 metal-only changes. Each cluster holds 14 spares and its own tie cells, all
-RVT, as listed in the following table. Every input of a spare is tied,
+RVT, as listed in the following table. One spare flop
+(``spare_32_dff_0``) found no place clear of the block's wiring and was
+left out, so the block holds 129 spare flops and 909 spares in all. Every input of a spare is tied,
 NAND and AOI inputs to the cluster's ``TIEHIx1`` and all others, the flops'
 ``D`` and ``CLK`` included, to its ``TIELOx1``. Outputs are open, and the
 spares and their tie nets are marked ``dont_touch``. Instances are named
@@ -426,7 +428,7 @@ OAI21x1      1                65
 AOI22x1      1                65
 OAI22x1      1                65
 XOR2x1       1                65
-DFFHQNx1     2                130
+DFFHQNx1     2                129
 TIELOx1      1                65
 TIEHIx1      1                65
 ============ ================ ====================
@@ -434,8 +436,11 @@ TIEHIx1      1                65
 The clusters are spread over an 8 by 5 grid of the core in proportion to
 the logic cells of each region, weighted up to twice where the registers
 of the transmit pick (``scheduler``), the framer and the receive decode
-make up a region's flops. The listing ``build/flow-eco/spares.txt`` gives
-each spare's cluster, region and place, and ``spares.png`` shows them.
+make up a region's flops. A spare sits only where its M1, V1 and M2 (the
+flops and the XOR gate carry M2 of their own) keep the layers' spacing to
+every wire of release 1.0, because those wires stay where they are. The
+listing ``build/flow-eco/spares.txt`` gives each spare's cluster, region
+and place, and ``build/flow-eco/spares.png`` shows them over the macros.
 
 A metal-only change cuts a spare's inputs from its tie net and joins them
 and its output to the nets of the fix, on the routing layers alone. A

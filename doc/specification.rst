@@ -268,13 +268,14 @@ within the limit of 3% per rail.
 2.5 Spare cells
 ---------------
 
-Release 1.1 places 910 spare cells, about 1% of the 91,131 cells of
-release 1.0, in 65 clusters of 14 with their own tie cells: inverters,
-buffers, NAND, NOR, AOI, OAI and XOR gates and non-scan flops without
-reset (Epimedium-MAC integration notes, section 9.5). They sit in free
-sites of the standard-cell rows, in proportion to each region's logic and
-denser at the transmit pick, the framer and the receive decode. No cell of
-release 1.0 moved.
+Release 1.1 places 909 spare cells, about 1% of the 91,131 cells of
+release 1.0, in 65 clusters of 14 (one flop left out) with their own tie
+cells: inverters, buffers, NAND, NOR, AOI, OAI and XOR gates and non-scan
+flops without reset (Epimedium-MAC integration notes, section 9.5). They
+sit in free sites of the standard-cell rows where their own metal keeps
+its spacing to the wires of release 1.0, in proportion to each region's logic and denser at
+the transmit pick, the framer and the receive decode. No cell of release
+1.0 moved.
 
 3 Pipeline
 ==========
