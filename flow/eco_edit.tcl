@@ -266,6 +266,7 @@ foreach net [$block getNets] {
     if {[$net isSpecial] || [lsearch -exact -sorted $changed_sorted [$net getName]] >= 0} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
+    set clock [expr {[$net getSigType] eq "CLOCK"}]
     $paths begin $wire
     while {[$paths getNextPath $path]} {
         while {[$paths getNextShape $shape]} {
@@ -282,7 +283,7 @@ foreach net [$block getNets] {
                 for {set column [expr {$x0 / $tile}]} {$column <= $x1 / $tile} {incr column} {
                     for {set row [expr {$y0 / $tile}]} {$row <= $y1 / $tile} {incr row} {
                         if {![dict exists $wanted $column,$row]} continue
-                        dict lappend start_metal $column,$row $box
+                        dict lappend start_metal $column,$row [list {*}$box $clock]
                         incr metal_shapes
                     }
                 }
@@ -294,27 +295,34 @@ puts "ECO_EDIT $metal_shapes start M1, V1 and M2 shapes near the clusters"
 
 # Each master's M1, V1 and M2, its pins and obstructions. Clearance is
 # the layers' spacing across a track and the tip-to-tip keep-out along it
-# (M1 runs vertical, M2 horizontal).
+# (M1 runs vertical, M2 horizontal). A connected pin also keeps 80 nm
+# across and one track along from clock wires on M2, since clock nets are
+# never routed again and the pin's via and M2 must fit beside them.
 set clearance [dict create M1 [list [to_dbu 0.018] [to_dbu 0.031]] M2 [list [to_dbu 0.031] [to_dbu 0.018]] \
                            V1 [list [to_dbu 0.018] [to_dbu 0.018]]]
+set access [list [to_dbu 0.080] [to_dbu 0.036]]
 set master_metal [dict create]
 proc master_boxes {master} {
     set boxes {}
-    set shapes [$master getObstructions]
+    set shapes {}
+    foreach box [$master getObstructions] { lappend shapes [list $box ""] }
     foreach mterm [$master getMTerms] {
-        foreach mpin [$mterm getMPins] { lappend shapes {*}[$mpin getGeometry] }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] { lappend shapes [list $box [$mterm getName]] }
+        }
     }
-    foreach box $shapes {
+    foreach item $shapes {
+        lassign $item box pin
         if {[$box getTechLayer] eq "NULL"} continue
         set layer [[$box getTechLayer] getName]
-        if {$layer in {M1 V1 M2}} { lappend boxes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+        if {$layer in {M1 V1 M2}} { lappend boxes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] $pin] }
     }
     return $boxes
 }
 
 proc crowded_cells {cells} {
     upvar #0 master_metal master_metal start_metal start_metal clearance clearance tile tile \
-        crowded_layers crowded_layers
+        crowded_layers crowded_layers access access
     set crowded_layers [dict create]
     set crowded {}
     foreach inst $cells {
@@ -326,28 +334,44 @@ proc crowded_cells {cells} {
         set height [$master getHeight]
         set origin [$inst getBBox]
         set orient [$inst getOrient]
+        set connected {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                lappend connected [[$iterm getMTerm] getName]
+            }
+        }
         set hit 0
         foreach box [dict get $master_metal [$master getName]] {
-            lassign $box layer x0 y0 x1 y1
+            lassign $box layer x0 y0 x1 y1 pin
             if {$orient in {MX R180}} { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
             if {$orient in {MY R180}} { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
+            set x0 [expr {[$origin xMin] + $x0}]
+            set x1 [expr {[$origin xMin] + $x1}]
+            set y0 [expr {[$origin yMin] + $y0}]
+            set y1 [expr {[$origin yMin] + $y1}]
             lassign [dict get $clearance $layer] gap_x gap_y
-            set x0 [expr {[$origin xMin] + $x0 - $gap_x}]
-            set x1 [expr {[$origin xMin] + $x1 + $gap_x}]
-            set y0 [expr {[$origin yMin] + $y0 - $gap_y}]
-            set y1 [expr {[$origin yMin] + $y1 + $gap_y}]
-            for {set column [expr {$x0 / $tile}]} {$column <= $x1 / $tile && !$hit} {incr column} {
-                for {set row [expr {$y0 / $tile}]} {$row <= $y1 / $tile && !$hit} {incr row} {
-                    if {![dict exists $start_metal $column,$row]} continue
-                    foreach wire [dict get $start_metal $column,$row] {
-                        lassign $wire wire_layer wx0 wy0 wx1 wy1
-                        if {$wire_layer eq $layer && $wx1 > $x0 && $wx0 < $x1 && $wy1 > $y0 && $wy0 < $y1} {
-                            set hit 1
-                            dict incr crowded_layers $layer
-                            break
+            set near [list [list $layer 0 [expr {$x0 - $gap_x}] [expr {$y0 - $gap_y}] [expr {$x1 + $gap_x}] [expr {$y1 + $gap_y}]]]
+            if {$pin ne "" && $layer eq "M1" && $pin in $connected} {
+                lassign $access gap_x gap_y
+                lappend near [list M2 1 [expr {$x0 - $gap_x}] [expr {$y0 - $gap_y}] [expr {$x1 + $gap_x}] [expr {$y1 + $gap_y}]]
+            }
+            foreach item $near {
+                lassign $item near_layer clock_only nx0 ny0 nx1 ny1
+                for {set column [expr {$nx0 / $tile}]} {$column <= $nx1 / $tile && !$hit} {incr column} {
+                    for {set row [expr {$ny0 / $tile}]} {$row <= $ny1 / $tile && !$hit} {incr row} {
+                        if {![dict exists $start_metal $column,$row]} continue
+                        foreach wire [dict get $start_metal $column,$row] {
+                            lassign $wire wire_layer wx0 wy0 wx1 wy1 clock
+                            if {$clock_only && !$clock} continue
+                            if {$wire_layer eq $near_layer && $wx1 > $nx0 && $wx0 < $nx1 && $wy1 > $ny0 && $wy0 < $ny1} {
+                                set hit 1
+                                dict incr crowded_layers [expr {$clock_only ? "clock" : $layer}]
+                                break
+                            }
                         }
                     }
                 }
+                if {$hit} break
             }
             if {$hit} break
         }
