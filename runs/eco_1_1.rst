@@ -148,3 +148,34 @@ shift        +2,357.4      +13.7         +15.9         +8.1
 Both shift hold endpoints of the start now lie above the 6 ps goal (the
 worst shift hold at SS rose from +3.5 to +13.7 ps, at FF from +5.3 to
 +8.1 ps), and functional setup at SS stays at +17.7 ps.
+
+6 Release build
+===============
+
+The release build (a clean clone of f6b2d32 with an empty ``build/``,
+rebuilt to release 1.0, then brought to the ECO's commits) ran the ECO
+through ``make signoff``. Its start timing equalled that of section 2. The
+attempts gave the following.
+
+* On f9f71fb the edit was stopped once the first block's LVS result above
+  was read.
+* On 97356b2, with new cells kept clear of the start's metal, the
+  legalizer needed 40 rounds, in which the cells under metal fell from 392
+  (274 on M1, 118 on M2) to one, and ``spare_32_dff_0`` was left out. The
+  scratch route ended its first round with 81 violations (52 held signal
+  nets and one clock net in them) and its second with 10. Its third round
+  was ended by the kernel for want of memory while a trial rule check of
+  the whole die ran beside it (39 GB).
+* With the rule check of the spliced block in the route stage, the same
+  edit and the same first two rounds followed, and the third round, without
+  an iteration cap, ended with four end-of-line violations on M2 between
+  the held leaf ``clknet_leaf_8_cfg_clk`` and the tie net of
+  ``spare_17_aoi22_0``, unchanged from the 8th to the 57th iteration. A
+  clock net is never routed again, so no later round could mend it, and the
+  run was stopped.
+
+Since then a connected pin of a new cell also keeps 80 nm across and one
+track along from clock wires on M2, so that its via and M2 fit beside
+them. In a trial of the edit alone with that rule, 477 new cells were
+under metal or too close to a clock wire in the first round (120 for the
+clock rule alone).
