@@ -149,6 +149,25 @@ Both shift hold endpoints of the start now lie above the 6 ps goal (the
 worst shift hold at SS rose from +3.5 to +13.7 ps, at FF from +5.3 to
 +8.1 ps), and functional setup at SS stays at +17.7 ps.
 
+``make views`` and ``make views-check`` (``VIEWS_FLOW`` at this block)
+passed, and the hand-off SDC of each mode read the same hold as sign-off,
+where release 1.0's shift SDC had read 1.1 ps less at SS::
+
+    VIEWS_CHECK sdc-func-slow PASS worst setup 17.9 ps, hold 30.8 ps at SS
+    VIEWS_CHECK sdc-func-fast PASS worst setup 135.9 ps, hold 8.1 ps at FF
+    VIEWS_CHECK sdc-shift-slow PASS worst setup 2358.8 ps, hold 13.7 ps at SS
+    VIEWS_CHECK sdc-shift-fast PASS worst setup 2605.1 ps, hold 8.1 ps at FF
+    VIEWS_CHECK liberty-slow PASS 1772 port checks, 52 untimed in both; largest difference in ps: input setup -0.0, input hold 0.0, output setup 0.3, output hold 146.6 (limit 5.00)
+    VIEWS_CHECK liberty-fast PASS 1772 port checks, 52 untimed in both; largest difference in ps: input setup 0.0, input hold -0.0, output setup 0.2, output hold 79.9 (limit 5.00)
+
+The shift SDC's port budgets start from a fixed reference register, which
+put the release 1.0 endpoint ``gen_rx_lane[2].receive.shift_stage[884]/SI``
+(fed from ``scan_in[2]``) at +2.4 ps there. With its delay cell the worst
+shift hold at SS in sign-off's report is an internal path
+(``gen_rx_lane[2].buffer.read_gray[0]`` to
+``gen_rx_lane[2].buffer.read_pointer_sync.sync_first[0]``, +13.7 ps), which
+no port budget touches, so both readings agree.
+
 6 Release build
 ===============
 
