@@ -198,3 +198,23 @@ track along from clock wires on M2, so that its via and M2 fit beside
 them. In a trial of the edit alone with that rule, 477 new cells were
 under metal or too close to a clock wire in the first round (120 for the
 clock rule alone).
+
+With that rule (9dbe461) the edit again needed 40 rounds and left
+``spare_32_dff_0`` out, and the scratch route ended its rounds with 66
+violations (51 held signal nets, no clock net), 2 and 0. The rule check of
+the spliced block then found 112 violations touching the ECO (90 corner
+spacing, 18 end-of-line keep-out, 3 metal spacing and 1 end-of-line
+spacing), with 85 held signal nets and two clock leaves
+(``clknet_leaf_13_cfg_clk``, ``clknet_leaf_405_align.clk_regs``) in them,
+and 1,240 violations between start wires alone, which are not counted::
+
+    round 3: ECO_ROUTE router violations 0, changed nets without wires 0, held signal nets in them 0, held clock nets in them 0
+    round 3: ECO_CHECK violations touching the ECO 112, held signal nets in them 85, other held nets in them 2 (clknet_leaf_13_cfg_clk, clknet_leaf_405_align.clk_regs), violations between start wires alone 1240
+
+The scratch route does not see corner spacing or end-of-line rules
+against held special wiring, so each released neighbour can bring new
+clashes with the wires around it. A fourth round, with the 85 nets
+released, was running when the session ended, and its result is not
+known. Still to do on the release build: a route that the check passes,
+the final views and comparison, the GDS, the own reports, the scan
+simulation, the whole sign-off run, the views and the release run.

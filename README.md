@@ -25,7 +25,7 @@ on that routed block for hold margin and spare cells, is in progress.
 | Release | Commit | What changed | `signoff run --release` | Own scripts |
 |---|---|---|---|---|
 | 1.0 | 87f12c0 | first release, every stage from synthesis to GDS | SIGNOFF PASS (29 checks) | pass |
-| 1.1 | in progress | ECO on the routed 1.0 block: delay cells on the two shift hold endpoints under 6 ps, 65 clusters of spare cells (`make flow-eco-gds`) | not yet run; the first ECO block's whole `signoff run` failed the frozen, LVS, routing, DRC and RTL checks, and placement and routing were changed (runs/eco_1_1) | not yet run |
+| 1.1 | in progress | ECO on the routed 1.0 block: delay cells on the two shift hold endpoints under 6 ps, 65 clusters of spare cells (`make flow-eco-gds`) | not yet run; the first ECO block's whole `signoff run` failed the frozen, LVS, routing, DRC and RTL checks, with hold of +13.7 ps (SS) and +8.1 ps (FF) in shift and the same in `make views-check`; placement and routing were changed, and the release build's route is not yet clean (runs/eco_1_1) | not yet run |
 
 Listed misses and weaknesses of release 1.0, one for each row of
 `signoff/pending`:
