@@ -204,10 +204,11 @@ by flop count.
 8.1 Routing over the block
 --------------------------
 
-A third of the M7 tracks is kept free for the chip's fabric buses that cross
-the block north to south. The free tracks lie in vertical bands of 50 tracks
-in every 150, spread evenly across the block and running over its whole
-height, and the block routes nothing in them. Chip signals cross the block
+At least a third of the M7 tracks is kept free for the chip's fabric buses
+that cross the block north to south: 1,248 of the 3,694 tracks over the
+core. The free tracks lie in vertical bands of 52 tracks in every 150,
+spread evenly across the block and running over its whole height, and the
+block routes nothing in them. Chip signals cross the block
 only in these bands. M8 and M9 over the block hold its power mesh, so chip
 signals do not use them there.
 
@@ -259,8 +260,8 @@ The LEF keeps the pins of the routed block, the signal pins on M4 (west
 edge) and M5 (north and south edges) and ``VDD`` and ``VSS`` on M9.
 Obstructions cover M1 to M9 over the whole outline, except for one track
 pitch around each pin on its own layer and the 24 reserved bands on M7 of
-section 8.1. Each band is 3.2 um wide, the bands repeat every 9.6 um from
-x = 7.556 um to x = 231.556 um, and they run over the whole height.
+section 8.1. Each band is 3.328 um wide, the bands repeat every 9.6 um from
+x = 7.472 um to x = 231.600 um, and they run over the whole height.
 
 9.2 Timing models
 -----------------
@@ -395,8 +396,8 @@ Clock insertion, FF              ``core_clk`` 242.7 ps, ``cfg_clk`` 196.1     ``
                                  ps, ``rx_clk0`` to ``rx_clk3`` 105.7,
                                  119.9, 111.6 and 117.0 ps
 Clock insertion, shift           ``scan_clk`` 513.1 ps at SS, 343.6 ps at FF  ``make report-clocks``
-Reserved M7 bands                24 bands of 50 tracks, 3.2 um wide every     ``make views-lef``
-                                 9.6 um, from x = 7.556 um to 231.556 um
+Reserved M7 bands                24 bands of 52 tracks, 3.328 um wide every   ``make views-lef``
+                                 9.6 um, from x = 7.472 um to 231.600 um
 ================================ ============================================ ==============================
 
 The drop of the chip grid adds to the block's own, so the chip's budget

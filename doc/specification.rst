@@ -224,9 +224,10 @@ Splitting the frame store spreads its 24 mW over more bump sites. Macros use
 only the N, FN, S and FS orientations, sit on the placement grid and carry
 halos. Channels between macros get soft placement blockages.
 
-Signals route on M1 to M7. A third of the M7 tracks are kept for SoC fabric
-buses that cross the block north to south. They are modelled as vertical M7
-routing blockages spread evenly across the core. M8 and M9 carry power only.
+Signals route on M1 to M7. At least a third of the M7 tracks are kept for
+SoC fabric buses that cross the block north to south. They are modelled as
+24 vertical M7 routing blockages of 52 tracks every 150, spread evenly
+across the core, which hold 1,248 of its 3,694 M7 tracks. M8 and M9 carry power only.
 
 2.4 Power grid
 --------------

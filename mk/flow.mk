@@ -232,7 +232,8 @@ check-floorplan: $(FLOW_DIR)/gplace.odb
 	$(FLOW_ENV) $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; status=$$?; \
 	  grep -E "^(ok|FAIL|note|CHECK)" $(FLOW_DIR)/check_floorplan.log | grep -v "^ok" ; exit $$status
 
-# The check must fail on a macro turned by 90 degrees.
+# The check must fail on a macro turned by 90 degrees and on M7 bands that
+# hold less than a third of the tracks.
 check-floorplan-negative: $(FLOW_DIR)/gplace.odb
 	$(FLOW_ENV) $(OPENROAD) tests/cases/bad_macro_orientation.tcl > $(FLOW_DIR)/tests_bad_orientation.log 2>&1
 	if $(FLOW_ENV) CHECK_DB=$(abspath $(FLOW_DIR))/tests/bad_macro_orientation.odb $(OPENROAD) \
@@ -240,6 +241,12 @@ check-floorplan-negative: $(FLOW_DIR)/gplace.odb
 	  echo "check_floorplan passed a macro in R90"; exit 1; fi
 	grep -q "FAIL  .* orientation R90" $(FLOW_DIR)/check_floorplan_negative.log
 	@echo "check_floorplan fails as it must on a macro in R90"
+	$(FLOW_ENV) $(OPENROAD) tests/cases/narrow_m7_bands.tcl > $(FLOW_DIR)/tests_narrow_m7.log 2>&1
+	if $(FLOW_ENV) CHECK_DB=$(abspath $(FLOW_DIR))/tests/narrow_m7_bands.odb $(OPENROAD) \
+	     scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan_negative_m7.log 2>&1; then \
+	  echo "check_floorplan passed M7 bands short of a third"; exit 1; fi
+	grep -q "FAIL  M7 reservation" $(FLOW_DIR)/check_floorplan_negative_m7.log
+	@echo "check_floorplan fails as it must on M7 bands short of a third"
 
 check-constraints: $(FLOW_DIR)/gplace.odb
 	for mode in func shift; do \

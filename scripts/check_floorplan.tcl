@@ -206,23 +206,33 @@ verdict [expr {$misplaced == 0}] "fab_rx pins in the west half, fab_tx pins in t
 # Layers and the M7 reservation
 # ----------------------------------------------------------------------------
 verdict [expr {$max_signal_layer eq "M7"}] "signal routing up to $max_signal_layer (M7)"
-set reserved 0
+set m7_layer [[ord::get_db_tech] findLayer M7]
+set m7_half  [expr {[$m7_layer getWidth] / 2}]
 set bands {}
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] ne "M7"} continue
+    if {[$box getTechLayer] ne $m7_layer} continue
     if {[$box yMin] > [$core yMin] || [$box yMax] < [$core yMax]} continue
-    set reserved [expr {$reserved + [$box getDX]}]
-    lappend bands [$box xMin]
+    lappend bands [list [$box xMin] [$box xMax]]
 }
-set share [expr {double($reserved) / [$core dx]}]
-set bands [lsort -integer $bands]
+set bands [lsort -integer -index 0 $bands]
+set core_tracks 0
+set reserved    0
+foreach x [[$block findTrackGrid $m7_layer] getGridX] {
+    if {$x < [$core xMin] || $x > [$core xMax]} continue
+    incr core_tracks
+    foreach band $bands {
+        if {$x - $m7_half >= [lindex $band 0] && $x + $m7_half <= [lindex $band 1]} { incr reserved; break }
+    }
+}
 set widest 0
 for {set i 1} {$i < [llength $bands]} {incr i} {
-    set widest [expr {max($widest, [lindex $bands $i] - [lindex $bands [expr {$i - 1}]])}]
+    set widest [expr {max($widest, [lindex $bands $i 0] - [lindex $bands [expr {$i - 1}] 0])}]
 }
-verdict [expr {$share >= 0.32 && $share <= 0.35}] [format "M7 reservation %.1f%% of the core width in %d bands (a third)" [expr {100 * $share}] [llength $bands]]
-verdict [expr {[llength $bands] >= 10 && $widest <= 2 * ([lindex $bands 1] - [lindex $bands 0])}] "M7 bands spread evenly across the core"
+verdict [expr {$core_tracks > 0 && 3 * $reserved >= $core_tracks}] \
+    [format "M7 reservation %d of %d core tracks (%.1f%%) in %d bands (at least a third)" \
+         $reserved $core_tracks [expr {$core_tracks ? 100.0 * $reserved / $core_tracks : 0}] [llength $bands]]
+verdict [expr {[llength $bands] >= 10 && $widest <= 2 * ([lindex $bands 1 0] - [lindex $bands 0 0])}] "M7 bands spread evenly across the core"
 
 foreach net {VDD VSS} {
     set layers {}
