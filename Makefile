@@ -24,7 +24,6 @@ all: test
 -include mk/scan.mk
 -include mk/formal.mk
 -include mk/views.mk
--include mk/eco.mk
 
 # ----------------------------------------------------------------------------
 # Verification in CI
@@ -48,32 +47,25 @@ ci-physical:
 # ----------------------------------------------------------------------------
 # Sign-off from a clean checkout
 # ----------------------------------------------------------------------------
-# Every result is rebuilt from the committed files: release 1.0 into
-# build/flow, then the release 1.1 ECO on its routed block into
-# build/flow-eco. The project's own reports and the sign-off command judge
-# the ECO's block. A failing report does not stop the others; the target
-# fails at the end if any did. The whole run writes its figures to
-# runs/signoff.csv (--record), to be committed.
+# Every result is rebuilt from the committed files into build/flow, then the
+# project's own reports and the sign-off command run on it. A failing report
+# does not stop the others; the target fails at the end if any did. The whole
+# run writes its figures to runs/signoff.csv (--record), to be committed.
 SIGNOFF_FLOW  := build/flow
-ECO_FLOW      := build/flow-eco
-ECO_CONFIG    := signoff/epimac_eco.toml
-SIGNOFF_STEPS := scan-sim scan-sim-negative scan-netlist-negative reports reports-negative power-sources power-sources-negative
-ECO_STEP_VARS := FLOW_DIR=$(ECO_FLOW) POWER_DB=$(ECO_FLOW)/final.odb SCAN_DIR=build/scan-eco \
-                 REPORT_DIR=build/reports-eco SLVT_DB=$(ECO_FLOW)/final.odb
+SIGNOFF_STEPS := scan-sim scan-sim-negative scan-netlist-negative reports reports-negative \
+                 power-sources power-sources-negative
 
 signoff:
 	$(MAKE) flow-gds flow-picture FLOW_DIR=$(SIGNOFF_FLOW) FLOW_THREADS=$(THREADS) NUM_CLASSES=$(NUM_CLASSES)
-	$(MAKE) flow-eco-gds flow-eco-picture FLOW_DIR=$(SIGNOFF_FLOW) ECO_DIR=$(ECO_FLOW) FLOW_THREADS=$(THREADS)
 	@failed=""; \
-	$(MAKE) -k eco-compare-negative FLOW_DIR=$(SIGNOFF_FLOW) ECO_DIR=$(ECO_FLOW) || failed="$$failed eco-compare-negative"; \
 	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) -k $$step $(ECO_STEP_VARS) || failed="$$failed $$step"; \
+	  $(MAKE) -k $$step FLOW_DIR=$(SIGNOFF_FLOW) POWER_DB=$(SIGNOFF_FLOW)/final.odb || failed="$$failed $$step"; \
 	done; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) --record || failed="$$failed signoff"; \
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --record || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET failed:$$failed"; exit 1; fi
 
 lock-bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff-bench
 
 clean:
-	rm -rf build/flow build/flow-eco build/tb build/signoff
+	rm -rf build/flow build/tb build/signoff

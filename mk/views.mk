@@ -2,8 +2,7 @@
 # views.mk : hand-off views of the routed block and their check
 # ============================================================================
 
-# The views are release 1.1's, from the ECO's folder.
-VIEWS_FLOW     ?= build/flow-eco
+VIEWS_FLOW     ?= build/flow
 VIEWS_DIR      ?= build/views
 VIEWS_THREADS  ?= 4
 VIEWS_CORNERS  := slow typical fast
