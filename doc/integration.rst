@@ -230,8 +230,7 @@ power analysis of the routed database.
 ================
 
 The views are built by ``make views`` from the final database of a flow
-folder (``VIEWS_FLOW``, by default ``build/flow-eco``, the release 1.1
-block) into ``VIEWS_DIR`` (by default ``build/views``), and ``make
+folder (``VIEWS_FLOW``, by default ``build/flow``) into ``VIEWS_DIR`` (by default ``build/views``), and ``make
 views-check`` and ``make views-check-loads`` check them. Each view,
 its file and the target that writes it are listed in the following table.
 
@@ -403,51 +402,3 @@ Reserved M7 bands                24 bands of 52 tracks, 3.328 um wide every   ``
 The drop of the chip grid adds to the block's own, so the chip's budget
 must leave the block at least the figures above. The insertion is measured
 from each clock port to the register clock pins.
-
-9.5 Spare cells
----------------
-
-Release 1.1 adds 65 clusters of spare cells to the routed block for later
-metal-only changes. Each cluster holds 14 spares and its own tie cells, all
-RVT, as listed in the following table. One spare flop
-(``spare_32_dff_0``) found no place clear of the block's wiring and was
-left out, so the block holds 129 spare flops and 909 spares in all. Every input of a spare is tied,
-NAND and AOI inputs to the cluster's ``TIEHIx1`` and all others, the flops'
-``D`` and ``CLK`` included, to its ``TIELOx1``. Outputs are open, and the
-spares and their tie nets are marked ``dont_touch``. Instances are named
-``spare_<cluster>_<cell>_<copy>``, for example ``spare_12_nand2_1``.
-
-============ ================ ====================
-Cell         In each cluster  In the block
-============ ================ ====================
-INVx2        2                130
-BUFx2        1                65
-NAND2x1      2                130
-NOR2x1       2                130
-AOI21x1      1                65
-OAI21x1      1                65
-AOI22x1      1                65
-OAI22x1      1                65
-XOR2x1       1                65
-DFFHQNx1     2                129
-TIELOx1      1                65
-TIEHIx1      1                65
-============ ================ ====================
-
-The clusters are spread over an 8 by 5 grid of the core in proportion to
-the logic cells of each region, weighted up to twice where the registers
-of the transmit pick (``scheduler``), the framer and the receive decode
-make up a region's flops. A spare sits only where its M1, V1 and M2 (the
-flops and the XOR gate carry M2 of their own) keep the layers' spacing to
-every wire of release 1.0, because those wires stay where they are. The
-listing ``build/flow-eco/spares.txt`` gives each spare's cluster, region
-and place, and ``build/flow-eco/spares.png`` shows them over the macros.
-
-A metal-only change cuts a spare's inputs from its tie net and joins them
-and its output to the nets of the fix, on the routing layers alone. A
-spare flop takes its clock from the nearest leaf net of its domain, which
-adds one sink to that leaf, so the change must be timed again. A spare flop
-has no scan input and stays outside the 16 chains once it is in use, so the
-chains and the scan patterns do not change, and the flop is not tested by
-scan.
-

@@ -108,9 +108,12 @@ are open at once, one express and one preemptable. A beat with
 ``fab_rx_error`` high always has ``fab_rx_eop`` high, and the fabric
 discards the whole frame. The data of such a beat is not valid.
 ``fab_rx_ready`` may be held low for at most 40 consecutive core cycles
-(``RX_READY_MAX``). Beyond that the block drops whole frames, counts them in
+(``RX_READY_MAX``), and after a low period of n cycles it must stay high
+for at least 3.125 n cycles before it falls again (specification, section
+7.4). Beyond 40 cycles the block drops whole frames, counts them in
 ``CNT_RX_DROPS`` and closes a frame it had started with an ``_eop`` and
-``_error`` beat, so the lane buffers never overflow.
+``_error`` beat, so the lane buffers do not overflow. A fabric that breaks
+the second rule can overflow them, and the lanes then realign (section 2.2).
 
 The fabric pulses ``fab_rx_credit[c]`` once for every receive buffer of
 class c that it frees, including a buffer freed by discarding a frame with
@@ -205,8 +208,10 @@ passed through the scrambler's or descrambler's history.
 
 The 32-bit PMA word carries the 66-bit blocks as a continuous bit stream,
 bit 0 of ``rx_data<i>`` first. The receiver finds block lock by the sync
-header, declaring lock after 64 consecutive valid headers and losing it
-after 16 invalid headers in 64.
+header as the lock state machine of IEEE 802.3 clause 49 does: lock after
+64 consecutive valid headers, and loss of lock after 16 invalid headers
+within a window of 64 headers, the windows counted from lock. Outside lock
+every invalid header slips the block boundary by one bit.
 
 2.2 Lane distribution and alignment markers
 -------------------------------------------
@@ -286,6 +291,11 @@ in these cases:
   together (that frame, closed with that beat). Blocks up to the next START
   are then discarded.
 
+A frame cut before its first beat is complete shows nothing on
+``fab_rx_*``. For a class that is not retried it then counts as lost for
+the credit total once a later START or CREDIT block of its class skips it
+(section 2.6).
+
 2.5 Sequence numbers, acknowledgment and replay
 -----------------------------------------------
 
@@ -305,7 +315,9 @@ frame keeps its number. For a retried class, go-back-N applies:
   m. An invalid ACK or NAK is dropped; an invalid NAK is counted in
   ``CNT_NAK_DROPS``.
 * When b != n and no ACK has advanced b for ``REPLAY_TIMEOUT`` core cycles,
-  the class replays from b.
+  the class replays from b. The timer runs while b != n, and restarts when
+  an ACK moves b and at each timer replay. An ACK that frees frames that a
+  pending replay has not yet resent moves the replay on to the new b.
 * While the link is idle, the receiver repeats ACK(e) for every retried
   class and a CREDIT block for every class, one round of these blocks
   every ``ACK_INTERVAL`` core cycles. While frames are queued, pending
@@ -385,7 +397,10 @@ sets the sequence numbers of every class to 0, treats every
 unacknowledged frame as not yet sent, sets the far credit totals to 0, and
 rebases its receive side (each credit total minus e, and e to 0). A frame
 in flight at a restart is cut; a cut frame of a class that is not retried
-is dropped and its slot released. An INIT with the recorded tag is
+is dropped and its slot released. On the receive side, a frame whose first
+beat has been taken for ``fab_rx_*`` is closed there with an ``_eop`` and
+``_error`` beat, and a frame none of whose beats has been taken shows
+nothing. An INIT with the recorded tag is
 ignored, except that one with ``waiting`` set, ``ack`` set and the end's
 own tag echoed is answered with one INIT with ``waiting`` clear, so a far
 end whose answer was lost still ends its wait. ``STATUS.link_up`` shows
@@ -411,10 +426,15 @@ change roles, the new operational list starts at entry 0 and
 the first swap, or with ``GATE_CTRL.enable`` clear, every gate is open and
 the slot check is off.
 
-Entry 0 of the new list is read before the change time. From that read
+Entry 0 of the new list is read once the swap has been armed for three
+core cycles and the time is within 32 ns of ``CHANGE_TIME``. From that read
 until the swap completes, a write to the admin list is answered with SLVERR
 and has no effect. Any other admin-list write takes effect, and a read of
-either list returns the entry as last written or swapped.
+either list returns the entry as last written or swapped. A change time
+already past swaps at once. ``ADMIN_LENGTH`` keeps its written value across
+a swap. Clearing ``GATE_CTRL.enable`` does not disarm a swap, and the lists
+change roles at ``CHANGE_TIME``. Writing ``GATE_CTRL.swap`` with 0 disarms
+a pending swap, also after entry 0 was read.
 
 3.2 Transmit pick
 -----------------
@@ -524,7 +544,10 @@ framed, queued for replay or received under two settings.
 ===========
 
 Registers are 32 bits wide at word addresses. RW registers reset to the
-value shown; RO registers ignore writes; W1C bits clear where 1 is written.
+value shown. RO registers ignore writes and answer OKAY. W1C bits clear
+where 1 is written. Bits outside the listed fields read as 0 and ignore
+writes. ``CLASS_CFG[c]`` exists for c below ``NUM_CLASSES``, and the
+addresses of higher c are not listed.
 Counters are 32 bits, saturate, count on ``core_clk`` in the unit that
 raises the event, and clear on any write.
 
@@ -532,9 +555,12 @@ raises the event, and clear on any write.
 Offset Name              Acc  Reset        Fields
 ====== ================= ==== ============ =========================================================
 0x0000 ID                RO   0x45504D41   identification
-0x0004 CTRL              RW   0x00000001   0 tx_enable; 1 restart (self-clearing)
+0x0004 CTRL              RW   0x00000001   0 tx_enable (0: no frame starts, new or replayed;
+                                           a suspended frame still resumes and control
+                                           blocks go on); 1 restart (self-clearing)
 0x0008 STATUS            RO   --           3:0 lane block lock; 4 lanes aligned; 5 link_up;
-                                           13:8 swap pending and list state
+                                           8 entry 0 of the new list read, admin-list writes
+                                           refused; 9 swap armed (``GATE_CTRL.swap``)
 0x000C IRQ_STATUS        W1C  0            0 lane lost; 1 CRC error; 2 NAK dropped; 3 receive drop;
                                            4 swap done; 5 control block error
 0x0010 IRQ_ENABLE        RW   0            same bits as IRQ_STATUS
@@ -557,7 +583,9 @@ Offset Name              Acc  Reset        Fields
 0x0110 CNT_HDR_ERRORS    RW   0            blocks with an invalid sync header
 0x0114 CNT_NAK_DROPS     RW   0            NAKs outside the window
 0x0118 CNT_REPLAYS       RW   0            replays started (NAK or timer)
-0x011C CNT_RX_DROPS      RW   0            frames dropped at fab_rx
+0x011C CNT_RX_DROPS      RW   0            frames dropped whole at their first beat, beyond
+                                           RX_READY_MAX or while the lanes are not aligned;
+                                           not frames closed with _error
 0x0120 CNT_TX_DROPS      RW   0            frames over 16 beats dropped at fab_tx
 0x0124 CNT_LANE_LOSS     RW   0            losses of lane alignment
 0x1000 ADMIN_LIST[k]     RW   --           admin gate list entry k, k = 0 to 255

@@ -266,18 +266,6 @@ under it, along the whole footprint, so the sources tile those straps in
 macro currents alone must stay under 1.6%, which leaves room for the cells
 within the limit of 3% per rail.
 
-2.5 Spare cells
----------------
-
-Release 1.1 places 909 spare cells, about 1% of the 91,131 cells of
-release 1.0, in 65 clusters of 14 (one flop left out) with their own tie
-cells: inverters, buffers, NAND, NOR, AOI, OAI and XOR gates and non-scan
-flops without reset (Epimedium-MAC integration notes, section 9.5). They
-sit in free sites of the standard-cell rows where their own metal keeps
-its spacing to the wires of release 1.0, in proportion to each region's logic and denser at
-the transmit pick, the framer and the receive decode. No cell of release
-1.0 moved.
-
 3 Pipeline
 ==========
 
@@ -285,7 +273,8 @@ the transmit pick, the framer and the receive decode. No cell of release
 ----------------
 
 The receive latency is measured from the ``rx_clk<i>`` edge that completes
-the last lane's block needed by a beat to that beat on ``fab_rx_*``. The
+the last block of a beat, or of any beat ahead of it, to that beat on
+``fab_rx_*``. The
 budget is given in the following table in core cycles, where one ``rx_clk``
 cycle is 1.28 core cycles.
 
@@ -679,12 +668,13 @@ after ``fab_rx_ready`` falls. A read needs three free entries, one for its
 beat and two for the closing beats of frames it may open.
 
 The figure assumes that the buffers are at their normal fill when
-``fab_rx_ready`` falls. After a low period the read side drains one beat
-(half a group) per cycle against a group arriving every 2.64 cycles, so at
-full load the fill falls by only 0.12 blocks per cycle. After a low period
-of 40 cycles the fabric should therefore keep ``fab_rx_ready`` high long
-enough for the buffers to regain the 15 blocks, about 125 cycles at full
-load, before the next long low period.
+``fab_rx_ready`` falls. A low period of n cycles adds n / 2.64 blocks to
+each lane. After it the read side drains one beat (half a group) per cycle
+against a group arriving every 2.64 cycles, so at full load the fill falls
+by 0.5 - 1 / 2.64 = 0.121 blocks per cycle, and regaining the n / 2.64
+blocks takes (1 / 2.64) / 0.121 = 3.125 n cycles. The interface
+specification therefore asks ``fab_rx_ready`` to stay high for at least
+3.125 n cycles after a low period of n cycles, 125 cycles after one of 40.
 
 7.5 Sequence numbers and credits
 --------------------------------
