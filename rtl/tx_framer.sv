@@ -588,8 +588,7 @@ module tx_framer #(
     // express START that is ready goes ahead of them. Control blocks sent
     // one a cycle would otherwise drain the lanes at lane rate and leave
     // no slack for the pick of the next frame. No idle block goes
-    // out inside a frame or while one is parked, and no frame starts
-    // while an INIT answer is owed.
+    // out inside a frame or while one is parked.
     logic       mid_frame;
     logic       preempt_open;
     logic [1:0] control_budget;
@@ -597,6 +596,8 @@ module tx_framer #(
     logic [1:0] lane_pointer;
     logic       lanes_open;
     logic       lanes_low;
+    logic       control_room;
+    logic       answer_first;
     logic       control_slot;
     logic       emit_beat;
     logic       emit_fill;
@@ -608,13 +609,17 @@ module tx_framer #(
     assign lanes_low     = lane_low != 4'h0;
     assign line_idle     = starts_owed == 3'd0 && !mid_frame && !preempt_open;
     assign segment_start = stage_valid && (stage_tag.first || stage_tag.resume);
-    assign control_slot  = link_up && !mid_frame
-                           && (preempt_open ? control_fits && !(segment_start && !init_answer)
-                                            : (starts_owed == 3'd0 || control_budget != 2'd0));
+    assign control_room  = preempt_open ? control_fits : (starts_owed == 3'd0 || control_budget != 2'd0);
+    assign control_slot  = link_up && !mid_frame && control_room
+                           && !(preempt_open && segment_start && !init_answer);
 
+    // An owed INIT answer holds back a START or RESUME only while the
+    // answer may go itself. With the allowance spent the frame goes first
+    // and the answer follows it, since otherwise each waits for the other.
+    assign answer_first   = init_answer && control_room;
     assign emit_control   = lanes_open && control_slot && control_kind != CONTROL_NONE;
     assign emit_beat      = lanes_open && !emit_control && stage_valid && link_up
-                            && (mid_frame || (segment_start && !init_answer));
+                            && (mid_frame || (segment_start && !answer_first));
     assign fill_wanted    = lanes_open && !emit_control && !emit_beat && lanes_low && !mid_frame
                             && !preempt_open;
     assign emit_fill      = fill_wanted && (starts_owed == 3'd0 || fill_held);
