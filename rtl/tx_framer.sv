@@ -468,7 +468,6 @@ module tx_framer #(
     logic [7:0]  credit_sent_pulse;
     logic [7:0]  nak_wanted;
     logic [7:0]  ack_wanted;
-    logic [15:0] repeat_timer;
     logic [7:0]  repeat_due;
     logic [7:0]  repeat_wanted;
     logic        line_idle;
@@ -496,7 +495,11 @@ module tx_framer #(
     logic [7:0]    ack_emitting;
     logic [7:0]    credit_emitting;
     logic          init_emitting;
-    logic [15:0]   credit_timer;
+    logic [15:0]   round_timer;
+    logic          round_wrap;
+    logic          round_owed;
+    logic          round_start;
+    logic          credit_round;
     logic [7:0]    credit_due;
     logic [7:0]    committed_next [8];
 
@@ -510,13 +513,18 @@ module tx_framer #(
 
     assign init_answered = init_emitting;
 
+    // A CREDIT block of a changed total waits while the CREDIT blocks of a
+    // round are under way, so that a busy class cannot hold the round back.
+    assign credit_round = credit_due != '0;
+
     always_comb begin
         for (int c = 0; c < 8; c++) begin
             logic implemented;
             logic ack_masked;
             implemented       = c < NUM_CLASSES;
             ack_masked        = ack_sent[c] || ack_recent[c] || ack_emitting[c];
-            credit_pending[c] = (credit_changed[c] || credit_due[c]) && !credit_sent_pulse[c] && !credit_emitting[c];
+            credit_pending[c] = (credit_due[c] || (credit_changed[c] && !credit_round))
+                                && !credit_sent_pulse[c] && !credit_emitting[c];
             nak_wanted[c]     = implemented && rx_nak_pending[c] && !ack_masked;
             ack_wanted[c]     = implemented && rx_ack_pending[c] && !ack_masked;
             repeat_wanted[c]  = implemented && repeat_due[c] && line_idle
@@ -822,14 +830,21 @@ module tx_framer #(
         end
     end
 
+    // A round is owed every ACK_INTERVAL cycles and starts once the last
+    // one has ended, so rounds that take longer than the interval follow
+    // one another and every class is reached. Repeats left over while the
+    // line is busy do not hold a round open.
+    assign round_wrap  = round_timer + 16'd1 >= cfg_ack_interval;
+    assign round_start = round_owed && !credit_round && (repeat_due == '0 || !line_idle);
+
     always_ff @(posedge clk) begin
         if (rst) begin
             ack_sent          <= '0;
             ack_recent        <= '0;
             credit_dirty      <= 8'((1 << NUM_CLASSES) - 1);
-            repeat_timer      <= '0;
+            round_timer       <= '0;
+            round_owed        <= 1'b0;
             repeat_due        <= '0;
-            credit_timer      <= '0;
             credit_due        <= '0;
             for (int c = 0; c < 8; c++) begin
                 credit_sent[c] <= '0;
@@ -867,31 +882,18 @@ module tx_framer #(
             end
             ack_recent        <= ack_sent;
 
-            // Repeated ACKs while idle. CREDIT blocks come from the interval
-            // below on an idle line too, so they are left out of the round.
+            // Rounds of CREDIT blocks, with repeated ACKs while idle
             if (!link_up) begin
-                repeat_timer <= '0;
-                repeat_due   <= '0;
-            end else if (line_idle && repeat_timer + 16'd1 >= cfg_ack_interval) begin
-                repeat_timer <= '0;
-                repeat_due   <= cfg_class_retried & 8'((1 << NUM_CLASSES) - 1);
+                round_timer <= '0;
+                round_owed  <= 1'b0;
+                repeat_due  <= '0;
+                credit_due  <= '0;
             end else begin
-                if (line_idle) begin
-                    repeat_timer <= repeat_timer + 16'd1;
-                end
-                repeat_due <= repeat_due & ~(ack_emitting & {8{!control_nak}});
-            end
-
-            // One CREDIT of every class per interval, busy or idle
-            if (!link_up) begin
-                credit_timer <= '0;
-                credit_due   <= '0;
-            end else if (credit_timer + 16'd1 >= cfg_ack_interval) begin
-                credit_timer <= '0;
-                credit_due   <= 8'((1 << NUM_CLASSES) - 1);
-            end else begin
-                credit_timer <= credit_timer + 16'd1;
-                credit_due   <= credit_due & ~credit_emitting;
+                round_timer <= round_wrap ? '0 : round_timer + 16'd1;
+                round_owed  <= round_wrap || (round_owed && !round_start);
+                repeat_due  <= (round_start ? cfg_class_retried & 8'((1 << NUM_CLASSES) - 1) : repeat_due)
+                               & ~(ack_emitting & {8{!control_nak}});
+                credit_due  <= (round_start ? 8'((1 << NUM_CLASSES) - 1) : credit_due) & ~credit_emitting;
             end
         end
     end
