@@ -468,7 +468,6 @@ module tx_framer #(
     logic [7:0]  credit_sent_pulse;
     logic [7:0]  nak_wanted;
     logic [7:0]  ack_wanted;
-    logic [15:0] repeat_timer;
     logic [7:0]  repeat_due;
     logic [7:0]  repeat_wanted;
     logic        line_idle;
@@ -496,7 +495,11 @@ module tx_framer #(
     logic [7:0]    ack_emitting;
     logic [7:0]    credit_emitting;
     logic          init_emitting;
-    logic [15:0]   credit_timer;
+    logic [15:0]   round_timer;
+    logic          round_wrap;
+    logic          round_owed;
+    logic          round_start;
+    logic          credit_round;
     logic [7:0]    credit_due;
     logic [7:0]    committed_next [8];
 
@@ -510,13 +513,18 @@ module tx_framer #(
 
     assign init_answered = init_emitting;
 
+    // A CREDIT block of a changed total waits while the CREDIT blocks of a
+    // round are under way, so that a busy class cannot hold the round back.
+    assign credit_round = credit_due != '0;
+
     always_comb begin
         for (int c = 0; c < 8; c++) begin
             logic implemented;
             logic ack_masked;
             implemented       = c < NUM_CLASSES;
             ack_masked        = ack_sent[c] || ack_recent[c] || ack_emitting[c];
-            credit_pending[c] = (credit_changed[c] || credit_due[c]) && !credit_sent_pulse[c] && !credit_emitting[c];
+            credit_pending[c] = (credit_due[c] || (credit_changed[c] && !credit_round))
+                                && !credit_sent_pulse[c] && !credit_emitting[c];
             nak_wanted[c]     = implemented && rx_nak_pending[c] && !ack_masked;
             ack_wanted[c]     = implemented && rx_ack_pending[c] && !ack_masked;
             repeat_wanted[c]  = implemented && repeat_due[c] && line_idle
@@ -588,8 +596,7 @@ module tx_framer #(
     // express START that is ready goes ahead of them. Control blocks sent
     // one a cycle would otherwise drain the lanes at lane rate and leave
     // no slack for the pick of the next frame. No idle block goes
-    // out inside a frame or while one is parked, and no frame starts
-    // while an INIT answer is owed.
+    // out inside a frame or while one is parked.
     logic       mid_frame;
     logic       preempt_open;
     logic [1:0] control_budget;
@@ -597,6 +604,8 @@ module tx_framer #(
     logic [1:0] lane_pointer;
     logic       lanes_open;
     logic       lanes_low;
+    logic       control_room;
+    logic       answer_first;
     logic       control_slot;
     logic       emit_beat;
     logic       emit_fill;
@@ -608,13 +617,17 @@ module tx_framer #(
     assign lanes_low     = lane_low != 4'h0;
     assign line_idle     = starts_owed == 3'd0 && !mid_frame && !preempt_open;
     assign segment_start = stage_valid && (stage_tag.first || stage_tag.resume);
-    assign control_slot  = link_up && !mid_frame
-                           && (preempt_open ? control_fits && !(segment_start && !init_answer)
-                                            : (starts_owed == 3'd0 || control_budget != 2'd0));
+    assign control_room  = preempt_open ? control_fits : (starts_owed == 3'd0 || control_budget != 2'd0);
+    assign control_slot  = link_up && !mid_frame && control_room
+                           && !(preempt_open && segment_start && !init_answer);
 
+    // An owed INIT answer holds back a START or RESUME only while the
+    // answer may go itself. With the allowance spent the frame goes first
+    // and the answer follows it, since otherwise each waits for the other.
+    assign answer_first   = init_answer && control_room;
     assign emit_control   = lanes_open && control_slot && control_kind != CONTROL_NONE;
     assign emit_beat      = lanes_open && !emit_control && stage_valid && link_up
-                            && (mid_frame || (segment_start && !init_answer));
+                            && (mid_frame || (segment_start && !answer_first));
     assign fill_wanted    = lanes_open && !emit_control && !emit_beat && lanes_low && !mid_frame
                             && !preempt_open;
     assign emit_fill      = fill_wanted && (starts_owed == 3'd0 || fill_held);
@@ -817,14 +830,21 @@ module tx_framer #(
         end
     end
 
+    // A round is owed every ACK_INTERVAL cycles and starts once the last
+    // one has ended, so rounds that take longer than the interval follow
+    // one another and every class is reached. Repeats left over while the
+    // line is busy do not hold a round open.
+    assign round_wrap  = round_timer + 16'd1 >= cfg_ack_interval;
+    assign round_start = round_owed && !credit_round && (repeat_due == '0 || !line_idle);
+
     always_ff @(posedge clk) begin
         if (rst) begin
             ack_sent          <= '0;
             ack_recent        <= '0;
             credit_dirty      <= 8'((1 << NUM_CLASSES) - 1);
-            repeat_timer      <= '0;
+            round_timer       <= '0;
+            round_owed        <= 1'b0;
             repeat_due        <= '0;
-            credit_timer      <= '0;
             credit_due        <= '0;
             for (int c = 0; c < 8; c++) begin
                 credit_sent[c] <= '0;
@@ -862,31 +882,18 @@ module tx_framer #(
             end
             ack_recent        <= ack_sent;
 
-            // Repeated ACKs while idle. CREDIT blocks come from the interval
-            // below on an idle line too, so they are left out of the round.
+            // Rounds of CREDIT blocks, with repeated ACKs while idle
             if (!link_up) begin
-                repeat_timer <= '0;
-                repeat_due   <= '0;
-            end else if (line_idle && repeat_timer + 16'd1 >= cfg_ack_interval) begin
-                repeat_timer <= '0;
-                repeat_due   <= cfg_class_retried & 8'((1 << NUM_CLASSES) - 1);
+                round_timer <= '0;
+                round_owed  <= 1'b0;
+                repeat_due  <= '0;
+                credit_due  <= '0;
             end else begin
-                if (line_idle) begin
-                    repeat_timer <= repeat_timer + 16'd1;
-                end
-                repeat_due <= repeat_due & ~(ack_emitting & {8{!control_nak}});
-            end
-
-            // One CREDIT of every class per interval, busy or idle
-            if (!link_up) begin
-                credit_timer <= '0;
-                credit_due   <= '0;
-            end else if (credit_timer + 16'd1 >= cfg_ack_interval) begin
-                credit_timer <= '0;
-                credit_due   <= 8'((1 << NUM_CLASSES) - 1);
-            end else begin
-                credit_timer <= credit_timer + 16'd1;
-                credit_due   <= credit_due & ~credit_emitting;
+                round_timer <= round_wrap ? '0 : round_timer + 16'd1;
+                round_owed  <= round_wrap || (round_owed && !round_start);
+                repeat_due  <= (round_start ? cfg_class_retried & 8'((1 << NUM_CLASSES) - 1) : repeat_due)
+                               & ~(ack_emitting & {8{!control_nak}});
+                credit_due  <= (round_start ? 8'((1 << NUM_CLASSES) - 1) : credit_due) & ~credit_emitting;
             end
         end
     end
