@@ -318,13 +318,17 @@ frame keeps its number. For a retried class, go-back-N applies:
   the class replays from b. The timer runs while b != n, and restarts when
   an ACK moves b and at each timer replay. An ACK that frees frames that a
   pending replay has not yet resent moves the replay on to the new b.
-* While the link is idle, the receiver repeats ACK(e) for every retried
-  class and a CREDIT block for every class, one round of these blocks
-  every ``ACK_INTERVAL`` core cycles. While frames are queued, pending
-  ACK and NAK blocks and one CREDIT block per class every ``ACK_INTERVAL``
-  cycles still go out, but never more than two control blocks ahead of
-  each START, so with many classes and long frames a CREDIT block can
-  wait longer than ``ACK_INTERVAL``.
+* Every ``ACK_INTERVAL`` core cycles a round of control blocks is due:
+  a CREDIT block for every class and, while the link is idle, ACK(e) for
+  every retried class. A round starts only when the one before it has
+  ended, so when a round takes longer than ``ACK_INTERVAL`` the next
+  follows it at once, and every class is served in each. While frames are
+  queued, pending ACK and NAK blocks and the blocks of the rounds still go
+  out, but never more than two control blocks ahead of each START (below),
+  so with many classes and long frames a round can take longer than
+  ``ACK_INTERVAL``. A CREDIT block with a changed total goes out at once,
+  except while the CREDIT blocks of a round are going out, when it follows
+  them.
 
 For a class that is not retried, frames are delivered whatever their CRC
 (a failure shows as ``_error``), the receiver sets e to the START's number
@@ -403,7 +407,10 @@ beat has been taken for ``fab_rx_*`` is closed there with an ``_eop`` and
 nothing. An INIT with the recorded tag is
 ignored, except that one with ``waiting`` set, ``ack`` set and the end's
 own tag echoed is answered with one INIT with ``waiting`` clear, so a far
-end whose answer was lost still ends its wait. ``STATUS.link_up`` shows
+end whose answer was lost still ends its wait. The answer goes out ahead of
+the next START or RESUME when the control blocks allowed ahead of it
+(sections 2.5 and 3.2) leave room, and otherwise as the first control block
+after it. ``STATUS.link_up`` shows
 normal operation.
 
 Frames delivered before a link restart whose ACK had not reached the
@@ -566,7 +573,8 @@ Offset Name              Acc  Reset        Fields
 0x0010 IRQ_ENABLE        RW   0            same bits as IRQ_STATUS
 0x0014 AM_INTERVAL       RW   4096         15:0 blocks per lane between markers (64 or more)
 0x0018 REPLAY_TIMEOUT    RW   2048         15:0 core cycles
-0x001C ACK_INTERVAL      RW   64           15:0 core cycles between repeated ACK and CREDIT blocks
+0x001C ACK_INTERVAL      RW   64           15:0 core cycles between rounds of CREDIT and repeated ACK
+                                           blocks (section 2.5)
 0x0020 RX_READY_MAX      RO   40           longest fab_rx_ready low time, core cycles
 0x0024 NUM_CLASSES       RO   NUM_CLASSES  number of classes
 0x0040 CLASS_CFG[c]      RW   0            1:0 kind (0 aperiodic, 1 periodic, 2 sporadic); 2 express;

@@ -717,8 +717,9 @@ corrupted CREDIT blocks of a class, and lost frames are counted falsely only
 when the two also agree on the 8-bit transmit number, at most about 2^-24.
 After a bit slip, every misframed block of a lane is a candidate until the
 lane loses block lock, so the pair can come from one burst. The cost is a
-credit total one CREDIT block late, ``ACK_INTERVAL`` cycles (64 after
-reset) on an idle link and more while frames are queued, and a class waits
+credit total one CREDIT block late, one round (``ACK_INTERVAL`` cycles, 64
+after reset, on an idle link where a round fits in it) and more while
+frames are queued, and a class waits
 for two CREDIT blocks after a link restart before its first new frame.
 
 7.6 Outline
@@ -971,10 +972,11 @@ Those seen at the ports are given in the interface specification.
   section 7.5 here).
 * A link restart cuts a frame in flight. A cut frame of a class that is not
   retried is dropped and its slot released (section 2.7).
-* Pending ACK and NAK blocks and a CREDIT block per class every
-  ``ACK_INTERVAL`` go out also while frames are queued, so that a busy
-  transmitter does not starve the far end of credit (section 2.5). This
-  point was not model-checked.
+* Pending ACK and NAK blocks and the CREDIT blocks of every round go out
+  also while frames are queued, so that a busy transmitter does not starve
+  the far end of credit (section 2.5). A round starts only when the one
+  before it has ended, so every class gets a CREDIT block in every round at
+  any ``ACK_INTERVAL`` and load. This point was not model-checked.
 * Sequence numbers are not stored (section 7.3 here).
 * The send pointer of a class moves to the next descriptor when a frame is
   picked. When it runs off the tail, the next frame appended sets it. A
