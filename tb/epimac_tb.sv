@@ -902,6 +902,7 @@ module epimac_tb;
   // ==========================================================================
 
   `include "epimac_tb_runs.svh"
+  `include "epimac_tb_receive.svh"
 
   initial begin
     #0.01;
@@ -912,22 +913,23 @@ module epimac_tb;
       class_interval[c] = 0;
     end
     case (test_name)
-      "workload":     run_workload();
-      "latency":      run_latency();
-      "reset_core":   run_reset_core();
-      "reset_lane":   run_reset_lane();
-      "replay":       run_replay();
-      "gate":         run_gate();
-      "preempt":      run_preempt();
-      "skew":         run_skew();
-      "backpressure": run_backpressure();
-      "short_frames": run_short_frames();
-      "registers":    run_registers();
-      "line_errors":  run_line_errors();
-      "init_flood":   run_init_flood();
-      "idle_repeats": run_idle_repeats();
-      "scan_stopped": run_scan_stopped();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "workload":      run_workload();
+      "latency":       run_latency();
+      "reset_core":    run_reset_core();
+      "reset_lane":    run_reset_lane();
+      "replay":        run_replay();
+      "gate":          run_gate();
+      "preempt":       run_preempt();
+      "skew":          run_skew();
+      "backpressure":  run_backpressure();
+      "short_frames":  run_short_frames();
+      "registers":     run_registers();
+      "line_errors":   run_line_errors();
+      "receive_cases": run_receive_cases();
+      "init_flood":    run_init_flood();
+      "idle_repeats":  run_idle_repeats();
+      "scan_stopped":  run_scan_stopped();
+      default:         fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end

@@ -79,6 +79,11 @@ module lane_partner
   int      corrupt_credits   = 0;
   logic [55:0] extra_control [$];
 
+  // Blocks sent as given ({payload, header}, payload unscrambled), ahead of
+  // everything else between frames. A test queues a sequence whole,
+  // because the far end fills any gap with its own blocks.
+  logic [65:0] raw_blocks [$];
+
   // Bench faults for the scoreboard's restart rules, off in every run.
   // With +stale_duplicate a frame resent after a restart, one not yet
   // delivered if there is one, is sent once more as a new frame after its
@@ -215,6 +220,17 @@ module lane_partner
   longint      ack_watch_last;
   longint      ack_watch_sum;
   int          ack_watch_count;
+
+  // ACK and NAK blocks of the design in arrival order, while log_acks is set
+  typedef struct {
+    longint cycle;
+    int     cls;
+    bit     nak;
+    int     seq;
+  } ack_record_t;
+
+  bit          log_acks = 0;
+  ack_record_t ack_log [$];
 
   // spacing of the design's CREDIT blocks of every class. A block whose
   // total differs from the class's last one goes out when the count
@@ -744,6 +760,12 @@ module lane_partner
       init_owed = 0;
       header    = HDR_CTRL;
       payload   = control_payload(body_init(1, 0, own_tag, far_tag));
+      return;
+    end
+
+    // blocks queued by a test
+    if (raw_blocks.size() > 0 && !job_active[0] && !job_active[1]) begin
+      {payload, header} = raw_blocks.pop_front();
       return;
     end
 
@@ -1454,6 +1476,8 @@ module lane_partner
       TYPE_END:    receive_end(payload);
       TYPE_RESUME: receive_resume(payload);
       TYPE_ACK: begin
+        if (log_acks)
+          ack_log.push_back('{at_cycle, int'(payload[10:8]), payload[11], int'(payload[19:12])});
         if (int'(payload[10:8]) == ack_watch_class && !payload[11]) begin
           if (ack_watch_last >= 0) begin
             ack_watch_sum += at_cycle - ack_watch_last;
