@@ -655,9 +655,10 @@ module rx_frame #(
     logic [4:0]          in_flight_next;
     egress_beat_t        egress_beat;
 
-    // The free entry at the tail is written in every cycle, and a beat
-    // counts as queued only when it is pushed and does not go straight out.
-    // This keeps fab_rx_ready off the wide write enables.
+    // The tail entry is written in every cycle that the queue is not full,
+    // and a beat counts as queued only when it is pushed and does not go
+    // straight out. This keeps fab_rx_ready off the wide write enables. The
+    // tail of a full queue is its head, the oldest beat not yet sent.
     assign egress_load       = !fab_rx_valid || fab_rx_ready;
     assign queue_pop         = egress_load && queue_count != 4'd0;
     assign queue_push        = staged_push && (queue_count != 4'd0 || !egress_load);
@@ -677,7 +678,9 @@ module rx_frame #(
             if (queue_pop) begin
                 queue_head <= queue_head + 3'd1;
             end
-            queue[queue_tail] <= staged_beat;
+            if (queue_count != 4'(QUEUE_DEPTH)) begin
+                queue[queue_tail] <= staged_beat;
+            end
             if (queue_push) begin
                 queue_tail <= queue_tail + 3'd1;
             end
