@@ -160,7 +160,6 @@ module rx_frame #(
     logic [7:0]    free_buffers [NUM_CLASSES];
     logic [NUM_CLASSES-1:0] ack_pending;
     logic [NUM_CLASSES-1:0] nak_pending;
-    logic [NUM_CLASSES-1:0] nak_suppress;
 
     // A credit-block event waits for a cycle without a beat or a close. It
     // reaches this unit after the beats of its own read, and a late or
@@ -475,8 +474,6 @@ module rx_frame #(
     logic        late_credit_adjust;
     logic [7:0]  late_credit_delta;
     logic        late_credit_extra;
-    logic        interval_tick;
-    logic [15:0] interval_count;
     logic [NUM_CLASSES-1:0] credit_pulse;
     logic        restart_late;
 
@@ -527,24 +524,16 @@ module rx_frame #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (rst || interval_tick) begin
-            interval_count <= '0;
-        end else begin
-            interval_count <= interval_count + 16'd1;
-        end
-    end
-
-    assign interval_tick = interval_count >= cfg_ack_interval;
-
     for (genvar class_index = 0; class_index < NUM_CLASSES; class_index++) begin : gen_class
         logic selected_late;
         logic adjusted;
         logic opened;
+        logic sequence_changed;
 
-        assign selected_late = late_valid && late_class == 3'(class_index);
-        assign adjusted      = selected_late && late_credit_adjust;
-        assign opened        = staged_push && staged_beat.sop && staged_beat.class_number == 3'(class_index);
+        assign selected_late    = late_valid && late_class == 3'(class_index);
+        assign adjusted         = selected_late && late_credit_adjust;
+        assign opened           = staged_push && staged_beat.sop && staged_beat.class_number == 3'(class_index);
+        assign sequence_changed = selected_late && late_sequence_change;
 
         logic       carried;
         logic [7:0] restart_base;
@@ -594,14 +583,27 @@ module rx_frame #(
             end
         end
 
-        // ACK and NAK requests
+        // ACK and NAK requests. A NAK carries e as it leaves, so a NAK still
+        // waiting when e changes is dropped, and it is hidden from the
+        // transmit side in the cycle before the change shows. A START ahead
+        // of e is answered only while no NAK of the class waits or has left
+        // in the last ACK_INTERVAL cycles.
+        logic [15:0] nak_hold;
+        logic        nak_held;
+        logic        nak_raised;
+
+        assign nak_held   = nak_pending[class_index] || nak_hold != 16'd0;
+        assign nak_raised = selected_late && (late_nak || (late_nak_once && !nak_held));
+
         always_ff @(posedge clk) begin
             if (rst || link_restart || restart_late) begin
-                ack_pending[class_index]  <= 1'b0;
-                nak_pending[class_index]  <= 1'b0;
-                nak_suppress[class_index] <= 1'b0;
+                ack_pending[class_index] <= 1'b0;
+                nak_pending[class_index] <= 1'b0;
+                nak_hold                 <= '0;
             end else begin
-                if (selected_late && (late_nak || (late_nak_once && !nak_suppress[class_index]))) begin
+                if (sequence_changed) begin
+                    nak_pending[class_index] <= 1'b0;
+                end else if (nak_raised) begin
                     nak_pending[class_index] <= 1'b1;
                 end else if (ack_sent[class_index]) begin
                     nak_pending[class_index] <= 1'b0;
@@ -611,12 +613,12 @@ module rx_frame #(
                 end else if (ack_sent[class_index]) begin
                     ack_pending[class_index] <= 1'b0;
                 end
-                if (selected_late && late_sequence_change) begin
-                    nak_suppress[class_index] <= 1'b0;
-                end else if (selected_late && late_nak_once) begin
-                    nak_suppress[class_index] <= 1'b1;
-                end else if (interval_tick) begin
-                    nak_suppress[class_index] <= 1'b0;
+                if (sequence_changed) begin
+                    nak_hold <= '0;
+                end else if (nak_pending[class_index]) begin
+                    nak_hold <= cfg_ack_interval;
+                end else if (nak_hold != 16'd0) begin
+                    nak_hold <= nak_hold - 16'd1;
                 end
             end
         end
@@ -624,7 +626,7 @@ module rx_frame #(
         assign rx_expected_seq[8*class_index +: 8] = expected[class_index];
         assign rx_credit_total[8*class_index +: 8] = credit[class_index];
         assign rx_ack_pending[class_index]         = ack_pending[class_index];
-        assign rx_nak_pending[class_index]         = nak_pending[class_index];
+        assign rx_nak_pending[class_index]         = nak_pending[class_index] && !sequence_changed;
     end
 
     // Credits and acknowledges of absent classes are ignored
