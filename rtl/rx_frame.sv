@@ -113,12 +113,14 @@ module rx_frame #(
     // Frame decisions
     // ========================================================================
 
-    // Per context: idle, delivering on the fabric (a closing beat may be
-    // owed) or skipping the rest of a frame that is not delivered.
+    // Per context: idle, delivering on the fabric or skipping the rest of a
+    // frame that is not delivered.
     localparam logic [1:0] FRAME_IDLE    = 2'd0;
     localparam logic [1:0] FRAME_DELIVER = 2'd1;
     localparam logic [1:0] FRAME_SKIP    = 2'd2;
 
+    // A beat may carry the close of the other context's frame, which goes
+    // out as an _eop and _error beat right behind it.
     typedef struct packed {
         logic [127:0] data;
         logic         sop;
@@ -126,6 +128,8 @@ module rx_frame #(
         logic [3:0]   empty;
         logic [2:0]   class_number;
         logic         error;
+        logic         follow_close;
+        logic [2:0]   follow_class;
     } egress_beat_t;
 
     typedef struct packed {
@@ -134,6 +138,8 @@ module rx_frame #(
         logic [3:0]   empty;
         logic [2:0]   class_number;
         logic         error;
+        logic         follow_close;
+        logic [2:0]   follow_class;
     } beat_control_t;
 
     // One class update a cycle, from a frame or from a credit block
@@ -153,7 +159,6 @@ module rx_frame #(
 
     logic [1:0]    frame_state [2];
     logic [2:0]    frame_class [2];
-    logic [1:0]    close_pending;
     logic [7:0]    expected    [NUM_CLASSES];
     logic [7:0]    expected_latest [NUM_CLASSES];
     logic [7:0]    credit      [NUM_CLASSES];
@@ -177,8 +182,9 @@ module rx_frame #(
 
     logic [1:0]    frame_state_next [2];
     logic [2:0]    frame_class_next [2];
-    logic [1:0]    close_pending_next;
     class_update_t update;
+    logic          close_update_valid;
+    logic [2:0]    close_update_class;
     logic          push;
     beat_control_t push_beat;
     logic          credit_event_taken;
@@ -211,13 +217,12 @@ module rx_frame #(
         logic       ahead;
         logic       accept;
         logic [1:0] close_request;
-        logic       close_context;
+        logic       close_other;
 
         frame_state_next[0] = frame_state[0];
         frame_state_next[1] = frame_state[1];
         frame_class_next[0] = frame_class[0];
         frame_class_next[1] = frame_class[1];
-        close_pending_next  = close_pending;
         update              = '0;
         push                = 1'b0;
         push_beat           = '0;
@@ -226,8 +231,7 @@ module rx_frame #(
         frame_dropped       = 1'b0;
 
         // A link restart cuts open frames, whose numbering the rebase ends
-        close_request  = slot_close | close_pending | {2{!aligned}} | {2{link_restart}};
-        close_context  = 1'b0;
+        close_request  = slot_close | {2{!aligned}} | {2{link_restart}};
         context_index  = beat_express;
         other_index    = !beat_express;
         implemented    = 32'(beat_class) < NUM_CLASSES;
@@ -240,26 +244,11 @@ module rx_frame #(
         distance       = beat_sequence - current;
         ahead          = !sequence_match && !distance[7];
         accept         = 1'b0;
+        close_other    = close_request[other_index] && frame_state[other_index] == FRAME_DELIVER;
 
         if (beat_valid) begin
-            close_pending_next[context_index] = 1'b0;
 
-            if (beat_sop && frame_state[context_index] == FRAME_DELIVER) begin
-
-                // A close still owed to the old frame goes out now, and the
-                // new frame is skipped
-                push                            = 1'b1;
-                push_beat.eop                   = 1'b1;
-                push_beat.error                 = 1'b1;
-                push_beat.class_number          = frame_class[context_index];
-                frame_state_next[context_index] = beat_eop || cut ? FRAME_IDLE : FRAME_SKIP;
-                update.valid                    = cfg_class_retried[frame_class[context_index]];
-                update.class_number             = frame_class[context_index];
-                update.nak                      = 1'b1;
-                update.credit_adjust            = 1'b1;
-                update.credit_delta             = 8'hFF;
-
-            end else if (beat_sop) begin
+            if (beat_sop) begin
 
                 // Sequence check
                 if (!implemented || !link_up) begin
@@ -340,43 +329,42 @@ module rx_frame #(
                 frame_state_next[context_index] = FRAME_IDLE;
             end
 
-            // A close of the other context waits for a cycle without a beat
-            if (close_request[other_index]) begin
-                if (frame_state[other_index] == FRAME_DELIVER) begin
-                    close_pending_next[other_index] = 1'b1;
-                end else begin
-                    close_pending_next[other_index] = 1'b0;
-                    frame_state_next[other_index]   = FRAME_IDLE;
-                end
-            end
+        end else if (cut) begin
 
-        end else begin
-
-            // Closing beats, express first, one a cycle
-            close_context = close_request[1] && frame_state[1] == FRAME_DELIVER;
-            for (int index = 0; index < 2; index++) begin
-                if (close_request[index]) begin
-                    close_pending_next[index] = 1'b0;
-                    frame_state_next[index]   = FRAME_IDLE;
-                end
-            end
-            if (close_request[close_context] && frame_state[close_context] == FRAME_DELIVER) begin
+            // Closing beat of this context
+            frame_state_next[context_index] = FRAME_IDLE;
+            if (frame_state[context_index] == FRAME_DELIVER) begin
                 push                   = 1'b1;
                 push_beat.eop          = 1'b1;
                 push_beat.error        = 1'b1;
-                push_beat.class_number = frame_class[close_context];
-                update.valid           = cfg_class_retried[frame_class[close_context]];
-                update.class_number    = frame_class[close_context];
+                push_beat.class_number = frame_class[context_index];
+                update.valid           = cfg_class_retried[frame_class[context_index]];
+                update.class_number    = frame_class[context_index];
                 update.nak             = 1'b1;
                 update.credit_adjust   = 1'b1;
                 update.credit_delta    = 8'hFF;
             end
-            if (close_context && close_request[0] && frame_state[0] == FRAME_DELIVER) begin
-                close_pending_next[0] = 1'b1;
-                frame_state_next[0]   = FRAME_DELIVER;
-            end
 
         end
+
+        // Closing beat of the other context, in the same cycle. It goes out
+        // behind this cycle's beat and takes its class update from the close
+        // path, so no close is still owed when the next frame's first beat
+        // arrives.
+        if (close_request[other_index]) begin
+            frame_state_next[other_index] = FRAME_IDLE;
+        end
+        if (close_other && push) begin
+            push_beat.follow_close = 1'b1;
+            push_beat.follow_class = frame_class[other_index];
+        end else if (close_other) begin
+            push                   = 1'b1;
+            push_beat.eop          = 1'b1;
+            push_beat.error        = 1'b1;
+            push_beat.class_number = frame_class[other_index];
+        end
+        close_update_valid = close_other && cfg_class_retried[frame_class[other_index]];
+        close_update_class = frame_class[other_index];
 
         // Frames lost before their START, from a credit block of a class
         // that is not retried
@@ -401,13 +389,11 @@ module rx_frame #(
             frame_state[1] <= FRAME_IDLE;
             frame_class[0] <= '0;
             frame_class[1] <= '0;
-            close_pending  <= '0;
         end else begin
             frame_state[0] <= frame_state_next[0];
             frame_state[1] <= frame_state_next[1];
             frame_class[0] <= frame_class_next[0];
             frame_class[1] <= frame_class_next[1];
-            close_pending  <= close_pending_next;
         end
     end
 
@@ -434,6 +420,8 @@ module rx_frame #(
             staged_beat.empty        <= push_beat.empty;
             staged_beat.class_number <= push_beat.class_number;
             staged_beat.error        <= push_beat.error;
+            staged_beat.follow_close <= push_beat.follow_close;
+            staged_beat.follow_class <= push_beat.follow_class;
             staged_crc_failure       <= crc_failure;
             staged_frame_dropped     <= frame_dropped;
         end
@@ -474,6 +462,8 @@ module rx_frame #(
     logic        late_credit_adjust;
     logic [7:0]  late_credit_delta;
     logic        late_credit_extra;
+    logic        close_late_valid;
+    logic [2:0]  close_late_class;
     logic [NUM_CLASSES-1:0] credit_pulse;
     logic        restart_late;
 
@@ -524,14 +514,26 @@ module rx_frame #(
         end
     end
 
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            close_late_valid <= 1'b0;
+            close_late_class <= '0;
+        end else begin
+            close_late_valid <= close_update_valid;
+            close_late_class <= close_update_class;
+        end
+    end
+
     for (genvar class_index = 0; class_index < NUM_CLASSES; class_index++) begin : gen_class
         logic selected_late;
         logic adjusted;
+        logic closed;
         logic opened;
         logic sequence_changed;
 
         assign selected_late    = late_valid && late_class == 3'(class_index);
         assign adjusted         = selected_late && late_credit_adjust;
+        assign closed           = close_late_valid && close_late_class == 3'(class_index);
         assign opened           = staged_push && staged_beat.sop && staged_beat.class_number == 3'(class_index);
         assign sequence_changed = selected_late && late_sequence_change;
 
@@ -563,14 +565,14 @@ module rx_frame #(
                 expected[class_index] <= '0;
                 credit[class_index]   <= credit[class_index] + 8'(credit_pulse[class_index])
                                        + (adjusted ? late_credit_delta + 8'(late_credit_extra) : 8'd0)
-                                       - restart_step - expected_latest[class_index];
+                                       - 8'(closed) - restart_step - expected_latest[class_index];
             end else begin
                 if (selected_late && late_sequence_change && !restart_late) begin
                     expected[class_index] <= late_sequence_value;
                 end
                 credit[class_index] <= credit[class_index] + 8'(credit_pulse[class_index])
                                      + (adjusted ? late_credit_delta + 8'(late_credit_extra) : 8'd0)
-                                     - restart_step;
+                                     - 8'(closed) - restart_step;
             end
         end
 
@@ -593,7 +595,7 @@ module rx_frame #(
         logic        nak_raised;
 
         assign nak_held   = nak_pending[class_index] || nak_hold != 16'd0;
-        assign nak_raised = selected_late && (late_nak || (late_nak_once && !nak_held));
+        assign nak_raised = closed || (selected_late && (late_nak || (late_nak_once && !nak_held)));
 
         always_ff @(posedge clk) begin
             if (rst || link_restart || restart_late) begin
@@ -649,6 +651,7 @@ module rx_frame #(
     logic [2:0]          queue_tail;
     logic [3:0]          queue_count;
     logic                egress_load;
+    logic                egress_follow;
     logic                queue_pop;
     logic                queue_push;
     logic                egress_valid_next;
@@ -661,10 +664,13 @@ module rx_frame #(
     // and a beat counts as queued only when it is pushed and does not go
     // straight out. This keeps fab_rx_ready off the wide write enables. The
     // tail of a full queue is its head, the oldest beat not yet sent.
+    // A beat with a follower close turns into that closing beat when it
+    // is taken, and the queue waits a cycle.
     assign egress_load       = !fab_rx_valid || fab_rx_ready;
-    assign queue_pop         = egress_load && queue_count != 4'd0;
-    assign queue_push        = staged_push && (queue_count != 4'd0 || !egress_load);
-    assign egress_valid_next = egress_load ? (queue_count != 4'd0 || staged_push) : fab_rx_valid;
+    assign egress_follow     = fab_rx_valid && egress_beat.follow_close;
+    assign queue_pop         = egress_load && !egress_follow && queue_count != 4'd0;
+    assign queue_push        = staged_push && (queue_count != 4'd0 || !egress_load || egress_follow);
+    assign egress_valid_next = egress_load ? (egress_follow || queue_count != 4'd0 || staged_push) : fab_rx_valid;
     assign queue_count_next  = queue_count + 4'(queue_push) - 4'(queue_pop);
 
     always_ff @(posedge clk) begin
@@ -689,6 +695,8 @@ module rx_frame #(
         end
     end
 
+    // The data of a closing beat is not valid, so the data register loads
+    // the same way for it.
     always_ff @(posedge clk) begin
         if (rst) begin
             fab_rx_valid <= 1'b0;
@@ -696,6 +704,14 @@ module rx_frame #(
         end else if (egress_load) begin
             fab_rx_valid <= egress_valid_next;
             egress_beat  <= queue_count != 4'd0 ? queue[queue_head] : staged_beat;
+            if (egress_follow) begin
+                egress_beat.sop          <= 1'b0;
+                egress_beat.eop          <= 1'b1;
+                egress_beat.empty        <= 4'd0;
+                egress_beat.class_number <= egress_beat.follow_class;
+                egress_beat.error        <= 1'b1;
+                egress_beat.follow_close <= 1'b0;
+            end
         end
     end
 
@@ -790,6 +806,8 @@ module rx_frame #(
         if (reset_seen && !rst) begin
             queue_bound : assert (!(queue_push && queue_count == 4'(QUEUE_DEPTH)))
                 else $error("receive egress queue overflow");
+            first_beat_closed : assert (!(beat_valid && beat_sop && frame_state[beat_express] == FRAME_DELIVER))
+                else $error("first beat of a frame while its context is still open");
         end
     end
 `endif
