@@ -306,8 +306,11 @@ frame keeps its number. For a retried class, go-back-N applies:
 * The receiver holds the next expected number e. A START of e is accepted.
   If the frame's CRC holds, e advances and an ACK(e) is sent. If it fails,
   the last beat carries ``_error`` and a NAK(e) is sent.
-* A START ahead of e (by 1 to 127) is discarded with its frame, and a
-  NAK(e) is sent, once until e changes or ``ACK_INTERVAL`` passes.
+* A START ahead of e (by 1 to 127) is discarded with its frame. It is
+  answered with NAK(e) unless a NAK of its class is waiting, or was sent
+  fewer than ``ACK_INTERVAL`` core cycles before with e unchanged since. A
+  NAK carries the e at which a frame failed or came ahead, and a NAK not
+  yet sent when e changes is dropped.
 * A START behind e is a duplicate: it is discarded and ACK(e) is sent again.
 * The sender holds the oldest unacknowledged number b and the next new
   number n. ACK(m) and NAK(m) are valid when m - b <= n - b (mod 256).

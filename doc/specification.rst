@@ -662,10 +662,12 @@ Total                                                              32
 
 ``RX_READY_MAX`` is therefore 40 core cycles. From the 41st cycle
 ``rx_frame`` reads on and drops whole frames, so the lane buffers never
-overflow. The egress queue in ``rx_frame`` (nine beats and the egress
+overflow. The egress queue in ``rx_frame`` (eight beats and the egress
 register) adds to the margin, because the read side goes on reading into it
 after ``fab_rx_ready`` falls. A read needs three free entries, one for its
-beat and two for the closing beats of frames it may open.
+beat and two for the closing beats of frames it may open. The closing beat
+of the other frame goes out behind the beat or closing beat of the same
+cycle from one entry, so no close waits for a cycle without a beat.
 
 The figure assumes that the buffers are at their normal fill when
 ``fab_rx_ready`` falls. A low period of n cycles adds n / 2.64 blocks to
