@@ -465,8 +465,8 @@ K      2N + 9 for a frame whose last beat has two blocks (empty bytes below 8),
        RESUME and two control blocks ahead of the START). It is 41 at most.
 ====== ========================================================================
 
-In the cycle after a pick the room is taken as R - 42, so that a second
-frame is picked in consecutive cycles only from a room of 42 blocks more.
+No frame or RESUME is picked in the cycle after a pick, whatever its
+class, so B holds every pick made before cycle P.
 An express frame is checked against R - 1 while a preemptable frame of
 five or more beats is in flight or suspended. A frame of four beats cannot
 be suspended (section 2.4), so it does not take the block. With ``GATE_CTRL.enable``
@@ -482,9 +482,8 @@ at most one of them count in B. The delay bound of the Epimedium-MAC
 specification, section 5.2, covers this wait.
 
 The framer queues at most two picked frames or RESUMEs that it has not yet
-started, and no frame is picked while two wait. A run of lower picks in
-consecutive cycles therefore ends after two picks until the framer starts
-the first of them.
+started, and no frame is picked while two wait. A run of lower picks therefore
+ends after two picks until the framer starts the first of them.
 
 The framer passes the START of a frame picked in cycle P to its lane (the
 next in round-robin order) in cycle P + 7 at the earliest, later when a

@@ -467,21 +467,11 @@ the bound takes each at its worst. It takes the lane term F at its largest,
 scaling by 25/16 rounds each term down and can lose 1.44 blocks. An express
 frame is judged against one block less while a preemptable frame is in
 flight, which the bound assumes for every express class when any class is
-preemptable (e = 1, else 0). In the cycle after a pick every class is
-judged against the room less 42 blocks. If the slot's mask opens no lower
-class, a frame that fits is held off for one cycle at most. The time value
-is nine cycles old, which moves the edge later by the other eight, so the
-window closes (F + 1.44 + e) x 0.64 - 8 x 0.97 ns earlier. This is 11.08 ns
-for a preemptable class and 11.72 ns for an express one at F = 28. If the
-mask also opens a lower class, a frame that fits the room but not the room
-less 42 blocks loses every cycle after a pick to a lower frame that fits
-both. Lower frames can then be picked in consecutive cycles and take the
-rest of the window. The bound therefore ends the window where the room less
-42 blocks is reached, which also covers e, and the age moves the edge later
-by all nine cycles. The window then closes (F + 1.44 + 42) x 0.64 - 9 x
-0.97 ns earlier, which is 36.99 ns at F = 28. The lower frames picked in
-this way end at the pins before the slot does, so they add no blocking in a
-later window. A new slot reaches the room 12 cycles after the first cycle
+preemptable (e = 1, else 0). No class is picked in the cycle after a pick,
+so a frame that fits can be held off for one cycle. The time value is nine
+cycles old, which moves the edge later by the other eight. The window
+therefore closes (F + 1.44 + e) x 0.64 - 8 x 0.97 ns earlier, which is
+11.08 ns for a preemptable class and 11.72 ns for an express one at F = 28. A new slot reaches the room 12 cycles after the first cycle
 whose time value reaches t_k, and that cycle can come up to one cycle after
 t_k, so the window opens 13 cycles (12.61 ns) after t_k. Up to two control
 blocks may go ahead of every START, so every frame counts as
@@ -514,12 +504,12 @@ from the ``core_clk`` edge at which its last beat is accepted on
 ``tx_block<i>``, with the lanes at line rate. L enters only through the
 pick windows, because T_fixed already contains it. As an example, an
 express class of 4-beat frames with no interferers (D = 8.96 ns), opened by
-every slot together with a lower class, is blocked by a 16-beat preemptable
-frame and its control blocks (25.60 ns). With F = 28, its pick window closes
-G + L + 36.99 = 36.48 + 36.99 = 73.47 ns before the slot ends, and the next
-window opens 12.61 ns after the next slot starts. A frame that just misses
-the window gets a bound of 73.47 + 12.61 + 25.60 + 10.24 = 121.92 ns plus Pi
-and T_fixed.
+every slot, is blocked by a 16-beat preemptable frame and its control blocks
+(25.60 ns). With F = 28 and e = 1, its pick window closes G + L + 11.72 =
+36.48 + 11.72 = 48.20 ns before the slot ends, and the next window opens
+12.61 ns after the next slot starts. A frame that just misses the window
+gets a bound of 48.20 + 12.61 + 25.60 + 10.24 = 96.65 ns plus Pi and
+T_fixed.
 
 There is no bound for an aperiodic class, for a class whose G_c + L is
 longer than every slot that opens it, for a class with an aperiodic interferer, or when the iteration does
@@ -537,11 +527,12 @@ would otherwise hold a frame back behind the one before it.
 Measured by ``bench test=gate``, with the lanes at line rate and a list of
 400 ns open to every class and 200 ns closed, a one-beat frame of a
 periodic express class 3, offered in the cycle after a class 0 pick at the
-window edge, started at most 272.48 ns after its acceptance, against
-339.76 ns. A 16-beat frame of a sporadic preemptable class 1, held while a
-16-beat class 0 frame was in flight, started at most 300.61 ns after,
-against 421.04 ns. Each limit is the bound (320.64 ns and 421.12 ns) less
-D_c, plus the 24.24 ns from acceptance to the START of a lone frame.
+window edge, started at most 273.45 ns after its acceptance, against
+316.43 ns. A 16-beat frame of a sporadic preemptable class 1, held while a
+16-beat class 0 frame was in flight, started at most 301.58 ns after,
+against 379.79 ns. Each limit is the reference model's bound for that
+configuration (295.37 ns and 377.93 ns) less D_c, plus the 26.18 ns from
+acceptance to the START of a lone frame.
 
 6 Resets
 ========

@@ -369,14 +369,13 @@ TIME_AGE_CYCLES = 9
 SLOT_OPEN_CYCLES = 13
 SCALE_LOSS_BLOCKS = 1.4375
 FOLLOW_CYCLES = 1
-MARGIN_BLOCKS = 42
 
 
 class PickTiming:
     """Edges of the pick windows as the room check places them in a slot."""
 
     def __init__(self, allowance_ns=0.0, lane_blocks=0, age_cycles=0, open_cycles=0,
-                 loss_blocks=0.0, follow_cycles=0, resume_blocks=0, margin_blocks=0):
+                 loss_blocks=0.0, follow_cycles=0, resume_blocks=0):
         self.allowance_ns = allowance_ns
         self.lane_blocks = lane_blocks
         self.age_cycles = age_cycles
@@ -384,24 +383,13 @@ class PickTiming:
         self.loss_blocks = loss_blocks
         self.follow_cycles = follow_cycles
         self.resume_blocks = resume_blocks
-        self.margin_blocks = margin_blocks
 
-    def window(self, slot_start, slot_length, guard, resume=False, lower_open=False):
+    def window(self, slot_start, slot_length, guard):
         # The lane term and the rounding of the scaled remainder take room
         # off, and the age of the time value gives some back. A pick in the
         # cycle before can hold the next one off for a cycle.
-        held_blocks = self.resume_blocks if resume else 0
-        held_cycles = self.follow_cycles
-
-        # A frame between the room and the room less the margin loses every
-        # cycle that follows a pick to a lower class that fits, so with a
-        # lower class open the window ends at the margin instead.
-        if lower_open and self.margin_blocks:
-            held_blocks = max(held_blocks, self.margin_blocks)
-            held_cycles = 0
-
-        late = ((self.lane_blocks + self.loss_blocks + held_blocks) * BLOCK_NS
-                - (self.age_cycles - held_cycles) * CORE_PERIOD_NS)
+        late = ((self.lane_blocks + self.loss_blocks) * BLOCK_NS
+                - (self.age_cycles - self.follow_cycles) * CORE_PERIOD_NS)
         opens = slot_start + self.open_cycles * CORE_PERIOD_NS
         closes = slot_start + slot_length - guard - self.allowance_ns - late
         return opens, closes
@@ -410,18 +398,17 @@ class PickTiming:
 def design_timing(allowance_ns):
     """Room check of the design, with the lane term at its largest."""
     return PickTiming(allowance_ns, LANE_TERM_MAX_BLOCKS, TIME_AGE_CYCLES, SLOT_OPEN_CYCLES,
-                      SCALE_LOSS_BLOCKS, FOLLOW_CYCLES, RESUME_BLOCKS, MARGIN_BLOCKS)
+                      SCALE_LOSS_BLOCKS, FOLLOW_CYCLES, RESUME_BLOCKS)
 
 
-def start_windows(slots, traffic_class, guard, timing, resume=False, lower=0):
+def start_windows(slots, traffic_class, guard, timing):
     """Pick windows of a class in one cycle of the list. A pick must leave
-    the guard (frame reserve) and the room allowance before the slot end.
-    lower is the mask of the classes below it."""
+    the guard (frame reserve) and the room allowance before the slot end."""
     windows = []
     time = 0.0
     for mask, length in slots:
         if mask & (1 << traffic_class):
-            opens, closes = timing.window(time, length, guard, resume, bool(mask & lower))
+            opens, closes = timing.window(time, length, guard)
             if closes >= opens:
                 windows.append((opens, closes))
         time += length
@@ -496,9 +483,11 @@ def delay_bound(config, classes, slots, precision=0.0, timing=PickTiming()):
 
     # An express frame is judged against one block less while a
     # preemptable frame is in flight.
-    resume = config.express and any(not other.express for other in classes.values())
-    lower = sum(1 << other.number for other in classes.values() if other.number < config.number)
-    windows, cycle = start_windows(slots, config.number, config.guard_ns(), timing, resume, lower)
+    guard = config.guard_ns()
+    if config.express and any(not other.express for other in classes.values()):
+        guard += timing.resume_blocks * BLOCK_NS
+
+    windows, cycle = start_windows(slots, config.number, guard, timing)
     if not windows:
         raise ValueError("class %d: no slot fits its largest frame" % config.number)
 
@@ -653,10 +642,10 @@ def selftest():
     # preemptable frame with its control blocks, and take 6.40 ns itself:
     # 39.04 ns. The design's room check closes the window earlier by the
     # 25.60 ns allowance, a full lane term of 17.92 ns, the 0.92 ns lost to
-    # rounding and the 42-block margin (26.88 ns), because class 0 is open in
-    # the same slot and can win the cycles after a pick, and later by the
-    # 9-cycle age of the time value. It opens 13 cycles into the slot, which
-    # gives 110.36 ns and 4 cycles.
+    # rounding and the 0.64 ns RESUME block for a preemptable frame in
+    # flight, and later by the 9-cycle age of the time value less one cycle
+    # for a pick just before. It opens 13 cycles into the slot, which gives
+    # 84.12 ns and 5 cycles.
     classes = {
         1: ClassConfig(1, {"kind": "sporadic", "express": True, "retried": False,
                            "interval_ns": 100000, "max_beats": 1}),
@@ -667,7 +656,7 @@ def selftest():
           delay_bound(classes[1], classes, [(0x03, 1000.0)]), 39.04)
     check("bound with the design's room check",
           delay_bound(classes[1], classes, [(0x03, 1000.0)], timing=design_timing(25.6)),
-          110.36 + 4 * CORE_PERIOD_NS)
+          84.12 + 5 * CORE_PERIOD_NS)
 
     # bound of a preemptable class 0 under that express class: one block of
     # blocking, and one express frame with its RESUME and two control blocks
@@ -678,9 +667,9 @@ def selftest():
     check("bound of a preemptable class",
           delay_bound(classes[0], classes, [(0x03, 1000.0)]), 60.80)
 
-    # with the design's room check, class 0 has no lower class, so its window
-    # closes earlier by 25.60 + 17.92 + 0.92 ns and later by eight cycles of
-    # age, the ninth being the hold after a pick: 105.24 ns and 5 cycles
+    # with the design's room check, the window of class 0 closes earlier by
+    # 25.60 + 17.92 + 0.92 ns and later by eight cycles of age, the ninth
+    # being the hold after a pick: 105.24 ns and 5 cycles
     check("bound of the lowest class with the design's room check",
           delay_bound(classes[0], classes, [(0x03, 1000.0)], timing=design_timing(25.6)),
           105.24 + 5 * CORE_PERIOD_NS)

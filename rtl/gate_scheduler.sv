@@ -80,10 +80,6 @@ module gate_scheduler #(
     output logic         control_fits
 );
 
-    // A frame's check size carries up to 41 blocks, so a pick in the cycle
-    // after another one, which the time left does not show yet, is judged
-    // against a limit lowered by that much.
-    localparam int          MARGIN_BLOCKS = 42;
     localparam logic [47:0] SWAP_LEAD_NS  = 48'd32;
     localparam logic [13:0] REMAIN_MAX    = 14'h3FFF;
     localparam logic [16:0] LIMIT_OPEN    = 17'h07FFF;
@@ -531,9 +527,8 @@ module gate_scheduler #(
         end
     end
 
-    // Room for the next pick, in blocks, in three variants: plain, less one
-    // RESUME for an express frame while a preemptable one is in flight, and
-    // less a whole frame for a pick right after another. The commit of the
+    // Room for the next pick, in blocks, plain and less one RESUME for an
+    // express frame while a preemptable one is in flight. The commit of the
     // last pick is taken off here, so the room shows every pick up to the
     // one before last.
     typedef struct packed {
@@ -544,7 +539,6 @@ module gate_scheduler #(
 
     room_t room_plain;
     room_t room_resume;
-    room_t room_margin;
 
     function automatic room_t room_of(input logic signed [16:0] value);
         room_t room;
@@ -558,12 +552,10 @@ module gate_scheduler #(
         if (rst) begin
             room_plain   <= '0;
             room_resume  <= '0;
-            room_margin  <= '0;
             control_fits <= 1'b0;
         end else begin
             room_plain   <= room_of(room_base - $signed({11'd0, pick_commit}));
             room_resume  <= room_of(room_base - $signed({11'd0, pick_commit}) - 17'sd1);
-            room_margin  <= room_of(room_base - $signed({11'd0, pick_commit}) - 17'(MARGIN_BLOCKS));
             control_fits <= room_base - $signed({11'd0, pick_commit}) > 17'sd2;
         end
     end
@@ -711,18 +703,15 @@ module gate_scheduler #(
     // Pick
     // ------------------------------------------------------------------------
 
-    // Every input of the pick is a register. A class picked in the last
-    // cycle is held off for one cycle, until its candidate, shaper and
-    // credit registers have taken the pick.
-    logic        preempt_pending;
+    // Every input of the pick is a register. Every class is held in the
+    // cycle after a pick, because the room and the candidate, shaper,
+    // credit and walker registers do not show that pick until the next.
     logic [7:0]  class_blocked;
     logic [7:0]  class_fits;
     logic [7:0]  start_ok;
     logic [7:0]  eligible;
     logic [7:0]  grant;
     logic [5:0]  commit_blocks [8];
-
-    assign preempt_pending = preempt_busy || (pick_valid && !pick_express && !pick_resume && pick_beats >= 4'd4);
 
     function automatic logic fits(input room_t room, input logic [5:0] check);
         return room.ample || (room.nonnegative && room.low >= check);
@@ -731,22 +720,14 @@ module gate_scheduler #(
     always_comb begin
         for (int c = 0; c < 8; c++) begin
             logic [5:0] check;
-            logic       fits_plain;
-            logic       fits_resume;
-            logic       fits_margin;
-            check       = cand_check[6*c +: 6];
-            fits_plain  = fits(room_plain, check);
-            fits_resume = fits(room_resume, check);
-            fits_margin = fits(room_margin, check);
-            if (pick_valid) begin
-                class_fits[c] = fits_margin;
-            end else if (cfg_class_express[c] && preempt_pending) begin
-                class_fits[c] = fits_resume;
+            check = cand_check[6*c +: 6];
+            if (cfg_class_express[c] && preempt_busy) begin
+                class_fits[c] = fits(room_resume, check);
             end else begin
-                class_fits[c] = fits_plain;
+                class_fits[c] = fits(room_plain, check);
             end
             commit_blocks[c] = {1'b0, cand_beats[4*c +: 4], 1'b0} + 6'd3 + {5'd0, cand_empty[4*c + 3] == 1'b0};
-            class_blocked[c] = picked_start[c] || class_hold[c] || (pick_valid && pick_resume && pick_class == 3'(c));
+            class_blocked[c] = pick_valid || class_hold[c];
         end
     end
 
@@ -754,7 +735,7 @@ module gate_scheduler #(
         for (int c = 0; c < 8; c++) begin
             start_ok[c] = cand_valid[c] && gate_open[c] && shaper_ok[c] && class_fits[c]
                           && (credit_ok[c] || !class_new[c])
-                          && (cfg_class_express[c] || !preempt_pending)
+                          && (cfg_class_express[c] || !preempt_busy)
                           && cfg_tx_enable;
             eligible[c] = c < NUM_CLASSES && link_up && job_ready && !class_blocked[c]
                           && (start_ok[c] || resume_wanted[c]);

@@ -104,9 +104,9 @@
       class_kind[3] = 1;  class_express[3] = 1;  class_retried[3] = 1;
       class_kind[2] = 2;  class_express[2] = 1;  class_interval[2] = 200;
       class_kind[1] = 2;  class_retried[1] = 1;  class_interval[1] = 1000;
-      bound_ns[3] = 132.16;   source_spacing_ns[3] = 250.0;    largest_bytes[3] = 128;
-      bound_ns[2] = 147.52;   source_spacing_ns[2] = 357.52;   largest_bytes[2] = 128;
-      bound_ns[1] = 2635.84;  source_spacing_ns[1] = 3645.84;
+      bound_ns[3] = 106.89;   source_spacing_ns[3] = 250.0;    largest_bytes[3] = 128;
+      bound_ns[2] = 122.25;   source_spacing_ns[2] = 332.25;   largest_bytes[2] = 128;
+      bound_ns[1] = 2592.65;  source_spacing_ns[1] = 3602.65;
       bound_list[0] = 32'h0007D00E;
       bound_list[1] = 32'h0007D00D;
       bound_list[2] = 32'h0007D00F;
@@ -119,11 +119,11 @@
       class_kind[5] = 2;  class_retried[5] = 1;  class_interval[5] = 4000;
       class_kind[4] = 2;  class_retried[4] = 1;  class_interval[4] = 4000;
       class_kind[3] = 2;  class_retried[3] = 1;  class_interval[3] = 8000;
-      bound_ns[7] = 121.92;   source_spacing_ns[7] = 2000.0;    largest_bytes[7] = 64;
-      bound_ns[6] = 132.16;   source_spacing_ns[6] = 1142.16;   largest_bytes[6] = 64;
-      bound_ns[5] = 2213.44;  source_spacing_ns[5] = 6223.44;
+      bound_ns[7] = 96.65;    source_spacing_ns[7] = 2000.0;    largest_bytes[7] = 64;
+      bound_ns[6] = 106.89;   source_spacing_ns[6] = 1116.89;   largest_bytes[6] = 64;
+      bound_ns[5] = 2187.53;  source_spacing_ns[5] = 6197.53;
       bound_ns[4] = 4300.81;  source_spacing_ns[4] = 8310.81;
-      bound_ns[3] = 2264.64;  source_spacing_ns[3] = 10274.64;
+      bound_ns[3] = 2238.73;  source_spacing_ns[3] = 10248.73;
       bound_list[0] = 32'h0007D0F0;
       bound_list[1] = 32'h0007D0CC;
       bound_list[2] = 32'h0007D0E3;
@@ -1576,8 +1576,8 @@
   // closed. The reference model gives the bounds below (ns), to the last
   // block. A START is due by the bound less the line time D of the class's
   // largest frame, plus the latency of a lone frame's START.
-  localparam real EDGE_BOUND_TOP  = 320.64;
-  localparam real EDGE_BOUND_HELD = 421.12;
+  localparam real EDGE_BOUND_TOP  = 295.37;
+  localparam real EDGE_BOUND_HELD = 377.93;
   localparam real EDGE_LINE_TOP   = 5.12;
   localparam real EDGE_LINE_HELD  = 24.32;
 
