@@ -330,17 +330,16 @@ P - 2     Window less the lane term F, the sum of the four lane fill
           cycle P - 4)
 P - 1     Less the backlog B, the blocks committed by picks up to P - 3 and
           not yet passed to the lanes in cycle P - 3
-P         Less the blocks committed by the pick of cycle P - 2, in three
-          variants (plain, less one RESUME, less 42 blocks)
+P         Less the blocks committed by the pick of cycle P - 2, in two
+          variants (plain and less one RESUME)
 ========= ==================================================================
 
 The scaling by 25/16 is rounded down in each term, so it never adds room,
 while the dropped fraction of the time value can add up to 1.6 blocks. A
 pick commits its START, data and END blocks. Its check size adds a reserve
 of four marker blocks, one RESUME and two control blocks that may go ahead
-of its START. The pick of cycle P - 1 is not yet in the room, and the
-largest check size is 41 blocks, so a pick in the cycle after another is
-judged against the room less 42.
+of its START. The pick of cycle P - 1 is not yet in the room, so no class
+is picked in the cycle after a pick.
 
 The allowance of 40 blocks (26.4 cycles) stands for the time from the
 sample of ``time_value`` to the START entering its lane FIFO, 17 cycles

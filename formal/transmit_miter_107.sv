@@ -643,7 +643,6 @@ module transmit_miter_107 (
                            && scheduler_a.room_base == scheduler_b.room_base
                            && scheduler_a.room_plain == scheduler_b.room_plain
                            && scheduler_a.room_resume == scheduler_b.room_resume
-                           && scheduler_a.room_margin == scheduler_b.room_margin
                            && scheduler_a.control_fits == scheduler_b.control_fits
                            && scheduler_a.backlog_total == scheduler_b.backlog_total
                            && scheduler_a.backlog_ns_low == scheduler_b.backlog_ns_low

@@ -515,7 +515,6 @@ module transmit_miter_33 (
                       && a.room_base == b.room_base
                       && a.room_plain == b.room_plain
                       && a.room_resume == b.room_resume
-                      && a.room_margin == b.room_margin
                       && a.control_fits == b.control_fits
                       && a.backlog_total == b.backlog_total
                       && a.backlog_ns_low == b.backlog_ns_low

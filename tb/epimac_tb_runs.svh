@@ -1661,7 +1661,7 @@
 
   // A one-beat class 0 frame and then a one-beat class 3 frame, so that
   // class 0 is picked in the cycle before class 3 has a candidate, and
-  // class 3 is then judged against the room less 42 blocks.
+  // class 3 is held for the cycle after that pick.
   task automatic inversion_trial(gate_schedule schedule, int lead_ns, real bound_ns, inout real worst_ns,
                                  inout int worst_lead, inout int lower_first, inout int pushed, inout int inverted);
     longint  end_cycle;
@@ -1717,8 +1717,8 @@
   // held with a 256-byte frame 33 blocks from its end and a time
   // held at an aimed room R, so that the outcome does not rest on the
   // seed's timing. Class 0 is picked first if it fits R. Class 3 gets its
-  // candidate in the next cycle, when it is judged against R - 42, and is
-  // then judged against R less the class 0 blocks, less one more when the
+  // candidate in the next cycle, when every class is held after the pick,
+  // and is then judged against R less the class 0 blocks, less one more when the
   // class 0 frame has five beats or more. A one-beat class 2 frame of
   // 8 bytes may be offered as a further lower pick, behind the class 3
   // frame (second_at 1) or ahead of it (second_at 2). The lanes are let go and
