@@ -594,9 +594,13 @@ module rx_decode #(
     // Control events
     // ========================================================================
 
-    // Up to two events a read enter an eight-entry queue that drains one a
-    // cycle. Reads stop above four entries, which covers the four reads that
-    // can still be on their way.
+    // ACK and INIT events keep their order in an eight-entry queue that
+    // drains one a cycle, and CREDIT events wait in one entry per class,
+    // drained one a cycle beside it. A round of the far end holds at most
+    // one ACK block for each CREDIT block, so each drain sees at most half
+    // of a line-rate stream of control blocks, 0.76 a cycle. Reads stop
+    // above four queued entries, which covers the four reads that can still
+    // be on their way.
     // An entry keeps payload bits 31:8, which hold the fields of every
     // event type.
     typedef struct packed {
@@ -604,39 +608,137 @@ module rx_decode #(
         logic [31:8] fields;
     } event_entry_t;
 
+    logic [1:0]   queue_push;
+    logic [1:0]   credit_push;
+
+    for (genvar block = 0; block < 2; block++) begin : gen_event_split
+        assign queue_push[block]  = decoded_event[block] && decoded_event_kind[block] != EVENT_CREDIT;
+        assign credit_push[block] = decoded_event[block] && decoded_event_kind[block] == EVENT_CREDIT;
+    end
+
+    // ------------------------------------------------------------------------
+    // ACK and INIT queue
+    // ------------------------------------------------------------------------
+
     event_entry_t queue [8];
+    event_entry_t head;
     logic [2:0]   queue_head;
     logic [3:0]   queue_count;
+    logic [3:0]   init_count;
     logic [2:0]   push_offset [2];
     logic [2:0]   push_total;
+    logic [1:0]   init_push;
     logic         pop;
+    logic         init_pop;
 
     assign push_offset[0] = 3'd0;
-    assign push_offset[1] = 3'(decoded_event[0]);
-    assign push_total     = 3'(decoded_event[0]) + 3'(decoded_event[1]);
+    assign push_offset[1] = 3'(queue_push[0]);
+    assign push_total     = 3'(queue_push[0]) + 3'(queue_push[1]);
 
     event_entry_t new_entry [2];
 
     for (genvar block = 0; block < 2; block++) begin : gen_event_entry
         assign new_entry[block] = {decoded_event_kind[block], decoded_payload[block][31:8]};
+        assign init_push[block] = queue_push[block] && decoded_event_kind[block] == EVENT_INIT;
     end
 
+    assign head       = queue[queue_head];
     assign pop        = queue_count != 4'd0;
+    assign init_pop   = pop && head.kind == EVENT_INIT;
     assign event_hold = queue_count > 4'd4;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             queue_head  <= '0;
             queue_count <= '0;
+            init_count  <= '0;
             for (int entry = 0; entry < 8; entry++) begin
                 queue[entry] <= '0;
             end
         end else begin
             queue_head  <= queue_head + 3'(pop);
             queue_count <= queue_count + 4'(push_total) - 4'(pop);
+            init_count  <= init_count + 4'(init_push[0]) + 4'(init_push[1]) - 4'(init_pop);
             for (int block = 0; block < 2; block++) begin
-                if (decoded_event[block]) begin
+                if (queue_push[block]) begin
                     queue[3'(queue_head + queue_count[2:0] + push_offset[block])] <= new_entry[block];
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // CREDIT entries
+    // ------------------------------------------------------------------------
+
+    // A newer CREDIT block of a class replaces the one still waiting, since
+    // its total and next number supersede the older ones. Classes are served
+    // in turn after the last one served, so no class is passed over. A
+    // CREDIT waits while an INIT is queued, so it never overtakes the INIT
+    // that starts or ends a restart.
+    localparam int CLASS_BITS = NUM_CLASSES > 1 ? $clog2(NUM_CLASSES) : 1;
+
+    logic [NUM_CLASSES-1:0] credit_waiting;
+    logic [NUM_CLASSES-1:0] credit_written;
+    logic [NUM_CLASSES-1:0] credit_later;
+    logic [15:0]            credit_fields [NUM_CLASSES];
+    logic [2:0]             credit_last;
+    logic [2:0]             credit_pick;
+    logic                   credit_pop;
+
+    always_comb begin
+        credit_written = '0;
+        for (int block = 0; block < 2; block++) begin
+            for (int c = 0; c < NUM_CLASSES; c++) begin
+                if (credit_push[block] && decoded_payload[block][10:8] == 3'(c)) begin
+                    credit_written[c] = 1'b1;
+                end
+            end
+        end
+    end
+
+    always_comb begin
+        for (int c = 0; c < NUM_CLASSES; c++) begin
+            credit_later[c] = credit_waiting[c] && 3'(c) > credit_last;
+        end
+        credit_pick = '0;
+        for (int c = NUM_CLASSES - 1; c >= 0; c--) begin
+            if (credit_waiting[c]) begin
+                credit_pick = 3'(c);
+            end
+        end
+        for (int c = NUM_CLASSES - 1; c >= 0; c--) begin
+            if (credit_later[c]) begin
+                credit_pick = 3'(c);
+            end
+        end
+    end
+
+    assign credit_pop = |credit_waiting && init_count == 4'd0;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            credit_waiting <= '0;
+            credit_last    <= '0;
+            for (int c = 0; c < NUM_CLASSES; c++) begin
+                credit_fields[c] <= '0;
+            end
+        end else begin
+            for (int c = 0; c < NUM_CLASSES; c++) begin
+                if (credit_written[c]) begin
+                    credit_waiting[c] <= 1'b1;
+                end else if (credit_pop && credit_pick == 3'(c)) begin
+                    credit_waiting[c] <= 1'b0;
+                end
+            end
+            if (credit_pop) begin
+                credit_last <= credit_pick;
+            end
+            for (int block = 0; block < 2; block++) begin
+                for (int c = 0; c < NUM_CLASSES; c++) begin
+                    if (credit_push[block] && decoded_payload[block][10:8] == 3'(c)) begin
+                        credit_fields[c] <= decoded_payload[block][27:12];
+                    end
                 end
             end
         end
@@ -646,13 +748,10 @@ module rx_decode #(
     // Event outputs
     // ------------------------------------------------------------------------
 
-    event_entry_t head;
     logic         credit_valid;
     logic [2:0]   credit_class;
     logic [7:0]   credit_total;
     logic [7:0]   credit_next;
-
-    assign head = queue[queue_head];
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -675,11 +774,11 @@ module rx_decode #(
             peer_ack_nak       <= head.fields[11];
             peer_ack_class     <= head.fields[10:8];
             peer_ack_seq       <= head.fields[19:12];
-            credit_valid       <= pop && head.kind == EVENT_CREDIT;
-            credit_class       <= head.fields[10:8];
-            credit_total       <= head.fields[19:12];
-            credit_next        <= head.fields[27:20];
-            peer_init_valid    <= pop && head.kind == EVENT_INIT;
+            credit_valid       <= credit_pop;
+            credit_class       <= credit_pick;
+            credit_total       <= credit_fields[credit_pick[CLASS_BITS-1:0]][7:0];
+            credit_next        <= credit_fields[credit_pick[CLASS_BITS-1:0]][15:8];
+            peer_init_valid    <= init_pop;
             peer_init_ack      <= head.fields[8];
             peer_init_waiting  <= head.fields[9];
             peer_init_tag      <= head.fields[23:16];
@@ -702,17 +801,13 @@ module rx_decode #(
     // that repeated a number left 128 or more frames behind would otherwise
     // read as ahead of the expected number and count frames as lost.
 
-    localparam int CLASS_BITS = NUM_CLASSES > 1 ? $clog2(NUM_CLASSES) : 1;
-
     logic [7:0]             copy_total [NUM_CLASSES];
     logic [7:0]             copy_next  [NUM_CLASSES];
     logic [NUM_CLASSES-1:0] copy_seen;
     logic [NUM_CLASSES-1:0] copy_current;
     logic [NUM_CLASSES-1:0] started_classes;
-    logic                   credit_known;
     logic [CLASS_BITS-1:0]  credit_index;
 
-    assign credit_known = credit_valid && 32'(credit_class) < NUM_CLASSES;
     assign credit_index = credit_class[CLASS_BITS-1:0];
 
     always_comb begin
@@ -740,7 +835,7 @@ module rx_decode #(
                 copy_next[c]  <= '0;
             end
         end else begin
-            peer_credit_valid  <= credit_known && copy_seen[credit_index] && link_up;
+            peer_credit_valid  <= credit_valid && copy_seen[credit_index] && link_up;
             peer_credit_agreed <= copy_current[credit_index] && credit_next == copy_next[credit_index];
             peer_credit_class  <= credit_class;
             peer_credit_total  <= credit_total;
@@ -750,7 +845,7 @@ module rx_decode #(
                 copy_seen    <= '0;
                 copy_current <= '0;
             end else begin
-                if (credit_known) begin
+                if (credit_valid) begin
                     copy_seen[credit_index]    <= 1'b1;
                     copy_current[credit_index] <= 1'b1;
                     copy_total[credit_index]   <= credit_total;
