@@ -2,6 +2,7 @@
   "top": "epimac",
   "files": [
     "rtl/cdc_sync.sv",
+    "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/clock_reset.sv",
@@ -25,6 +26,7 @@
     "rtl/gate_scheduler.sv",
     "rtl/replay_control.sv",
     "rtl/tx_framer.sv",
+    "rtl/marker_spacing.sv",
     "rtl/lane_tx.sv",
     "rtl/epimac.sv"
   ],
