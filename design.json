@@ -70,7 +70,8 @@
       "+test=backpressure",
       "+test=short_frames",
       "+test=registers",
-      "+test=line_errors"
+      "+test=line_errors",
+      "+test=transmit_cases"
     ]
   },
   "spec": "doc/specification.rst",

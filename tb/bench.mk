@@ -9,7 +9,7 @@ BENCH_MODELS  := $(wildcard tb/models/*.sv)
 BENCH_SOURCES := tb/epimac_tb_pkg.sv tb/lane_gearbox.sv tb/lane_partner.sv tb/fabric_model.sv \
                  tb/axi_master.sv tb/epimac_tb.sv
 BENCH_RUNS    := workload latency reset_core reset_lane replay gate preempt skew backpressure \
-                 short_frames registers line_errors
+                 short_frames registers line_errors transmit_cases
 
 # Runs kept out of the sign-off list
 BENCH_EXTRA_RUNS := init_flood idle_repeats scan_stopped
@@ -25,7 +25,8 @@ BENCH_VFLAGS := --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-l
                 --output-split-cfuncs 1000 --prefix Vepimac_tb
 BENCH_MAKE   := $(MAKE) -s -C $(BENCH_DIR)/obj -f Vepimac_tb.mk -j $(BENCH_JOBS) OBJCACHE=
 
-$(BENCH_DIR)/epimac_tb: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) tb/epimac_tb_runs.svh
+$(BENCH_DIR)/epimac_tb: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) tb/epimac_tb_runs.svh \
+                      tb/epimac_tb_transmit.svh
 	@mkdir -p $(BENCH_DIR)
 	@rm -rf $(BENCH_DIR)/obj
 	verilator $(BENCH_VFLAGS) --Mdir $(BENCH_DIR)/obj --top-module epimac_tb -o ../epimac_tb \

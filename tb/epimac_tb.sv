@@ -902,6 +902,7 @@ module epimac_tb;
   // ==========================================================================
 
   `include "epimac_tb_runs.svh"
+  `include "epimac_tb_transmit.svh"
 
   initial begin
     #0.01;
@@ -927,6 +928,7 @@ module epimac_tb;
       "init_flood":   run_init_flood();
       "idle_repeats": run_idle_repeats();
       "scan_stopped": run_scan_stopped();
+      "transmit_cases": run_transmit_cases();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -1,0 +1,828 @@
+// ============================================================================
+// epimac_tb_transmit.svh : directed cases of the transmit rules
+// ============================================================================
+
+  // ==========================================================================
+  // Blocks at the transmit pins
+  // ==========================================================================
+
+  // Every block taken on lane i is counted, markers included, so the markers
+  // of one group sit at the same count on every lane. Control blocks are
+  // descrambled for the checks of the cases.
+  longint      pin_taken [4];
+  logic [57:0] pin_history [4];
+  longint      pin_markers [4][$];
+  bit          pin_watch = 0;
+  longint      pin_credit_last [8];
+  longint      pin_credit_gap [8];
+  int          pin_credits [8];
+  longint      pin_ack_last [8];
+  longint      pin_ack_gap [8];
+  int          pin_acks [8];
+  int          pin_init_answers = 0;
+  logic [63:0] pin_init_payload;
+
+  function automatic void pin_control(logic [63:0] payload);
+    int c = int'(payload[10:8]);
+    case (payload[7:0])
+      TYPE_CREDIT: begin
+        pin_credits[c]++;
+        if (pin_watch && cycle - pin_credit_last[c] > pin_credit_gap[c])
+          pin_credit_gap[c] = cycle - pin_credit_last[c];
+        pin_credit_last[c] = cycle;
+      end
+      TYPE_ACK: begin
+        if (!payload[11]) begin
+          pin_acks[c]++;
+          if (pin_watch && cycle - pin_ack_last[c] > pin_ack_gap[c])
+            pin_ack_gap[c] = cycle - pin_ack_last[c];
+          pin_ack_last[c] = cycle;
+        end
+      end
+      TYPE_INIT: begin
+        if (!payload[9]) begin
+          pin_init_answers++;
+          pin_init_payload = payload;
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  always @(posedge core_clk) begin
+    logic [57:0] history;
+    logic [63:0] payload;
+    if (!rst_n) begin
+      for (int i = 0; i < 4; i++) begin
+        pin_taken[i] = 0;
+        pin_markers[i].delete();
+      end
+    end else begin
+      for (int i = 0; i < 4; i++)
+        if (tx_valid[i] && tx_ready[i]) begin
+          if (tx_block[i][1:0] == HDR_CTRL && tx_block[i][65:2] == marker_payload(i)) begin
+            pin_markers[i].push_back(pin_taken[i]);
+          end else begin
+            history        = pin_history[i];
+            payload        = descramble(history, tx_block[i][65:2]);
+            pin_history[i] = history;
+            if (tx_block[i][1:0] == HDR_CTRL)
+              pin_control(payload);
+          end
+          pin_taken[i]++;
+        end
+    end
+  end
+
+  // The longest span without a CREDIT block of each class, and without an
+  // ACK of each class, from the start of the watch to its end.
+  function automatic void watch_controls_begin();
+    pin_watch = 1;
+    for (int c = 0; c < 8; c++) begin
+      pin_credit_last[c] = cycle;
+      pin_credit_gap[c]  = 0;
+      pin_ack_last[c]    = cycle;
+      pin_ack_gap[c]     = 0;
+    end
+  endfunction
+
+  function automatic void watch_controls_end();
+    for (int c = 0; c < 8; c++) begin
+      if (cycle - pin_credit_last[c] > pin_credit_gap[c])
+        pin_credit_gap[c] = cycle - pin_credit_last[c];
+      if (cycle - pin_ack_last[c] > pin_ack_gap[c])
+        pin_ack_gap[c] = cycle - pin_ack_last[c];
+    end
+    pin_watch = 0;
+  endfunction
+
+  // ==========================================================================
+  // Case set-up
+  // ==========================================================================
+
+  // A case needs a few cycles beyond ACK_INTERVAL for a round of control
+  // blocks and the lanes.
+  localparam int CONTROL_SLACK_CYCLES = 16;
+
+  int transmit_cases_run = 0;
+
+  // Every case starts from power-on. The frames and settings a case left in
+  // the models go first, and the checks of its scoreboards are counted
+  // before the new ones take their place.
+  task automatic transmit_case_begin(string name);
+    if (transmit_cases_run > 0) begin
+      to_partner.final_check(0);
+      to_design.final_check(0);
+      if (to_partner.failures + to_design.failures > 0)
+        fail($sformatf("%s: %0d scoreboard check(s) of the case before, first %s", name,
+                       to_partner.failures + to_design.failures,
+                       (to_partner.failures > 0) ? to_partner.first_failure : to_design.first_failure));
+    end
+    transmit_cases_run++;
+    phase($sformatf("case %s", name));
+    fabric.tx_queue.delete();
+    for (int c = 0; c < 8; c++) begin
+      partner.new_queue[c].delete();
+      partner.delay_bound_ns[c] = 0.0;
+    end
+    partner.extra_control.delete();
+    partner.bound_from_cycle = -1;
+    partner.lane_rate_pacing = 0;
+    partner.check_gate       = 0;
+    partner.schedule         = null;
+    partner.next_schedule    = null;
+    tx_hold    = 4'h0;
+    room_watch = 0;
+    power_on(0);
+  endtask
+
+  // Class set of a case: kind, express and retried per class, taken at both
+  // ends by a link restart.
+  task automatic transmit_classes(int kind [8], bit express [8], bit retried [8]);
+    for (int c = 0; c < 8; c++) begin
+      class_kind[c]     = kind[c];
+      class_express[c]  = express[c];
+      class_retried[c]  = retried[c];
+      class_interval[c] = 0;
+    end
+    write_settings_now();
+    set_classes();
+  endtask
+
+  function automatic int longest_gap(longint gap [8], output int worst);
+    longint longest = 0;
+    worst = 0;
+    for (int c = 0; c < num_classes; c++)
+      if (gap[c] > longest) begin
+        longest = gap[c];
+        worst   = c;
+      end
+    return int'(longest);
+  endfunction
+
+  // ==========================================================================
+  // init_answer: INIT answered while frames are queued
+  // ==========================================================================
+
+  // Interface section 2.7: an INIT with waiting set, ack set, the recorded
+  // far tag and the own tag echoed is answered with one INIT with waiting
+  // clear. Interface section 2.5: ACK and CREDIT blocks go on while frames
+  // are queued. Four frames are offered on an idle line at a range of
+  // phases against the CREDIT rounds, and the far end sends one such INIT
+  // at a range of lags after the offer. Its answer must reach the far end
+  // within INIT_ANSWER_CYCLES, which covers the receive path, four frames
+  // ahead of it and the lanes, and the four frames must follow.
+  localparam int INIT_ANSWER_CYCLES = 200;
+  localparam int INIT_LAG_LAST      = 60;
+  localparam int INIT_LAG_STEP      = 2;
+  localparam int INIT_PHASE_STEP    = 4;
+
+  task automatic init_answer_trial(int phase, int lag, output bit answered);
+    tb_frame     frames [4];
+    int          answers;
+    int          restarts;
+    int          credits;
+    longint      offer_cycle;
+    longint      deadline;
+    logic [7:0]  own_tag;
+    logic [7:0]  far_tag;
+    answered = 0;
+
+    // idle line, a fixed phase after a CREDIT round
+    credits  = pin_credits[0];
+    deadline = cycle + 4 * ack_interval;
+    while (pin_credits[0] == credits && cycle < deadline)
+      cycles(1);
+    cycles(phase);
+    for (int k = 0; k < 4; k++)
+      frames[k] = send_design(random_class(), $urandom_range(1, 256));
+    offer_cycle = cycle;
+    while (cycle < offer_cycle + lag)
+      cycles(1);
+
+    // the far end's INIT, its own tag being the far tag the design holds
+    answers  = pin_init_answers;
+    restarts = partner.restarts;
+    own_tag  = partner.far_tag;
+    far_tag  = partner.own_tag;
+    partner.extra_control.push_back(body_init(1, 1, far_tag, own_tag));
+    deadline = cycle + INIT_ANSWER_CYCLES;
+    while (pin_init_answers == answers && cycle < deadline)
+      cycles(1);
+    if (pin_init_answers == answers) begin
+      fail($sformatf("init_answer: INIT (waiting, ack, echo) sent %0d cycles after four frames were offered, %0d cycles after a CREDIT round, no INIT with waiting clear within %0d cycles, %0d frame(s) undelivered (interface 2.7)",
+                     lag, phase, INIT_ANSWER_CYCLES, to_partner.outstanding_all()));
+      return;
+    end
+    check(pin_init_payload[8] && pin_init_payload[23:16] == own_tag && pin_init_payload[31:24] == far_tag,
+          $sformatf("init_answer: answer %016h, expected ack set, tag %02h and echo %02h (interface 2.7)",
+                    pin_init_payload, own_tag, far_tag));
+
+    deadline = cycle + 2000;
+    while (to_partner.outstanding_all() > 0 && cycle < deadline)
+      cycles(4);
+    if (to_partner.outstanding_all() > 0) begin
+      fail($sformatf("init_answer: INIT %0d cycles after four frames were offered, %0d frame(s) not delivered 2000 cycles after the answer (interface 2.7)",
+                     lag, to_partner.outstanding_all()));
+      return;
+    end
+    cycles(20);
+    check(pin_init_answers == answers + 1,
+          $sformatf("init_answer: %0d INIT blocks with waiting clear for one INIT (interface 2.7)",
+                    pin_init_answers - answers));
+    check(partner.restarts == restarts, "init_answer: the link restarted on an INIT with the recorded tag");
+    answered = 1;
+  endtask
+
+  task automatic case_init_answer();
+    int  kind [8];
+    bit  express [8];
+    bit  retried [8];
+    int  trials = 0;
+    int  gap;
+    int  worst;
+    bit  answered = 1;
+    transmit_case_begin("init_answer");
+    for (int c = 0; c < 8; c++) begin
+      kind[c]    = 0;
+      express[c] = 0;
+      retried[c] = (c % 2 == 1);
+    end
+    transmit_classes(kind, express, retried);
+    quiet();
+
+    for (int phase = 0; phase < ack_interval && answered; phase += INIT_PHASE_STEP)
+      for (int lag = 0; lag <= INIT_LAG_LAST && answered; lag += INIT_LAG_STEP) begin
+        init_answer_trial(phase, lag, answered);
+        trials++;
+      end
+    $display("init_answer: %0d INIT blocks sent while frames were queued, the last one %0sanswered", trials,
+             answered ? "" : "not ");
+    if (!answered)
+      return;
+
+    // the CREDIT rounds go on
+    watch_controls_begin();
+    cycles(4 * ack_interval);
+    watch_controls_end();
+    gap = longest_gap(pin_credit_gap, worst);
+    check(gap <= ack_interval + CONTROL_SLACK_CYCLES,
+          $sformatf("init_answer: class %0d without a CREDIT block for %0d cycles after the answers, ACK_INTERVAL %0d (interface 2.5)",
+                    worst, gap, ack_interval));
+  endtask
+
+  // ==========================================================================
+  // credit_rounds: ACK and CREDIT rounds at every ACK_INTERVAL
+  // ==========================================================================
+
+  // Interface section 2.5: on an idle link one round of ACK(e) for every
+  // retried class and a CREDIT block for every class goes out every
+  // ACK_INTERVAL cycles, and rounds that take longer than ACK_INTERVAL
+  // follow one another. A round of 2 x NUM_CLASSES blocks takes as many
+  // cycles at one control block a cycle. While frames are queued each class
+  // still gets its CREDIT block, at most two control blocks ahead of each
+  // START, so a round of NUM_CLASSES CREDIT blocks and as many ACKs needs
+  // NUM_CLASSES frames. A 16-beat frame with its control blocks and a
+  // marker group takes 40 blocks, FRAME_TURN_CYCLES at line rate.
+  localparam int ROUND_WATCH_CYCLES = 1000;
+  localparam int FRAME_TURN_CYCLES  = 27;
+  localparam int BUSY_ACK_INTERVAL  = 16;
+  localparam int BUSY_CYCLES        = 3000;
+
+  task automatic case_credit_rounds();
+    int kind [8];
+    bit express [8];
+    bit retried [8];
+    int intervals [3] = '{8, 4, 2};
+    int span;
+    int credit_gap;
+    int ack_gap;
+    int credit_class;
+    int ack_class;
+    transmit_case_begin("credit_rounds");
+    for (int c = 0; c < 8; c++) begin
+      kind[c]    = 0;
+      express[c] = 0;
+      retried[c] = 1;
+    end
+    transmit_classes(kind, express, retried);
+    quiet();
+
+    foreach (intervals[k]) begin
+      write_reg(REG_ACK_INTERVAL, intervals[k]);
+      cycles(200);
+      watch_controls_begin();
+      cycles(ROUND_WATCH_CYCLES);
+      watch_controls_end();
+      span       = ((intervals[k] > 2 * num_classes) ? intervals[k] : 2 * num_classes) + CONTROL_SLACK_CYCLES;
+      credit_gap = longest_gap(pin_credit_gap, credit_class);
+      ack_gap    = longest_gap(pin_ack_gap, ack_class);
+      $display("credit_rounds: idle, ACK_INTERVAL %0d, longest span without a CREDIT block %0d cycles (class %0d), without an ACK %0d cycles (class %0d), allowed %0d",
+               intervals[k], credit_gap, credit_class, ack_gap, ack_class, span);
+      check(credit_gap <= span,
+            $sformatf("credit_rounds: idle link, ACK_INTERVAL %0d, class %0d without a CREDIT block for %0d of %0d cycles, allowed %0d (interface 2.5)",
+                      intervals[k], credit_class, credit_gap, ROUND_WATCH_CYCLES, span));
+      check(ack_gap <= span,
+            $sformatf("credit_rounds: idle link, ACK_INTERVAL %0d, class %0d without an ACK for %0d of %0d cycles, allowed %0d (interface 2.5)",
+                      intervals[k], ack_class, ack_gap, ROUND_WATCH_CYCLES, span));
+    end
+
+    // every class backlogged at both ends
+    write_reg(REG_ACK_INTERVAL, BUSY_ACK_INTERVAL);
+    for (int c = 0; c < num_classes; c++)
+      for (int k = 0; k < 10; k++)
+        void'(send_partner(c, 64));
+    fork
+      begin
+        longint busy_end = cycle + BUSY_CYCLES;
+        while (cycle < busy_end) begin
+          while (fabric.queued() < 8)
+            void'(send_design(random_class(), 256));
+          cycles(4);
+        end
+      end
+      begin
+        cycles(300);
+        watch_controls_begin();
+        cycles(BUSY_CYCLES - 400);
+        watch_controls_end();
+      end
+    join
+    span       = BUSY_ACK_INTERVAL + num_classes * FRAME_TURN_CYCLES + CONTROL_SLACK_CYCLES;
+    credit_gap = longest_gap(pin_credit_gap, credit_class);
+    $display("credit_rounds: busy, ACK_INTERVAL %0d, longest span without a CREDIT block %0d cycles (class %0d), allowed %0d",
+             BUSY_ACK_INTERVAL, credit_gap, credit_class, span);
+    check(credit_gap <= span,
+          $sformatf("credit_rounds: frames queued, ACK_INTERVAL %0d, class %0d without a CREDIT block for %0d of %0d cycles, allowed %0d (interface 2.5)",
+                    BUSY_ACK_INTERVAL, credit_class, credit_gap, BUSY_CYCLES - 400, span));
+    write_reg(REG_ACK_INTERVAL, ack_interval);
+    drain(8000);
+  endtask
+
+  // ==========================================================================
+  // marker_groups: AM_INTERVAL written while the lanes stand apart
+  // ==========================================================================
+
+  // Interface section 2.2: every marker group is on all four lanes, and
+  // interface section 4 lets AM_INTERVAL be written at any time. The lanes
+  // are held apart by tx_ready, and AM_INTERVAL is written with a value
+  // between their positions (blocks since the last marker, a block held in
+  // tx_block counted), so that the leading lanes have passed it and the
+  // others have not. Markers must then stand at the same count on every
+  // lane, at the old or the new spacing.
+  function automatic longint lane_position(int i);
+    longint last = (pin_markers[i].size() > 0) ? pin_markers[i][pin_markers[i].size() - 1] : 0;
+    return pin_taken[i] - last + ((tx_valid[i] === 1'b1) ? 1 : 0);
+  endfunction
+
+  function automatic bit markers_split(output string detail);
+    int groups = pin_markers[0].size();
+    for (int i = 1; i < 4; i++)
+      if (pin_markers[i].size() < groups)
+        groups = pin_markers[i].size();
+    for (int k = 0; k < groups; k++)
+      for (int i = 1; i < 4; i++)
+        if (pin_markers[i][k] != pin_markers[0][k]) begin
+          detail = $sformatf("marker %0d at block %0d, %0d, %0d and %0d of lanes 0 to 3", k, pin_markers[0][k],
+                             pin_markers[1][k], pin_markers[2][k], pin_markers[3][k]);
+          return 1;
+        end
+    detail = "";
+    return 0;
+  endfunction
+
+  task automatic marker_trial(logic [3:0] held, int old_interval, output int new_interval, output bit split);
+    longint lead_position;
+    longint held_position;
+    longint deadline;
+    int     markers_before [4];
+    string  detail;
+    new_interval = old_interval;
+    split        = 0;
+
+    // lanes some 20 blocks short of the next marker, then held apart
+    deadline = cycle + 8 * old_interval;
+    while (lane_position(0) < old_interval - 20 && cycle < deadline)
+      cycles(1);
+    @(negedge core_clk);
+    tx_hold = held;
+    cycles(40);
+    lead_position = -1;
+    held_position = -1;
+    for (int i = 0; i < 4; i++)
+      if (held[i]) begin
+        if (lane_position(i) > held_position)
+          held_position = lane_position(i);
+      end else if (lead_position < 0 || lane_position(i) < lead_position) begin
+        lead_position = lane_position(i);
+      end
+    new_interval = int'(held_position) + 2;
+    if (new_interval > lead_position || new_interval < 64) begin
+      fail($sformatf("marker_groups: lanes %b held at position %0d, the others at %0d, no AM_INTERVAL between",
+                     held, held_position, lead_position));
+      tx_hold = 4'h0;
+      return;
+    end
+
+    for (int i = 0; i < 4; i++)
+      markers_before[i] = pin_markers[i].size();
+    write_reg(REG_AM_INTERVAL, new_interval);
+    cycles(40);
+    @(negedge core_clk);
+    tx_hold = 4'h0;
+
+    // two markers on every lane after the write
+    deadline = cycle + 8 * (old_interval + new_interval);
+    while (cycle < deadline && (pin_markers[0].size() < markers_before[0] + 2 || pin_markers[1].size() < markers_before[1] + 2
+                                || pin_markers[2].size() < markers_before[2] + 2
+                                || pin_markers[3].size() < markers_before[3] + 2))
+      cycles(8);
+    $display("marker_groups: lanes %b held at position %0d, the others at %0d, AM_INTERVAL %0d to %0d",
+             held, held_position, lead_position, old_interval, new_interval);
+    split = markers_split(detail);
+    if (split)
+      fail($sformatf("marker_groups: AM_INTERVAL %0d to %0d with lanes %b held %0d blocks behind, %s (interface 2.2)",
+                     old_interval, new_interval, held, lead_position - held_position, detail));
+    for (int i = 0; i < 4; i++) begin
+      check(pin_markers[i].size() >= markers_before[i] + 2,
+            $sformatf("marker_groups: lane %0d sent %0d markers after AM_INTERVAL %0d was written", i,
+                      pin_markers[i].size() - markers_before[i], new_interval));
+      for (int k = markers_before[i]; k < pin_markers[i].size(); k++) begin
+        longint spacing = pin_markers[i][k] - pin_markers[i][k - 1];
+        check(spacing == old_interval || spacing == new_interval,
+              $sformatf("marker_groups: lane %0d markers %0d blocks apart, AM_INTERVAL %0d then %0d (interface 2.2)", i,
+                        spacing, old_interval, new_interval));
+      end
+    end
+  endtask
+
+  task automatic case_marker_groups();
+    int         kind [8];
+    bit         express [8];
+    bit         retried [8];
+    int         interval;
+    int         next_interval;
+    bit         split;
+    logic [3:0] held [3] = '{4'b1110, 4'b0011, 4'b0111};
+    transmit_case_begin("marker_groups");
+    for (int c = 0; c < 8; c++) begin
+      kind[c]    = 0;
+      express[c] = 0;
+      retried[c] = 0;
+    end
+    transmit_classes(kind, express, retried);
+    quiet();
+
+    // The far end judges marker groups and spacing on its own; the spacing
+    // changes here, so only the groups are left to it.
+    partner.expected_am_period = 0;
+    interval = am_interval;
+    foreach (held[k]) begin
+      marker_trial(held[k], interval, next_interval, split);
+      if (split || next_interval == interval)
+        break;
+      interval = next_interval;
+    end
+    write_reg(REG_AM_INTERVAL, am_interval);
+    cycles(8 * am_interval);
+  endtask
+
+  // ==========================================================================
+  // delay_bound: delay of the top class behind lower backlogged classes
+  // ==========================================================================
+
+  // Specification section 5.2: a frame of class c leaves within
+  // r + Pi + T_fixed of its acceptance, the lanes at line rate. Class 3 is
+  // periodic and express with 9-beat frames and no interferer. Classes 0
+  // to 2 are aperiodic and retried with 16-beat frames, class 0
+  // preemptable and classes 1 and 2 express, and they are kept backlogged.
+  // The far end sends frames of every class, so that ACK and CREDIT blocks
+  // go ahead of the STARTs. The list opens every class for 400 ns and none
+  // for 200 ns. B is one 16-beat frame with its two control blocks. The
+  // busy window of the top class is B, and the worst phase is a frame that
+  // just missed its pick window, which closes G + L + 36.99 ns before the
+  // slot ends and opens 13 cycles after the slot starts, so
+  //
+  //   r = (list cycle - window) + B + D + C
+  //
+  // The reference model gives r = 334.72 ns for this class set and list.
+  // Pi is 0, since the testbench time is exact. The class 3 frame is
+  // offered at leads of 100 to 140 ns before the end of an open slot, which
+  // spans the latest acceptance that still meets the window.
+  localparam real TOP_BOUND_MODEL_NS = 334.72;
+  localparam int  TOP_BEATS          = 9;
+  localparam int  LOWER_BEATS        = 16;
+  localparam int  OPEN_NS            = 400;
+  localparam int  CLOSED_NS          = 200;
+  localparam int  LEAD_FIRST_NS      = 100;
+  localparam int  LEAD_LAST_NS       = 140;
+  localparam int  LEAD_ROUNDS        = 2;
+
+  function automatic real frame_line_ns(int beats);
+    return real'(2 * beats + 2 + 4) * 0.64;
+  endfunction
+
+  function automatic real top_class_response();
+    real ahead    = 2.0 * 0.64;
+    real line     = frame_line_ns(TOP_BEATS);
+    real guard    = line + ahead + 0.64;
+    real late     = (28.0 + 1.4375 + 42.0) * 0.64 - 9.0 * period_ns;
+    real closes   = real'(OPEN_NS) - guard - 25.6 - late;
+    real opens    = 13.0 * period_ns;
+    real blocking = frame_line_ns(LOWER_BEATS) + ahead;
+    return real'(OPEN_NS + CLOSED_NS) - (closes - opens) + blocking + line + ahead;
+  endfunction
+
+  task automatic case_delay_bound();
+    int           kind [8];
+    bit           express [8];
+    bit           retried [8];
+    int           top;
+    logic [7:0]   all;
+    logic [31:0]  list [256];
+    longint       change;
+    gate_schedule schedule = new();
+    real          fixed_ns;
+    real          start_ns;
+    real          response_ns;
+    real          worst_ns = 0.0;
+    int           over = 0;
+    int           trials = 0;
+    bit           backlog = 1;
+    transmit_case_begin("delay_bound");
+    top = num_classes - 1;
+    all = 8'hFF >> (8 - num_classes);
+    for (int c = 0; c < 8; c++) begin
+      kind[c]    = 0;
+      express[c] = (c > 0);
+      retried[c] = (c < top);
+    end
+    kind[top] = 1;
+    transmit_classes(kind, express, retried);
+    partner.lane_rate_pacing = 1;
+    cycles(200);
+    lone_frame_latency(fixed_ns, start_ns);
+    response_ns = top_class_response();
+    $display("delay_bound: r %0.2f ns from the formula, %0.2f ns from the reference model, T_fixed %0.2f ns",
+             response_ns, TOP_BOUND_MODEL_NS, fixed_ns);
+    check(response_ns > TOP_BOUND_MODEL_NS - 0.01 && response_ns < TOP_BOUND_MODEL_NS + 0.01,
+          "delay_bound: r from the formula differs from the reference model");
+
+    list[0] = {24'(OPEN_NS), all};
+    list[1] = {24'(CLOSED_NS), 8'h00};
+    write_list(list, 2);
+    change = now_ns() + 1200;
+    write_reg(REG_CHANGE_LO, 32'(change));
+    write_reg(REG_CHANGE_HI, 32'(change >> 32));
+    write_reg(REG_GATE_CTRL, 32'h3);
+    wait_swap(3000, change, "delay_bound list");
+    schedule.load(change, 2, list);
+    partner.fixed_latency_ns    = fixed_ns;
+    partner.period_ns           = period_ns;
+    partner.delay_bound_ns[top] = response_ns;
+    partner.bound_from_cycle    = cycle;
+
+    fork
+      // lower classes backlogged, far end busy
+      while (backlog) begin
+        for (int c = 0; c < top; c++)
+          while (fabric_queued(c) < 2)
+            void'(send_design(c, 16 * LOWER_BEATS));
+        while (partner.queued_frames() < 4)
+          void'(send_partner(random_class(), $urandom_range(16, 256)));
+        cycles(4);
+      end
+      begin
+        for (int trial = 0; trial < LEAD_ROUNDS * (LEAD_LAST_NS - LEAD_FIRST_NS + 1); trial++) begin
+          int      lead = LEAD_FIRST_NS + trial % (LEAD_LAST_NS - LEAD_FIRST_NS + 1);
+          longint  slot;
+          longint  end_ns;
+          longint  deadline;
+          int      checked;
+          real     delay_ns;
+          tb_frame frame;
+
+          // next open slot, lead plus the beats before its end
+          slot = schedule.slot_index(time_value);
+          while (schedule.slot_index(time_value) == slot || schedule.slot_mask(schedule.slot_index(time_value)) == 0)
+            cycles(1);
+          slot   = schedule.slot_index(time_value);
+          end_ns = longint'(schedule.slot_end(slot) >> 16);
+          while (now_ns() < end_ns - lead - TOP_BEATS)
+            cycles(1);
+
+          // offered ahead of the lower frames queued at the fabric
+          frame = make_frame(top, 16 * TOP_BEATS);
+          fabric.tx_queue.push_front(frame);
+          partner.delay_max_ns[top] = 0.0;
+          checked  = partner.delays_checked[top];
+          deadline = cycle + 3000;
+          while (partner.delays_checked[top] == checked && cycle < deadline)
+            cycles(1);
+          trials++;
+          if (partner.delays_checked[top] == checked) begin
+            fail($sformatf("delay_bound: class %0d frame offered %0d ns before the slot end not delivered in 3000 cycles",
+                           top, lead));
+            continue;
+          end
+          delay_ns = partner.delay_max_ns[top];
+          if (delay_ns > worst_ns)
+            worst_ns = delay_ns;
+          $display("delay_bound: class %0d frame accepted %0d ns before the slot end, last block %0.2f ns after, bound %0.2f ns",
+                   top, end_ns - time_ns_at(frame.accept_cycle), delay_ns, response_ns + fixed_ns);
+          if (delay_ns > response_ns + fixed_ns) begin
+            over++;
+            fail($sformatf("delay_bound: class %0d frame id %0d, %0.2f ns from acceptance to its last block, bound r + Pi + T_fixed = %0.2f + 0 + %0.2f ns (specification 5.2)",
+                           top, frame.id, delay_ns, response_ns, fixed_ns));
+          end
+          cycles(100);
+        end
+        backlog = 0;
+      end
+    join
+    $display("delay_bound: %0d class %0d frames, %0d over the bound, largest %0.2f ns against %0.2f ns", trials, top,
+             over, worst_ns, response_ns + fixed_ns);
+    partner.bound_from_cycle    = -1;
+    partner.delay_bound_ns[top] = 0.0;
+    write_reg(REG_GATE_CTRL, 32'h0);
+    drain(20000);
+  endtask
+
+  // ==========================================================================
+  // pick_priority: a higher class that fits is picked ahead of a lower one
+  // ==========================================================================
+
+  // Interface section 3.2: in every cycle the highest eligible class wins,
+  // and a frame is eligible when it fits the room. A one-beat class 2 frame
+  // and a one-beat class 0 frame wait in a closed slot for a short open slot
+  // of PRIORITY_OPEN_NS. At its first pick cycle Q class 2 goes first. A
+  // 16-beat class 3 frame (check size 41) is offered so that it becomes a
+  // candidate in cycle Q + 1, found by moving its offer one cycle at a time
+  // against the class 0 frame alone. In Q + 1 the room less the class 2
+  // blocks still holds the class 3 frame with the lane term at its largest,
+  // so class 0 must not start ahead of class 3.
+  localparam int PRIORITY_CLOSED_NS = 300;
+  localparam int PRIORITY_OPEN_NS   = 78;
+  localparam int PRIORITY_EARLY     = -60;
+  localparam int PRIORITY_LATE      = 20;
+  localparam int TOP_CHECK          = 41;
+  localparam int MIDDLE_BLOCKS      = 3;
+
+  // First cycle in which the time value presented reaches t.
+  function automatic longint cycle_at_time(logic [63:0] t);
+    longint n = longint'(real'(t - time_origin) / (period_ns * 65536.0)) - 2;
+    while (time_origin + 64'(longint'(real'(n) * period_ns * 65536.0)) < t)
+      n++;
+    return n;
+  endfunction
+
+  function automatic longint time_ns_at(longint n);
+    return longint'((time_origin + 64'(longint'(real'(n) * period_ns * 65536.0))) >> 16);
+  endfunction
+
+  // Returns the order of the STARTs: class 3 ahead of class 0, and class 2
+  // first of all.
+  task automatic priority_trial(gate_schedule schedule, int offset, bit with_middle, output bit top_first,
+                                output bit middle_first, output int room_at_least);
+    int           top = num_classes - 1;
+    longint       slot;
+    longint       open_cycle;
+    longint       end_ns;
+    longint       remain_ns;
+    tb_frame      lower;
+    tb_frame      middle;
+    tb_frame      higher;
+    tb_frame      started [$];
+
+    // next closed slot
+    slot = schedule.slot_index(time_value);
+    while (schedule.slot_index(time_value) == slot || schedule.slot_mask(schedule.slot_index(time_value)) != 0)
+      cycles(1);
+    slot       = schedule.slot_index(time_value);
+    open_cycle = cycle_at_time(schedule.slot_end(slot));
+    end_ns     = longint'(schedule.slot_end(slot + 1) >> 16);
+    cycles(20);
+
+    // The room of Q + 1 holds the time value of cycle Q - 8, one cycle later
+    // taken to be safe.
+    remain_ns     = end_ns - time_ns_at(open_cycle + 12 + 1 - 8);
+    room_at_least = scaled_room(remain_ns) - 40 - 28 - MIDDLE_BLOCKS;
+
+    start_position.delete();
+    start_class.delete();
+    room_watch = 1;
+    lower = send_design(0, 8);
+    started.push_back(lower);
+    if (with_middle) begin
+      middle = send_design(top - 1, 8);
+      started.push_back(middle);
+    end
+    higher = send_design(top, 256, open_cycle + offset);
+    started.push_back(higher);
+    edge_wait_starts(started, "pick_priority");
+    top_first    = edge_position(top) >= 0 && edge_position(top) < edge_position(0);
+    middle_first = with_middle && edge_position(top - 1) >= 0 && edge_position(top - 1) < edge_position(0)
+                   && edge_position(top - 1) < edge_position(top);
+    drain(4000);
+  endtask
+
+  task automatic case_pick_priority();
+    int           kind [8];
+    bit           express [8];
+    bit           retried [8];
+    int           top;
+    logic [31:0]  list [256];
+    longint       change;
+    gate_schedule schedule = new();
+    int           early;
+    int           late;
+    int           room;
+    bit           top_first;
+    bit           middle_first;
+    string        order;
+    transmit_case_begin("pick_priority");
+    top = num_classes - 1;
+    for (int c = 0; c < 8; c++) begin
+      kind[c]    = 0;
+      express[c] = (c >= top - 1);
+      retried[c] = 0;
+    end
+    transmit_classes(kind, express, retried);
+
+    // Repeated control blocks would move the STARTs, so they are kept out.
+    write_reg(REG_ACK_INTERVAL, 16'hFFFF);
+    list[0] = {24'(PRIORITY_CLOSED_NS), 8'h00};
+    list[1] = {24'(PRIORITY_OPEN_NS), 8'hFF >> (8 - num_classes)};
+    write_list(list, 2);
+    change = now_ns() + 1200;
+    write_reg(REG_CHANGE_LO, 32'(change));
+    write_reg(REG_CHANGE_HI, 32'(change >> 32));
+    write_reg(REG_GATE_CTRL, 32'h3);
+    wait_swap(3000, change, "pick_priority list");
+    schedule.load(change, 2, list);
+
+    // last offer at which class 3 is a candidate in cycle Q
+    early = PRIORITY_EARLY;
+    late  = PRIORITY_LATE;
+    priority_trial(schedule, early, 0, top_first, middle_first, room);
+    check(top_first, $sformatf("pick_priority: class 3 offered %0d cycles before the slot opens did not start first",
+                               -early));
+    priority_trial(schedule, late, 0, top_first, middle_first, room);
+    check(!top_first, $sformatf("pick_priority: class 3 offered %0d cycles after the slot opens started first", late));
+    while (late - early > 1) begin
+      int middle_offer = (early + late) / 2;
+      priority_trial(schedule, middle_offer, 0, top_first, middle_first, room);
+      if (top_first)
+        early = middle_offer;
+      else
+        late = middle_offer;
+    end
+    $display("pick_priority: class 3 offered up to %0d cycles from the slot opening is picked at its first cycle", early);
+
+    // class 3 a candidate from Q + 1, after the class 2 pick
+    priority_trial(schedule, late, 1, top_first, middle_first, room);
+    order = top_first ? "ahead of" : "behind";
+    $display("pick_priority: class 3 offered %0d cycles from the slot opening behind a class 2 pick, room less the class 2 blocks at least %0d, class 3 START %s class 0",
+             late, room, order);
+    check(room >= TOP_CHECK, $sformatf("pick_priority: room %0d below the class 3 check size %0d, case not aimed", room,
+                                       TOP_CHECK));
+    check(middle_first, "pick_priority: class 2 did not start first at the slot opening");
+    check(top_first, $sformatf("pick_priority: class 3 fitting a room of %0d or more from the cycle after the class 2 pick started behind class 0 (interface 3.2)",
+                               room));
+    write_reg(REG_GATE_CTRL, 32'h0);
+    write_reg(REG_ACK_INTERVAL, ack_interval);
+    drain(8000);
+  endtask
+
+  // ==========================================================================
+  // transmit_cases: the cases above, or the one named by +case=NAME
+  // ==========================================================================
+
+  task automatic run_transmit_cases();
+    string only = "";
+    int    count = 0;
+    watchdog_cycles = 600000;
+    void'($value$plusargs("case=%s", only));
+    if (only == "" || only == "init_answer") begin
+      case_init_answer();
+      count++;
+    end
+    if (only == "" || only == "credit_rounds") begin
+      case_credit_rounds();
+      count++;
+    end
+    if (only == "" || only == "marker_groups") begin
+      case_marker_groups();
+      count++;
+    end
+    if (only == "" || only == "delay_bound") begin
+      case_delay_bound();
+      count++;
+    end
+    if (only == "" || only == "pick_priority") begin
+      case_pick_priority();
+      count++;
+    end
+    check(count > 0, $sformatf("transmit_cases: unknown case %s", only));
+    drain(8000);
+  endtask
