@@ -169,9 +169,9 @@
   // clear. Interface section 2.5: ACK and CREDIT blocks go on while frames
   // are queued. Four frames are offered on an idle line at a range of
   // phases against the CREDIT rounds, and the far end sends one such INIT
-  // at a range of lags after the offer. Its answer must reach the far end
-  // within INIT_ANSWER_CYCLES, which covers the receive path, four frames
-  // ahead of it and the lanes, and the four frames must follow.
+  // at a range of lags after the offer. Its answer must leave on the lanes
+  // within INIT_ANSWER_CYCLES of the INIT, which covers the receive path,
+  // the four frames ahead of it and the lanes, and the frames must follow.
   localparam int INIT_ANSWER_CYCLES = 200;
   localparam int INIT_LAG_LAST      = 60;
   localparam int INIT_LAG_STEP      = 2;
@@ -391,6 +391,11 @@
     return 0;
   endfunction
 
+  function automatic longint last_spacing(int i);
+    int count = pin_markers[i].size();
+    return (count >= 2) ? pin_markers[i][count - 1] - pin_markers[i][count - 2] : -1;
+  endfunction
+
   task automatic marker_trial(logic [3:0] held, int old_interval, output int new_interval, output bit split);
     longint lead_position;
     longint held_position;
@@ -399,6 +404,17 @@
     string  detail;
     new_interval = old_interval;
     split        = 0;
+
+    // The interval written last may act only from a later marker, so the
+    // trial waits until the markers run at it.
+    deadline = cycle + 20 * 4096;
+    while (last_spacing(0) != old_interval && cycle < deadline)
+      cycles(8);
+    if (last_spacing(0) != old_interval) begin
+      fail($sformatf("marker_groups: markers %0d blocks apart on lane 0 after AM_INTERVAL %0d was written (interface 2.2)",
+                     last_spacing(0), old_interval));
+      return;
+    end
 
     // lanes some 20 blocks short of the next marker, then held apart
     deadline = cycle + 8 * old_interval;
