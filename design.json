@@ -73,6 +73,7 @@
       "+test=short_frames",
       "+test=registers",
       "+test=line_errors",
+      "+test=transmit_cases",
       "+test=receive_cases"
     ]
   },
