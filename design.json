@@ -2,6 +2,7 @@
   "top": "epimac",
   "files": [
     "rtl/cdc_sync.sv",
+    "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/clock_reset.sv",

@@ -18,9 +18,11 @@ proc clock_ports_of {clock_pin} {
 
 # Every signal between a lane domain and the core enters a two-flop
 # synchronizer in its lane buffer: the Gray write and read pointers, the
-# reset handshake, the lock status and the lane's reset pin. Each first
-# stage is bounded bit by bit from its sources in the other domain. Sources
-# of its own domain, such as its synchronous clear, keep their normal checks.
+# reset handshake and the lock status. Each first stage is bounded bit by
+# bit from its sources in the other domain. Sources of its own domain, such
+# as its synchronous clear, keep their normal checks. The lane's reset pin
+# reaches the asynchronous set and reset pins of both stages of its own
+# synchronizer, bounded the same way.
 foreach lane {0 1 2 3} {
     foreach pointer {write_pointer_sync read_pointer_sync} {
         set bits [llength [get_cells -quiet "gen_rx_lane\[$lane\].buffer.$pointer.sync_first*"]]
@@ -47,4 +49,10 @@ foreach lane {0 1 2 3} {
         set_max_delay 600 -ignore_clock_latency -from $sources -to $input
         set_false_path -hold -from $sources -to $input
     }
+
+    set reset_sync "gen_rx_lane\[$lane\].buffer.pin_reset_sync"
+    set reset_pins [get_pins [list $reset_sync.first_stage/SETN $reset_sync.second_stage/RESETN]]
+    if {[llength $reset_pins] != 2} { error "lane $lane reset synchronizer has [llength $reset_pins] reset pins, not 2" }
+    set_max_delay 600 -ignore_clock_latency -from [get_ports rx_rst_n$lane] -to $reset_pins
+    set_false_path -hold -from [get_ports rx_rst_n$lane] -to $reset_pins
 }

@@ -38,12 +38,20 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
+# The lane reset synchronizers are built of DFFASRHQN cells, which have no
+# scan twin, so they stay outside the chains.
 set left 0
+set asynchronous 0
 foreach inst [$block getInsts] {
-    if {[string match DFF* [[$inst getMaster] getName]]} { incr left }
+    set master [[$inst getMaster] getName]
+    if {[string match DFFASRHQN* $master] && [string match *.pin_reset_sync.* [$inst getName]]} {
+        incr asynchronous
+    } elseif {[string match DFF* $master]} {
+        incr left
+    }
 }
 if {$left} { error "$left flops have no scan twin" }
-puts "SCAN swapped $swapped flops"
+puts "SCAN swapped $swapped flops, $asynchronous reset synchronizer flops left outside the chains"
 
 global_connect
 save_stage scan

@@ -60,11 +60,13 @@ module lane_buffer (
     logic [1:0] clear_count;
     logic       write_request;
 
-    cdc_sync #(.WIDTH(1)) pin_reset_sync (
-        .clk (lane_clk),
-        .rst (1'b0),
-        .d   (~rx_rst_n),
-        .q   (pin_reset)
+    // pin_reset rises with the pin and falls at the second lane_clk edge
+    // after the pin is released, so a pulse shorter than a clock period, or
+    // one while lane_clk is stopped, still resets the lane.
+    reset_sync pin_reset_sync (
+        .clk   (lane_clk),
+        .rst_n (rx_rst_n),
+        .rst   (pin_reset)
     );
 
     cdc_sync #(.WIDTH(1)) command_sync (

@@ -258,11 +258,19 @@ set flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
 }
+# The lane reset synchronizers, two DFFASRHQN flops per lane, stay out.
 set plain 0
+set synchronizers 0
 foreach inst [$block getInsts] {
-    if {[string match DFF* [[$inst getMaster] getName]]} { incr plain }
+    set master [[$inst getMaster] getName]
+    if {[string match DFFASRHQN* $master] && [string match *.pin_reset_sync.* [$inst getName]]} {
+        incr synchronizers
+    } elseif {[string match DFF* $master]} {
+        incr plain
+    }
 }
 verdict [expr {$plain == 0}] "$plain flops without scan ([llength $flops] scan flops)"
+puts "note  $synchronizers reset synchronizer flops outside the chains"
 # SE reaches the scan_en port through buffers only.
 proc from_scan_enable {net} {
     global enable_nets

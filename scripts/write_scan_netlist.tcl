@@ -203,9 +203,10 @@ foreach inst [$block getInsts] {
 puts "SCAN $total scan flops, $outside outside every chain, longest chain [tcl::mathfunc::max {*}$lengths]"
 
 # Spare flops of an ECO have no scan input and stay outside the chains,
-# also once a metal change takes one into use. Any other flop without a
-# scan input is a fault.
+# also once a metal change takes one into use, and so do the flops of the
+# lane reset synchronizers. Any other flop without a scan input is a fault.
 set spares 0
+set synchronizers 0
 set stray 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -213,10 +214,13 @@ foreach inst [$block getInsts] {
     if {[is_scan_flop $inst]} continue
     if {[string match spare_* [$inst getName]]} {
         incr spares
+    } elseif {[string match DFFASRHQN* $master] && [string match *.pin_reset_sync.* [$inst getName]]} {
+        incr synchronizers
     } else {
         puts "SCAN flop without a scan input: [$inst getName]"
         incr stray
     }
 }
 puts "SCAN $spares spare flops outside the chains"
+puts "SCAN $synchronizers reset synchronizer flops outside the chains"
 if {$broken || $outside || $stray} { exit 1 }

@@ -98,7 +98,7 @@ reason = "lane reset handshake, one level each way through two flops (interface 
 [[crossing]]
 scheme = "reset"
 from   = ["rx_rst_n*"]
-to     = ["gen_rx_lane[*].buffer.pin_reset_sync.sync_first"]
+to     = ["gen_rx_lane[*].buffer.pin_reset_sync.first_stage", "gen_rx_lane[*].buffer.pin_reset_sync.second_stage"]
 reason = "lane reset pin, asserted at once and released through its synchronizer"
 
 [[crossing]]
