@@ -26,6 +26,7 @@
     "rtl/gate_scheduler.sv",
     "rtl/replay_control.sv",
     "rtl/tx_framer.sv",
+    "rtl/marker_spacing.sv",
     "rtl/lane_tx.sv",
     "rtl/epimac.sv"
   ],

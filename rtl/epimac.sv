@@ -940,13 +940,31 @@ module epimac #(
         .lane_block        (lane_block)
     );
 
+    logic [15:0]   group_spacing;
+    logic [3:0]    group_parity;
+    logic [3:0]    group_ending;
+    logic [15:0]   group_position [4];
+
+    marker_spacing marker_groups (
+        .clk             (clk),
+        .rst             (unit_rst[RESET_LANE_TX]),
+        .cfg_am_interval (cfg_am_interval),
+        .lane_parity     (group_parity),
+        .lane_ending     (group_ending),
+        .lane_position   (group_position),
+        .spacing         (group_spacing)
+    );
+
     for (genvar lane = 0; lane < 4; lane++) begin : gen_tx_lane
         lane_tx #(
             .LANE (lane)
         ) transmit (
             .clk             (clk),
             .rst             (unit_rst[RESET_LANE_TX + lane]),
-            .cfg_am_interval (cfg_am_interval),
+            .marker_spacing  (group_spacing),
+            .group_parity    (group_parity[lane]),
+            .group_ending    (group_ending[lane]),
+            .group_position  (group_position[lane]),
             .block_valid     (lane_block_valid[lane]),
             .block           (lane_block[lane]),
             .space           (lane_space[lane]),

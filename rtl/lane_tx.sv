@@ -8,8 +8,11 @@ module lane_tx #(
     input  logic        clk,
     input  logic        rst,
 
-    // Configuration
-    input  logic [15:0] cfg_am_interval,
+    // Marker groups
+    input  logic [15:0] marker_spacing,
+    output logic        group_parity,
+    output logic        group_ending,
+    output logic [15:0] group_position,
 
     // Blocks from tx_framer
     input  logic        block_valid,
@@ -100,25 +103,29 @@ module lane_tx #(
     // Output and markers
     // ------------------------------------------------------------------------
 
-    // Every lane counts its own blocks, markers included, so the markers of
-    // all four lanes fall in the same group. A marker bypasses the FIFO and
-    // the scrambler.
+    // Every lane counts its own blocks, markers included, against the
+    // shared spacing, so the markers of all four lanes fall in the same
+    // group. The group parity turns with each new group. A marker bypasses
+    // the FIFO and the scrambler.
     logic [15:0] position;
     logic        load;
     logic        marker_due;
     logic        holds_data;
 
-    assign load       = !tx_valid || tx_ready;
-    assign marker_due = position == 16'd0;
-    assign fifo_pop   = load && !marker_due && fifo_count != 4'd0;
+    assign load           = !tx_valid || tx_ready;
+    assign marker_due     = position == 16'd0;
+    assign fifo_pop       = load && !marker_due && fifo_count != 4'd0;
+    assign group_ending   = position + 16'd1 >= marker_spacing;
+    assign group_position = position;
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            tx_block   <= '0;
-            tx_valid   <= 1'b0;
-            holds_data <= 1'b0;
-            position   <= '0;
-            fill       <= '0;
+            tx_block     <= '0;
+            tx_valid     <= 1'b0;
+            holds_data   <= 1'b0;
+            position     <= '0;
+            group_parity <= 1'b0;
+            fill         <= '0;
         end else begin
             if (load) begin
                 if (marker_due) begin
@@ -134,7 +141,10 @@ module lane_tx #(
                     holds_data <= 1'b0;
                 end
                 if (marker_due || fifo_count != 4'd0) begin
-                    position <= (position + 16'd1 >= cfg_am_interval) ? 16'd0 : position + 16'd1;
+                    position <= group_ending ? 16'd0 : position + 16'd1;
+                    if (group_ending) begin
+                        group_parity <= !group_parity;
+                    end
                 end
             end
             fill <= fifo_count + {3'd0, holds_data};
