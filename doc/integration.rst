@@ -83,8 +83,10 @@ The chip's constraints then treat the AXI paths as two-cycle paths of
 and cfg domains and must be asserted for at least one core cycle with
 ``core_clk`` running. The receive clocks need not run. Each ``rx_rst_n<i>``
 comes from its lane's PMA, is active low and asynchronous, and can be
-asserted at any time for any length. The block synchronizes it and resets
-the two ends of the lane buffer in turn. No order between ``rst_n`` and the
+asserted at any time for any length. The pin sets the lane's reset
+synchronizer at once, which holds the lane in reset until the second
+``rx_clk<i>`` edge after the pin rises, so a pulse of any length is kept.
+The two ends of the lane buffer are then reset in turn. No order between ``rst_n`` and the
 lane resets is needed.
 
 Every ready output is low while ``rst_n`` is asserted. A transfer offered in

@@ -219,7 +219,11 @@ every invalid header slips the block boundary by one bit.
 The transmit block stream B0, B1, B2, ... is dealt round-robin: B(4k+i)
 goes to lane i. Four consecutive blocks, one per lane, form a group. Every
 ``AM_INTERVAL`` blocks on each lane, all four lanes send an alignment marker
-in the same group position. Its payload for lane i is
+in the same group position. A value written to ``AM_INTERVAL`` sets the
+length of the group in progress when all four lanes have begun it and each
+has sent fewer than N - 1 of its blocks, N being the smaller of the old and
+the new value, and otherwise that of the next group, so every group has the
+same length on all four lanes. A marker's payload for lane i is
 ``{56'hB34CE11E7A85C2, 8'h40 + i}``, sent unscrambled with a control header.
 A marker is detected on the scrambled stream by an exact match of all 64
 bits and the header. The receiver deskews the lanes on the markers,
@@ -368,7 +372,9 @@ Credits count frames, per class, as 8-bit running totals.
   number counts lost frames only when the kept block named the same number
   and no START of the class has arrived since the kept block. The new block
   then becomes the kept one. After a link restart,
-  the first CREDIT block of a class is only kept.
+  the first CREDIT block of a class is only kept. A CREDIT block followed
+  by a newer one of its class before the receiver has taken it can be
+  skipped, and the newer one is then weighed against the kept block.
 * The fabric holds at most 127 buffers of a class, so the signed 8-bit
   compares hold.
 * The sender charges each new frame once, at its first transmission, so its
@@ -573,7 +579,8 @@ Offset Name              Acc  Reset        Fields
 0x000C IRQ_STATUS        W1C  0            0 lane lost; 1 CRC error; 2 NAK dropped; 3 receive drop;
                                            4 swap done; 5 control block error
 0x0010 IRQ_ENABLE        RW   0            same bits as IRQ_STATUS
-0x0014 AM_INTERVAL       RW   4096         15:0 blocks per lane between markers (64 or more)
+0x0014 AM_INTERVAL       RW   4096         15:0 blocks per lane between markers (64 or more),
+                                           from the group in progress or the next (section 2.2)
 0x0018 REPLAY_TIMEOUT    RW   2048         15:0 core cycles
 0x001C ACK_INTERVAL      RW   64           15:0 core cycles between rounds of CREDIT and repeated ACK
                                            blocks (section 2.5)
@@ -607,8 +614,9 @@ Offset Name              Acc  Reset        Fields
 5 Resets
 ========
 
-Every register is reset synchronously. The reset of each clock domain
-alone does the following.
+Every register is reset synchronously, except the two flops of each
+lane's reset synchronizer, which ``rx_rst_n<i>`` sets at once. The reset of
+each clock domain alone does the following.
 
 ========================= ==============================================================
 Reset                     Effect
@@ -618,7 +626,9 @@ Reset                     Effect
                           are reset by a handshake (section 5.1). The core and cfg
                           domains leave reset without waiting for the lanes. A link
                           restart follows (section 2.7).
-``rx_rst_n<i>`` low       Lane i loses block lock and the lanes lose alignment. Every
+``rx_rst_n<i>`` low       A pulse of any length resets lane i, also while ``rx_clk<i>``
+                          is stopped, when the lane acts on it once the clock runs
+                          again. Lane i loses block lock and the lanes lose alignment. Every
                           open frame on ``fab_rx_*`` is closed with an ``_eop`` and
                           ``_error`` beat. Blocks are discarded until a START after
                           realignment. Sequence numbers and credit totals are kept, so

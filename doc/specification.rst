@@ -62,11 +62,13 @@ Unit                 Clock          Function
                                     that skips markers, header-error flags, buffer write and Gray
                                     write pointer
 ``lane_buffer`` (x4) both           Two ``fakeregfile_32x46`` (66-bit block and flags), 6-bit Gray
-                                    pointers, synchronizers both ways, ``rx_rst_n<i>`` synchronizer,
+                                    pointers, synchronizers both ways, ``rx_rst_n<i>`` reset
+                                    synchronizer (two ``DFFASRHQNx1`` outside the scan chains),
                                     lane reset handshake
 ``rx_align``         core           Marker search per lane, deskew, lockstep read of two lanes
                                     (one beat) per cycle once all four are aligned
-``rx_decode``        core           Block-type decode, control-block CRC-8 check, beat packing
+``rx_decode``        core           Block-type decode, control-block CRC-8 check, beat packing,
+                                    control event queue and CREDIT entries
 ``rx_frame``         core           CRC-32 in an express and a preemptable context, sequence and
                                     credit state per class, ACK/NAK requests, egress register,
                                     closing of open frames on alignment loss
@@ -83,7 +85,8 @@ Unit                 Clock          Function
 ``tx_framer``        core           Beat read, CRC-32, fragmentation on beat boundaries, control
                                     blocks between frames, 64b/66b encode
 ``lane_tx`` (x4)     core           Round-robin lane deal, lane FIFO, scrambler, marker insertion
-                                    after the scrambler, ``tx_block<i>`` handshake
+                                    after the scrambler against a marker spacing shared by the four
+                                    lanes, ``tx_block<i>`` handshake
 ``config_regs``      cfg            AXI4-Lite slave, registers, gate-list access to the core side
 ``clock_reset``      all            ``cfg_clk`` gate, test muxes, core and cfg resets, lane reset
                                     requests
@@ -291,11 +294,16 @@ a group leaves one cycle after the first)                   4.0
 Total, against a limit of 18                                15.1
 =========================================================== ========
 
-The decoder hands at most one control event a cycle to the link logic and
-stops the lane reads while more than four are queued. Two equal INIT blocks
-of one read count as one event, so a far end that waits for a restart,
-which sends INIT in place of every idle block (about 1.5 a cycle), gives at
-most 0.76 events a cycle, so the queue does not build up.
+The decoder hands up to two control events a cycle to the link logic. ACK
+and INIT events leave an eight-entry queue in arrival order, one a cycle,
+and the lane reads stop while more than four are queued. CREDIT events wait
+in one entry per class and leave one a cycle, the classes served in turn. A
+newer CREDIT block of a class replaces one still waiting, and no CREDIT
+overtakes a queued INIT. A round of the far end holds at most one ACK block
+for each CREDIT block, so at line rate (1.52 control blocks a cycle) each
+path sees at most 0.76 events a cycle. Two equal INIT blocks of one read
+count as one event, so a far end that waits for a restart, which sends INIT
+in place of every idle block, also gives at most 0.76 events a cycle.
 
 Frames are forwarded cut-through. END precedes the last beat and carries the
 frame CRC and the last beat's empty count, so the CRC verdict and the beat's
