@@ -9,10 +9,10 @@ BENCH_MODELS  := $(wildcard tb/models/*.sv)
 BENCH_SOURCES := tb/epimac_tb_pkg.sv tb/lane_gearbox.sv tb/lane_partner.sv tb/fabric_model.sv \
                  tb/axi_master.sv tb/epimac_tb.sv
 BENCH_RUNS    := workload latency reset_core reset_lane replay gate preempt skew backpressure \
-                 short_frames registers line_errors transmit_cases receive_cases
+                 short_frames registers line_errors
 
 # Runs kept out of the sign-off list
-BENCH_EXTRA_RUNS := init_flood idle_repeats scan_stopped
+BENCH_EXTRA_RUNS := init_flood idle_repeats scan_stopped transmit_cases receive_cases
 
 # The model is compiled at -O1 in three jobs, except the files of more than
 # 4 MB, which hold the runs as one coroutine and are compiled without

@@ -917,15 +917,41 @@ module epimac_tb;
       "workload":       run_workload();
       "latency":        run_latency();
       "reset_core":     run_reset_core();
-      "reset_lane":     run_reset_lane();
-      "replay":         run_replay();
-      "gate":           run_gate();
+      "reset_lane": begin
+        run_reset_lane();
+        close_scoreboards();
+        run_receive_cases('{"lane_reset_pulse"});
+      end
+      "replay": begin
+        run_replay();
+        close_scoreboards();
+        run_transmit_cases('{"init_answer", "credit_rounds"});
+        close_scoreboards();
+        run_receive_cases('{"nak_hold", "nak_number"});
+      end
+      "gate": begin
+        run_gate();
+        close_scoreboards();
+        run_transmit_cases('{"delay_bound", "pick_priority"});
+      end
       "preempt":        run_preempt();
-      "skew":           run_skew();
-      "backpressure":   run_backpressure();
+      "skew": begin
+        run_skew();
+        close_scoreboards();
+        run_transmit_cases('{"marker_groups"});
+      end
+      "backpressure": begin
+        run_backpressure();
+        close_scoreboards();
+        run_receive_cases('{"egress_drop"});
+      end
       "short_frames":   run_short_frames();
       "registers":      run_registers();
-      "line_errors":    run_line_errors();
+      "line_errors": begin
+        run_line_errors();
+        close_scoreboards();
+        run_receive_cases('{"idle_close", "control_rounds"});
+      end
       "transmit_cases": run_transmit_cases();
       "receive_cases":  run_receive_cases();
       "init_flood":     run_init_flood();

@@ -524,11 +524,15 @@
   // receive_cases: one case per receive rule, or the one named by +case
   // ==========================================================================
 
-  task automatic run_receive_cases();
-    string names [6] = '{"egress_drop", "idle_close", "control_rounds", "lane_reset_pulse", "nak_hold", "nak_number"};
+  // Runs the named cases, or every case when none is named. +case=NAME
+  // keeps only that one.
+  task automatic run_receive_cases(string names [$] = {});
     string chosen = "";
     int    ran = 0;
-    watchdog_cycles = 1000000;
+    bit    every = names.size() == 0;
+    if (every)
+      names = '{"egress_drop", "idle_close", "control_rounds", "lane_reset_pulse", "nak_hold", "nak_number"};
+    watchdog_cycles = cycle + 1000000;
     void'($value$plusargs("case=%s", chosen));
     foreach (names[k]) begin
       int failed_before;
@@ -548,6 +552,6 @@
       ran++;
       $display("case %s: %0d check(s) failed", names[k], bench_failures() - failed_before);
     end
-    if (ran == 0)
-      fail($sformatf("unknown case %s", chosen));
+    if (ran == 0 && every)
+      fail($sformatf("receive_cases: unknown case %s", chosen));
   endtask

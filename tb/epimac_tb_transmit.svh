@@ -416,8 +416,11 @@
       return;
     end
 
-    // lanes some 20 blocks short of the next marker, then held apart
+    // lanes some 20 blocks short of the next marker, then held apart; a
+    // lane already closer than that waits for the marker first
     deadline = cycle + 8 * old_interval;
+    while (lane_position(0) >= old_interval - 40 && cycle < deadline)
+      cycles(1);
     while (lane_position(0) < old_interval - 20 && cycle < deadline)
       cycles(1);
     @(negedge core_clk);
@@ -814,31 +817,29 @@
   // transmit_cases: the cases above, or the one named by +case=NAME
   // ==========================================================================
 
-  task automatic run_transmit_cases();
+  // Runs the named cases, or every case when none is named. +case=NAME
+  // keeps only that one.
+  task automatic run_transmit_cases(string names [$] = {});
     string only = "";
     int    count = 0;
-    watchdog_cycles = 600000;
+    bit    every = names.size() == 0;
+    if (every)
+      names = '{"init_answer", "credit_rounds", "marker_groups", "delay_bound", "pick_priority"};
+    watchdog_cycles = cycle + 600000;
     void'($value$plusargs("case=%s", only));
-    if (only == "" || only == "init_answer") begin
-      case_init_answer();
+    foreach (names[k]) begin
+      if (only != "" && only != names[k])
+        continue;
+      case (names[k])
+        "init_answer":   case_init_answer();
+        "credit_rounds": case_credit_rounds();
+        "marker_groups": case_marker_groups();
+        "delay_bound":   case_delay_bound();
+        "pick_priority": case_pick_priority();
+        default:         fail($sformatf("transmit_cases: unknown case %s", names[k]));
+      endcase
       count++;
     end
-    if (only == "" || only == "credit_rounds") begin
-      case_credit_rounds();
-      count++;
-    end
-    if (only == "" || only == "marker_groups") begin
-      case_marker_groups();
-      count++;
-    end
-    if (only == "" || only == "delay_bound") begin
-      case_delay_bound();
-      count++;
-    end
-    if (only == "" || only == "pick_priority") begin
-      case_pick_priority();
-      count++;
-    end
-    check(count > 0, $sformatf("transmit_cases: unknown case %s", only));
+    check(count > 0 || !every, $sformatf("transmit_cases: unknown case %s", only));
     drain(8000);
   endtask
