@@ -711,6 +711,7 @@ module epimac #(
     logic          pick_resume;
     logic          pick_new;
     logic          control_fits;
+    logic          start_waiting;
 
     logic          release_valid;
     logic [2:0]    release_class;
@@ -736,6 +737,7 @@ module epimac #(
     logic          preempt_busy;
     logic [7:0]    resume_wanted;
     logic [2:0]    frame_blocks_sent;
+    logic [5:0]    preempt_blocks;
     logic [3:0][3:0] lane_fill;
 
     queue_manager #(
@@ -819,6 +821,7 @@ module epimac #(
         .preempt_busy       (preempt_busy),
         .resume_wanted      (resume_wanted),
         .frame_blocks_sent  (frame_blocks_sent),
+        .preempt_blocks     (preempt_blocks),
         .lane_fill          (lane_fill),
         .peer_credit_valid  (peer_credit_valid),
         .peer_credit_class  (peer_credit_class),
@@ -834,7 +837,8 @@ module epimac #(
         .pick_retried       (pick_retried),
         .pick_resume        (pick_resume),
         .pick_new           (pick_new),
-        .control_fits       (control_fits)
+        .control_fits       (control_fits),
+        .start_waiting      (start_waiting)
     );
 
     replay_control #(
@@ -908,10 +912,12 @@ module epimac #(
         .pick_retried      (pick_retried),
         .pick_resume       (pick_resume),
         .control_fits      (control_fits),
+        .start_waiting     (start_waiting),
         .job_ready         (job_ready),
         .preempt_busy      (preempt_busy),
         .resume_wanted     (resume_wanted),
         .frame_blocks_sent (frame_blocks_sent),
+        .preempt_blocks    (preempt_blocks),
         .busy_valid        (busy_valid),
         .busy_slots        (busy_slots),
         .done_valid        (done_valid),
@@ -936,6 +942,7 @@ module epimac #(
         .ack_sent          (ack_sent),
         .lane_space        (lane_space),
         .lane_low          (lane_low),
+        .lane_fill         (lane_fill),
         .lane_block_valid  (lane_block_valid),
         .lane_block        (lane_block)
     );

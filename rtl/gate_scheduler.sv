@@ -58,6 +58,7 @@ module gate_scheduler #(
     input  logic         preempt_busy,
     input  logic [7:0]   resume_wanted,
     input  logic [2:0]   frame_blocks_sent,
+    input  logic [5:0]   preempt_blocks,
     input  logic [15:0]  lane_fill,
 
     // Far-end credit from the receive side
@@ -77,12 +78,14 @@ module gate_scheduler #(
     output logic         pick_retried,
     output logic         pick_resume,
     output logic         pick_new,
-    output logic         control_fits
+    output logic         control_fits,
+    output logic         start_waiting
 );
 
     localparam logic [47:0] SWAP_LEAD_NS  = 48'd32;
     localparam logic [13:0] REMAIN_MAX    = 14'h3FFF;
     localparam logic [16:0] LIMIT_OPEN    = 17'h07FFF;
+    localparam logic [9:0]  LANE_BLOCKS   = 10'd28;
 
     localparam logic [1:0] TAG_NONE   = 2'd0;
     localparam logic [1:0] TAG_NEXT   = 2'd1;
@@ -561,6 +564,49 @@ module gate_scheduler #(
     end
 
     // ------------------------------------------------------------------------
+    // Commit limit
+    // ------------------------------------------------------------------------
+
+    // A frame is picked only while every block ahead of it fits in the lanes
+    // (28 blocks), so that a frame which becomes a candidate later finds at
+    // most one picked frame beyond the lane term. The count takes the lane
+    // fill, the blocks picked and not yet passed, and the frame blocks of the
+    // last two cycles, which are on their way to the lane FIFOs and in
+    // neither. The top class, when express, leaves out the blocks of the
+    // preemptable frame in flight, which is the one frame it may wait for.
+    // A RESUME commits no blocks and is not limited.
+    logic [2:0] blocks_sent_last;
+    logic [9:0] blocks_ahead;
+    logic [9:0] blocks_ahead_cut;
+    logic       commit_open;
+    logic       commit_open_cut;
+    logic [7:0] commit_ok;
+    logic       top_express;
+
+    assign top_express      = cfg_class_express[NUM_CLASSES - 1];
+    assign blocks_ahead     = {4'd0, lane_total} + {1'b0, pending_blocks} + {4'd0, pick_commit}
+                            + {7'd0, blocks_sent_last};
+    assign blocks_ahead_cut = blocks_ahead - {4'd0, preempt_blocks};
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            blocks_sent_last <= '0;
+            commit_open      <= 1'b0;
+            commit_open_cut  <= 1'b0;
+        end else begin
+            blocks_sent_last <= frame_blocks_sent;
+            commit_open      <= blocks_ahead <= LANE_BLOCKS;
+            commit_open_cut  <= blocks_ahead_cut <= LANE_BLOCKS;
+        end
+    end
+
+    always_comb begin
+        for (int c = 0; c < 8; c++) begin
+            commit_ok[c] = (c == NUM_CLASSES - 1 && top_express) ? commit_open_cut : commit_open;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Shapers and link credit
     // ------------------------------------------------------------------------
 
@@ -708,6 +754,7 @@ module gate_scheduler #(
     // credit and walker registers do not show that pick until the next.
     logic [7:0]  class_blocked;
     logic [7:0]  class_fits;
+    logic [7:0]  start_ready;
     logic [7:0]  start_ok;
     logic [7:0]  eligible;
     logic [7:0]  grant;
@@ -733,12 +780,23 @@ module gate_scheduler #(
 
     always_comb begin
         for (int c = 0; c < 8; c++) begin
-            start_ok[c] = cand_valid[c] && gate_open[c] && shaper_ok[c] && class_fits[c]
-                          && (credit_ok[c] || !class_new[c])
-                          && (cfg_class_express[c] || !preempt_busy)
-                          && cfg_tx_enable;
+            start_ready[c] = c < NUM_CLASSES && cand_valid[c] && gate_open[c] && shaper_ok[c] && class_fits[c]
+                             && (credit_ok[c] || !class_new[c])
+                             && (cfg_class_express[c] || !preempt_busy)
+                             && cfg_tx_enable;
+            start_ok[c] = start_ready[c] && commit_ok[c];
             eligible[c] = c < NUM_CLASSES && link_up && job_ready && !class_blocked[c]
                           && (start_ok[c] || resume_wanted[c]);
+        end
+    end
+
+    // A frame held only by the commit limit counts as owed to the framer,
+    // which then keeps to two control blocks ahead of its START.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            start_waiting <= 1'b0;
+        end else begin
+            start_waiting <= link_up && (start_ready & ~commit_ok) != 8'd0;
         end
     end
 

@@ -23,12 +23,14 @@ module tx_framer #(
     input  logic         pick_retried,
     input  logic         pick_resume,
     input  logic         control_fits,
+    input  logic         start_waiting,
 
     // Walker state to gate_scheduler
     output logic         job_ready,
     output logic         preempt_busy,
     output logic [7:0]   resume_wanted,
     output logic [2:0]   frame_blocks_sent,
+    output logic [5:0]   preempt_blocks,
 
     // Walker state to queue_manager
     output logic [5:0]   busy_valid,
@@ -63,6 +65,7 @@ module tx_framer #(
     // Block stream to lane_tx
     input  logic [3:0]   lane_space,
     input  logic [3:0]   lane_low,
+    input  logic [15:0]  lane_fill,
     output logic [3:0]   lane_block_valid,
     output logic [263:0] lane_block
 );
@@ -295,6 +298,29 @@ module tx_framer #(
     always_comb begin
         for (int c = 0; c < 8; c++) begin
             resume_wanted[c] = c < NUM_CLASSES && held_valid && !resume_queued && held.class_number == 3'(c);
+        end
+    end
+
+    // Blocks of the last preemptable frame of five or more beats still to be
+    // passed to the lanes, START, data and END as the scheduler counts them.
+    // Every preemptable block passed is taken off, whichever frame it belongs
+    // to, so the count can fall short of the frame's own but never exceed it.
+    logic       preempt_push;
+    logic [5:0] preempt_commit;
+    logic [2:0] preempt_sent;
+
+    assign preempt_push   = job_push && !pick_express && !pick_resume && pick_beats >= 4'd4;
+    assign preempt_commit = {1'b0, pick_beats, 1'b0} + 6'd3 + {5'd0, !pick_empty[3]};
+
+    always_ff @(posedge clk) begin
+        if (rst || flush) begin
+            preempt_blocks <= '0;
+        end else if (preempt_push) begin
+            preempt_blocks <= preempt_commit;
+        end else if (preempt_blocks > {3'd0, preempt_sent}) begin
+            preempt_blocks <= preempt_blocks - {3'd0, preempt_sent};
+        end else begin
+            preempt_blocks <= '0;
         end
     end
 
@@ -596,11 +622,14 @@ module tx_framer #(
     // express START that is ready goes ahead of them. Control blocks sent
     // one a cycle would otherwise drain the lanes at lane rate and leave
     // no slack for the pick of the next frame. No idle block goes
-    // out inside a frame or while one is parked.
+    // out inside a frame or while one is parked. A frame that the scheduler
+    // holds only for the blocks ahead of it counts as a START owed, and so
+    // does a pick in the cycle it is queued.
     logic       mid_frame;
     logic       preempt_open;
     logic [1:0] control_budget;
     logic [2:0] starts_owed;
+    logic       start_owed;
     logic [1:0] lane_pointer;
     logic       lanes_open;
     logic       lanes_low;
@@ -610,14 +639,17 @@ module tx_framer #(
     logic       emit_beat;
     logic       emit_fill;
     logic       fill_wanted;
-    logic       fill_held;
+    logic [1:0] fill_held;
+    logic       start_coming;
+    logic       lanes_held;
     logic       segment_start;
 
     assign lanes_open    = lane_space == 4'hF;
     assign lanes_low     = lane_low != 4'h0;
-    assign line_idle     = starts_owed == 3'd0 && !mid_frame && !preempt_open;
+    assign start_owed    = starts_owed != 3'd0 || start_waiting || (job_push && !pick_resume);
+    assign line_idle     = !start_owed && !mid_frame && !preempt_open;
     assign segment_start = stage_valid && (stage_tag.first || stage_tag.resume);
-    assign control_room  = preempt_open ? control_fits : (starts_owed == 3'd0 || control_budget != 2'd0);
+    assign control_room  = preempt_open ? control_fits : (!start_owed || control_budget != 2'd0);
     assign control_slot  = link_up && !mid_frame && control_room
                            && !(preempt_open && segment_start && !init_answer);
 
@@ -630,15 +662,32 @@ module tx_framer #(
                             && (mid_frame || (segment_start && !answer_first));
     assign fill_wanted    = lanes_open && !emit_control && !emit_beat && lanes_low && !mid_frame
                             && !preempt_open;
-    assign emit_fill      = fill_wanted && (starts_owed == 3'd0 || fill_held);
+    assign emit_fill      = fill_wanted && (!start_owed || fill_held == 2'd2
+                                            || (fill_held == 2'd1 && !(start_coming && lanes_held)));
 
-    // After a one-beat frame the stage is empty for a cycle, so a fill waits
-    // one cycle while a START is owed to keep idle blocks out of a queued run.
+    // While a START is owed a fill waits one cycle with the stage empty, to
+    // keep idle blocks out of a queued run, which covers the gap after a
+    // one-beat frame. It waits one more while the first beat of a frame is
+    // being read, which the commit limit can leave just in time, provided
+    // every lane still holds three blocks (7.7 cycles at line rate).
+    always_comb begin
+        start_coming = 1'b0;
+        lanes_held   = 1'b1;
+        for (int i = 0; i < 3; i++) begin
+            start_coming = start_coming || (tag_pipe_valid[i] && (tag_pipe[i].first || tag_pipe[i].resume));
+        end
+        for (int i = 0; i < 4; i++) begin
+            lanes_held = lanes_held && lane_fill[4*i +: 4] >= 4'd3;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (rst || flush) begin
-            fill_held <= 1'b0;
-        end else begin
-            fill_held <= fill_wanted && !emit_fill;
+            fill_held <= '0;
+        end else if (!fill_wanted || emit_fill) begin
+            fill_held <= '0;
+        end else if (fill_held != 2'd2) begin
+            fill_held <= fill_held + 2'd1;
         end
     end
     assign stage_consumed = emit_beat;
@@ -761,6 +810,7 @@ module tx_framer #(
             lane_block        <= '0;
             lane_pointer      <= '0;
             frame_blocks_sent <= '0;
+            preempt_sent      <= '0;
         end else begin
             for (int i = 0; i < 4; i++) begin
                 logic [1:0] offset;
@@ -770,6 +820,7 @@ module tx_framer #(
             end
             lane_pointer      <= lane_pointer + ordered_count[1:0];
             frame_blocks_sent <= frame_count;
+            preempt_sent      <= stage_tag.express ? 3'd0 : frame_count;
         end
     end
 
@@ -796,7 +847,7 @@ module tx_framer #(
             end
             if (start_emitted) begin
                 control_budget <= 2'd2;
-            end else if (emit_control && !preempt_open && starts_owed != 3'd0 && control_budget != 2'd0) begin
+            end else if (emit_control && !preempt_open && start_owed && control_budget != 2'd0) begin
                 control_budget <= control_budget - 2'd1;
             end
             starts_owed <= starts_owed + {2'd0, job_push && !pick_resume} - {2'd0, start_emitted};
