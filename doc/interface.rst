@@ -451,10 +451,11 @@ a pending swap, also after entry 0 was read.
 
 In every core cycle the scheduler picks at most one frame to start or
 resume. A class is eligible when it has a frame queued or due for replay,
-its gate is open, the frame fits the room left in the slot (below), it has
-credit (new frames only), its shaper allows it (sporadic classes), and the
-link is up. The highest eligible class number wins. A RESUME is picked
-without a room check. An express class preempts a preemptable frame in
+its gate is open, the frame fits the room left in the slot (below), the
+blocks ahead of it fit in the lanes (commit limit, below), it has credit
+(new frames only), its shaper allows it (sporadic classes), and the link is
+up. The highest eligible class number wins. A RESUME is picked without a
+room check or commit limit. An express class preempts a preemptable frame in
 flight only if the preemptable frame's remainder, with its RESUME overhead,
 still ends before its own slot ends after the express frame. The same check
 applies to every express frame and control block sent while a frame is
@@ -511,9 +512,30 @@ only once the framer has read the last beat of the first, so the blocks of
 at most one of them count in B. The delay bound of the Epimedium-MAC
 specification, section 5.2, covers this wait.
 
+A frame is picked in cycle P only if the blocks ahead of it, A, are 28 or
+fewer, which is what the four lanes hold. A is the lane term of cycle P - 2,
+counted as for F, plus the START, data and END blocks of the frames picked
+in cycles up to P - 2, less those of their blocks that the framer had passed
+to the lanes by the end of cycle P - 4. Frame blocks passed in cycles P - 3
+and P - 2 are thus counted although no lane shows them yet. Every pick
+therefore waits until the frames picked before it have drained to what the
+lanes hold, and a frame that becomes a candidate finds the blocks of at
+most one picked frame beyond the lanes. When the highest implemented class
+is express, its frames are checked against A less the blocks of the
+preemptable frame of five or more beats picked last up to cycle P - 3 that
+the framer had not passed to the lanes by the end of cycle P - 3. Any
+preemptable block passed after that pick is taken off this count, so it is
+never more than the frame's own. A frame of the top class can thus be
+picked behind a preemptable frame in flight and preempt it, while an
+express frame of a lower class waits for the preemptable frame like any
+other pick.
+
+A frame that is eligible except for the commit limit counts as a START
+owed from the next cycle on, so no more than two control blocks go ahead of
+its START (section 2.5).
+
 The framer queues at most two picked frames or RESUMEs that it has not yet
-started, and no frame is picked while two wait. A run of lower picks therefore
-ends after two picks until the framer starts the first of them.
+started, and no frame is picked while two wait.
 
 The framer passes the START of a frame picked in cycle P to its lane (the
 next in round-robin order) in cycle P + 7 at the earliest, later when a

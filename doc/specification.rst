@@ -479,6 +479,40 @@ five or more beats ahead of it has not had its last beat read by the framer
 ahead has left the pins, so the hold is covered by the blocking of a lower
 class and by the interference of a higher one, and adds no term.
 
+B_c holds one item because of the commit limit of the interface
+specification, section 3.2. A frame is picked only while the blocks ahead
+of it, A (in the lanes, on their way to them, and picked but not yet
+passed), are 28 or fewer, the F that the window already takes. The next
+pick waits until that is true again, and a RESUME adds no frame blocks.
+The frame blocks that the room takes off beyond F = 28 therefore belong to
+the last frame picked. A frame of class c that becomes a candidate finds
+that frame ahead of it, a lower one counted in B_c or a higher one counted
+in I_c, and no other. While it waits on the limit, the blocks ahead leave
+at line rate, so the wait is the line time of that same item.
+
+The one exception is the highest class, which is checked without the
+remaining blocks of the preemptable frame in flight when it is express, so
+that it can preempt that frame. Ahead of its own frame there are then at
+most 28 blocks and that preemptable frame, which is its B_c. A class below
+it finds the top frame, which interferes with every other class, and the
+preemptable frame, which is its blocking item or one of its interferers.
+An express class below the top is held like any other pick. Were it
+checked without the preemptable frame too, a higher class would find that
+express frame and the preemptable remainder ahead of it, two items against
+the one of B_c. Such a class therefore preempts a frame only when the
+frame's remainder and the lanes together hold 28 blocks or fewer, and
+otherwise waits for the frame, which its B_c, the largest preemptable
+frame, already counts.
+
+The limit costs no throughput at line rate. A frame that waits only on the
+limit is picked once A has fallen to 28, and A falls by at most four blocks
+a cycle, so at least 25 blocks are then ahead of it. A takes the lanes two
+cycles before the pick, and the START of the frame picked reaches its lane
+7 cycles after the pick at the earliest, 9 cycles or 8.73 ns in all, in
+which the lanes take 13.6 blocks at line rate. At least 11 blocks are
+still ahead of the START when it reaches its lane, so the lanes do not run
+dry between frames.
+
 Starting from r = D_c + C, the busy window is iterated until r' = r:
 
 .. code-block:: text
@@ -516,11 +550,11 @@ would otherwise hold a frame back behind the one before it.
 Measured by ``bench test=gate``, with the lanes at line rate and a list of
 400 ns open to every class and 200 ns closed, a one-beat frame of a
 periodic express class 3, offered in the cycle after a class 0 pick at the
-window edge, started at most 273.45 ns after its acceptance, against
-316.43 ns. A 16-beat frame of a sporadic preemptable class 1, held while a
-16-beat class 0 frame was in flight, started at most 301.58 ns after,
-against 379.79 ns. Each limit is the reference model's bound for that
-configuration (295.37 ns and 377.93 ns) less D_c, plus the 26.18 ns from
+window edge, started at most 272.48 ns after its acceptance, against
+313.52 ns. A 16-beat frame of a sporadic preemptable class 1, held while a
+16-beat class 0 frame was in flight, started at most 300.61 ns after,
+against 376.88 ns. Each limit is the reference model's bound for that
+configuration (295.37 ns and 377.93 ns) less D_c, plus the 23.27 ns from
 acceptance to the START of a lone frame.
 
 6 Resets
