@@ -331,7 +331,8 @@ frame keeps its number. For a retried class, go-back-N applies:
   ended, so when a round takes longer than ``ACK_INTERVAL`` the next
   follows it at once, and every class is served in each. While frames are
   queued, pending ACK and NAK blocks and the blocks of the rounds still go
-  out, but never more than two control blocks ahead of each START (below),
+  out, but never more than two control blocks ahead of each START from its
+  pick on (section 3.2),
   so with many classes and long frames a round can take longer than
   ``ACK_INTERVAL``. A CREDIT block with a changed total goes out at once,
   except while the CREDIT blocks of a round are going out, when it follows
@@ -409,8 +410,9 @@ is never stale. A restarting end takes a new tag and waits as above,
 sets the sequence numbers of every class to 0, treats every
 unacknowledged frame as not yet sent, sets the far credit totals to 0, and
 rebases its receive side (each credit total minus e, and e to 0). A frame
-in flight at a restart is cut; a cut frame of a class that is not retried
-is dropped and its slot released. On the receive side, a frame whose first
+in flight at a restart is cut: on the transmit side the frame on the line
+and up to two frames picked but not yet started. A cut frame of a class
+that is not retried is dropped and its slot released. On the receive side, a frame whose first
 beat has been taken for ``fab_rx_*`` is closed there with an ``_eop`` and
 ``_error`` beat, and a frame none of whose beats has been taken shows
 nothing. An INIT with the recorded tag is
@@ -537,8 +539,10 @@ express frame of a lower class waits for the preemptable frame like any
 other pick.
 
 A frame that is eligible except for the commit limit counts as a START
-owed from the next cycle on, so no more than two control blocks go ahead of
-its START (section 2.5).
+owed from the next cycle on, and a picked frame from its pick, so from then
+no more than two control blocks go ahead of its START (section 2.5).
+Control blocks sent before then, such as the rest of a round under way,
+are already in the lanes and count in F and in A.
 
 The framer queues at most two picked frames or RESUMEs that it has not yet
 started, and no frame is picked while two wait.

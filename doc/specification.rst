@@ -549,21 +549,35 @@ ahead of each START, and it takes the same limit ahead of a RESUME, where
 the interface sets none. A replayed frame of a lower class only blocks, and
 is counted once in B_c. A frame of a retried class is held to its bound only
 when no frame of its own or a higher class was replayed within the bound
-before it. The shaper of a sporadic class spaces its STARTs at the pins by
-up to 10 ns more than T_c, to allow for a marker and the uneven fill of the
-lanes. The bound of such a class therefore holds only for frames offered at
-least T_c + 10 ns plus its bound and T_fixed apart, because the shaper
-would otherwise hold a frame back behind the one before it.
+before it.
+
+The shaper of a sporadic class loads, at a pick, T_c plus the backlog b1
+ahead of the picked frame at 11/16 ns a block rounded up plus 10 ns, and
+lets the next frame go once the wait left is no more than the backlog b2
+ahead of it at 5/8 ns a block rounded down. At the pins a block takes
+0.64 ns, so the spacing of two STARTs exceeds T_c by at most the 10 ns, the
+two roundings (2 ns), the pick granularity (0.97 ns), the estimate errors
+(0.0475 b1 + 0.015 b2 ns, 3.88 ns with b1 and b2 at their largest of 62
+blocks, the 28 that the lanes hold and a 16-beat frame), a marker group
+and two control blocks that enter between the two STARTs (3.84 ns), and
+the lane of each START holding up to three quarters of a lane block more
+or less than the average fill (2 x 1.92 ns). The shaper thus spaces the
+STARTs of a backlogged sporadic class at most 24.53 ns more than T_c apart.
+The bound of such a class holds only for frames offered at least
+T_c + 24.53 ns plus its bound and T_fixed apart, because the shaper would
+otherwise hold a frame back behind the one before it.
 
 Measured by ``bench test=gate``, with the lanes at line rate and a list of
 400 ns open to every class and 200 ns closed, a one-beat frame of a
 periodic express class 3, offered in the cycle after a class 0 pick at the
-window edge, started at most 272.48 ns after its acceptance, against
-313.52 ns. A 16-beat frame of a sporadic preemptable class 1, held while a
-16-beat class 0 frame was in flight, started at most 300.61 ns after,
-against 376.88 ns. Each limit is the reference model's bound for that
-configuration (295.37 ns and 377.93 ns) less D_c, plus the 23.27 ns from
-acceptance to the START of a lone frame.
+window edge, started at most 272.48 ns after its acceptance. For that
+configuration the reference model gives r = 295.37 ns, so with Pi = 0 and
+T_fixed = 22.65 ns the bound on its last block is 318.02 ns, and its START
+must come by 313.52 ns (r less D_c of 5.12 ns, plus the 23.27 ns from
+acceptance to the START of a lone frame). A 16-beat frame of a sporadic
+preemptable class 1, held while a 16-beat class 0 frame was in flight,
+started at most 300.61 ns after its acceptance, against a START limit of
+376.88 ns from r = 377.93 ns (bound 400.58 ns).
 
 6 Resets
 ========
