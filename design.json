@@ -72,9 +72,7 @@
       "+test=backpressure",
       "+test=short_frames",
       "+test=registers",
-      "+test=line_errors",
-      "+test=transmit_cases",
-      "+test=receive_cases"
+      "+test=line_errors"
     ]
   },
   "spec": "doc/specification.rst",

@@ -133,12 +133,11 @@ rumur (Debian package `rumur`), and `make formal` SymbiYosys with Yices.
 | Command | What it does |
 |---|---|
 | `make test` | everything CI runs: reference model self-test, four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, and `signoff run --early` on the placed database |
-| `make signoff` | rebuilds `build/flow` from synthesis to GDS and the release 1.1 ECO in `build/flow-eco`, runs the scan simulation, the reports and the feed-point check on the ECO's block, then the whole `signoff run` of `signoff/epimac_eco.toml`, whose figures it records in `runs/signoff.csv` (outside CI) |
-| `make bench` | every testbench run under Verilator, one line each (`make bench-seeds SEEDS=40` repeats them over seeds) |
-| `make bench-extra` | the bench's runs outside the twelve: `init_flood`, `idle_repeats` and `scan_stopped` |
+| `make signoff` | rebuilds `build/flow` from synthesis to GDS, runs the scan simulation, the reports and the feed-point check on it, then the whole `signoff run` of `signoff/epimac.toml`, whose figures it records in `runs/signoff.csv` (outside CI) |
+| `make bench` | the twelve sign-off runs of the testbench under Verilator, one line each, where `reset_lane`, `replay`, `gate`, `skew`, `backpressure` and `line_errors` end with their directed cases (`make bench-seeds SEEDS=40` repeats them over seeds) |
+| `make bench-extra` | the bench's runs outside the twelve: `init_flood`, `idle_repeats`, `scan_stopped`, and `transmit_cases` and `receive_cases`, which run every directed case (`+case=NAME` runs one) |
 | `make flow-place` | synthesis, floorplan, power grid, scan swap, global placement with scan stitch, detailed placement (`build/flow/`) |
 | `make flow-cts`, `flow-route`, `flow-hold`, `flow-droute`, `flow-eco`, `flow-final`, `flow-gds` | clock trees with the lanes' scan clock balance, global routing with repair, shift-mode hold repair, detailed routing, Vt swaps for timing, the lanes' scan clock balance and shift-mode hold, fill and final views, GDS; each stage reruns when its inputs' content changes |
-| `make flow-eco-start`, `flow-eco-edit`, `flow-eco-route`, `flow-eco-final`, `flow-eco-gds`, `flow-eco-picture` | release 1.1 ECO on the routed block of `build/flow` into `build/flow-eco`: one-corner hold timing of the start, delay cells and spare clusters placed clear of the start's metal, routing of the changed nets with every other wire held and a rule check of the spliced block, final views with extraction and a comparison with the start (`eco-compare-negative` moves one start cell), GDS and pictures |
 | `make check-ir`, `check-floorplan`, `check-slvt` | grid analysis at the floorplan, floorplan and scan targets, SLVT share (each has a `-negative` target) |
 | `make reports` | clock skew and insertion, Gray buses, utilization, receive latency (each has a `-negative` target) |
 | `make scan-sim` | shifts patterns through all 16 scan chains of the placed netlist (`scan-sim-negative` breaks one) |
