@@ -255,6 +255,9 @@ module scheduler_miter_33 (
                       && a.gate_open == b.gate_open
                       && a.shaper_ok == b.shaper_ok
                       && a.credit_ok == b.credit_ok
+                      && a.credit_pending == b.credit_pending
+                      && a.credit_pending_class == b.credit_pending_class
+                      && a.credit_pending_total == b.credit_pending_total
                       && a.pick_valid == b.pick_valid
                       && a.pick_class == b.pick_class
                       && a.pick_slot == b.pick_slot

@@ -650,6 +650,9 @@ module transmit_miter_107 (
                            && scheduler_a.gate_open == scheduler_b.gate_open
                            && scheduler_a.shaper_ok == scheduler_b.shaper_ok
                            && scheduler_a.credit_ok == scheduler_b.credit_ok
+                           && scheduler_a.credit_pending == scheduler_b.credit_pending
+                           && scheduler_a.credit_pending_class == scheduler_b.credit_pending_class
+                           && scheduler_a.credit_pending_total == scheduler_b.credit_pending_total
                            && scheduler_a.pick_valid == scheduler_b.pick_valid
                            && scheduler_a.pick_class == scheduler_b.pick_class
                            && scheduler_a.pick_slot == scheduler_b.pick_slot
@@ -747,9 +750,9 @@ module transmit_miter_107 (
                         && framer_a.credit_dirty == framer_b.credit_dirty
                         && framer_a.credit_changed == framer_b.credit_changed
                         && framer_a.credit_sent_pulse == framer_b.credit_sent_pulse
-                        && framer_a.repeat_timer == framer_b.repeat_timer
+                        && framer_a.round_timer == framer_b.round_timer
                         && framer_a.repeat_due == framer_b.repeat_due
-                        && framer_a.credit_timer == framer_b.credit_timer
+                        && framer_a.round_owed == framer_b.round_owed
                         && framer_a.credit_due == framer_b.credit_due
                         && framer_a.done_valid == framer_b.done_valid
                         && framer_a.done_class == framer_b.done_class;

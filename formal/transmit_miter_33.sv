@@ -522,6 +522,9 @@ module transmit_miter_33 (
                       && a.gate_open == b.gate_open
                       && a.shaper_ok == b.shaper_ok
                       && a.credit_ok == b.credit_ok
+                      && a.credit_pending == b.credit_pending
+                      && a.credit_pending_class == b.credit_pending_class
+                      && a.credit_pending_total == b.credit_pending_total
                       && a.pick_valid == b.pick_valid
                       && a.pick_class == b.pick_class
                       && a.pick_slot == b.pick_slot
@@ -606,9 +609,9 @@ module transmit_miter_33 (
                         && framer_a.credit_dirty == framer_b.credit_dirty
                         && framer_a.credit_changed == framer_b.credit_changed
                         && framer_a.credit_sent_pulse == framer_b.credit_sent_pulse
-                        && framer_a.repeat_timer == framer_b.repeat_timer
+                        && framer_a.round_timer == framer_b.round_timer
                         && framer_a.repeat_due == framer_b.repeat_due
-                        && framer_a.credit_timer == framer_b.credit_timer
+                        && framer_a.round_owed == framer_b.round_owed
                         && framer_a.credit_due == framer_b.credit_due
                         && store_a.read_stage_valid == store_b.read_stage_valid
                         && store_a.read_select_valid == store_b.read_select_valid
