@@ -35,6 +35,7 @@ module scheduler_miter_33 (
     input  logic         preempt_busy,
     input  logic [7:0]   resume_wanted,
     input  logic [2:0]   frame_blocks_sent,
+    input  logic [5:0]   preempt_blocks,
     input  logic [15:0]  lane_fill,
     input  logic         peer_credit_valid,
     input  logic [2:0]   peer_credit_class,
@@ -62,6 +63,7 @@ module scheduler_miter_33 (
         logic        pick_resume;
         logic        pick_new;
         logic        control_fits;
+        logic        start_waiting;
     } ports_t;
 
     ports_t original;
@@ -108,6 +110,7 @@ module scheduler_miter_33 (
         .preempt_busy       (preempt_busy),
         .resume_wanted      (resume_wanted),
         .frame_blocks_sent  (frame_blocks_sent),
+        .preempt_blocks     (preempt_blocks),
         .lane_fill          (lane_fill),
         .peer_credit_valid  (peer_credit_valid),
         .peer_credit_class  (peer_credit_class),
@@ -123,7 +126,8 @@ module scheduler_miter_33 (
         .pick_retried       (original.pick_retried),
         .pick_resume        (original.pick_resume),
         .pick_new           (original.pick_new),
-        .control_fits       (original.control_fits)
+        .control_fits       (original.control_fits),
+        .start_waiting      (original.start_waiting)
     );
 
     gate_scheduler_mutant #(
@@ -167,6 +171,7 @@ module scheduler_miter_33 (
         .preempt_busy       (preempt_busy),
         .resume_wanted      (resume_wanted),
         .frame_blocks_sent  (frame_blocks_sent),
+        .preempt_blocks     (preempt_blocks),
         .lane_fill          (lane_fill),
         .peer_credit_valid  (peer_credit_valid),
         .peer_credit_class  (peer_credit_class),
@@ -182,7 +187,8 @@ module scheduler_miter_33 (
         .pick_retried       (mutant.pick_retried),
         .pick_resume        (mutant.pick_resume),
         .pick_new           (mutant.pick_new),
-        .control_fits       (mutant.control_fits)
+        .control_fits       (mutant.control_fits),
+        .start_waiting      (mutant.start_waiting)
     );
 
     // ------------------------------------------------------------------------
@@ -268,7 +274,11 @@ module scheduler_miter_33 (
                       && a.pick_retried == b.pick_retried
                       && a.pick_resume == b.pick_resume
                       && a.pick_new == b.pick_new
-                      && a.pick_commit == b.pick_commit;
+                      && a.pick_commit == b.pick_commit
+                      && a.blocks_sent_last == b.blocks_sent_last
+                      && a.commit_open == b.commit_open
+                      && a.commit_open_cut == b.commit_open_cut
+                      && a.start_waiting == b.start_waiting;
         for (int c = 0; c < 8; c++) begin
             state_equal = state_equal
                           && a.shaper_wait[c] == b.shaper_wait[c]

@@ -86,6 +86,7 @@ module transmit_miter_107 (
         logic        pick_resume;
         logic        pick_new;
         logic        control_fits;
+        logic        start_waiting;
     } scheduler_t;
 
     typedef struct packed {
@@ -109,6 +110,7 @@ module transmit_miter_107 (
         logic        preempt_busy;
         logic [7:0]  resume_wanted;
         logic [2:0]  frame_blocks_sent;
+        logic [5:0]  preempt_blocks;
         logic [5:0]  busy_valid;
         logic [35:0] busy_slots;
         logic        done_valid;
@@ -257,6 +259,7 @@ module transmit_miter_107 (
         .preempt_busy       (from_framer_a.preempt_busy),
         .resume_wanted      (from_framer_a.resume_wanted),
         .frame_blocks_sent  (from_framer_a.frame_blocks_sent),
+        .preempt_blocks     (from_framer_a.preempt_blocks),
         .lane_fill          (lane_fill),
         .peer_credit_valid  (peer_credit_valid),
         .peer_credit_class  (peer_credit_class),
@@ -272,7 +275,8 @@ module transmit_miter_107 (
         .pick_retried       (from_scheduler_a.pick_retried),
         .pick_resume        (from_scheduler_a.pick_resume),
         .pick_new           (from_scheduler_a.pick_new),
-        .control_fits       (from_scheduler_a.control_fits)
+        .control_fits       (from_scheduler_a.control_fits),
+        .start_waiting      (from_scheduler_a.start_waiting)
     );
 
     gate_scheduler #(
@@ -316,6 +320,7 @@ module transmit_miter_107 (
         .preempt_busy       (from_framer_b.preempt_busy),
         .resume_wanted      (from_framer_b.resume_wanted),
         .frame_blocks_sent  (from_framer_b.frame_blocks_sent),
+        .preempt_blocks     (from_framer_b.preempt_blocks),
         .lane_fill          (lane_fill),
         .peer_credit_valid  (peer_credit_valid),
         .peer_credit_class  (peer_credit_class),
@@ -331,7 +336,8 @@ module transmit_miter_107 (
         .pick_retried       (from_scheduler_b.pick_retried),
         .pick_resume        (from_scheduler_b.pick_resume),
         .pick_new           (from_scheduler_b.pick_new),
-        .control_fits       (from_scheduler_b.control_fits)
+        .control_fits       (from_scheduler_b.control_fits),
+        .start_waiting      (from_scheduler_b.start_waiting)
     );
 
     replay_control #(
@@ -441,10 +447,12 @@ module transmit_miter_107 (
         .pick_retried      (from_scheduler_a.pick_retried),
         .pick_resume       (from_scheduler_a.pick_resume),
         .control_fits      (from_scheduler_a.control_fits),
+        .start_waiting     (from_scheduler_a.start_waiting),
         .job_ready         (from_framer_a.job_ready),
         .preempt_busy      (from_framer_a.preempt_busy),
         .resume_wanted     (from_framer_a.resume_wanted),
         .frame_blocks_sent (from_framer_a.frame_blocks_sent),
+        .preempt_blocks    (from_framer_a.preempt_blocks),
         .busy_valid        (from_framer_a.busy_valid),
         .busy_slots        (from_framer_a.busy_slots),
         .done_valid        (from_framer_a.done_valid),
@@ -469,6 +477,7 @@ module transmit_miter_107 (
         .ack_sent          (),
         .lane_space        (lane_space),
         .lane_low          (lane_low),
+        .lane_fill         (lane_fill),
         .lane_block_valid  (),
         .lane_block        ()
     );
@@ -490,10 +499,12 @@ module transmit_miter_107 (
         .pick_retried      (from_scheduler_b.pick_retried),
         .pick_resume       (from_scheduler_b.pick_resume),
         .control_fits      (from_scheduler_b.control_fits),
+        .start_waiting     (from_scheduler_b.start_waiting),
         .job_ready         (from_framer_b.job_ready),
         .preempt_busy      (from_framer_b.preempt_busy),
         .resume_wanted     (from_framer_b.resume_wanted),
         .frame_blocks_sent (from_framer_b.frame_blocks_sent),
+        .preempt_blocks    (from_framer_b.preempt_blocks),
         .busy_valid        (from_framer_b.busy_valid),
         .busy_slots        (from_framer_b.busy_slots),
         .done_valid        (from_framer_b.done_valid),
@@ -518,6 +529,7 @@ module transmit_miter_107 (
         .ack_sent          (),
         .lane_space        (lane_space),
         .lane_low          (lane_low),
+        .lane_fill         (lane_fill),
         .lane_block_valid  (),
         .lane_block        ()
     );
@@ -663,7 +675,11 @@ module transmit_miter_107 (
                            && scheduler_a.pick_retried == scheduler_b.pick_retried
                            && scheduler_a.pick_resume == scheduler_b.pick_resume
                            && scheduler_a.pick_new == scheduler_b.pick_new
-                           && scheduler_a.pick_commit == scheduler_b.pick_commit;
+                           && scheduler_a.pick_commit == scheduler_b.pick_commit
+                           && scheduler_a.blocks_sent_last == scheduler_b.blocks_sent_last
+                           && scheduler_a.commit_open == scheduler_b.commit_open
+                           && scheduler_a.commit_open_cut == scheduler_b.commit_open_cut
+                           && scheduler_a.start_waiting == scheduler_b.start_waiting;
         for (int c = 0; c < 8; c++) begin
             schedulers_equal = schedulers_equal
                                && scheduler_a.shaper_wait[c] == scheduler_b.shaper_wait[c]
@@ -745,6 +761,8 @@ module transmit_miter_107 (
                         && framer_a.preempt_open == framer_b.preempt_open
                         && framer_a.control_budget == framer_b.control_budget
                         && framer_a.starts_owed == framer_b.starts_owed
+                        && framer_a.preempt_blocks == framer_b.preempt_blocks
+                        && framer_a.preempt_sent == framer_b.preempt_sent
                         && framer_a.ack_sent == framer_b.ack_sent
                         && framer_a.ack_recent == framer_b.ack_recent
                         && framer_a.credit_dirty == framer_b.credit_dirty

@@ -87,6 +87,7 @@ module transmit_miter_33 (
         logic        pick_resume;
         logic        pick_new;
         logic        control_fits;
+        logic        start_waiting;
     } ports_t;
 
     typedef struct packed {
@@ -94,6 +95,7 @@ module transmit_miter_33 (
         logic        preempt_busy;
         logic [7:0]  resume_wanted;
         logic [2:0]  frame_blocks_sent;
+        logic [5:0]  preempt_blocks;
     } walker_t;
 
     typedef struct packed {
@@ -223,6 +225,7 @@ module transmit_miter_33 (
         .preempt_busy       (walker_a.preempt_busy),
         .resume_wanted      (walker_a.resume_wanted),
         .frame_blocks_sent  (walker_a.frame_blocks_sent),
+        .preempt_blocks     (walker_a.preempt_blocks),
         .lane_fill          (lane_fill),
         .peer_credit_valid  (peer_credit_valid),
         .peer_credit_class  (peer_credit_class),
@@ -238,7 +241,8 @@ module transmit_miter_33 (
         .pick_retried       (original.pick_retried),
         .pick_resume        (original.pick_resume),
         .pick_new           (original.pick_new),
-        .control_fits       (original.control_fits)
+        .control_fits       (original.control_fits),
+        .start_waiting      (original.start_waiting)
     );
 
     gate_scheduler_mutant #(
@@ -282,6 +286,7 @@ module transmit_miter_33 (
         .preempt_busy       (walker_b.preempt_busy),
         .resume_wanted      (walker_b.resume_wanted),
         .frame_blocks_sent  (walker_b.frame_blocks_sent),
+        .preempt_blocks     (walker_b.preempt_blocks),
         .lane_fill          (lane_fill),
         .peer_credit_valid  (peer_credit_valid),
         .peer_credit_class  (peer_credit_class),
@@ -297,7 +302,8 @@ module transmit_miter_33 (
         .pick_retried       (mutant.pick_retried),
         .pick_resume        (mutant.pick_resume),
         .pick_new           (mutant.pick_new),
-        .control_fits       (mutant.control_fits)
+        .control_fits       (mutant.control_fits),
+        .start_waiting      (mutant.start_waiting)
     );
 
     // ------------------------------------------------------------------------
@@ -323,10 +329,12 @@ module transmit_miter_33 (
         .pick_retried      (a.pick_retried),
         .pick_resume       (a.pick_resume),
         .control_fits      (a.control_fits),
+        .start_waiting     (a.start_waiting),
         .job_ready         (walker_a.job_ready),
         .preempt_busy      (walker_a.preempt_busy),
         .resume_wanted     (walker_a.resume_wanted),
         .frame_blocks_sent (walker_a.frame_blocks_sent),
+        .preempt_blocks    (walker_a.preempt_blocks),
         .busy_valid        (),
         .busy_slots        (),
         .done_valid        (),
@@ -351,6 +359,7 @@ module transmit_miter_33 (
         .ack_sent          (),
         .lane_space        (lane_space),
         .lane_low          (lane_low),
+        .lane_fill         (lane_fill),
         .lane_block_valid  (),
         .lane_block        ()
     );
@@ -396,10 +405,12 @@ module transmit_miter_33 (
         .pick_retried      (b.pick_retried),
         .pick_resume       (b.pick_resume),
         .control_fits      (b.control_fits),
+        .start_waiting     (b.start_waiting),
         .job_ready         (walker_b.job_ready),
         .preempt_busy      (walker_b.preempt_busy),
         .resume_wanted     (walker_b.resume_wanted),
         .frame_blocks_sent (walker_b.frame_blocks_sent),
+        .preempt_blocks    (walker_b.preempt_blocks),
         .busy_valid        (),
         .busy_slots        (),
         .done_valid        (),
@@ -424,6 +435,7 @@ module transmit_miter_33 (
         .ack_sent          (),
         .lane_space        (lane_space),
         .lane_low          (lane_low),
+        .lane_fill         (lane_fill),
         .lane_block_valid  (),
         .lane_block        ()
     );
@@ -535,7 +547,11 @@ module transmit_miter_33 (
                       && a.pick_retried == b.pick_retried
                       && a.pick_resume == b.pick_resume
                       && a.pick_new == b.pick_new
-                      && a.pick_commit == b.pick_commit;
+                      && a.pick_commit == b.pick_commit
+                      && a.blocks_sent_last == b.blocks_sent_last
+                      && a.commit_open == b.commit_open
+                      && a.commit_open_cut == b.commit_open_cut
+                      && a.start_waiting == b.start_waiting;
         for (int c = 0; c < 8; c++) begin
             state_equal = state_equal
                           && a.shaper_wait[c] == b.shaper_wait[c]
@@ -604,6 +620,8 @@ module transmit_miter_33 (
                         && framer_a.preempt_open == framer_b.preempt_open
                         && framer_a.control_budget == framer_b.control_budget
                         && framer_a.starts_owed == framer_b.starts_owed
+                        && framer_a.preempt_blocks == framer_b.preempt_blocks
+                        && framer_a.preempt_sent == framer_b.preempt_sent
                         && framer_a.ack_sent == framer_b.ack_sent
                         && framer_a.ack_recent == framer_b.ack_recent
                         && framer_a.credit_dirty == framer_b.credit_dirty
