@@ -120,6 +120,36 @@ command above, and the times in the table are from those runs.
 ``make formal-undecided`` runs the proofs that did not close, and
 ``make formal-given`` the earlier proofs with an assumption or none.
 
+3.2 Runs on the mended RTL
+--------------------------
+
+The transmit pick gained the commit limit (``gate_scheduler`` with
+``preempt_blocks`` and ``start_waiting``) and the framer its rounds of
+CREDIT blocks (``round_timer`` and ``round_owed``). The miters now wire the
+new ports as ``epimac`` does, compare the new registers and the
+scheduler's held CREDIT copy, and leave the commit-limit registers free in
+the walk and count tasks like the other pick gates. ``make formal`` was run
+once as one command on the RTL of 8f5d83f, one sby task at a time, and
+ended with ``FORMAL PASS`` in 6 min 25 s. The undecided proofs
+(``make formal-undecided``) and the variants of ``formal-given`` and
+``formal-unconstrained`` were not run again.
+
+================================ ============ ======= =======================================
+Task                             Result       Time    Depth or failing assertion
+================================ ============ ======= =======================================
+formal-caught (mutant 1, BMC)    FAIL         50 s    ``ports_equal`` at step 2, required
+transmit_107:broken (BMC)        FAIL         25 s    ``head_apart`` at step 3, required
+transmit_33:walk_broken (BMC)    FAIL         6 s     ``queue_owed`` at step 5, required
+transmit_33:count_broken (BMC)   FAIL         6 s     ``pending_owed`` at step 1, required
+queue_26:broken (BMC)            FAIL         95 s    ``order`` at step 4, required
+transmit_107:proof               PASS         141 s   k-induction, depth 2
+transmit_107:reach (cover)       PASS         30 s    heads apart at step 1, picked after at
+                                                      step 7
+transmit_33:walk                 PASS         11 s    k-induction, depth 1
+transmit_33:count                PASS         4 s     k-induction, depth 1
+scheduler_33:backlog_given       PASS         9 s     k-induction, depth 2
+================================ ============ ======= =======================================
+
 4 Findings
 ==========
 
