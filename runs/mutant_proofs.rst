@@ -2,9 +2,9 @@
 .. mutant_proofs.rst : equivalence proofs of the three surviving mutants
 .. ===========================================================================
 
-==========================================
+===========================================
 Equivalence proofs of the surviving mutants
-==========================================
+===========================================
 
 1 Cause
 =======
@@ -79,32 +79,32 @@ modules) are listed in the following table. Times are wall clock of one
 task on one machine with at most three solver processes. The earlier runs
 from the first record are marked as such.
 
-================================ ================== ============ ======= =======================================
-Task                             Assumption left    Result       Time    Depth or failing assertion
-================================ ================== ============ ======= =======================================
-transmit_107:proof               none               PASS         348 s   k-induction, depth 2
-transmit_107:reach (cover)       none               PASS         56 s    heads apart at step 1, class 2 picked
-                                                                         after its first enqueue at step 7
-transmit_107:broken (BMC)        none               FAIL         46 s    ``head_apart`` at step 3, required
-transmit_33:walk                 none               PASS         20 s    k-induction, depth 1
-transmit_33:count                walk facts, proved PASS         10 s    k-induction, depth 1
+================================ ==================== ============ ======= =======================================
+Task                             Assumption left      Result       Time    Depth or failing assertion
+================================ ==================== ============ ======= =======================================
+transmit_107:proof               none                 PASS         348 s   k-induction, depth 2
+transmit_107:reach (cover)       none                 PASS         56 s    heads apart at step 1, class 2 picked
+                                                                           after its first enqueue at step 7
+transmit_107:broken (BMC)        none                 FAIL         46 s    ``head_apart`` at step 3, required
+transmit_33:walk                 none                 PASS         20 s    k-induction, depth 1
+transmit_33:count                walk facts, proved   PASS         10 s    k-induction, depth 1
                                  by transmit_33:walk
-scheduler_33:backlog_given       backlog >= 0,      PASS         17 s    k-induction, depth 2
+scheduler_33:backlog_given       backlog >= 0,        PASS         17 s    k-induction, depth 2
                                  proved above
-transmit_33:proof (one miter)    none               TIMEOUT      1200 s  base case passes to depth 2,
-                                                                         induction undecided
-transmit_33:walk_broken (BMC)    none               FAIL         14 s    ``queue_owed`` at step 5, required
-transmit_33:count_broken (BMC)   walk facts         FAIL         13 s    ``pending_owed`` at step 1, required
-queue_26:proof, depth 2          two contracts      TIMEOUT      1200 s  base case passes to depth 2,
-                                 (section 4.3)                           induction undecided
-queue_26:proof, depth 1          two contracts      TIMEOUT      1200 s  base case passes to depth 1,
-                                                                         induction undecided
-queue_26:broken (BMC)            two contracts      FAIL         171 s   ``order`` at step 4, required
-107 proof (earlier)              frees queued       PASS         110 s   k-induction, depth 2
-26 proof (earlier)               none               UNKNOWN      11 s    induction fails at the head check
-33 proof (earlier)               none               FAIL         7 s     ``backlog_held`` at step 1
-1 caught (earlier, BMC)          none               FAIL         89 s    ``ports_equal`` at step 2, required
-================================ ================== ============ ======= =======================================
+transmit_33:proof (one miter)    none                 TIMEOUT      1200 s  base case passes to depth 2,
+                                                                           induction undecided
+transmit_33:walk_broken (BMC)    none                 FAIL         14 s    ``queue_owed`` at step 5, required
+transmit_33:count_broken (BMC)   walk facts           FAIL         13 s    ``pending_owed`` at step 1, required
+queue_26:proof, depth 2          two contracts        TIMEOUT      1200 s  base case passes to depth 2,
+                                 (section 4.3)                             induction undecided
+queue_26:proof, depth 1          two contracts        TIMEOUT      1200 s  base case passes to depth 1,
+                                                                           induction undecided
+queue_26:broken (BMC)            two contracts        FAIL         171 s   ``order`` at step 4, required
+107 proof (earlier)              frees queued         PASS         110 s   k-induction, depth 2
+26 proof (earlier)               none                 UNKNOWN      11 s    induction fails at the head check
+33 proof (earlier)               none                 FAIL         7 s     ``backlog_held`` at step 1
+1 caught (earlier, BMC)          none                 FAIL         89 s    ``ports_equal`` at step 2, required
+================================ ==================== ============ ======= =======================================
 
 3.1 Commands
 ------------
