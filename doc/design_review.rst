@@ -15,7 +15,10 @@ come from the review of the plan, and rows R-1 to R-6 from a second reading
 of the revised plan. Any later change to the architecture is reviewed the
 same way and adds its rows here. Rows R-7 to R-12 come from the bench's seed
 sweep after the sixth pass, from the reading of section 3 below and from
-the link model.
+the link model. Rows R-13 to R-24 are faults found at the ports of release
+1.0 and in its floorplan check, each mended in the RTL or the flow and
+covered by a directed bench case, or for R-24 by the floorplan check, that
+fails on release 1.0.
 
 A serious finding loses or corrupts data, hangs the link or misses a target.
 A moderate one gives a wrong outcome in a corner case or leaves a figure
@@ -208,6 +211,71 @@ R-12   The transmit pick held a preemptable frame     moderate  The hold is list
        beats in flight, which the interface did not             5.2).                                          ``+room_preemptable_pair`` and is listed
        list. The room-limit cases with two
        preemptable frames ahead failed.
+
+R-13   With frames queued, an INIT to be answered     serious   The START or RESUME waits for an owed answer   ``bench test=transmit_cases``
+       came after the two control blocks allowed                only while the answer may go ahead of it;      (``init_answer``)
+       ahead of a START. The answer waited for the              otherwise the frame goes first and the answer
+       START and the START for the answer, so the               follows it (sections 2.5 and 2.7).
+       transmit side sent only idle blocks until
+       CTRL.restart.
+
+R-14   Beyond RX_READY_MAX the receive egress queue   serious   The tail entry is written only while the queue ``bench test=receive_cases``
+       filled, and its tail entry, written every                is not full; the read reservation keeps a push (``egress_drop``)
+       cycle, overwrote the oldest beat not yet sent.           from meeting a full queue.
+       A beat of a dropped frame left on ``fab_rx``.
+
+R-15   An IDLE closed an express and a preemptable    serious   Both closes leave in the slot that brings      ``bench test=receive_cases``
+       frame in one slot. The second close waited a             them; a first beat never meets an open frame   (``idle_close``)
+       cycle and met the first beat of a clean frame,           of its context (section 2.4).
+       which was then skipped.
+
+R-16   Rounds of control blocks at line rate (eight   serious   CREDIT events leave beside the ACK and INIT    ``bench test=receive_cases``
+       every seven cycles at four classes) outran the           queue, one entry per class, so the reads never (``control_rounds``)
+       decoder's one event a cycle, the lane reads              stop for events at line rate (specification
+       stopped and the lane buffers overflowed, so              3.1).
+       the lanes realigned.
+
+R-17   With more classes than control blocks could go serious   A round starts only when the one before has    ``bench test=transmit_cases``
+       out in one ACK_INTERVAL, the CREDIT blocks and           ended, and every class is served in each round (``credit_rounds``)
+       repeated ACKs of the low classes were never              (section 2.5).
+       sent.
+
+R-18   A pulse of ``rx_rst_n<i>`` shorter than an     moderate  The pin sets a two-flop reset synchronizer at  ``bench test=receive_cases``
+       ``rx_clk<i>`` cycle, or any pulse while the              once and is released through it (integration   (``lane_reset_pulse``)
+       clock was stopped, reset nothing, since the              notes section 3, section 5).
+       pin was only sampled.
+
+R-19   A NAK for frames ahead of e was sent again     moderate  The hold runs for ACK_INTERVAL from the NAK    ``bench test=receive_cases``
+       within ACK_INTERVAL, because its hold ended at           itself (section 2.5).                          (``nak_hold``)
+       a free-running interval tick.
+
+R-20   A NAK still pending when e moved on went out   moderate  A NAK not yet sent when e changes is dropped   ``bench test=receive_cases``
+       with the new e, and the far end replayed                 (section 2.5).                                 (``nak_number``)
+       frames already accepted.
+
+R-21   AM_INTERVAL written while the lanes stood a    serious   The lanes share one marker spacing, which      ``bench test=transmit_cases``
+       few blocks apart acted at a different group              takes a new value only while all four lanes    (``marker_groups``)
+       position on each lane and split a marker                 are in the same group (section 2.2).
+       group.
+
+R-22   A 9-beat top-class frame accepted 133 ns       serious   A new frame is picked only while the blocks    ``bench test=transmit_cases``
+       before the end of an open slot found three               ahead of it are 28 or fewer, what the lanes    (``delay_bound``)
+       lower 16-beat frames committed ahead of it               hold. The top class, when express, is judged
+       (one being framed and two picked and waiting),           without the preemptable frame in flight so
+       about 120 blocks where the delay bound counts            that it still preempts, and a lower express
+       one item, and left 374.30 ns after acceptance            class preempts only when the remainder and the
+       against a bound of 357.37 ns.                            lanes fit in 28 blocks (section 3.2,
+                                                                specification 5.2).
+
+R-23   In the cycle after a pick the room was taken   serious   No class is picked in the cycle after a pick,  ``bench test=transmit_cases``
+       as R - 42, so a higher frame that fitted R               so the select stays a priority select and the  (``pick_priority``); ``bench
+       lost to a lower one that also fitted R - 42,             window closes 11.08 to 11.72 ns early at F =   test=gate``
+       and specification 5.2 had closed the pick                28 (section 3.2, specification 5.2).
+       window 36.99 ns early to cover it.
+
+R-24   The M7 reservation held 1,200 of the core's    moderate  Bands of 52 tracks every 150 hold 1,248 tracks ``make check-floorplan`` and its
+       3,694 M7 tracks (32.5%), and its check passed            (33.8%), and the check counts tracks and fails negative run (``narrow_m7_bands``)
+       any share from 32%.                                      below a third (specification 2.3).
 ====== ============================================== ========= ============================================== ====================================
 
 2 Budgets without a fault
@@ -261,7 +329,8 @@ case alone.
 
 The plan for an ECO on the routed release 1.0 block (hold margin and spare
 cells) was read against the project as released before the ECO was
-written. Its findings and their cover are listed in the following table.
+written. The ECO is no longer part of the build, since the block is laid
+out anew from the mended RTL, and its stage runs at commit 0962766. Its findings and their cover are listed in the following table.
 The runs are recorded in runs/eco_1_1.
 
 ====== ============================================== ========= ============================================== ============================================
