@@ -797,6 +797,13 @@ flow of 4f30c60, which maps register arrays before synthesis, the RTL of
 ebc8c7f gives 83,550 cells and 10,789 um2 at the floorplan, so the fixed
 core starts at 51.6%.
 
+The faults of design review rows R-13 to R-23, each shown by a directed
+bench case that fails on the RTL of release 1.0, changed ``tx_framer`` (868fb7d,
+54a6f8a, 99ea1c5), ``rx_frame`` (c456841, d174bb0, 6dd8da8), ``rx_decode``
+(ed2fa28), ``lane_buffer`` with the new ``reset_sync`` (57d43f3),
+``lane_tx`` with the new ``marker_spacing`` (9cc5b83) and
+``gate_scheduler`` (8e681c8, 99ea1c5).
+
 8 Protocol model
 ================
 
