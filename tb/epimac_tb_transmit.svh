@@ -519,22 +519,23 @@
   // go ahead of the STARTs. The list opens every class for 400 ns and none
   // for 200 ns. B is one 16-beat frame with its two control blocks. The
   // busy window of the top class is B, and the worst phase is a frame that
-  // just missed its pick window, which closes G + L + 36.99 ns before the
-  // slot ends and opens 13 cycles after the slot starts, so
+  // just missed its pick window, which closes G + L + 11.72 ns before the
+  // slot ends (F = 28 and e = 1) and opens 13 cycles after the slot starts,
+  // so
   //
   //   r = (list cycle - window) + B + D + C
   //
-  // The reference model gives r = 334.72 ns for this class set and list.
+  // The reference model gives r = 309.45 ns for this class set and list.
   // Pi is 0, since the testbench time is exact. The class 3 frame is
-  // offered at leads of 100 to 140 ns before the end of an open slot, which
+  // offered at leads of 70 to 110 ns before the end of an open slot, which
   // spans the latest acceptance that still meets the window.
-  localparam real TOP_BOUND_MODEL_NS = 334.72;
+  localparam real TOP_BOUND_MODEL_NS = 309.45;
   localparam int  TOP_BEATS          = 9;
   localparam int  LOWER_BEATS        = 16;
   localparam int  OPEN_NS            = 400;
   localparam int  CLOSED_NS          = 200;
-  localparam int  LEAD_FIRST_NS      = 100;
-  localparam int  LEAD_LAST_NS       = 140;
+  localparam int  LEAD_FIRST_NS      = 70;
+  localparam int  LEAD_LAST_NS       = 110;
   localparam int  LEAD_ROUNDS        = 2;
 
   function automatic real frame_line_ns(int beats);
@@ -545,7 +546,8 @@
     real ahead    = 2.0 * 0.64;
     real line     = frame_line_ns(TOP_BEATS);
     real guard    = line + ahead + 0.64;
-    real late     = (28.0 + 1.4375 + 42.0) * 0.64 - 9.0 * period_ns;
+    real express  = 1.0;
+    real late     = (28.0 + 1.4375 + express) * 0.64 - 8.0 * period_ns;
     real closes   = real'(OPEN_NS) - guard - 25.6 - late;
     real opens    = 13.0 * period_ns;
     real blocking = frame_line_ns(LOWER_BEATS) + ahead;
