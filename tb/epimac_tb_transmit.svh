@@ -133,6 +133,11 @@
     partner.next_schedule    = null;
     tx_hold    = 4'h0;
     room_watch = 0;
+
+    // The skew run leaves the lanes looped into the receive side, where
+    // tx_ready follows the gearboxes and tx_hold has no effect, so every
+    // case puts the far end back on the lanes.
+    loopback = 0;
     power_on(0);
   endtask
 
@@ -426,6 +431,11 @@
     @(negedge core_clk);
     tx_hold = held;
     cycles(40);
+    if ((tx_ready & held) != 4'h0) begin
+      fail($sformatf("marker_groups: tx_ready %b with lanes %b held", tx_ready, held));
+      tx_hold = 4'h0;
+      return;
+    end
     lead_position = -1;
     held_position = -1;
     for (int i = 0; i < 4; i++)
