@@ -2113,26 +2113,32 @@
 
     // The second express frame follows the first on fab_tx, so it has its
     // candidate one cycle after the first is picked and must win against
-    // the RESUME by class number. +express_pair_gap=N offers it N cycles
-    // later, to see the check fail.
+    // the RESUME by class number. Both are of the top class, because a
+    // lower express class is held while the preemptable remainder and the
+    // lanes exceed 28 blocks and would find the top frame and the RESUME
+    // ahead of it. The lanes take a block every cycle, so that the blocks of
+    // the first frame leave the second within the commit limit.
+    // +express_pair_gap=N offers it N cycles later, to see the check fail.
     phase("design side: two express frames back to back while a long frame is in flight");
     begin
       int pair_gap = 0;
       int pairs_seen = 0;
       void'($value$plusargs("express_pair_gap=%d", pair_gap));
+      partner.lane_rate_pacing = 0;
       for (int k = 0; k < 4; k++) begin
         int     preemptions = partner.rx_preemptions;
         int     seconds = partner.rx_second_express;
         longint now = cycle;
         void'(send_design(k % 2 == 0 ? preemptable_plain() : preemptable_retried(), 256));
-        void'(send_design(second, 16 * (k + 1)));
+        void'(send_design(top, 16 * (k + 1)));
         void'(send_design(top, 16, now + pair_gap));
         quiet();
-        $display("express pair %0d: class %0d frame of %0d bytes, %0d preemption(s), %0d second express frame(s) while suspended",
-                 k, second, 16 * (k + 1), partner.rx_preemptions - preemptions, partner.rx_second_express - seconds);
+        $display("express pair %0d: class %0d frames of %0d and 16 bytes, %0d preemption(s), %0d second express frame(s) while suspended",
+                 k, top, 16 * (k + 1), partner.rx_preemptions - preemptions, partner.rx_second_express - seconds);
         if (partner.rx_second_express > seconds)
           pairs_seen++;
       end
+      partner.lane_rate_pacing = 1;
       check(pairs_seen > 0, "express pairs: no second express frame seen while a frame was suspended");
     end
 
