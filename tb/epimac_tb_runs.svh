@@ -1310,18 +1310,30 @@
     check(schedule.slot_index(presented) == slot, $sformatf("%s: time held outside the open slot", what));
   endtask
 
-  // One room-limit case. With the lanes and the time held, F, B and
-  // S(E - t) stay fixed, so the room check of interface section 3.2 gives
-  // the same answer in every cycle.
+  // One room-limit case. With the lanes and the time held, F, B, the
+  // blocks ahead A and S(E - t) stay fixed, so the room check and the
+  // commit limit of interface section 3.2 give the same answer in every
+  // cycle.
   //
-  // More than 28 blocks left keep B above 0, since F is at most 28. With 18
-  // left each lane holds four or five of them, which its six FIFO entries
-  // and output register take whole, so B is 0.
+  // More than 28 blocks left keep B above 0, since F is at most 28, and
+  // hold every pick by the commit limit. The top class is the exception
+  // behind a preemptable frame, since its A leaves out the blocks of that
+  // frame not yet passed, which leaves it the 28 in the lanes. With 30 left
+  // only the last beat of the frame ahead waits, so it cannot be cut. With
+  // 28 or fewer left the lanes take them whole, so B is 0.
   //
-  // One frame per class is offered: picked_class exactly at the room,
+  // An express class is judged against R - 1 only while the framer still
+  // has beats of the preemptable frame ahead to read. Its END is sent
+  // after the last beat has been read, so from 31 blocks left down the
+  // frame is no longer in flight and R applies.
+  //
+  // One frame per class is offered: picked_class exactly at its room,
   // missed_class one block over it, other higher classes at 41 and lower
-  // ones below the room. The next START must be that of picked_class, and
-  // a room one block off either way would change it.
+  // ones below the room. With picked_class -1 no pick is allowed, and
+  // every class other than missed_class is offered at its room, so that
+  // only the commit limit holds it. The next START must be that of
+  // picked_class, or none before the next slot, and a room or a count of
+  // blocks ahead one block off either way would change it.
   task automatic room_limit_case(gate_schedule schedule, int ahead_class, int ahead_count, int ahead_left,
                                  int picked_class, int missed_class, int aim_room);
     longint      slot;
@@ -1335,6 +1347,8 @@
     bit          held;
     bit          preemptable_ahead;
     bit          lanes_plain;
+    int          express_less [8];
+    int          committed [8];
     int          ahead_blocks;
     int          blocks_ahead;
     int          room;
@@ -1360,13 +1374,15 @@
     hold_time_at_room(schedule, slot, slot_end_ns, ahead_left, aim_room, "room limit", remain_ns, room);
     check(room >= 11 && room <= 39, $sformatf("room limit: room %0d outside the rungs", room));
 
-    // Behind a preemptable frame an express class may be judged against
-    // R - 1 and may preempt, so it only gets a rung two or more blocks over
-    // the room, where either reading leaves it out.
+    // room less and blocks ahead per class
     preemptable_ahead = !class_express[ahead_class];
-    check(missed_class > picked_class, "room limit: missed class not above the picked class");
-    check(!(preemptable_ahead && (class_express[picked_class] || class_express[missed_class])),
-          "room limit: express class on a deciding rung behind a preemptable frame");
+    check(missed_class < 0 || missed_class > picked_class, "room limit: missed class not above the picked class");
+    for (int c = 0; c < num_classes; c++) begin
+      express_less[c] = (preemptable_ahead && class_express[c] && ahead_left > 31) ? 1 : 0;
+      committed[c]    = ahead_left;
+      if (preemptable_ahead && c == num_classes - 1 && class_express[c] && ahead_left > 28)
+        committed[c] = 28;
+    end
 
     // A sporadic class waits out its interval after the frame ahead, and
     // the held time never ends the wait, so it gets no rung.
@@ -1375,13 +1391,15 @@
       if (c == ahead_class && class_kind[c] == 2)
         continue;
       if (c == picked_class)
-        rung_check[c] = room;
+        rung_check[c] = room - express_less[c];
       else if (c == missed_class)
-        rung_check[c] = room + 1;
+        rung_check[c] = room - express_less[c] + 1;
+      else if (picked_class < 0)
+        rung_check[c] = room - express_less[c];
       else if (c > picked_class)
         rung_check[c] = 41;
       else if (c == picked_class - 1)
-        rung_check[c] = room - 1;
+        rung_check[c] = room - express_less[c] - 1;
       else
         rung_check[c] = 10;
     end
@@ -1406,8 +1424,29 @@
     cycles(20);
     @(negedge core_clk);
     tx_hold = 4'h0;
-    `TB_WAIT_FOR(start_position.size(), ahead_count + 1, 400, "room limit: START blocks after the lanes were let go")
+    expected = -1;
+    for (int c = num_classes - 1; c >= 0 && expected < 0; c--)
+      if (rung_check[c] > 0 && rung_check[c] <= room - express_less[c] && committed[c] <= 28)
+        expected = c;
+    if (expected >= 0) begin
+      `TB_WAIT_FOR(start_position.size(), ahead_count + 1, 400, "room limit: START blocks after the lanes were let go")
+    end else begin
+      cycles(400);
+    end
     room_watch = 0;
+    if (expected < 0) begin
+      $display("room limit: %0d x class %0d ahead, %0d blocks left, E - t %0d ns, S %0d, room %0d, %0d START(s) behind them before the next slot, expected none",
+               ahead_count, ahead_class, ahead_left, remain_ns, scaled_room(remain_ns), room,
+               start_position.size() - ahead_count);
+      check(picked_class < 0, $sformatf("room limit: class %0d aimed at its room with %0d blocks ahead, which hold every pick",
+                                        picked_class, ahead_left));
+      check(rung_check[missed_class] == room - express_less[missed_class] + 1,
+            $sformatf("room limit: room %0d not one block under the rung of class %0d", room, missed_class));
+      check(start_position.size() == ahead_count,
+            $sformatf("room limit: %0d blocks ahead, START of class %0d picked in the held slot, expected none",
+                      ahead_left, (start_position.size() > ahead_count) ? start_class[ahead_count] : -1));
+      return;
+    end
     if (start_position.size() < ahead_count + 1) begin
       foreach (start_position[k])
         $display("room limit: START of class %0d at stream block %0d, %0d blocks kept ahead from stream block %0d",
@@ -1418,10 +1457,6 @@
     ahead_position   = start_position[0];
     decided_position = start_position[ahead_count];
     blocks_ahead     = int'(decided_position - keep_from);
-    expected         = -1;
-    for (int c = num_classes - 1; c >= 0 && expected < 0; c--)
-      if (rung_check[c] > 0 && rung_check[c] <= room)
-        expected = c;
     rungs = "";
     for (int c = 0; c < num_classes; c++)
       rungs = {rungs, (rung_check[c] > 0) ? $sformatf(" %0d", rung_check[c]) : " -"};
@@ -1452,7 +1487,8 @@
       check(start_class[ahead_count] == expected,
             $sformatf("room limit: room %0d (E - t %0d ns, F + B %0d), class %0d picked, expected class %0d",
                       room, remain_ns, blocks_ahead, start_class[ahead_count], expected));
-      check(expected == picked_class && rung_check[picked_class] == room && rung_check[missed_class] == room + 1,
+      check(expected == picked_class && rung_check[picked_class] == room - express_less[picked_class]
+            && (missed_class < 0 || rung_check[missed_class] == room - express_less[missed_class] + 1),
             $sformatf("room limit: room %0d not between the rungs of classes %0d and %0d", room, picked_class,
                       missed_class));
     end
@@ -1480,19 +1516,23 @@
     schedule.load(change, 2, list_d);
 
     // class and count ahead, blocks left, picked and missed classes, room aimed at
-    room_limit_case(schedule, top, 2, 60, second, top, 18);
+    room_limit_case(schedule, top, 2, 29, -1, top, 18);
+    drain(8000);
+    room_limit_case(schedule, top, 2, 28, second, top, 18);
     drain(8000);
     room_limit_case(schedule, top, 1, 18, preemptable_retried(), second, 25);
     drain(8000);
-    room_limit_case(schedule, second, 1, 30, preemptable_retried(), top, 17);
+    room_limit_case(schedule, second, 1, 29, -1, top, 17);
+    drain(8000);
+    room_limit_case(schedule, second, 1, 28, preemptable_retried(), top, 17);
     drain(8000);
     room_limit_case(schedule, second, 1, 18, preemptable_retried(), top, 33);
     drain(8000);
-    room_limit_case(schedule, preemptable_retried(), 1, 33, preemptable_plain(), preemptable_retried(), 20);
+    room_limit_case(schedule, preemptable_retried(), 1, 30, top, -1, 20);
     drain(8000);
     room_limit_case(schedule, preemptable_retried(), 1, 18, preemptable_plain(), preemptable_retried(), 12);
     drain(8000);
-    room_limit_case(schedule, preemptable_plain(), 1, 33, preemptable_plain(), preemptable_retried(), 28);
+    room_limit_case(schedule, preemptable_plain(), 1, 30, -1, top, 28);
     drain(8000);
     room_limit_case(schedule, preemptable_plain(), 1, 18, preemptable_plain(), preemptable_retried(), 37);
     drain(8000);
@@ -1714,27 +1754,27 @@
   endfunction
 
   // A class 0 frame and then a one-beat class 3 frame, offered behind lanes
-  // held with a 256-byte frame 33 blocks from its end and a time
+  // held with a 256-byte frame ahead_left blocks from its end and a time
   // held at an aimed room R, so that the outcome does not rest on the
   // seed's timing. Class 0 is picked first if it fits R. Class 3 gets its
   // candidate in the next cycle, when every class is held after the pick,
   // and is then judged against R less the class 0 blocks, less one more when the
-  // class 0 frame has five beats or more. A one-beat class 2 frame of
+  // class 0 frame has five beats or more. Its blocks ahead are ahead_left
+  // and the class 0 blocks, which the top class leaves out when the class 0
+  // frame has five beats or more, and it waits for the next window when
+  // they are over 28. A one-beat class 2 frame of
   // 8 bytes may be offered as a further lower pick, behind the class 3
   // frame (second_at 1) or ahead of it (second_at 2). The lanes are let go and
   // the time runs again once the slot has ended, and a class 3 frame that
   // missed the window starts after the next slot of the list opens.
   //
-  // With 18 blocks left the framer can still pass blocks of the class 0
-  // frame to the held lanes, and blocks passed in cycles P - 4 and P - 3
-  // count in neither F nor B, so the room rises for a cycle. With 33 left
-  // B stays above 0 and the lanes take no block. The frame ahead is
-  // express, because a preemptable one with 33 blocks left still holds
-  // every preemptable pick on some seeds.
-  task automatic aimed_edge_trial(gate_schedule schedule, string what, int ahead_class, int lower_bytes,
-                                  int second_at, int aim_room, real bound_ns, inout real worst_ns,
+  // With 24 or 25 blocks left every lane FIFO holds more than four, so the
+  // framer passes no block of the class 0 frame to the held lanes and the
+  // room and the blocks ahead stay fixed. The frame ahead is express, so
+  // that no preemptable frame is in flight ahead of class 0.
+  task automatic aimed_edge_trial(gate_schedule schedule, string what, int ahead_class, int ahead_left,
+                                  int lower_bytes, int second_at, int aim_room, real bound_ns, inout real worst_ns,
                                   inout int inverted);
-    localparam int AHEAD_LEFT = 33;
     longint  slot;
     longint  slot_end_ns;
     longint  remain_ns;
@@ -1754,6 +1794,7 @@
     int      lower_beats;
     int      lower_blocks;
     int      lower_check;
+    int      top_ahead;
     real     wait_ns;
     string   order;
     string   window;
@@ -1773,14 +1814,14 @@
     cycles(200);
 
     partner.lane_rate_pacing = 0;
-    hold_frames_ahead(schedule, ahead_class, 1, AHEAD_LEFT, what, slot, slot_end_ns, keep_from,
+    hold_frames_ahead(schedule, ahead_class, 1, ahead_left, what, slot, slot_end_ns, keep_from,
                       taken_at_hold, held);
     if (!held) begin
       partner.lane_rate_pacing = 1;
       return;
     end
     cycles(30);
-    hold_time_at_room(schedule, slot, slot_end_ns, AHEAD_LEFT, aim_room + edge_room_offset, what, remain_ns, room);
+    hold_time_at_room(schedule, slot, slot_end_ns, ahead_left, aim_room + edge_room_offset, what, remain_ns, room);
 
     lower = send_design(preemptable_plain(), lower_bytes);
     if (second_at == 2)
@@ -1830,7 +1871,8 @@
     lower_blocks = 2 * lower_beats + ((lower_bytes % 16 == 0 || lower_bytes % 16 > 8) ? 2 : 1);
     lower_check  = lower_blocks + 7;
     room_meant   = room - edge_room_offset;
-    expect_late  = room_meant - lower_blocks - (lower_beats >= 5 ? 1 : 0) < 11;
+    top_ahead    = ahead_left + ((lower_beats >= 5) ? 0 : lower_blocks);
+    expect_late  = room_meant - lower_blocks - (lower_beats >= 5 ? 1 : 0) < 11 || top_ahead > 28;
     first        = lower_position >= 0 && lower_position < higher_position;
     late         = higher.start_cycle >= open_cycle;
     inverted    += (first && late) ? 1 : 0;
@@ -1853,13 +1895,13 @@
       second_note = ", class 2 START behind class 3 in the slot";
     else if (second_at > 0)
       second_note = ", class 2 START in the next window";
-    $display("%s: E - t %0d ns, room %0d, class 0 of %0d bytes START %s class 3, class 3 waits %0.2f ns%s%s",
-             what, remain_ns, room, lower_bytes, order, wait_ns, window, second_note);
+    $display("%s: %0d blocks ahead, E - t %0d ns, room %0d, class 0 of %0d bytes START %s class 3, class 3 waits %0.2f ns%s%s",
+             what, ahead_left, remain_ns, room, lower_bytes, order, wait_ns, window, second_note);
     check(room >= lower_check, $sformatf("%s: room %0d below the class 0 check size %0d", what, room, lower_check));
     check(first, $sformatf("%s: room %0d, class 3 START ahead of the class 0 frame picked before it", what, room));
     check(late == expect_late,
-          $sformatf("%s: room %0d less %0d class 0 blocks, class 3%s, expected in %s", what, room_meant,
-                    lower_blocks, window, wanted));
+          $sformatf("%s: room %0d less %0d class 0 blocks, %0d blocks ahead of class 3, class 3%s, expected in %s",
+                    what, room_meant, lower_blocks, top_ahead, window, wanted));
     check(wait_ns <= bound_ns, $sformatf("%s: class 3 START %0.2f ns after its acceptance, bound %0.2f ns",
                                          what, wait_ns, bound_ns));
     drain(4000);
@@ -2006,9 +2048,11 @@
     write_reg(REG_REPLAY_TIMEOUT, 16'hFFFF);
     aimed_worst_ns    = 0.0;
     aimed_inverted    = 0;
-    aimed_edge_trial(schedule, "aimed inversion", num_classes - 2, 16, 0, 11, top_bound,
+    aimed_edge_trial(schedule, "aimed inversion", num_classes - 2, 24, 16, 0, 11, top_bound,
                      aimed_worst_ns, aimed_inverted);
-    aimed_edge_trial(schedule, "aimed inversion", num_classes - 2, 16, 0, 17, top_bound,
+    aimed_edge_trial(schedule, "aimed inversion", num_classes - 2, 24, 16, 0, 17, top_bound,
+                     aimed_worst_ns, aimed_inverted);
+    aimed_edge_trial(schedule, "aimed inversion", num_classes - 2, 25, 16, 0, 17, top_bound,
                      aimed_worst_ns, aimed_inverted);
     inverted += aimed_inverted;
     $display("aimed trials: class 3 in the next window behind one-beat class 0 in %0d, largest wait %0.2f ns, bound %0.2f ns",
@@ -2017,18 +2061,20 @@
 
     // The 16-beat class 0 frame picked in the cycle before the class 3
     // candidate takes its 34 blocks and one for the express R - 1 off the
-    // room, so class 3 misses the window at any room below 46 blocks. The
-    // 8-byte class 2 frame behind it takes the last 10 blocks at 45.
+    // room, so class 3 misses the window at any room below 46 blocks. Its
+    // blocks are left out of the blocks ahead of class 3, and those of both
+    // count ahead of the 8-byte class 2 frame behind them, which waits for
+    // the next window.
     phase("class 3 behind a run of lower picks, lanes and time held at an aimed room");
     aimed_run_ns      = 0.0;
     aimed_run_missed  = 0;
-    aimed_edge_trial(schedule, "lower run", num_classes - 2, 256, 1, 41, top_bound,
+    aimed_edge_trial(schedule, "lower run", num_classes - 2, 24, 256, 1, 41, top_bound,
                      aimed_run_ns, aimed_run_missed);
-    aimed_edge_trial(schedule, "lower run", num_classes - 2, 256, 1, 44, top_bound,
+    aimed_edge_trial(schedule, "lower run", num_classes - 2, 24, 256, 1, 44, top_bound,
                      aimed_run_ns, aimed_run_missed);
-    aimed_edge_trial(schedule, "lower run", num_classes - 2, 256, 1, 46, top_bound,
+    aimed_edge_trial(schedule, "lower run", num_classes - 2, 24, 256, 1, 46, top_bound,
                      aimed_run_ns, aimed_run_missed);
-    aimed_edge_trial(schedule, "lower run", num_classes - 2, 256, 1, 49, top_bound,
+    aimed_edge_trial(schedule, "lower run", num_classes - 2, 24, 256, 1, 49, top_bound,
                      aimed_run_ns, aimed_run_missed);
     $display("lower run: 4 trials, class 3 in the next window in %0d, largest wait %0.2f ns, bound %0.2f ns",
              aimed_run_missed, aimed_run_ns, top_bound);
@@ -2042,7 +2088,7 @@
     // class 0 frame never starts, so class 3 waits for the next window.
     // The case runs only on request.
     if ($test$plusargs("lower_run_pair")) begin
-      aimed_edge_trial(schedule, "lower run pair", preemptable_plain(), 256, 2, 52, top_bound,
+      aimed_edge_trial(schedule, "lower run pair", preemptable_plain(), 33, 256, 2, 52, top_bound,
                      aimed_run_ns, aimed_run_missed);
       $display("lower run pair: largest wait %0.2f ns, bound %0.2f ns", aimed_run_ns, top_bound);
     end
