@@ -507,7 +507,8 @@ K      2N + 9 for a frame whose last beat has two blocks (empty bytes below 8),
 No frame or RESUME is picked in the cycle after a pick, whatever its
 class, so B holds every pick made before cycle P.
 An express frame is checked against R - 1 while a preemptable frame of
-five or more beats is in flight or suspended. A frame of four beats cannot
+five or more beats waits in the framer, is read up to its last beat, or is
+suspended. A frame of four beats cannot
 be suspended (section 2.4), so it does not take the block. With ``GATE_CTRL.enable``
 clear, or before the first swap with no swap armed, the room is unlimited.
 
