@@ -637,7 +637,11 @@ change. The figure ``cycles_per_kbeat`` therefore measures the datapath's
 capacity. It counts the core cycles per 1,000 beats accepted on ``fab_tx_*``
 in the sustained workload with NAK replays, while the lane partner takes a
 block on every lane in every cycle. A second phase runs the lanes at line
-rate and checks that no idle block leaves while an eligible frame is queued.
+rate and checks that no idle block leaves while a frame of a class without
+a shaper has waited more than 100 cycles since its acceptance. Under strict
+priority and the commit limit of interface specification section 3.2 such
+a frame may be held while it is not eligible, and an idle group may then
+go out ahead of a START that is on its way.
 
 7.2 Frame store
 ---------------

@@ -18,28 +18,33 @@ of 50,000 (specification, section 5.1).
 run` gave SIGNOFF PASS, with every own script passing (scan simulation,
 reports, feed points, and the hand-off views' `make views-check` and `make
 views-check-loads`), and `signoff run --release` gave SIGNOFF PASS with 29
-checks passed (runs/release_1_0). The rows of `signoff/pending` stand
-beside it as listed misses and weaknesses (see below). Release 1.1, an ECO
-on that routed block for hold margin and spare cells, is in progress.
+checks passed (runs/release_1_0).
+
+Release 1.0 has twelve faults found at its ports and in its floorplan
+check since then (design review rows R-13 to R-24): a transmit side that
+hangs on an INIT answer while frames are queued, a receive egress queue
+that overwrites its oldest beat, a clean frame lost after an IDLE that
+closed two frames, lane alignment lost under control blocks at line rate,
+CREDIT blocks of the low classes starved, short lane reset pulses lost, two
+NAK faults, marker groups split by an AM_INTERVAL write, the delay bound
+exceeded and a higher class passed over in the cycle after a pick, and an
+M7 reservation short of a third. This tree mends all twelve in the RTL and
+the flow, each with a directed bench case that fails on release 1.0, so
+the block is laid out anew. That layout is release 2.0, which is not yet
+signed off (runs/mended_rtl). The ECO that was begun on the routed release
+1.0 block for hold margin and spare cells (runs/eco_1_1) is not built any
+more: its stage (`mk/eco.mk`, `flow/eco_*`, `signoff/epimac_eco.toml`)
+stays in the tree and runs at commit 0962766.
 
 | Release | Commit | What changed | `signoff run --release` | Own scripts |
 |---|---|---|---|---|
 | 1.0 | 87f12c0 | first release, every stage from synthesis to GDS | SIGNOFF PASS (29 checks) | pass |
-| 1.1 | in progress | ECO on the routed 1.0 block: delay cells on the two shift hold endpoints under 6 ps, 65 clusters of spare cells (`make flow-eco-gds`) | not yet run; the first ECO block's whole `signoff run` failed the frozen, LVS, routing, DRC and RTL checks, with hold of +13.7 ps (SS) and +8.1 ps (FF) in shift and the same in `make views-check`; placement and routing were changed, and the release build's route is not yet clean (runs/eco_1_1) | not yet run |
+| ECO on 1.0 | 0962766 | delay cells on the shift hold endpoints and spare cells on the routed 1.0 block | not run; stopped with the route not clean (runs/eco_1_1) | not run |
+| 2.0 | in progress | RTL and flow mended for design review R-13 to R-24, laid out anew | not yet run | not yet run |
 
-Listed misses and weaknesses of release 1.0, one for each row of
-`signoff/pending`:
+Listed misses and weaknesses, one for each row of `signoff/pending`:
 
-| Row | Kind | Figure and cause |
-|---|---|---|
-| `bench_pick_inversion` | listed miss | `+lower_run_pair` (gate) fails as the other reading of interface section 3.2: a run of lower picks reaches class 3 only at a room of 52, where the block picks nothing while two picked frames wait in the framer; its class 3 wait was 289.94 ns, within the bound |
-| `bench_preemptable_pair` | listed miss | `+room_preemptable_pair` (gate) fails (START blocks after the lanes were let go: 2 of 3), reading interface section 3.2 as letting the block pick a second preemptable frame while the first is in flight, which the block does not do |
-| `bench_class_set_wait` | listed miss | `+class_set_wait_frame +class_set_at_next_restart` (reset_lane) fails on seeds 1 to 12 under the reading that a class-set write takes effect at the next restart; interface section 3.3 gives the effect when the restart wait ends, and the case passes that way (runs/class_set_wait) |
-| `mutant_survivors` | weakness | mutants 26, 33 and 107 survive (28 of 30 and 19 of 20 caught); 107 and 33 are proved equal at the ports with their neighbour modules in the miter, 26 stays undecided at 1200 s (runs/mutant_proofs) |
-| `bench_spare_copies` | weakness | no normal run delivers a late copy before a resend, so that path is checked by reasoning only |
-| `bench_restart_check` | weakness | an acknowledged frame that no later frame of its class overtakes before a reset is not decided, since no receive latency bound is given |
-| `bench_room_check` | weakness | two room-limit cases with two preemptable frames ahead fail as `bench_preemptable_pair`; the room of an express class behind a preemptable frame and in the cycle after a pick is not decided at the limit |
-
+PENDINGTABLE
 ## Targets and measured results
 
 The figures below come from the release run (runs/release_1_0): `make
