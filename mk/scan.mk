@@ -84,8 +84,8 @@ scan-sim-negative: scan-netlist
 	@grep -q "^SCAN FAIL chain $(firstword $(SCAN_BROKEN)) bit" $(SCAN_DIR)/negative/shift.log
 	@echo "the shift test fails as it must on a broken chain"
 
-# On a block with spares, the writer must fail on a flop without a scan
-# input that is not a spare.
+# The writer must fail on a flop without a scan input that is neither a
+# spare nor a lane reset synchronizer stage.
 scan-netlist-negative:
 	@test -n "$(SCAN_DB)" || { echo "SCAN FAIL no placed database in $(SCAN_FLOW_DIR)"; exit 1; }
 	SCAN_DB=$(SCAN_DB) STRAY_DB=$(abspath $(SCAN_DIR))/negative/stray_flop.odb openroad -exit -no_init \

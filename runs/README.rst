@@ -52,6 +52,13 @@ release_1_0                 global route -8.7      -0.025     +1.4      0       
 release_1_0                 final (SS)   +17.9     0.0        +3.1      0          0     20,615
 release_1_0                 sign-off     +17.9     0.0        +3.5 sh   0          0     20,615
 eco_1_1                     sign-off     +17.7     0.0        +8.1      0          32    --
+mended_rtl (trial)          placement    -6.9      -0.032     -10.5     --         --    --
+mended_rtl (trial)          clock trees  +4.8      0.0        -0.6      --         --    --
+mended_rtl (trial)          global route -24.9     -0.128     +5.1      0          --    --
+mended_rtl (trial)          final (SS)   +17.8     0.0        +4.8      0          0     --
+mended_rtl (second)         placement    -11.5     -0.333     -11.2     --         --    --
+mended_rtl (second)         clock trees  -43.8     -1.317     +8.7      --         --    --
+mended_rtl (second)         global route -6.3      -0.014     +5.8      0          --    --
 =========================== ============ ========= ========== ========= ========== ===== ==========
 
 The final row of second_pass is the flow's own extracted timing in the
@@ -108,3 +115,9 @@ hold is the worst over both modes (FF), and its DRC count the deck's
 corner-spacing markers on M2 and M3 in the windows it ran. That run failed
 the frozen, LVS, routing, DRC and RTL checks, and the record gives their
 causes and the changes to the ECO's placement and routing.
+
+The mended_rtl rows (runs/mended_rtl) are the first layouts of the RTL
+with the faults of design review R-13 to R-24 mended: the trial run of
+072cc82, every mend but the commit limit, from synthesis to the whole
+sign-off run, and the second run of 868921e, every mend, to global
+routing. Their figures are the flow's own.

@@ -8,8 +8,9 @@ decodes a 128-bit receive stream and checks frames in two CRC contexts. On
 the transmit side, time-slotted gates, express preemption, go-back-N replay
 from a 16 KB frame store and end-to-end credits feed four scrambled lanes.
 The block holds 19 SRAM macros and, with four traffic classes, 91,131
-placed cells (84,480 after synthesis), against the requirements' estimate
-of 50,000 (specification, section 5.1).
+placed cells in release 1.0 (84,480 after synthesis, 88,036 for the
+mended RTL), against the requirements' estimate of 50,000 (specification,
+section 5.1).
 
 ![Routed block of release 1.0, M5 and M6 over the macros](runs/release_1_0.png)
 
@@ -44,10 +45,23 @@ stays in the tree and runs at commit 0962766.
 
 Listed misses and weaknesses, one for each row of `signoff/pending`:
 
-PENDINGTABLE
+| Row | Kind | Figure and cause |
+|---|---|---|
+| `bench_pick_inversion` | listed miss | `+lower_run_pair` (gate) fails: it reads interface section 3.2 as it stood before the hold after a pick and the commit limit, so under today's rule class 3 goes first and the case fails on its set-up ("class 3 START ahead of the class 0 frame picked before it") |
+| `bench_preemptable_pair` | listed miss | `+room_preemptable_pair` (gate) fails ("class 0 aimed at its room with 60 blocks ahead, which hold every pick"), reading section 3.2 as letting a second preemptable frame be picked while the first is in flight; the commit limit holds every pick there |
+| `bench_class_set_wait` | listed miss | `+class_set_wait_frame +class_set_at_next_restart` (reset_lane) fails under the reading that a class-set write takes effect at the next restart; section 3.3 gives the effect when the restart wait ends, and the case passes that way (runs/class_set_wait) |
+| `bench_idle_gap` | listed miss | `test=workload` fails on seeds 3 and 40 of 1 to 40: an idle group leaves one cycle before a class 3 START reaches its lane while a class 0 frame, held by strict priority and the commit limit, has waited over 100 cycles; the check counts from acceptance, which asks more than section 3.2 |
+| `mutant_survivors` | weakness | 27 of 30 and 19 of 20 caught on the mended RTL; survivors 28, 34 and 106 are the former 26, 33 and 107 (33 and 107 proved equal at the ports on this RTL, 26 undecided at 1200 s on the earlier RTL, runs/mutant_proofs), and 16 (bit 0 of AM_INTERVAL where a write is taken for the group in progress) is new: no bench case aims a write at that boundary |
+| `bench_spare_copies` | weakness | no normal run delivers a late copy before a resend, so that path is checked by reasoning only |
+| `bench_restart_check` | weakness | an acknowledged frame that no later frame of its class overtakes before a reset is not decided, since no receive latency bound is given |
+| `bench_room_check` | weakness | the room-limit cases aim at the commit limit (28 and 29 blocks) and at the room one block either side; R - 1 behind a preemptable frame is decided at the limit only by the lower-run trials, and the room of an express class while a frame is suspended is not aimed at the limit |
+| `nak_behind_ack` | weakness | found by reading, not run: a NAK raised in the cycle in which an ACK of its class goes out is cleared unsent, and the far end recovers by its replay timer |
+
 ## Targets and measured results
 
-The figures below come from the release run (runs/release_1_0): `make
+The figures below are release 1.0's and stand until a release run of the
+mended RTL replaces them; runs/mended_rtl gives the first layouts of the
+mended RTL. They come from the release run (runs/release_1_0): `make
 signoff THREADS=8` on a clean clone of 87f12c0 with an empty `build/`,
 which rebuilt every flow stage from synthesis to GDS and whose whole
 `signoff run` and own reports gave every figure unless a row names another
@@ -90,12 +104,16 @@ Closed:
 - Two Murphi models (link and replay pipeline), which pass with the fixes
   they forced into the interface, including the CREDIT copy rule
   (`make model`, switches `CREDIT_COPIES` and `START_STALES_COPY`).
-- The whole RTL at full size (26 modules, 19 macros behind wrappers), with
+- The whole RTL at full size (28 modules, 19 macros behind wrappers), with
   the three faults found after the sixth pass fixed at their cause: the
   lane-rate gap of the idle framer, the credit overtake after a lost beat
-  and the false CREDIT block (design review R-7 to R-11, runs/seventh_pass).
-- The self-checking testbench: the twelve runs and the three extra runs
-  pass on every seed from 1 to 400 (6,000 of 6,000, runs/bench_seed_sweep),
+  and the false CREDIT block (design review R-7 to R-11, runs/seventh_pass),
+  and the twelve faults found at the ports of release 1.0 mended at their
+  cause, each with a directed bench case that fails on release 1.0 (design
+  review R-13 to R-24).
+- The self-checking testbench: on the release 1.0 RTL the twelve runs and
+  the three extra runs passed on every seed from 1 to 400 (6,000 of 6,000,
+  runs/bench_seed_sweep),
   with directed cases for the lost beat, false CREDIT blocks, the gate and
   preemption cases that single seeds missed, and one-block chains.
 - The flow from synthesis to GDS through make, one script a stage, with an
@@ -114,19 +132,15 @@ Closed:
 
 Open:
 
-- Release 1.1 (runs/eco_1_1). Shift hold at FF is +5.3 ps in release 1.0
-  (`scan_in[12]` to `align.read_block[220]`), below the 4 to 6 ps by which
-  a block's hold typically reads worse in a chip's flat timing, and the
-  block has no spare cells. The ECO adds a delay cell on each shift hold
-  endpoint under 7 ps and 65 clusters of spare cells. On the first ECO
-  block its whole `signoff run` read hold of +13.7 ps (SS) and +8.1 ps (FF)
-  in shift, and functional setup of +17.7 ps at SS, but failed on spare
-  flops and XOR gates placed under start wiring and on wires laid against
-  held special wiring. The ECO's placement now keeps new cells clear of the
-  start's M1, V1 and M2, and its routing checks the spliced block with the
-  router's rule checker.
-- `core_clk` insertion at SS is 342.2 ps against the limit of 350 ps.
+- Release 2.0: `make signoff` and the release run of the mended RTL, from a
+  clean clone. The first layouts of the mended RTL (runs/mended_rtl) passed
+  the own reports with `core_clk` insertion of 329.3 ps at SS and reached
+  a detailed route with no violation, but the whole flow of the final RTL
+  has not yet run.
 - The listed misses and weaknesses in the table above.
+- The bench's generated model holds every run in one very large source
+  file, so the sign-off command's bench build took about an hour on a
+  loaded machine, and CI now takes longer than its aim of 20 minutes.
 
 ## Using the repository
 
