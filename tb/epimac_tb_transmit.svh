@@ -58,6 +58,8 @@
         pin_markers[i].delete();
       end
     end else begin
+      if (am_write_armed && axi_bvalid === 1'b1)
+        am_write_capture();
       for (int i = 0; i < 4; i++)
         if (tx_valid[i] && tx_ready[i]) begin
           if (tx_block[i][1:0] == HDR_CTRL && tx_block[i][65:2] == marker_payload(i)) begin
@@ -485,6 +487,143 @@
     end
   endtask
 
+  // Interface section 2.2 at its boundary: the lanes run together at line
+  // rate, and AM_INTERVAL is written when every lane has sent N - 2 or
+  // N - 1 blocks of the group in progress, N being the smaller of the old
+  // and the new value. A block held in tx_block counts as sent, and the
+  // write counts from the edge that raises axi_bvalid, which is the edge
+  // that loads the register. The group in progress must then have the new
+  // length exactly when every lane is short of N - 1, and the next group
+  // must have the new length in every case.
+  localparam int AIM_OLD_INTERVAL = 100;
+  localparam int AIM_ATTEMPTS     = 8;
+
+  bit     am_write_armed = 0;
+  longint am_write_position [4];
+  int     am_write_group [4];
+
+  // Blocks of the group in progress loaded into tx_block, and the index of
+  // its marker in pin_markers.
+  function automatic longint group_position(int i, output int group);
+    bit marker_held = tx_valid[i] === 1'b1 && tx_block[i][1:0] == HDR_CTRL && tx_block[i][65:2] == marker_payload(i);
+    group = pin_markers[i].size() - (marker_held ? 0 : 1);
+    if (marker_held)
+      return 1;
+    if (group < 0)
+      return -1;
+    return pin_taken[i] + ((tx_valid[i] === 1'b1) ? 1 : 0) - pin_markers[i][group];
+  endfunction
+
+  function automatic void am_write_capture();
+    for (int i = 0; i < 4; i++)
+      am_write_position[i] = group_position(i, am_write_group[i]);
+    am_write_armed = 0;
+  endfunction
+
+  task automatic aimed_trial(int old_interval, int new_interval, int target, inout int delay, output bit hit);
+    int     smaller = (old_interval < new_interval) ? old_interval : new_interval;
+    int     group;
+    int     lengths [4][2];
+    int     expected [2];
+    bit     current;
+    bit     together;
+    longint deadline;
+    hit = 0;
+
+    // old spacing in force
+    write_reg(REG_AM_INTERVAL, old_interval);
+    deadline = cycle + 8 * (old_interval + 4096);
+    while ((last_spacing(0) != old_interval || last_spacing(3) != old_interval) && cycle < deadline)
+      cycles(4);
+    if (last_spacing(0) != old_interval || last_spacing(3) != old_interval) begin
+      fail($sformatf("marker_groups: markers %0d blocks apart on lane 0 after AM_INTERVAL %0d was written (interface 2.2)",
+                     last_spacing(0), old_interval));
+      return;
+    end
+
+    // write issued delay cycles after lane 0 reaches three blocks short
+    @(negedge core_clk);
+    while (group_position(0, group) >= target - 8)
+      @(negedge core_clk);
+    while (group_position(0, group) < target - 3)
+      @(negedge core_clk);
+    repeat (delay) @(negedge core_clk);
+    am_write_armed = 1;
+    write_reg(REG_AM_INTERVAL, new_interval);
+    if (am_write_armed) begin
+      am_write_armed = 0;
+      fail("marker_groups: no axi_bvalid seen for the AM_INTERVAL write");
+      return;
+    end
+
+    // group in progress and the next one on every lane
+    deadline = cycle + 8 * (old_interval + 2 * new_interval);
+    while (cycle < deadline && (pin_markers[0].size() < am_write_group[0] + 3 || pin_markers[1].size() < am_write_group[1] + 3
+                                || pin_markers[2].size() < am_write_group[2] + 3
+                                || pin_markers[3].size() < am_write_group[3] + 3))
+      cycles(8);
+    for (int i = 0; i < 4; i++) begin
+      if (pin_markers[i].size() < am_write_group[i] + 3) begin
+        fail($sformatf("marker_groups: lane %0d sent %0d markers after AM_INTERVAL %0d was written", i,
+                       pin_markers[i].size() - am_write_group[i] - 1, new_interval));
+        return;
+      end
+      lengths[i][0] = int'(pin_markers[i][am_write_group[i] + 1] - pin_markers[i][am_write_group[i]]);
+      lengths[i][1] = int'(pin_markers[i][am_write_group[i] + 2] - pin_markers[i][am_write_group[i] + 1]);
+    end
+
+    // expected lengths from the positions at the write
+    current  = 1;
+    together = 1;
+    for (int i = 0; i < 4; i++) begin
+      if (am_write_position[i] < 1 || am_write_position[i] >= smaller - 1 || am_write_group[i] != am_write_group[0])
+        current = 0;
+      if (am_write_position[i] != am_write_position[0] || am_write_group[i] != am_write_group[0])
+        together = 0;
+    end
+    expected[0] = current ? new_interval : old_interval;
+    expected[1] = new_interval;
+    hit         = together && am_write_position[0] == target;
+    $display("marker_groups: AM_INTERVAL %0d to %0d at positions %0d %0d %0d %0d (aimed at %0d), groups of %0d then %0d, expected %0d then %0d",
+             old_interval, new_interval, am_write_position[0], am_write_position[1], am_write_position[2],
+             am_write_position[3], target, lengths[0][0], lengths[0][1], expected[0], expected[1]);
+    for (int i = 0; i < 4; i++)
+      check(lengths[i][0] == expected[0] && lengths[i][1] == expected[1],
+            $sformatf("marker_groups: AM_INTERVAL %0d to %0d with lane %0d at position %0d of %0d, groups of %0d then %0d blocks, expected %0d then %0d (interface 2.2)",
+                      old_interval, new_interval, i, am_write_position[i], smaller, lengths[i][0], lengths[i][1],
+                      expected[0], expected[1]));
+
+    // A block takes two cycles or more, so a step of one cycle per block
+    // missed never passes the target.
+    if (!hit && together)
+      delay += target - int'(am_write_position[0]);
+    if (delay < 0)
+      delay = 0;
+  endtask
+
+  task automatic aimed_writes();
+    int new_intervals [4] = '{81, 90, 121, 130};
+    int delay = 0;
+
+    // The far end staggers its lanes by a quarter block, which is set aside
+    // here so that the four lanes load their blocks on the same edges.
+    for (int i = 0; i < 4; i++)
+      partner.rx_token[i] = 0.0;
+    partner.lane_rate_pacing = 1;
+    foreach (new_intervals[k]) begin
+      int smaller = (new_intervals[k] < AIM_OLD_INTERVAL) ? new_intervals[k] : AIM_OLD_INTERVAL;
+      for (int target = smaller - 2; target <= smaller - 1; target++) begin
+        bit hit = 0;
+        for (int attempt = 0; attempt < AIM_ATTEMPTS && !hit; attempt++)
+          aimed_trial(AIM_OLD_INTERVAL, new_intervals[k], target, delay, hit);
+        check(hit, $sformatf("marker_groups: AM_INTERVAL %0d to %0d never written with every lane at position %0d",
+                             AIM_OLD_INTERVAL, new_intervals[k], target));
+      end
+    end
+    partner.lane_rate_pacing = 0;
+    write_reg(REG_AM_INTERVAL, am_interval);
+  endtask
+
   task automatic case_marker_groups();
     int         kind [8];
     bit         express [8];
@@ -505,6 +644,7 @@
     // The far end judges marker groups and spacing on its own; the spacing
     // changes here, so only the groups are left to it.
     partner.expected_am_period = 0;
+    aimed_writes();
     interval = am_interval;
     foreach (held[k]) begin
       marker_trial(held[k], interval, next_interval, split);
