@@ -178,6 +178,53 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Registers left on branch nets
+# ----------------------------------------------------------------------------
+# Sink clustering can leave a register outside every cluster, clocked from a
+# branch net that also drives leaf buffers. On the layout of 072cc82 the
+# register tx_block3[5] sat on a branch with eight BUFx16f inputs, and its
+# clock pin saw 69.2 ps of slew at TT against the limit of 60 ps. Such a
+# register moves to the output of the nearest leaf buffer on its branch,
+# which puts it one buffer later, as the other registers of its tree are.
+proc clock_pin_of {iterm} {
+    set master [[[$iterm getInst] getMaster] getName]
+    return [expr {[regexp {^(SDFH|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"}]
+}
+
+set moved_sinks {}
+foreach net [$block getNets] {
+    set buffers {}
+    set sinks   {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match clkbuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+            lappend buffers $inst
+        } elseif {[clock_pin_of $iterm]} {
+            lappend sinks $iterm
+        }
+    }
+    if {![llength $buffers] || ![llength $sinks]} continue
+    foreach iterm $sinks {
+        set box [[$iterm getInst] getBBox]
+        set best ""
+        set best_distance 1e18
+        foreach buffer $buffers {
+            set output [$buffer getFirstOutput]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+            set bbox [$buffer getBBox]
+            set distance [expr {abs([$bbox xMin] - [$box xMin]) + abs([$bbox yMin] - [$box yMin])}]
+            if {$distance < $best_distance} { set best $output; set best_distance $distance }
+        }
+        if {$best eq ""} { error "no leaf buffer for [[$iterm getInst] getName] on [$net getName]" }
+        $iterm disconnect
+        $iterm connect [$best getNet]
+        lappend moved_sinks "[[$iterm getInst] getName] ([format %.1f [expr {$best_distance / double($dbu)}]] um)"
+    }
+}
+puts "CTS registers moved from branch nets to leaves: [llength $moved_sinks] [join $moved_sinks {, }]"
+
+# ----------------------------------------------------------------------------
 # Macro clock pins on the leaves
 # ----------------------------------------------------------------------------
 # The leaves of a tree are its buffers that drive flops. The search walks
