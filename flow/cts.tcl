@@ -270,12 +270,85 @@ proc nearest_leaf {iterm leaves} {
 # which puts it near the mean of its flops rather than 35 ps after them and
 # gives its inputs room for their 50 ps of hold.
 set leaves_of {}
+set hung {}
 foreach {iterm root} $macro_clocks {
     if {![dict exists $leaves_of $root]} { dict set leaves_of $root [tree_leaves $root] }
     set leaf [nearest_leaf $iterm [dict get $leaves_of $root]]
     if {$leaf eq ""} { error "no leaf found for [[$iterm getInst] getName]" }
     foreach input [[[$leaf getFirstOutput] getInst] getITerms] {
-        if {[$input isInputSignal]} { $iterm connect [$input getNet] }
+        if {[$input isInputSignal]} {
+            $iterm connect [$input getNet]
+            dict lappend hung [[$input getNet] getName] $iterm
+        }
+    }
+}
+
+# A net that now reads more than 60 ps of slew at any of its loads, the
+# sign-off limit for clock pins at TT read here at SS, gives each of its
+# macros a buffer of its own beside the clock pin, so that it carries a
+# buffer input of 2 fF in place of the macro's 25 fF. On the placement of
+# 0979958 the two halves of bank 3 hung on a driver 55 um away; the far end
+# of that net read 365 ps of slew (placement estimate, SS), its leaf
+# buffers came 60 ps late, and the core registers' scan_clk window was
+# 156 ps wide, for a predicted routed skew of 156 ps. On the same placement
+# a limit of 150 ps buffered that net alone, left leaf buffers behind nets
+# of 120 to 140 ps up to 77 ps slow, and predicted 93 ps; 100 ps predicted
+# 82 ps; 60 ps gave 22 macro pins on 18 nets a buffer, a core window of
+# 56 ps and a predicted skew of at most 79.5 ps (cts.balance.rpt), against
+# the 80 ps of the requirements.
+
+proc sta_pin {iterm} {
+    set name "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+    return [get_pins [string map {[ \\[ ] \\]} $name]]
+}
+
+proc worst_load_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set slew [get_property [sta_pin $iterm] slew_max_rise]
+        if {$slew ne "" && $slew > $worst} { set worst $slew }
+    }
+    return $worst
+}
+
+set macro_slew_limit 60.0
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set macro_buffers 0
+foreach {net_name iterms} $hung {
+    set net   [$block findNet $net_name]
+    set worst [worst_load_slew $net]
+    if {$worst <= $macro_slew_limit} {
+        puts [format "CTS %d macro(s) on %s, worst load slew %.1f ps" [llength $iterms] $net_name $worst]
+        continue
+    }
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        if {!$found} { error "no location for the clock pin of [[$iterm getInst] getName]" }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] clocks_macro_buffer_$macro_buffers]
+        set branch [odb::dbNet_create $block clocks_macro_clock_$macro_buffers]
+        $branch setSigType CLOCK
+        $iterm disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $branch
+        $iterm connect $branch
+        # Beside the pin, outside the macro
+        set macro_box [[$iterm getInst] getBBox]
+        if {$pin_y - [$macro_box yMin] < [$macro_box yMax] - $pin_y} {
+            place_beside $buffer $pin_x [expr {[$macro_box yMin] - 2 * $row_height}]
+        } else {
+            place_beside $buffer $pin_x [expr {[$macro_box yMax] + $row_height}]
+        }
+        incr macro_buffers
+    }
+    puts [format "CTS %d macro(s) on %s, worst load slew %.1f ps: each given a buffer of its own" [llength $iterms] $net_name $worst]
+}
+if {$macro_buffers} {
+    detailed_placement
+    estimate_parasitics -placement
+    foreach {net_name iterms} $hung {
+        puts [format "CTS %s now reads a worst load slew of %.1f ps" $net_name [worst_load_slew [$block findNet $net_name]]]
     }
 }
 
