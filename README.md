@@ -51,7 +51,7 @@ Listed misses and weaknesses, one for each row of `signoff/pending`:
 | `bench_preemptable_pair` | listed miss | `+room_preemptable_pair` (gate) fails ("class 0 aimed at its room with 60 blocks ahead, which hold every pick"), reading section 3.2 as letting a second preemptable frame be picked while the first is in flight; the commit limit holds every pick there |
 | `bench_class_set_wait` | listed miss | `+class_set_wait_frame +class_set_at_next_restart` (reset_lane) fails under the reading that a class-set write takes effect at the next restart; section 3.3 gives the effect when the restart wait ends, and the case passes that way (runs/class_set_wait) |
 | `bench_idle_gap` | listed miss | `test=workload` fails on seeds 3 and 40 of 1 to 40: an idle group leaves one cycle before a class 3 START reaches its lane while a class 0 frame, held by strict priority and the commit limit, has waited over 100 cycles; the check counts from acceptance, which asks more than section 3.2 |
-| `mutant_survivors` | weakness | 27 of 30 and 19 of 20 caught on the mended RTL; survivors 28, 34 and 106 are the former 26, 33 and 107 (33 and 107 proved equal at the ports on this RTL, 26 undecided at 1200 s on the earlier RTL, runs/mutant_proofs), and 16 (bit 0 of AM_INTERVAL where a write is taken for the group in progress) is new; the marker_groups case now aims writes at that boundary and fails on a copy of the RTL with the mutant, but the sign-off mutant check has not been run again |
+| `mutant_survivors` | weakness | 28 of 30 and 19 of 20 caught on the mended RTL (sign-off mutant check on 2359a49); survivors 28, 34 and 106 are the former 26, 33 and 107 (33 and 107 proved equal at the ports on this RTL, 26 undecided at 1200 s on the earlier RTL, runs/mutant_proofs); mutant 16 (bit 0 of AM_INTERVAL where a write is taken for the group in progress), which survived before, is caught since the marker_groups case aims writes at that boundary |
 | `bench_spare_copies` | weakness | no normal run delivers a late copy before a resend, so that path is checked by reasoning only |
 | `bench_restart_check` | weakness | an acknowledged frame that no later frame of its class overtakes before a reset is not decided, since no receive latency bound is given |
 | `bench_room_check` | weakness | the room-limit cases aim at the commit limit (28 and 29 blocks) and at the room one block either side; R - 1 behind a preemptable frame is decided at the limit only by the lower-run trials, and the room of an express class while a frame is suspended is not aimed at the limit |
