@@ -670,19 +670,18 @@ module tx_framer #(
     // one-beat frame. It waits one more while the first beat of a frame is
     // being read, which the commit limit can leave just in time, provided
     // every lane still holds three blocks (7.7 cycles at line rate).
-    // The three stages are named one by one, as Icarus cannot select a
-    // member of an element of an array of structures.
-    beat_tag_t piped_tag0, piped_tag1, piped_tag2;
-
-    assign piped_tag0 = tag_pipe[0];
-    assign piped_tag1 = tag_pipe[1];
-    assign piped_tag2 = tag_pipe[2];
+    // A tag is passed whole to a function, as Icarus cannot select a member
+    // of an element of an array of structures. The registers keep the
+    // name tag_pipe, which the netlist's comparison with the RTL matches.
+    function automatic logic tag_starts(beat_tag_t tag);
+        return tag.first || tag.resume;
+    endfunction
 
     always_comb begin
         lanes_held   = 1'b1;
-        start_coming = (tag_pipe_valid[0] && (piped_tag0.first || piped_tag0.resume))
-                    || (tag_pipe_valid[1] && (piped_tag1.first || piped_tag1.resume))
-                    || (tag_pipe_valid[2] && (piped_tag2.first || piped_tag2.resume));
+        start_coming = (tag_pipe_valid[0] && tag_starts(tag_pipe[0]))
+                    || (tag_pipe_valid[1] && tag_starts(tag_pipe[1]))
+                    || (tag_pipe_valid[2] && tag_starts(tag_pipe[2]));
         for (int i = 0; i < 4; i++) begin
             lanes_held = lanes_held && lane_fill[4*i +: 4] >= 4'd3;
         end
