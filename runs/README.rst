@@ -59,6 +59,11 @@ mended_rtl (trial)          final (SS)   +17.8     0.0        +4.8      0       
 mended_rtl (second)         placement    -11.5     -0.333     -11.2     --         --    --
 mended_rtl (second)         clock trees  -43.8     -1.317     +8.7      --         --    --
 mended_rtl (second)         global route -6.3      -0.014     +5.8      0          --    --
+release_2_0                 placement    -18.6     -0.284     -11.3     --         --    --
+release_2_0                 clock trees  -17.1     -0.484     +8.9      --         --    --
+release_2_0                 global route -0.1      -0.0001    +3.2      0          --    --
+release_2_0                 final (SS)   +3.0      0.0        +7.6      0          0     --
+release_2_0                 sign-off     +2.8      0.0        +8.1      0          0     --
 =========================== ============ ========= ========== ========= ========== ===== ==========
 
 The final row of second_pass is the flow's own extracted timing in the
@@ -121,3 +126,9 @@ with the faults of design review R-13 to R-24 mended: the trial run of
 072cc82, every mend but the commit limit, from synthesis to the whole
 sign-off run, and the second run of 868921e, every mend, to global
 routing. Their figures are the flow's own.
+
+The release_2_0 rows (runs/release_2_0) are a rebuild of every stage from
+an empty ``build/`` of the mended RTL (clean clone, ``make flow-place`` on
+2359a49 and ``make signoff`` on 48b27df, whose commits changed the
+clock-tree stage alone). Its final row is the flow's own extracted view,
+and its sign-off row the whole sign-off run.

@@ -7,41 +7,49 @@ two-clock lane buffer; the core deskews the lanes on alignment markers,
 decodes a 128-bit receive stream and checks frames in two CRC contexts. On
 the transmit side, time-slotted gates, express preemption, go-back-N replay
 from a 16 KB frame store and end-to-end credits feed four scrambled lanes.
-The block holds 19 SRAM macros and, with four traffic classes, 91,131
-placed cells in release 1.0 (84,480 after synthesis, 88,036 for the
-mended RTL), against the requirements' estimate of 50,000 (specification,
-section 5.1).
+The block holds 19 SRAM macros and, with four traffic classes, 95,399
+placed cells in release 2.0 (88,511 after synthesis; release 1.0 had
+91,131 and 84,480), against the requirements' estimate of 50,000
+(specification, section 5.1).
 
-![Routed block of release 1.0, M5 and M6 over the macros](runs/release_1_0.png)
+![Routed block of release 2.0, M5 and M6 over the macros](runs/release_2_0.png)
 
-**Release 1.0 is signed off.** `make signoff` from a clean clone of
-87f12c0 with an empty `build/` rebuilt every stage and its whole `signoff
-run` gave SIGNOFF PASS, with every own script passing (scan simulation,
-reports, feed points, and the hand-off views' `make views-check` and `make
-views-check-loads`), and `signoff run --release` gave SIGNOFF PASS with 29
-checks passed (runs/release_1_0).
+**Release 1.0 is signed off; release 2.0 is laid out and not signed
+off.** `make signoff` from a clean clone of 87f12c0 with an empty `build/`
+rebuilt every stage of release 1.0 and its whole `signoff run` gave
+SIGNOFF PASS, with every own script passing, and `signoff run --release`
+gave SIGNOFF PASS with 29 checks passed (runs/release_1_0). Release 2.0,
+the mended RTL, was rebuilt the same way from an empty `build/` (runs/
+release_2_0): every own script and every physical target passes, and its
+whole `signoff run` fails two checks. The gate-level simulation fails the
+workload run at seed 3 on the synthesized and the final netlist, as the RTL
+does on that seed (listed miss `bench_idle_gap`). The comparison of the
+final netlist with the RTL fails because the tag pipeline registers of
+`tx_framer` took the names of the alias wires that 2359a49 added, so 94 RTL
+registers found no partner; the RTL of 5b19386
+computes that expression in a function and keeps the registers' names,
+which needs a new layout. Its release run has not been run.
 
-Release 1.0 has twelve faults found at its ports and in its floorplan
-check since then (design review rows R-13 to R-24): a transmit side that
-hangs on an INIT answer while frames are queued, a receive egress queue
-that overwrites its oldest beat, a clean frame lost after an IDLE that
-closed two frames, lane alignment lost under control blocks at line rate,
-CREDIT blocks of the low classes starved, short lane reset pulses lost, two
-NAK faults, marker groups split by an AM_INTERVAL write, the delay bound
-exceeded and a higher class passed over in the cycle after a pick, and an
-M7 reservation short of a third. This tree mends all twelve in the RTL and
-the flow, each with a directed bench case that fails on release 1.0, so
-the block is laid out anew. That layout is release 2.0, which is not yet
-signed off (runs/mended_rtl). The ECO that was begun on the routed release
-1.0 block for hold margin and spare cells (runs/eco_1_1) is not built any
-more: its stage (`mk/eco.mk`, `flow/eco_*`, `signoff/epimac_eco.toml`)
-stays in the tree and runs at commit 0962766.
+Release 2.0 mends the twelve faults found at the ports and in the
+floorplan check of release 1.0 (design review rows R-13 to R-24): a
+transmit side that hung on an INIT answer while frames were queued, a
+receive egress queue that overwrote its oldest beat, a clean frame lost
+after an IDLE that closed two frames, lane alignment lost under control
+blocks at line rate, CREDIT blocks of the low classes starved, short lane
+reset pulses lost, two NAK faults, marker groups split by an AM_INTERVAL
+write, the delay bound exceeded and a higher class passed over in the
+cycle after a pick, and an M7 reservation short of a third. Each is mended
+at its cause in the RTL or the flow, with a directed bench case that fails
+on release 1.0. The ECO that was begun on the routed release 1.0 block for
+hold margin and spare cells (runs/eco_1_1) is not built any more: its
+stage (`mk/eco.mk`, `flow/eco_*`, `signoff/epimac_eco.toml`) stays in the
+tree and runs at commit 0962766.
 
 | Release | Commit | What changed | `signoff run --release` | Own scripts |
 |---|---|---|---|---|
 | 1.0 | 87f12c0 | first release, every stage from synthesis to GDS | SIGNOFF PASS (29 checks) | pass |
 | ECO on 1.0 | 0962766 | delay cells on the shift hold endpoints and spare cells on the routed 1.0 block | not run; stopped with the route not clean (runs/eco_1_1) | not run |
-| 2.0 | in progress | RTL and flow mended for design review R-13 to R-24, laid out anew | not yet run | not yet run |
+| 2.0 | 48b27df | RTL and flow mended for design review R-13 to R-24, laid out anew from synthesis (runs/release_2_0) | not run; the whole `signoff run` gave SIGNOFF FAIL on gatesim (workload, seed 3) and rtl (register names) | pass |
 
 Listed misses and weaknesses, one for each row of `signoff/pending`:
 
@@ -59,41 +67,46 @@ Listed misses and weaknesses, one for each row of `signoff/pending`:
 
 ## Targets and measured results
 
-The figures below are release 1.0's and stand until a release run of the
-mended RTL replaces them; runs/mended_rtl gives the first layouts of the
-mended RTL. They come from the release run (runs/release_1_0): `make
-signoff THREADS=8` on a clean clone of 87f12c0 with an empty `build/`,
-which rebuilt every flow stage from synthesis to GDS and whose whole
-`signoff run` and own reports gave every figure unless a row names another
-run. The timing figures rest on the macros' typical-only views, so they are
+The figures below are release 2.0's layout, from its run (runs/release_2_0):
+a clean clone with an empty `build/`, `make flow-place` on 2359a49 and
+`make signoff THREADS=8` on 48b27df, which rebuilt every flow stage from
+synthesis to GDS, with the whole `signoff run --record` started by hand
+on that build. Its verdict is SIGNOFF FAIL on two checks, the gate-level
+workload run at seed 3 (listed miss `bench_idle_gap`) and the comparison
+of the final netlist with the RTL, so release 2.0 is not signed off, and
+`signoff run --release` has not been run on it. The
+timing figures rest on the macros' typical-only views, so they are
 estimates where a path touches a macro.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, func, SS with OCV, extracted | 0 ps | +17.9 ps (TT +98.6, FF +135.9) | whole `signoff run` | 87f12c0 |
-| Setup, shift, SS | 0 ps | +2,357.3 ps | whole `signoff run` | 87f12c0 |
-| Hold, func, SS / TT / FF | 0 ps | +30.8 / +15.9 / +8.1 ps | whole `signoff run` | 87f12c0 |
-| Hold, shift, SS / TT / FF | 0 ps | +3.5 / +10.4 / +5.3 ps | whole `signoff run` | 87f12c0 |
-| Clock skew, func, SS | 80 ps | core_clk 59.8, cfg_clk 14.3, rx_clk0 to rx_clk3 32.4, 34.7, 40.6, 34.8 ps | `make report-clocks` | 87f12c0 |
-| Clock skew, func, FF | 80 ps | core_clk 53.9, cfg_clk 15.9, rx_clk0 to rx_clk3 21.6, 26.4, 29.3, 24.3 ps | `make report-clocks` | 87f12c0 |
-| Clock skew, shift (scan_clk), SS / FF | 80 ps | 75.5 / 77.2 ps | `make report-clocks` | 87f12c0 |
-| Insertion, SS | 350 ps (cfg_clk 420) | core_clk 342.2, cfg_clk 292.0, rx_clk0 to rx_clk3 169.1, 189.8, 174.2, 188.9 ps | `make report-clocks` | 87f12c0 |
-| Gray pointer buses: bit arrival / spread, SS | 600 / 150 ps | 489.2 / 34.5 ps (FF 296.5 / 20.1) | `make report-gray` | 87f12c0 |
-| Receive latency | 18 core cycles | 14 | `make report-latency` (bench `test=latency`) | 87f12c0 |
-| SLVT share of cells | 35% | 6.4% (5,300 of 82,940) | `make check-slvt` | 87f12c0 |
-| Static IR drop per rail, workload activity | 3% | 2.09% (VSS), 1.73% (VDD) | whole `signoff run` | 87f12c0 |
-| Die area (fixed outline) | 35,961 um2 | 35,960.1 um2 (239.112 x 150.390 um) | whole `signoff run` | 87f12c0 |
-| Utilization of the core | 65% | 59.0% | `make report-utilization` | 87f12c0 |
-| Router violations, DRC, LVS, routing, macros, grid | clean | pass (DRC deck on 77 of the die's 384 windows; antenna: no rules in the kit) | whole `signoff run` | 87f12c0 |
-| Scan shift of all 16 chains | every chain | SCAN PASS, 13,564 flops | `make scan-sim` | 87f12c0 |
-| Final netlist against the RTL | proved | pass with scan_en and test_mode at 0; 271 of 43,246 compare points rest on 20,000 random cycles | whole `signoff run` | 87f12c0 |
-| Bench on RTL, synthesized and final netlists | every run | pass | whole `signoff run` | 87f12c0 |
-| Throughput, cycles_per_kbeat | 1,320 | 1,107 | whole `signoff run` (bench `test=workload`) | 87f12c0 |
-| Coverage, lines / branches | 90% / 90% | 98.64% / 97.03% | whole `signoff run` | 87f12c0 |
-| Mutants, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | whole `signoff run` | 87f12c0 |
-| Power, workload, TT | -- | 159.4 mW | whole `signoff run` | 87f12c0 |
-| Cells (planned about 50,000) | 150,000 (size check) | 91,131 placed, 84,480 after synthesis | whole `signoff run` | 87f12c0 |
-| Liberty models against the flat block, output setup, SS / FF | 5 ps (own check) | 0.3 / 0.2 ps at 10 fF; within 2.1 ps at 0, 20 and 50 fF | `make views-check`, `make views-check-loads` | cca3b63, 27ee53e |
+| Setup, func, SS with OCV, extracted | 0 ps | +2.8 ps (TT +103.6, FF +152.9) | whole `signoff run` | 48b27df |
+| Setup, shift, SS | 0 ps | +2,364.9 ps | whole `signoff run` | 48b27df |
+| Hold, func, SS / TT / FF | 0 ps | +30.5 / +16.6 / +8.1 ps | whole `signoff run` | 48b27df |
+| Hold, shift, SS / TT / FF | 0 ps | +25.7 / +16.6 / +8.1 ps | whole `signoff run` | 48b27df |
+| Clock skew, func, SS | 80 ps | core_clk 53.6, cfg_clk 13.1, rx_clk0 to rx_clk3 31.4, 16.2, 12.4, 13.7 ps | `make report-clocks` | 48b27df |
+| Clock skew, func, FF | 80 ps | core_clk 48.1, cfg_clk 12.5, rx_clk0 to rx_clk3 20.0, 12.3, 13.8, 11.5 ps | `make report-clocks` | 48b27df |
+| Clock skew, shift (scan_clk), SS / FF | 80 ps | 74.5 / 72.9 ps | `make report-clocks` | 48b27df |
+| Insertion, SS | 350 ps (cfg_clk 420) | core_clk 324.6, cfg_clk 293.0, rx_clk0 to rx_clk3 167.4, 171.6, 164.6, 178.1 ps | `make report-clocks` | 48b27df |
+| Clock slew at the registers, TT | 60 ps | no pin over (28 of 28 clock items) | whole `signoff run` | 48b27df |
+| Gray pointer buses: bit arrival / spread, SS | 600 / 150 ps | 501.2 / 48.2 ps (FF 296.7 / 20.2) | `make report-gray` | 48b27df |
+| Receive latency | 18 core cycles | 14 | `make report-latency` (bench `test=latency`) | 48b27df |
+| SLVT share of cells | 35% | 6.7% (5,768 of 86,184) | `make check-slvt` | 48b27df |
+| Static IR drop per rail, workload activity | 3% | 2.11% (VSS), 1.74% (VDD) | whole `signoff run` | 48b27df |
+| Die area (fixed outline) | 35,961 um2 | 35,960.1 um2 (239.112 x 150.390 um) | whole `signoff run` | 48b27df |
+| Utilization of the core | 65% | 60.1% | `make report-utilization` | 48b27df |
+| M7 reserved for the fabric | a third | 1,248 of 3,694 tracks (33.8%) | `make check-floorplan` | 48b27df |
+| Router violations, DRC, LVS, routing, macros, grid | clean | pass (DRC deck on 77 of the die's 384 windows; antenna: no rules in the kit) | whole `signoff run` | 48b27df |
+| Scan shift of all 16 chains | every chain | SCAN PASS, 13,750 flops | `make scan-sim` | 48b27df |
+| Final netlist against the RTL | proved | fails: 550 of 14,023 registers' next states differ and 94 RTL registers have no partner, among them `framer.tag_pipe[1]` and `[2]`, which the synthesized netlist names `piped_tag1` and `piped_tag2` after the alias wires of 2359a49 (runs/release_2_0) | whole `signoff run` | 48b27df |
+| Bench on RTL | every run | pass (20 of 20) | whole `signoff run` | 48b27df |
+| Bench on synthesized and final netlists | every run | 22 of 24: `test=workload` fails at seed 3 on both (listed miss `bench_idle_gap`) | whole `signoff run` | 48b27df |
+| Throughput, cycles_per_kbeat | 1,320 | 1,116 | whole `signoff run` (bench `test=workload`) | 48b27df |
+| Coverage, lines / branches | 90% / 90% | 99.32% / 97.74% | whole `signoff run` | 48b27df |
+| Mutants, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | whole `signoff run` | 48b27df |
+| Power, workload, TT | -- | 160.2 mW (114.1 mW in the macros' stated figures) | whole `signoff run` | 48b27df |
+| Cells (planned about 50,000) | 150,000 (size check) | 95,399 placed, 88,511 after synthesis | whole `signoff run` | 48b27df |
+| Liberty models against the flat block, output setup, SS / FF | 5 ps (own check) | 0.4 / 0.2 ps at 10 fF; within 2.0 ps at 0, 20 and 50 fF | `make views-check`, `make views-check-loads` | 48b27df |
 
 ## Closed and open
 
@@ -119,24 +132,31 @@ Closed:
 - The flow from synthesis to GDS through make, one script a stage, with an
   ECO stage of Vt swaps that now times every net and one corner a session
   (runs/seventh_pass).
-- Every requirement target in the release run: setup and hold in both
-  modes at SS, TT and FF, skew and insertion in every domain, the Gray
-  buses, receive latency, SLVT share, IR drop, and the die-area goal.
-- The hand-off views by `make views` on the release database, with their
-  checks: `make views-check` passes the LEF and models against the
+- Every physical requirement target on the release 2.0 layout: setup and
+  hold in both modes at SS, TT and FF, skew, insertion and slew of every
+  clock, the Gray buses, receive latency, SLVT share, IR drop, the M7
+  reservation and the die-area goal (runs/release_2_0), as on release 1.0
+  (runs/release_1_0).
+- The hand-off views by `make views` on the release 2.0 database, with
+  their checks: `make views-check` passes the LEF and models against the
   netlist, both SDC files against the sign-off figures, and the models'
-  port slacks against the flat block's within 0.3 ps at the port budgets'
-  10 fF, and `make views-check-loads` within 2.1 ps at 0, 20 and 50 fF,
-  where the models as `write_timing_model` wrote them were early by up to
-  51.2 ps (runs/release_1_0).
+  port slacks against the flat block's within 0.4 ps at the port budgets'
+  10 fF, and `make views-check-loads` within 2.0 ps at 0, 20 and 50 fF,
+  where the model as `write_timing_model` wrote it was 19.3 ps off at
+  20 fF (runs/release_2_0).
 
 Open:
 
-- Release 2.0: `make signoff` and the release run of the mended RTL, from a
-  clean clone. The first layouts of the mended RTL (runs/mended_rtl) passed
-  the own reports with `core_clk` insertion of 329.3 ps at SS and reached
-  a detailed route with no violation, but the whole flow of the final RTL
-  has not yet run.
+- Release 2.0's sign-off: its whole sign-off run fails the gate-level
+  workload run at seed 3 on both netlists, the listed miss
+  `bench_idle_gap` (an idle group one cycle before a class 3 START while a
+  class 0 frame held by strict priority and the commit limit has waited
+  over 100 cycles); its comparison of the final netlist with the RTL fails
+  on register names that 2359a49 changed, which the RTL of 5b19386 mends
+  and a new layout must confirm; `signoff run --release` has not been run.
+- `make views` and `make reports` both build the bench into `build/bench`
+  and must not run side by side: run side by side in the release 2.0 run,
+  one compile removed the other's files (runs/release_2_0).
 - The listed misses and weaknesses in the table above.
 - The bench's generated model holds every run in one very large source
   file, so the sign-off command's bench build took about an hour on a
