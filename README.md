@@ -19,15 +19,14 @@ off.** `make signoff` from a clean clone of 87f12c0 with an empty `build/`
 rebuilt every stage of release 1.0 and its whole `signoff run` gave
 SIGNOFF PASS, with every own script passing, and `signoff run --release`
 gave SIGNOFF PASS with 29 checks passed (runs/release_1_0). Release 2.0,
-the mended RTL, was rebuilt the same way from an empty `build/` (runs/
-release_2_0): every own script and every physical target passes, and its
+the mended RTL, was rebuilt the same way from an empty `build/`
+(runs/release_2_0): every own script and every physical target passes, and its
 whole `signoff run` fails two checks. The gate-level simulation fails the
 workload run at seed 3 on the synthesized and the final netlist, as the RTL
 does on that seed (listed miss `bench_idle_gap`). The comparison of the
 final netlist with the RTL fails because the tag pipeline registers of
 `tx_framer` took the names of the alias wires that 2359a49 added, so 94 RTL
-registers found no partner; the RTL of 5b19386
-computes that expression in a function and keeps the registers' names,
+registers found no partner; the RTL of 5b19386 computes that expression in a function and keeps the registers' names,
 which needs a new layout. Its release run has not been run.
 
 Release 2.0 mends the twelve faults found at the ports and in the
@@ -64,6 +63,8 @@ Listed misses and weaknesses, one for each row of `signoff/pending`:
 | `bench_restart_check` | weakness | an acknowledged frame that no later frame of its class overtakes before a reset is not decided, since no receive latency bound is given |
 | `bench_room_check` | weakness | the room-limit cases aim at the commit limit (28 and 29 blocks) and at the room one block either side; R - 1 behind a preemptable frame is decided at the limit only by the lower-run trials, and the room of an express class while a frame is suspended is not aimed at the limit |
 | `nak_behind_ack` | weakness | found by reading, not run: a NAK raised in the cycle in which an ACK of its class goes out is cleared unsent, and the far end recovers by its replay timer |
+| `epimac:gatesim:*/test=workload` | listed miss | the row `bench_idle_gap` at the gate level: the release 2.0 sign-off run ran the workload at seed 3 on the synthesized and the final netlist, and both fail as the RTL does on that seed |
+| `epimac:rtl:registers`, `epimac:rtl:macros` | fault of the release 2.0 layout | 550 of 14,023 registers and 8 of 1,571 macro inputs differ from the RTL, behind 94 RTL registers (`framer.tag_pipe`) that the netlist names after the alias wires of 2359a49; mended in the RTL of 5b19386, to be shown by a new layout |
 
 ## Targets and measured results
 
