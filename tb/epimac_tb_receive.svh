@@ -521,6 +521,147 @@
   endtask
 
   // ==========================================================================
+  // credit_restart: interface specification, section 2.6, CREDIT blocks
+  // across a link restart
+  // ==========================================================================
+
+  // Frames of every class are queued both ways when CTRL.restart is
+  // written. The far end, still in its old session, answers the new tag
+  // with a CREDIT block of each class, sends idle blocks for a spacing of
+  // 0 to RESTART_SPACING_LAST cycles and only then restarts, so those
+  // CREDIT blocks reach the block during its wait and must be discarded.
+  // Their totals would give credit in the new session. The first CREDIT
+  // block of a class in the new session is only kept, so no START of the
+  // class may leave before the far end has sent its second one,
+  // RESTART_ROUND_GAP cycles after the first. The far end's own rounds are
+  // held off meanwhile by a long ACK_INTERVAL of its own. The spacings are
+  // swept in four orders of the old CREDIT blocks, so that each class comes
+  // last in one of them.
+  localparam int RESTART_SPACING_LAST = 12;
+  localparam int RESTART_ORDERS       = 4;
+  localparam int RESTART_ROUND_GAP    = 300;
+  localparam int RESTART_START_WAIT   = 300;
+  localparam int RESTART_FAR_INTERVAL = 4000;
+
+  function automatic string restart_order(int order);
+    string text = "";
+    partner.restart_credit_order.delete();
+    for (int k = 0; k < num_classes; k++) begin
+      int step = (order / 2 == 0) ? k : (k + num_classes / 2) % num_classes;
+      int c    = (order % 2 == 0) ? step : num_classes - 1 - step;
+      partner.restart_credit_order.push_back(c);
+      text = (k == 0) ? $sformatf("%0d", c) : $sformatf("%s %0d", text, c);
+    end
+    return text;
+  endfunction
+
+  task automatic credit_restart_trial(int spacing, int order, inout int checked, inout int early);
+    string  order_text;
+    string  offsets = "";
+    int     restarts = partner.restarts;
+    longint deadline;
+    bit     second_sent;
+
+    // both ways busy, frames of every class queued at fab_tx
+    traffic(200, 4, 4);
+    for (int c = 0; c < num_classes; c++) begin
+      while (fabric_queued(c) < 2)
+        void'(send_design(c, random_length()));
+      void'(send_partner(c, random_length()));
+    end
+    cycles($urandom_range(0, 20));
+
+    // restart with the far end scripted
+    order_text              = restart_order(order);
+    partner.restart_spacing = spacing;
+    partner.restart_script  = 1;
+    partner.ack_interval    = RESTART_FAR_INTERVAL;
+    pin_session_waiting     = 0;
+    for (int c = 0; c < 8; c++)
+      pin_session_start[c] = -1.0;
+    pin_session_watch = 1;
+    write_reg(REG_CTRL, 32'h3);
+    deadline = cycle + 4000;
+    while ((partner.restarts == restarts || !partner.link_up) && cycle < deadline)
+      cycles(1);
+    check(partner.restarts > restarts && partner.link_up,
+          $sformatf("credit_restart: spacing %0d, the far end did not restart and come up", spacing));
+
+    // second round of the new session
+    cycles(RESTART_ROUND_GAP);
+    for (int c = 0; c < num_classes; c++)
+      partner.extra_control.push_back(body_credit(c, partner.credit_total[c], partner.next_seq[c]));
+    deadline    = cycle + 1000;
+    second_sent = 0;
+    while (!second_sent && cycle < deadline) begin
+      cycles(1);
+      second_sent = 1;
+      for (int c = 0; c < num_classes; c++)
+        if (partner.session_credits[c] < 2)
+          second_sent = 0;
+    end
+    check(second_sent, $sformatf("credit_restart: spacing %0d, the second CREDIT round was not sent", spacing));
+    cycles(RESTART_START_WAIT);
+    pin_session_watch      = 0;
+    partner.restart_script = 0;
+    partner.ack_interval   = ack_interval;
+
+    // first START of each class against the far end's second CREDIT block
+    for (int c = 0; c < num_classes; c++) begin
+      real after_first;
+      real before_second;
+      if (pin_session_start[c] < 0.0) begin
+        offsets = {offsets, " -"};
+        continue;
+      end
+      checked++;
+      after_first = (pin_session_start[c] - partner.session_credit_time[c][0]) / period_ns;
+      if (partner.session_credits[c] >= 2 && pin_session_start[c] > partner.session_credit_time[c][1]) begin
+        offsets = $sformatf("%s %0.0f", offsets, (pin_session_start[c] - partner.session_credit_time[c][1]) / period_ns);
+        continue;
+      end
+      early++;
+      if (partner.session_credits[c] < 2) begin
+        offsets = {offsets, " early"};
+        fail($sformatf("credit_restart: spacing %0d, old CREDIT order %s: class %0d START left %0.0f cycles after the far end's first CREDIT block of the new session, with no second one sent (interface 2.6, specification 3.1)",
+                       spacing, order_text, c, after_first));
+        continue;
+      end
+      before_second = (partner.session_credit_time[c][1] - pin_session_start[c]) / period_ns;
+      offsets = $sformatf("%s %0.0f", offsets, -before_second);
+      fail($sformatf("credit_restart: spacing %0d, old CREDIT order %s: class %0d START left %0.0f cycles after the far end's first CREDIT block of the new session and %0.0f cycles before its second (interface 2.6, specification 3.1)",
+                     spacing, order_text, c, after_first, before_second));
+    end
+    $display("credit_restart: spacing %0d, old CREDIT order %s, first START of each class, cycles after the second CREDIT block:%s",
+             spacing, order_text, offsets);
+  endtask
+
+  task automatic case_credit_restart();
+    int checked = 0;
+    int early   = 0;
+    ack_interval = 64;
+    case_power_on();
+    for (int c = 0; c < 8; c++) begin
+      class_kind[c]     = 0;
+      class_retried[c]  = (c % 2 == 1);
+      class_interval[c] = 0;
+      class_express[c]  = (c == num_classes - 1);
+    end
+    case_link_up();
+    to_partner.lossless = 0;
+    to_design.lossless  = 0;
+
+    for (int order = 0; order < RESTART_ORDERS; order++)
+      for (int spacing = 0; spacing <= RESTART_SPACING_LAST; spacing++)
+        credit_restart_trial(spacing, order, checked, early);
+    $display("credit_restart: %0d restarts, %0d first STARTs checked, %0d before the second CREDIT block of their class",
+             RESTART_ORDERS * (RESTART_SPACING_LAST + 1), checked, early);
+    check(checked > 0, "credit_restart: no START after any of the restarts");
+    traffic(1000, 4, 4);
+    drain();
+  endtask
+
+  // ==========================================================================
   // receive_cases: one case per receive rule, or the one named by +case
   // ==========================================================================
 
@@ -531,7 +672,8 @@
     int    ran = 0;
     bit    every = names.size() == 0;
     if (every)
-      names = '{"egress_drop", "idle_close", "control_rounds", "lane_reset_pulse", "nak_hold", "nak_number"};
+      names = '{"egress_drop", "idle_close", "control_rounds", "lane_reset_pulse", "nak_hold", "nak_number",
+                "credit_restart"};
     watchdog_cycles = cycle + 1000000;
     void'($value$plusargs("case=%s", chosen));
     foreach (names[k]) begin
@@ -547,6 +689,7 @@
         "lane_reset_pulse": case_lane_reset_pulse();
         "nak_hold":         case_nak_hold();
         "nak_number":       case_nak_number();
+        "credit_restart":   case_credit_restart();
       endcase
       close_scoreboards();
       ran++;

@@ -22,8 +22,29 @@
   int          pin_init_answers = 0;
   logic [63:0] pin_init_payload;
 
-  function automatic void pin_control(logic [63:0] payload);
+  // Frame blocks in stream order while pin_frame_watch is set. Markers sit
+  // in the same group on every lane, so the m-th other block taken on lane
+  // i is stream block 4m + i.
+  typedef struct {
+    longint     position;
+    logic [7:0] kind;
+    int         cls;
+  } pin_event_t;
+
+  longint      pin_blocks [4];
+  bit          pin_frame_watch = 0;
+  pin_event_t  pin_events [$];
+
+  // First START of each class after the first INIT with waiting set, while
+  // pin_session_watch is set
+  bit          pin_session_watch = 0;
+  bit          pin_session_waiting = 0;
+  realtime     pin_session_start [8];
+
+  function automatic void pin_control(logic [63:0] payload, longint position);
     int c = int'(payload[10:8]);
+    if (pin_frame_watch && (payload[7:0] == TYPE_START || payload[7:0] == TYPE_END || payload[7:0] == TYPE_RESUME))
+      pin_events.push_back('{position, payload[7:0], (payload[7:0] == TYPE_END) ? -1 : c});
     case (payload[7:0])
       TYPE_CREDIT: begin
         pin_credits[c]++;
@@ -39,7 +60,13 @@
           pin_ack_last[c] = cycle;
         end
       end
+      TYPE_START: begin
+        if (pin_session_watch && pin_session_waiting && pin_session_start[c] < 0)
+          pin_session_start[c] = $realtime;
+      end
       TYPE_INIT: begin
+        if (payload[9] && pin_session_watch)
+          pin_session_waiting = 1;
         if (!payload[9]) begin
           pin_init_answers++;
           pin_init_payload = payload;
@@ -54,7 +81,8 @@
     logic [63:0] payload;
     if (!rst_n) begin
       for (int i = 0; i < 4; i++) begin
-        pin_taken[i] = 0;
+        pin_taken[i]  = 0;
+        pin_blocks[i] = 0;
         pin_markers[i].delete();
       end
     end else begin
@@ -69,7 +97,8 @@
             payload        = descramble(history, tx_block[i][65:2]);
             pin_history[i] = history;
             if (tx_block[i][1:0] == HDR_CTRL)
-              pin_control(payload);
+              pin_control(payload, 4 * pin_blocks[i] + i);
+            pin_blocks[i]++;
           end
           pin_taken[i]++;
         end
@@ -966,6 +995,112 @@
   endtask
 
   // ==========================================================================
+  // express_preempt: every express class cuts a preemptable frame
+  // ==========================================================================
+
+  // Interface sections 2.4 and 3.2: with no gate list, an express frame
+  // suspends a preemptable frame in flight at a beat boundary once four of
+  // its beats have gone. Class 0 is preemptable and every other class
+  // express, none retried, the lanes at lane rate. A 16-beat class 0 frame
+  // is offered on an idle line, and a one-beat express frame PREEMPT_LAG
+  // cycles later, so that fab_tx takes it right after the last class 0
+  // beat. The express START must come ahead of the class 0 END, and the
+  // rest of the class 0 frame after a RESUME.
+  localparam int PREEMPT_TRIALS = 8;
+  localparam int PREEMPT_LAG    = 8;
+
+  // Stream position of the first frame block of a kind (and class, unless
+  // c is negative) after position after, or -1
+  function automatic longint pin_event_after(logic [7:0] kind, int c, longint after);
+    longint found = -1;
+    foreach (pin_events[k])
+      if (pin_events[k].kind == kind && (c < 0 || pin_events[k].cls == c) && pin_events[k].position > after
+          && (found < 0 || pin_events[k].position < found))
+        found = pin_events[k].position;
+    return found;
+  endfunction
+
+  // Beats of the class 0 frame ahead of the express START, or -1 when the
+  // express START follows the class 0 END
+  task automatic preempt_trial(int c, output int cut_beats);
+    tb_frame lower;
+    tb_frame higher;
+    longint  deadline;
+    longint  lower_start;
+    longint  higher_start;
+    longint  first_end;
+    longint  resume;
+    cut_beats = -1;
+    pin_events.delete();
+    pin_frame_watch = 1;
+    lower  = send_design(0, 256);
+    higher = send_design(c, 16, cycle + PREEMPT_LAG);
+    deadline = cycle + 3000;
+    while ((lower.delivery_mark == 0 || higher.delivery_mark == 0) && cycle < deadline)
+      cycles(4);
+    cycles(8);
+    pin_frame_watch = 0;
+    check(lower.delivery_mark > 0 && higher.delivery_mark > 0,
+          $sformatf("express_preempt: class 0 and class %0d frames not delivered in 3000 cycles", c));
+    check(higher.accept_cycle > lower.accept_cycle,
+          $sformatf("express_preempt: class %0d frame accepted on fab_tx ahead of the class 0 frame", c));
+
+    lower_start  = pin_event_after(TYPE_START, 0, -1);
+    higher_start = pin_event_after(TYPE_START, c, lower_start);
+    first_end    = pin_event_after(TYPE_END, -1, lower_start);
+    if (lower_start < 0 || higher_start < 0 || first_end < 0) begin
+      fail($sformatf("express_preempt: class 0 START at %0d, class %0d START after it at %0d, END at %0d in the stream",
+                     lower_start, c, higher_start, first_end));
+      return;
+    end
+    if (higher_start > first_end)
+      return;
+    cut_beats = int'(higher_start - lower_start - 1) / 2;
+    resume    = pin_event_after(TYPE_RESUME, 0, higher_start);
+    check(cut_beats >= 4,
+          $sformatf("express_preempt: class %0d START after %0d beats of the class 0 frame (interface 2.4)", c,
+                    cut_beats));
+    check(resume >= 0, $sformatf("express_preempt: no RESUME of class 0 after the class %0d frame", c));
+  endtask
+
+  task automatic case_express_preempt();
+    int kind [8];
+    bit express [8];
+    bit retried [8];
+    transmit_case_begin("express_preempt");
+    for (int c = 0; c < 8; c++) begin
+      kind[c]    = 0;
+      express[c] = (c > 0);
+      retried[c] = 0;
+    end
+    transmit_classes(kind, express, retried);
+    partner.lane_rate_pacing = 1;
+    quiet();
+
+    for (int c = 1; c < num_classes; c++) begin
+      int    cuts = 0;
+      int    cut_beats;
+      string beats = "";
+      for (int trial = 0; trial < PREEMPT_TRIALS; trial++) begin
+        preempt_trial(c, cut_beats);
+        cuts += (cut_beats >= 0) ? 1 : 0;
+        if (cut_beats >= 0)
+          beats = $sformatf("%s %0d", beats, cut_beats);
+        else
+          beats = {beats, " -"};
+        cycles(40);
+      end
+      $display("express_preempt: class %0d cut the 16-beat class 0 frame in %0d of %0d trials, beats before the cut:%s",
+               c, cuts, PREEMPT_TRIALS, beats);
+      check(cuts == PREEMPT_TRIALS,
+            $sformatf("express_preempt: class %0d frame cut the 16-beat class 0 frame in %0d of %0d trials, its START followed the class 0 END in the others (interface 2.4, 3.2)",
+                      c, cuts, PREEMPT_TRIALS));
+    end
+    partner.lane_rate_pacing = 0;
+    drain(4000);
+  endtask
+
+  // ==========================================================================
   // transmit_cases: the cases above, or the one named by +case=NAME
   // ==========================================================================
 
@@ -976,19 +1111,21 @@
     int    count = 0;
     bit    every = names.size() == 0;
     if (every)
-      names = '{"init_answer", "credit_rounds", "marker_groups", "delay_bound", "pick_priority"};
+      names = '{"init_answer", "credit_rounds", "marker_groups", "delay_bound", "pick_priority",
+                "express_preempt"};
     watchdog_cycles = cycle + 600000;
     void'($value$plusargs("case=%s", only));
     foreach (names[k]) begin
       if (only != "" && only != names[k])
         continue;
       case (names[k])
-        "init_answer":   case_init_answer();
-        "credit_rounds": case_credit_rounds();
-        "marker_groups": case_marker_groups();
-        "delay_bound":   case_delay_bound();
-        "pick_priority": case_pick_priority();
-        default:         fail($sformatf("transmit_cases: unknown case %s", names[k]));
+        "init_answer":     case_init_answer();
+        "credit_rounds":   case_credit_rounds();
+        "marker_groups":   case_marker_groups();
+        "delay_bound":     case_delay_bound();
+        "pick_priority":   case_pick_priority();
+        "express_preempt": case_express_preempt();
+        default:           fail($sformatf("transmit_cases: unknown case %s", names[k]));
       endcase
       count++;
     end

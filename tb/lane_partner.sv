@@ -79,6 +79,16 @@ module lane_partner
   int      corrupt_credits   = 0;
   logic [55:0] extra_control [$];
 
+  // Scripted link restart, off unless a case sets restart_script. An INIT
+  // with a new far tag is first answered from the old session by one CREDIT
+  // block of each class in restart_credit_order, carrying the totals that
+  // the far end will send after the restart. Idle blocks follow for
+  // restart_spacing cycles, and only then does the far end restart and
+  // send INIT.
+  bit      restart_script  = 0;
+  int      restart_spacing = 0;
+  int      restart_credit_order [$];
+
   // Blocks sent as given ({payload, header}, payload unscrambled), ahead of
   // everything else between frames. A test queues a sequence whole,
   // because the far end fills any gap with its own blocks.
@@ -130,6 +140,16 @@ module lane_partner
   int      retags;
   int      far_resets;
   int      drop_rx_answers = 0;
+
+  // scripted restart under way, and the far tag that started it
+  bit          restart_pending;
+  logic [7:0]  restart_tag;
+  logic [55:0] restart_lead [$];
+  longint      restart_due;
+
+  // CREDIT blocks sent since the link came up, and the times of the first two
+  int      session_credits [8];
+  realtime session_credit_time [8][2];
 
   // INITs from the design lost on the way (counted, ack noted), and stale
   // answers sent in place of idle blocks while the link is up
@@ -411,7 +431,10 @@ module lane_partner
     free_class.delete();
     for (int k = 0; k < 2; k++)
       job_active[k] = 0;
-    pre_suspended = 0;
+    pre_suspended   = 0;
+    restart_pending = 0;
+    restart_due     = -1;
+    restart_lead.delete();
     for (int i = 0; i < 4; i++) begin
       tx_history[i] = 58'h2A5A5A5A5A5A5A5 ^ 58'(i);
       rx_history[i] = '0;
@@ -524,6 +547,8 @@ module lane_partner
     end
     free_at.delete();
     free_class.delete();
+    restart_pending = 0;
+    restart_lead.delete();
     if (sent_scoreboard != null)
       sent_scoreboard.make_optional();
     if (scoreboard != null)
@@ -538,14 +563,35 @@ module lane_partner
     own_tag           = keep_tag ? old_tag : new_tag(old_tag);
   endfunction
 
+  function automatic void begin_scripted_restart(logic [7:0] tag);
+    restart_pending = 1;
+    restart_tag     = tag;
+    restart_due     = cycle + restart_spacing;
+    restart_lead.delete();
+    foreach (restart_credit_order[k]) begin
+      int c = restart_credit_order[k];
+      restart_lead.push_back(body_credit(c, (credit_total[c] - expected_seq[c]) & 255, next_seq[c]));
+    end
+  endfunction
+
+  function automatic void note_session_credit(int c);
+    if (c >= 8)
+      return;
+    if (session_credits[c] < 2)
+      session_credit_time[c][session_credits[c]] = $realtime;
+    session_credits[c]++;
+  endfunction
+
   // A set written during the wait is in force from here.
   function automatic void go_up();
     if (class_set_pending && !class_set_at_next_restart)
       take_pending_class_set();
     link_up   = 1;
     init_owed = 1;
-    for (int c = 0; c < 8; c++)
-      credit_kept[c] = 0;
+    for (int c = 0; c < 8; c++) begin
+      credit_kept[c]     = 0;
+      session_credits[c] = 0;
+    end
     for (int c = 0; c < num_classes; c++) begin
       pending_credit[c]     = 1;
       ack_progress_cycle[c] = cycle;
@@ -570,6 +616,8 @@ module lane_partner
   endfunction
 
   function automatic int pick_class(bit express_only);
+    if (restart_pending)
+      return -1;
     for (int c = num_classes - 1; c >= 0; c--) begin
       if (job_active[0])
         if (job_frame[0].cls == c)
@@ -763,6 +811,27 @@ module lane_partner
       return;
     end
 
+    // scripted restart: CREDIT blocks, idle blocks, then the restart
+    if (restart_pending && !job_active[0] && !job_active[1]) begin
+      header = HDR_CTRL;
+      if (restart_lead.size() > 0) begin
+        payload     = control_payload(restart_lead.pop_front());
+        restart_due = cycle + restart_spacing;
+        return;
+      end
+      if (cycle >= restart_due) begin
+        restart_pending = 0;
+        link_restart();
+        far_tag       = restart_tag;
+        far_tag_known = 1;
+        payload = control_payload(body_init(1, 1, own_tag, far_tag));
+        return;
+      end
+      payload = control_payload(body_idle());
+      is_idle = 1;
+      return;
+    end
+
     // blocks queued by a test
     if (raw_blocks.size() > 0 && !job_active[0] && !job_active[1]) begin
       {payload, header} = raw_blocks.pop_front();
@@ -947,6 +1016,8 @@ module lane_partner
         end
         blocks[i] = {scramble(tx_history[i], payload), header};
       end
+      if (link_up && header == HDR_CTRL && payload[7:0] == TYPE_CREDIT)
+        note_session_credit(int'(payload[10:8]));
       blocks_since_bad_header++;
       tags[i] = int'(tx_block_number);
       tx_block_number++;
@@ -1420,9 +1491,13 @@ module lane_partner
         end
       end
     end else if ((waiting && !ack) || !far_tag_known || tag != far_tag) begin
-      link_restart();
-      far_tag       = tag;
-      far_tag_known = 1;
+      if (!restart_script) begin
+        link_restart();
+        far_tag       = tag;
+        far_tag_known = 1;
+      end else if (!restart_pending) begin
+        begin_scripted_restart(tag);
+      end
     end else if (waiting && ack && echoed == own_tag) begin
       init_owed = 1;
     end
@@ -1612,6 +1687,8 @@ module lane_partner
     stale_answers_sent = 0;
     own_tag           = 8'h00;
     far_tag           = 8'h00;
+    restart_pending   = 0;
+    restart_due       = -1;
     replays_started   = 0;
     naks_received     = 0;
     acks_received     = 0;
@@ -1655,6 +1732,7 @@ module lane_partner
       idle_exempt[c]    = 0;
       last_start_cycle[c] = -1;
       last_start_seq[c]   = -1;
+      session_credits[c]  = 0;
     end
     reset_partner();
   end
