@@ -738,6 +738,7 @@ module epimac #(
     logic [7:0]    resume_wanted;
     logic [2:0]    frame_blocks_sent;
     logic [5:0]    preempt_blocks;
+    logic [3:0]    preempt_tail;
     logic [3:0][3:0] lane_fill;
 
     queue_manager #(
@@ -822,6 +823,7 @@ module epimac #(
         .resume_wanted      (resume_wanted),
         .frame_blocks_sent  (frame_blocks_sent),
         .preempt_blocks     (preempt_blocks),
+        .preempt_tail       (preempt_tail),
         .lane_fill          (lane_fill),
         .peer_credit_valid  (peer_credit_valid),
         .peer_credit_class  (peer_credit_class),
@@ -918,6 +920,7 @@ module epimac #(
         .resume_wanted     (resume_wanted),
         .frame_blocks_sent (frame_blocks_sent),
         .preempt_blocks    (preempt_blocks),
+        .preempt_tail      (preempt_tail),
         .busy_valid        (busy_valid),
         .busy_slots        (busy_slots),
         .done_valid        (done_valid),

@@ -59,6 +59,7 @@ module gate_scheduler #(
     input  logic [7:0]   resume_wanted,
     input  logic [2:0]   frame_blocks_sent,
     input  logic [5:0]   preempt_blocks,
+    input  logic [3:0]   preempt_tail,
     input  logic [15:0]  lane_fill,
 
     // Far-end credit from the receive side
@@ -572,37 +573,48 @@ module gate_scheduler #(
     // most one picked frame beyond the lane term. The count takes the lane
     // fill, the blocks picked and not yet passed, and the frame blocks of the
     // last two cycles, which are on their way to the lane FIFOs and in
-    // neither. The top class, when express, leaves out the blocks of the
-    // preemptable frame in flight, which is the one frame it may wait for.
+    // neither. An express class leaves out the beats of the preemptable
+    // frame in flight that are sure to follow it once it parks that frame.
+    // The top class, when express, leaves out every block of that frame,
+    // the one frame it may wait for, since no class above it can find both.
     // A RESUME commits no blocks and is not limited.
     logic [2:0] blocks_sent_last;
     logic [9:0] blocks_ahead;
     logic [9:0] blocks_ahead_cut;
+    logic [9:0] lane_blocks_tail;
     logic       commit_open;
     logic       commit_open_cut;
+    logic       commit_open_tail;
     logic [7:0] commit_ok;
-    logic       top_express;
 
-    assign top_express      = cfg_class_express[NUM_CLASSES - 1];
     assign blocks_ahead     = {4'd0, lane_total} + {1'b0, pending_blocks} + {4'd0, pick_commit}
                             + {7'd0, blocks_sent_last};
     assign blocks_ahead_cut = blocks_ahead - {4'd0, preempt_blocks};
+    assign lane_blocks_tail = LANE_BLOCKS + {5'd0, preempt_tail, 1'b0};
 
     always_ff @(posedge clk) begin
         if (rst) begin
             blocks_sent_last <= '0;
             commit_open      <= 1'b0;
             commit_open_cut  <= 1'b0;
+            commit_open_tail <= 1'b0;
         end else begin
             blocks_sent_last <= frame_blocks_sent;
             commit_open      <= blocks_ahead <= LANE_BLOCKS;
             commit_open_cut  <= blocks_ahead_cut <= LANE_BLOCKS;
+            commit_open_tail <= blocks_ahead <= lane_blocks_tail;
         end
     end
 
     always_comb begin
         for (int c = 0; c < 8; c++) begin
-            commit_ok[c] = (c == NUM_CLASSES - 1 && top_express) ? commit_open_cut : commit_open;
+            if (!cfg_class_express[c]) begin
+                commit_ok[c] = commit_open;
+            end else if (c == NUM_CLASSES - 1) begin
+                commit_ok[c] = commit_open_cut;
+            end else begin
+                commit_ok[c] = commit_open_tail;
+            end
         end
     end
 

@@ -642,8 +642,14 @@ module rx_decode #(
         assign init_push[block] = queue_push[block] && decoded_event_kind[block] == EVENT_INIT;
     end
 
+    // An INIT waits for the CREDIT events that arrived before it, and for
+    // one more cycle after the last of them, which has a stage more to the
+    // link logic.
+    logic         credit_first;
+    logic         credit_valid;
+
     assign head       = queue[queue_head];
-    assign pop        = queue_count != 4'd0;
+    assign pop        = queue_count != 4'd0 && !(head.kind == EVENT_INIT && (credit_first || credit_valid));
     assign init_pop   = pop && head.kind == EVENT_INIT;
     assign event_hold = queue_count > 4'd4;
 
@@ -673,25 +679,34 @@ module rx_decode #(
 
     // A newer CREDIT block of a class replaces the one still waiting, since
     // its total and next number supersede the older ones. Classes are served
-    // in turn after the last one served, so no class is passed over. A
-    // CREDIT waits while an INIT is queued, so it never overtakes the INIT
-    // that starts or ends a restart.
+    // in turn after the last one served, so no class is passed over. Each
+    // entry counts the INIT events queued ahead of it and is served only
+    // once they have gone, so CREDIT and INIT events keep their order.
     localparam int CLASS_BITS = NUM_CLASSES > 1 ? $clog2(NUM_CLASSES) : 1;
 
     logic [NUM_CLASSES-1:0] credit_waiting;
     logic [NUM_CLASSES-1:0] credit_written;
+    logic [NUM_CLASSES-1:0] credit_ready;
     logic [NUM_CLASSES-1:0] credit_later;
     logic [15:0]            credit_fields [NUM_CLASSES];
+    logic [3:0]             credit_inits  [NUM_CLASSES];
+    logic [3:0]             inits_ahead   [NUM_CLASSES];
     logic [2:0]             credit_last;
     logic [2:0]             credit_pick;
     logic                   credit_pop;
 
+    // INIT events ahead of a CREDIT written now, those of the earlier block
+    // of the same cycle included
     always_comb begin
         credit_written = '0;
+        for (int c = 0; c < NUM_CLASSES; c++) begin
+            inits_ahead[c] = '0;
+        end
         for (int block = 0; block < 2; block++) begin
             for (int c = 0; c < NUM_CLASSES; c++) begin
                 if (credit_push[block] && decoded_payload[block][10:8] == 3'(c)) begin
                     credit_written[c] = 1'b1;
+                    inits_ahead[c]    = init_count - 4'(init_pop) + 4'(block == 1 && init_push[0]);
                 end
             end
         end
@@ -699,11 +714,12 @@ module rx_decode #(
 
     always_comb begin
         for (int c = 0; c < NUM_CLASSES; c++) begin
-            credit_later[c] = credit_waiting[c] && 3'(c) > credit_last;
+            credit_ready[c] = credit_waiting[c] && credit_inits[c] == 4'd0;
+            credit_later[c] = credit_ready[c] && 3'(c) > credit_last;
         end
         credit_pick = '0;
         for (int c = NUM_CLASSES - 1; c >= 0; c--) begin
-            if (credit_waiting[c]) begin
+            if (credit_ready[c]) begin
                 credit_pick = 3'(c);
             end
         end
@@ -714,7 +730,8 @@ module rx_decode #(
         end
     end
 
-    assign credit_pop = |credit_waiting && init_count == 4'd0;
+    assign credit_pop   = |credit_ready;
+    assign credit_first = |credit_ready;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -722,13 +739,20 @@ module rx_decode #(
             credit_last    <= '0;
             for (int c = 0; c < NUM_CLASSES; c++) begin
                 credit_fields[c] <= '0;
+                credit_inits[c]  <= '0;
             end
         end else begin
             for (int c = 0; c < NUM_CLASSES; c++) begin
                 if (credit_written[c]) begin
                     credit_waiting[c] <= 1'b1;
-                end else if (credit_pop && credit_pick == 3'(c)) begin
-                    credit_waiting[c] <= 1'b0;
+                    credit_inits[c]   <= inits_ahead[c];
+                end else begin
+                    if (credit_pop && credit_pick == 3'(c)) begin
+                        credit_waiting[c] <= 1'b0;
+                    end
+                    if (init_pop && credit_inits[c] != 4'd0) begin
+                        credit_inits[c] <= credit_inits[c] - 4'd1;
+                    end
                 end
             end
             if (credit_pop) begin
@@ -748,7 +772,6 @@ module rx_decode #(
     // Event outputs
     // ------------------------------------------------------------------------
 
-    logic         credit_valid;
     logic [2:0]   credit_class;
     logic [7:0]   credit_total;
     logic [7:0]   credit_next;

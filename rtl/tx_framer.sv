@@ -31,6 +31,7 @@ module tx_framer #(
     output logic [7:0]   resume_wanted,
     output logic [2:0]   frame_blocks_sent,
     output logic [5:0]   preempt_blocks,
+    output logic [3:0]   preempt_tail,
 
     // Walker state to queue_manager
     output logic [5:0]   busy_valid,
@@ -321,6 +322,24 @@ module tx_framer #(
             preempt_blocks <= preempt_blocks - {3'd0, preempt_sent};
         end else begin
             preempt_blocks <= '0;
+        end
+    end
+
+    // Beats of that frame sure to follow an express frame picked now. A
+    // pick reaches the park three cycles after this count is read, and up
+    // to three beats are read meanwhile, so the beats from four past the
+    // next read are counted, less the last beat, which can be short.
+    logic tail_read;
+
+    assign tail_read = issue && !source.express && source.beats >= 4'd4;
+
+    always_ff @(posedge clk) begin
+        if (rst || flush) begin
+            preempt_tail <= '0;
+        end else if (preempt_push) begin
+            preempt_tail <= pick_beats - 4'd4;
+        end else if (tail_read && preempt_tail != 4'd0) begin
+            preempt_tail <= preempt_tail - 4'd1;
         end
     end
 
