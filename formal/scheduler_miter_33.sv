@@ -36,6 +36,7 @@ module scheduler_miter_33 (
     input  logic [7:0]   resume_wanted,
     input  logic [2:0]   frame_blocks_sent,
     input  logic [5:0]   preempt_blocks,
+    input  logic [3:0]   preempt_tail,
     input  logic [15:0]  lane_fill,
     input  logic         peer_credit_valid,
     input  logic [2:0]   peer_credit_class,
@@ -111,6 +112,7 @@ module scheduler_miter_33 (
         .resume_wanted      (resume_wanted),
         .frame_blocks_sent  (frame_blocks_sent),
         .preempt_blocks     (preempt_blocks),
+        .preempt_tail       (preempt_tail),
         .lane_fill          (lane_fill),
         .peer_credit_valid  (peer_credit_valid),
         .peer_credit_class  (peer_credit_class),
@@ -172,6 +174,7 @@ module scheduler_miter_33 (
         .resume_wanted      (resume_wanted),
         .frame_blocks_sent  (frame_blocks_sent),
         .preempt_blocks     (preempt_blocks),
+        .preempt_tail       (preempt_tail),
         .lane_fill          (lane_fill),
         .peer_credit_valid  (peer_credit_valid),
         .peer_credit_class  (peer_credit_class),
@@ -278,6 +281,7 @@ module scheduler_miter_33 (
                       && a.blocks_sent_last == b.blocks_sent_last
                       && a.commit_open == b.commit_open
                       && a.commit_open_cut == b.commit_open_cut
+                      && a.commit_open_tail == b.commit_open_tail
                       && a.start_waiting == b.start_waiting;
         for (int c = 0; c < 8; c++) begin
             state_equal = state_equal

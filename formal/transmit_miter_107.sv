@@ -111,6 +111,7 @@ module transmit_miter_107 (
         logic [7:0]  resume_wanted;
         logic [2:0]  frame_blocks_sent;
         logic [5:0]  preempt_blocks;
+        logic [3:0]  preempt_tail;
         logic [5:0]  busy_valid;
         logic [35:0] busy_slots;
         logic        done_valid;
@@ -260,6 +261,7 @@ module transmit_miter_107 (
         .resume_wanted      (from_framer_a.resume_wanted),
         .frame_blocks_sent  (from_framer_a.frame_blocks_sent),
         .preempt_blocks     (from_framer_a.preempt_blocks),
+        .preempt_tail       (from_framer_a.preempt_tail),
         .lane_fill          (lane_fill),
         .peer_credit_valid  (peer_credit_valid),
         .peer_credit_class  (peer_credit_class),
@@ -321,6 +323,7 @@ module transmit_miter_107 (
         .resume_wanted      (from_framer_b.resume_wanted),
         .frame_blocks_sent  (from_framer_b.frame_blocks_sent),
         .preempt_blocks     (from_framer_b.preempt_blocks),
+        .preempt_tail       (from_framer_b.preempt_tail),
         .lane_fill          (lane_fill),
         .peer_credit_valid  (peer_credit_valid),
         .peer_credit_class  (peer_credit_class),
@@ -453,6 +456,7 @@ module transmit_miter_107 (
         .resume_wanted     (from_framer_a.resume_wanted),
         .frame_blocks_sent (from_framer_a.frame_blocks_sent),
         .preempt_blocks    (from_framer_a.preempt_blocks),
+        .preempt_tail      (from_framer_a.preempt_tail),
         .busy_valid        (from_framer_a.busy_valid),
         .busy_slots        (from_framer_a.busy_slots),
         .done_valid        (from_framer_a.done_valid),
@@ -505,6 +509,7 @@ module transmit_miter_107 (
         .resume_wanted     (from_framer_b.resume_wanted),
         .frame_blocks_sent (from_framer_b.frame_blocks_sent),
         .preempt_blocks    (from_framer_b.preempt_blocks),
+        .preempt_tail      (from_framer_b.preempt_tail),
         .busy_valid        (from_framer_b.busy_valid),
         .busy_slots        (from_framer_b.busy_slots),
         .done_valid        (from_framer_b.done_valid),
@@ -679,6 +684,7 @@ module transmit_miter_107 (
                            && scheduler_a.blocks_sent_last == scheduler_b.blocks_sent_last
                            && scheduler_a.commit_open == scheduler_b.commit_open
                            && scheduler_a.commit_open_cut == scheduler_b.commit_open_cut
+                           && scheduler_a.commit_open_tail == scheduler_b.commit_open_tail
                            && scheduler_a.start_waiting == scheduler_b.start_waiting;
         for (int c = 0; c < 8; c++) begin
             schedulers_equal = schedulers_equal
@@ -762,6 +768,7 @@ module transmit_miter_107 (
                         && framer_a.control_budget == framer_b.control_budget
                         && framer_a.starts_owed == framer_b.starts_owed
                         && framer_a.preempt_blocks == framer_b.preempt_blocks
+                        && framer_a.preempt_tail == framer_b.preempt_tail
                         && framer_a.preempt_sent == framer_b.preempt_sent
                         && framer_a.ack_sent == framer_b.ack_sent
                         && framer_a.ack_recent == framer_b.ack_recent

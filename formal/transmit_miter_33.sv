@@ -96,6 +96,7 @@ module transmit_miter_33 (
         logic [7:0]  resume_wanted;
         logic [2:0]  frame_blocks_sent;
         logic [5:0]  preempt_blocks;
+        logic [3:0]  preempt_tail;
     } walker_t;
 
     typedef struct packed {
@@ -226,6 +227,7 @@ module transmit_miter_33 (
         .resume_wanted      (walker_a.resume_wanted),
         .frame_blocks_sent  (walker_a.frame_blocks_sent),
         .preempt_blocks     (walker_a.preempt_blocks),
+        .preempt_tail       (walker_a.preempt_tail),
         .lane_fill          (lane_fill),
         .peer_credit_valid  (peer_credit_valid),
         .peer_credit_class  (peer_credit_class),
@@ -287,6 +289,7 @@ module transmit_miter_33 (
         .resume_wanted      (walker_b.resume_wanted),
         .frame_blocks_sent  (walker_b.frame_blocks_sent),
         .preempt_blocks     (walker_b.preempt_blocks),
+        .preempt_tail       (walker_b.preempt_tail),
         .lane_fill          (lane_fill),
         .peer_credit_valid  (peer_credit_valid),
         .peer_credit_class  (peer_credit_class),
@@ -335,6 +338,7 @@ module transmit_miter_33 (
         .resume_wanted     (walker_a.resume_wanted),
         .frame_blocks_sent (walker_a.frame_blocks_sent),
         .preempt_blocks    (walker_a.preempt_blocks),
+        .preempt_tail      (walker_a.preempt_tail),
         .busy_valid        (),
         .busy_slots        (),
         .done_valid        (),
@@ -411,6 +415,7 @@ module transmit_miter_33 (
         .resume_wanted     (walker_b.resume_wanted),
         .frame_blocks_sent (walker_b.frame_blocks_sent),
         .preempt_blocks    (walker_b.preempt_blocks),
+        .preempt_tail      (walker_b.preempt_tail),
         .busy_valid        (),
         .busy_slots        (),
         .done_valid        (),
@@ -551,6 +556,7 @@ module transmit_miter_33 (
                       && a.blocks_sent_last == b.blocks_sent_last
                       && a.commit_open == b.commit_open
                       && a.commit_open_cut == b.commit_open_cut
+                      && a.commit_open_tail == b.commit_open_tail
                       && a.start_waiting == b.start_waiting;
         for (int c = 0; c < 8; c++) begin
             state_equal = state_equal
@@ -621,6 +627,7 @@ module transmit_miter_33 (
                         && framer_a.control_budget == framer_b.control_budget
                         && framer_a.starts_owed == framer_b.starts_owed
                         && framer_a.preempt_blocks == framer_b.preempt_blocks
+                        && framer_a.preempt_tail == framer_b.preempt_tail
                         && framer_a.preempt_sent == framer_b.preempt_sent
                         && framer_a.ack_sent == framer_b.ack_sent
                         && framer_a.ack_recent == framer_b.ack_recent
