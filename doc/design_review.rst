@@ -18,7 +18,9 @@ sweep after the sixth pass, from the reading of section 3 below and from
 the link model. Rows R-13 to R-24 are faults found at the ports of release
 1.0 and in its floorplan check, each mended in the RTL or the flow and
 covered by a directed bench case, or for R-24 by the floorplan check, that
-fails on release 1.0.
+fails on release 1.0. Row R-25 is a fault that came with the mend of R-16,
+and R-22 was widened after its mend had stopped the express classes below
+the top from preempting. Their cases fail on the RTL of release 2.0.
 
 A serious finding loses or corrupts data, hangs the link or misses a target.
 A moderate one gives a wrong outcome in a corner case or leaves a figure
@@ -259,13 +261,12 @@ R-21   AM_INTERVAL written while the lanes stood a    serious   The lanes share 
        group.
 
 R-22   A 9-beat top-class frame accepted 133 ns       serious   A new frame is picked only while the blocks    ``bench test=transmit_cases``
-       before the end of an open slot found three               ahead of it are 28 or fewer, what the lanes    (``delay_bound``)
-       lower 16-beat frames committed ahead of it               hold. The top class, when express, is judged
-       (one being framed and two picked and waiting),           without the preemptable frame in flight so
-       about 120 blocks where the delay bound counts            that it still preempts, and a lower express
-       one item, and left 374.30 ns after acceptance            class preempts only when the remainder and the
-       against a bound of 357.37 ns.                            lanes fit in 28 blocks (section 3.2,
-                                                                specification 5.2).
+       before the end of an open slot found three               ahead of it are 28 or fewer, what the lanes    (``delay_bound``,
+       lower 16-beat frames committed ahead of it               hold. An express class is judged without the   ``express_preempt``)
+       (one being framed and two picked and waiting),           blocks of the preemptable frame in flight that
+       about 120 blocks where the delay bound counts            are sure to follow it, the top class without
+       one item, and left 374.30 ns after acceptance            all of them, so every express class still
+       against a bound of 357.37 ns.                            preempts (section 3.2, specification 5.2).
 
 R-23   In the cycle after a pick the room was taken   serious   No class is picked in the cycle after a pick,  ``bench test=transmit_cases``
        as R - 42, so a higher frame that fitted R               so the select stays a priority select and the  (``pick_priority``); ``bench
@@ -276,6 +277,12 @@ R-23   In the cycle after a pick the room was taken   serious   No class is pick
 R-24   The M7 reservation held 1,200 of the core's    moderate  Bands of 52 tracks every 150 hold 1,248 tracks ``make check-floorplan`` and its
        3,694 M7 tracks (32.5%), and its check passed            (33.8%), and the check counts tracks and fails negative run (``narrow_m7_bands``)
        any share from 32%.                                      below a third (specification 2.3).
+R-25   A CREDIT block of the far end's old session    serious   CREDIT and INIT events reach the link logic in ``bench test=receive_cases``
+       that arrived while the link waited was held              the order in which they arrived (specification (``credit_restart``)
+       behind the INIT that ended the wait and kept             3.1).
+       as the first CREDIT of the new session, so a
+       frame started after one new CREDIT block.
+
 ====== ============================================== ========= ============================================== ====================================
 
 2 Budgets without a fault

@@ -529,15 +529,25 @@ to the lanes by the end of cycle P - 4. Frame blocks passed in cycles P - 3
 and P - 2 are thus counted although no lane shows them yet. Every pick
 therefore waits until the frames picked before it have drained to what the
 lanes hold, and a frame that becomes a candidate finds the blocks of at
-most one picked frame beyond the lanes. When the highest implemented class
-is express, its frames are checked against A less the blocks of the
-preemptable frame of five or more beats picked last up to cycle P - 3 that
-the framer had not passed to the lanes by the end of cycle P - 3. Any
-preemptable block passed after that pick is taken off this count, so it is
-never more than the frame's own. A frame of the top class can thus be
-picked behind a preemptable frame in flight and preempt it, while an
-express frame of a lower class waits for the preemptable frame like any
-other pick.
+most one picked frame beyond the lanes. An express class is checked
+against a smaller count, so that it can preempt the preemptable frame of
+five or more beats picked last up to cycle P - 3:
+
+* The highest implemented class, when express, is checked against A less
+  the blocks of that frame that the framer had not passed to the lanes by
+  the end of cycle P - 3. Any preemptable block passed after that pick is
+  taken off this count, so it is never more than the frame's own.
+* Every other express class is checked against A less two blocks for each
+  beat of that frame numbered n + 4 or higher, its last beat excepted,
+  where n is the number of its beats that the framer had read by the end
+  of cycle P - 2. These beats always follow an express frame picked in
+  cycle P. The beats before them stay in A, since up to three more are
+  read before the frame is suspended.
+
+A lower express class therefore preempts once the lanes, the blocks on
+their way and the next four beats of the preemptable frame fit in 28
+blocks. Otherwise it waits, and it preempts later in the frame or not at
+all.
 
 A frame that is eligible except for the commit limit counts as a START
 owed from the next cycle on, and a picked frame from its pick, so from then

@@ -298,8 +298,10 @@ The decoder hands up to two control events a cycle to the link logic. ACK
 and INIT events leave an eight-entry queue in arrival order, one a cycle,
 and the lane reads stop while more than four are queued. CREDIT events wait
 in one entry per class and leave one a cycle, the classes served in turn. A
-newer CREDIT block of a class replaces one still waiting, and no CREDIT
-overtakes a queued INIT. A round of the far end holds at most one ACK block
+newer CREDIT block of a class replaces one still waiting. CREDIT and INIT
+events reach the link logic in the order in which they arrived: a CREDIT
+entry waits for the INIT events queued ahead of it, and an INIT waits for
+the CREDIT entries that arrived before it. A round of the far end holds at most one ACK block
 for each CREDIT block, so at line rate (1.52 control blocks a cycle) each
 path sees at most 0.76 events a cycle. Two equal INIT blocks of one read
 count as one event, so a far end that waits for a restart, which sends INIT
@@ -498,19 +500,23 @@ that frame ahead of it, a lower one counted in B_c or a higher one counted
 in I_c, and no other. While it waits on the limit, the blocks ahead leave
 at line rate, so the wait is the line time of that same item.
 
-The one exception is the highest class, which is checked without the
-remaining blocks of the preemptable frame in flight when it is express, so
-that it can preempt that frame. Ahead of its own frame there are then at
-most 28 blocks and that preemptable frame, which is its B_c. A class below
-it finds the top frame, which interferes with every other class, and the
-preemptable frame, which is its blocking item or one of its interferers.
-An express class below the top is held like any other pick. Were it
-checked without the preemptable frame too, a higher class would find that
-express frame and the preemptable remainder ahead of it, two items against
-the one of B_c. Such a class therefore preempts a frame only when the
-frame's remainder and the lanes together hold 28 blocks or fewer, and
-otherwise waits for the frame, which its B_c, the largest preemptable
-frame, already counts.
+Express classes are checked without the part of the preemptable frame in
+flight that will follow them, so that they can preempt it. The highest
+class, when express, is checked without every remaining block of that
+frame. Ahead of its own frame there are then at most 28 blocks and that
+preemptable frame, which is its B_c. A class below it finds the top frame,
+which interferes with every other class, and the preemptable frame, which
+is its blocking item or one of its interferers. An express class below the
+top is checked without only those beats of the preemptable frame that are
+sure to follow it, the beats from four past the framer's next read except
+the last. The beats that can still go ahead of it stay in A, so it is
+picked only once they, the lanes and the blocks on their way fit in 28
+blocks. A higher class that becomes a candidate later then finds that
+express frame as the last frame picked and no piece of the preemptable
+frame beyond the 28 blocks, which is one item, as B_c and I_c count. When
+the lanes stay full the lower express frame may wait for the end of the
+preemptable frame, which its B_c, the largest preemptable frame, already
+counts.
 
 The limit costs no throughput at line rate. A frame that waits only on the
 limit is picked once A has fallen to 28, and A falls by at most four blocks
