@@ -1021,8 +1021,9 @@
   endfunction
 
   // Beats of the class 0 frame ahead of the express START, or -1 when the
-  // express START follows the class 0 END
-  task automatic preempt_trial(int c, output int cut_beats);
+  // express START follows the class 0 END, and the cycles from the last
+  // class 0 beat to the express beat on fab_tx
+  task automatic preempt_trial(int c, output int cut_beats, output int accept_gap);
     tb_frame lower;
     tb_frame higher;
     longint  deadline;
@@ -1042,8 +1043,8 @@
     pin_frame_watch = 0;
     check(lower.delivery_mark > 0 && higher.delivery_mark > 0,
           $sformatf("express_preempt: class 0 and class %0d frames not delivered in 3000 cycles", c));
-    check(higher.accept_cycle > lower.accept_cycle,
-          $sformatf("express_preempt: class %0d frame accepted on fab_tx ahead of the class 0 frame", c));
+    accept_gap = int'(higher.accept_cycle - lower.accept_cycle);
+    check(accept_gap > 0, $sformatf("express_preempt: class %0d frame accepted on fab_tx ahead of the class 0 frame", c));
 
     lower_start  = pin_event_after(TYPE_START, 0, -1);
     higher_start = pin_event_after(TYPE_START, c, lower_start);
@@ -1080,9 +1081,12 @@
     for (int c = 1; c < num_classes; c++) begin
       int    cuts = 0;
       int    cut_beats;
+      int    accept_gap;
       string beats = "";
+      string gaps  = "";
       for (int trial = 0; trial < PREEMPT_TRIALS; trial++) begin
-        preempt_trial(c, cut_beats);
+        preempt_trial(c, cut_beats, accept_gap);
+        gaps = $sformatf("%s %0d", gaps, accept_gap);
         cuts += (cut_beats >= 0) ? 1 : 0;
         if (cut_beats >= 0)
           beats = $sformatf("%s %0d", beats, cut_beats);
@@ -1090,8 +1094,8 @@
           beats = {beats, " -"};
         cycles(40);
       end
-      $display("express_preempt: class %0d cut the 16-beat class 0 frame in %0d of %0d trials, beats before the cut:%s",
-               c, cuts, PREEMPT_TRIALS, beats);
+      $display("express_preempt: class %0d cut the 16-beat class 0 frame in %0d of %0d trials, beats before the cut:%s, cycles between the acceptances:%s",
+               c, cuts, PREEMPT_TRIALS, beats, gaps);
       check(cuts == PREEMPT_TRIALS,
             $sformatf("express_preempt: class %0d frame cut the 16-beat class 0 frame in %0d of %0d trials, its START followed the class 0 END in the others (interface 2.4, 3.2)",
                       c, cuts, PREEMPT_TRIALS));
