@@ -518,14 +518,21 @@ the lanes stay full the lower express frame may wait for the end of the
 preemptable frame, which its B_c, the largest preemptable frame, already
 counts.
 
-The limit costs no throughput at line rate. A frame that waits only on the
-limit is picked once A has fallen to 28, and A falls by at most four blocks
-a cycle, so at least 25 blocks are then ahead of it. A takes the lanes two
-cycles before the pick, and the START of the frame picked reaches its lane
-7 cycles after the pick at the earliest, 9 cycles or 8.73 ns in all, in
-which the lanes take 13.6 blocks at line rate. At least 11 blocks are
-still ahead of the START when it reaches its lane, so the lanes do not run
-dry between frames.
+The limit keeps the lanes from running dry, but it can cost an idle group
+at line rate. A frame that waits only on the limit is picked once A has
+fallen to 28, and A falls by at most four blocks a cycle, so at least 25
+blocks are then ahead of it. A takes the lanes two cycles before the pick,
+and the START of the frame picked reaches its lane 7 cycles after the pick
+at the earliest, 9 cycles or 8.73 ns in all, in which the lanes take 13.6
+blocks at line rate. At least 11 blocks, about three in each lane, are
+therefore still ahead of the START when it reaches its lane. A lane FIFO
+can fall below the three entries at which the framer tops up the lanes
+before the START arrives. While a START is owed the framer waits two
+cycles for it and then sends one idle group, which puts one block on each
+lane ahead of that START and costs 2.56 ns of line. A frame held behind it
+by priority and the limit waits that much longer. In the line-rate phase
+of the workload run (8,000 cycles) this happened once, never and three
+times on seeds 1, 5 and 12, at most 0.1% of the line (runs/idle_gap).
 
 Starting from r = D_c + C, the busy window is iterated until r' = r:
 
@@ -647,7 +654,9 @@ rate and checks that no idle block leaves while a frame of a class without
 a shaper has waited more than 100 cycles since its acceptance. Under strict
 priority and the commit limit of interface specification section 3.2 such
 a frame may be held while it is not eligible, and an idle group may then
-go out ahead of a START that is on its way.
+go out ahead of a START that is on its way (section 5.2). The check fails
+on such a group when the held frame was accepted more than 100 cycles
+before.
 
 7.2 Frame store
 ---------------

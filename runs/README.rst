@@ -91,6 +91,11 @@ a second whole sign-off run on the extended bench (f8ee74b) over the sixth
 pass database, which again ended in SIGNOFF PASS. It is not a flow run and
 has no row in the table.
 
+runs/idle_gap traces the idle groups that the workload's line-rate phase
+finds ahead of a START under the commit limit, with the monitor patch that
+printed the trace, and counts what they cost. It is not a flow run and has
+no row in the table.
+
 runs/mutant_proofs records the equivalence proofs of the three surviving
 mutants, which one closed and what the other two lack. It is not a flow
 run and has no row in the table.
