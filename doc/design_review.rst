@@ -20,7 +20,9 @@ the link model. Rows R-13 to R-24 are faults found at the ports of release
 covered by a directed bench case, or for R-24 by the floorplan check, that
 fails on release 1.0. Row R-25 is a fault that came with the mend of R-16,
 and R-22 was widened after its mend had stopped the express classes below
-the top from preempting. Their cases fail on the RTL of release 2.0.
+the top from preempting. Their cases fail on the RTL of release 2.0. Row
+R-26 is a change of the architecture that the widened R-22 leaves, and it
+stands as a listed miss.
 
 A serious finding loses or corrupts data, hangs the link or misses a target.
 A moderate one gives a wrong outcome in a corner case or leaves a figure
@@ -265,8 +267,10 @@ R-22   A 9-beat top-class frame accepted 133 ns       serious   A new frame is p
        lower 16-beat frames committed ahead of it               hold. An express class is judged without the   ``express_preempt``)
        (one being framed and two picked and waiting),           blocks of the preemptable frame in flight that
        about 120 blocks where the delay bound counts            are sure to follow it, the top class without
-       one item, and left 374.30 ns after acceptance            all of them, so every express class still
-       against a bound of 357.37 ns.                            preempts (section 3.2, specification 5.2).
+       one item, and left 374.30 ns after acceptance            all of them, so the top class preempts at once
+       against a bound of 357.37 ns.                            and a lower express class once that frame's
+                                                                head fits in the lanes (section 3.2,
+                                                                specification 5.2, R-26).
 
 R-23   In the cycle after a pick the room was taken   serious   No class is picked in the cycle after a pick,  ``bench test=transmit_cases``
        as R - 42, so a higher frame that fitted R               so the select stays a priority select and the  (``pick_priority``); ``bench
@@ -277,11 +281,21 @@ R-23   In the cycle after a pick the room was taken   serious   No class is pick
 R-24   The M7 reservation held 1,200 of the core's    moderate  Bands of 52 tracks every 150 hold 1,248 tracks ``make check-floorplan`` and its
        3,694 M7 tracks (32.5%), and its check passed            (33.8%), and the check counts tracks and fails negative run (``narrow_m7_bands``)
        any share from 32%.                                      below a third (specification 2.3).
+
 R-25   A CREDIT block of the far end's old session    serious   CREDIT and INIT events reach the link logic in ``bench test=receive_cases``
        that arrived while the link waited was held              the order in which they arrived (specification (``credit_restart``)
        behind the INIT that ended the wait and kept             3.1).
        as the first CREDIT of the new session, so a
        frame started after one new CREDIT block.
+
+R-26   At line rate a lower express frame cut a       serious   Listed as a miss. A lower express class is     ``bench test=transmit_cases``
+       16-beat preemptable frame in 2 or 3 of 8                 picked only once the lanes, the blocks on      (``express_preempt``), failing
+       trials against 8 of 8 for the top class. To              their way and the preemptable frame's next
+       cut after the fourth beat it must be picked              four beats fit in 28 blocks, which keeps the
+       while that frame's head still goes ahead of              delay bound of specification 5.2. Cutting
+       it, and a higher class that arrives then finds           every time needs either a larger bound or a
+       the head and the lower frame, two items where            framer that lets a higher express frame pass
+       B_c counts one.                                          a lower one queued behind the head.
 
 ====== ============================================== ========= ============================================== ====================================
 
