@@ -64,6 +64,11 @@ release_2_0                 clock trees  -17.1     -0.484     +8.9      --      
 release_2_0                 global route -0.1      -0.0001    +3.2      0          --    --
 release_2_0                 final (SS)   +3.0      0.0        +7.6      0          0     --
 release_2_0                 sign-off     +2.8      0.0        +8.1      0          0     --
+release_2_1                 placement    +5.4      0.0        -11.4     --         --    --
+release_2_1                 clock trees  +4.3      0.0        -14.1     --         --    --
+release_2_1                 global route -9.0      -0.039     -1.6      0          --    --
+release_2_1                 final (SS)   +16.4     0.0        +5.3      0          0     20,980
+release_2_1                 sign-off     +16.4     0.0        +5.9      0          0     --
 =========================== ============ ========= ========== ========= ========== ===== ==========
 
 The final row of second_pass is the flow's own extracted timing in the
@@ -137,3 +142,10 @@ an empty ``build/`` of the mended RTL (clean clone, ``make flow-place`` on
 2359a49 and ``make signoff`` on 48b27df, whose commits changed the
 clock-tree stage alone). Its final row is the flow's own extracted view,
 and its sign-off row the whole sign-off run.
+
+The release_2_1 rows (runs/release_2_1) are a rebuild of every stage from
+an empty ``build/`` of the RTL with R-22 widened and R-25 mended (clean
+clone, ``make signoff`` on b10adfd, moved to cb9a3d5 without a change of
+any flow input). Its clock-tree hold is before the shift-mode hold stage,
+its final row is the flow's own extracted view, and its sign-off row the
+whole sign-off run, which failed only the comparison with the RTL.

@@ -7,48 +7,57 @@ two-clock lane buffer; the core deskews the lanes on alignment markers,
 decodes a 128-bit receive stream and checks frames in two CRC contexts. On
 the transmit side, time-slotted gates, express preemption, go-back-N replay
 from a 16 KB frame store and end-to-end credits feed four scrambled lanes.
-The block holds 19 SRAM macros and, with four traffic classes, 95,399
-placed cells in release 2.0 (88,511 after synthesis; release 1.0 had
+The block holds 19 SRAM macros and, with four traffic classes, 94,584
+placed cells in release 2.1 (87,188 after synthesis; release 1.0 had
 91,131 and 84,480), against the requirements' estimate of 50,000
 (specification, section 5.1).
 
-![Routed block of release 2.0, M5 and M6 over the macros](runs/release_2_0.png)
+![Routed block of release 2.1, M5 and M6 over the macros](runs/release_2_1.png)
 
-**Release 1.0 is signed off; release 2.0 is laid out and not signed
+**Release 1.0 is signed off; release 2.1 is laid out and not signed
 off.** `make signoff` from a clean clone of 87f12c0 with an empty `build/`
 rebuilt every stage of release 1.0 and its whole `signoff run` gave
 SIGNOFF PASS, with every own script passing, and `signoff run --release`
-gave SIGNOFF PASS with 29 checks passed (runs/release_1_0). Release 2.0,
+gave SIGNOFF PASS with 29 checks passed (runs/release_1_0). Release 2.1,
 the mended RTL, was rebuilt the same way from an empty `build/`
-(runs/release_2_0): every own script and every physical target passes, and its
-whole `signoff run` fails two checks. The gate-level simulation fails the
-workload run at seed 3 on the synthesized and the final netlist, as the RTL
-does on that seed (listed miss `bench_idle_gap`). The comparison of the
-final netlist with the RTL fails because the tag pipeline registers of
-`tx_framer` took the names of the alias wires that 2359a49 added, so 94 RTL
-registers found no partner; the RTL of 5b19386 computes that expression in a function and keeps the registers' names,
-which needs a new layout. Its release run has not been run.
+(runs/release_2_1): every own script, every view check and every physical
+target passes, and its whole `signoff run` passes 27 checks and fails one,
+the comparison of the final netlist with the RTL. That check proves all
+459 outputs equal to the RTL but finds the next states of six receive and
+replay registers different, and its cause has not been traced (row
+`epimac:rtl:registers` below). The gate-level runs now pass on both
+netlists, the workload at seed 3 included. Release 2.0, laid out at
+48b27df, failed the same comparison and the seed-3 gate-level run and is
+superseded.
 
-Release 2.0 mends the twelve faults found at the ports and in the
-floorplan check of release 1.0 (design review rows R-13 to R-24): a
-transmit side that hung on an INIT answer while frames were queued, a
-receive egress queue that overwrote its oldest beat, a clean frame lost
-after an IDLE that closed two frames, lane alignment lost under control
-blocks at line rate, CREDIT blocks of the low classes starved, short lane
-reset pulses lost, two NAK faults, marker groups split by an AM_INTERVAL
-write, the delay bound exceeded and a higher class passed over in the
-cycle after a pick, and an M7 reservation short of a third. Each is mended
-at its cause in the RTL or the flow, with a directed bench case that fails
-on release 1.0. The ECO that was begun on the routed release 1.0 block for
-hold margin and spare cells (runs/eco_1_1) is not built any more: its
-stage (`mk/eco.mk`, `flow/eco_*`, `signoff/epimac_eco.toml`) stays in the
-tree and runs at commit 0962766.
+Release 2.1 mends the faults found at the ports and in the floorplan
+check of release 1.0 (design review rows R-13 to R-24) and one that came
+with those mends (R-25): a transmit side that hung on an INIT answer while
+frames were queued, a receive egress queue that overwrote its oldest beat,
+a clean frame lost after an IDLE that closed two frames, lane alignment
+lost under control blocks at line rate, CREDIT blocks of the low classes
+starved, short lane reset pulses lost, two NAK faults, marker groups split
+by an AM_INTERVAL write, the delay bound exceeded and a higher class
+passed over in the cycle after a pick, an M7 reservation short of a third,
+and a CREDIT block of the far end's old session kept after a link wait.
+Each is mended at its cause in the RTL or the flow, with a directed bench
+case that fails on the RTL before the mend. The commit limit that mended
+the delay bound had stopped the express classes below the top from
+preempting. They preempt again where the delay bound allows, but at line
+rate a lower express frame often cannot cut a preemptable frame after its
+fourth beat without a higher class finding two items ahead of it, which
+stands as a listed miss (R-26, `bench_express_preempt`). The ECO that was
+begun on the routed release 1.0 block for hold margin and spare cells
+(runs/eco_1_1) is not built any more: its stage (`mk/eco.mk`,
+`flow/eco_*`, `signoff/epimac_eco.toml`) stays in the tree and runs at
+commit 0962766.
 
 | Release | Commit | What changed | `signoff run --release` | Own scripts |
 |---|---|---|---|---|
 | 1.0 | 87f12c0 | first release, every stage from synthesis to GDS | SIGNOFF PASS (29 checks) | pass |
 | ECO on 1.0 | 0962766 | delay cells on the shift hold endpoints and spare cells on the routed 1.0 block | not run; stopped with the route not clean (runs/eco_1_1) | not run |
 | 2.0 | 48b27df | RTL and flow mended for design review R-13 to R-24, laid out anew from synthesis (runs/release_2_0) | not run; the whole `signoff run` gave SIGNOFF FAIL on gatesim (workload, seed 3) and rtl (register names) | pass |
+| 2.1 | cb9a3d5 | R-22 widened, R-25 mended and the tag pipeline's names kept, laid out anew from synthesis (runs/release_2_1) | SIGNOFF FAIL on rtl alone (section 7 of runs/release_2_1); the whole `signoff run` gave the same | pass |
 
 Listed misses and weaknesses, one for each row of `signoff/pending`:
 
@@ -57,57 +66,55 @@ Listed misses and weaknesses, one for each row of `signoff/pending`:
 | `bench_pick_inversion` | listed miss | `+lower_run_pair` (gate) fails: it reads interface section 3.2 as it stood before the hold after a pick and the commit limit, so under today's rule class 3 goes first and the case fails on its set-up ("class 3 START ahead of the class 0 frame picked before it") |
 | `bench_preemptable_pair` | listed miss | `+room_preemptable_pair` (gate) fails ("class 0 aimed at its room with 60 blocks ahead, which hold every pick"), reading section 3.2 as letting a second preemptable frame be picked while the first is in flight; the commit limit holds every pick there |
 | `bench_class_set_wait` | listed miss | `+class_set_wait_frame +class_set_at_next_restart` (reset_lane) fails under the reading that a class-set write takes effect at the next restart; section 3.3 gives the effect when the restart wait ends, and the case passes that way (runs/class_set_wait) |
-| `bench_idle_gap` | listed miss | `test=workload` fails on seeds 3 and 40 of 1 to 40: an idle group leaves one cycle before a class 3 START reaches its lane while a class 0 frame, held by strict priority and the commit limit, has waited over 100 cycles; the check counts from acceptance, which asks more than section 3.2 |
-| `mutant_survivors` | weakness | 28 of 30 and 19 of 20 caught on the mended RTL (sign-off mutant check on 2359a49); survivors 28, 34 and 106 are the former 26, 33 and 107 (33 and 107 proved equal at the ports on this RTL, 26 undecided at 1200 s on the earlier RTL, runs/mutant_proofs); mutant 16 (bit 0 of AM_INTERVAL where a write is taken for the group in progress), which survived before, is caught since the marker_groups case aims writes at that boundary |
+| `bench_idle_gap` | listed miss | `test=workload` fails on seeds 12, 18, 37 and 40 of 1 to 40 (seed 3 passes): under the commit limit a lane FIFO falls below the framer's top-up level of three blocks while a START is owed, and the framer sends one idle group ahead of that START (2.56 ns of line, runs/idle_gap, specification 5.2) while a class 0 frame held by priority and the limit was accepted over 100 cycles before |
+| `mutant_survivors` | weakness | 28 of 30 and 19 of 20 caught on the RTL of release 2.1 (whole sign-off run, runs/release_2_1); survivors 28, 34 and 106 are the former 26, 33 and 107 (33 and 107 proved equal at the ports on this RTL by `make formal`, 26 undecided at 1200 s on the earlier RTL, runs/mutant_proofs); mutant 16 (bit 0 of AM_INTERVAL where a write is taken for the group in progress), which survived before, is caught since the marker_groups case aims writes at that boundary |
 | `bench_spare_copies` | weakness | no normal run delivers a late copy before a resend, so that path is checked by reasoning only |
 | `bench_restart_check` | weakness | an acknowledged frame that no later frame of its class overtakes before a reset is not decided, since no receive latency bound is given |
 | `bench_room_check` | weakness | the room-limit cases aim at the commit limit (28 and 29 blocks) and at the room one block either side; R - 1 behind a preemptable frame is decided at the limit only by the lower-run trials, and the room of an express class while a frame is suspended is not aimed at the limit |
 | `nak_behind_ack` | weakness | found by reading, not run: a NAK raised in the cycle in which an ACK of its class goes out is cleared unsent, and the far end recovers by its replay timer |
-| `epimac:gatesim:*/test=workload` | listed miss | the row `bench_idle_gap` at the gate level: the release 2.0 sign-off run ran the workload at seed 3 on the synthesized and the final netlist, and both fail as the RTL does on that seed |
-| `epimac:rtl:registers`, `epimac:rtl:macros` | fault of the release 2.0 layout | 550 of 14,023 registers and 8 of 1,571 macro inputs differ from the RTL, behind 94 RTL registers (`framer.tag_pipe`) that the netlist names after the alias wires of 2359a49; mended in the RTL of 5b19386, to be shown by a new layout |
+| `bench_express_preempt` | listed miss | `+case=express_preempt` (transmit_cases) fails: at lane rate class 1 cut the 16-beat class 0 frame in 2 or 3 of 8 trials and class 2 in 1 or 3 of 8, class 3 in 8 of 8; a lower express class is picked only once the lanes and the preemptable frame's next four beats fit in 28 blocks, since cutting every time would let a higher class find two items ahead where the delay bound counts one (design review R-26) |
+| `epimac:rtl:registers`, `epimac:rtl:macros` | open, cause not traced | the whole sign-off run of release 2.1 proves all 459 outputs equal to the RTL, but 520 of 14,062 registers' next states and 8 of 1,571 macro inputs differ, behind six name-matched registers of `rx_frame` and `replay_control` (`frame.frame_state`, `ack_pending`, `nak_pending`, `credit_event_class`, `replay.ack_class`) whose next states the check finds different; the release 2.0 layout failed on the same six (runs/release_2_1) |
 
 ## Targets and measured results
 
-The figures below are release 2.0's layout, from its run (runs/release_2_0):
-a clean clone with an empty `build/`, `make flow-place` on 2359a49 and
-`make signoff THREADS=8` on 48b27df, which rebuilt every flow stage from
-synthesis to GDS, with the whole `signoff run --record` started by hand
-on that build. Its verdict is SIGNOFF FAIL on two checks, the gate-level
-workload run at seed 3 (listed miss `bench_idle_gap`) and the comparison
-of the final netlist with the RTL, so release 2.0 is not signed off, and
-`signoff run --release` has not been run on it. The
-timing figures rest on the macros' typical-only views, so they are
-estimates where a path touches a macro.
+The figures below are release 2.1's layout, from its run
+(runs/release_2_1): a clean clone with an empty `build/` and `make signoff
+THREADS=8`, which rebuilt every flow stage from synthesis to GDS from the
+flow inputs of cb9a3d5, with the whole `signoff run --record` started by
+hand on that build. Its verdict is SIGNOFF FAIL on one check, the
+comparison of the final netlist with the RTL, so release 2.1 is not signed
+off. The timing figures rest on the macros' typical-only views, so they
+are estimates where a path touches a macro.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, func, SS with OCV, extracted | 0 ps | +2.8 ps (TT +103.6, FF +152.9) | whole `signoff run` | 48b27df |
-| Setup, shift, SS | 0 ps | +2,364.9 ps | whole `signoff run` | 48b27df |
-| Hold, func, SS / TT / FF | 0 ps | +30.5 / +16.6 / +8.1 ps | whole `signoff run` | 48b27df |
-| Hold, shift, SS / TT / FF | 0 ps | +25.7 / +16.6 / +8.1 ps | whole `signoff run` | 48b27df |
-| Clock skew, func, SS | 80 ps | core_clk 53.6, cfg_clk 13.1, rx_clk0 to rx_clk3 31.4, 16.2, 12.4, 13.7 ps | `make report-clocks` | 48b27df |
-| Clock skew, func, FF | 80 ps | core_clk 48.1, cfg_clk 12.5, rx_clk0 to rx_clk3 20.0, 12.3, 13.8, 11.5 ps | `make report-clocks` | 48b27df |
-| Clock skew, shift (scan_clk), SS / FF | 80 ps | 74.5 / 72.9 ps | `make report-clocks` | 48b27df |
-| Insertion, SS | 350 ps (cfg_clk 420) | core_clk 324.6, cfg_clk 293.0, rx_clk0 to rx_clk3 167.4, 171.6, 164.6, 178.1 ps | `make report-clocks` | 48b27df |
-| Clock slew at the registers, TT | 60 ps | no pin over (28 of 28 clock items) | whole `signoff run` | 48b27df |
-| Gray pointer buses: bit arrival / spread, SS | 600 / 150 ps | 501.2 / 48.2 ps (FF 296.7 / 20.2) | `make report-gray` | 48b27df |
-| Receive latency | 18 core cycles | 14 | `make report-latency` (bench `test=latency`) | 48b27df |
-| SLVT share of cells | 35% | 6.7% (5,768 of 86,184) | `make check-slvt` | 48b27df |
-| Static IR drop per rail, workload activity | 3% | 2.11% (VSS), 1.74% (VDD) | whole `signoff run` | 48b27df |
-| Die area (fixed outline) | 35,961 um2 | 35,960.1 um2 (239.112 x 150.390 um) | whole `signoff run` | 48b27df |
-| Utilization of the core | 65% | 60.1% | `make report-utilization` | 48b27df |
-| M7 reserved for the fabric | a third | 1,248 of 3,694 tracks (33.8%) | `make check-floorplan` | 48b27df |
-| Router violations, DRC, LVS, routing, macros, grid | clean | pass (DRC deck on 77 of the die's 384 windows; antenna: no rules in the kit) | whole `signoff run` | 48b27df |
-| Scan shift of all 16 chains | every chain | SCAN PASS, 13,750 flops | `make scan-sim` | 48b27df |
-| Final netlist against the RTL | proved | fails: 550 of 14,023 registers' next states differ and 94 RTL registers have no partner, among them `framer.tag_pipe[1]` and `[2]`, which the synthesized netlist names `piped_tag1` and `piped_tag2` after the alias wires of 2359a49 (runs/release_2_0) | whole `signoff run` | 48b27df |
-| Bench on RTL | every run | pass (20 of 20) | whole `signoff run` | 48b27df |
-| Bench on synthesized and final netlists | every run | 22 of 24: `test=workload` fails at seed 3 on both (listed miss `bench_idle_gap`) | whole `signoff run` | 48b27df |
-| Throughput, cycles_per_kbeat | 1,320 | 1,116 | whole `signoff run` (bench `test=workload`) | 48b27df |
-| Coverage, lines / branches | 90% / 90% | 99.32% / 97.74% | whole `signoff run` | 48b27df |
-| Mutants, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | whole `signoff run` | 48b27df |
-| Power, workload, TT | -- | 160.2 mW (114.1 mW in the macros' stated figures) | whole `signoff run` | 48b27df |
-| Cells (planned about 50,000) | 150,000 (size check) | 95,399 placed, 88,511 after synthesis | whole `signoff run` | 48b27df |
-| Liberty models against the flat block, output setup, SS / FF | 5 ps (own check) | 0.4 / 0.2 ps at 10 fF; within 2.0 ps at 0, 20 and 50 fF | `make views-check`, `make views-check-loads` | 48b27df |
+| Setup, func, SS with OCV, extracted | 0 ps | +16.4 ps (TT +109.5, FF +145.1) | whole `signoff run` | cb9a3d5 |
+| Setup, shift, SS | 0 ps | +2,416.8 ps | whole `signoff run` | cb9a3d5 |
+| Hold, func, SS / TT / FF | 0 ps | +31.2 / +15.5 / +5.9 ps | whole `signoff run` | cb9a3d5 |
+| Hold, shift, SS / TT / FF | 0 ps | +16.9 / +15.5 / +5.9 ps | whole `signoff run` | cb9a3d5 |
+| Clock skew, func, SS | 80 ps | core_clk 52.2, cfg_clk 14.7, rx_clk0 to rx_clk3 28.3, 19.0, 16.4, 15.5 ps | `make report-clocks` | cb9a3d5 |
+| Clock skew, func, FF | 80 ps | core_clk 46.7, cfg_clk 13.8, rx_clk0 to rx_clk3 17.2, 17.6, 12.4, 14.0 ps | `make report-clocks` | cb9a3d5 |
+| Clock skew, shift (scan_clk), SS / FF | 80 ps | 60.3 / 76.4 ps | `make report-clocks` | cb9a3d5 |
+| Insertion, SS | 350 ps (cfg_clk 420) | core_clk 320.9, cfg_clk 291.8, rx_clk0 to rx_clk3 165.3, 170.0, 164.7, 175.9 ps | `make report-clocks` | cb9a3d5 |
+| Clock slew at the registers, TT | 60 ps | no pin over (28 of 28 clock items) | whole `signoff run` | cb9a3d5 |
+| Gray pointer buses: bit arrival / spread, SS | 600 / 150 ps | 524.7 / 53.7 ps (FF 290.1 / 19.4) | `make report-gray` | cb9a3d5 |
+| Receive latency | 18 core cycles | 14 | `make report-latency` (bench `test=latency`) | cb9a3d5 |
+| SLVT share of cells | 35% | 6.9% (5,855 of 85,395) | `make check-slvt` | cb9a3d5 |
+| Static IR drop per rail, workload activity | 3% | 2.11% | whole `signoff run` | cb9a3d5 |
+| Die area (fixed outline) | 35,961 um2 | 35,960.1 um2 (239.112 x 150.390 um) | whole `signoff run` | cb9a3d5 |
+| Utilization of the core | 65% | 60.1% | `make report-utilization` | cb9a3d5 |
+| M7 reserved for the fabric | a third | 1,248 of 3,694 tracks (33.8%) | `make check-floorplan` (CHECK FLOORPLAN PASS) | cb9a3d5 |
+| Router violations, DRC, LVS, routing, macros, grid | clean | pass (antenna: no rules in the kit) | whole `signoff run` | cb9a3d5 |
+| Scan shift of all 16 chains | every chain | SCAN PASS, 13,771 flops | `make scan-sim` | cb9a3d5 |
+| Final netlist against the RTL | proved | fails: all 459 outputs proved equal, but 520 of 14,062 registers' next states and 8 of 1,571 macro inputs differ, behind six registers of `rx_frame` and `replay_control`; cause not traced | whole `signoff run` | cb9a3d5 |
+| Bench on RTL | every run | pass (20 of 20) | whole `signoff run` | cb9a3d5 |
+| Bench on synthesized and final netlists | every run | pass (24 of 24) | whole `signoff run` | cb9a3d5 |
+| Throughput, cycles_per_kbeat | 1,320 | 1,114 | whole `signoff run` (bench `test=workload`) | cb9a3d5 |
+| Coverage, lines / branches | 90% / 90% | 99.32% / 97.76% | whole `signoff run` | cb9a3d5 |
+| Mutants, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | whole `signoff run` | cb9a3d5 |
+| Power, workload, TT | -- | 160.4 mW (114.0 mW in the macros' stated figures) | whole `signoff run` | cb9a3d5 |
+| Cells (planned about 50,000) | 150,000 (size check) | 94,584 placed, 87,188 after synthesis | whole `signoff run` | cb9a3d5 |
+| Liberty models against the flat block, output setup, SS / FF | 5 ps (own check) | 0.3 / 0.3 ps at 10 fF; within 2.0 ps at 0, 20 and 50 fF | `make views-check`, `make views-check-loads` | cb9a3d5 |
 
 ## Closed and open
 
@@ -122,9 +129,10 @@ Closed:
   the three faults found after the sixth pass fixed at their cause: the
   lane-rate gap of the idle framer, the credit overtake after a lost beat
   and the false CREDIT block (design review R-7 to R-11, runs/seventh_pass),
-  and the twelve faults found at the ports of release 1.0 mended at their
+  the twelve faults found at the ports of release 1.0 mended at their
   cause, each with a directed bench case that fails on release 1.0 (design
-  review R-13 to R-24).
+  review R-13 to R-24), and the CREDIT kept after a link wait mended with
+  the case `credit_restart`, which fails on release 2.0 (R-25).
 - The self-checking testbench: on the release 1.0 RTL the twelve runs and
   the three extra runs passed on every seed from 1 to 400 (6,000 of 6,000,
   runs/bench_seed_sweep),
@@ -133,31 +141,32 @@ Closed:
 - The flow from synthesis to GDS through make, one script a stage, with an
   ECO stage of Vt swaps that now times every net and one corner a session
   (runs/seventh_pass).
-- Every physical requirement target on the release 2.0 layout: setup and
+- Every physical requirement target on the release 2.1 layout: setup and
   hold in both modes at SS, TT and FF, skew, insertion and slew of every
   clock, the Gray buses, receive latency, SLVT share, IR drop, the M7
-  reservation and the die-area goal (runs/release_2_0), as on release 1.0
+  reservation and the die-area goal (runs/release_2_1), as on release 1.0
   (runs/release_1_0).
-- The hand-off views by `make views` on the release 2.0 database, with
+- The hand-off views by `make views` on the release 2.1 database, with
   their checks: `make views-check` passes the LEF and models against the
   netlist, both SDC files against the sign-off figures, and the models'
-  port slacks against the flat block's within 0.4 ps at the port budgets'
+  port slacks against the flat block's within 0.3 ps at the port budgets'
   10 fF, and `make views-check-loads` within 2.0 ps at 0, 20 and 50 fF,
-  where the model as `write_timing_model` wrote it was 19.3 ps off at
-  20 fF (runs/release_2_0).
+  where the model as `write_timing_model` wrote it was 12.5 ps off at
+  20 fF (runs/release_2_1).
 
 Open:
 
-- Release 2.0's sign-off: its whole sign-off run fails the gate-level
-  workload run at seed 3 on both netlists, the listed miss
-  `bench_idle_gap` (an idle group one cycle before a class 3 START while a
-  class 0 frame held by strict priority and the commit limit has waited
-  over 100 cycles); its comparison of the final netlist with the RTL fails
-  on register names that 2359a49 changed, which the RTL of 5b19386 mends
-  and a new layout must confirm; `signoff run --release` has not been run.
+- Release 2.1's sign-off: its whole sign-off run fails only the
+  comparison of the final netlist with the RTL, whose cause has not been
+  traced (row `epimac:rtl:registers`, runs/release_2_1).
+- Lower express classes at line rate (R-26, `bench_express_preempt`):
+  meeting both the preemption the requirements ask for and the delay bound
+  needs a larger bound or a framer that lets a higher express frame pass a
+  lower one, a change of the architecture that is not made.
 - `make views` and `make reports` both build the bench into `build/bench`
   and must not run side by side: run side by side in the release 2.0 run,
-  one compile removed the other's files (runs/release_2_0).
+  one compile removed the other's files (runs/release_2_0). The release
+  2.1 run ran them one after the other.
 - The listed misses and weaknesses in the table above.
 - The bench's generated model holds every run in one very large source
   file, so the sign-off command's bench build took about an hour on a
