@@ -148,4 +148,5 @@ an empty ``build/`` of the RTL with R-22 widened and R-25 mended (clean
 clone, ``make signoff`` on b10adfd, moved to cb9a3d5 without a change of
 any flow input). Its clock-tree hold is before the shift-mode hold stage,
 its final row is the flow's own extracted view, and its sign-off row the
-whole sign-off run, which failed only the comparison with the RTL.
+whole sign-off run, which failed only the comparison with the RTL, as
+its release run did.

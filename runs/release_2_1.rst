@@ -206,14 +206,37 @@ The mutant survivors are 28, 34 and 106, as on release 2.0.
 7 Release run and the comparison with the RTL
 =============================================
 
-The release run and the comparison on the trial database of section 6
-were still running when this record was written; their results follow in
-the next revision of this record.
+``signoff run signoff/epimac.toml --release -j 6 --out
+build/signoff-release`` ran beside the record run on the same build and
+compared its figures with the ``runs/signoff.csv`` of release 2.0. It
+ended ``SIGNOFF FAIL epimac (not signed off): 28 passed; failed: rtl``,
+with ``PASS record 17 of 17 items passed`` and the same rtl items (519 of
+14,062 registers, 8 macro inputs, the same six registers first). The
+release bars are therefore met by every check but the comparison with the
+RTL, and release 2.1 is not signed off.
+
+The same command, ``signoff run signoff/epimac.toml --only rtl -j 4``,
+was run on the routed database of the trial layout of 072cc82, kept from
+runs/mended_rtl, and passed::
+
+    PASS  rtl          7 of 7 items passed, 695 s
+            note: not a full proof: 280 of 43736 compare points rest on 20000 random cycles
+
+The failure therefore follows the design changes since 072cc82, not the
+version of the command. Those commits changed ``gate_scheduler``,
+``tx_framer``, ``epimac`` and ``rx_decode`` (the commit limit of 99ea1c5,
+2359a49, 5b19386 and b10adfd), and none changed ``rx_frame`` or
+``replay_control``. The six registers share the ``link_restart`` input
+from ``replay_control``, a register whose next state equals that of
+``flush``, and the check names ``frame.link_restart`` among the registers
+of the RTL with no partner. Both netlists hold neither name, so the merge
+alone does not explain the difference. Tracing it needs the check's
+points on a netlist synthesized from each of those commits.
 
 8 Open
 ======
 
-* The comparison of the final netlist with the RTL (section 6).
+* The comparison of the final netlist with the RTL (sections 6 and 7).
 * Lower express classes at line rate (design review R-26,
   ``bench_express_preempt``).
 * The idle groups of the workload's line-rate phase (``bench_idle_gap``,

@@ -22,10 +22,12 @@ gave SIGNOFF PASS with 29 checks passed (runs/release_1_0). Release 2.1,
 the mended RTL, was rebuilt the same way from an empty `build/`
 (runs/release_2_1): every own script, every view check and every physical
 target passes, and its whole `signoff run` passes 27 checks and fails one,
-the comparison of the final netlist with the RTL. That check proves all
-459 outputs equal to the RTL but finds the next states of six receive and
-replay registers different, and its cause has not been traced (row
-`epimac:rtl:registers` below). The gate-level runs now pass on both
+the comparison of the final netlist with the RTL, as does its `signoff
+run --release` (28 passed). That check proves all 459 outputs equal to the
+RTL but finds the next states of six receive and replay registers
+different. The same command passes the check on the trial layout of
+072cc82, so the cause lies in the RTL changes since then, and it has not
+been traced (row `epimac:rtl:registers` below). The gate-level runs now pass on both
 netlists, the workload at seed 3 included. Release 2.0, laid out at
 48b27df, failed the same comparison and the seed-3 gate-level run and is
 superseded.
@@ -57,7 +59,7 @@ commit 0962766.
 | 1.0 | 87f12c0 | first release, every stage from synthesis to GDS | SIGNOFF PASS (29 checks) | pass |
 | ECO on 1.0 | 0962766 | delay cells on the shift hold endpoints and spare cells on the routed 1.0 block | not run; stopped with the route not clean (runs/eco_1_1) | not run |
 | 2.0 | 48b27df | RTL and flow mended for design review R-13 to R-24, laid out anew from synthesis (runs/release_2_0) | not run; the whole `signoff run` gave SIGNOFF FAIL on gatesim (workload, seed 3) and rtl (register names) | pass |
-| 2.1 | cb9a3d5 | R-22 widened, R-25 mended and the tag pipeline's names kept, laid out anew from synthesis (runs/release_2_1) | section 7 of runs/release_2_1; the whole `signoff run` gave SIGNOFF FAIL on rtl alone | pass |
+| 2.1 | cb9a3d5 | R-22 widened, R-25 mended and the tag pipeline's names kept, laid out anew from synthesis (runs/release_2_1) | SIGNOFF FAIL on rtl alone (28 passed, record 17 of 17) | pass |
 
 Listed misses and weaknesses, one for each row of `signoff/pending`:
 
@@ -156,9 +158,11 @@ Closed:
 
 Open:
 
-- Release 2.1's sign-off: its whole sign-off run fails only the
-  comparison of the final netlist with the RTL, whose cause has not been
-  traced (row `epimac:rtl:registers`, runs/release_2_1).
+- Release 2.1's sign-off: its whole sign-off run and its release run fail
+  only the comparison of the final netlist with the RTL. The trial layout
+  of 072cc82 passes that check with the same command, so the cause lies in
+  the RTL changes since then; it has not been traced (row
+  `epimac:rtl:registers`, runs/release_2_1).
 - Lower express classes at line rate (R-26, `bench_express_preempt`):
   meeting both the preemption the requirements ask for and the delay bound
   needs a larger bound or a framer that lets a higher express frame pass a
