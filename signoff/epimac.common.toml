@@ -4,8 +4,10 @@
 
 design  = "design.json"
 # The RTL comparison took 10,646 s on the first ECO's block, on a machine
-# shared with routing, against about 3,500 s for release 1.0.
-patience = 6
+# shared with routing, against about 3,500 s for release 1.0. On the release
+# 2.1 database it passed alone (--only rtl) in 781 s, but in a whole run
+# beside a second whole run it took 6,305 s and failed on six registers.
+patience = 12
 
 # ----------------------------------------------------------------------------
 # Modes
