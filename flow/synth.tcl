@@ -53,6 +53,15 @@ yosys proc
 memory_collect
 memory_map
 
+# Flops with the same next state are not merged (replay_control's flush and
+# link_restart, rx_decode's INIT and ACK fields, a lane buffer's read pointer
+# and Gray bit): each RTL register keeps a flop of its own name, so the
+# comparison of the netlist with the RTL pairs every register by name. With
+# the merges, that comparison failed in whole sign-off runs of release 2.1.
+# Unused and constant flops are still removed. The mark ends with mapping,
+# where the flops become kit cells.
+setattr -set keep 1 t:$*dff*
+
 # ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------
