@@ -211,32 +211,58 @@ build/signoff-release`` ran beside the record run on the same build and
 compared its figures with the ``runs/signoff.csv`` of release 2.0. It
 ended ``SIGNOFF FAIL epimac (not signed off): 28 passed; failed: rtl``,
 with ``PASS record 17 of 17 items passed`` and the same rtl items (519 of
-14,062 registers, 8 macro inputs, the same six registers first). The
-release bars are therefore met by every check but the comparison with the
-RTL, and release 2.1 is not signed off.
+14,062 registers, 8 macro inputs, the same six registers first).
 
-The same command, ``signoff run signoff/epimac.toml --only rtl -j 4``,
-was run on the routed database of the trial layout of 072cc82, kept from
-runs/mended_rtl, and passed::
+The comparison was then run on its own on the same databases, from a
+checkout of 663a8aa, whose ``signoff/pending`` no longer holds the rtl
+rows (signoff 1.6d, ``--only``, notes left out):
 
-    PASS  rtl          7 of 7 items passed, 695 s
-            note: not a full proof: 280 of 43736 compare points rest on 20000 random cycles
+=============================== ============ ================= ========
+Run                             Database     Checks            Result
+=============================== ============ ================= ========
+``--only rtl``                  scan stage   rtl               pass, 685 s
+``--only rtl``                  final        rtl               pass, 781 s
+``--only rtl -j 8``             final        rtl               pass, 754 s
+``--only equiv,rtl -j 8``       scan stage   equiv, rtl        pass, 659 s
+``--only equiv,rtl -j 8``       final        equiv, rtl        pass, 755 s
+=============================== ============ ================= ========
 
-The failure therefore follows the design changes since 072cc82, not the
-version of the command. Those commits changed ``gate_scheduler``,
-``tx_framer``, ``epimac`` and ``rx_decode`` (the commit limit of 99ea1c5,
-2359a49, 5b19386 and b10adfd), and none changed ``rx_frame`` or
-``replay_control``. The six registers share the ``link_restart`` input
-from ``replay_control``, a register whose next state equals that of
-``flush``, and the check names ``frame.link_restart`` among the registers
-of the RTL with no partner. Both netlists hold neither name, so the merge
-alone does not explain the difference. Tracing it needs the check's
-points on a netlist synthesized from each of those commits.
+Each proves every item; 267 to 280 of about 43,800 compare points rest on
+the random runs. The trial layout of 072cc82 passed the same way (``--only
+rtl -j 4``, 695 s) and in its whole run (runs/mended_rtl, 2,763 s).
+
+A second release run, ``signoff run signoff/epimac.toml --release -j 8
+--out build/signoff-release2``, ran alone on the same build from the
+checkout of 663a8aa, with ``patience = 12``. Every other check passed
+(``PASS record 17 of 17 items passed``), and the comparison failed again,
+after 5,831 s, with the same items::
+
+    FAIL  rtl          4 of 6 items passed, 5831 s
+            fail registers: 520 of 14062 registers' next states differ from the RTL: frame.ack_pending, frame.credit_event_class, frame.frame_state[0], frame.frame_state[1], frame.nak_pending and 515 more
+            fail macros: 8 of 1571 macro inputs differ from the RTL: gen_rx_lane[3].buffer.storage.low_half/ren_in, ... and 3 more
+            note: 79 registers of the RTL have no partner: frame.frame_state[1][0], frame.frame_state[0][0], framer.tag_pipe[0][17], framer.tag_pipe[0][16], replay.ack_class[1] and 74 more
+    SIGNOFF FAIL epimac (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults
+
+So on this database the comparison passes whenever it runs alone or with
+the equivalence check, and fails in every whole run (three, counting
+release 2.0's). In the whole runs its folder holds a second reading of the
+RTL (``read_slang-optimised``), which the passing runs do not, and the
+registers it names as having no partner are RTL registers that synthesis
+merged with another of the same next state: ``link_restart`` with
+``flush`` in ``replay_control``, and ``rx_decode``'s INIT tag and flag
+registers with bits of the ACK fields. Release 2.1 is not signed off.
+
+The next layout's synthesis (cfa52c2) keeps such flops apart, so that each
+RTL register has a flop of its own name. On a netlist of that synthesis
+(scan stage), ``--only equiv,rtl -j 4`` passed, rtl 7 of 7 items in 521 s;
+since the scan stage of release 2.1 passes that run as well, only a whole
+run on the new layout can show whether the change mends the failure.
 
 8 Open
 ======
 
-* The comparison of the final netlist with the RTL (sections 6 and 7).
+* The comparison of the final netlist with the RTL in whole runs
+  (sections 6 and 7).
 * Lower express classes at line rate (design review R-26,
   ``bench_express_preempt``).
 * The idle groups of the workload's line-rate phase (``bench_idle_gap``,
