@@ -21,16 +21,17 @@ SIGNOFF PASS, with every own script passing, and `signoff run --release`
 gave SIGNOFF PASS with 29 checks passed (runs/release_1_0). Release 2.1,
 the mended RTL, was rebuilt the same way from an empty `build/`
 (runs/release_2_1): every own script, every view check and every physical
-target passes, and its whole `signoff run` passes 27 checks and fails one,
-the comparison of the final netlist with the RTL, as does its `signoff
-run --release` (28 passed). That check proves all 459 outputs equal to the
-RTL but finds the next states of six receive and replay registers
-different. The same command passes the check on the trial layout of
-072cc82, so the cause lies in the RTL changes since then, and it has not
-been traced (row `epimac:rtl:registers` below). The gate-level runs now pass on both
-netlists, the workload at seed 3 included. Release 2.0, laid out at
-48b27df, failed the same comparison and the seed-3 gate-level run and is
-superseded.
+target passes. Its whole `signoff run` and two `signoff run --release`
+runs pass 27 and 28 checks and fail one, the comparison of the final
+netlist with the RTL, on six receive and replay registers. On the same
+databases that comparison passes when it runs alone or with the
+equivalence check (`--only rtl`, `--only equiv,rtl`, five runs), and in
+the whole runs the registers it finds without a partner are ones that
+synthesis merged with another of the same next state. Synthesis now keeps
+such flops apart (cfa52c2), and the block is being laid out again from
+that commit. The gate-level runs pass on both netlists, the workload at
+seed 3 included. Release 2.0, laid out at 48b27df, failed the same
+comparison and the seed-3 gate-level run and is superseded.
 
 Release 2.1 mends the faults found at the ports and in the floorplan
 check of release 1.0 (design review rows R-13 to R-24) and one that came
@@ -59,7 +60,7 @@ commit 0962766.
 | 1.0 | 87f12c0 | first release, every stage from synthesis to GDS | SIGNOFF PASS (29 checks) | pass |
 | ECO on 1.0 | 0962766 | delay cells on the shift hold endpoints and spare cells on the routed 1.0 block | not run; stopped with the route not clean (runs/eco_1_1) | not run |
 | 2.0 | 48b27df | RTL and flow mended for design review R-13 to R-24, laid out anew from synthesis (runs/release_2_0) | not run; the whole `signoff run` gave SIGNOFF FAIL on gatesim (workload, seed 3) and rtl (register names) | pass |
-| 2.1 | cb9a3d5 | R-22 widened, R-25 mended and the tag pipeline's names kept, laid out anew from synthesis (runs/release_2_1) | SIGNOFF FAIL on rtl alone (28 passed, record 17 of 17) | pass |
+| 2.1 | cb9a3d5 | R-22 widened, R-25 mended and the tag pipeline's names kept, laid out anew from synthesis (runs/release_2_1) | SIGNOFF FAIL on rtl alone, twice (28 passed, record 17 of 17); `--only rtl` passes | pass |
 
 Listed misses and weaknesses, one for each row of `signoff/pending`:
 
@@ -75,7 +76,6 @@ Listed misses and weaknesses, one for each row of `signoff/pending`:
 | `bench_room_check` | weakness | the room-limit cases aim at the commit limit (28 and 29 blocks) and at the room one block either side; R - 1 behind a preemptable frame is decided at the limit only by the lower-run trials, and the room of an express class while a frame is suspended is not aimed at the limit |
 | `nak_behind_ack` | weakness | found by reading, not run: a NAK raised in the cycle in which an ACK of its class goes out is cleared unsent, and the far end recovers by its replay timer |
 | `bench_express_preempt` | listed miss | `+case=express_preempt` (transmit_cases) fails: at lane rate class 1 cut the 16-beat class 0 frame in 2 or 3 of 8 trials and class 2 in 1 or 3 of 8, class 3 in 8 of 8; a lower express class is picked only once the lanes and the preemptable frame's next four beats fit in 28 blocks, since cutting every time would let a higher class find two items ahead where the delay bound counts one (design review R-26) |
-| `epimac:rtl:registers`, `epimac:rtl:macros` | open, cause not traced | the whole sign-off run of release 2.1 proves all 459 outputs equal to the RTL, but 520 of 14,062 registers' next states and 8 of 1,571 macro inputs differ, behind six name-matched registers of `rx_frame` and `replay_control` (`frame.frame_state`, `ack_pending`, `nak_pending`, `credit_event_class`, `replay.ack_class`) whose next states the check finds different; the release 2.0 layout failed on the same six (runs/release_2_1) |
 
 ## Targets and measured results
 
@@ -84,8 +84,8 @@ The figures below are release 2.1's layout, from its run
 THREADS=8`, which rebuilt every flow stage from synthesis to GDS from the
 flow inputs of cb9a3d5, with the whole `signoff run --record` started by
 hand on that build. Its verdict is SIGNOFF FAIL on one check, the
-comparison of the final netlist with the RTL, so release 2.1 is not signed
-off. The timing figures rest on the macros' typical-only views, so they
+comparison of the final netlist with the RTL, which passes on the same
+database when run alone, so release 2.1 is not signed off. The timing figures rest on the macros' typical-only views, so they
 are estimates where a path touches a macro.
 
 | Target | Limit | Measured | Run | Commit |
@@ -108,7 +108,7 @@ are estimates where a path touches a macro.
 | M7 reserved for the fabric | a third | 1,248 of 3,694 tracks (33.8%) | `make check-floorplan` (CHECK FLOORPLAN PASS) | cb9a3d5 |
 | Router violations, DRC, LVS, routing, macros, grid | clean | pass (antenna: no rules in the kit) | whole `signoff run` | cb9a3d5 |
 | Scan shift of all 16 chains | every chain | SCAN PASS, 13,771 flops | `make scan-sim` | cb9a3d5 |
-| Final netlist against the RTL | proved | fails: all 459 outputs proved equal, but 520 of 14,062 registers' next states and 8 of 1,571 macro inputs differ, behind six registers of `rx_frame` and `replay_control`; cause not traced | whole `signoff run` | cb9a3d5 |
+| Final netlist against the RTL | proved | whole runs fail: all 459 outputs proved equal, but 520 of 14,062 registers' next states and 8 of 1,571 macro inputs differ, behind six registers of `rx_frame` and `replay_control`; `signoff run --only rtl` on the same database proves every item (781 s, 267 of 43,847 points on the random runs) | whole `signoff run`; `--only rtl` at 663a8aa | cb9a3d5 |
 | Bench on RTL | every run | pass (20 of 20) | whole `signoff run` | cb9a3d5 |
 | Bench on synthesized and final netlists | every run | pass (24 of 24) | whole `signoff run` | cb9a3d5 |
 | Throughput, cycles_per_kbeat | 1,320 | 1,114 | whole `signoff run` (bench `test=workload`) | cb9a3d5 |
@@ -158,11 +158,12 @@ Closed:
 
 Open:
 
-- Release 2.1's sign-off: its whole sign-off run and its release run fail
-  only the comparison of the final netlist with the RTL. The trial layout
-  of 072cc82 passes that check with the same command, so the cause lies in
-  the RTL changes since then; it has not been traced (row
-  `epimac:rtl:registers`, runs/release_2_1).
+- Sign-off of the mended RTL: release 2.1's whole sign-off run and its
+  two release runs fail only the comparison of the final netlist with the
+  RTL, which passes on the same database when run alone or with the
+  equivalence check (runs/release_2_1). The layout of cfa52c2, whose
+  synthesis keeps flops of the same next state apart, and its whole and
+  release runs are not finished.
 - Lower express classes at line rate (R-26, `bench_express_preempt`):
   meeting both the preemption the requirements ask for and the delay bound
   needs a larger bound or a framer that lets a higher express frame pass a
