@@ -112,10 +112,10 @@ reason   = "Gray write pointer of the lane buffer, one bit changes per word; cle
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["gen_rx_lane[*].buffer.read_gray", "gen_rx_lane[*].buffer.read_binary"]
+from     = ["gen_rx_lane[*].buffer.read_gray"]
 to       = ["gen_rx_lane[*].buffer.read_pointer_sync.sync_first"]
 gated_by = ["gen_rx_lane[*].buffer.lane_rst"]
-reason   = "Gray read pointer of the lane buffer, cleared by the lane reset; synthesis merges its top bit with the binary count's"
+reason   = "Gray read pointer of the lane buffer, cleared by the lane reset; synthesis keeps its top bit apart from the binary count's"
 
 [[crossing]]
 scheme   = "synchroniser"
