@@ -69,6 +69,10 @@ release_2_1                 clock trees  +4.3      0.0        -14.1     --      
 release_2_1                 global route -9.0      -0.039     -1.6      0          --    --
 release_2_1                 final (SS)   +16.4     0.0        +5.3      0          0     20,980
 release_2_1                 sign-off     +16.4     0.0        +5.9      0          0     --
+release_2_2                 placement    -16.6     -0.308     -11.2     --         --    --
+release_2_2                 clock trees  +1.9      0.0        -8.9      --         --    --
+release_2_2                 global route +12.2     0.0        +6.9      0          --    --
+release_2_2                 final (SS)   +18.2     0.0        +1.9      0          0     20,931
 =========================== ============ ========= ========== ========= ========== ===== ==========
 
 The final row of second_pass is the flow's own extracted timing in the
@@ -150,3 +154,10 @@ any flow input). Its clock-tree hold is before the shift-mode hold stage,
 its final row is the flow's own extracted view, and its sign-off row the
 whole sign-off run, which failed only the comparison with the RTL, as
 its release run did.
+
+The release_2_2 rows (runs/release_2_2) are a rebuild of every stage from
+an empty ``build/`` of the same RTL, with synthesis keeping flops of the
+same next state apart (clean clone, ``make signoff`` on cfa52c2). Its final
+row is the flow's own extracted view, whose hold figure is the ``rst_n``
+input at FF; it has no sign-off row, since its whole sign-off run did not
+end.

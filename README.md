@@ -28,9 +28,11 @@ databases that comparison passes when it runs alone or with the
 equivalence check (`--only rtl`, `--only equiv,rtl`, five runs), and in
 the whole runs the registers it finds without a partner are ones that
 synthesis merged with another of the same next state. Synthesis now keeps
-such flops apart (cfa52c2), and the block is being laid out again from
-that commit. The gate-level runs pass on both netlists, the workload at
-seed 3 included. Release 2.0, laid out at 48b27df, failed the same
+such flops apart (cfa52c2), and release 2.2, the same RTL laid out anew
+from that commit (runs/release_2_2), passes every flow stage and every own
+script; its whole `signoff run` had passed 20 checks and had not ended
+when it was stopped, so it has no verdict yet. The gate-level runs of
+release 2.1 pass on both netlists, the workload at seed 3 included. Release 2.0, laid out at 48b27df, failed the same
 comparison and the seed-3 gate-level run and is superseded.
 
 Release 2.1 mends the faults found at the ports and in the floorplan
@@ -61,6 +63,7 @@ commit 0962766.
 | ECO on 1.0 | 0962766 | delay cells on the shift hold endpoints and spare cells on the routed 1.0 block | not run; stopped with the route not clean (runs/eco_1_1) | not run |
 | 2.0 | 48b27df | RTL and flow mended for design review R-13 to R-24, laid out anew from synthesis (runs/release_2_0) | not run; the whole `signoff run` gave SIGNOFF FAIL on gatesim (workload, seed 3) and rtl (register names) | pass |
 | 2.1 | cb9a3d5 | R-22 widened, R-25 mended and the tag pipeline's names kept, laid out anew from synthesis (runs/release_2_1) | SIGNOFF FAIL on rtl alone, twice (28 passed, record 17 of 17); `--only rtl` passes | pass |
+| 2.2 | cfa52c2 | synthesis keeps flops of the same next state apart, laid out anew from synthesis (runs/release_2_2) | not run; the whole `signoff run` did not end | pass |
 
 Listed misses and weaknesses, one for each row of `signoff/pending`:
 
@@ -161,9 +164,9 @@ Open:
 - Sign-off of the mended RTL: release 2.1's whole sign-off run and its
   two release runs fail only the comparison of the final netlist with the
   RTL, which passes on the same database when run alone or with the
-  equivalence check (runs/release_2_1). The layout of cfa52c2, whose
-  synthesis keeps flops of the same next state apart, and its whole and
-  release runs are not finished.
+  equivalence check (runs/release_2_1). Release 2.2, laid out at cfa52c2
+  with synthesis keeping flops of the same next state apart, needs its
+  whole sign-off run, its release run and its views (runs/release_2_2).
 - Lower express classes at line rate (R-26, `bench_express_preempt`):
   meeting both the preemption the requirements ask for and the delay bound
   needs a larger bound or a framer that lets a higher express frame pass a
