@@ -159,5 +159,5 @@ The release_2_2 rows (runs/release_2_2) are a rebuild of every stage from
 an empty ``build/`` of the same RTL, with synthesis keeping flops of the
 same next state apart (clean clone, ``make signoff`` on cfa52c2). Its final
 row is the flow's own extracted view, whose hold figure is the ``rst_n``
-input at FF; it has no sign-off row, since its whole sign-off run did not
-end.
+input at FF; it has no sign-off row, since its whole sign-off run had not
+ended its comparison with the RTL when it was stopped.

@@ -109,9 +109,10 @@ this build.
 
 The whole ``signoff run signoff/epimac.toml -j 10 --record`` had given
 these lines (signoff 1.6d, notes left out) when the session stopped, and
-did not finish; the checks not listed (macros, power, gatesim, drc, ir,
-mutants, rtl) had not ended, so this layout has no verdict and no record
-in ``runs/signoff.csv``::
+did not finish. Every check that had ended had passed (26), and the
+comparison with the RTL, goals and record had not ended;
+the comparison had run for over 4,400 s, so this layout has no verdict and no
+record in ``runs/signoff.csv``::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
@@ -136,6 +137,17 @@ in ``runs/signoff.csv``::
     PASS  sdc          27 of 27 items passed, 1709 s
     PASS  coverage     3 of 3 items passed, 2509 s
     PASS  routing      6 of 6 items passed, 2732 s
+    PASS  macros       19 of 19 items passed, 2898 s
+    PASS  gatesim      24 of 24 items passed, 2955 s
+    PASS  drc          3 of 3 items passed, 3021 s
+    PASS  power        7 of 7 items passed, 3025 s
+    PASS  mutants      2 of 2 items passed, 3212 s
+    PASS  ir           2 of 2 items passed, 3224 s
+
+As in release 2.1's whole runs, and unlike its ``--only`` runs, the
+comparison's folder held a second reading of the RTL
+(``read_slang-optimised``) by 07:38, 50 minutes into the run, so keeping
+the merged flops apart did not keep the check on its first reading.
 
 6 Open
 ======

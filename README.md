@@ -30,8 +30,9 @@ the whole runs the registers it finds without a partner are ones that
 synthesis merged with another of the same next state. Synthesis now keeps
 such flops apart (cfa52c2), and release 2.2, the same RTL laid out anew
 from that commit (runs/release_2_2), passes every flow stage and every own
-script; its whole `signoff run` had passed 20 checks and had not ended
-when it was stopped, so it has no verdict yet. The gate-level runs of
+script; its whole `signoff run` had passed 26 checks when it was
+stopped, with the comparison with the RTL not ended, so it has no verdict
+yet. The gate-level runs of
 release 2.1 pass on both netlists, the workload at seed 3 included. Release 2.0, laid out at 48b27df, failed the same
 comparison and the seed-3 gate-level run and is superseded.
 
@@ -63,7 +64,7 @@ commit 0962766.
 | ECO on 1.0 | 0962766 | delay cells on the shift hold endpoints and spare cells on the routed 1.0 block | not run; stopped with the route not clean (runs/eco_1_1) | not run |
 | 2.0 | 48b27df | RTL and flow mended for design review R-13 to R-24, laid out anew from synthesis (runs/release_2_0) | not run; the whole `signoff run` gave SIGNOFF FAIL on gatesim (workload, seed 3) and rtl (register names) | pass |
 | 2.1 | cb9a3d5 | R-22 widened, R-25 mended and the tag pipeline's names kept, laid out anew from synthesis (runs/release_2_1) | SIGNOFF FAIL on rtl alone, twice (28 passed, record 17 of 17); `--only rtl` passes | pass |
-| 2.2 | cfa52c2 | synthesis keeps flops of the same next state apart, laid out anew from synthesis (runs/release_2_2) | not run; the whole `signoff run` did not end | pass |
+| 2.2 | cfa52c2 | synthesis keeps flops of the same next state apart, laid out anew from synthesis (runs/release_2_2) | not run; the whole `signoff run` passed 26 checks and had not ended rtl | pass |
 
 Listed misses and weaknesses, one for each row of `signoff/pending`:
 
