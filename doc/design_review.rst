@@ -21,8 +21,8 @@ covered by a directed bench case, or for R-24 by the floorplan check, that
 fails on release 1.0. Row R-25 is a fault that came with the mend of R-16,
 and R-22 was widened after its mend had stopped the express classes below
 the top from preempting. Their cases fail on the RTL of release 2.0. Row
-R-26 is a change of the architecture that the widened R-22 leaves, and it
-stands as a listed miss.
+R-26 is a change of the architecture that the widened R-22 left, which
+holds a preemptable frame at a beat boundary while an express frame waits.
 
 A serious finding loses or corrupts data, hangs the link or misses a target.
 A moderate one gives a wrong outcome in a corner case or leaves a figure
@@ -288,14 +288,15 @@ R-25   A CREDIT block of the far end's old session    serious   CREDIT and INIT 
        as the first CREDIT of the new session, so a
        frame started after one new CREDIT block.
 
-R-26   At line rate a lower express frame cut a       serious   Listed as a miss. A lower express class is     ``bench test=transmit_cases``
-       16-beat preemptable frame in 2 or 3 of 8                 picked only once the lanes, the blocks on      (``express_preempt``), failing
-       trials against 8 of 8 for the top class. To              their way and the preemptable frame's next
-       cut after the fourth beat it must be picked              four beats fit in 28 blocks, which keeps the
-       while that frame's head still goes ahead of              delay bound of specification 5.2. Cutting
-       it, and a higher class that arrives then finds           every time needs either a larger bound or a
-       the head and the lower frame, two items where            framer that lets a higher express frame pass
-       B_c counts one.                                          a lower one queued behind the head.
+R-26   At line rate a lower express frame cut a       serious   While an express frame is eligible but for the ``bench test=transmit_cases``
+       16-beat preemptable frame in 2 or 3 of 8                 commit limit, the framer reads no beat of a    (``express_preempt``,
+       trials against 8 of 8 for the top class. It              preemptable frame past its fourth. The lanes   ``delay_bound``)
+       was picked only once the lanes and that                  drain, the express frame is picked with the
+       frame's next four beats fitted in 28 blocks,             beats that go ahead of it counted in its 28
+       while the framer went on reading the frame.              blocks and suspends the frame at that beat
+       Picking it earlier would let a higher class              boundary, so a higher class still finds one
+       find the frame's head and the lower frame, two           item (section 3.2, specification 5.2).
+       items where B_c counts one.
 
 ====== ============================================== ========= ============================================== ====================================
 

@@ -712,6 +712,7 @@ module epimac #(
     logic          pick_new;
     logic          control_fits;
     logic          start_waiting;
+    logic          express_waiting;
 
     logic          release_valid;
     logic [2:0]    release_class;
@@ -840,7 +841,8 @@ module epimac #(
         .pick_resume        (pick_resume),
         .pick_new           (pick_new),
         .control_fits       (control_fits),
-        .start_waiting      (start_waiting)
+        .start_waiting      (start_waiting),
+        .express_waiting    (express_waiting)
     );
 
     replay_control #(
@@ -915,6 +917,7 @@ module epimac #(
         .pick_resume       (pick_resume),
         .control_fits      (control_fits),
         .start_waiting     (start_waiting),
+        .express_waiting   (express_waiting),
         .job_ready         (job_ready),
         .preempt_busy      (preempt_busy),
         .resume_wanted     (resume_wanted),

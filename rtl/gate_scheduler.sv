@@ -80,7 +80,8 @@ module gate_scheduler #(
     output logic         pick_resume,
     output logic         pick_new,
     output logic         control_fits,
-    output logic         start_waiting
+    output logic         start_waiting,
+    output logic         express_waiting
 );
 
     localparam logic [47:0] SWAP_LEAD_NS  = 48'd32;
@@ -803,12 +804,17 @@ module gate_scheduler #(
     end
 
     // A frame held only by the commit limit counts as owed to the framer,
-    // which then keeps to two control blocks ahead of its START.
+    // which then keeps to two control blocks ahead of its START. While an
+    // express frame is ready but for the commit limit, the priority or the
+    // pick, the framer reads no further beat of a preemptable frame that it
+    // could suspend, so the lanes drain until the express frame is picked.
     always_ff @(posedge clk) begin
         if (rst) begin
-            start_waiting <= 1'b0;
+            start_waiting   <= 1'b0;
+            express_waiting <= 1'b0;
         end else begin
-            start_waiting <= link_up && (start_ready & ~commit_ok) != 8'd0;
+            start_waiting   <= link_up && (start_ready & ~commit_ok) != 8'd0;
+            express_waiting <= link_up && (start_ready & cfg_class_express) != 8'd0;
         end
     end
 

@@ -24,6 +24,7 @@ module tx_framer #(
     input  logic         pick_resume,
     input  logic         control_fits,
     input  logic         start_waiting,
+    input  logic         express_waiting,
 
     // Walker state to gate_scheduler
     output logic         job_ready,
@@ -130,7 +131,10 @@ module tx_framer #(
 
     // The active job is read one beat per cycle. A preemptable job is
     // parked once four of its beats are read and an express job waits,
-    // provided a beat of it is left; a resume job brings it back.
+    // provided a beat of it is left; a resume job brings it back. From its
+    // fifth beat on it is not read while an express frame is ready in the
+    // scheduler or its pick is on the way, so that it is suspended at that
+    // beat boundary.
     job_t       active;
     logic       active_valid;
     logic [3:0] active_next;
@@ -142,7 +146,9 @@ module tx_framer #(
     logic [2:0] beat_credits;
 
     logic       credit_ok;
+    logic       parkable;
     logic       park;
+    logic       hold_read;
     logic       start_job;
     job_t       source;
     logic [3:0] source_next;
@@ -156,8 +162,9 @@ module tx_framer #(
     // of the decisions below, which it would otherwise head, because link_up
     // is low in that cycle and nothing read then reaches the line.
     assign credit_ok = beat_credits != 3'd0;
-    assign park      = active_valid && !active.express && job_count != 3'd0 && job_head.express
-                       && !job_head.resume && active_next >= 4'd4 && active_next <= active.beats;
+    assign parkable  = active_valid && !active.express && active_next >= 4'd4 && active_next <= active.beats;
+    assign park      = parkable && job_count != 3'd0 && job_head.express && !job_head.resume;
+    assign hold_read = parkable && (express_waiting || (pick_valid && pick_express));
     assign start_job = !active_valid && job_count != 3'd0 && credit_ok;
     assign job_pop   = park || start_job;
 
@@ -180,7 +187,8 @@ module tx_framer #(
         end
     end
 
-    assign issue      = ((active_valid && !park && credit_ok) || (start_job && (!job_head.resume || held_valid)));
+    assign issue      = ((active_valid && !park && !hold_read && credit_ok)
+                         || (start_job && (!job_head.resume || held_valid)));
     assign issue_last = source_next == source.beats;
     assign read_valid = issue;
     assign read_slot  = source.slot;
@@ -325,13 +333,17 @@ module tx_framer #(
         end
     end
 
-    // Beats of that frame sure to follow an express frame picked now. A
-    // pick reaches the park three cycles after this count is read, and up
-    // to three beats are read meanwhile, so the beats from four past the
-    // next read are counted, less the last beat, which can be short.
+    // Beats of that frame sure to follow an express frame picked now. The
+    // scheduler reads this count one cycle before the pick, and a beat can
+    // be read in that cycle and in the cycle of the pick; from the cycle
+    // after the pick the frame is held at a beat boundary from its fifth
+    // beat on. The beats from two past the next read and from the fifth on
+    // are therefore counted, less the last beat, which can be short. The
+    // count starts at the frame's beats less five and falls with each read
+    // of its third or a later beat.
     logic tail_read;
 
-    assign tail_read = issue && !source.express && source.beats >= 4'd4;
+    assign tail_read = issue && !source.express && source.beats >= 4'd4 && source_next >= 4'd2;
 
     always_ff @(posedge clk) begin
         if (rst || flush) begin
