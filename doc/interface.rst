@@ -537,13 +537,13 @@ five or more beats picked last up to cycle P - 3:
   the blocks of that frame that the framer had not passed to the lanes by
   the end of cycle P - 3. Any preemptable block passed after that pick is
   taken off this count, so it is never more than the frame's own.
-* Every other express class is checked against A less two blocks for each
-  beat of that frame numbered n + 2 or higher and 4 or higher, its last
-  beat excepted, where n is the number of its beats that the framer had
-  read by the end of cycle P - 2. These beats always follow an express
-  frame picked in cycle P. The beats before them stay in A, since the
-  framer may read a beat in cycles P - 1 and P, and reads the first four
-  beats of a frame before it can suspend it.
+* Every other express class is checked against A less the blocks of the
+  beats of that frame numbered n + 2 or higher and 4 or higher, where n is
+  the number of its beats that the framer had read by the end of cycle
+  P - 2, and less its END when its last beat is one of them. These blocks
+  always follow an express frame picked in cycle P. The beats before them
+  stay in A, since the framer may read a beat in cycles P - 1 and P, and
+  reads the first four beats of a frame before it can suspend it.
 
 From its fifth beat on, a preemptable frame of five or more beats is not
 read while any express class has a frame that is eligible but for the

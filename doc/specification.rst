@@ -509,7 +509,7 @@ which interferes with every other class, and the preemptable frame, which
 is its blocking item or one of its interferers. An express class below the
 top is checked without only those beats of the preemptable frame that are
 sure to follow it: the beats from two past the framer's next read and from
-the fifth on, except the last. The beats that can still go ahead of it stay
+the fifth on, with the END when the last beat is among them. The beats that can still go ahead of it stay
 in A, so it is picked only once they, the lanes and the blocks on their
 way fit in 28 blocks. A higher class that becomes a candidate later then
 finds that express frame as the last frame picked and no piece of the
@@ -521,7 +521,7 @@ is picked while that frame still has a beat left, and suspends it there.
 Its wait is the line time of the blocks ahead of it beyond the 28, which
 belong to the preemptable frame, its B_c. The held frame loses no line time
 to the hold: while the count stays above 28 the lanes and the blocks on
-their way hold more than 21 (the count takes at most seven blocks of the
+their way hold more than 24 (the count takes at most two beats of the
 held frame that do not go ahead), and once the express frame is picked
 its START reaches its lane as a picked frame's does below. The held frame
 then waits for the express frame and its RESUME, which its interference

@@ -740,6 +740,7 @@ module epimac #(
     logic [2:0]    frame_blocks_sent;
     logic [5:0]    preempt_blocks;
     logic [3:0]    preempt_tail;
+    logic [1:0]    preempt_last;
     logic [3:0][3:0] lane_fill;
 
     queue_manager #(
@@ -825,6 +826,7 @@ module epimac #(
         .frame_blocks_sent  (frame_blocks_sent),
         .preempt_blocks     (preempt_blocks),
         .preempt_tail       (preempt_tail),
+        .preempt_last       (preempt_last),
         .lane_fill          (lane_fill),
         .peer_credit_valid  (peer_credit_valid),
         .peer_credit_class  (peer_credit_class),
@@ -924,6 +926,7 @@ module epimac #(
         .frame_blocks_sent (frame_blocks_sent),
         .preempt_blocks    (preempt_blocks),
         .preempt_tail      (preempt_tail),
+        .preempt_last      (preempt_last),
         .busy_valid        (busy_valid),
         .busy_slots        (busy_slots),
         .done_valid        (done_valid),

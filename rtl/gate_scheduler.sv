@@ -60,6 +60,7 @@ module gate_scheduler #(
     input  logic [2:0]   frame_blocks_sent,
     input  logic [5:0]   preempt_blocks,
     input  logic [3:0]   preempt_tail,
+    input  logic [1:0]   preempt_last,
     input  logic [15:0]  lane_fill,
 
     // Far-end credit from the receive side
@@ -591,7 +592,7 @@ module gate_scheduler #(
     assign blocks_ahead     = {4'd0, lane_total} + {1'b0, pending_blocks} + {4'd0, pick_commit}
                             + {7'd0, blocks_sent_last};
     assign blocks_ahead_cut = blocks_ahead - {4'd0, preempt_blocks};
-    assign lane_blocks_tail = LANE_BLOCKS + {5'd0, preempt_tail, 1'b0};
+    assign lane_blocks_tail = LANE_BLOCKS + {5'd0, preempt_tail, 1'b0} + {8'd0, preempt_last};
 
     always_ff @(posedge clk) begin
         if (rst) begin

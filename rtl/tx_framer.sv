@@ -33,6 +33,7 @@ module tx_framer #(
     output logic [2:0]   frame_blocks_sent,
     output logic [5:0]   preempt_blocks,
     output logic [3:0]   preempt_tail,
+    output logic [1:0]   preempt_last,
 
     // Walker state to queue_manager
     output logic [5:0]   busy_valid,
@@ -333,14 +334,14 @@ module tx_framer #(
         end
     end
 
-    // Beats of that frame sure to follow an express frame picked now. The
-    // scheduler reads this count one cycle before the pick, and a beat can
+    // Blocks of that frame sure to follow an express frame picked now. The
+    // scheduler reads these counts one cycle before the pick, and a beat can
     // be read in that cycle and in the cycle of the pick; from the cycle
     // after the pick the frame is held at a beat boundary from its fifth
     // beat on. The beats from two past the next read and from the fifth on
-    // are therefore counted, less the last beat, which can be short. The
-    // count starts at the frame's beats less five and falls with each read
-    // of its third or a later beat.
+    // therefore follow. preempt_tail counts those before the last beat, and
+    // preempt_last the last beat and END (two or three blocks) while the
+    // last beat is one of them.
     logic tail_read;
 
     assign tail_read = issue && !source.express && source.beats >= 4'd4 && source_next >= 4'd2;
@@ -348,10 +349,17 @@ module tx_framer #(
     always_ff @(posedge clk) begin
         if (rst || flush) begin
             preempt_tail <= '0;
+            preempt_last <= '0;
         end else if (preempt_push) begin
             preempt_tail <= pick_beats - 4'd4;
-        end else if (tail_read && preempt_tail != 4'd0) begin
-            preempt_tail <= preempt_tail - 4'd1;
+            preempt_last <= pick_empty[3] ? 2'd2 : 2'd3;
+        end else if (tail_read) begin
+            if (preempt_tail != 4'd0) begin
+                preempt_tail <= preempt_tail - 4'd1;
+            end
+            if ({1'b0, source_next} + 5'd2 >= {1'b0, source.beats}) begin
+                preempt_last <= '0;
+            end
         end
     end
 
