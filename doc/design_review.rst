@@ -288,15 +288,15 @@ R-25   A CREDIT block of the far end's old session    serious   CREDIT and INIT 
        as the first CREDIT of the new session, so a
        frame started after one new CREDIT block.
 
-R-26   At line rate a lower express frame cut a       serious   While an express frame is eligible but for the ``bench test=transmit_cases``
-       16-beat preemptable frame in 2 or 3 of 8                 commit limit, the framer reads no beat of a    (``express_preempt``,
-       trials against 8 of 8 for the top class. It              preemptable frame past its fourth. The lanes   ``delay_bound``)
-       was picked only once the lanes and that                  drain, the express frame is picked with the
-       frame's next four beats fitted in 28 blocks,             beats that go ahead of it counted in its 28
-       while the framer went on reading the frame.              blocks and suspends the frame at that beat
-       Picking it earlier would let a higher class              boundary, so a higher class still finds one
-       find the frame's head and the lower frame, two           item (section 3.2, specification 5.2).
-       items where B_c counts one.
+R-26   At line rate a lower express frame cut a       serious   While an express class below the top is        ``bench test=transmit_cases``
+       16-beat preemptable frame in 2 or 3 of 8                 eligible but for the commit limit, the framer  (``express_preempt``,
+       trials against 8 of 8 for the top class. It              reads no beat of a preemptable frame past its  ``delay_bound``)
+       was picked only once the lanes and that                  fourth. The lanes drain, the express frame is
+       frame's next four beats fitted in 28 blocks,             picked with the beats that go ahead of it
+       while the framer went on reading the frame.              counted in its 28 blocks and suspends the
+       Picking it earlier would let a higher class              frame at that beat boundary, so a higher class
+       find the frame's head and the lower frame, two           still finds one item (section 3.2,
+       items where B_c counts one.                              specification 5.2).
 
 ====== ============================================== ========= ============================================== ====================================
 

@@ -537,25 +537,27 @@ five or more beats picked last up to cycle P - 3:
   the blocks of that frame that the framer had not passed to the lanes by
   the end of cycle P - 3. Any preemptable block passed after that pick is
   taken off this count, so it is never more than the frame's own.
-* Every other express class is checked against A less the blocks of the
-  beats of that frame numbered n + 2 or higher and 4 or higher, where n is
-  the number of its beats that the framer had read by the end of cycle
-  P - 2, and less its END when its last beat is one of them. These blocks
-  always follow an express frame picked in cycle P. The beats before them
-  stay in A, since the framer may read a beat in cycles P - 1 and P, and
-  reads the first four beats of a frame before it can suspend it.
+* Every other express class is checked against A less the blocks of that
+  frame that always follow an express frame picked in cycle P. With n the
+  number of its beats that the framer had read by the end of cycle P - 2,
+  the framer reads beat n in cycle P - 1 unless it holds the frame then
+  (below), and one more beat in cycle P unless it holds the frame then, and
+  it reads the first four beats of a frame before it can suspend it. The
+  beats after those, with the END, follow. While the framer has not yet
+  started that frame, or has suspended it, the count leaves out its beats
+  numbered n + 2 or higher and 4 or higher, with the END when its last beat
+  is among them.
 
-From its fifth beat on, a preemptable frame of five or more beats is not
-read while any express class has a frame that is eligible but for the
-commit limit, the hold after a pick, the framer's queue or a higher class,
-as seen in the cycle before, nor in the cycle after an express frame is
-picked. The frame then waits at a beat boundary, the lanes drain, and the
-express frame is picked once its count has fallen to 28 and suspends the
-frame at that boundary. An express frame that is eligible while the framer
-reads the first four beats of a preemptable frame of five or more beats
-therefore preempts it after its fourth beat, and one that becomes eligible
-later preempts it at the next beat boundary, provided a beat of it is
-left (section 2.4).
+From its fifth beat on, a preemptable frame of five or more beats is held,
+that is not read, in every cycle that follows one in which an express class
+below the top had a frame eligible but for the commit limit, the hold after
+a pick, the framer's queue or a higher class. The frame then waits at a
+beat boundary, the lanes drain, and the express frame is picked once its
+count has fallen to 28 and suspends the frame at that boundary. An express
+frame that is eligible while the framer reads the first four beats of a
+preemptable frame of five or more beats therefore preempts it after its
+fourth beat, and one that becomes eligible later preempts it at the next
+beat boundary, provided a beat of it is left (section 2.4).
 
 A frame that is eligible except for the commit limit counts as a START
 owed from the next cycle on, and a picked frame from its pick, so from then

@@ -508,24 +508,23 @@ preemptable frame, which is its B_c. A class below it finds the top frame,
 which interferes with every other class, and the preemptable frame, which
 is its blocking item or one of its interferers. An express class below the
 top is checked without only those beats of the preemptable frame that are
-sure to follow it: the beats from two past the framer's next read and from
-the fifth on, with the END when the last beat is among them. The beats that can still go ahead of it stay
-in A, so it is picked only once they, the lanes and the blocks on their
-way fit in 28 blocks. A higher class that becomes a candidate later then
-finds that express frame as the last frame picked and no piece of the
-preemptable frame beyond the 28 blocks, which is one item, as B_c and I_c
-count. While an express frame is eligible but for the commit limit, the
-framer reads no beat of the preemptable frame past its fourth (interface
-specification, section 3.2), so A falls at line rate and the express frame
-is picked while that frame still has a beat left, and suspends it there.
-Its wait is the line time of the blocks ahead of it beyond the 28, which
-belong to the preemptable frame, its B_c. The held frame loses no line time
-to the hold: while the count stays above 28 the lanes and the blocks on
-their way hold more than 24 (the count takes at most two beats of the
-held frame that do not go ahead), and once the express frame is picked
-its START reaches its lane as a picked frame's does below. The held frame
-then waits for the express frame and its RESUME, which its interference
-term with rho_k counts.
+sure to follow it, the beats that the framer cannot read before the frame
+is suspended (interface specification, section 3.2). The beats that can
+still go ahead of it stay in A, so it is picked only once they, the lanes
+and the blocks on their way fit in 28 blocks. A higher class that becomes a
+candidate later then finds that express frame as the last frame picked and
+no piece of the preemptable frame beyond the 28 blocks, which is one item,
+as B_c and I_c count. While such an express frame is eligible but for the
+commit limit, the framer holds the preemptable frame at a beat boundary
+past its fourth beat, so A falls at line rate and the express frame is
+picked while that frame still has a beat left, and suspends it there. Its
+wait is the line time of the blocks ahead of it beyond the 28, which belong
+to the preemptable frame, its B_c. The count follows the read position
+and the hold of the frame, so the express frame is picked, as any frame,
+once the blocks really ahead of it have fallen to 28, and its START
+reaches its lane as a picked frame's does below.
+The held frame then waits for the express frame and its RESUME, which its
+interference term with rho_k counts.
 
 The limit keeps the lanes from running dry, but it can cost an idle group
 at line rate. A frame that waits only on the limit is picked once A has

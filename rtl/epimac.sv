@@ -741,6 +741,10 @@ module epimac #(
     logic [5:0]    preempt_blocks;
     logic [3:0]    preempt_tail;
     logic [1:0]    preempt_last;
+    logic          preempt_active;
+    logic [3:0]    preempt_next;
+    logic [3:0]    preempt_beats;
+    logic          preempt_short;
     logic [3:0][3:0] lane_fill;
 
     queue_manager #(
@@ -827,6 +831,10 @@ module epimac #(
         .preempt_blocks     (preempt_blocks),
         .preempt_tail       (preempt_tail),
         .preempt_last       (preempt_last),
+        .preempt_active     (preempt_active),
+        .preempt_next       (preempt_next),
+        .preempt_beats      (preempt_beats),
+        .preempt_short      (preempt_short),
         .lane_fill          (lane_fill),
         .peer_credit_valid  (peer_credit_valid),
         .peer_credit_class  (peer_credit_class),
@@ -927,6 +935,10 @@ module epimac #(
         .preempt_blocks    (preempt_blocks),
         .preempt_tail      (preempt_tail),
         .preempt_last      (preempt_last),
+        .preempt_active    (preempt_active),
+        .preempt_next      (preempt_next),
+        .preempt_beats     (preempt_beats),
+        .preempt_short     (preempt_short),
         .busy_valid        (busy_valid),
         .busy_slots        (busy_slots),
         .done_valid        (done_valid),

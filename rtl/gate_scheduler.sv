@@ -61,6 +61,10 @@ module gate_scheduler #(
     input  logic [5:0]   preempt_blocks,
     input  logic [3:0]   preempt_tail,
     input  logic [1:0]   preempt_last,
+    input  logic         preempt_active,
+    input  logic [3:0]   preempt_next,
+    input  logic [3:0]   preempt_beats,
+    input  logic         preempt_short,
     input  logic [15:0]  lane_fill,
 
     // Far-end credit from the receive side
@@ -588,11 +592,47 @@ module gate_scheduler #(
     logic       commit_open_cut;
     logic       commit_open_tail;
     logic [7:0] commit_ok;
+    logic       express_ready;
+    logic [9:0] lane_blocks_free;
+    logic [9:0] lane_blocks_held;
 
     assign blocks_ahead     = {4'd0, lane_total} + {1'b0, pending_blocks} + {4'd0, pick_commit}
                             + {7'd0, blocks_sent_last};
     assign blocks_ahead_cut = blocks_ahead - {4'd0, preempt_blocks};
     assign lane_blocks_tail = LANE_BLOCKS + {5'd0, preempt_tail, 1'b0} + {8'd0, preempt_last};
+
+    // While the preemptable frame is being read, the blocks that follow are
+    // counted from its read position. The framer reads a beat in this cycle
+    // unless express_waiting holds the frame, and one in the next unless
+    // express_ready will; up to its fourth beat it reads regardless.
+    // express_ready comes late and only selects between the two compares.
+    function automatic logic [5:0] blocks_from(input logic [4:0] first, input logic [3:0] beats,
+                                               input logic short_last);
+        if (first > {1'b0, beats}) begin
+            return '0;
+        end
+        return {1'b0, beats - first[3:0], 1'b0} + (short_last ? 6'd2 : 6'd3);
+    endfunction
+
+    logic [4:0] read_position;
+    logic [4:0] first_free;
+    logic [4:0] first_held;
+
+    always_comb begin
+        read_position = {1'b0, preempt_next};
+        if (!(express_waiting && preempt_next >= 4'd4)) begin
+            read_position = read_position + 5'd1;
+        end
+        first_free = (read_position >= 5'd3) ? read_position + 5'd1 : 5'd4;
+        first_held = (read_position >= 5'd4) ? read_position : 5'd4;
+    end
+
+    assign lane_blocks_free = preempt_active
+                            ? LANE_BLOCKS + {4'd0, blocks_from(first_free, preempt_beats, preempt_short)}
+                            : lane_blocks_tail;
+    assign lane_blocks_held = preempt_active
+                            ? LANE_BLOCKS + {4'd0, blocks_from(first_held, preempt_beats, preempt_short)}
+                            : lane_blocks_tail;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -604,7 +644,8 @@ module gate_scheduler #(
             blocks_sent_last <= frame_blocks_sent;
             commit_open      <= blocks_ahead <= LANE_BLOCKS;
             commit_open_cut  <= blocks_ahead_cut <= LANE_BLOCKS;
-            commit_open_tail <= blocks_ahead <= lane_blocks_tail;
+            commit_open_tail <= express_ready ? blocks_ahead <= lane_blocks_held
+                                              : blocks_ahead <= lane_blocks_free;
         end
     end
 
@@ -806,16 +847,28 @@ module gate_scheduler #(
 
     // A frame held only by the commit limit counts as owed to the framer,
     // which then keeps to two control blocks ahead of its START. While an
-    // express frame is ready but for the commit limit, the priority or the
-    // pick, the framer reads no further beat of a preemptable frame that it
-    // could suspend, so the lanes drain until the express frame is picked.
+    // express class below the top is ready but for the commit limit, the
+    // priority or the pick, the framer reads no further beat of a
+    // preemptable frame that it could suspend, so the lanes drain until the
+    // express frame is picked. The top class needs no hold, since its count
+    // leaves out that whole frame.
+    logic [7:0] below_top;
+
+    always_comb begin
+        for (int c = 0; c < 8; c++) begin
+            below_top[c] = c < NUM_CLASSES - 1;
+        end
+    end
+
+    assign express_ready = link_up && (start_ready & cfg_class_express & below_top) != 8'd0;
+
     always_ff @(posedge clk) begin
         if (rst) begin
             start_waiting   <= 1'b0;
             express_waiting <= 1'b0;
         end else begin
             start_waiting   <= link_up && (start_ready & ~commit_ok) != 8'd0;
-            express_waiting <= link_up && (start_ready & cfg_class_express) != 8'd0;
+            express_waiting <= express_ready;
         end
     end
 

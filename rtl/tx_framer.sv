@@ -34,6 +34,10 @@ module tx_framer #(
     output logic [5:0]   preempt_blocks,
     output logic [3:0]   preempt_tail,
     output logic [1:0]   preempt_last,
+    output logic         preempt_active,
+    output logic [3:0]   preempt_next,
+    output logic [3:0]   preempt_beats,
+    output logic         preempt_short,
 
     // Walker state to queue_manager
     output logic [5:0]   busy_valid,
@@ -133,9 +137,8 @@ module tx_framer #(
     // The active job is read one beat per cycle. A preemptable job is
     // parked once four of its beats are read and an express job waits,
     // provided a beat of it is left; a resume job brings it back. From its
-    // fifth beat on it is not read while an express frame is ready in the
-    // scheduler or its pick is on the way, so that it is suspended at that
-    // beat boundary.
+    // fifth beat on it is not read while a lower express class is ready in
+    // the scheduler, so that it is suspended at that beat boundary.
     job_t       active;
     logic       active_valid;
     logic [3:0] active_next;
@@ -165,7 +168,7 @@ module tx_framer #(
     assign credit_ok = beat_credits != 3'd0;
     assign parkable  = active_valid && !active.express && active_next >= 4'd4 && active_next <= active.beats;
     assign park      = parkable && job_count != 3'd0 && job_head.express && !job_head.resume;
-    assign hold_read = parkable && (express_waiting || (pick_valid && pick_express));
+    assign hold_read = parkable && express_waiting;
     assign start_job = !active_valid && job_count != 3'd0 && credit_ok;
     assign job_pop   = park || start_job;
 
@@ -341,8 +344,15 @@ module tx_framer #(
     // beat on. The beats from two past the next read and from the fifth on
     // therefore follow. preempt_tail counts those before the last beat, and
     // preempt_last the last beat and END (two or three blocks) while the
-    // last beat is one of them.
+    // last beat is one of them. While that frame is the one being read,
+    // the scheduler counts exactly from its read position instead, knowing
+    // in which of those two cycles the frame is held.
     logic tail_read;
+
+    assign preempt_active = active_valid && !active.express && active.beats >= 4'd4;
+    assign preempt_next   = active_next;
+    assign preempt_beats  = active.beats;
+    assign preempt_short  = active.empty[3];
 
     assign tail_read = issue && !source.express && source.beats >= 4'd4 && source_next >= 4'd2;
 
