@@ -24,11 +24,14 @@
 
   // Frame blocks in stream order while pin_frame_watch is set. Markers sit
   // in the same group on every lane, so the m-th other block taken on lane
-  // i is stream block 4m + i.
+  // i is stream block 4m + i. The lanes are not always taken in the same
+  // cycle, so each block is placed by its position rather than appended.
   typedef struct {
     longint     position;
     logic [7:0] kind;
     int         cls;
+    int         seq;
+    bit         express;
   } pin_event_t;
 
   longint      pin_blocks [4];
@@ -42,9 +45,18 @@
   realtime     pin_session_start [8];
 
   function automatic void pin_control(logic [63:0] payload, longint position);
-    int c = int'(payload[10:8]);
-    if (pin_frame_watch && (payload[7:0] == TYPE_START || payload[7:0] == TYPE_END || payload[7:0] == TYPE_RESUME))
-      pin_events.push_back('{position, payload[7:0], (payload[7:0] == TYPE_END) ? -1 : c});
+    int         c = int'(payload[10:8]);
+    bit         start = payload[7:0] == TYPE_START;
+    pin_event_t frame_event;
+    int         place;
+    if (pin_frame_watch && (start || payload[7:0] == TYPE_END || payload[7:0] == TYPE_RESUME)) begin
+      frame_event = '{position, payload[7:0], (payload[7:0] == TYPE_END) ? -1 : c,
+                      start ? int'(payload[19:12]) : -1, start && payload[11]};
+      place = pin_events.size();
+      while (place > 0 && pin_events[place - 1].position > position)
+        place--;
+      pin_events.insert(place, frame_event);
+    end
     case (payload[7:0])
       TYPE_CREDIT: begin
         pin_credits[c]++;
@@ -708,6 +720,15 @@
   // Pi is 0, since the testbench time is exact. The class 3 frame is
   // offered at leads of 70 to 110 ns before the end of an open slot, which
   // spans the latest acceptance that still meets the window.
+  //
+  // The bound must also hold when the class 3 frame finds a lower express
+  // frame waiting to cut a class 0 frame (interface section 3.2). A trial
+  // meets that case when its class 3 START lies in a class 0 frame, after
+  // the START or a RESUME of it and before its next RESUME or END, and the
+  // START of a class 1 or 2 frame that fab_tx accepted ahead of the class
+  // 3 frame follows it there. At least one trial must meet it.
+  // +bound_no_lower_backlog leaves classes 1 and 2 idle, so that no trial
+  // can, as the negative control of that check.
   localparam real TOP_BOUND_MODEL_NS = 309.45;
   localparam int  TOP_BEATS          = 9;
   localparam int  LOWER_BEATS        = 16;
@@ -733,6 +754,87 @@
     return real'(OPEN_NS + CLOSED_NS) - (closes - opens) + blocking + line + ahead;
   endfunction
 
+  // Lower express STARTs after the top START in the same preemptable frame
+  // span, from the frame's START or a RESUME to its next RESUME or END.
+  // Returns 0 when the top START lies outside such a span. An END belongs
+  // to the express frame when one is open, as at the receiver.
+  function automatic bit span_followers(int top, int top_seq, output pin_event_t followers [$]);
+    bit         preemptable_open = 0;
+    bit         express_open     = 0;
+    bit         in_span          = 0;
+    pin_event_t item;
+    followers.delete();
+    foreach (pin_events[k]) begin
+      item = pin_events[k];
+      case (item.kind)
+        TYPE_START: begin
+          if (item.cls == top && item.seq == top_seq && !in_span) begin
+            if (!preemptable_open)
+              return 0;
+            in_span = 1;
+          end else if (in_span && item.express && item.cls > 0 && item.cls < top) begin
+            followers.push_back(item);
+          end
+          if (item.express) begin
+            express_open = 1;
+          end else begin
+            if (in_span)
+              return 1;
+            preemptable_open = 1;
+            express_open     = 0;
+          end
+        end
+        TYPE_END: begin
+          if (express_open) begin
+            express_open = 0;
+          end else begin
+            if (in_span)
+              return 1;
+            preemptable_open = 0;
+          end
+        end
+        TYPE_RESUME: begin
+          if (in_span)
+            return 1;
+          preemptable_open = 1;
+          express_open     = 0;
+        end
+        default: ;
+      endcase
+    end
+    return in_span;
+  endfunction
+
+  // Frame delivered at the far end with this class and sequence number,
+  // among the last 64 of its class, or null
+  function automatic tb_frame delivered_frame(int c, int seq);
+    foreach (to_partner.history[c][k])
+      if (to_partner.history[c][k].seq == seq)
+        return to_partner.history[c][k];
+    return null;
+  endfunction
+
+  // First lower express frame accepted on fab_tx ahead of the top frame
+  // whose START follows the top START in the same preemptable frame span,
+  // or null. The followers are looked up once delivered, since their
+  // sequence numbers name them only then.
+  task automatic waiting_lower_express(int top, tb_frame frame, output bit in_span, output tb_frame waiting);
+    pin_event_t followers [$];
+    longint     deadline = cycle + 3000;
+    tb_frame    lower;
+    waiting = null;
+    in_span = span_followers(top, frame.seq, followers);
+    for (int k = 0; k < followers.size() && waiting == null; k++) begin
+      lower = delivered_frame(followers[k].cls, followers[k].seq);
+      while (lower == null && cycle < deadline) begin
+        cycles(4);
+        lower = delivered_frame(followers[k].cls, followers[k].seq);
+      end
+      if (lower != null && lower.accept_cycle > 0 && lower.accept_cycle < frame.accept_cycle)
+        waiting = lower;
+    end
+  endtask
+
   task automatic case_delay_bound();
     int           kind [8];
     bit           express [8];
@@ -748,8 +850,13 @@
     real          worst_ns = 0.0;
     int           over = 0;
     int           trials = 0;
+    int           inside_trials = 0;
+    int           waiting_trials = 0;
+    real          waiting_worst_ns = 0.0;
     bit           backlog = 1;
+    bit           lower_backlog;
     transmit_case_begin("delay_bound");
+    lower_backlog = !$test$plusargs("bound_no_lower_backlog");
     top = num_classes - 1;
     all = 8'hFF >> (8 - num_classes);
     for (int c = 0; c < 8; c++) begin
@@ -781,12 +888,14 @@
     partner.period_ns           = period_ns;
     partner.delay_bound_ns[top] = response_ns;
     partner.bound_from_cycle    = cycle;
+    pin_events.delete();
+    pin_frame_watch = 1;
 
     fork
       // lower classes backlogged, far end busy
       while (backlog) begin
         for (int c = 0; c < top; c++)
-          while (fabric_queued(c) < 2)
+          while ((c == 0 || lower_backlog) && fabric_queued(c) < 2)
             void'(send_design(c, 16 * LOWER_BEATS));
         while (partner.queued_frames() < 4)
           void'(send_partner(random_class(), $urandom_range(16, 256)));
@@ -801,6 +910,9 @@
           int      checked;
           real     delay_ns;
           tb_frame frame;
+          bit      in_span;
+          tb_frame waiting;
+          string   situation;
 
           // next open slot, lead plus the beats before its end
           slot = schedule.slot_index(time_value);
@@ -828,20 +940,42 @@
           delay_ns = partner.delay_max_ns[top];
           if (delay_ns > worst_ns)
             worst_ns = delay_ns;
-          $display("delay_bound: class %0d frame accepted %0d ns before the slot end, last block %0.2f ns after, bound %0.2f ns",
-                   top, end_ns - time_ns_at(frame.accept_cycle), delay_ns, response_ns + fixed_ns);
           if (delay_ns > response_ns + fixed_ns) begin
             over++;
             fail($sformatf("delay_bound: class %0d frame id %0d, %0.2f ns from acceptance to its last block, bound r + Pi + T_fixed = %0.2f + 0 + %0.2f ns (specification 5.2)",
                            top, frame.id, delay_ns, response_ns, fixed_ns));
           end
           cycles(100);
+
+          // lower express frame waiting in the same class 0 span
+          waiting_lower_express(top, frame, in_span, waiting);
+          inside_trials += in_span ? 1 : 0;
+          if (waiting != null) begin
+            waiting_trials++;
+            if (delay_ns > waiting_worst_ns)
+              waiting_worst_ns = delay_ns;
+            situation = $sformatf("START in a class 0 frame ahead of class %0d frame id %0d accepted %0d cycles earlier",
+                                  waiting.cls, waiting.id, frame.accept_cycle - waiting.accept_cycle);
+          end else if (in_span) begin
+            situation = "START in a class 0 frame, no lower express frame accepted earlier follows it there";
+          end else begin
+            situation = "START outside a class 0 frame";
+          end
+          $display("delay_bound: class %0d frame accepted %0d ns before the slot end, last block %0.2f ns after, bound %0.2f ns, %s",
+                   top, end_ns - time_ns_at(frame.accept_cycle), delay_ns, response_ns + fixed_ns, situation);
         end
         backlog = 0;
       end
     join
+    pin_frame_watch = 0;
+    pin_events.delete();
     $display("delay_bound: %0d class %0d frames, %0d over the bound, largest %0.2f ns against %0.2f ns", trials, top,
              over, worst_ns, response_ns + fixed_ns);
+    $display("delay_bound: %0d of %0d class %0d frames started in a class 0 frame, %0d of them ahead of a waiting lower express frame, largest delay among those %0.2f ns against %0.2f ns",
+             inside_trials, trials, top, waiting_trials, waiting_worst_ns, response_ns + fixed_ns);
+    check(waiting_trials > 0,
+          $sformatf("delay_bound: no class %0d frame started in a class 0 frame ahead of a lower express frame that fab_tx accepted before it, so no trial met a lower express frame waiting to cut a preemptable frame (interface 3.2, specification 5.2)",
+                    top));
     partner.bound_from_cycle    = -1;
     partner.delay_bound_ns[top] = 0.0;
     write_reg(REG_GATE_CTRL, 32'h0);
