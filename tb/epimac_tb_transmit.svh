@@ -37,6 +37,7 @@
   longint      pin_blocks [4];
   bit          pin_frame_watch = 0;
   pin_event_t  pin_events [$];
+  int          pin_frame_starts [8];
 
   // First START of each class after the first INIT with waiting set, while
   // pin_session_watch is set
@@ -56,6 +57,8 @@
       while (place > 0 && pin_events[place - 1].position > position)
         place--;
       pin_events.insert(place, frame_event);
+      if (start)
+        pin_frame_starts[c]++;
     end
     case (payload[7:0])
       TYPE_CREDIT: begin
@@ -727,8 +730,20 @@
   // the START or a RESUME of it and before its next RESUME or END, and the
   // START of a class 1 or 2 frame that fab_tx accepted ahead of the class
   // 3 frame follows it there. At least one trial must meet it.
-  // +bound_no_lower_backlog leaves classes 1 and 2 idle, so that no trial
-  // can, as the negative control of that check.
+  //
+  // Kept backlogged, classes 1 and 2 starve class 0 by priority, so these
+  // trials seldom find a class 0 frame on the line. Further trials let
+  // classes 1 and 2 run dry and keep fab_tx idle early in an open slot. A
+  // 16-beat frame of class 1 or 2 is offered a set time after a class 0
+  // START reaches the pins, and a class 3 frame a set lag after fab_tx took
+  // the lower frame. The offsets span a class 0 frame at line rate. A lower
+  // express frame waits only a few cycles for the first four beats of a
+  // class 0 frame and the drain that follows, less than fab_tx needs for
+  // the nine beats of a full class 3 frame, so these class 3 frames are of
+  // one beat. The bound covers them as it covers every shorter frame.
+  // +bound_no_lower_backlog leaves classes 1 and 2 idle and offers no lower
+  // frame, so that no trial can meet the case, as the negative control of
+  // that check.
   localparam real TOP_BOUND_MODEL_NS = 309.45;
   localparam int  TOP_BEATS          = 9;
   localparam int  LOWER_BEATS        = 16;
@@ -737,6 +752,23 @@
   localparam int  LEAD_FIRST_NS      = 70;
   localparam int  LEAD_LAST_NS       = 110;
   localparam int  LEAD_ROUNDS        = 2;
+  localparam int  HEAD_TOP_BEATS     = 1;
+  localparam int  HEAD_SETTLE_NS     = 60;
+  localparam int  HEAD_OFFSET_STEP   = 4;
+  localparam int  HEAD_OFFSET_LAST   = 20;
+  localparam int  HEAD_LAG_LAST      = 12;
+  localparam int  DRY_CYCLES         = 20000;
+
+  typedef struct {
+    int  trials;
+    int  over;
+    real worst_ns;
+    int  in_frame;
+    int  waiting;
+    real waiting_worst_ns;
+  } bound_tally_t;
+
+  bit bound_refill [8];
 
   function automatic real frame_line_ns(int beats);
     return real'(2 * beats + 2 + 4) * 0.64;
@@ -835,6 +867,111 @@
     end
   endtask
 
+  // Waits up to 3000 cycles for the delay check of the top frame, fails a
+  // delay over the bound and names what the frame met on the line.
+  task automatic top_outcome(int top, tb_frame frame, int checked, string offer, real response_ns, real fixed_ns,
+                             inout bound_tally_t tally, output bit delivered, output real delay_ns,
+                             output string situation);
+    longint  deadline = cycle + 3000;
+    bit      in_span;
+    tb_frame waiting;
+    while (partner.delays_checked[top] == checked && cycle < deadline)
+      cycles(1);
+    tally.trials++;
+    delivered = partner.delays_checked[top] != checked;
+    delay_ns  = 0.0;
+    situation = "";
+    if (!delivered) begin
+      fail($sformatf("delay_bound: class %0d frame %s not delivered in 3000 cycles", top, offer));
+      return;
+    end
+    delay_ns = partner.delay_max_ns[top];
+    if (delay_ns > tally.worst_ns)
+      tally.worst_ns = delay_ns;
+    if (delay_ns > response_ns + fixed_ns) begin
+      tally.over++;
+      fail($sformatf("delay_bound: class %0d frame id %0d, %0.2f ns from acceptance to its last block, bound r + Pi + T_fixed = %0.2f + 0 + %0.2f ns (specification 5.2)",
+                     top, frame.id, delay_ns, response_ns, fixed_ns));
+    end
+    cycles(100);
+
+    // lower express frame waiting in the same class 0 span
+    waiting_lower_express(top, frame, in_span, waiting);
+    tally.in_frame += in_span ? 1 : 0;
+    if (waiting != null) begin
+      tally.waiting++;
+      if (delay_ns > tally.waiting_worst_ns)
+        tally.waiting_worst_ns = delay_ns;
+      situation = $sformatf("START in a class 0 frame ahead of class %0d frame id %0d accepted %0d cycles earlier",
+                            waiting.cls, waiting.id, frame.accept_cycle - waiting.accept_cycle);
+    end else if (in_span) begin
+      situation = "START in a class 0 frame, no lower express frame accepted earlier follows it there";
+    end else begin
+      situation = "START outside a class 0 frame";
+    end
+  endtask
+
+  // No frame of the lower express classes at the fabric, in the block or
+  // on the line
+  function automatic bit lower_classes_dry(int top);
+    for (int c = 1; c < top; c++)
+      if (fabric_queued(c) > 0 || to_partner.expected[c].size() > 0
+          || (fabric.tx_frame != null && fabric.tx_frame.cls == c))
+        return 0;
+    return 1;
+  endfunction
+
+  // Offers of one trial behind a class 0 head, early in the next open slot.
+  // Class 0 frames stop at the fabric until the top frame is offered, so
+  // that fab_tx takes the two frames at the set offset and lag. No lower
+  // frame is offered when lower is 0.
+  task automatic head_offer(gate_schedule schedule, int top, int lower, int offset, int lag,
+                            output tb_frame higher, output tb_frame handed, output int checked,
+                            output bit offered);
+    longint slot;
+    longint open_ns;
+    longint deadline;
+    int     starts;
+    handed  = null;
+    higher  = null;
+    checked = 0;
+    offered = 0;
+
+    // next open slot
+    slot = schedule.slot_index(time_value);
+    while (schedule.slot_index(time_value) == slot || schedule.slot_mask(schedule.slot_index(time_value)) == 0)
+      cycles(1);
+    open_ns = now_ns();
+
+    // fab_tx idle, class 0 frames still queued in the block
+    bound_refill[0] = 0;
+    deadline = cycle + 1000;
+    while ((now_ns() < open_ns + HEAD_SETTLE_NS || fabric.queued() > 0) && cycle < deadline)
+      cycles(1);
+    starts = pin_frame_starts[0];
+    while (pin_frame_starts[0] == starts && cycle < deadline)
+      cycles(1);
+    if (cycle >= deadline) begin
+      bound_refill[0] = 1;
+      fail($sformatf("delay_bound: fab_tx not idle or no class 0 START at the pins in 1000 cycles from the open slot at %0d ns",
+                     open_ns));
+      return;
+    end
+
+    cycles(offset);
+    if (lower > 0) begin
+      handed = send_design(lower, 16 * LOWER_BEATS);
+      while (handed.accept_cycle == 0 && cycle < deadline)
+        cycles(1);
+    end
+    cycles(lag);
+    higher = send_design(top, 16 * HEAD_TOP_BEATS);
+    partner.delay_max_ns[top] = 0.0;
+    checked         = partner.delays_checked[top];
+    bound_refill[0] = 1;
+    offered         = 1;
+  endtask
+
   task automatic case_delay_bound();
     int           kind [8];
     bit           express [8];
@@ -847,12 +984,9 @@
     real          fixed_ns;
     real          start_ns;
     real          response_ns;
-    real          worst_ns = 0.0;
-    int           over = 0;
-    int           trials = 0;
-    int           inside_trials = 0;
-    int           waiting_trials = 0;
-    real          waiting_worst_ns = 0.0;
+    bound_tally_t lead_tally = '{default: 0};
+    bound_tally_t head_tally = '{default: 0};
+    bound_tally_t total;
     bit           backlog = 1;
     bit           lower_backlog;
     transmit_case_begin("delay_bound");
@@ -860,9 +994,10 @@
     top = num_classes - 1;
     all = 8'hFF >> (8 - num_classes);
     for (int c = 0; c < 8; c++) begin
-      kind[c]    = 0;
-      express[c] = (c > 0);
-      retried[c] = (c < top);
+      kind[c]         = 0;
+      express[c]      = (c > 0);
+      retried[c]      = (c < top);
+      bound_refill[c] = (c == 0) || (c < top && lower_backlog);
     end
     kind[top] = 1;
     transmit_classes(kind, express, retried);
@@ -895,7 +1030,7 @@
       // lower classes backlogged, far end busy
       while (backlog) begin
         for (int c = 0; c < top; c++)
-          while ((c == 0 || lower_backlog) && fabric_queued(c) < 2)
+          while (bound_refill[c] && fabric_queued(c) < 2)
             void'(send_design(c, 16 * LOWER_BEATS));
         while (partner.queued_frames() < 4)
           void'(send_partner(random_class(), $urandom_range(16, 256)));
@@ -906,12 +1041,10 @@
           int      lead = LEAD_FIRST_NS + trial % (LEAD_LAST_NS - LEAD_FIRST_NS + 1);
           longint  slot;
           longint  end_ns;
-          longint  deadline;
           int      checked;
           real     delay_ns;
           tb_frame frame;
-          bit      in_span;
-          tb_frame waiting;
+          bit      delivered;
           string   situation;
 
           // next open slot, lead plus the beats before its end
@@ -927,53 +1060,74 @@
           frame = make_frame(top, 16 * TOP_BEATS);
           fabric.tx_queue.push_front(frame);
           partner.delay_max_ns[top] = 0.0;
-          checked  = partner.delays_checked[top];
-          deadline = cycle + 3000;
-          while (partner.delays_checked[top] == checked && cycle < deadline)
-            cycles(1);
-          trials++;
-          if (partner.delays_checked[top] == checked) begin
-            fail($sformatf("delay_bound: class %0d frame offered %0d ns before the slot end not delivered in 3000 cycles",
-                           top, lead));
+          checked = partner.delays_checked[top];
+          top_outcome(top, frame, checked, $sformatf("offered %0d ns before the slot end", lead), response_ns, fixed_ns,
+                      lead_tally, delivered, delay_ns, situation);
+          if (!delivered)
             continue;
-          end
-          delay_ns = partner.delay_max_ns[top];
-          if (delay_ns > worst_ns)
-            worst_ns = delay_ns;
-          if (delay_ns > response_ns + fixed_ns) begin
-            over++;
-            fail($sformatf("delay_bound: class %0d frame id %0d, %0.2f ns from acceptance to its last block, bound r + Pi + T_fixed = %0.2f + 0 + %0.2f ns (specification 5.2)",
-                           top, frame.id, delay_ns, response_ns, fixed_ns));
-          end
-          cycles(100);
-
-          // lower express frame waiting in the same class 0 span
-          waiting_lower_express(top, frame, in_span, waiting);
-          inside_trials += in_span ? 1 : 0;
-          if (waiting != null) begin
-            waiting_trials++;
-            if (delay_ns > waiting_worst_ns)
-              waiting_worst_ns = delay_ns;
-            situation = $sformatf("START in a class 0 frame ahead of class %0d frame id %0d accepted %0d cycles earlier",
-                                  waiting.cls, waiting.id, frame.accept_cycle - waiting.accept_cycle);
-          end else if (in_span) begin
-            situation = "START in a class 0 frame, no lower express frame accepted earlier follows it there";
-          end else begin
-            situation = "START outside a class 0 frame";
-          end
           $display("delay_bound: class %0d frame accepted %0d ns before the slot end, last block %0.2f ns after, bound %0.2f ns, %s",
                    top, end_ns - time_ns_at(frame.accept_cycle), delay_ns, response_ns + fixed_ns, situation);
         end
+
+        // classes 1 and 2 dry, then trials behind a class 0 head
+        for (int c = 1; c < top; c++)
+          bound_refill[c] = 0;
+        begin
+          longint deadline = cycle + DRY_CYCLES;
+          while (!lower_classes_dry(top) && cycle < deadline)
+            cycles(4);
+        end
+        check(lower_classes_dry(top),
+              $sformatf("delay_bound: frames of classes 1 to %0d left %0d cycles after their backlog stopped", top - 1,
+                        DRY_CYCLES));
+        for (int offset = 0; offset <= HEAD_OFFSET_LAST; offset += HEAD_OFFSET_STEP)
+          for (int lower = 1; lower < top; lower++)
+            for (int lag = 0; lag <= HEAD_LAG_LAST; lag++) begin
+              int      checked;
+              real     delay_ns;
+              tb_frame frame;
+              tb_frame handed;
+              bit      offered;
+              bit      delivered;
+              string   situation;
+              string   offer;
+              head_offer(schedule, top, lower_backlog ? lower : 0, offset, lag, frame, handed, checked, offered);
+              if (!offered)
+                continue;
+              if (handed != null)
+                offer = $sformatf("accepted %0d cycles after class %0d frame id %0d, which was offered %0d cycles after a class 0 START",
+                                  frame.accept_cycle - handed.accept_cycle, lower, handed.id, offset);
+              else
+                offer = $sformatf("offered %0d cycles after a class 0 START, no class %0d frame offered", offset + lag,
+                                  lower);
+              top_outcome(top, frame, checked, offer, response_ns, fixed_ns, head_tally, delivered, delay_ns,
+                          situation);
+              if (!delivered)
+                continue;
+              $display("delay_bound: class %0d frame %s, last block %0.2f ns after, bound %0.2f ns, %s", top, offer,
+                       delay_ns, response_ns + fixed_ns, situation);
+            end
         backlog = 0;
       end
     join
     pin_frame_watch = 0;
     pin_events.delete();
-    $display("delay_bound: %0d class %0d frames, %0d over the bound, largest %0.2f ns against %0.2f ns", trials, top,
-             over, worst_ns, response_ns + fixed_ns);
+
+    total.trials           = lead_tally.trials + head_tally.trials;
+    total.over             = lead_tally.over + head_tally.over;
+    total.worst_ns         = (lead_tally.worst_ns > head_tally.worst_ns) ? lead_tally.worst_ns : head_tally.worst_ns;
+    total.in_frame         = lead_tally.in_frame + head_tally.in_frame;
+    total.waiting          = lead_tally.waiting + head_tally.waiting;
+    total.waiting_worst_ns = (lead_tally.waiting_worst_ns > head_tally.waiting_worst_ns) ? lead_tally.waiting_worst_ns
+                                                                                          : head_tally.waiting_worst_ns;
+    $display("delay_bound: %0d class %0d frames, %0d over the bound, largest %0.2f ns against %0.2f ns", total.trials,
+             top, total.over, total.worst_ns, response_ns + fixed_ns);
+    $display("delay_bound: %0d of %0d one-beat class %0d frames offered after a lower express frame started in a class 0 frame ahead of it, %0d over the bound, largest delay among those %0.2f ns against %0.2f ns",
+             head_tally.waiting, head_tally.trials, top, head_tally.over, head_tally.waiting_worst_ns,
+             response_ns + fixed_ns);
     $display("delay_bound: %0d of %0d class %0d frames started in a class 0 frame, %0d of them ahead of a waiting lower express frame, largest delay among those %0.2f ns against %0.2f ns",
-             inside_trials, trials, top, waiting_trials, waiting_worst_ns, response_ns + fixed_ns);
-    check(waiting_trials > 0,
+             total.in_frame, total.trials, top, total.waiting, total.waiting_worst_ns, response_ns + fixed_ns);
+    check(total.waiting > 0,
           $sformatf("delay_bound: no class %0d frame started in a class 0 frame ahead of a lower express frame that fab_tx accepted before it, so no trial met a lower express frame waiting to cut a preemptable frame (interface 3.2, specification 5.2)",
                     top));
     partner.bound_from_cycle    = -1;
