@@ -24,16 +24,20 @@
 
   // Frame blocks in stream order while pin_frame_watch is set. Markers sit
   // in the same group on every lane, so the m-th other block taken on lane
-  // i is stream block 4m + i.
+  // i is stream block 4m + i. The lanes are not always taken in the same
+  // cycle, so each block is placed by its position rather than appended.
   typedef struct {
     longint     position;
     logic [7:0] kind;
     int         cls;
+    int         seq;
+    bit         express;
   } pin_event_t;
 
   longint      pin_blocks [4];
   bit          pin_frame_watch = 0;
   pin_event_t  pin_events [$];
+  int          pin_frame_starts [8];
 
   // First START of each class after the first INIT with waiting set, while
   // pin_session_watch is set
@@ -42,9 +46,20 @@
   realtime     pin_session_start [8];
 
   function automatic void pin_control(logic [63:0] payload, longint position);
-    int c = int'(payload[10:8]);
-    if (pin_frame_watch && (payload[7:0] == TYPE_START || payload[7:0] == TYPE_END || payload[7:0] == TYPE_RESUME))
-      pin_events.push_back('{position, payload[7:0], (payload[7:0] == TYPE_END) ? -1 : c});
+    int         c = int'(payload[10:8]);
+    bit         start = payload[7:0] == TYPE_START;
+    pin_event_t frame_event;
+    int         place;
+    if (pin_frame_watch && (start || payload[7:0] == TYPE_END || payload[7:0] == TYPE_RESUME)) begin
+      frame_event = '{position, payload[7:0], (payload[7:0] == TYPE_END) ? -1 : c,
+                      start ? int'(payload[19:12]) : -1, start && payload[11]};
+      place = pin_events.size();
+      while (place > 0 && pin_events[place - 1].position > position)
+        place--;
+      pin_events.insert(place, frame_event);
+      if (start)
+        pin_frame_starts[c]++;
+    end
     case (payload[7:0])
       TYPE_CREDIT: begin
         pin_credits[c]++;
@@ -708,6 +723,27 @@
   // Pi is 0, since the testbench time is exact. The class 3 frame is
   // offered at leads of 70 to 110 ns before the end of an open slot, which
   // spans the latest acceptance that still meets the window.
+  //
+  // The bound must also hold when the class 3 frame finds a lower express
+  // frame waiting to cut a class 0 frame (interface section 3.2). A trial
+  // meets that case when its class 3 START lies in a class 0 frame, after
+  // the START or a RESUME of it and before its next RESUME or END, and the
+  // START of a class 1 or 2 frame that fab_tx accepted ahead of the class
+  // 3 frame follows it there. At least one trial must meet it.
+  //
+  // Kept backlogged, classes 1 and 2 starve class 0 by priority, so these
+  // trials seldom find a class 0 frame on the line. Further trials let
+  // classes 1 and 2 run dry and keep fab_tx idle early in an open slot. A
+  // 16-beat frame of class 1 or 2 is offered a set time after a class 0
+  // START reaches the pins, and a class 3 frame a set lag after fab_tx took
+  // the lower frame. The offsets span a class 0 frame at line rate. A lower
+  // express frame waits only a few cycles for the first four beats of a
+  // class 0 frame and the drain that follows, less than fab_tx needs for
+  // the nine beats of a full class 3 frame, so these class 3 frames are of
+  // one beat. The bound covers them as it covers every shorter frame.
+  // +bound_no_lower_backlog leaves classes 1 and 2 idle and offers no lower
+  // frame, so that no trial can meet the case, as the negative control of
+  // that check.
   localparam real TOP_BOUND_MODEL_NS = 309.45;
   localparam int  TOP_BEATS          = 9;
   localparam int  LOWER_BEATS        = 16;
@@ -716,6 +752,23 @@
   localparam int  LEAD_FIRST_NS      = 70;
   localparam int  LEAD_LAST_NS       = 110;
   localparam int  LEAD_ROUNDS        = 2;
+  localparam int  HEAD_TOP_BEATS     = 1;
+  localparam int  HEAD_SETTLE_NS     = 60;
+  localparam int  HEAD_OFFSET_STEP   = 4;
+  localparam int  HEAD_OFFSET_LAST   = 20;
+  localparam int  HEAD_LAG_LAST      = 12;
+  localparam int  DRY_CYCLES         = 20000;
+
+  typedef struct {
+    int  trials;
+    int  over;
+    real worst_ns;
+    int  in_frame;
+    int  waiting;
+    real waiting_worst_ns;
+  } bound_tally_t;
+
+  bit bound_refill [8];
 
   function automatic real frame_line_ns(int beats);
     return real'(2 * beats + 2 + 4) * 0.64;
@@ -733,6 +786,192 @@
     return real'(OPEN_NS + CLOSED_NS) - (closes - opens) + blocking + line + ahead;
   endfunction
 
+  // Lower express STARTs after the top START in the same preemptable frame
+  // span, from the frame's START or a RESUME to its next RESUME or END.
+  // Returns 0 when the top START lies outside such a span. An END belongs
+  // to the express frame when one is open, as at the receiver.
+  function automatic bit span_followers(int top, int top_seq, output pin_event_t followers [$]);
+    bit         preemptable_open = 0;
+    bit         express_open     = 0;
+    bit         in_span          = 0;
+    pin_event_t item;
+    followers.delete();
+    foreach (pin_events[k]) begin
+      item = pin_events[k];
+      case (item.kind)
+        TYPE_START: begin
+          if (item.cls == top && item.seq == top_seq && !in_span) begin
+            if (!preemptable_open)
+              return 0;
+            in_span = 1;
+          end else if (in_span && item.express && item.cls > 0 && item.cls < top) begin
+            followers.push_back(item);
+          end
+          if (item.express) begin
+            express_open = 1;
+          end else begin
+            if (in_span)
+              return 1;
+            preemptable_open = 1;
+            express_open     = 0;
+          end
+        end
+        TYPE_END: begin
+          if (express_open) begin
+            express_open = 0;
+          end else begin
+            if (in_span)
+              return 1;
+            preemptable_open = 0;
+          end
+        end
+        TYPE_RESUME: begin
+          if (in_span)
+            return 1;
+          preemptable_open = 1;
+          express_open     = 0;
+        end
+        default: ;
+      endcase
+    end
+    return in_span;
+  endfunction
+
+  // Frame delivered at the far end with this class and sequence number,
+  // among the last 64 of its class, or null
+  function automatic tb_frame delivered_frame(int c, int seq);
+    foreach (to_partner.history[c][k])
+      if (to_partner.history[c][k].seq == seq)
+        return to_partner.history[c][k];
+    return null;
+  endfunction
+
+  // First lower express frame accepted on fab_tx ahead of the top frame
+  // whose START follows the top START in the same preemptable frame span,
+  // or null. The followers are looked up once delivered, since their
+  // sequence numbers name them only then.
+  task automatic waiting_lower_express(int top, tb_frame frame, output bit in_span, output tb_frame waiting);
+    pin_event_t followers [$];
+    longint     deadline = cycle + 3000;
+    tb_frame    lower;
+    waiting = null;
+    in_span = span_followers(top, frame.seq, followers);
+    for (int k = 0; k < followers.size() && waiting == null; k++) begin
+      lower = delivered_frame(followers[k].cls, followers[k].seq);
+      while (lower == null && cycle < deadline) begin
+        cycles(4);
+        lower = delivered_frame(followers[k].cls, followers[k].seq);
+      end
+      if (lower != null && lower.accept_cycle > 0 && lower.accept_cycle < frame.accept_cycle)
+        waiting = lower;
+    end
+  endtask
+
+  // Waits up to 3000 cycles for the delay check of the top frame, fails a
+  // delay over the bound and names what the frame met on the line.
+  task automatic top_outcome(int top, tb_frame frame, int checked, string offer, real response_ns, real fixed_ns,
+                             inout bound_tally_t tally, output bit delivered, output real delay_ns,
+                             output string situation);
+    longint  deadline = cycle + 3000;
+    bit      in_span;
+    tb_frame waiting;
+    while (partner.delays_checked[top] == checked && cycle < deadline)
+      cycles(1);
+    tally.trials++;
+    delivered = partner.delays_checked[top] != checked;
+    delay_ns  = 0.0;
+    situation = "";
+    if (!delivered) begin
+      fail($sformatf("delay_bound: class %0d frame %s not delivered in 3000 cycles", top, offer));
+      return;
+    end
+    delay_ns = partner.delay_max_ns[top];
+    if (delay_ns > tally.worst_ns)
+      tally.worst_ns = delay_ns;
+    if (delay_ns > response_ns + fixed_ns) begin
+      tally.over++;
+      fail($sformatf("delay_bound: class %0d frame id %0d, %0.2f ns from acceptance to its last block, bound r + Pi + T_fixed = %0.2f + 0 + %0.2f ns (specification 5.2)",
+                     top, frame.id, delay_ns, response_ns, fixed_ns));
+    end
+    cycles(100);
+
+    // lower express frame waiting in the same class 0 span
+    waiting_lower_express(top, frame, in_span, waiting);
+    tally.in_frame += in_span ? 1 : 0;
+    if (waiting != null) begin
+      tally.waiting++;
+      if (delay_ns > tally.waiting_worst_ns)
+        tally.waiting_worst_ns = delay_ns;
+      situation = $sformatf("START in a class 0 frame ahead of class %0d frame id %0d accepted %0d cycles earlier",
+                            waiting.cls, waiting.id, frame.accept_cycle - waiting.accept_cycle);
+    end else if (in_span) begin
+      situation = "START in a class 0 frame, no lower express frame accepted earlier follows it there";
+    end else begin
+      situation = "START outside a class 0 frame";
+    end
+  endtask
+
+  // No frame of the lower express classes at the fabric, in the block or
+  // on the line
+  function automatic bit lower_classes_dry(int top);
+    for (int c = 1; c < top; c++)
+      if (fabric_queued(c) > 0 || to_partner.expected[c].size() > 0
+          || (fabric.tx_frame != null && fabric.tx_frame.cls == c))
+        return 0;
+    return 1;
+  endfunction
+
+  // Offers of one trial behind a class 0 head, early in the next open slot.
+  // Class 0 frames stop at the fabric until the top frame is offered, so
+  // that fab_tx takes the two frames at the set offset and lag. No lower
+  // frame is offered when lower is 0.
+  task automatic head_offer(gate_schedule schedule, int top, int lower, int offset, int lag,
+                            output tb_frame higher, output tb_frame handed, output int checked,
+                            output bit offered);
+    longint slot;
+    longint open_ns;
+    longint deadline;
+    int     starts;
+    handed  = null;
+    higher  = null;
+    checked = 0;
+    offered = 0;
+
+    // next open slot
+    slot = schedule.slot_index(time_value);
+    while (schedule.slot_index(time_value) == slot || schedule.slot_mask(schedule.slot_index(time_value)) == 0)
+      cycles(1);
+    open_ns = now_ns();
+
+    // fab_tx idle, class 0 frames still queued in the block
+    bound_refill[0] = 0;
+    deadline = cycle + 1000;
+    while ((now_ns() < open_ns + HEAD_SETTLE_NS || fabric.queued() > 0) && cycle < deadline)
+      cycles(1);
+    starts = pin_frame_starts[0];
+    while (pin_frame_starts[0] == starts && cycle < deadline)
+      cycles(1);
+    if (cycle >= deadline) begin
+      bound_refill[0] = 1;
+      fail($sformatf("delay_bound: fab_tx not idle or no class 0 START at the pins in 1000 cycles from the open slot at %0d ns",
+                     open_ns));
+      return;
+    end
+
+    cycles(offset);
+    if (lower > 0) begin
+      handed = send_design(lower, 16 * LOWER_BEATS);
+      while (handed.accept_cycle == 0 && cycle < deadline)
+        cycles(1);
+    end
+    cycles(lag);
+    higher = send_design(top, 16 * HEAD_TOP_BEATS);
+    partner.delay_max_ns[top] = 0.0;
+    checked         = partner.delays_checked[top];
+    bound_refill[0] = 1;
+    offered         = 1;
+  endtask
+
   task automatic case_delay_bound();
     int           kind [8];
     bit           express [8];
@@ -745,17 +984,20 @@
     real          fixed_ns;
     real          start_ns;
     real          response_ns;
-    real          worst_ns = 0.0;
-    int           over = 0;
-    int           trials = 0;
+    bound_tally_t lead_tally = '{default: 0};
+    bound_tally_t head_tally = '{default: 0};
+    bound_tally_t total;
     bit           backlog = 1;
+    bit           lower_backlog;
     transmit_case_begin("delay_bound");
+    lower_backlog = !$test$plusargs("bound_no_lower_backlog");
     top = num_classes - 1;
     all = 8'hFF >> (8 - num_classes);
     for (int c = 0; c < 8; c++) begin
-      kind[c]    = 0;
-      express[c] = (c > 0);
-      retried[c] = (c < top);
+      kind[c]         = 0;
+      express[c]      = (c > 0);
+      retried[c]      = (c < top);
+      bound_refill[c] = (c == 0) || (c < top && lower_backlog);
     end
     kind[top] = 1;
     transmit_classes(kind, express, retried);
@@ -781,12 +1023,14 @@
     partner.period_ns           = period_ns;
     partner.delay_bound_ns[top] = response_ns;
     partner.bound_from_cycle    = cycle;
+    pin_events.delete();
+    pin_frame_watch = 1;
 
     fork
       // lower classes backlogged, far end busy
       while (backlog) begin
         for (int c = 0; c < top; c++)
-          while (fabric_queued(c) < 2)
+          while (bound_refill[c] && fabric_queued(c) < 2)
             void'(send_design(c, 16 * LOWER_BEATS));
         while (partner.queued_frames() < 4)
           void'(send_partner(random_class(), $urandom_range(16, 256)));
@@ -797,10 +1041,11 @@
           int      lead = LEAD_FIRST_NS + trial % (LEAD_LAST_NS - LEAD_FIRST_NS + 1);
           longint  slot;
           longint  end_ns;
-          longint  deadline;
           int      checked;
           real     delay_ns;
           tb_frame frame;
+          bit      delivered;
+          string   situation;
 
           // next open slot, lead plus the beats before its end
           slot = schedule.slot_index(time_value);
@@ -815,33 +1060,76 @@
           frame = make_frame(top, 16 * TOP_BEATS);
           fabric.tx_queue.push_front(frame);
           partner.delay_max_ns[top] = 0.0;
-          checked  = partner.delays_checked[top];
-          deadline = cycle + 3000;
-          while (partner.delays_checked[top] == checked && cycle < deadline)
-            cycles(1);
-          trials++;
-          if (partner.delays_checked[top] == checked) begin
-            fail($sformatf("delay_bound: class %0d frame offered %0d ns before the slot end not delivered in 3000 cycles",
-                           top, lead));
+          checked = partner.delays_checked[top];
+          top_outcome(top, frame, checked, $sformatf("offered %0d ns before the slot end", lead), response_ns, fixed_ns,
+                      lead_tally, delivered, delay_ns, situation);
+          if (!delivered)
             continue;
-          end
-          delay_ns = partner.delay_max_ns[top];
-          if (delay_ns > worst_ns)
-            worst_ns = delay_ns;
-          $display("delay_bound: class %0d frame accepted %0d ns before the slot end, last block %0.2f ns after, bound %0.2f ns",
-                   top, end_ns - time_ns_at(frame.accept_cycle), delay_ns, response_ns + fixed_ns);
-          if (delay_ns > response_ns + fixed_ns) begin
-            over++;
-            fail($sformatf("delay_bound: class %0d frame id %0d, %0.2f ns from acceptance to its last block, bound r + Pi + T_fixed = %0.2f + 0 + %0.2f ns (specification 5.2)",
-                           top, frame.id, delay_ns, response_ns, fixed_ns));
-          end
-          cycles(100);
+          $display("delay_bound: class %0d frame accepted %0d ns before the slot end, last block %0.2f ns after, bound %0.2f ns, %s",
+                   top, end_ns - time_ns_at(frame.accept_cycle), delay_ns, response_ns + fixed_ns, situation);
         end
+
+        // classes 1 and 2 dry, then trials behind a class 0 head
+        for (int c = 1; c < top; c++)
+          bound_refill[c] = 0;
+        begin
+          longint deadline = cycle + DRY_CYCLES;
+          while (!lower_classes_dry(top) && cycle < deadline)
+            cycles(4);
+        end
+        check(lower_classes_dry(top),
+              $sformatf("delay_bound: frames of classes 1 to %0d left %0d cycles after their backlog stopped", top - 1,
+                        DRY_CYCLES));
+        for (int offset = 0; offset <= HEAD_OFFSET_LAST; offset += HEAD_OFFSET_STEP)
+          for (int lower = 1; lower < top; lower++)
+            for (int lag = 0; lag <= HEAD_LAG_LAST; lag++) begin
+              int      checked;
+              real     delay_ns;
+              tb_frame frame;
+              tb_frame handed;
+              bit      offered;
+              bit      delivered;
+              string   situation;
+              string   offer;
+              head_offer(schedule, top, lower_backlog ? lower : 0, offset, lag, frame, handed, checked, offered);
+              if (!offered)
+                continue;
+              if (handed != null)
+                offer = $sformatf("accepted %0d cycles after class %0d frame id %0d, which was offered %0d cycles after a class 0 START",
+                                  frame.accept_cycle - handed.accept_cycle, lower, handed.id, offset);
+              else
+                offer = $sformatf("offered %0d cycles after a class 0 START, no class %0d frame offered", offset + lag,
+                                  lower);
+              top_outcome(top, frame, checked, offer, response_ns, fixed_ns, head_tally, delivered, delay_ns,
+                          situation);
+              if (!delivered)
+                continue;
+              $display("delay_bound: class %0d frame %s, last block %0.2f ns after, bound %0.2f ns, %s", top, offer,
+                       delay_ns, response_ns + fixed_ns, situation);
+            end
         backlog = 0;
       end
     join
-    $display("delay_bound: %0d class %0d frames, %0d over the bound, largest %0.2f ns against %0.2f ns", trials, top,
-             over, worst_ns, response_ns + fixed_ns);
+    pin_frame_watch = 0;
+    pin_events.delete();
+
+    total.trials           = lead_tally.trials + head_tally.trials;
+    total.over             = lead_tally.over + head_tally.over;
+    total.worst_ns         = (lead_tally.worst_ns > head_tally.worst_ns) ? lead_tally.worst_ns : head_tally.worst_ns;
+    total.in_frame         = lead_tally.in_frame + head_tally.in_frame;
+    total.waiting          = lead_tally.waiting + head_tally.waiting;
+    total.waiting_worst_ns = (lead_tally.waiting_worst_ns > head_tally.waiting_worst_ns) ? lead_tally.waiting_worst_ns
+                                                                                          : head_tally.waiting_worst_ns;
+    $display("delay_bound: %0d class %0d frames, %0d over the bound, largest %0.2f ns against %0.2f ns", total.trials,
+             top, total.over, total.worst_ns, response_ns + fixed_ns);
+    $display("delay_bound: %0d of %0d one-beat class %0d frames offered after a lower express frame started in a class 0 frame ahead of it, %0d over the bound, largest delay among those %0.2f ns against %0.2f ns",
+             head_tally.waiting, head_tally.trials, top, head_tally.over, head_tally.waiting_worst_ns,
+             response_ns + fixed_ns);
+    $display("delay_bound: %0d of %0d class %0d frames started in a class 0 frame, %0d of them ahead of a waiting lower express frame, largest delay among those %0.2f ns against %0.2f ns",
+             total.in_frame, total.trials, top, total.waiting, total.waiting_worst_ns, response_ns + fixed_ns);
+    check(total.waiting > 0,
+          $sformatf("delay_bound: no class %0d frame started in a class 0 frame ahead of a lower express frame that fab_tx accepted before it, so no trial met a lower express frame waiting to cut a preemptable frame (interface 3.2, specification 5.2)",
+                    top));
     partner.bound_from_cycle    = -1;
     partner.delay_bound_ns[top] = 0.0;
     write_reg(REG_GATE_CTRL, 32'h0);
