@@ -1366,6 +1366,17 @@
     partner.lane_rate_pacing = 1;
     quiet();
 
+    // Every class needs the far end's credit before its first frame can be
+    // picked, and after a restart the first CREDIT block is only kept.
+    begin
+      longint deadline = cycle + 4000;
+      for (int c = 0; c < num_classes; c++)
+        while (partner.session_credits[c] < 2 && cycle < deadline)
+          cycles(4);
+      check(cycle < deadline, "express_preempt: no second CREDIT block of every class within 4000 cycles");
+      cycles(100);
+    end
+
     for (int c = 1; c < num_classes; c++) begin
       int    cuts = 0;
       int    cut_beats;
