@@ -49,10 +49,9 @@ and a CREDIT block of the far end's old session kept after a link wait.
 Each is mended at its cause in the RTL or the flow, with a directed bench
 case that fails on the RTL before the mend. The commit limit that mended
 the delay bound had stopped the express classes below the top from
-preempting. They preempt again where the delay bound allows, but at line
-rate a lower express frame often cannot cut a preemptable frame after its
-fourth beat without a higher class finding two items ahead of it, which
-stands as a listed miss (R-26, `bench_express_preempt`). The ECO that was
+preempting at line rate. A preemptable frame is now held at a beat
+boundary while an express frame waits, so every express class cuts it after
+its fourth beat and the delay bound still holds (R-26). The ECO that was
 begun on the routed release 1.0 block for hold margin and spare cells
 (runs/eco_1_1) is not built any more: its stage (`mk/eco.mk`,
 `flow/eco_*`, `signoff/epimac_eco.toml`) stays in the tree and runs at
@@ -79,7 +78,6 @@ Listed misses and weaknesses, one for each row of `signoff/pending`:
 | `bench_restart_check` | weakness | an acknowledged frame that no later frame of its class overtakes before a reset is not decided, since no receive latency bound is given |
 | `bench_room_check` | weakness | the room-limit cases aim at the commit limit (28 and 29 blocks) and at the room one block either side; R - 1 behind a preemptable frame is decided at the limit only by the lower-run trials, and the room of an express class while a frame is suspended is not aimed at the limit |
 | `nak_behind_ack` | weakness | found by reading, not run: a NAK raised in the cycle in which an ACK of its class goes out is cleared unsent, and the far end recovers by its replay timer |
-| `bench_express_preempt` | listed miss | `+case=express_preempt` (transmit_cases) fails: at lane rate class 1 cut the 16-beat class 0 frame in 2 or 3 of 8 trials and class 2 in 1 or 3 of 8, class 3 in 8 of 8; a lower express class is picked only once the lanes and the preemptable frame's next four beats fit in 28 blocks, since cutting every time would let a higher class find two items ahead where the delay bound counts one (design review R-26) |
 
 ## Targets and measured results
 
@@ -168,10 +166,6 @@ Open:
   equivalence check (runs/release_2_1). Release 2.2, laid out at cfa52c2
   with synthesis keeping flops of the same next state apart, needs its
   whole sign-off run, its release run and its views (runs/release_2_2).
-- Lower express classes at line rate (R-26, `bench_express_preempt`):
-  meeting both the preemption the requirements ask for and the delay bound
-  needs a larger bound or a framer that lets a higher express frame pass a
-  lower one, a change of the architecture that is not made.
 - `make views` and `make reports` both build the bench into `build/bench`
   and must not run side by side: run side by side in the release 2.0 run,
   one compile removed the other's files (runs/release_2_0). The release
