@@ -109,6 +109,11 @@ runs/mutant_proofs records the equivalence proofs of the three surviving
 mutants, which one closed and what the other two lack. It is not a flow
 run and has no row in the table.
 
+runs/express_preempt records the mend that lets every express class below
+the top cut a preemptable frame after its fourth beat (design review
+R-26), the two forms of it that ran the lanes dry, and the bench runs and
+seeds on the mended RTL. It is not a flow run and has no row in the table.
+
 The hand-off views of the sixth pass's database were built and checked
 without a flow stage (runs/views_trial). Their check fails at the outputs'
 setup, where the Liberty models read up to 8.4 ps more slack than the flat
