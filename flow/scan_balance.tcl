@@ -9,7 +9,11 @@
 #
 # The balance buffers carry scan_clk alone and are LVT. Swapping the first k
 # of a lane's chain to SLVT speeds the lane up, and to RVT slows it down;
-# either keeps each cell's outline and pins, so no wire changes. One
+# either keeps each cell's outline and pins, so no wire changes. Where the
+# whole chain in RVT is not slow enough, the lane's root mux goes to RVT
+# too. The mux carries the lane clock in both modes, so every register of
+# the lane moves by the same amount in functional mode as well, which the
+# final stage and sign-off time. One
 # session a corner (SCAN_BALANCE_CORNER, slow then fast) times the extracted
 # block in shift mode, as the clock report does, for every k of every lane
 # in both directions; the fast session then takes for each lane the k that
@@ -99,6 +103,7 @@ set table [open $flow_dir/scan_balance_$corner.tmp w]
 puts $table "# lane swaps earliest latest (ps, $corner, shift mode; core as lane 'core')"
 puts $table "core 0 [arrival_range [dict get $groups core]]"
 set chains [dict create]
+set muxes  [dict create]
 foreach lane {0 1 2 3} {
     set chain {}
     foreach inst [$block getInsts] {
@@ -110,19 +115,28 @@ foreach lane {0 1 2 3} {
         set inst [lindex $entry 1]
         if {![string match *_ASAP7_75t_L [[$inst getMaster] getName]]} { error "[$inst getName] is not an LVT buffer" }
     }
+    # The lane's root mux comes last on the slow side, when it is LVT
+    set mux [$block findInst "clocks.gen_lane_root\\\[$lane\\\].lane_root.mux"]
+    if {$mux eq "NULL"} { error "lane $lane has no root mux" }
+    if {[string match *_ASAP7_75t_L [[$mux getMaster] getName]]} {
+        dict set muxes $lane $mux
+    }
     dict set chains $lane $chain
     puts $table "$lane 0 [arrival_range [dict get $groups $lane]]"
-    # Negative counts: the first k buffers in SLVT; positive: in RVT
+    # Negative counts: the first k buffers in SLVT; positive: in RVT, and
+    # one past the chain the mux in RVT as well
     foreach {flavor sign} {SL -1 R 1} {
+        set steps $chain
+        if {$flavor eq "R" && [dict exists $muxes $lane]} { lappend steps [list mux $mux] }
         set count 0
-        foreach entry $chain {
+        foreach entry $steps {
             set inst [lindex $entry 1]
-            if {![regexp {^(.*)_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] -> base]} { error "[$inst getName] is not a kit buffer" }
+            if {![regexp {^(.*)_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] -> base]} { error "[$inst getName] is not a kit cell" }
             $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_$flavor]
             incr count
             puts $table "$lane [expr {$sign * $count}] [arrival_range [dict get $groups $lane]]"
         }
-        foreach entry $chain {
+        foreach entry $steps {
             set inst [lindex $entry 1]
             regexp {^(.*)_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] -> base
             $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
@@ -184,8 +198,10 @@ foreach lane {0 1 2 3} {
         if {$wider < $best_span - 0.5} { set best $count; set best_span $wider }
     }
     set flavor [expr {$best < 0 ? "SL" : "R"}]
+    set steps $chain
+    if {$best > 0 && [dict exists $muxes $lane]} { lappend steps [list mux [dict get $muxes $lane]] }
     set index 0
-    foreach entry $chain {
+    foreach entry $steps {
         set inst [lindex $entry 1]
         regexp {^(.*)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base
         if {$index < abs($best)} {
@@ -193,9 +209,10 @@ foreach lane {0 1 2 3} {
         }
         incr index
     }
-    puts $report [format "lane %d: skew with the core SS %.1f, FF %.1f ps unswapped; SS %.1f, FF %.1f ps with %d of %d buffers in %s" \
-        $lane [span slow $lane 0] [span fast $lane 0] [span slow $lane $best] [span fast $lane $best] [expr {abs($best)}] [llength $chain] \
-        [expr {$best < 0 ? "SLVT" : "RVT"}]]
+    set used [expr {min(abs($best), [llength $chain])}]
+    puts $report [format "lane %d: skew with the core SS %.1f, FF %.1f ps unswapped; SS %.1f, FF %.1f ps with %d of %d buffers in %s%s" \
+        $lane [span slow $lane 0] [span fast $lane 0] [span slow $lane $best] [span fast $lane $best] $used [llength $chain] \
+        [expr {$best < 0 ? "SLVT" : "RVT"}] [expr {$best > [llength $chain] ? " and the root mux in RVT" : ""}]]
 }
 close $report
 foreach line [split [string trim [exec cat $flow_dir/scan_balance.rpt]] "\n"] { puts "SCAN_BALANCE $line" }
