@@ -73,6 +73,11 @@ release_2_2                 placement    -16.6     -0.308     -11.2     --      
 release_2_2                 clock trees  +1.9      0.0        -8.9      --         --    --
 release_2_2                 global route +12.2     0.0        +6.9      0          --    --
 release_2_2                 final (SS)   +18.2     0.0        +1.9      0          0     20,931
+release_2_3                 placement    -32.2     -4.403     -11.2     --         --    --
+release_2_3                 clock trees  +3.9      0.0        -10.5     --         --    --
+release_2_3                 global route +0.9      0.0        -0.2      0          --    --
+release_2_3                 final (SS)   +16.4     0.0        +6.1      0          0     20,976
+release_2_3                 sign-off     +16.4     0.0        +3.5 sh   0          0     --
 =========================== ============ ========= ========== ========= ========== ===== ==========
 
 The final row of second_pass is the flow's own extracted timing in the

@@ -14,27 +14,25 @@ placed cells in release 2.1 (87,188 after synthesis; release 1.0 had
 
 ![Routed block of release 2.1, M5 and M6 over the macros](runs/release_2_1.png)
 
-**Release 1.0 is signed off; release 2.1 is laid out and not signed
-off.** `make signoff` from a clean clone of 87f12c0 with an empty `build/`
-rebuilt every stage of release 1.0 and its whole `signoff run` gave
-SIGNOFF PASS, with every own script passing, and `signoff run --release`
-gave SIGNOFF PASS with 29 checks passed (runs/release_1_0). Release 2.1,
-the mended RTL, was rebuilt the same way from an empty `build/`
-(runs/release_2_1): every own script, every view check and every physical
-target passes. Its whole `signoff run` and two `signoff run --release`
-runs pass 27 and 28 checks and fail one, the comparison of the final
-netlist with the RTL, on six receive and replay registers. On the same
-databases that comparison passes when it runs alone or with the
-equivalence check (`--only rtl`, `--only equiv,rtl`, five runs), and in
-the whole runs the registers it finds without a partner are ones that
-synthesis merged with another of the same next state. Synthesis now keeps
-such flops apart (cfa52c2), and release 2.2, the same RTL laid out anew
-from that commit (runs/release_2_2), passes every flow stage and every own
-script; its whole `signoff run` had passed 26 checks when it was
-stopped, with the comparison with the RTL not ended, so it has no verdict
-yet. The gate-level runs of
-release 2.1 pass on both netlists, the workload at seed 3 included. Release 2.0, laid out at 48b27df, failed the same
-comparison and the seed-3 gate-level run and is superseded.
+**Release 1.0 is signed off; no later release is yet.** `make signoff`
+from a clean clone of 87f12c0 with an empty `build/` rebuilt every stage of
+release 1.0 and its whole `signoff run` gave SIGNOFF PASS, with every own
+script passing, and `signoff run --release` gave SIGNOFF PASS with 29
+checks passed (runs/release_1_0). Releases 2.0 to 2.2 carry the mended RTL
+and were each laid out anew from an empty `build/`. Release 2.1's whole
+`signoff run` and two release runs failed only the comparison of the final
+netlist with the RTL, which passed on the same databases when run alone or
+with the equivalence check (runs/release_2_1); release 2.2's whole run was
+stopped before that comparison ended (runs/release_2_2). Release 2.3
+(75246c4) adds the mend that lets every express class preempt again
+(design review R-26, runs/express_preempt) and was laid out the same way
+(runs/release_2_3). Its whole `signoff run` gave SIGNOFF PASS with 28
+checks passed, the comparison with the RTL among them, and every own
+script and view check passes on it but one: `make report-clocks` reads the
+scan clock's skew at FF as 81.1 ps against 80 ps. The scan balance stage
+now mends that by putting lane 3's root mux in RVT (81550c5; 77.0 ps on a
+trial of the changed stages), so the stages from the ECO on, the whole
+sign-off run and the release run are to be run again on that layout.
 
 Release 2.1 mends the faults found at the ports and in the floorplan
 check of release 1.0 (design review rows R-13 to R-24) and one that came
@@ -64,6 +62,7 @@ commit 0962766.
 | 2.0 | 48b27df | RTL and flow mended for design review R-13 to R-24, laid out anew from synthesis (runs/release_2_0) | not run; the whole `signoff run` gave SIGNOFF FAIL on gatesim (workload, seed 3) and rtl (register names) | pass |
 | 2.1 | cb9a3d5 | R-22 widened, R-25 mended and the tag pipeline's names kept, laid out anew from synthesis (runs/release_2_1) | SIGNOFF FAIL on rtl alone, twice (28 passed, record 17 of 17); `--only rtl` passes | pass |
 | 2.2 | cfa52c2 | synthesis keeps flops of the same next state apart, laid out anew from synthesis (runs/release_2_2) | not run; the whole `signoff run` passed 26 checks and had not ended rtl | pass |
+| 2.3 | 75246c4 | every express class preempts again (R-26), laid out anew from synthesis (runs/release_2_3) | not run; the whole `signoff run` gave SIGNOFF PASS (28 passed), and the layout is to be run again from the ECO stage with 81550c5 | pass but `make report-clocks` (scan_clk at FF 81.1 ps) |
 
 Listed misses and weaknesses, one for each row of `signoff/pending`:
 
@@ -160,12 +159,12 @@ Closed:
 
 Open:
 
-- Sign-off of the mended RTL: release 2.1's whole sign-off run and its
-  two release runs fail only the comparison of the final netlist with the
-  RTL, which passes on the same database when run alone or with the
-  equivalence check (runs/release_2_1). Release 2.2, laid out at cfa52c2
-  with synthesis keeping flops of the same next state apart, needs its
-  whole sign-off run, its release run and its views (runs/release_2_2).
+- Sign-off of the mended RTL: release 2.3 needs its ECO, scan balance,
+  hold swap and final stages run again with 81550c5, its reports, views
+  and view checks, its whole sign-off run with the record, and its release
+  run (runs/release_2_3). Release 2.1's comparison of the final netlist
+  with the RTL failed in every whole run and passed alone
+  (runs/release_2_1); release 2.3's whole run passed it.
 - `make views` and `make reports` both build the bench into `build/bench`
   and must not run side by side: run side by side in the release 2.0 run,
   one compile removed the other's files (runs/release_2_0). The release
