@@ -48,8 +48,9 @@ Each is mended at its cause in the RTL or the flow, with a directed bench
 case that fails on the RTL before the mend. The commit limit that mended
 the delay bound had stopped the express classes below the top from
 preempting at line rate. A preemptable frame is now held at a beat
-boundary while an express frame waits, so every express class cuts it after
-its fourth beat and the delay bound still holds (R-26). The ECO that was
+boundary while an express frame of a lower class than the top waits on
+that limit, so every express class cuts it after its fourth beat and the
+delay bound still holds (R-26). The ECO that was
 begun on the routed release 1.0 block for hold margin and spare cells
 (runs/eco_1_1) is not built any more: its stage (`mk/eco.mk`,
 `flow/eco_*`, `signoff/epimac_eco.toml`) stays in the tree and runs at
