@@ -165,11 +165,17 @@ and the final stage applied 31 swaps: setup +16.4 ps, hold +6.1 ps.
 ``make report-clocks`` on it passes every corner and mode, with scan_clk
 53.6 ps at SS and 77.0 ps at FF and rx_clk3's insertion 195.7 ps at SS
 (180.4 before); ``make report-gray`` passes with 573.4 ps (lane 3 write
-bit 1) at SS. This trial is not the release database either.
+bit 1) at SS.
+
+The release clone, moved to 0f50df1, then ran ``make flow-gds
+flow-picture`` at eight threads, which reran the same stages only. Its
+ECO, scan balance and hold swap lists equal the trial's, the final stage
+gave setup +16.4 ps and hold +6.1 ps, and ``make report-clocks`` passes
+every corner and mode with the same figures (scan_clk 77.0 ps at FF).
 
 8 Not run
 =========
 
-The release flow has not yet run the stages from the ECO on with
-81550c5 at eight threads, and neither the whole sign-off run nor
-``signoff run --release`` has run on such a database.
+On the database of section 7 only ``make report-clocks`` has run: the
+other own scripts, the views and their checks, the whole sign-off run with
+its record and ``signoff run --release`` are still to run.
