@@ -467,7 +467,9 @@ room check or commit limit. An express class preempts a preemptable frame in
 flight only if the preemptable frame's remainder, with its RESUME overhead,
 still ends before its own slot ends after the express frame. The same check
 applies to every express frame and control block sent while a frame is
-suspended, so a suspended frame can always resume within its slot.
+suspended, so a suspended frame can always resume within its slot. An
+express class below the highest implemented class also leaves room for one
+frame of the largest check size for each express class above it.
 
 Room and check size are counted in blocks of 0.64 ns, the line time of one
 block over four lanes. A frame of N beats may start by a pick in core cycle
@@ -506,10 +508,11 @@ K      2N + 9 for a frame whose last beat has two blocks (empty bytes below 8),
 
 No frame or RESUME is picked in the cycle after a pick, whatever its
 class, so B holds every pick made before cycle P.
-An express frame is checked against R - 1 while a preemptable frame of
-five or more beats waits in the framer, is read up to its last beat, or is
-suspended. A frame of four beats cannot
-be suspended (section 2.4), so it does not take the block. With ``GATE_CTRL.enable``
+An express frame is checked against R - 1 - 41 n while a preemptable frame
+of five or more beats waits in the framer, is read up to its last beat, or
+is suspended, with n the number of express classes above its own class (0
+for the highest implemented class). A frame of four beats cannot be
+suspended (section 2.4), so it does not take the block or the reserve. With ``GATE_CTRL.enable``
 clear, or before the first swap with no swap armed, the room is unlimited.
 
 Only one preemptable frame may be in flight (section 2.4). A preemptable
@@ -535,8 +538,8 @@ five or more beats picked last up to cycle P - 3:
 
 * The highest implemented class, when express, is checked against A less
   the blocks of that frame that the framer had not passed to the lanes by
-  the end of cycle P - 3. Any preemptable block passed after that pick is
-  taken off this count, so it is never more than the frame's own.
+  the end of cycle P - 3. Only that frame's own blocks are taken off, so
+  the count is exactly its blocks still to be passed.
 * Every other express class is checked against A less the blocks of that
   frame that always follow an express frame picked in cycle P. With n the
   number of its beats that the framer had read by the end of cycle P - 2,
@@ -551,7 +554,8 @@ five or more beats picked last up to cycle P - 3:
 From its fifth beat on, a preemptable frame of five or more beats is held,
 that is not read, in every cycle that follows one in which an express class
 below the top had a frame eligible but for the commit limit, the hold after
-a pick, the framer's queue or a higher class. The frame then waits at a
+a pick, the framer's queue or a higher class. A last beat that is held has
+not been read, so the frame still holds off the next preemptable frame. The frame then waits at a
 beat boundary, the lanes drain, and the express frame is picked once its
 count has fallen to 28 and suspends the frame at that boundary. An express
 frame that is eligible while the framer reads the first four beats of a

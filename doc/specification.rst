@@ -478,8 +478,8 @@ D_k + C on the line, the blocking frame and the frame of class c included. The b
 the pick and the preemption rules:
 
 * An express class c is blocked by the largest frame of any preemptable
-  class, since the remainder rule may forbid the cut, and of any lower
-  express class. Its interferers are the higher express classes.
+  class, since the remainder rule and its reserve may forbid the cut, and
+  of any lower express class. Its interferers are the higher express classes.
 * A preemptable class c is blocked by the largest frame of any lower class.
   Its interferers are every express class and every higher class.
 
@@ -502,8 +502,8 @@ at line rate, so the wait is the line time of that same item.
 
 Express classes are checked without the part of the preemptable frame in
 flight that will follow them, so that they can preempt it. The highest
-class, when express, is checked without every remaining block of that
-frame. Ahead of its own frame there are then at most 28 blocks and that
+class, when express, is checked without every block of that frame still to
+be passed, a count of that frame's own blocks. Ahead of its own frame there are then at most 28 blocks and that
 preemptable frame, which is its B_c. A class below it finds the top frame,
 which interferes with every other class, and the preemptable frame, which
 is its blocking item or one of its interferers. An express class below the
@@ -525,6 +525,21 @@ once the blocks really ahead of it have fallen to 28, and its START
 reaches its lane as a picked frame's does below.
 The held frame then waits for the express frame and its RESUME, which its
 interference term with rho_k counts.
+
+The room counts every block in B, the remainder of a suspended frame
+included, because that remainder must still end in its slot. A higher
+express frame that becomes a candidate after a lower express frame has
+suspended a preemptable one would thus find two items in its room, the
+lower express frame and the remainder. While a preemptable frame is in
+flight, an express class below the top is therefore checked against a room
+that also keeps one frame of the largest check size (41 blocks) for each
+express class above it. The higher frame then finds room for its own frame
+and, if it is below the top, for the reserve of the classes above it, so
+its room, like its count, holds one item beyond F. Where the room does not
+hold the reserve, the lower express frame is not picked until the
+preemptable frame has had its last beat read. That wait is its B_c, the
+preemptable frame, and the room it then needs is the plain one that its
+window takes.
 
 The limit keeps the lanes from running dry, but it can cost an idle group
 at line rate. A frame that waits only on the limit is picked once A has

@@ -17,6 +17,7 @@ CORE_PERIOD_NS = 1.0 / 1.03125
 MARKER_BLOCKS = 4
 RESUME_BLOCKS = 1
 CONTROL_AHEAD_BLOCKS = 2
+CHECK_SIZE_MAX_BLOCKS = 41
 BEAT_BYTES = 16
 SLOT_BEATS = 16
 SEQUENCES = 256
@@ -214,14 +215,17 @@ def frame_ns(blocks):
     return (blocks + MARKER_BLOCKS) * BLOCK_NS
 
 
-def pick(now, gate, classes, in_flight=None):
+def pick(now, gate, classes, in_flight=None, express_classes=None):
     """Class that starts or resumes now, or None.
 
     classes maps a class number to a dict with the keys express, blocks (of
     its head frame or remainder), credit and shaper_ready. in_flight is the
     suspended or running preemptable frame, with its class, remaining blocks
-    and the time left in its own slot (slot_left).
+    and the time left in its own slot (slot_left). express_classes holds
+    every implemented express class, by default the express ones in classes.
     """
+    if express_classes is None:
+        express_classes = [c for c in classes if classes[c]["express"]]
     mask, left = gate.time_left(now)
     for traffic_class in sorted(classes, reverse=True):
         head = classes[traffic_class]
@@ -235,9 +239,12 @@ def pick(now, gate, classes, in_flight=None):
         if in_flight is not None and in_flight["class"] != traffic_class:
             if not head["express"]:
                 continue
-            # the suspended frame must still end inside its own slot
+            # the suspended frame must still end inside its own slot, after
+            # one largest frame of each higher express class
             remainder = frame_ns(in_flight["blocks"] + 1)
-            if need + remainder > in_flight["slot_left"]:
+            higher = sum(1 for c in express_classes if c > traffic_class)
+            reserve = higher * CHECK_SIZE_MAX_BLOCKS * BLOCK_NS
+            if need + remainder + reserve > in_flight["slot_left"]:
                 continue
         return traffic_class
     return None
@@ -620,6 +627,14 @@ def selftest():
     check("express waits without room",
           pick(0, gate, {6: {"express": True, "blocks": 3}},
                {"class": 2, "blocks": 10, "slot_left": 14.0}), None)
+
+    # pick: below a higher express class, 41 blocks (26.24 ns) are kept
+    check("lower express waits without the reserve",
+          pick(0, gate, {6: {"express": True, "blocks": 3}},
+               {"class": 2, "blocks": 10, "slot_left": 14.1}, express_classes=[6, 7]), None)
+    check("lower express preempts with the reserve",
+          pick(0, gate, {6: {"express": True, "blocks": 3}},
+               {"class": 2, "blocks": 10, "slot_left": 40.4}, express_classes=[6, 7]), 6)
 
     # go-back-N across the wrap
     sender = Sender()

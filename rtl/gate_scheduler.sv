@@ -537,8 +537,8 @@ module gate_scheduler #(
         end
     end
 
-    // Room for the next pick, in blocks, plain and less one RESUME for an
-    // express frame while a preemptable one is in flight. The commit of the
+    // Room for the next pick, in blocks, plain and, for an express frame
+    // while a preemptable one is in flight, less one RESUME and a reserve. The commit of the
     // last pick is taken off here, so the room shows every pick up to the
     // one before last.
     typedef struct packed {
@@ -548,7 +548,34 @@ module gate_scheduler #(
     } room_t;
 
     room_t room_plain;
-    room_t room_resume;
+    room_t room_reserved [8];
+
+    // The reserve of an express class is one largest check size (41 blocks)
+    // for each express class above it, so the top class has none. A higher
+    // express frame that becomes a candidate later then finds its room,
+    // although the suspended remainder still counts in B.
+    localparam logic [8:0] FRAME_RESERVE = 9'd41;
+
+    logic [8:0] reserve_blocks [8];
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            for (int c = 0; c < 8; c++) begin
+                reserve_blocks[c] <= '0;
+            end
+        end else begin
+            for (int c = 0; c < 8; c++) begin
+                logic [8:0] reserve;
+                reserve = '0;
+                for (int k = c + 1; k < NUM_CLASSES; k++) begin
+                    if (cfg_class_express[k]) begin
+                        reserve = reserve + FRAME_RESERVE;
+                    end
+                end
+                reserve_blocks[c] <= reserve;
+            end
+        end
+    end
 
     function automatic room_t room_of(input logic signed [16:0] value);
         room_t room;
@@ -561,12 +588,17 @@ module gate_scheduler #(
     always_ff @(posedge clk) begin
         if (rst) begin
             room_plain   <= '0;
-            room_resume  <= '0;
             control_fits <= 1'b0;
+            for (int c = 0; c < 8; c++) begin
+                room_reserved[c] <= '0;
+            end
         end else begin
             room_plain   <= room_of(room_base - $signed({11'd0, pick_commit}));
-            room_resume  <= room_of(room_base - $signed({11'd0, pick_commit}) - 17'sd1);
             control_fits <= room_base - $signed({11'd0, pick_commit}) > 17'sd2;
+            for (int c = 0; c < 8; c++) begin
+                room_reserved[c] <= room_of(room_base - $signed({11'd0, pick_commit}) - 17'sd1
+                                            - $signed({8'd0, reserve_blocks[c]}));
+            end
         end
     end
 
@@ -824,7 +856,7 @@ module gate_scheduler #(
             logic [5:0] check;
             check = cand_check[6*c +: 6];
             if (cfg_class_express[c] && preempt_busy) begin
-                class_fits[c] = fits(room_resume, check);
+                class_fits[c] = fits(room_reserved[c], check);
             end else begin
                 class_fits[c] = fits(room_plain, check);
             end

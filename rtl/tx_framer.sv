@@ -99,6 +99,8 @@ module tx_framer #(
         logic       express;
         logic       retried;
         logic       resume;
+        logic       tracked;
+        logic       epoch;
     } job_t;
 
     typedef struct packed {
@@ -109,6 +111,8 @@ module tx_framer #(
         logic       resume;
         logic       last;
         logic [3:0] empty;
+        logic       tracked;
+        logic       epoch;
     } beat_tag_t;
 
     // ------------------------------------------------------------------------
@@ -124,10 +128,18 @@ module tx_framer #(
     job_t       job_incoming;
     logic       job_push;
     logic       job_pop;
+    logic       preempt_push;
+    logic       preempt_epoch;
+    logic       epoch_next;
 
+    // The last preemptable frame of five or more beats picked is tracked,
+    // and the epoch tells it from the one before, whose blocks may still
+    // be passing.
+    assign preempt_push = pick_valid && !pick_express && !pick_resume && pick_beats >= 4'd4;
+    assign epoch_next   = preempt_push ? !preempt_epoch : preempt_epoch;
     assign job_head     = job_entry[0];
     assign job_incoming = '{pick_class, pick_slot, pick_beats, pick_empty, pick_seq,
-                            pick_express, pick_retried, pick_resume};
+                            pick_express, pick_retried, pick_resume, preempt_push, epoch_next};
     assign job_push     = pick_valid;
 
     // ------------------------------------------------------------------------
@@ -300,10 +312,12 @@ module tx_framer #(
     // Only a frame of five beats or more can be parked, so shorter
     // preemptable frames do not hold off the next one. A frame whose last
     // beat is read in this cycle can no longer be parked either, so the
-    // next preemptable frame may be picked a cycle sooner.
+    // next preemptable frame may be picked a cycle sooner. A last beat kept
+    // by hold_read is not read, and the frame must stay busy, since a
+    // second preemptable job would take the queue head that park needs.
     logic last_read;
 
-    assign last_read    = active_valid && !park && credit_ok && active_next == active.beats;
+    assign last_read    = active_valid && !park && !hold_read && credit_ok && active_next == active.beats;
     assign preempt_busy = preempt_jobs != 3'd0
                           || (active_valid && !active.express && active.beats >= 4'd4 && !last_read)
                           || held_valid;
@@ -314,16 +328,21 @@ module tx_framer #(
         end
     end
 
-    // Blocks of the last preemptable frame of five or more beats still to be
-    // passed to the lanes, START, data and END as the scheduler counts them.
-    // Every preemptable block passed is taken off, whichever frame it belongs
-    // to, so the count can fall short of the frame's own but never exceed it.
-    logic       preempt_push;
+    // Blocks of the tracked frame still to be passed to the lanes, START,
+    // data and END as the scheduler counts them. Only that frame's own
+    // blocks are taken off.
     logic [5:0] preempt_commit;
     logic [2:0] preempt_sent;
 
-    assign preempt_push   = job_push && !pick_express && !pick_resume && pick_beats >= 4'd4;
     assign preempt_commit = {1'b0, pick_beats, 1'b0} + 6'd3 + {5'd0, !pick_empty[3]};
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            preempt_epoch <= 1'b0;
+        end else begin
+            preempt_epoch <= epoch_next;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (rst || flush) begin
@@ -401,7 +420,8 @@ module tx_framer #(
     logic [2:0] tag_pipe_valid;
 
     assign issue_tag = '{source.class_number, source.express, source.seq, source_first,
-                         source_resumed, issue_last, issue_last ? source.empty : 4'd0};
+                         source_resumed, issue_last, issue_last ? source.empty : 4'd0,
+                         source.tracked, source.epoch};
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -875,7 +895,7 @@ module tx_framer #(
             end
             lane_pointer      <= lane_pointer + ordered_count[1:0];
             frame_blocks_sent <= frame_count;
-            preempt_sent      <= stage_tag.express ? 3'd0 : frame_count;
+            preempt_sent      <= (stage_tag.tracked && stage_tag.epoch == epoch_next) ? frame_count : 3'd0;
         end
     end
 
