@@ -23,6 +23,8 @@ and R-22 was widened after its mend had stopped the express classes below
 the top from preempting. Their cases fail on the RTL of release 2.0. Row
 R-26 is a change of the architecture that the widened R-22 left, which
 holds a preemptable frame at a beat boundary while an express frame waits.
+Rows R-27 to R-29 are faults that came with R-26, and their cases fail on
+the RTL of release 2.3.
 
 A serious finding loses or corrupts data, hangs the link or misses a target.
 A moderate one gives a wrong outcome in a corner case or leaves a figure
@@ -297,6 +299,28 @@ R-26   At line rate a lower express frame cut a       serious   While an express
        Picking it earlier would let a higher class              frame at that beat boundary, so a higher class
        find the frame's head and the lower frame, two           still finds one item (section 3.2,
        items where B_c counts one.                              specification 5.2).
+
+R-27   A preemptable frame resumed with only its last serious   A last beat held for a waiting express frame   ``bench test=transmit_cases``
+       beat left was held for a waiting class 2                 is not read, so the frame stays in flight and  (``preempt_stop``)
+       frame. The framer counted the held beat as               no other preemptable frame is picked until
+       read, a second class 3 frame was picked and              that beat is read (section 3.2).
+       took the head of the framer's queue, and the
+       transmit side sent no frame block again.
+
+R-28   A top-class frame waited while a lower express serious   The top class's count takes off only the       ``bench test=transmit_cases``
+       frame was picked ahead of it, and its START              blocks of the preemptable frame in flight that (``delay_bound_lower``)
+       came 391.76 ns after acceptance against a                are still to be passed, so it is never
+       limit of 312.86 ns. Its count took off every             stricter than a lower express class's (section
+       preemptable block passed, so it fell short of            3.2, specification 5.2).
+       the blocks still to come of the frame in
+       flight.
+
+R-29   A 9-beat top-class frame that became a         serious   While a preemptable frame is in flight, an     ``bench test=transmit_cases``
+       candidate just after a lower express frame               express class below the top keeps 41 blocks of (``delay_bound_lower``)
+       suspended a preemptable one found that frame             room for each express class above it, so a
+       and the remainder in its room, two items, and            higher frame finds room for itself beside the
+       missed its slot (319.03 ns against 317.36 ns             remainder (section 3.2, specification 5.2).
+       at eight classes).
 
 ====== ============================================== ========= ============================================== ====================================
 

@@ -659,7 +659,6 @@ module transmit_miter_107 (
                            && scheduler_a.pending_blocks == scheduler_b.pending_blocks
                            && scheduler_a.room_base == scheduler_b.room_base
                            && scheduler_a.room_plain == scheduler_b.room_plain
-                           && scheduler_a.room_resume == scheduler_b.room_resume
                            && scheduler_a.control_fits == scheduler_b.control_fits
                            && scheduler_a.backlog_total == scheduler_b.backlog_total
                            && scheduler_a.backlog_ns_low == scheduler_b.backlog_ns_low
@@ -689,6 +688,8 @@ module transmit_miter_107 (
         for (int c = 0; c < 8; c++) begin
             schedulers_equal = schedulers_equal
                                && scheduler_a.shaper_wait[c] == scheduler_b.shaper_wait[c]
+                               && scheduler_a.room_reserved[c] == scheduler_b.room_reserved[c]
+                               && scheduler_a.reserve_blocks[c] == scheduler_b.reserve_blocks[c]
                                && scheduler_a.far_total[c] == scheduler_b.far_total[c]
                                && scheduler_a.charged[c] == scheduler_b.charged[c];
         end
@@ -770,6 +771,7 @@ module transmit_miter_107 (
                         && framer_a.preempt_blocks == framer_b.preempt_blocks
                         && framer_a.preempt_tail == framer_b.preempt_tail
                         && framer_a.preempt_sent == framer_b.preempt_sent
+                        && framer_a.preempt_epoch == framer_b.preempt_epoch
                         && framer_a.ack_sent == framer_b.ack_sent
                         && framer_a.ack_recent == framer_b.ack_recent
                         && framer_a.credit_dirty == framer_b.credit_dirty

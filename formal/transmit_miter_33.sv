@@ -531,7 +531,6 @@ module transmit_miter_33 (
                       && a.pending_blocks == b.pending_blocks
                       && a.room_base == b.room_base
                       && a.room_plain == b.room_plain
-                      && a.room_resume == b.room_resume
                       && a.control_fits == b.control_fits
                       && a.backlog_total == b.backlog_total
                       && a.backlog_ns_low == b.backlog_ns_low
@@ -561,6 +560,8 @@ module transmit_miter_33 (
         for (int c = 0; c < 8; c++) begin
             state_equal = state_equal
                           && a.shaper_wait[c] == b.shaper_wait[c]
+                          && a.room_reserved[c] == b.room_reserved[c]
+                          && a.reserve_blocks[c] == b.reserve_blocks[c]
                           && a.far_total[c] == b.far_total[c]
                           && a.charged[c] == b.charged[c];
         end
@@ -629,6 +630,7 @@ module transmit_miter_33 (
                         && framer_a.preempt_blocks == framer_b.preempt_blocks
                         && framer_a.preempt_tail == framer_b.preempt_tail
                         && framer_a.preempt_sent == framer_b.preempt_sent
+                        && framer_a.preempt_epoch == framer_b.preempt_epoch
                         && framer_a.ack_sent == framer_b.ack_sent
                         && framer_a.ack_recent == framer_b.ack_recent
                         && framer_a.credit_dirty == framer_b.credit_dirty
