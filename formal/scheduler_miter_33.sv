@@ -37,6 +37,11 @@ module scheduler_miter_33 (
     input  logic [2:0]   frame_blocks_sent,
     input  logic [5:0]   preempt_blocks,
     input  logic [3:0]   preempt_tail,
+    input  logic [1:0]   preempt_last,
+    input  logic         preempt_active,
+    input  logic [3:0]   preempt_next,
+    input  logic [3:0]   preempt_beats,
+    input  logic         preempt_short,
     input  logic [15:0]  lane_fill,
     input  logic         peer_credit_valid,
     input  logic [2:0]   peer_credit_class,
@@ -65,6 +70,7 @@ module scheduler_miter_33 (
         logic        pick_new;
         logic        control_fits;
         logic        start_waiting;
+        logic        express_waiting;
     } ports_t;
 
     ports_t original;
@@ -113,6 +119,11 @@ module scheduler_miter_33 (
         .frame_blocks_sent  (frame_blocks_sent),
         .preempt_blocks     (preempt_blocks),
         .preempt_tail       (preempt_tail),
+        .preempt_last       (preempt_last),
+        .preempt_active     (preempt_active),
+        .preempt_next       (preempt_next),
+        .preempt_beats      (preempt_beats),
+        .preempt_short      (preempt_short),
         .lane_fill          (lane_fill),
         .peer_credit_valid  (peer_credit_valid),
         .peer_credit_class  (peer_credit_class),
@@ -129,7 +140,8 @@ module scheduler_miter_33 (
         .pick_resume        (original.pick_resume),
         .pick_new           (original.pick_new),
         .control_fits       (original.control_fits),
-        .start_waiting      (original.start_waiting)
+        .start_waiting      (original.start_waiting),
+        .express_waiting    (original.express_waiting)
     );
 
     gate_scheduler_mutant #(
@@ -175,6 +187,11 @@ module scheduler_miter_33 (
         .frame_blocks_sent  (frame_blocks_sent),
         .preempt_blocks     (preempt_blocks),
         .preempt_tail       (preempt_tail),
+        .preempt_last       (preempt_last),
+        .preempt_active     (preempt_active),
+        .preempt_next       (preempt_next),
+        .preempt_beats      (preempt_beats),
+        .preempt_short      (preempt_short),
         .lane_fill          (lane_fill),
         .peer_credit_valid  (peer_credit_valid),
         .peer_credit_class  (peer_credit_class),
@@ -191,7 +208,8 @@ module scheduler_miter_33 (
         .pick_resume        (mutant.pick_resume),
         .pick_new           (mutant.pick_new),
         .control_fits       (mutant.control_fits),
-        .start_waiting      (mutant.start_waiting)
+        .start_waiting      (mutant.start_waiting),
+        .express_waiting    (mutant.express_waiting)
     );
 
     // ------------------------------------------------------------------------
@@ -281,7 +299,8 @@ module scheduler_miter_33 (
                       && a.commit_open == b.commit_open
                       && a.commit_open_cut == b.commit_open_cut
                       && a.commit_open_tail == b.commit_open_tail
-                      && a.start_waiting == b.start_waiting;
+                      && a.start_waiting == b.start_waiting
+                      && a.express_waiting == b.express_waiting;
         for (int c = 0; c < 8; c++) begin
             state_equal = state_equal
                           && a.shaper_wait[c] == b.shaper_wait[c]

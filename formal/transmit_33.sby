@@ -35,10 +35,12 @@ proof: delete w:b.gen_list_ram?0?.list_ram.ram.rd_out %ci1:+$dff[Q] t:$dff %i
 proof: delete w:b.gen_list_ram?1?.list_ram.ram.rd_out %ci1:+$dff[Q] t:$dff %i
 proof: connect -set b.gen_list_ram[0].list_ram.ram.rd_out a.gen_list_ram[0].list_ram.ram.rd_out
 proof: connect -set b.gen_list_ram[1].list_ram.ram.rd_out a.gen_list_ram[1].list_ram.ram.rd_out
-~proof: cutpoint w:a.gate_open w:a.shaper_ok w:a.credit_ok w:a.room_plain w:a.room_resume w:a.control_fits w:a.commit_open w:a.commit_open_cut w:a.commit_open_tail w:a.start_waiting
+~proof: cutpoint w:a.gate_open w:a.shaper_ok w:a.credit_ok w:a.room_plain w:a.control_fits w:a.commit_open w:a.commit_open_cut w:a.commit_open_tail w:a.start_waiting
 ~proof: cutpoint w:framer_a.control_kind w:framer_a.control_class w:framer_a.control_nak w:framer_a.control_repeat w:framer_a.mid_frame w:framer_a.preempt_open w:framer_a.control_budget w:framer_a.starts_owed w:framer_a.fill_held
 opt_clean
 memory_map
+# room_reserved is an array, kept as a memory until memory_map, so it is cut after it
+~proof: cutpoint w:a.room_reserved?*?
 opt -fast
 setundef -anyseq
 

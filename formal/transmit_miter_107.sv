@@ -87,6 +87,7 @@ module transmit_miter_107 (
         logic        pick_new;
         logic        control_fits;
         logic        start_waiting;
+        logic        express_waiting;
     } scheduler_t;
 
     typedef struct packed {
@@ -112,6 +113,11 @@ module transmit_miter_107 (
         logic [2:0]  frame_blocks_sent;
         logic [5:0]  preempt_blocks;
         logic [3:0]  preempt_tail;
+        logic [1:0]  preempt_last;
+        logic        preempt_active;
+        logic [3:0]  preempt_next;
+        logic [3:0]  preempt_beats;
+        logic        preempt_short;
         logic [5:0]  busy_valid;
         logic [35:0] busy_slots;
         logic        done_valid;
@@ -262,6 +268,11 @@ module transmit_miter_107 (
         .frame_blocks_sent  (from_framer_a.frame_blocks_sent),
         .preempt_blocks     (from_framer_a.preempt_blocks),
         .preempt_tail       (from_framer_a.preempt_tail),
+        .preempt_last       (from_framer_a.preempt_last),
+        .preempt_active     (from_framer_a.preempt_active),
+        .preempt_next       (from_framer_a.preempt_next),
+        .preempt_beats      (from_framer_a.preempt_beats),
+        .preempt_short      (from_framer_a.preempt_short),
         .lane_fill          (lane_fill),
         .peer_credit_valid  (peer_credit_valid),
         .peer_credit_class  (peer_credit_class),
@@ -278,7 +289,8 @@ module transmit_miter_107 (
         .pick_resume        (from_scheduler_a.pick_resume),
         .pick_new           (from_scheduler_a.pick_new),
         .control_fits       (from_scheduler_a.control_fits),
-        .start_waiting      (from_scheduler_a.start_waiting)
+        .start_waiting      (from_scheduler_a.start_waiting),
+        .express_waiting    (from_scheduler_a.express_waiting)
     );
 
     gate_scheduler #(
@@ -324,6 +336,11 @@ module transmit_miter_107 (
         .frame_blocks_sent  (from_framer_b.frame_blocks_sent),
         .preempt_blocks     (from_framer_b.preempt_blocks),
         .preempt_tail       (from_framer_b.preempt_tail),
+        .preempt_last       (from_framer_b.preempt_last),
+        .preempt_active     (from_framer_b.preempt_active),
+        .preempt_next       (from_framer_b.preempt_next),
+        .preempt_beats      (from_framer_b.preempt_beats),
+        .preempt_short      (from_framer_b.preempt_short),
         .lane_fill          (lane_fill),
         .peer_credit_valid  (peer_credit_valid),
         .peer_credit_class  (peer_credit_class),
@@ -340,7 +357,8 @@ module transmit_miter_107 (
         .pick_resume        (from_scheduler_b.pick_resume),
         .pick_new           (from_scheduler_b.pick_new),
         .control_fits       (from_scheduler_b.control_fits),
-        .start_waiting      (from_scheduler_b.start_waiting)
+        .start_waiting      (from_scheduler_b.start_waiting),
+        .express_waiting    (from_scheduler_b.express_waiting)
     );
 
     replay_control #(
@@ -451,12 +469,18 @@ module transmit_miter_107 (
         .pick_resume       (from_scheduler_a.pick_resume),
         .control_fits      (from_scheduler_a.control_fits),
         .start_waiting     (from_scheduler_a.start_waiting),
+        .express_waiting   (from_scheduler_a.express_waiting),
         .job_ready         (from_framer_a.job_ready),
         .preempt_busy      (from_framer_a.preempt_busy),
         .resume_wanted     (from_framer_a.resume_wanted),
         .frame_blocks_sent (from_framer_a.frame_blocks_sent),
         .preempt_blocks    (from_framer_a.preempt_blocks),
         .preempt_tail      (from_framer_a.preempt_tail),
+        .preempt_last      (from_framer_a.preempt_last),
+        .preempt_active    (from_framer_a.preempt_active),
+        .preempt_next      (from_framer_a.preempt_next),
+        .preempt_beats     (from_framer_a.preempt_beats),
+        .preempt_short     (from_framer_a.preempt_short),
         .busy_valid        (from_framer_a.busy_valid),
         .busy_slots        (from_framer_a.busy_slots),
         .done_valid        (from_framer_a.done_valid),
@@ -504,12 +528,18 @@ module transmit_miter_107 (
         .pick_resume       (from_scheduler_b.pick_resume),
         .control_fits      (from_scheduler_b.control_fits),
         .start_waiting     (from_scheduler_b.start_waiting),
+        .express_waiting   (from_scheduler_b.express_waiting),
         .job_ready         (from_framer_b.job_ready),
         .preempt_busy      (from_framer_b.preempt_busy),
         .resume_wanted     (from_framer_b.resume_wanted),
         .frame_blocks_sent (from_framer_b.frame_blocks_sent),
         .preempt_blocks    (from_framer_b.preempt_blocks),
         .preempt_tail      (from_framer_b.preempt_tail),
+        .preempt_last      (from_framer_b.preempt_last),
+        .preempt_active    (from_framer_b.preempt_active),
+        .preempt_next      (from_framer_b.preempt_next),
+        .preempt_beats     (from_framer_b.preempt_beats),
+        .preempt_short     (from_framer_b.preempt_short),
         .busy_valid        (from_framer_b.busy_valid),
         .busy_slots        (from_framer_b.busy_slots),
         .done_valid        (from_framer_b.done_valid),
@@ -684,7 +714,8 @@ module transmit_miter_107 (
                            && scheduler_a.commit_open == scheduler_b.commit_open
                            && scheduler_a.commit_open_cut == scheduler_b.commit_open_cut
                            && scheduler_a.commit_open_tail == scheduler_b.commit_open_tail
-                           && scheduler_a.start_waiting == scheduler_b.start_waiting;
+                           && scheduler_a.start_waiting == scheduler_b.start_waiting
+                           && scheduler_a.express_waiting == scheduler_b.express_waiting;
         for (int c = 0; c < 8; c++) begin
             schedulers_equal = schedulers_equal
                                && scheduler_a.shaper_wait[c] == scheduler_b.shaper_wait[c]
@@ -770,6 +801,7 @@ module transmit_miter_107 (
                         && framer_a.starts_owed == framer_b.starts_owed
                         && framer_a.preempt_blocks == framer_b.preempt_blocks
                         && framer_a.preempt_tail == framer_b.preempt_tail
+                        && framer_a.preempt_last == framer_b.preempt_last
                         && framer_a.preempt_sent == framer_b.preempt_sent
                         && framer_a.preempt_epoch == framer_b.preempt_epoch
                         && framer_a.ack_sent == framer_b.ack_sent

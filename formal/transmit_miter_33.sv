@@ -88,6 +88,7 @@ module transmit_miter_33 (
         logic        pick_new;
         logic        control_fits;
         logic        start_waiting;
+        logic        express_waiting;
     } ports_t;
 
     typedef struct packed {
@@ -97,6 +98,11 @@ module transmit_miter_33 (
         logic [2:0]  frame_blocks_sent;
         logic [5:0]  preempt_blocks;
         logic [3:0]  preempt_tail;
+        logic [1:0]  preempt_last;
+        logic        preempt_active;
+        logic [3:0]  preempt_next;
+        logic [3:0]  preempt_beats;
+        logic        preempt_short;
     } walker_t;
 
     typedef struct packed {
@@ -228,6 +234,11 @@ module transmit_miter_33 (
         .frame_blocks_sent  (walker_a.frame_blocks_sent),
         .preempt_blocks     (walker_a.preempt_blocks),
         .preempt_tail       (walker_a.preempt_tail),
+        .preempt_last       (walker_a.preempt_last),
+        .preempt_active     (walker_a.preempt_active),
+        .preempt_next       (walker_a.preempt_next),
+        .preempt_beats      (walker_a.preempt_beats),
+        .preempt_short      (walker_a.preempt_short),
         .lane_fill          (lane_fill),
         .peer_credit_valid  (peer_credit_valid),
         .peer_credit_class  (peer_credit_class),
@@ -244,7 +255,8 @@ module transmit_miter_33 (
         .pick_resume        (original.pick_resume),
         .pick_new           (original.pick_new),
         .control_fits       (original.control_fits),
-        .start_waiting      (original.start_waiting)
+        .start_waiting      (original.start_waiting),
+        .express_waiting    (original.express_waiting)
     );
 
     gate_scheduler_mutant #(
@@ -290,6 +302,11 @@ module transmit_miter_33 (
         .frame_blocks_sent  (walker_b.frame_blocks_sent),
         .preempt_blocks     (walker_b.preempt_blocks),
         .preempt_tail       (walker_b.preempt_tail),
+        .preempt_last       (walker_b.preempt_last),
+        .preempt_active     (walker_b.preempt_active),
+        .preempt_next       (walker_b.preempt_next),
+        .preempt_beats      (walker_b.preempt_beats),
+        .preempt_short      (walker_b.preempt_short),
         .lane_fill          (lane_fill),
         .peer_credit_valid  (peer_credit_valid),
         .peer_credit_class  (peer_credit_class),
@@ -306,7 +323,8 @@ module transmit_miter_33 (
         .pick_resume        (mutant.pick_resume),
         .pick_new           (mutant.pick_new),
         .control_fits       (mutant.control_fits),
-        .start_waiting      (mutant.start_waiting)
+        .start_waiting      (mutant.start_waiting),
+        .express_waiting    (mutant.express_waiting)
     );
 
     // ------------------------------------------------------------------------
@@ -333,12 +351,18 @@ module transmit_miter_33 (
         .pick_resume       (a.pick_resume),
         .control_fits      (a.control_fits),
         .start_waiting     (a.start_waiting),
+        .express_waiting   (a.express_waiting),
         .job_ready         (walker_a.job_ready),
         .preempt_busy      (walker_a.preempt_busy),
         .resume_wanted     (walker_a.resume_wanted),
         .frame_blocks_sent (walker_a.frame_blocks_sent),
         .preempt_blocks    (walker_a.preempt_blocks),
         .preempt_tail      (walker_a.preempt_tail),
+        .preempt_last      (walker_a.preempt_last),
+        .preempt_active    (walker_a.preempt_active),
+        .preempt_next      (walker_a.preempt_next),
+        .preempt_beats     (walker_a.preempt_beats),
+        .preempt_short     (walker_a.preempt_short),
         .busy_valid        (),
         .busy_slots        (),
         .done_valid        (),
@@ -410,12 +434,18 @@ module transmit_miter_33 (
         .pick_resume       (b.pick_resume),
         .control_fits      (b.control_fits),
         .start_waiting     (b.start_waiting),
+        .express_waiting   (b.express_waiting),
         .job_ready         (walker_b.job_ready),
         .preempt_busy      (walker_b.preempt_busy),
         .resume_wanted     (walker_b.resume_wanted),
         .frame_blocks_sent (walker_b.frame_blocks_sent),
         .preempt_blocks    (walker_b.preempt_blocks),
         .preempt_tail      (walker_b.preempt_tail),
+        .preempt_last      (walker_b.preempt_last),
+        .preempt_active    (walker_b.preempt_active),
+        .preempt_next      (walker_b.preempt_next),
+        .preempt_beats     (walker_b.preempt_beats),
+        .preempt_short     (walker_b.preempt_short),
         .busy_valid        (),
         .busy_slots        (),
         .done_valid        (),
@@ -556,7 +586,8 @@ module transmit_miter_33 (
                       && a.commit_open == b.commit_open
                       && a.commit_open_cut == b.commit_open_cut
                       && a.commit_open_tail == b.commit_open_tail
-                      && a.start_waiting == b.start_waiting;
+                      && a.start_waiting == b.start_waiting
+                      && a.express_waiting == b.express_waiting;
         for (int c = 0; c < 8; c++) begin
             state_equal = state_equal
                           && a.shaper_wait[c] == b.shaper_wait[c]
@@ -629,6 +660,7 @@ module transmit_miter_33 (
                         && framer_a.starts_owed == framer_b.starts_owed
                         && framer_a.preempt_blocks == framer_b.preempt_blocks
                         && framer_a.preempt_tail == framer_b.preempt_tail
+                        && framer_a.preempt_last == framer_b.preempt_last
                         && framer_a.preempt_sent == framer_b.preempt_sent
                         && framer_a.preempt_epoch == framer_b.preempt_epoch
                         && framer_a.ack_sent == framer_b.ack_sent
