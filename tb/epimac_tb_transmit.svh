@@ -36,6 +36,7 @@
 
   longint      pin_blocks [4];
   bit          pin_frame_watch = 0;
+  longint      pin_frame_block_cycle = 0;
   pin_event_t  pin_events [$];
   int          pin_frame_starts [8];
 
@@ -113,6 +114,9 @@
             pin_history[i] = history;
             if (tx_block[i][1:0] == HDR_CTRL)
               pin_control(payload, 4 * pin_blocks[i] + i);
+            if (tx_block[i][1:0] != HDR_CTRL || payload[7:0] == TYPE_START || payload[7:0] == TYPE_END
+                || payload[7:0] == TYPE_RESUME)
+              pin_frame_block_cycle = cycle;
             pin_blocks[i]++;
           end
           pin_taken[i]++;
@@ -774,9 +778,9 @@
     return real'(2 * beats + 2 + 4) * 0.64;
   endfunction
 
-  function automatic real top_class_response();
+  function automatic real top_class_response(int top_beats = TOP_BEATS);
     real ahead    = 2.0 * 0.64;
-    real line     = frame_line_ns(TOP_BEATS);
+    real line     = frame_line_ns(top_beats);
     real guard    = line + ahead + 0.64;
     real express  = 1.0;
     real late     = (28.0 + 1.4375 + express) * 0.64 - 8.0 * period_ns;
@@ -1404,6 +1408,515 @@
   endtask
 
   // ==========================================================================
+  // preempt_stop: frame blocks keep leaving under preemption
+  // ==========================================================================
+
+  // Interface section 3.2: a preemptable frame is not picked while a
+  // preemptable frame of five or more beats picked before it waits in the
+  // framer, is read up to its last beat, or is suspended, and the link must
+  // go on sending. The top class is preemptable and the class below it
+  // express. The classes below those take the four mixes of express and
+  // preemptable in turn, none retried. With no gate list and the lanes at
+  // line rate, frames of 1 to 16 beats are offered back to back on every
+  // class for STOP_TRAFFIC_CYCLES. While any frame waits at fab_tx or in
+  // the block, a frame block (START, data, END or RESUME) must leave on the
+  // lanes within STOP_GAP_CYCLES of the one before, and every frame offered
+  // must be delivered.
+  localparam int STOP_MIXES          = 4;
+  localparam int STOP_TRAFFIC_CYCLES = 100000;
+  localparam int STOP_GAP_CYCLES     = 2000;
+  localparam int STOP_DRAIN_CYCLES   = 20000;
+
+  function automatic bit frames_waiting();
+    return fabric.queued() > 0 || to_partner.outstanding_all() > 0;
+  endfunction
+
+  // Strings are joined by if rather than by ?:, which pads the shorter
+  // literal with spaces in this simulator.
+  function automatic string class_set_name(bit express [8]);
+    string name = "";
+    for (int c = num_classes - 1; c >= 0; c--) begin
+      if (name != "")
+        name = {name, ", "};
+      if (express[c])
+        name = $sformatf("%s%0d express", name, c);
+      else
+        name = $sformatf("%s%0d preemptable", name, c);
+    end
+    return name;
+  endfunction
+
+  function automatic string delivered_per_class();
+    string counts = "";
+    for (int c = num_classes - 1; c >= 0; c--) begin
+      if (counts != "")
+        counts = {counts, " / "};
+      counts = $sformatf("%s%0d", counts, to_partner.delivered[c]);
+    end
+    return counts;
+  endfunction
+
+  task automatic case_preempt_stop();
+    int     kind [8];
+    bit     express [8];
+    bit     retried [8];
+    int     top;
+    int     stalls = 0;
+    longint longest_all = 0;
+    watchdog_cycles = cycle + STOP_MIXES * (STOP_TRAFFIC_CYCLES + STOP_DRAIN_CYCLES + 30000);
+    for (int mix = 0; mix < STOP_MIXES; mix++) begin
+      bit     offering;
+      bit     stalled;
+      longint longest;
+      string  classes;
+      int     waiting;
+      offering = 1;
+      stalled  = 0;
+      longest  = 0;
+      transmit_case_begin($sformatf("preempt_stop, mix %0d", mix));
+      top = num_classes - 1;
+      for (int c = 0; c < 8; c++) begin
+        kind[c]    = 0;
+        express[c] = ((mix >> (c % 2)) & 1) == 1;
+        retried[c] = 0;
+      end
+      express[top]     = 0;
+      express[top - 1] = 1;
+      classes = class_set_name(express);
+      transmit_classes(kind, express, retried);
+      partner.lane_rate_pacing = 1;
+      cycles(200);
+
+      fork
+        // every class backlogged, far end busy
+        begin
+          longint deadline = cycle + STOP_TRAFFIC_CYCLES;
+          while (cycle < deadline && !stalled) begin
+            for (int c = 0; c < num_classes; c++)
+              while (fabric_queued(c) < 2)
+                void'(send_design(c, $urandom_range(1, 256)));
+            while (partner.queued_frames() < 4)
+              void'(send_partner(random_class(), $urandom_range(16, 256)));
+            cycles(4);
+          end
+          offering = 0;
+        end
+
+        // span without a frame block while frames wait
+        begin
+          longint quiet_from = cycle;
+          longint seen       = pin_frame_block_cycle;
+          longint deadline   = cycle + STOP_TRAFFIC_CYCLES + STOP_DRAIN_CYCLES;
+          while ((offering || frames_waiting()) && !stalled && cycle < deadline) begin
+            cycles(1);
+            if (!frames_waiting() || pin_frame_block_cycle != seen)
+              quiet_from = cycle;
+            seen = pin_frame_block_cycle;
+            if (cycle - quiet_from > longest)
+              longest = cycle - quiet_from;
+            if (cycle - quiet_from >= STOP_GAP_CYCLES) begin
+              stalled = 1;
+              fail($sformatf("preempt_stop: no frame block left the lanes for %0d cycles from cycle %0d while %0d frame(s) waited at fab_tx and %0d in the block, class set %s, delivered per class %s (interface 3.2)",
+                             STOP_GAP_CYCLES, quiet_from, fabric.queued(), to_partner.outstanding_all(), classes,
+                             delivered_per_class()));
+            end
+          end
+        end
+      join
+
+      waiting = to_partner.outstanding_all() + fabric.queued();
+      if (waiting > 0)
+        fail($sformatf("preempt_stop: %0d offered frame(s) not delivered, %0d of them still at fab_tx, class set %s",
+                       waiting, fabric.queued(), classes));
+      stalls += stalled ? 1 : 0;
+      if (longest > longest_all)
+        longest_all = longest;
+      $display("preempt_stop: mix %0d, class set %s: frames delivered per class (from class %0d down) %s, %0d not delivered, longest span without a frame block while frames waited %0d cycles",
+               mix, classes, top, delivered_per_class(), waiting, longest);
+      partner.lane_rate_pacing = 0;
+      if (!stalled)
+        drain(4000);
+    end
+    $display("preempt_stop: %0d of %0d mixes stopped sending frame blocks, longest span without a frame block while frames waited %0d cycles (limit %0d)",
+             stalls, STOP_MIXES, longest_all, STOP_GAP_CYCLES);
+  endtask
+
+  // ==========================================================================
+  // delay_bound_lower: top class START behind lower express classes
+  // ==========================================================================
+
+  // Specification section 5.2: a frame of the top class finds at most one
+  // item beyond the lanes, so its START comes within r - D_c of its
+  // acceptance plus the START delay of a lone frame, the lanes at line
+  // rate. The list is that of delay_bound, 400 ns open to every class and
+  // 200 ns closed. The top class is periodic and express, its frames
+  // offered at least LOWER_SPACING_NS apart. The class below it is
+  // preemptable and the one below that express, so that a lower express
+  // class suspends a preemptable class above it (interface section 3.2).
+  // The classes under those are preemptable or express by variant, and the
+  // top frames are of 7 or 9 beats. None is retried. The reference model
+  // gives r for each variant (tests/cases/bound_lower_top7.json and
+  // bound_lower_top9.json, with either kind of class 0).
+  //
+  // In each variant a top frame is first offered at every lead from
+  // LOWER_LEAD_FIRST_NS to LOWER_LEAD_LAST_NS before the end of an open
+  // slot, LOWER_LEAD_ROUNDS times, every lower class backlogged with mostly
+  // 16-beat frames. Then the classes above class 0 run dry, and a 16-beat
+  // preemptable frame, a 16-beat lower express frame and the top frame are
+  // handed to fab_tx in that order, the top frame 0 to LOWER_LAG_LAST
+  // cycles after the express frame (beyond its own beats) and at leads of
+  // LOWER_AIM_FIRST_NS to LOWER_AIM_LAST_NS, so that the top frame becomes
+  // a candidate around the pick of the express frame.
+  //
+  // A trial meets the case when a lower express frame that fab_tx accepted
+  // ahead of the top frame starts at the far end within LOWER_MEET_CYCLES
+  // after the top frame's acceptance and before its START, with a
+  // preemptable frame suspended, that is, a RESUME follows the express
+  // START before any preemptable START. At least one trial must meet it.
+  // +bound_no_lower_backlog offers no lower frame, so that no trial can
+  // meet it, as the negative control of that check.
+  localparam int LOWER_VARIANTS      = 4;
+  localparam int LOWER_SPACING_NS    = 700;
+  localparam int LOWER_LEAD_FIRST_NS = 60;
+  localparam int LOWER_LEAD_LAST_NS  = 110;
+  localparam int LOWER_LEAD_ROUNDS   = 2;
+  localparam int LOWER_AIM_FIRST_NS  = 62;
+  localparam int LOWER_AIM_LAST_NS   = 92;
+  localparam int LOWER_AIM_STEP_NS   = 6;
+  localparam int LOWER_LAG_LAST      = 14;
+  localparam int LOWER_MEET_CYCLES   = 24;
+  localparam int LOWER_CLEAR_CYCLES  = 24;
+
+  // Variants: top frame beats, kind of the classes under the lower express
+  // class, and r from the reference model
+  function automatic void lower_variant(int variant, output int top_beats, output bit bottom_express,
+                                        output real model_ns);
+    case (variant)
+      0:       begin top_beats = 7; bottom_express = 0; model_ns = 304.33; end
+      1:       begin top_beats = 9; bottom_express = 0; model_ns = 309.45; end
+      2:       begin top_beats = 9; bottom_express = 1; model_ns = 309.45; end
+      default: begin top_beats = 7; bottom_express = 1; model_ns = 304.33; end
+    endcase
+  endfunction
+
+  typedef struct {
+    int  trials;
+    int  over;
+    real worst_ns;
+    int  met;
+    real met_worst_ns;
+  } lower_tally_t;
+
+  bit lower_refill [8];
+
+  function automatic int lower_length();
+    return ($urandom_range(99) < 80) ? 16 * LOWER_BEATS : $urandom_range(1, 16 * LOWER_BEATS);
+  endfunction
+
+  // A RESUME follows the START of class c and sequence seq before any
+  // preemptable START, so a preemptable frame was suspended there.
+  function automatic bit resume_follows(int c, int seq);
+    int from = -1;
+    foreach (pin_events[k])
+      if (from < 0 && pin_events[k].kind == TYPE_START && pin_events[k].cls == c && pin_events[k].seq == (seq & 255))
+        from = k;
+    if (from < 0)
+      return 0;
+    for (int k = from + 1; k < pin_events.size(); k++) begin
+      if (pin_events[k].kind == TYPE_RESUME)
+        return 1;
+      if (pin_events[k].kind == TYPE_START && !pin_events[k].express)
+        return 0;
+    end
+    return 0;
+  endfunction
+
+  // Lower express frame accepted ahead of the top frame that started just
+  // after the top frame's acceptance and cut a preemptable frame, or null
+  function automatic tb_frame lower_express_ahead(int top, tb_frame frame);
+    for (int c = 0; c < top; c++) begin
+      if (!class_express[c])
+        continue;
+      foreach (to_partner.history[c][k]) begin
+        tb_frame lower = to_partner.history[c][k];
+        if (lower.accept_cycle > 0 && lower.accept_cycle < frame.accept_cycle
+            && lower.start_cycle >= frame.accept_cycle && lower.start_cycle <= frame.accept_cycle + LOWER_MEET_CYCLES
+            && lower.start_cycle < frame.start_cycle && resume_follows(c, lower.seq))
+          return lower;
+      end
+    end
+    return null;
+  endfunction
+
+  // Next open slot whose end lies at least earliest_ns ahead
+  task automatic lower_slot(gate_schedule schedule, longint earliest_ns, output longint end_ns);
+    longint slot;
+    do begin
+      slot = schedule.slot_index(time_value);
+      while (schedule.slot_index(time_value) == slot || schedule.slot_mask(schedule.slot_index(time_value)) == 0)
+        cycles(1);
+      slot   = schedule.slot_index(time_value);
+      end_ns = longint'(schedule.slot_end(slot) >> 16);
+    end while (end_ns < earliest_ns);
+  endtask
+
+  // Waits for the top frame, fails a START over the limit and counts the
+  // trials that met a lower express frame picked just ahead of it.
+  task automatic lower_outcome(int top, tb_frame frame, real limit_ns, string offer, inout lower_tally_t tally,
+                               output bit delivered);
+    longint  deadline = cycle + 3000;
+    real     start_delay_ns;
+    tb_frame lower;
+    string   situation;
+    while (frame.delivery_mark == 0 && cycle < deadline)
+      cycles(1);
+    tally.trials++;
+    delivered = frame.delivery_mark > 0 && frame.start_cycle >= 0;
+    if (!delivered) begin
+      fail($sformatf("delay_bound_lower: class %0d frame id %0d %s not delivered in 3000 cycles", top, frame.id,
+                     offer));
+      return;
+    end
+    start_delay_ns = real'(frame.start_cycle - frame.accept_cycle) * period_ns;
+    if (start_delay_ns > tally.worst_ns)
+      tally.worst_ns = start_delay_ns;
+    lower = lower_express_ahead(top, frame);
+    if (lower != null) begin
+      tally.met++;
+      if (start_delay_ns > tally.met_worst_ns)
+        tally.met_worst_ns = start_delay_ns;
+      situation = $sformatf("class %0d frame id %0d accepted %0d cycles ahead started %0d cycles after its acceptance and cut a preemptable frame",
+                            lower.cls, lower.id, frame.accept_cycle - lower.accept_cycle,
+                            lower.start_cycle - frame.accept_cycle);
+    end else begin
+      situation = "no lower express frame started just ahead of it while a preemptable frame was suspended";
+    end
+    if (start_delay_ns > limit_ns) begin
+      tally.over++;
+      fail($sformatf("delay_bound_lower: class %0d frame id %0d %s, START %0.2f ns after its acceptance, limit r - D_c + lone START %0.2f ns (specification 5.2), %s",
+                     top, frame.id, offer, start_delay_ns, limit_ns, situation));
+    end
+    $display("delay_bound_lower: class %0d frame id %0d %s, START %0.2f ns after, limit %0.2f ns, %s", top, frame.id,
+             offer, start_delay_ns, limit_ns, situation);
+  endtask
+
+  // Preemptable, lower express and top frames handed to fab_tx in that
+  // order, the top frame accepted lead ns before the slot end. The lower
+  // frames at fab_tx go first, so that nothing enters between them.
+  task automatic aimed_lower_offer(gate_schedule schedule, int top, int top_beats, int lead, int lag,
+                                   longint earliest_ns, bit with_lower, output tb_frame higher,
+                                   output tb_frame handed, output longint end_ns);
+    longint target;
+    longint top_ready;
+    longint express_ready;
+    longint preempt_ready;
+    longint deadline;
+    handed = null;
+    lower_slot(schedule, earliest_ns + lead + top_beats, end_ns);
+    target        = cycle_at_time(64'(end_ns - lead) << 16);
+    top_ready     = target - top_beats;
+    express_ready = top_ready - LOWER_BEATS - lag;
+    preempt_ready = express_ready - LOWER_BEATS;
+    while (cycle < preempt_ready - LOWER_CLEAR_CYCLES)
+      cycles(1);
+    for (int c = 0; c < top; c++)
+      lower_refill[c] = 0;
+    for (int k = fabric.tx_queue.size() - 1; k >= 0; k--)
+      if (fabric.tx_queue[k].cls < top)
+        fabric.tx_queue.delete(k);
+    if (with_lower) begin
+      void'(send_design(top - 1, 16 * LOWER_BEATS, preempt_ready));
+      handed = send_design(top - 2, 16 * LOWER_BEATS, express_ready);
+    end
+    higher = send_design(top, 16 * top_beats, top_ready);
+    deadline = cycle + 1000;
+    while (higher.accept_cycle == 0 && cycle < deadline)
+      cycles(1);
+    lower_refill[0] = with_lower;
+  endtask
+
+  task automatic case_delay_bound_lower();
+    int           kind [8];
+    bit           express [8];
+    bit           retried [8];
+    int           top;
+    logic [7:0]   all;
+    logic [31:0]  list [256];
+    longint       change;
+    bit           lower_backlog;
+    int           met_all = 0;
+    int           over_all = 0;
+    lower_tally_t tally;
+    gate_schedule schedule;
+    int           top_beats;
+    bit           bottom_express;
+    real          model_ns;
+    lower_backlog = !$test$plusargs("bound_no_lower_backlog");
+    watchdog_cycles = cycle + LOWER_VARIANTS * 450000;
+    for (int variant = 0; variant < LOWER_VARIANTS; variant++) begin
+      real          fixed_ns;
+      real          start_ns;
+      real          response_ns;
+      real          limit_ns;
+      bit           backlog = 1;
+      bit           stopped = 0;
+      longint       last_accept_ns = 0;
+      string        classes;
+      string        note;
+      tally    = '{default: 0};
+      schedule = new();
+      lower_variant(variant, top_beats, bottom_express, model_ns);
+      transmit_case_begin($sformatf("delay_bound_lower, variant %0d", variant));
+      top = num_classes - 1;
+      all = 8'hFF >> (8 - num_classes);
+      for (int c = 0; c < 8; c++) begin
+        kind[c]         = 0;
+        express[c]      = (c == top) || (c == top - 2) || (c < top - 2 && bottom_express);
+        retried[c]      = 0;
+        lower_refill[c] = (c < top) && lower_backlog;
+      end
+      kind[top] = 1;
+      classes = class_set_name(express);
+      transmit_classes(kind, express, retried);
+      partner.lane_rate_pacing = 1;
+      cycles(200);
+      lone_frame_latency(fixed_ns, start_ns);
+      response_ns = top_class_response(top_beats);
+      limit_ns    = response_ns - frame_line_ns(top_beats) + start_ns;
+      $display("delay_bound_lower: variant %0d, class set %s, %0d-beat class %0d frames: r %0.2f ns from the formula, %0.2f ns from the reference model, D_c %0.2f ns, lone START %0.2f ns, START limit %0.2f ns, T_fixed %0.2f ns",
+               variant, classes, top_beats, top, response_ns, model_ns, frame_line_ns(top_beats),
+               start_ns, limit_ns, fixed_ns);
+      check(response_ns > model_ns - 0.01 && response_ns < model_ns + 0.01,
+            $sformatf("delay_bound_lower: variant %0d, r from the formula differs from the reference model", variant));
+
+      list[0] = {24'(OPEN_NS), all};
+      list[1] = {24'(CLOSED_NS), 8'h00};
+      write_list(list, 2);
+      change = now_ns() + 1200;
+      write_reg(REG_CHANGE_LO, 32'(change));
+      write_reg(REG_CHANGE_HI, 32'(change >> 32));
+      write_reg(REG_GATE_CTRL, 32'h3);
+      wait_swap(3000, change, "delay_bound_lower list");
+      schedule.load(change, 2, list);
+      partner.fixed_latency_ns    = fixed_ns;
+      partner.period_ns           = period_ns;
+      partner.delay_bound_ns[top] = response_ns;
+      partner.bound_from_cycle    = cycle;
+      pin_events.delete();
+      pin_frame_watch = 1;
+
+      fork
+        // lower classes backlogged, far end busy
+        while (backlog) begin
+          for (int c = 0; c < top; c++)
+            while (lower_refill[c] && fabric_queued(c) < 2)
+              void'(send_design(c, lower_length()));
+          while (partner.queued_frames() < 4)
+            void'(send_partner(random_class(), $urandom_range(16, 256)));
+          cycles(4);
+        end
+
+        begin
+          // leads behind the backlog
+          for (int trial = 0; trial < LOWER_LEAD_ROUNDS * (LOWER_LEAD_LAST_NS - LOWER_LEAD_FIRST_NS + 1) && !stopped;
+               trial++) begin
+            int      lead = LOWER_LEAD_FIRST_NS + trial % (LOWER_LEAD_LAST_NS - LOWER_LEAD_FIRST_NS + 1);
+            longint  end_ns;
+            tb_frame frame;
+            bit      delivered;
+            lower_slot(schedule, last_accept_ns + LOWER_SPACING_NS + lead + top_beats, end_ns);
+            while (now_ns() < end_ns - lead - top_beats)
+              cycles(1);
+            pin_events.delete();
+            frame = make_frame(top, 16 * top_beats);
+            fabric.tx_queue.push_front(frame);
+            begin
+              longint deadline = cycle + 1000;
+              while (frame.accept_cycle == 0 && cycle < deadline)
+                cycles(1);
+            end
+            if (frame.accept_cycle == 0) begin
+              fail($sformatf("delay_bound_lower: class %0d frame id %0d not accepted on fab_tx in 1000 cycles", top,
+                             frame.id));
+              stopped = 1;
+              break;
+            end
+            last_accept_ns = time_ns_at(frame.accept_cycle);
+            lower_outcome(top, frame, limit_ns,
+                          $sformatf("accepted %0d ns before the slot end behind the backlog", end_ns - last_accept_ns),
+                          tally, delivered);
+            stopped = !delivered;
+          end
+
+          // classes above class 0 dry, then aimed trials
+          for (int c = 1; c < top; c++)
+            lower_refill[c] = 0;
+          begin
+            longint deadline = cycle + DRY_CYCLES;
+            while (!lower_classes_dry(top) && cycle < deadline && !stopped)
+              cycles(4);
+            if (!stopped)
+              check(lower_classes_dry(top),
+                    $sformatf("delay_bound_lower: frames of classes 1 to %0d left %0d cycles after their backlog stopped",
+                              top - 1, DRY_CYCLES));
+          end
+          for (int lead = LOWER_AIM_FIRST_NS; lead <= LOWER_AIM_LAST_NS; lead += LOWER_AIM_STEP_NS)
+            for (int lag = 0; lag <= LOWER_LAG_LAST && !stopped; lag++) begin
+              longint  end_ns;
+              tb_frame frame;
+              tb_frame handed;
+              bit      delivered;
+              string   offer;
+              pin_events.delete();
+              aimed_lower_offer(schedule, top, top_beats, lead, lag,
+                                last_accept_ns + LOWER_SPACING_NS, lower_backlog, frame, handed, end_ns);
+              if (frame.accept_cycle == 0) begin
+                fail($sformatf("delay_bound_lower: class %0d frame id %0d not accepted on fab_tx in 1000 cycles", top,
+                               frame.id));
+                stopped = 1;
+                break;
+              end
+              last_accept_ns = time_ns_at(frame.accept_cycle);
+              // A null handle is dereferenced here even behind a false
+              // && term, so the checks are nested.
+              offer = $sformatf("accepted %0d ns before the slot end, no lower frame offered", end_ns - last_accept_ns);
+              if (handed != null)
+                if (handed.accept_cycle > 0)
+                  offer = $sformatf("accepted %0d ns before the slot end, %0d cycles after class %0d frame id %0d",
+                                    end_ns - last_accept_ns, frame.accept_cycle - handed.accept_cycle, top - 2,
+                                    handed.id);
+              lower_outcome(top, frame, limit_ns, offer, tally, delivered);
+              stopped = !delivered;
+            end
+          backlog = 0;
+        end
+      join
+      pin_frame_watch = 0;
+      pin_events.delete();
+
+      met_all  += tally.met;
+      over_all += tally.over;
+      note = "";
+      if (stopped)
+        note = $sformatf(", stopped: a class %0d frame was not delivered", top);
+      $display("delay_bound_lower: variant %0d, class set %s: %0d class %0d frames, %0d STARTs over the limit, latest START %0.2f ns against %0.2f ns, %0d met a lower express frame picked just ahead with a preemptable frame suspended, latest START among those %0.2f ns%s",
+               variant, classes, tally.trials, top, tally.over, tally.worst_ns, limit_ns, tally.met, tally.met_worst_ns,
+               note);
+      partner.bound_from_cycle    = -1;
+      partner.delay_bound_ns[top] = 0.0;
+      partner.lane_rate_pacing    = 0;
+      if (!stopped) begin
+        write_reg(REG_GATE_CTRL, 32'h0);
+        drain(20000);
+      end
+    end
+    $display("delay_bound_lower: %0d variants, %0d STARTs over the limit, %0d trials met a lower express frame picked just ahead with a preemptable frame suspended",
+             LOWER_VARIANTS, over_all, met_all);
+    check(met_all > 0,
+          "delay_bound_lower: no trial met a lower express frame picked just ahead of the top frame with a preemptable frame suspended (interface 3.2, specification 5.2)");
+  endtask
+
+  // ==========================================================================
   // transmit_cases: the cases above, or the one named by +case=NAME
   // ==========================================================================
 
@@ -1415,20 +1928,22 @@
     bit    every = names.size() == 0;
     if (every)
       names = '{"init_answer", "credit_rounds", "marker_groups", "delay_bound", "pick_priority",
-                "express_preempt"};
+                "express_preempt", "preempt_stop", "delay_bound_lower"};
     watchdog_cycles = cycle + 600000;
     void'($value$plusargs("case=%s", only));
     foreach (names[k]) begin
       if (only != "" && only != names[k])
         continue;
       case (names[k])
-        "init_answer":     case_init_answer();
-        "credit_rounds":   case_credit_rounds();
-        "marker_groups":   case_marker_groups();
-        "delay_bound":     case_delay_bound();
-        "pick_priority":   case_pick_priority();
-        "express_preempt": case_express_preempt();
-        default:           fail($sformatf("transmit_cases: unknown case %s", names[k]));
+        "init_answer":       case_init_answer();
+        "credit_rounds":     case_credit_rounds();
+        "marker_groups":     case_marker_groups();
+        "delay_bound":       case_delay_bound();
+        "pick_priority":     case_pick_priority();
+        "express_preempt":   case_express_preempt();
+        "preempt_stop":      case_preempt_stop();
+        "delay_bound_lower": case_delay_bound_lower();
+        default:             fail($sformatf("transmit_cases: unknown case %s", names[k]));
       endcase
       count++;
     end
