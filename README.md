@@ -49,8 +49,14 @@ case that fails on the RTL before the mend. The commit limit that mended
 the delay bound had stopped the express classes below the top from
 preempting at line rate. A preemptable frame is now held at a beat
 boundary while an express frame of a lower class than the top waits on
-that limit, so every express class cuts it after its fourth beat and the
-delay bound still holds (R-26). The ECO that was
+that limit, so every express class cuts it after its fourth beat (R-26).
+A last beat held that way keeps the frame in flight, so the transmit side
+no longer stops when a second preemptable frame is picked (R-27). The top
+class counts exactly the blocks of the preemptable frame still to be
+passed (R-28), and while a preemptable frame is in flight an express class
+below the top keeps 41 blocks of room for each express class above it
+(R-29), so a top-class frame finds one item beyond the lanes in its count
+and in its room, as the delay bound of specification 5.2 takes. The ECO that was
 begun on the routed release 1.0 block for hold margin and spare cells
 (runs/eco_1_1) is not built any more: its stage (`mk/eco.mk`,
 `flow/eco_*`, `signoff/epimac_eco.toml`) stays in the tree and runs at
@@ -72,11 +78,13 @@ Listed misses and weaknesses, one for each row of `signoff/pending`:
 | `bench_pick_inversion` | listed miss | `+lower_run_pair` (gate) fails: it reads interface section 3.2 as it stood before the hold after a pick and the commit limit, so under today's rule class 3 goes first and the case fails on its set-up ("class 3 START ahead of the class 0 frame picked before it") |
 | `bench_preemptable_pair` | listed miss | `+room_preemptable_pair` (gate) fails ("class 0 aimed at its room with 60 blocks ahead, which hold every pick"), reading section 3.2 as letting a second preemptable frame be picked while the first is in flight; the commit limit holds every pick there |
 | `bench_class_set_wait` | listed miss | `+class_set_wait_frame +class_set_at_next_restart` (reset_lane) fails under the reading that a class-set write takes effect at the next restart; section 3.3 gives the effect when the restart wait ends, and the case passes that way (runs/class_set_wait) |
-| `bench_idle_gap` | listed miss | `test=workload` fails on seed 30 of 1 to 40 (RTL of 75246c4; the default seed and the other 39 pass): under the commit limit a lane FIFO falls below the framer's top-up level of three blocks while a START is owed, and the framer sends one idle group ahead of that START (2.56 ns of line, runs/idle_gap, specification 5.2) while a class 0 frame held by priority and the limit was accepted over 100 cycles before |
+| `bench_idle_gap` | listed miss | `test=workload` fails on seeds 2, 10, 11, 15, 34 and 38 of 1 to 40 (RTL of bc4b26a; the default seed and the other 34 pass): under the commit limit a lane FIFO falls below the framer's top-up level of three blocks while a START is owed, and the framer sends one idle group ahead of that START (2.56 ns of line, runs/idle_gap, specification 5.2) while a class 0 frame held by priority and the limit was accepted over 100 cycles before; the seeds that meet it moved with the RTL (seed 30 only on 75246c4) |
+| `bench_dry_lane` | listed miss | `test=transmit_cases` fails on seed 1 of 1 to 8 (RTL of bc4b26a): in `delay_bound_lower` one lane ran dry for one lane cycle when the gate opened on lanes holding only the idle top-up and a 16-beat preemptable frame and an express frame were picked three cycles apart, because a control block took the cycle of the framer's idle group; the lane-rate check fired in that case on the RTL of 75246c4 too |
+| `bench_bound_lower` | weakness | the START limit of `delay_bound_lower` rests on the largest of twelve lone-frame START delays measured for each class set, which moves by about 2 ns, and the trials that met the case are judged from far-end timing; `preempt_stop` sees only stalls of 2,000 cycles or more; NUM_CLASSES 8 is not built |
 | `mutant_survivors` | weakness | 28 of 30 and 19 of 20 caught on the RTL of release 2.1 (whole sign-off run, runs/release_2_1); survivors 28, 34 and 106 are the former 26, 33 and 107 (33 and 107 proved equal at the ports on this RTL by `make formal`, 26 undecided at 1200 s on the earlier RTL, runs/mutant_proofs); mutant 16 (bit 0 of AM_INTERVAL where a write is taken for the group in progress), which survived before, is caught since the marker_groups case aims writes at that boundary |
 | `bench_spare_copies` | weakness | no normal run delivers a late copy before a resend, so that path is checked by reasoning only |
 | `bench_restart_check` | weakness | an acknowledged frame that no later frame of its class overtakes before a reset is not decided, since no receive latency bound is given |
-| `bench_room_check` | weakness | the room-limit cases aim at the commit limit (28 and 29 blocks) and at the room one block either side; R - 1 behind a preemptable frame is decided at the limit only by the lower-run trials, and the room of an express class while a frame is suspended is not aimed at the limit |
+| `bench_room_check` | weakness | the room-limit cases aim at the commit limit (28 and 29 blocks) and at the room one block either side; R - 1 behind a preemptable frame is decided at the limit only by the lower-run trials, and the room of an express class while a frame is suspended is not aimed at the limit; the reserve of 41 blocks for each higher express class is not aimed at its limit either |
 | `nak_behind_ack` | weakness | found by reading, not run: a NAK raised in the cycle in which an ACK of its class goes out is cleared unsent, and the far end recovers by its replay timer |
 
 ## Targets and measured results
