@@ -82,7 +82,7 @@ set hold_floor [expr {min(8.0, [worst_slack min])}]
 # cell the flow holds (the scan clock balance), and none on a clock tree,
 # whose balance the trees set.
 set swaps {}
-proc slvt_twin {inst} {
+proc slvt_twin {inst {register_ok 0}} {
     set master [$inst getMaster]
     if {[$master isBlock] || [$inst isDoNotTouch]} { return "" }
     # The shift-mode hold buffers keep their delay: this functional session
@@ -97,6 +97,8 @@ proc slvt_twin {inst} {
     set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
     if {$twin eq "NULL"} { return "" }
     if {[$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} { return "" }
+    # A register may drive a long net too, and keeps its clock pin when swapped.
+    if {$register_ok && [$master isSequential]} { return $twin }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return "" }
@@ -185,7 +187,7 @@ if {$corner eq "slow"} {
         if {$pin eq ""} { error "slew report names $pin_name, which is not found" }
         foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
             set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-            set twin [slvt_twin $inst]
+            set twin [slvt_twin $inst 1]
             if {$twin eq ""} continue
             swap_cell $inst $twin
             incr slew_swaps

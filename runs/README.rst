@@ -78,6 +78,10 @@ release_2_3                 clock trees  +3.9      0.0        -10.5     --      
 release_2_3                 global route +0.9      0.0        -0.2      0          --    --
 release_2_3                 final (SS)   +16.4     0.0        +6.1      0          0     20,976
 release_2_3                 sign-off     +16.4     0.0        +3.5 sh   0          0     --
+release_2_4                 placement    -11.4     -0.478     -10.9     --         --    --
+release_2_4                 clock trees  -25.5     -0.566     -10.6     --         --    --
+release_2_4                 global route -10.0     -0.054     +3.8      0          --    --
+release_2_4                 final (SS)   +16.3     0.0        +8.0      0          0     21,056
 =========================== ============ ========= ========== ========= ========== ===== ==========
 
 The final row of second_pass is the flow's own extracted timing in the
@@ -171,3 +175,9 @@ same next state apart (clean clone, ``make signoff`` on cfa52c2). Its final
 row is the flow's own extracted view, whose hold figure is the ``rst_n``
 input at FF; it has no sign-off row, since its whole sign-off run had not
 ended its comparison with the RTL when it was stopped.
+
+runs/transmit_stop_bound records the mends of design review R-27 to R-29
+(the transmit stop on a held last beat, the top class's count and the
+reserve that keeps a higher express frame's room), the two transmit cases
+that fail before them and pass after, and what was not run. It is not a
+flow run and has no row in the table.

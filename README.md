@@ -7,32 +7,29 @@ two-clock lane buffer; the core deskews the lanes on alignment markers,
 decodes a 128-bit receive stream and checks frames in two CRC contexts. On
 the transmit side, time-slotted gates, express preemption, go-back-N replay
 from a 16 KB frame store and end-to-end credits feed four scrambled lanes.
-The block holds 19 SRAM macros and, with four traffic classes, 94,584
-placed cells in release 2.1 (87,188 after synthesis; release 1.0 had
+The block holds 19 SRAM macros and, with four traffic classes, 95,204
+placed cells in release 2.4 (88,832 after synthesis; release 1.0 had
 91,131 and 84,480), against the requirements' estimate of 50,000
 (specification, section 5.1).
 
-![Routed block of release 2.1, M5 and M6 over the macros](runs/release_2_1.png)
+![Routed block of release 2.4](runs/release_2_4.png)
 
 **Release 1.0 is signed off; no later release is yet.** `make signoff`
 from a clean clone of 87f12c0 with an empty `build/` rebuilt every stage of
 release 1.0 and its whole `signoff run` gave SIGNOFF PASS, with every own
 script passing, and `signoff run --release` gave SIGNOFF PASS with 29
-checks passed (runs/release_1_0). Releases 2.0 to 2.2 carry the mended RTL
-and were each laid out anew from an empty `build/`. Release 2.1's whole
-`signoff run` and two release runs failed only the comparison of the final
-netlist with the RTL, which passed on the same databases when run alone or
-with the equivalence check (runs/release_2_1); release 2.2's whole run was
-stopped before that comparison ended (runs/release_2_2). Release 2.3
-(75246c4) adds the mend that lets every express class preempt again
-(design review R-26, runs/express_preempt) and was laid out the same way
-(runs/release_2_3). Its whole `signoff run` gave SIGNOFF PASS with 28
-checks passed, the comparison with the RTL among them, and every own
-script and view check passes on it but one: `make report-clocks` reads the
-scan clock's skew at FF as 81.1 ps against 80 ps. The scan balance stage
-now mends that by putting lane 3's root mux in RVT (81550c5; 77.0 ps on a
-trial of the changed stages), so the stages from the ECO on, the whole
-sign-off run and the release run are to be run again on that layout.
+checks passed (runs/release_1_0). Releases 2.0 to 2.3 carry the mended RTL
+and were each laid out anew from an empty `build/` (runs/release_2_0 to
+runs/release_2_3). Release 2.4 (bc4b26a) adds the mends of design review
+R-27 to R-29 (runs/transmit_stop_bound) and was laid out the same way
+(runs/release_2_4). Its own scripts pass, `make report-clocks` among them,
+but its whole `signoff run` fails the electrical check on one pin: the
+input of `_103951_` reads a slew of 349.5 ps at SS against 320 ps, at the
+end of an 84 um net driven by the scan flop `align.read_block[220]`
+(SDFHx1, LVT). The ECO stage's slew pass left register drivers alone. It
+may now swap them to SLVT (`flow/eco.tcl`), and the stages from the ECO
+on, the whole sign-off run and the release run are to be run again on that
+layout.
 
 Release 2.1 mends the faults found at the ports and in the floorplan
 check of release 1.0 (design review rows R-13 to R-24) and one that came
@@ -70,6 +67,7 @@ commit 0962766.
 | 2.1 | cb9a3d5 | R-22 widened, R-25 mended and the tag pipeline's names kept, laid out anew from synthesis (runs/release_2_1) | SIGNOFF FAIL on rtl alone, twice (28 passed, record 17 of 17); `--only rtl` passes | pass |
 | 2.2 | cfa52c2 | synthesis keeps flops of the same next state apart, laid out anew from synthesis (runs/release_2_2) | not run; the whole `signoff run` passed 26 checks and had not ended rtl | pass |
 | 2.3 | 75246c4 | every express class preempts again (R-26), laid out anew from synthesis (runs/release_2_3) | not run; the whole `signoff run` gave SIGNOFF PASS (28 passed), and the layout is to be run again from the ECO stage with 81550c5 | pass but `make report-clocks` (scan_clk at FF 81.1 ps) |
+| 2.4 | bc4b26a | transmit stop, top-class count and reserve (R-27 to R-29), laid out anew from synthesis (runs/release_2_4) | stopped by hand once the whole `signoff run` failed electrical (one pin's slew at SS, 349.5 ps against 320) | pass |
 
 Listed misses and weaknesses, one for each row of `signoff/pending`:
 
@@ -81,6 +79,8 @@ Listed misses and weaknesses, one for each row of `signoff/pending`:
 | `bench_idle_gap` | listed miss | `test=workload` fails on seeds 2, 10, 11, 15, 34 and 38 of 1 to 40 (RTL of bc4b26a; the default seed and the other 34 pass): under the commit limit a lane FIFO falls below the framer's top-up level of three blocks while a START is owed, and the framer sends one idle group ahead of that START (2.56 ns of line, runs/idle_gap, specification 5.2) while a class 0 frame held by priority and the limit was accepted over 100 cycles before; the seeds that meet it moved with the RTL (seed 30 only on 75246c4) |
 | `bench_dry_lane` | listed miss | `test=transmit_cases` fails on seed 1 of 1 to 8 (RTL of bc4b26a): in `delay_bound_lower` one lane ran dry for one lane cycle when the gate opened on lanes holding only the idle top-up and a 16-beat preemptable frame and an express frame were picked three cycles apart, because a control block took the cycle of the framer's idle group; the lane-rate check fired in that case on the RTL of 75246c4 too |
 | `bench_bound_lower` | weakness | the START limit of `delay_bound_lower` rests on the largest of twelve lone-frame START delays measured for each class set, which moves by about 2 ns, and the trials that met the case are judged from far-end timing; `preempt_stop` sees only stalls of 2,000 cycles or more; NUM_CLASSES 8 is not built |
+| `epimac:electrical:slew/func/SS` | sign-off miss | release 2.4: `_103951_/A1` at 349.5 ps against 320 ps at SS, 84 um from the scan flop `align.read_block[220]` (SDFHx1, LVT); `flow/eco.tcl` may now swap such a register to SLVT, and the stages from the ECO on are to run again |
+| `epimac:electrical:slew/shift/SS` | sign-off miss | the same pin and figure in the shift mode |
 | `mutant_survivors` | weakness | 28 of 30 and 19 of 20 caught on the RTL of release 2.1 (whole sign-off run, runs/release_2_1); survivors 28, 34 and 106 are the former 26, 33 and 107 (33 and 107 proved equal at the ports on this RTL by `make formal`, 26 undecided at 1200 s on the earlier RTL, runs/mutant_proofs); mutant 16 (bit 0 of AM_INTERVAL where a write is taken for the group in progress), which survived before, is caught since the marker_groups case aims writes at that boundary |
 | `bench_spare_copies` | weakness | no normal run delivers a late copy before a resend, so that path is checked by reasoning only |
 | `bench_restart_check` | weakness | an acknowledged frame that no later frame of its class overtakes before a reset is not decided, since no receive latency bound is given |
@@ -89,44 +89,47 @@ Listed misses and weaknesses, one for each row of `signoff/pending`:
 
 ## Targets and measured results
 
-The figures below are release 2.1's layout, from its run
-(runs/release_2_1): a clean clone with an empty `build/` and `make signoff
-THREADS=8`, which rebuilt every flow stage from synthesis to GDS from the
-flow inputs of cb9a3d5, with the whole `signoff run --record` started by
-hand on that build. Its verdict is SIGNOFF FAIL on one check, the
-comparison of the final netlist with the RTL, which passes on the same
-database when run alone, so release 2.1 is not signed off. The timing figures rest on the macros' typical-only views, so they
-are estimates where a path touches a macro.
+The figures below are release 2.4's layout (runs/release_2_4): a clean
+clone with an empty `build/` rebuilt every flow stage from synthesis to GDS
+from the flow inputs of bc4b26a. Slack, area, power, routing and the bench
+come from `signoff run --record --only
+bench,size,placement,routing,power,slack,exceptions,constrained` on that
+database (f0cdf05), the other figures from the project's own scripts on it.
+The whole `signoff run` on the same database failed the electrical check
+on one pin's slew and was stopped by hand before its other checks ended,
+so release 2.4 is not signed off, and the rows that only the whole run
+measures say so. The timing figures rest on the macros' typical-only
+views, so they are estimates where a path touches a macro.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, func, SS with OCV, extracted | 0 ps | +16.4 ps (TT +109.5, FF +145.1) | whole `signoff run` | cb9a3d5 |
-| Setup, shift, SS | 0 ps | +2,416.8 ps | whole `signoff run` | cb9a3d5 |
-| Hold, func, SS / TT / FF | 0 ps | +31.2 / +15.5 / +5.9 ps | whole `signoff run` | cb9a3d5 |
-| Hold, shift, SS / TT / FF | 0 ps | +16.9 / +15.5 / +5.9 ps | whole `signoff run` | cb9a3d5 |
-| Clock skew, func, SS | 80 ps | core_clk 52.2, cfg_clk 14.7, rx_clk0 to rx_clk3 28.3, 19.0, 16.4, 15.5 ps | `make report-clocks` | cb9a3d5 |
-| Clock skew, func, FF | 80 ps | core_clk 46.7, cfg_clk 13.8, rx_clk0 to rx_clk3 17.2, 17.6, 12.4, 14.0 ps | `make report-clocks` | cb9a3d5 |
-| Clock skew, shift (scan_clk), SS / FF | 80 ps | 60.3 / 76.4 ps | `make report-clocks` | cb9a3d5 |
-| Insertion, SS | 350 ps (cfg_clk 420) | core_clk 320.9, cfg_clk 291.8, rx_clk0 to rx_clk3 165.3, 170.0, 164.7, 175.9 ps | `make report-clocks` | cb9a3d5 |
-| Clock slew at the registers, TT | 60 ps | no pin over (28 of 28 clock items) | whole `signoff run` | cb9a3d5 |
-| Gray pointer buses: bit arrival / spread, SS | 600 / 150 ps | 524.7 / 53.7 ps (FF 290.1 / 19.4) | `make report-gray` | cb9a3d5 |
-| Receive latency | 18 core cycles | 14 | `make report-latency` (bench `test=latency`) | cb9a3d5 |
-| SLVT share of cells | 35% | 6.9% (5,855 of 85,395) | `make check-slvt` | cb9a3d5 |
-| Static IR drop per rail, workload activity | 3% | 2.11% | whole `signoff run` | cb9a3d5 |
-| Die area (fixed outline) | 35,961 um2 | 35,960.1 um2 (239.112 x 150.390 um) | whole `signoff run` | cb9a3d5 |
-| Utilization of the core | 65% | 60.1% | `make report-utilization` | cb9a3d5 |
-| M7 reserved for the fabric | a third | 1,248 of 3,694 tracks (33.8%) | `make check-floorplan` (CHECK FLOORPLAN PASS) | cb9a3d5 |
-| Router violations, DRC, LVS, routing, macros, grid | clean | pass (antenna: no rules in the kit) | whole `signoff run` | cb9a3d5 |
-| Scan shift of all 16 chains | every chain | SCAN PASS, 13,771 flops | `make scan-sim` | cb9a3d5 |
-| Final netlist against the RTL | proved | whole runs fail: all 459 outputs proved equal, but 520 of 14,062 registers' next states and 8 of 1,571 macro inputs differ, behind six registers of `rx_frame` and `replay_control`; `signoff run --only rtl` on the same database proves every item (781 s, 267 of 43,847 points on the random runs) | whole `signoff run`; `--only rtl` at 663a8aa | cb9a3d5 |
-| Bench on RTL | every run | pass (20 of 20) | whole `signoff run` | cb9a3d5 |
-| Bench on synthesized and final netlists | every run | pass (24 of 24) | whole `signoff run` | cb9a3d5 |
-| Throughput, cycles_per_kbeat | 1,320 | 1,114 | whole `signoff run` (bench `test=workload`) | cb9a3d5 |
-| Coverage, lines / branches | 90% / 90% | 99.32% / 97.76% | whole `signoff run` | cb9a3d5 |
-| Mutants, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | whole `signoff run` | cb9a3d5 |
-| Power, workload, TT | -- | 160.4 mW (114.0 mW in the macros' stated figures) | whole `signoff run` | cb9a3d5 |
-| Cells (planned about 50,000) | 150,000 (size check) | 94,584 placed, 87,188 after synthesis | whole `signoff run` | cb9a3d5 |
-| Liberty models against the flat block, output setup, SS / FF | 5 ps (own check) | 0.3 / 0.3 ps at 10 fF; within 2.0 ps at 0, 20 and 50 fF | `make views-check`, `make views-check-loads` | cb9a3d5 |
+| Setup, func, SS with OCV, extracted | 0 ps | +16.3 ps (TT +113.2, FF +155.4) | `signoff run --only ...slack...` | f0cdf05 |
+| Setup, shift, SS | 0 ps | +2,410.8 ps | `signoff run --only ...slack...` | f0cdf05 |
+| Hold, func, SS / TT / FF | 0 ps | +30.3 / +16.7 / +8.0 ps | `signoff run --only ...slack...` | f0cdf05 |
+| Hold, shift, SS / TT / FF | 0 ps | +17.6 / +16.7 / +8.0 ps | `signoff run --only ...slack...` | f0cdf05 |
+| Clock skew, func, SS | 80 ps | core_clk 36.7, cfg_clk 16.6, rx_clk0 to rx_clk3 29.0, 20.2, 10.0, 9.3 ps | `make report-clocks` | f0cdf05 |
+| Clock skew, func, FF | 80 ps | core_clk 32.7, cfg_clk 17.8, rx_clk0 to rx_clk3 19.1, 16.6, 11.9, 9.3 ps | `make report-clocks` | f0cdf05 |
+| Clock skew, shift (scan_clk), SS / FF | 80 ps | 69.0 / 74.1 ps | `make report-clocks` | f0cdf05 |
+| Insertion, SS | 350 ps (cfg_clk 420) | core_clk 322.0, cfg_clk 291.8, rx_clk0 to rx_clk3 165.0, 174.8, 160.8, 174.7 ps | `make report-clocks` | f0cdf05 |
+| Slew at SS | 320 ps | **missed**: one pin, `_103951_/A1`, at 349.5 ps in both modes | whole `signoff run` (electrical) | f0cdf05 |
+| Gray pointer buses: bit arrival / spread, SS | 600 / 150 ps | 498.9 / 35.3 ps (FF 285.2 / 16.7) | `make report-gray` | f0cdf05 |
+| Receive latency | 18 core cycles | 14 | `make report-latency` (bench `test=latency`) | f0cdf05 |
+| SLVT share of cells | 35% | 6.2% (5,329 of 86,556) | `make check-slvt` | f0cdf05 |
+| Static IR drop per rail, workload activity | 3% | not measured on release 2.4 (whole run stopped) | -- | -- |
+| Die area (fixed outline) | 35,961 um2 | 35,960.1 um2 (239.112 x 150.390 um) | `signoff run --only ...placement...` | f0cdf05 |
+| Utilization of the core | 65% | 60.3% | `make report-utilization` | f0cdf05 |
+| M7 reserved for the fabric | a third | 1,248 of 3,694 tracks (33.8%) | `make check-floorplan` (CHECK FLOORPLAN PASS) | f0cdf05 |
+| Router violations, routing, LVS, grid, placement | clean | pass (antenna: no rules in the kit) | `--only` run (routing, placement) and whole run (lvs, grid) | f0cdf05 |
+| DRC | clean | not ended on release 2.4 (whole run stopped) | -- | -- |
+| Scan shift of all 16 chains | every chain | SCAN PASS, 13,899 flops | `make scan-sim` | f0cdf05 |
+| Final netlist against the synthesized one | proved | pass (6 of 6) | whole `signoff run` (equiv) | f0cdf05 |
+| Final netlist against the RTL | proved | not ended on release 2.4 (whole run stopped) | -- | -- |
+| Bench on RTL | every run | pass (20 of 20) | `signoff run --only ...bench...` | f0cdf05 |
+| Bench on synthesized and final netlists | every run | not ended on release 2.4 (whole run stopped) | -- | -- |
+| Throughput, cycles_per_kbeat | 1,320 | 1,114 | `signoff run --only ...bench...` (bench `test=workload`) | f0cdf05 |
+| Coverage, mutants | 90% / 90%; 26 of 30 / 14 of 20 | not ended on release 2.4 (whole run stopped) | -- | -- |
+| Power, workload, TT | -- | 160.6 mW (114.0 mW in the macros' stated figures) | `signoff run --only ...power...` | f0cdf05 |
+| Cells (planned about 50,000) | 150,000 (size check) | 95,204 placed, 88,832 after synthesis | `signoff run --only ...size,placement...` | f0cdf05 |
 
 ## Closed and open
 
@@ -168,12 +171,18 @@ Closed:
 
 Open:
 
-- Sign-off of the mended RTL: release 2.3 needs its ECO, scan balance,
-  hold swap and final stages run again with 81550c5, its reports, views
-  and view checks, its whole sign-off run with the record, and its release
-  run (runs/release_2_3). Release 2.1's comparison of the final netlist
-  with the RTL failed in every whole run and passed alone
-  (runs/release_2_1); release 2.3's whole run passed it.
+- Sign-off of the mended RTL: release 2.4's whole sign-off run failed the
+  electrical check on one pin's slew at SS (349.5 ps against 320, behind
+  the scan flop `align.read_block[220]`) and was stopped by hand before
+  the comparison with the RTL, the netlist simulations, coverage, mutants,
+  DRC and IR drop ended. `flow/eco.tcl` may now swap a register that
+  drives such a net to SLVT; the stages from the ECO on, the whole
+  sign-off run with the record and the release run are to be run again
+  (runs/release_2_4).
+- `make formal` passes on the RTL of bc4b26a since the miters connect the
+  ports added for preemption (638fbf3); before that its negative task
+  `transmit_107:broken` failed on the wrong assertion on the RTL of
+  75246c4 too.
 - `make views` and `make reports` both build the bench into `build/bench`
   and must not run side by side: run side by side in the release 2.0 run,
   one compile removed the other's files (runs/release_2_0). The release
