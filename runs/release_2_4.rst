@@ -113,7 +113,7 @@ wire_length_um                 628,156
 The whole run and the release run were started 30 minutes apart and ran
 side by side at six jobs each. After 100 minutes the whole run had passed
 lock, size, placement, structure, design, crossings, lvs, grid, equiv,
-parasitics, slack and corners, and failed electrical::
+parasitics, slack, corners and bench (20 of 20), and failed electrical::
 
    FAIL  electrical   11 of 13 items passed, 6032 s
            fail slew/func/SS: 1 pins over; worst _103951_/A1 0.3495 ns (at most 0.32)
@@ -146,5 +146,10 @@ are to run again on this layout, then the whole run and the release run.
 6 Views
 =======
 
-``make views`` passed on this database. The view checks had not ended when
-this record was written.
+``make views`` on this database wrote the LEF (921 pins), the Liberty
+models at SS, TT and FF and the SDC of both modes. ``make views-check``
+passes: pins, both SDC files at SS and FF (functional setup +16.3 ps and
+hold +30.3 ps at SS, shift hold +8.0 ps at FF), and the models' output
+setup within 0.3 ps of the flat block at SS and 0.2 ps at FF. ``make
+views-check-loads`` passes within 1.9 ps at 0, 20 and 50 fF. Both
+negative runs fail as they must.
