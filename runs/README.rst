@@ -82,6 +82,8 @@ release_2_4                 placement    -11.4     -0.478     -10.9     --      
 release_2_4                 clock trees  -25.5     -0.566     -10.6     --         --    --
 release_2_4                 global route -10.0     -0.054     +3.8      0          --    --
 release_2_4                 final (SS)   +16.3     0.0        +8.0      0          0     21,056
+release_2_5                 placement    -11.4     -0.478     -10.9     --         --    --
+release_2_5                 clock trees  -25.5     -0.566     -10.6     --         --    --
 =========================== ============ ========= ========== ========= ========== ===== ==========
 
 The final row of second_pass is the flow's own extracted timing in the
@@ -181,3 +183,9 @@ runs/transmit_stop_bound records the mends of design review R-27 to R-29
 reserve that keeps a higher express frame's room), the two transmit cases
 that fail before them and pass after, and what was not run. It is not a
 flow run and has no row in the table.
+
+The release_2_5 rows (runs/release_2_5) are a rebuild of every stage from
+an empty ``build/`` at 3ddf625: release 2.4's RTL with the ECO stage that
+may swap a register driving a net over the slew limit (clean clone, the
+flow part of ``make signoff``). The record also holds the netlist
+simulation of the sign-off command on its synthesized netlist.

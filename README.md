@@ -76,7 +76,9 @@ Listed misses and weaknesses, one for each row of `signoff/pending`:
 | `bench_pick_inversion` | listed miss | `+lower_run_pair` (gate) fails: it reads interface section 3.2 as it stood before the hold after a pick and the commit limit, so under today's rule class 3 goes first and the case fails on its set-up ("class 3 START ahead of the class 0 frame picked before it") |
 | `bench_preemptable_pair` | listed miss | `+room_preemptable_pair` (gate) fails ("class 0 aimed at its room with 60 blocks ahead, which hold every pick"), reading section 3.2 as letting a second preemptable frame be picked while the first is in flight; the commit limit holds every pick there |
 | `bench_class_set_wait` | listed miss | `+class_set_wait_frame +class_set_at_next_restart` (reset_lane) fails under the reading that a class-set write takes effect at the next restart; section 3.3 gives the effect when the restart wait ends, and the case passes that way (runs/class_set_wait) |
-| `bench_idle_gap` | listed miss | `test=workload` fails on seeds 2, 10, 11, 15, 34 and 38 of 1 to 40 (RTL of bc4b26a; the default seed and the other 34 pass): under the commit limit a lane FIFO falls below the framer's top-up level of three blocks while a START is owed, and the framer sends one idle group ahead of that START (2.56 ns of line, runs/idle_gap, specification 5.2) while a class 0 frame held by priority and the limit was accepted over 100 cycles before; the seeds that meet it moved with the RTL (seed 30 only on 75246c4) |
+| `bench_idle_gap` | listed miss | `test=workload` fails on seeds 2, 10, 11, 15, 34 and 38 of 1 to 40 (RTL of bc4b26a; the default seed and the other 34 pass): under the commit limit a lane FIFO falls below the framer's top-up level of three blocks while a START is owed, and the framer sends one idle group ahead of that START (2.56 ns of line, runs/idle_gap, specification 5.2) while a class 0 frame held by priority and the limit was accepted over 100 cycles before |
+| `epimac:gatesim:synth/test=workload` | listed miss | the `bench_idle_gap` case in the netlist simulation of the sign-off command: the workload run on the synthesized netlist fails from its seed2 start with the same figure as RTL seed 2 ("idle block while class 0 frame id 2477 has been queued since cycle 41219, 462 cycles"); the seed1, seed3 and all-ones starts and the other eleven runs pass (`signoff run --only gatesim`, runs/release_2_5) |
+| `epimac:gatesim:final/test=workload` | listed miss | the same run on the final netlist, from the same start and with the same stimulus |
 | `bench_dry_lane` | listed miss | `test=transmit_cases` fails on seed 1 of 1 to 8 (RTL of bc4b26a): in `delay_bound_lower` one lane ran dry for one lane cycle when the gate opened on lanes holding only the idle top-up and a 16-beat preemptable frame and an express frame were picked three cycles apart, because a control block took the cycle of the framer's idle group; the lane-rate check fired in that case on the RTL of 75246c4 too |
 | `bench_bound_lower` | weakness | the START limit of `delay_bound_lower` rests on the largest of twelve lone-frame START delays measured for each class set, which moves by about 2 ns, and the trials that met the case are judged from far-end timing; `preempt_stop` sees only stalls of 2,000 cycles or more; NUM_CLASSES 8 is not built |
 | `epimac:electrical:slew/func/SS` | sign-off miss | release 2.4: `_103951_/A1` at 349.5 ps against 320 ps at SS, 84 um from the scan flop `align.read_block[220]` (SDFHx1, LVT); `flow/eco.tcl` may now swap such a register to SLVT, and the stages from the ECO on are to run again |
