@@ -84,6 +84,8 @@ release_2_4                 global route -10.0     -0.054     +3.8      0       
 release_2_4                 final (SS)   +16.3     0.0        +8.0      0          0     21,056
 release_2_5                 placement    -11.4     -0.478     -10.9     --         --    --
 release_2_5                 clock trees  -25.5     -0.566     -10.6     --         --    --
+release_2_5                 global route -10.0     -0.054     +3.8      0          --    --
+release_2_5                 final (SS)   +16.3     0.0        +8.0      0          0     21,056
 =========================== ============ ========= ========== ========= ========== ===== ==========
 
 The final row of second_pass is the flow's own extracted timing in the

@@ -14,10 +14,69 @@ whose ECO stage may swap a register that drives a net over the slew limit
 to its SLVT twin (``flow/eco.tcl``). A clean clone of main at 3ddf625,
 whose ``build/`` was a link to an empty folder, ran ``make flow-gds
 flow-picture FLOW_DIR=build/flow FLOW_THREADS=8``, the flow part of
-``make signoff``. Synthesis reads the same files as release 2.4's and gave
-the same netlist size.
+``make signoff``. Synthesis reads the same files as release 2.4's, and
+every stage up to the ECO gave release 2.4's figures.
 
-2 Netlist simulation on the synthesized netlist
+After the flow the clone was moved to 1e18cb1, which changes only the
+documents and ``signoff/pending``, and the rest of the target was run by
+hand: the whole ``signoff run signoff/epimac.toml -j 10 --record`` and,
+beside it at low priority and one after the other, the target's own steps
+and the floorplan, grid and view checks, each with its negative run.
+
+2 Flow figures
+==============
+
+The stage figures are the flow's own, at the slow corner with the
+specification's derates; release 2.4's column is from runs/release_2_4.
+
+============================== ================= =================
+Stage                          Release 2.4       Release 2.5
+============================== ================= =================
+Cells after synthesis          88,851            88,851
+Scan flops                     13,899            13,899
+Placement WNS / TNS            -11.4 / -477.8 ps -11.4 / -477.8 ps
+Clock trees WNS / hold         -25.5 / -10.6 ps  -25.5 / -10.6 ps
+Global route WNS / hold        -10.0 / +3.8 ps   -10.0 / +3.8 ps
+Global route overflow          0                 0
+Shift hold buffers             2,232             2,232
+Detailed route WNS / hold      -7.4 / +6.6 ps    -7.4 / +6.6 ps
+Detailed route violations      0                 0
+ECO swaps kept                 111               112
+Final setup / hold (flow)      +16.3 / +8.0 ps   +16.3 / +8.0 ps
+Design area                    21,056 um2        21,056 um2
+============================== ================= =================
+
+Global routing's congestion report (``build/flow/route.log``)::
+
+   Layer   Resource   Demand   Usage (%)   Overflow
+   M2        722708   340653     47.14%    0
+   M3        945615   409899     43.35%    0
+   M4        745103   170338     22.86%    0
+   M5        728032    60306      8.28%    0
+   M6        584395    79697     13.64%    0
+   M7        379416     2296      0.61%    0
+
+The ECO stage at SS (``build/flow/eco_slow.log``)::
+
+   ECO slow: before: setup SS -6.3 ps, hold SS 30.3 ps
+   ECO slow: setup pass 1: 27 paths under 16.0 ps, 101 cells swapped
+   ECO slow: setup pass 2: 1 paths under 16.0 ps, 4 cells swapped
+   ECO slow: setup pass 3: 1 paths under 16.0 ps, 6 cells swapped
+   ECO slow: slew: 1 pins over 320 ps at SS
+   ECO slow: slew: 1 drivers swapped
+   ECO slow: hold pass 1: 0 swaps taken back (floor 8.0 ps)
+   ECO slow: after: setup SS 16.3 ps, hold SS 30.3 ps
+   ECO slow: swaps kept: 112
+
+The one driver that the slew pass swapped is the scan flop that release
+2.4's electrical check found behind the pin over the limit. The scan
+balance put one of lane 3's seven balance buffers in RVT (scan_clk skew SS
+46.7 ps, FF 74.1 ps), the hold swap stage kept 10 swaps with functional
+setup at SS still +16.3 ps, and the final stage applied 123 swaps.
+
+.. image:: release_2_5.png
+
+3 Netlist simulation on the synthesized netlist
 ===============================================
 
 While the later stages ran, ``signoff run signoff/epimac.toml --only
