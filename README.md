@@ -12,7 +12,7 @@ placed cells in release 2.4 (88,832 after synthesis; release 1.0 had
 91,131 and 84,480), against the requirements' estimate of 50,000
 (specification, section 5.1).
 
-![Routed block of release 2.4](runs/release_2_4.png)
+![Routed block of release 2.5](runs/release_2_5.png)
 
 **Release 1.0 is signed off; no later release is yet.** `make signoff`
 from a clean clone of 87f12c0 with an empty `build/` rebuilt every stage of
@@ -22,14 +22,18 @@ checks passed (runs/release_1_0). Releases 2.0 to 2.3 carry the mended RTL
 and were each laid out anew from an empty `build/` (runs/release_2_0 to
 runs/release_2_3). Release 2.4 (bc4b26a) adds the mends of design review
 R-27 to R-29 (runs/transmit_stop_bound) and was laid out the same way
-(runs/release_2_4). Its own scripts pass, `make report-clocks` among them,
-but its whole `signoff run` fails the electrical check on one pin: the
-input of `_103951_` reads a slew of 349.5 ps at SS against 320 ps, at the
-end of an 84 um net driven by the scan flop `align.read_block[220]`
-(SDFHx1, LVT). The ECO stage's slew pass left register drivers alone. It
-may now swap them to SLVT (`flow/eco.tcl`), and the stages from the ECO
-on, the whole sign-off run and the release run are to be run again on that
-layout.
+(runs/release_2_4); its whole `signoff run` failed the electrical check on
+one pin's slew at SS (349.5 ps against 320 ps, behind the scan flop
+`align.read_block[220]`). Release 2.5 (3ddf625) is the same RTL with an
+ECO stage whose slew pass may swap such a register to its SLVT twin
+(`flow/eco.tcl`), laid out anew from an empty `build/` (runs/release_2_5).
+Its ECO stage swapped that flop and closed at +16.3 ps of setup and
++8.0 ps of hold. On its synthesized netlist the sign-off command's
+netlist simulation fails the workload run from the seed2 start, the
+listed miss `bench_idle_gap` (an idle block while a class 0 frame
+had been queued 462 cycles, against the bench's allowance of 100), so
+no whole run on this RTL can end in SIGNOFF PASS. The whole `signoff
+run` on release 2.5 had not ended when this was written.
 
 Release 2.1 mends the faults found at the ports and in the floorplan
 check of release 1.0 (design review rows R-13 to R-24) and one that came
@@ -68,6 +72,7 @@ commit 0962766.
 | 2.2 | cfa52c2 | synthesis keeps flops of the same next state apart, laid out anew from synthesis (runs/release_2_2) | not run; the whole `signoff run` passed 26 checks and had not ended rtl | pass |
 | 2.3 | 75246c4 | every express class preempts again (R-26), laid out anew from synthesis (runs/release_2_3) | not run; the whole `signoff run` gave SIGNOFF PASS (28 passed), and the layout is to be run again from the ECO stage with 81550c5 | pass but `make report-clocks` (scan_clk at FF 81.1 ps) |
 | 2.4 | bc4b26a | transmit stop, top-class count and reserve (R-27 to R-29), laid out anew from synthesis (runs/release_2_4) | stopped by hand once the whole `signoff run` failed electrical (one pin's slew at SS, 349.5 ps against 320) | pass |
+| 2.5 | 3ddf625 | release 2.4's RTL with the ECO slew pass that may swap a register, laid out anew from synthesis (runs/release_2_5) | not run: the netlist simulation's workload run fails from its seed2 start (listed miss); the whole `signoff run` had not ended when this was written | scan simulation passes; the others had not ended |
 
 Listed misses and weaknesses, one for each row of `signoff/pending`:
 
@@ -81,7 +86,7 @@ Listed misses and weaknesses, one for each row of `signoff/pending`:
 | `epimac:gatesim:final/test=workload` | listed miss | the same run on the final netlist, from the same start and with the same stimulus |
 | `bench_dry_lane` | listed miss | `test=transmit_cases` fails on seed 1 of 1 to 8 (RTL of bc4b26a): in `delay_bound_lower` one lane ran dry for one lane cycle when the gate opened on lanes holding only the idle top-up and a 16-beat preemptable frame and an express frame were picked three cycles apart, because a control block took the cycle of the framer's idle group; the lane-rate check fired in that case on the RTL of 75246c4 too |
 | `bench_bound_lower` | weakness | the START limit of `delay_bound_lower` rests on the largest of twelve lone-frame START delays measured for each class set, which moves by about 2 ns, and the trials that met the case are judged from far-end timing; `preempt_stop` sees only stalls of 2,000 cycles or more; NUM_CLASSES 8 is not built |
-| `epimac:electrical:slew/func/SS` | sign-off miss | release 2.4: `_103951_/A1` at 349.5 ps against 320 ps at SS, 84 um from the scan flop `align.read_block[220]` (SDFHx1, LVT); `flow/eco.tcl` may now swap such a register to SLVT, and the stages from the ECO on are to run again |
+| `epimac:electrical:slew/func/SS` | sign-off miss | release 2.4: `_103951_/A1` at 349.5 ps against 320 ps at SS, 84 um from the scan flop `align.read_block[220]` (SDFHx1, LVT); on release 2.5 the ECO stage swapped that flop to SLVT, and the electrical check there had not ended (runs/release_2_5) |
 | `epimac:electrical:slew/shift/SS` | sign-off miss | the same pin and figure in the shift mode |
 | `mutant_survivors` | weakness | 28 of 30 and 19 of 20 caught on the RTL of release 2.1 (whole sign-off run, runs/release_2_1); survivors 28, 34 and 106 are the former 26, 33 and 107 (33 and 107 proved equal at the ports on this RTL by `make formal`, 26 undecided at 1200 s on the earlier RTL, runs/mutant_proofs); mutant 16 (bit 0 of AM_INTERVAL where a write is taken for the group in progress), which survived before, is caught since the marker_groups case aims writes at that boundary |
 | `bench_spare_copies` | weakness | no normal run delivers a late copy before a resend, so that path is checked by reasoning only |
@@ -113,7 +118,7 @@ views, so they are estimates where a path touches a macro.
 | Clock skew, func, FF | 80 ps | core_clk 32.7, cfg_clk 17.8, rx_clk0 to rx_clk3 19.1, 16.6, 11.9, 9.3 ps | `make report-clocks` | f0cdf05 |
 | Clock skew, shift (scan_clk), SS / FF | 80 ps | 69.0 / 74.1 ps | `make report-clocks` | f0cdf05 |
 | Insertion, SS | 350 ps (cfg_clk 420) | core_clk 322.0, cfg_clk 291.8, rx_clk0 to rx_clk3 165.0, 174.8, 160.8, 174.7 ps | `make report-clocks` | f0cdf05 |
-| Slew at SS | 320 ps | **missed**: one pin, `_103951_/A1`, at 349.5 ps in both modes | whole `signoff run` (electrical) | f0cdf05 |
+| Slew at SS | 320 ps | **missed** on release 2.4: one pin, `_103951_/A1`, at 349.5 ps in both modes; on release 2.5 the ECO stage swapped its driver (the electrical check had not ended) | whole `signoff run` (electrical); ECO stage log (runs/release_2_5) | f0cdf05; 3ddf625 |
 | Gray pointer buses: bit arrival / spread, SS | 600 / 150 ps | 498.9 / 35.3 ps (FF 285.2 / 16.7) | `make report-gray` | f0cdf05 |
 | Receive latency | 18 core cycles | 14 | `make report-latency` (bench `test=latency`) | f0cdf05 |
 | SLVT share of cells | 35% | 6.2% (5,329 of 86,556) | `make check-slvt` | f0cdf05 |
@@ -127,7 +132,7 @@ views, so they are estimates where a path touches a macro.
 | Final netlist against the synthesized one | proved | pass (6 of 6) | whole `signoff run` (equiv) | f0cdf05 |
 | Final netlist against the RTL | proved | not ended on release 2.4 (whole run stopped) | -- | -- |
 | Bench on RTL | every run | pass (20 of 20) | `signoff run --only ...bench...` | f0cdf05 |
-| Bench on synthesized and final netlists | every run | not ended on release 2.4 (whole run stopped) | -- | -- |
+| Bench on synthesized and final netlists | every run | release 2.5's synthesized netlist: 11 of 12 runs pass from every start; workload fails from the seed2 start (listed miss `epimac:gatesim:synth/test=workload`); the final netlist had not ended | `signoff run --only gatesim` | 3ddf625 |
 | Throughput, cycles_per_kbeat | 1,320 | 1,114 | `signoff run --only ...bench...` (bench `test=workload`) | f0cdf05 |
 | Coverage, mutants | 90% / 90%; 26 of 30 / 14 of 20 | not ended on release 2.4 (whole run stopped) | -- | -- |
 | Power, workload, TT | -- | 160.6 mW (114.0 mW in the macros' stated figures) | `signoff run --only ...power...` | f0cdf05 |
@@ -174,13 +179,12 @@ Closed:
 Open:
 
 - Sign-off of the mended RTL: release 2.4's whole sign-off run failed the
-  electrical check on one pin's slew at SS (349.5 ps against 320, behind
-  the scan flop `align.read_block[220]`) and was stopped by hand before
-  the comparison with the RTL, the netlist simulations, coverage, mutants,
-  DRC and IR drop ended. `flow/eco.tcl` may now swap a register that
-  drives such a net to SLVT; the stages from the ECO on, the whole
-  sign-off run with the record and the release run are to be run again
-  (runs/release_2_4).
+  electrical check on one pin's slew at SS (runs/release_2_4). Release
+  2.5's ECO stage swapped that pin's driver; its whole sign-off run with
+  the record and its own scripts had not ended when this was written
+  (runs/release_2_5). No run on this RTL can give SIGNOFF PASS while the
+  netlist simulations' workload run from the seed2 start meets the
+  listed miss `bench_idle_gap`.
 - `make formal` passes on the RTL of bc4b26a since the miters connect the
   ports added for preemption (638fbf3); before that its negative task
   `transmit_107:broken` failed on the wrong assertion on the RTL of
