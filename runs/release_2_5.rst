@@ -101,3 +101,73 @@ by priority and the limit was accepted more than 100 cycles before. The
 check and its limit stay as they are; the failure stands in
 ``signoff/pending`` as ``epimac:gatesim:synth/test=workload`` and
 ``epimac:gatesim:final/test=workload``.
+
+4 Netlist simulation on the final netlist
+=========================================
+
+Once the final database was written, ``signoff run signoff/epimac.toml
+--only gatesim -j 3`` ran again, at 1e18cb1. The final netlist's workload
+run failed from the seed2 start on the same block and cycle as the
+synthesized netlist's, and passed from the seed1, seed3 and all-ones
+starts::
+
+   run.test=workload.seed2.log: BENCH FAIL 4 check(s): partner cycle
+     41683: idle block while class 0 frame id 2477 has been queued since
+     cycle 41219, 462 cycles (far credit 31, last START seq 69 at cycle
+     41678)
+
+The check's other runs had not all ended when this record was written.
+
+5 Whole sign-off run
+====================
+
+The whole ``signoff run signoff/epimac.toml -j 10 --record`` at 1e18cb1
+had given these verdicts when this record was written::
+
+   PASS  lock         2 of 2 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  design       14 of 14 items passed
+   PASS  crossings    7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   FAIL  electrical   13 of 15 items passed
+     fail pending/slew/func/SS: nothing fails under the pending row
+       epimac:electrical:slew/func/SS: remove the row
+     fail pending/slew/shift/SS: nothing fails under the pending row
+       epimac:electrical:slew/shift/SS: remove the row
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        45 of 45 items passed
+   PASS  corners      11 of 11 items passed
+
+So the slew limit is met on release 2.5, and the two rows were removed
+from ``signoff/pending``. Its comparison with the RTL, netlist
+simulations, bench, coverage, mutants, DRC, IR drop and power had not
+ended, nor had the record of ``runs/signoff.csv``.
+
+6 Own scripts
+=============
+
+At low priority beside the whole run, one after the other:
+
+============================== ======================================= ======
+Script                         Result                                  Verdict
+============================== ======================================= ======
+``make scan-sim``              16 chains, 13,899 flops, four patterns  PASS
+``make report-clocks``         core_clk skew 36.7 ps SS, 32.7 ps FF;   PASS
+                               scan_clk 69.0 ps SS, 74.1 ps FF
+``make report-gray``           arrival 498.9 ps, spread 35.3 ps at SS  PASS
+``make report-latency``        14 core cycles (limit 18)               PASS
+``make report-utilization``    60.3% (ceiling 65%)                     PASS
+``make check-slvt``            6.2% (5,329 of 86,556)                  PASS
+``make power-sources``         --                                      PASS
+``make check-floorplan``       --                                      PASS
+``make check-ir``              0.425% (VSS)                            PASS
+============================== ======================================= ======
+
+``scan-sim-negative``, ``scan-netlist-negative``, ``reports-negative``,
+``power-sources-negative`` and ``check-floorplan-negative`` each ended
+with status 0, which these targets give only when every broken input
+fails. The view checks had not ended when this record was written.
