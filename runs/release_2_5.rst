@@ -116,7 +116,12 @@ starts::
      cycle 41219, 462 cycles (far credit 31, last START seq 69 at cycle
      41678)
 
-The check's other runs had not all ended when this record was written.
+The check ended OPEN: every other run passed from every start on both
+netlists, and the two failures are those listed in ``signoff/pending``::
+
+   OPEN  gatesim      22 of 24 items passed, 5126 s
+     fail synth/test=workload: fails from seed2: BENCH FAIL 4 check(s): ...
+     fail final/test=workload: fails from seed2: BENCH FAIL 4 check(s): ...
 
 5 Whole sign-off run
 ====================
@@ -141,10 +146,11 @@ had given these verdicts when this record was written::
    PASS  parasitics   3 of 3 items passed
    PASS  slack        45 of 45 items passed
    PASS  corners      11 of 11 items passed
+   PASS  bench        20 of 20 items passed
 
 So the slew limit is met on release 2.5, and the two rows were removed
 from ``signoff/pending``. Its comparison with the RTL, netlist
-simulations, bench, coverage, mutants, DRC, IR drop and power had not
+simulations, coverage, mutants, DRC, IR drop and power had not
 ended, nor had the record of ``runs/signoff.csv``.
 
 6 Own scripts
@@ -163,11 +169,12 @@ Script                         Result                                  Verdict
 ``make report-utilization``    60.3% (ceiling 65%)                     PASS
 ``make check-slvt``            6.2% (5,329 of 86,556)                  PASS
 ``make power-sources``         --                                      PASS
-``make check-floorplan``       --                                      PASS
+``make check-floorplan``       M7 reserve 1,248 of 3,694 tracks, 33.8% PASS
 ``make check-ir``              0.425% (VSS)                            PASS
 ============================== ======================================= ======
 
 ``scan-sim-negative``, ``scan-netlist-negative``, ``reports-negative``,
-``power-sources-negative`` and ``check-floorplan-negative`` each ended
+``power-sources-negative``, ``check-floorplan-negative`` and
+``check-ir-negative`` each ended
 with status 0, which these targets give only when every broken input
 fails. The view checks had not ended when this record was written.

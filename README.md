@@ -73,7 +73,7 @@ commit 0962766.
 | 2.2 | cfa52c2 | synthesis keeps flops of the same next state apart, laid out anew from synthesis (runs/release_2_2) | not run; the whole `signoff run` passed 26 checks and had not ended rtl | pass |
 | 2.3 | 75246c4 | every express class preempts again (R-26), laid out anew from synthesis (runs/release_2_3) | not run; the whole `signoff run` gave SIGNOFF PASS (28 passed), and the layout is to be run again from the ECO stage with 81550c5 | pass but `make report-clocks` (scan_clk at FF 81.1 ps) |
 | 2.4 | bc4b26a | transmit stop, top-class count and reserve (R-27 to R-29), laid out anew from synthesis (runs/release_2_4) | stopped by hand once the whole `signoff run` failed electrical (one pin's slew at SS, 349.5 ps against 320) | pass |
-| 2.5 | 3ddf625 | release 2.4's RTL with the ECO slew pass that may swap a register, laid out anew from synthesis (runs/release_2_5) | not run: the netlist simulation's workload run fails from its seed2 start (listed miss); the whole `signoff run` had not ended when this was written | scan simulation passes; the others had not ended |
+| 2.5 | 3ddf625 | release 2.4's RTL with the ECO slew pass that may swap a register, laid out anew from synthesis (runs/release_2_5) | not run: the netlist simulation's workload run fails from its seed2 start (listed miss); the whole `signoff run` had not ended when this was written | pass (scan simulation, reports, power sources, floorplan and grid checks, with their negative runs); the view checks had not ended |
 
 Listed misses and weaknesses, one for each row of `signoff/pending`:
 
@@ -130,8 +130,8 @@ views, so they are estimates where a path touches a macro.
 | Scan shift of all 16 chains | every chain | SCAN PASS, 13,899 flops | `make scan-sim` | f0cdf05 |
 | Final netlist against the synthesized one | proved | pass (6 of 6) | whole `signoff run` (equiv) | f0cdf05 |
 | Final netlist against the RTL | proved | not ended on release 2.4 (whole run stopped) | -- | -- |
-| Bench on RTL | every run | pass (20 of 20) | `signoff run --only ...bench...` | f0cdf05 |
-| Bench on synthesized and final netlists | every run | release 2.5's synthesized netlist: 11 of 12 runs pass from every start; workload fails from the seed2 start (listed miss `epimac:gatesim:synth/test=workload`); the final netlist had not ended | `signoff run --only gatesim` | 3ddf625 |
+| Bench on RTL | every run | pass (20 of 20), also in release 2.5's whole run | `signoff run --only ...bench...`; whole `signoff run` | f0cdf05; 1e18cb1 |
+| Bench on synthesized and final netlists | every run | release 2.5: 22 of 24 items; every run but workload passes from every start on both netlists, and workload fails from the seed2 start on both (listed misses `epimac:gatesim:synth/test=workload` and `final/test=workload`) | `signoff run --only gatesim` (SIGNOFF OPEN on gatesim) | 1e18cb1 |
 | Throughput, cycles_per_kbeat | 1,320 | 1,114 | `signoff run --only ...bench...` (bench `test=workload`) | f0cdf05 |
 | Coverage, mutants | 90% / 90%; 26 of 30 / 14 of 20 | not ended on release 2.4 (whole run stopped) | -- | -- |
 | Power, workload, TT | -- | 160.6 mW (114.0 mW in the macros' stated figures) | `signoff run --only ...power...` | f0cdf05 |
