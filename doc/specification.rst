@@ -295,17 +295,39 @@ Total, against a limit of 18                                15.1
 =========================================================== ========
 
 The decoder hands up to two control events a cycle to the link logic. ACK
-and INIT events leave an eight-entry queue in arrival order, one a cycle,
-and the lane reads stop while more than four are queued. CREDIT events wait
-in one entry per class and leave one a cycle, the classes served in turn. A
-newer CREDIT block of a class replaces one still waiting. CREDIT and INIT
-events reach the link logic in the order in which they arrived: a CREDIT
-entry waits for the INIT events queued ahead of it, and an INIT waits for
-the CREDIT entries that arrived before it. A round of the far end holds at most one ACK block
-for each CREDIT block, so at line rate (1.52 control blocks a cycle) each
-path sees at most 0.76 events a cycle. Two equal INIT blocks of one read
-count as one event, so a far end that waits for a restart, which sends INIT
-in place of every idle block, also gives at most 0.76 events a cycle.
+and INIT events leave a twelve-entry queue in arrival order, one a cycle.
+CREDIT events wait in one entry per class and leave one a cycle beside the
+queue, the classes served in turn. A newer CREDIT block of a class replaces
+one still waiting. CREDIT and INIT events reach the link logic in the order
+in which they arrived. A CREDIT entry waits for the INIT events queued ahead
+of it, and an INIT at the head of the queue waits for the CREDIT entries
+that arrived before it and for one cycle more, because a CREDIT event has
+one more stage to the link logic. An INIT therefore stops the queue for at
+most NUM_CLASSES + 1 cycles. Two equal INIT blocks of one read count as one
+event.
+
+The lane reads stop while more than four events are queued. Since the drain
+can stop, the queue is sized from the reads still on their way and not from
+the event rate. A read that sees four queued events is followed into the
+queue by its own two blocks and those of the three reads before it, which
+are in the read enable, the macro read, the read register and the decode
+register. The queue depth is the sum given in the following table.
+
+=========================================================== ========
+Term                                                        Events
+=========================================================== ========
+Queued at the last read let through                         4
+Reads on their way, two blocks each                         8
+Queue depth                                                 12
+=========================================================== ========
+
+A round of the far end holds at most one ACK block for each CREDIT block,
+so rounds alone give each path at most 0.76 events a cycle at line rate
+(1.52 control blocks a cycle) and keep within both drains. INIT blocks
+between the blocks of a round, such as the answers that a far end sends
+while this end still waits, can pass one event a cycle on the queue, and an
+INIT and a CREDIT that alternate take three cycles a pair. The reads then
+stop and the lane buffers take up the line until the drain catches up.
 
 Frames are forwarded cut-through. END precedes the last beat and carries the
 frame CRC and the last beat's empty count, so the CRC verdict and the beat's

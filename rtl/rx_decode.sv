@@ -594,15 +594,10 @@ module rx_decode #(
     // Control events
     // ========================================================================
 
-    // ACK and INIT events keep their order in an eight-entry queue that
-    // drains one a cycle, and CREDIT events wait in one entry per class,
-    // drained one a cycle beside it. A round of the far end holds at most
-    // one ACK block for each CREDIT block, so each drain sees at most half
-    // of a line-rate stream of control blocks, 0.76 a cycle. Reads stop
-    // above four queued entries, which covers the four reads that can still
-    // be on their way.
-    // An entry keeps payload bits 31:8, which hold the fields of every
-    // event type.
+    // ACK and INIT events keep their order in a queue that drains one a
+    // cycle, and CREDIT events wait in one entry per class, drained one a
+    // cycle beside it. An entry keeps payload bits 31:8, which hold the
+    // fields of every event type.
     typedef struct packed {
         event_t      kind;
         logic [31:8] fields;
@@ -620,20 +615,35 @@ module rx_decode #(
     // ACK and INIT queue
     // ------------------------------------------------------------------------
 
-    event_entry_t queue [8];
+    // Reads stop while more than four entries are queued. A read that still
+    // saw four has itself and the three reads before it on their way (enable,
+    // macro read, read register, decode register), two blocks each, so the
+    // queue never holds more than 4 + 4 x 2 = 12 entries however long its
+    // drain stops for an INIT.
+    localparam int QUEUE_DEPTH = 12;
+    localparam int HOLD_LEVEL  = 4;
+
+    event_entry_t queue [QUEUE_DEPTH];
     event_entry_t head;
-    logic [2:0]   queue_head;
+    logic [3:0]   queue_head;
+    logic [3:0]   queue_tail;
     logic [3:0]   queue_count;
     logic [3:0]   init_count;
-    logic [2:0]   push_offset [2];
+    logic [3:0]   push_index [2];
     logic [2:0]   push_total;
     logic [1:0]   init_push;
     logic         pop;
     logic         init_pop;
 
-    assign push_offset[0] = 3'd0;
-    assign push_offset[1] = 3'(queue_push[0]);
-    assign push_total     = 3'(queue_push[0]) + 3'(queue_push[1]);
+    function automatic logic [3:0] queue_step(input logic [3:0] index, input logic [1:0] step);
+        logic [4:0] sum;
+        sum = 5'(index) + 5'(step);
+        return sum >= 5'(QUEUE_DEPTH) ? 4'(sum - 5'(QUEUE_DEPTH)) : 4'(sum);
+    endfunction
+
+    assign push_index[0] = queue_tail;
+    assign push_index[1] = queue_step(queue_tail, 2'(queue_push[0]));
+    assign push_total    = 3'(queue_push[0]) + 3'(queue_push[1]);
 
     event_entry_t new_entry [2];
 
@@ -651,23 +661,25 @@ module rx_decode #(
     assign head       = queue[queue_head];
     assign pop        = queue_count != 4'd0 && !(head.kind == EVENT_INIT && (credit_first || credit_valid));
     assign init_pop   = pop && head.kind == EVENT_INIT;
-    assign event_hold = queue_count > 4'd4;
+    assign event_hold = queue_count > 4'(HOLD_LEVEL);
 
     always_ff @(posedge clk) begin
         if (rst) begin
             queue_head  <= '0;
+            queue_tail  <= '0;
             queue_count <= '0;
             init_count  <= '0;
-            for (int entry = 0; entry < 8; entry++) begin
+            for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
                 queue[entry] <= '0;
             end
         end else begin
-            queue_head  <= queue_head + 3'(pop);
+            queue_head  <= queue_step(queue_head, 2'(pop));
+            queue_tail  <= queue_step(queue_tail, 2'(push_total));
             queue_count <= queue_count + 4'(push_total) - 4'(pop);
             init_count  <= init_count + 4'(init_push[0]) + 4'(init_push[1]) - 4'(init_pop);
             for (int block = 0; block < 2; block++) begin
                 if (queue_push[block]) begin
-                    queue[3'(queue_head + queue_count[2:0] + push_offset[block])] <= new_entry[block];
+                    queue[push_index[block]] <= new_entry[block];
                 end
             end
         end
