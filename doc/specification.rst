@@ -323,11 +323,15 @@ Queue depth                                                 12
 
 A round of the far end holds at most one ACK block for each CREDIT block,
 so rounds alone give each path at most 0.76 events a cycle at line rate
-(1.52 control blocks a cycle) and keep within both drains. INIT blocks
-between the blocks of a round, such as the answers that a far end sends
-while this end still waits, can pass one event a cycle on the queue, and an
-INIT and a CREDIT that alternate take three cycles a pair. The reads then
-stop and the lane buffers take up the line until the drain catches up.
+(1.52 control blocks a cycle) and keep within both drains. A far end answers
+every waiting INIT that reaches it, and its answers can come between the
+blocks of its rounds. An INIT with ``waiting`` clear that equals the last
+INIT decoded is dropped, because the link logic ignores it (interface
+specification, section 2.7), so the answers after the first add no event.
+Waiting INITs are always kept, so that a far end whose answer was lost is
+answered again. A far end that waits sends INIT in place of every
+idle block and no ACK or CREDIT, so with equal INITs of one read counted
+once it also gives at most 0.76 events a cycle.
 
 Frames are forwarded cut-through. END precedes the last beat and carries the
 frame CRC and the last beat's empty count, so the CRC verdict and the beat's

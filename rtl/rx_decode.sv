@@ -606,8 +606,44 @@ module rx_decode #(
     logic [1:0]   queue_push;
     logic [1:0]   credit_push;
 
+    // Repeated answers
+    // A far end answers every waiting INIT that reaches it, so after a restart
+    // its answers can come between the blocks of its rounds faster than the
+    // queue drains. An INIT with waiting clear that equals the last INIT
+    // decoded is dropped, since the link logic ignores it (interface
+    // specification, section 2.7). Waiting INITs are always kept, so that a far
+    // end whose answer was lost is answered again.
+    logic [31:8] last_init;
+    logic        last_init_valid;
+    logic [1:0]  decoded_init;
+    logic [1:0]  answer_repeat;
+
+    for (genvar block = 0; block < 2; block++) begin : gen_decoded_init
+        assign decoded_init[block] = decoded_event[block] && decoded_event_kind[block] == EVENT_INIT;
+    end
+
+    assign answer_repeat[0] = decoded_init[0] && !decoded_payload[0][9] && last_init_valid
+                            && decoded_payload[0][31:8] == last_init;
+    assign answer_repeat[1] = decoded_init[1] && !decoded_payload[1][9]
+                            && (decoded_init[0] ? decoded_payload[1][31:8] == decoded_payload[0][31:8]
+                                                : last_init_valid && decoded_payload[1][31:8] == last_init);
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            last_init       <= '0;
+            last_init_valid <= 1'b0;
+        end else if (decoded_init[1]) begin
+            last_init       <= decoded_payload[1][31:8];
+            last_init_valid <= 1'b1;
+        end else if (decoded_init[0]) begin
+            last_init       <= decoded_payload[0][31:8];
+            last_init_valid <= 1'b1;
+        end
+    end
+
     for (genvar block = 0; block < 2; block++) begin : gen_event_split
-        assign queue_push[block]  = decoded_event[block] && decoded_event_kind[block] != EVENT_CREDIT;
+        assign queue_push[block]  = decoded_event[block] && decoded_event_kind[block] != EVENT_CREDIT
+                                  && !answer_repeat[block];
         assign credit_push[block] = decoded_event[block] && decoded_event_kind[block] == EVENT_CREDIT;
     end
 
