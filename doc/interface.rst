@@ -462,9 +462,11 @@ resume. A class is eligible when it has a frame queued or due for replay,
 its gate is open, the frame fits the room left in the slot (below), the
 blocks ahead of it fit in the lanes (commit limit, below), it has credit
 (new frames only), its shaper allows it (sporadic classes), and the link is
-up. The highest eligible class number wins. A RESUME is picked without a
-room check or commit limit. An express class preempts a preemptable frame in
-flight only if the preemptable frame's remainder, with its RESUME overhead,
+up. An eligible express class wins over every preemptable class and every
+RESUME. Among the express classes, and among the others, the highest
+eligible class number wins. A RESUME is picked without a room check or
+commit limit. An express class preempts a preemptable frame in flight only
+if the preemptable frame's remainder, with its RESUME overhead,
 still ends before its own slot ends after the express frame. The same check
 applies to every express frame and control block sent while a frame is
 suspended, so a suspended frame can always resume within its slot. An
@@ -554,7 +556,7 @@ five or more beats picked last up to cycle P - 3:
 From its fifth beat on, a preemptable frame of five or more beats is held,
 that is not read, in every cycle that follows one in which an express class
 below the top had a frame eligible but for the commit limit, the hold after
-a pick, the framer's queue or a higher class. A last beat that is held has
+a pick, the framer's queue or a higher express class. A last beat that is held has
 not been read, so the frame still holds off the next preemptable frame. The frame then waits at a
 beat boundary, the lanes drain, and the express frame is picked once its
 count has fallen to 28 and suspends the frame at that boundary. An express
@@ -595,8 +597,8 @@ cycles after the cycle in which the time value reaches the slot start.
 Each class is periodic (gate only), sporadic (gate and a minimum time
 between frame starts, ``CLASS_CFG.interval`` in ns) or aperiodic (gate
 only). Each is express or preemptable, and retried or not. Both ends of a
-link must configure every class alike. Priority follows the class number,
-the highest implemented class first (class 3 in the four-class build).
+link must configure every class alike. The priority of the classes at the
+pick is given in section 3.2.
 
 A write to ``CLASS_CFG[c]`` while the link is up takes effect at the next
 link restart (section 2.7), and the class keeps its previous setting until

@@ -401,7 +401,9 @@ for Distributed Mixed-Criticality Systems based on Multi-Core Chips, section
   replayed go-back-N. The others are sent once and delivered whatever their
   CRC.
 
-Priority follows the class number, the highest implemented class first.
+An express class is served ahead of every preemptable class and every
+resumed frame. Among the express classes, and among the others, priority
+follows the class number, the highest first.
 The requirements estimate the block at about 50,000 cells. Every setting of
 ``NUM_CLASSES`` from 4 to 8 lies above that, and four classes, the nearest,
 give about 86,000 cells (86,253 at synthesis), which is the block's planned
@@ -496,9 +498,10 @@ passed), are 28 or fewer, the F that the window already takes. The next
 pick waits until that is true again, and a RESUME adds no frame blocks.
 The frame blocks that the room takes off beyond F = 28 therefore belong to
 the last frame picked. A frame of class c that becomes a candidate finds
-that frame ahead of it, a lower one counted in B_c or a higher one counted
-in I_c, and no other. While it waits on the limit, the blocks ahead leave
-at line rate, so the wait is the line time of that same item.
+that frame ahead of it, one that it may wait for, counted in B_c, or one of
+a class served before it, counted in I_c, and no other. While it waits on
+the limit, the blocks ahead leave at line rate, so the wait is the line
+time of that same item.
 
 Express classes are checked without the part of the preemptable frame in
 flight that will follow them, so that they can preempt it. The highest
@@ -539,7 +542,10 @@ its room, like its count, holds one item beyond F. Where the room does not
 hold the reserve, the lower express frame is not picked until the
 preemptable frame has had its last beat read. That wait is its B_c, the
 preemptable frame, and the room it then needs is the plain one that its
-window takes.
+window takes. From that cycle on it is checked against the same room as
+the next preemptable frame and against a count no stricter, and an express
+class wins the pick over every preemptable class, so no further
+preemptable frame is picked ahead of it while its window is open.
 
 The limit keeps the lanes from running dry, but it can cost an idle group
 at line rate. A frame that waits only on the limit is picked once A has
@@ -584,8 +590,8 @@ not settle. The bound rests on the rule that at most two control blocks go
 ahead of each START, and it takes the same limit ahead of a RESUME, where
 the interface sets none. A replayed frame of a lower class only blocks, and
 is counted once in B_c. A frame of a retried class is held to its bound only
-when no frame of its own or a higher class was replayed within the bound
-before it.
+when no frame of its own class or of a class served before it was replayed
+within the bound before it.
 
 The shaper of a sporadic class loads, at a pick, T_c plus the backlog b1
 ahead of the picked frame at 11/16 ns a block rounded up plus 10 ns, and

@@ -227,7 +227,9 @@ def pick(now, gate, classes, in_flight=None, express_classes=None):
     if express_classes is None:
         express_classes = [c for c in classes if classes[c]["express"]]
     mask, left = gate.time_left(now)
-    for traffic_class in sorted(classes, reverse=True):
+    # express classes first, then the others, each highest first
+    order = sorted(classes, key=lambda c: (bool(classes[c]["express"]), c), reverse=True)
+    for traffic_class in order:
         head = classes[traffic_class]
         if not mask & (1 << traffic_class):
             continue
@@ -635,6 +637,15 @@ def selftest():
     check("lower express preempts with the reserve",
           pick(0, gate, {6: {"express": True, "blocks": 3}},
                {"class": 2, "blocks": 10, "slot_left": 40.4}, express_classes=[6, 7]), 6)
+
+    # pick: an express class goes ahead of a higher preemptable class
+    check("express ahead of a higher preemptable class",
+          pick(0, gate, {2: {"express": False, "blocks": 3}, 1: {"express": True, "blocks": 3}}), 1)
+    check("higher express class first",
+          pick(0, gate, {2: {"express": False, "blocks": 3}, 1: {"express": True, "blocks": 3},
+                         3: {"express": True, "blocks": 3}}), 3)
+    check("higher preemptable class first",
+          pick(0, gate, {2: {"express": False, "blocks": 3}, 0: {"express": False, "blocks": 3}}), 2)
 
     # go-back-N across the wrap
     sender = Sender()

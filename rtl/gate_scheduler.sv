@@ -879,8 +879,8 @@ module gate_scheduler #(
 
     // A frame held only by the commit limit counts as owed to the framer,
     // which then keeps to two control blocks ahead of its START. While an
-    // express class below the top is ready but for the commit limit, the
-    // priority or the pick, the framer reads no further beat of a
+    // express class below the top is ready but for the commit limit, a
+    // higher express class or the pick, the framer reads no further beat of a
     // preemptable frame that it could suspend, so the lanes drain until the
     // express frame is picked. The top class needs no hold, since its count
     // leaves out that whole frame.
@@ -904,14 +904,28 @@ module gate_scheduler #(
         end
     end
 
-    // Highest class wins
+    // An express class goes ahead of every preemptable class and every
+    // RESUME, so that a lower express frame never waits for a second
+    // preemptable item once the reserve has kept it from the cut. Both
+    // selects run in parallel and the late OR only picks between them.
+    logic [7:0] express_eligible;
+    logic [7:0] express_grant;
+    logic [7:0] other_grant;
+
+    assign express_eligible = eligible & cfg_class_express;
+
     always_comb begin
-        logic higher;
-        higher = 1'b0;
+        logic express_higher;
+        logic other_higher;
+        express_higher = 1'b0;
+        other_higher   = 1'b0;
         for (int c = 7; c >= 0; c--) begin
-            grant[c] = eligible[c] && !higher;
-            higher   = higher || eligible[c];
+            express_grant[c] = express_eligible[c] && !express_higher;
+            other_grant[c]   = eligible[c] && !cfg_class_express[c] && !other_higher;
+            express_higher   = express_higher || express_eligible[c];
+            other_higher     = other_higher || (eligible[c] && !cfg_class_express[c]);
         end
+        grant = (express_eligible != 8'd0) ? express_grant : other_grant;
     end
 
     always_ff @(posedge clk) begin
