@@ -574,10 +574,14 @@ started, and no frame is picked while two wait.
 
 The framer passes the START of a frame picked in cycle P to its lane (the
 next in round-robin order) in cycle P + 7 at the earliest, later when a
-control block goes first or a lane FIFO holds more than four blocks. The
-START leaves on ``tx_block<i>`` once the blocks ahead of it in that lane
-have been taken. On an idle line the framer sends a group of idle blocks
-whenever a lane FIFO falls below three entries.
+control block or an idle group goes first or a lane FIFO holds more than
+four blocks. The START leaves on ``tx_block<i>`` once the blocks ahead of it
+in that lane have been taken. Between frames the framer tops up the lanes
+with a group of one block per lane whenever a lane FIFO falls below three
+entries. The group is four idle blocks, or a control block followed by three
+idle blocks when a control block goes out in that cycle. While a START is
+owed the group waits up to two cycles for the START, and a control block
+passed in that time does not restart the wait.
 
 As an example, take a gate list of one 100 ns entry that opens every class,
 a lane term F = 16, and a 4-beat frame with a full last beat (K = 17)

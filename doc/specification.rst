@@ -552,10 +552,16 @@ therefore still ahead of the START when it reaches its lane. A lane FIFO
 can fall below the three entries at which the framer tops up the lanes
 before the START arrives. While a START is owed the framer waits two
 cycles for it and then sends one idle group, which puts one block on each
-lane ahead of that START and costs 2.56 ns of line. A frame held behind it
-by priority and the limit waits that much longer. In the line-rate phase
-of the workload run (8,000 cycles) this happened once, never and three
-times on seeds 1, 5 and 12, at most 0.1% of the line (runs/idle_gap).
+lane ahead of that START and costs 2.56 ns of line. A control block sent
+in the wait does not restart it, and one sent when the group is due takes
+the place of one of its idle blocks, so the group still adds one block per
+lane to the two control blocks allowed ahead of the START. Were the wait
+restarted, those two control blocks would put one block a cycle on the
+lanes against the 1.5 that they take at line rate, and a lane could run
+dry before the START arrives. A frame held behind it by priority and the
+limit waits that much longer. In the line-rate phase of the workload run
+(8,000 cycles) this happened once, never and three times on seeds 1, 5
+and 12 on the RTL of b10adfd, at most 0.1% of the line (runs/idle_gap).
 
 Starting from r = D_c + C, the busy window is iterated until r' = r:
 

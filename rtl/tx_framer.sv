@@ -708,6 +708,7 @@ module tx_framer #(
     logic       emit_beat;
     logic       emit_fill;
     logic       fill_wanted;
+    logic       fill_due;
     logic [1:0] fill_held;
     logic       start_coming;
     logic       lanes_held;
@@ -729,16 +730,22 @@ module tx_framer #(
     assign emit_control   = lanes_open && control_slot && control_kind != CONTROL_NONE;
     assign emit_beat      = lanes_open && !emit_control && stage_valid && link_up
                             && (mid_frame || (segment_start && !answer_first));
-    assign fill_wanted    = lanes_open && !emit_control && !emit_beat && lanes_low && !mid_frame
-                            && !preempt_open;
-    assign emit_fill      = fill_wanted && (!start_owed || fill_held == 2'd2
-                                            || (fill_held == 2'd1 && !(start_coming && lanes_held)));
+    assign fill_wanted    = lanes_open && !emit_beat && lanes_low && !mid_frame && !preempt_open;
+    assign fill_due       = lanes_low && !mid_frame && !preempt_open
+                            && (!start_owed || fill_held == 2'd2
+                                || (fill_held == 2'd1 && !(start_coming && lanes_held)));
+    assign emit_fill      = fill_wanted && fill_due && !emit_control;
 
     // While a START is owed a fill waits one cycle with the stage empty, to
     // keep idle blocks out of a queued run, which covers the gap after a
     // one-beat frame. It waits one more while the first beat of a frame is
-    // being read, which the commit limit can leave just in time, provided
-    // every lane still holds three blocks (7.7 cycles at line rate).
+    // being read or waits behind a control block, which the commit limit
+    // can leave just in time, provided every lane still holds three blocks
+    // (7.7 cycles at line rate). A control block sent in the wait does not
+    // restart it, and one sent when the fill is due takes the place of one
+    // of its idle blocks. Otherwise the two control blocks allowed ahead of
+    // a START would put one block a cycle on the lanes and push the fill
+    // back past the point at which a lane runs dry.
     // A tag is passed whole to a function, as Icarus cannot select a member
     // of an element of an array of structures. The registers keep the
     // name tag_pipe, which the netlist's comparison with the RTL matches.
@@ -748,7 +755,8 @@ module tx_framer #(
 
     always_comb begin
         lanes_held   = 1'b1;
-        start_coming = (tag_pipe_valid[0] && tag_starts(tag_pipe[0]))
+        start_coming = segment_start
+                    || (tag_pipe_valid[0] && tag_starts(tag_pipe[0]))
                     || (tag_pipe_valid[1] && tag_starts(tag_pipe[1]))
                     || (tag_pipe_valid[2] && tag_starts(tag_pipe[2]));
         for (int i = 0; i < 4; i++) begin
@@ -759,7 +767,7 @@ module tx_framer #(
     always_ff @(posedge clk) begin
         if (rst || flush) begin
             fill_held <= '0;
-        end else if (!fill_wanted || emit_fill) begin
+        end else if (!fill_wanted || fill_due) begin
             fill_held <= '0;
         end else if (fill_held != 2'd2) begin
             fill_held <= fill_held + 2'd1;
@@ -840,9 +848,9 @@ module tx_framer #(
     assign high_block   = {stage_data[127:64], HEADER_DATA};
     assign short_last   = stage_tag.last && stage_tag.empty[3];
 
-    // Blocks of this cycle in line order, then dealt to the lanes. On an
-    // idle line a control block takes three idle blocks with it while a lane
-    // FIFO is low, since one block a cycle is below lane rate.
+    // Blocks of this cycle in line order, then dealt to the lanes. A control
+    // block takes three idle blocks with it when the fill is due, since one
+    // block a cycle is below lane rate.
     logic [65:0] ordered      [4];
     logic [2:0]  ordered_count;
     logic [2:0]  frame_count;
@@ -856,7 +864,7 @@ module tx_framer #(
         frame_count = '0;
         if (emit_control) begin
             ordered[0] = control_block;
-            position   = line_idle && lanes_low ? 3'd4 : 3'd1;
+            position   = fill_due ? 3'd4 : 3'd1;
         end else if (emit_beat) begin
             if (stage_tag.first || stage_tag.resume) begin
                 ordered[position[1:0]] = header_block;
