@@ -1333,7 +1333,9 @@
   // every class other than missed_class is offered at its room, so that
   // only the commit limit holds it. The next START must be that of
   // picked_class, or none before the next slot, and a room or a count of
-  // blocks ahead one block off either way would change it.
+  // blocks ahead one block off either way would change it. Of the classes
+  // that fit, the first in the pick order of interface section 3.2 is
+  // expected, which in the default class set is the highest.
   task automatic room_limit_case(gate_schedule schedule, int ahead_class, int ahead_count, int ahead_left,
                                  int picked_class, int missed_class, int aim_room);
     longint      slot;
@@ -1425,8 +1427,9 @@
     @(negedge core_clk);
     tx_hold = 4'h0;
     expected = -1;
-    for (int c = num_classes - 1; c >= 0 && expected < 0; c--)
-      if (rung_check[c] > 0 && rung_check[c] <= room - express_less[c] && committed[c] <= 28)
+    for (int c = num_classes - 1; c >= 0; c--)
+      if (rung_check[c] > 0 && rung_check[c] <= room - express_less[c] && committed[c] <= 28
+          && (expected < 0 || picked_ahead(c, expected)))
         expected = c;
     if (expected >= 0) begin
       `TB_WAIT_FOR(start_position.size(), ahead_count + 1, 400, "room limit: START blocks after the lanes were let go")

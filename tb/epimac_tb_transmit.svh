@@ -22,16 +22,18 @@
   int          pin_init_answers = 0;
   logic [63:0] pin_init_payload;
 
-  // Frame blocks in stream order while pin_frame_watch is set. Markers sit
-  // in the same group on every lane, so the m-th other block taken on lane
-  // i is stream block 4m + i. The lanes are not always taken in the same
-  // cycle, so each block is placed by its position rather than appended.
+  // Frame blocks in stream order, with the cycle in which each was taken,
+  // while pin_frame_watch is set. Markers sit in the same group on every
+  // lane, so the m-th other block taken on lane i is stream block 4m + i.
+  // The lanes are not always taken in the same cycle, so each block is
+  // placed by its position rather than appended.
   typedef struct {
     longint     position;
     logic [7:0] kind;
     int         cls;
     int         seq;
     bit         express;
+    longint     taken_cycle;
   } pin_event_t;
 
   longint      pin_blocks [4];
@@ -53,7 +55,7 @@
     int         place;
     if (pin_frame_watch && (start || payload[7:0] == TYPE_END || payload[7:0] == TYPE_RESUME)) begin
       frame_event = '{position, payload[7:0], (payload[7:0] == TYPE_END) ? -1 : c,
-                      start ? int'(payload[19:12]) : -1, start && payload[11]};
+                      start ? int'(payload[19:12]) : -1, start && payload[11], cycle};
       place = pin_events.size();
       while (place > 0 && pin_events[place - 1].position > position)
         place--;
@@ -1141,11 +1143,12 @@
   endtask
 
   // ==========================================================================
-  // pick_priority: a higher class that fits is picked ahead of a lower one
+  // pick_priority: pick order among the classes that fit
   // ==========================================================================
 
-  // Interface section 3.2: in every cycle the highest eligible class wins,
-  // and a frame is eligible when it fits the room. A one-beat class 2 frame
+  // Interface section 3.2: in every cycle an eligible express class wins
+  // over every preemptable class, the highest class first among each, and
+  // a frame is eligible when it fits the room. A one-beat class 2 frame
   // and a one-beat class 0 frame wait in a closed slot for a short open slot
   // of PRIORITY_OPEN_NS. At its first pick cycle Q class 2 goes first. A
   // 16-beat class 3 frame (check size 41) is offered so that it becomes a
@@ -1153,12 +1156,23 @@
   // against the class 0 frame alone. In Q + 1 the room less the class 2
   // blocks still holds the class 3 frame with the lane term at its largest,
   // so class 0 must not start ahead of class 3.
+  //
+  // In that class set every express class lies above every preemptable
+  // one, so the trials cannot tell the pick order of section 3.2 from a
+  // plain highest-class-first order. The case then takes odd classes as
+  // express and even ones as preemptable, and one-beat frames wait in a
+  // closed slot for an open slot of MIXED_OPEN_NS: the two classes below
+  // the top, and then every class. Their STARTs must follow the pick
+  // order, every express class ahead of every preemptable one and the
+  // higher class first within each group (3, 1, 2, 0 at four classes).
   localparam int PRIORITY_CLOSED_NS = 300;
   localparam int PRIORITY_OPEN_NS   = 78;
   localparam int PRIORITY_EARLY     = -60;
   localparam int PRIORITY_LATE      = 20;
   localparam int TOP_CHECK          = 41;
   localparam int MIDDLE_BLOCKS      = 3;
+  localparam int MIXED_OPEN_NS      = 400;
+  localparam int MIXED_TRIALS       = 3;
 
   // First cycle in which the time value presented reaches t.
   function automatic longint cycle_at_time(logic [63:0] t);
@@ -1218,6 +1232,58 @@
     drain(4000);
   endtask
 
+  // Pick order of interface section 3.2: every eligible express class ahead
+  // of every other class, and the higher class first within each group
+  function automatic bit picked_ahead(int a, int b);
+    if (class_express[a] != class_express[b])
+      return class_express[a];
+    return a > b;
+  endfunction
+
+  // One-beat frames of the given classes wait together in a closed slot, so
+  // that every one is eligible at the first pick cycle of the next open
+  // slot. Returns the classes in the order of their STARTs and in pick
+  // order.
+  task automatic mixed_trial(gate_schedule schedule, int classes [$], output string seen, output string wanted);
+    longint  slot;
+    int      order [$];
+    int      expected [$];
+    int      place;
+    tb_frame started [$];
+
+    // next closed slot
+    slot = schedule.slot_index(time_value);
+    while (schedule.slot_index(time_value) == slot || schedule.slot_mask(schedule.slot_index(time_value)) != 0)
+      cycles(1);
+    cycles(20);
+
+    start_position.delete();
+    start_class.delete();
+    room_watch = 1;
+    foreach (classes[k])
+      started.push_back(send_design(classes[k], 8));
+    edge_wait_starts(started, "pick_priority");
+
+    // order at the pins and pick order
+    foreach (classes[k]) begin
+      place = order.size();
+      while (place > 0 && edge_position(order[place - 1]) > edge_position(classes[k]))
+        place--;
+      order.insert(place, classes[k]);
+      place = expected.size();
+      while (place > 0 && picked_ahead(classes[k], expected[place - 1]))
+        place--;
+      expected.insert(place, classes[k]);
+    end
+    seen   = "";
+    wanted = "";
+    foreach (order[k]) begin
+      seen   = $sformatf("%s %0d", seen, order[k]);
+      wanted = $sformatf("%s %0d", wanted, expected[k]);
+    end
+    drain(4000);
+  endtask
+
   task automatic case_pick_priority();
     int           kind [8];
     bit           express [8];
@@ -1232,6 +1298,10 @@
     bit           top_first;
     bit           middle_first;
     string        order;
+    string        classes;
+    gate_schedule mixed = new();
+    int           pair [$];
+    int           every [$];
     transmit_case_begin("pick_priority");
     top = num_classes - 1;
     for (int c = 0; c < 8; c++) begin
@@ -1281,6 +1351,52 @@
     check(middle_first, "pick_priority: class 2 did not start first at the slot opening");
     check(top_first, $sformatf("pick_priority: class 3 fitting a room of %0d or more from the cycle after the class 2 pick started behind class 0 (interface 3.2)",
                                room));
+
+    // odd classes express, even ones preemptable
+    write_reg(REG_GATE_CTRL, 32'h0);
+    for (int c = 0; c < 8; c++) begin
+      kind[c]    = 0;
+      express[c] = (c % 2 == 1);
+      retried[c] = 0;
+    end
+    transmit_classes(kind, express, retried);
+    classes = class_set_name(express);
+    begin
+      longint deadline = cycle + 4000;
+      for (int c = 0; c < num_classes; c++)
+        while (partner.session_credits[c] < 2 && cycle < deadline)
+          cycles(4);
+      check(cycle < deadline, "pick_priority: no second CREDIT block of every class within 4000 cycles");
+      cycles(100);
+    end
+    write_reg(REG_ACK_INTERVAL, 16'hFFFF);
+    list[0] = {24'(PRIORITY_CLOSED_NS), 8'h00};
+    list[1] = {24'(MIXED_OPEN_NS), 8'hFF >> (8 - num_classes)};
+    write_list(list, 2);
+    change = now_ns() + 1200;
+    write_reg(REG_CHANGE_LO, 32'(change));
+    write_reg(REG_CHANGE_HI, 32'(change >> 32));
+    write_reg(REG_GATE_CTRL, 32'h3);
+    wait_swap(3000, change, "pick_priority mixed list");
+    mixed.load(change, 2, list);
+    pair  = '{top - 1, top - 2};
+    every = {};
+    for (int c = 0; c < num_classes; c++)
+      every.push_back(c);
+    for (int trial = 0; trial < MIXED_TRIALS; trial++)
+      for (int set = 0; set < 2; set++) begin
+        string seen;
+        string wanted;
+        if (set == 0)
+          mixed_trial(mixed, pair, seen, wanted);
+        else
+          mixed_trial(mixed, every, seen, wanted);
+        $display("pick_priority: class set %s, STARTs at the slot opening in the order%s, pick order%s", classes, seen,
+                 wanted);
+        check(seen == wanted,
+              $sformatf("pick_priority: class set %s, frames waiting at the slot opening started in the order%s, expected%s, an express class ahead of every preemptable one (interface 3.2)",
+                        classes, seen, wanted));
+      end
     write_reg(REG_GATE_CTRL, 32'h0);
     write_reg(REG_ACK_INTERVAL, ack_interval);
     drain(8000);
@@ -1917,6 +2033,315 @@
   endtask
 
   // ==========================================================================
+  // delay_bound_express: express class below the top behind a higher
+  // preemptable class
+  // ==========================================================================
+
+  // Specification section 5.2: an express class is blocked by one
+  // preemptable frame and delayed only by the higher express classes, so
+  // its START comes within r - D_c of its acceptance plus the START delay
+  // of a lone frame, the lanes at line rate. The list is that of
+  // delay_bound, 400 ns open to every class and 200 ns closed. Class 1 is
+  // periodic and express with one-beat frames. Classes 0 and 2 are
+  // aperiodic and preemptable, kept backlogged with mostly 16-beat frames.
+  // The classes from 3 up are periodic, express and silent. None is
+  // retried.
+  //
+  // B_c is a 16-beat frame with its two control blocks, and I_c one
+  // one-beat frame of each silent class, more than they send. The worst
+  // phase is a frame that just missed its pick window, which closes
+  // G + L + 11.72 ns before the slot ends and opens 13 cycles after the
+  // slot starts, so
+  //
+  //   r = (list cycle - window) + B + I + D + C
+  //
+  // The reference model gives r = 295.37 ns at four classes and 320.97 ns
+  // at eight (tests/cases/bound_express_lower.json and
+  // bound_express_lower8.json). Class 1 frames are accepted at least
+  // EXPRESS_SPACING_NS apart, the period in those files, which lies above
+  // r, so no earlier frame of class 1 counts.
+  //
+  // A class 1 frame is offered at every lead from EXPRESS_LEAD_LAST_NS
+  // down to EXPRESS_LEAD_FIRST_NS before the end of an open slot,
+  // EXPRESS_LEAD_ROUNDS times. For part of that span its room less the
+  // reserve of the express classes above it is short, so it cannot cut the
+  // class 2 frame in flight (interface section 3.2). A trial meets that
+  // case when the class 1 START follows the END of a class 2 frame of five
+  // or more beats that was not suspended, and that END reached the far end
+  // later than a lone START would have. At least EXPRESS_MET_LEAST trials
+  // must meet it. +bound_no_lower_backlog leaves classes 0 and 2 idle, so
+  // that no trial can meet it, as the negative control of that check.
+  localparam real EXPRESS_MODEL4_NS     = 295.37;
+  localparam real EXPRESS_MODEL8_NS     = 320.97;
+  localparam int  EXPRESS_CLASS         = 1;
+  localparam int  EXPRESS_OVER_CLASS    = 2;
+  localparam int  EXPRESS_BYTES         = 16;
+  localparam int  EXPRESS_SPACING_NS    = 400;
+  localparam int  EXPRESS_LEAD_FIRST_NS = 60;
+  localparam int  EXPRESS_LEAD_LAST_NS  = 200;
+  localparam int  EXPRESS_LEAD_ROUNDS   = 3;
+  localparam int  EXPRESS_MET_LEAST     = 20;
+  localparam int  EXPRESS_KEEP_CYCLES   = 4000;
+
+  typedef struct {
+    int  trials;
+    int  over;
+    real worst_ns;
+    int  worst_lead;
+    int  met;
+    real met_worst_ns;
+    int  passed;
+  } express_tally_t;
+
+  function automatic real express_class_response();
+    real silent = real'(num_classes - 1 - EXPRESS_OVER_CLASS) * (frame_line_ns(1) + 2.0 * 0.64);
+    return top_class_response(1) + silent;
+  endfunction
+
+  // Pin events older than EXPRESS_KEEP_CYCLES go, so that the searches
+  // below stay short over the sweep.
+  function automatic void express_events_trim();
+    while (pin_events.size() > 0 && pin_events[0].taken_cycle < cycle - EXPRESS_KEEP_CYCLES)
+      void'(pin_events.pop_front());
+  endfunction
+
+  // Cycle in which the express START of class c and sequence seq was taken
+  // at the pins, or -1
+  function automatic longint pin_start_taken(int c, int seq);
+    foreach (pin_events[k])
+      if (pin_events[k].kind == TYPE_START && pin_events[k].express && pin_events[k].cls == c
+          && pin_events[k].seq == (seq & 255))
+        return pin_events[k].taken_cycle;
+    return -1;
+  endfunction
+
+  // Frames of class over, five beats or more and never suspended, whose
+  // END was taken at the pins from cycle from on and ahead of the express
+  // START of class c and sequence seq. Also counts the STARTs of class
+  // over taken from cycle from on ahead of it. An END belongs to the
+  // express frame when one is open, as at the receiver.
+  function automatic int uncut_ahead(int c, int seq, int over, longint from, output int passed);
+    bit     preemptable_open = 0;
+    bit     express_open     = 0;
+    bit     resumed          = 0;
+    int     open_class       = -1;
+    longint open_position    = 0;
+    int     count            = 0;
+    passed = 0;
+    foreach (pin_events[k]) begin
+      pin_event_t item = pin_events[k];
+      case (item.kind)
+        TYPE_START: begin
+          if (item.express && item.cls == c && item.seq == (seq & 255))
+            return count;
+          if (item.express) begin
+            express_open = 1;
+          end else begin
+            preemptable_open = 1;
+            express_open     = 0;
+            resumed          = 0;
+            open_class       = item.cls;
+            open_position    = item.position;
+            if (item.cls == over && item.taken_cycle >= from)
+              passed++;
+          end
+        end
+        TYPE_RESUME: begin
+          preemptable_open = 1;
+          express_open     = 0;
+          resumed          = 1;
+        end
+        TYPE_END: begin
+          if (express_open) begin
+            express_open = 0;
+          end else if (preemptable_open) begin
+            if (open_class == over && !resumed && item.position - open_position >= 10 && item.taken_cycle >= from)
+              count++;
+            preemptable_open = 0;
+          end
+        end
+        default: ;
+      endcase
+    end
+    return count;
+  endfunction
+
+  // Waits for the class 1 frame, fails a START over the limit and counts
+  // the trials in which it waited behind a class 2 frame that it did not
+  // cut.
+  task automatic express_outcome(tb_frame frame, real limit_ns, real lone_ns, int lead, inout express_tally_t tally,
+                                 output bit delivered);
+    longint deadline = cycle + 3000;
+    longint taken;
+    longint from;
+    int     uncut;
+    int     passed;
+    real    start_delay_ns;
+    string  situation;
+    while (frame.delivery_mark == 0 && cycle < deadline)
+      cycles(1);
+    tally.trials++;
+    delivered = frame.delivery_mark > 0 && frame.start_cycle >= 0;
+    if (!delivered) begin
+      fail($sformatf("delay_bound_express: class %0d frame id %0d accepted %0d ns before the slot end not delivered in 3000 cycles",
+                     EXPRESS_CLASS, frame.id, lead));
+      return;
+    end
+    start_delay_ns = real'(frame.start_cycle - frame.accept_cycle) * period_ns;
+    if (start_delay_ns > tally.worst_ns) begin
+      tally.worst_ns   = start_delay_ns;
+      tally.worst_lead = lead;
+    end
+
+    // class 2 frames ahead that it did not cut
+    taken = pin_start_taken(EXPRESS_CLASS, frame.seq);
+    if (taken < 0) begin
+      fail($sformatf("delay_bound_express: class %0d frame id %0d seq %0d delivered, its START not seen at the pins",
+                     EXPRESS_CLASS, frame.id, frame.seq));
+      return;
+    end
+    from  = frame.accept_cycle + longint'(lone_ns / period_ns + 0.5) - (frame.start_cycle - taken);
+    uncut = uncut_ahead(EXPRESS_CLASS, frame.seq, EXPRESS_OVER_CLASS, from, passed);
+    if (uncut > 0) begin
+      tally.met++;
+      tally.passed += passed;
+      if (start_delay_ns > tally.met_worst_ns)
+        tally.met_worst_ns = start_delay_ns;
+      situation = $sformatf("waited behind %0d class %0d frame(s) that it did not cut, %0d class %0d START(s) ahead of it after a lone START would have come",
+                            uncut, EXPRESS_OVER_CLASS, passed, EXPRESS_OVER_CLASS);
+    end else begin
+      situation = $sformatf("no uncut class %0d frame ahead", EXPRESS_OVER_CLASS);
+    end
+    if (start_delay_ns > limit_ns) begin
+      tally.over++;
+      fail($sformatf("delay_bound_express: class %0d frame id %0d accepted %0d ns before the slot end, START %0.2f ns after its acceptance, limit r - D_c + lone START %0.2f ns (specification 5.2), %s",
+                     EXPRESS_CLASS, frame.id, lead, start_delay_ns, limit_ns, situation));
+    end
+    $display("delay_bound_express: class %0d frame id %0d accepted %0d ns before the slot end, START %0.2f ns after, limit %0.2f ns, %s",
+             EXPRESS_CLASS, frame.id, lead, start_delay_ns, limit_ns, situation);
+  endtask
+
+  task automatic case_delay_bound_express();
+    int             kind [8];
+    bit             express [8];
+    bit             retried [8];
+    logic [7:0]     all;
+    logic [31:0]    list [256];
+    longint         change;
+    gate_schedule   schedule = new();
+    real            fixed_ns;
+    real            start_ns;
+    real            response_ns;
+    real            model_ns;
+    real            limit_ns;
+    bit             lower_backlog;
+    bit             backlog = 1;
+    bit             stopped = 0;
+    int             leads = EXPRESS_LEAD_LAST_NS - EXPRESS_LEAD_FIRST_NS + 1;
+    longint         last_accept_ns = 0;
+    express_tally_t tally = '{default: 0};
+    transmit_case_begin("delay_bound_express");
+    watchdog_cycles = cycle + EXPRESS_LEAD_ROUNDS * leads * 2000 + 100000;
+    lower_backlog = !$test$plusargs("bound_no_lower_backlog");
+    all = 8'hFF >> (8 - num_classes);
+    for (int c = 0; c < 8; c++) begin
+      express[c]      = (c == EXPRESS_CLASS) || (c > EXPRESS_OVER_CLASS);
+      kind[c]         = express[c] ? 1 : 0;
+      retried[c]      = 0;
+      lower_refill[c] = (c == 0 || c == EXPRESS_OVER_CLASS) && lower_backlog;
+    end
+    transmit_classes(kind, express, retried);
+    partner.lane_rate_pacing = 1;
+    cycles(200);
+    lone_frame_latency(fixed_ns, start_ns);
+    response_ns = express_class_response();
+    limit_ns    = response_ns - frame_line_ns(1) + start_ns;
+    model_ns    = (num_classes == 8) ? EXPRESS_MODEL8_NS : EXPRESS_MODEL4_NS;
+    $display("delay_bound_express: class set %s, one-beat class %0d frames: r %0.2f ns from the formula, %0.2f ns from the reference model, D_c %0.2f ns, lone START %0.2f ns, START limit %0.2f ns, T_fixed %0.2f ns",
+             class_set_name(express), EXPRESS_CLASS, response_ns, model_ns, frame_line_ns(1), start_ns, limit_ns,
+             fixed_ns);
+    check(num_classes == 4 || num_classes == 8,
+          $sformatf("delay_bound_express: no reference model figure for %0d classes", num_classes));
+    check(response_ns > model_ns - 0.01 && response_ns < model_ns + 0.01,
+          "delay_bound_express: r from the formula differs from the reference model");
+
+    list[0] = {24'(OPEN_NS), all};
+    list[1] = {24'(CLOSED_NS), 8'h00};
+    write_list(list, 2);
+    change = now_ns() + 1200;
+    write_reg(REG_CHANGE_LO, 32'(change));
+    write_reg(REG_CHANGE_HI, 32'(change >> 32));
+    write_reg(REG_GATE_CTRL, 32'h3);
+    wait_swap(3000, change, "delay_bound_express list");
+    schedule.load(change, 2, list);
+    partner.fixed_latency_ns              = fixed_ns;
+    partner.period_ns                     = period_ns;
+    partner.delay_bound_ns[EXPRESS_CLASS] = response_ns;
+    partner.bound_from_cycle              = cycle;
+    pin_events.delete();
+    pin_frame_watch = 1;
+
+    fork
+      // preemptable classes backlogged, far end busy
+      while (backlog) begin
+        for (int c = 0; c < num_classes; c++)
+          while (lower_refill[c] && fabric_queued(c) < 2)
+            void'(send_design(c, lower_length()));
+        while (partner.queued_frames() < 4)
+          void'(send_partner(random_class(), $urandom_range(16, 256)));
+        cycles(4);
+      end
+
+      // leads swept down, so that the next slot keeps the spacing
+      begin
+        for (int trial = 0; trial < EXPRESS_LEAD_ROUNDS * leads && !stopped; trial++) begin
+          int      lead = EXPRESS_LEAD_LAST_NS - trial % leads;
+          longint  end_ns;
+          longint  deadline;
+          tb_frame frame;
+          bit      delivered;
+          lower_slot(schedule, last_accept_ns + EXPRESS_SPACING_NS + lead + 1, end_ns);
+          while (now_ns() < end_ns - lead - 1)
+            cycles(1);
+          express_events_trim();
+          frame = make_frame(EXPRESS_CLASS, EXPRESS_BYTES);
+          fabric.tx_queue.push_front(frame);
+          deadline = cycle + 1000;
+          while (frame.accept_cycle == 0 && cycle < deadline)
+            cycles(1);
+          if (frame.accept_cycle == 0) begin
+            fail($sformatf("delay_bound_express: class %0d frame id %0d not accepted on fab_tx in 1000 cycles",
+                           EXPRESS_CLASS, frame.id));
+            stopped = 1;
+            break;
+          end
+          last_accept_ns = time_ns_at(frame.accept_cycle);
+          express_outcome(frame, limit_ns, start_ns, int'(end_ns - last_accept_ns), tally, delivered);
+          stopped = !delivered;
+        end
+        backlog = 0;
+      end
+    join
+    pin_frame_watch = 0;
+    pin_events.delete();
+
+    $display("delay_bound_express: %0d class %0d frames, %0d STARTs over the limit, latest START %0.2f ns (accepted %0d ns before the slot end) against %0.2f ns",
+             tally.trials, EXPRESS_CLASS, tally.over, tally.worst_ns, tally.worst_lead, limit_ns);
+    $display("delay_bound_express: %0d trials waited behind a class %0d frame that class %0d did not cut, latest START among those %0.2f ns, %0d class %0d STARTs ahead of them after a lone START would have come",
+             tally.met, EXPRESS_OVER_CLASS, EXPRESS_CLASS, tally.met_worst_ns, tally.passed, EXPRESS_OVER_CLASS);
+    check(tally.met >= EXPRESS_MET_LEAST,
+          $sformatf("delay_bound_express: %0d trials, fewer than %0d, met a class %0d frame waiting behind a class %0d frame that it did not cut (interface 3.2, specification 5.2)",
+                    tally.met, EXPRESS_MET_LEAST, EXPRESS_CLASS, EXPRESS_OVER_CLASS));
+    partner.bound_from_cycle              = -1;
+    partner.delay_bound_ns[EXPRESS_CLASS] = 0.0;
+    partner.lane_rate_pacing              = 0;
+    if (!stopped) begin
+      write_reg(REG_GATE_CTRL, 32'h0);
+      drain(20000);
+    end
+  endtask
+
+  // ==========================================================================
   // transmit_cases: the cases above, or the one named by +case=NAME
   // ==========================================================================
 
@@ -1928,22 +2353,23 @@
     bit    every = names.size() == 0;
     if (every)
       names = '{"init_answer", "credit_rounds", "marker_groups", "delay_bound", "pick_priority",
-                "express_preempt", "preempt_stop", "delay_bound_lower"};
+                "express_preempt", "preempt_stop", "delay_bound_lower", "delay_bound_express"};
     watchdog_cycles = cycle + 600000;
     void'($value$plusargs("case=%s", only));
     foreach (names[k]) begin
       if (only != "" && only != names[k])
         continue;
       case (names[k])
-        "init_answer":       case_init_answer();
-        "credit_rounds":     case_credit_rounds();
-        "marker_groups":     case_marker_groups();
-        "delay_bound":       case_delay_bound();
-        "pick_priority":     case_pick_priority();
-        "express_preempt":   case_express_preempt();
-        "preempt_stop":      case_preempt_stop();
-        "delay_bound_lower": case_delay_bound_lower();
-        default:             fail($sformatf("transmit_cases: unknown case %s", names[k]));
+        "init_answer":         case_init_answer();
+        "credit_rounds":       case_credit_rounds();
+        "marker_groups":       case_marker_groups();
+        "delay_bound":         case_delay_bound();
+        "pick_priority":       case_pick_priority();
+        "express_preempt":     case_express_preempt();
+        "preempt_stop":        case_preempt_stop();
+        "delay_bound_lower":   case_delay_bound_lower();
+        "delay_bound_express": case_delay_bound_express();
+        default:               fail($sformatf("transmit_cases: unknown case %s", names[k]));
       endcase
       count++;
     end
