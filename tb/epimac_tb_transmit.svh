@@ -1677,30 +1677,42 @@
   // In each variant a top frame is first offered at every lead from
   // LOWER_LEAD_FIRST_NS to LOWER_LEAD_LAST_NS before the end of an open
   // slot, LOWER_LEAD_ROUNDS times, every lower class backlogged with mostly
-  // 16-beat frames. Then the classes above class 0 run dry, and a 16-beat
-  // preemptable frame, a 16-beat lower express frame and the top frame are
-  // handed to fab_tx in that order, the top frame 0 to LOWER_LAG_LAST
-  // cycles after the express frame (beyond its own beats) and at leads of
-  // LOWER_AIM_FIRST_NS to LOWER_AIM_LAST_NS, so that the top frame becomes
-  // a candidate around the pick of the express frame.
+  // 16-beat frames. Then the lower classes run dry, all but a preemptable
+  // class 0, and a 16-beat preemptable frame, a 16-beat lower express frame
+  // and the top frame are handed to fab_tx in that order, the top frame 0
+  // to LOWER_LAG_LAST cycles after the express frame (beyond its own beats)
+  // and at leads of LOWER_AIM_FIRST_NS to LOWER_AIM_LAST_NS, so that the
+  // top frame becomes a candidate around the pick of the express frame.
+  // From the first of these trials the preemptable lower classes stay
+  // backlogged and the express ones get no frame but the aimed one.
+  //
+  // An express class wins every pick over the preemptable classes, so a
+  // backlogged lower express class keeps every preemptable frame off the
+  // line and none is in flight to be cut. The aimed trials therefore
+  // backlog only preemptable classes. Their leads lie where the room still
+  // holds the express frame with the reserve of the classes above it, so
+  // that the express frame is picked while the preemptable frame is in
+  // flight and not only after its last beat has been read.
   //
   // A trial meets the case when a lower express frame that fab_tx accepted
   // ahead of the top frame starts at the far end within LOWER_MEET_CYCLES
   // after the top frame's acceptance and before its START, with a
   // preemptable frame suspended, that is, a RESUME follows the express
-  // START before any preemptable START. At least one trial must meet it.
-  // +bound_no_lower_backlog offers no lower frame, so that no trial can
-  // meet it, as the negative control of that check.
+  // START before any preemptable START. Every variant must meet it at
+  // least LOWER_MEET_MIN times. +bound_no_lower_backlog offers no lower
+  // frame, so that no trial can meet it, as the negative control of that
+  // check.
   localparam int LOWER_VARIANTS      = 4;
   localparam int LOWER_SPACING_NS    = 700;
   localparam int LOWER_LEAD_FIRST_NS = 60;
   localparam int LOWER_LEAD_LAST_NS  = 110;
   localparam int LOWER_LEAD_ROUNDS   = 2;
-  localparam int LOWER_AIM_FIRST_NS  = 62;
-  localparam int LOWER_AIM_LAST_NS   = 92;
+  localparam int LOWER_AIM_FIRST_NS  = 80;
+  localparam int LOWER_AIM_LAST_NS   = 134;
   localparam int LOWER_AIM_STEP_NS   = 6;
-  localparam int LOWER_LAG_LAST      = 14;
+  localparam int LOWER_LAG_LAST      = 16;
   localparam int LOWER_MEET_CYCLES   = 24;
+  localparam int LOWER_MEET_MIN      = 10;
   localparam int LOWER_CLEAR_CYCLES  = 24;
 
   // Variants: top frame beats, kind of the classes under the lower express
@@ -1848,7 +1860,10 @@
     deadline = cycle + 1000;
     while (higher.accept_cycle == 0 && cycle < deadline)
       cycles(1);
-    lower_refill[0] = with_lower;
+
+    // preemptable backlog only
+    for (int c = 0; c < top; c++)
+      lower_refill[c] = with_lower && !class_express[c];
   endtask
 
   task automatic case_delay_bound_lower();
@@ -1964,9 +1979,12 @@
             stopped = !delivered;
           end
 
-          // classes above class 0 dry, then aimed trials
-          for (int c = 1; c < top; c++)
-            lower_refill[c] = 0;
+          // lower classes dry, then aimed trials
+          // A backlogged express class 0 would win every pick over the
+          // preemptable class above it, which then never drains.
+          for (int c = 0; c < top; c++)
+            if (c > 0 || class_express[c])
+              lower_refill[c] = 0;
           begin
             longint deadline = cycle + DRY_CYCLES;
             while (!lower_classes_dry(top) && cycle < deadline && !stopped)
@@ -2018,6 +2036,9 @@
       $display("delay_bound_lower: variant %0d, class set %s: %0d class %0d frames, %0d STARTs over the limit, latest START %0.2f ns against %0.2f ns, %0d met a lower express frame picked just ahead with a preemptable frame suspended, latest START among those %0.2f ns%s",
                variant, classes, tally.trials, top, tally.over, tally.worst_ns, limit_ns, tally.met, tally.met_worst_ns,
                note);
+      check(tally.met >= LOWER_MEET_MIN,
+            $sformatf("delay_bound_lower: variant %0d met a lower express frame picked just ahead of the top frame with a preemptable frame suspended %0d times, fewer than %0d (interface 3.2, specification 5.2)",
+                      variant, tally.met, LOWER_MEET_MIN));
       partner.bound_from_cycle    = -1;
       partner.delay_bound_ns[top] = 0.0;
       partner.lane_rate_pacing    = 0;
