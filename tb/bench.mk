@@ -23,23 +23,30 @@ BENCH_JOBS   ?= 3
 BENCH_VFLAGS := --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Itb \
                 --x-initial unique --x-assign unique --output-groups $(BENCH_JOBS) \
                 --output-split-cfuncs 1000 --prefix Vepimac_tb
-BENCH_MAKE   := $(MAKE) -s -C $(BENCH_DIR)/obj -f Vepimac_tb.mk -j $(BENCH_JOBS) OBJCACHE=
+BENCH_DEPS   := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) tb/epimac_tb_runs.svh \
+                tb/epimac_tb_transmit.svh tb/epimac_tb_receive.svh
 
-$(BENCH_DIR)/epimac_tb: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) tb/epimac_tb_runs.svh \
-                      tb/epimac_tb_transmit.svh tb/epimac_tb_receive.svh
-	@mkdir -p $(BENCH_DIR)
-	@rm -rf $(BENCH_DIR)/obj
-	verilator $(BENCH_VFLAGS) --Mdir $(BENCH_DIR)/obj --top-module epimac_tb -o ../epimac_tb \
-	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
-	  || (tail -n 40 $(BENCH_DIR)/build.log; exit 1)
-	large=$$(cd $(BENCH_DIR)/obj && find . -name '*.cpp' -size +4M -printf '%f\n' | sed 's/cpp$$/o/'); \
-	( [ -z "$$large" ] || $(BENCH_MAKE) OPT_FAST=-O0 $$large ) >> $(BENCH_DIR)/build.log 2>&1 \
-	  && rm -f $(BENCH_DIR)/obj/*.gch \
-	  && $(BENCH_MAKE) OPT_FAST=-O1 OPT_GLOBAL=-O1 Vepimac_tb__pch.h.fast.gch Vepimac_tb__pch.h.slow.gch \
-	     >> $(BENCH_DIR)/build.log 2>&1 \
-	  && (cd $(BENCH_DIR)/obj && touch $$large) \
-	  && $(BENCH_MAKE) OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $(BENCH_DIR)/build.log 2>&1 \
-	  || (tail -n 40 $(BENCH_DIR)/build.log; exit 1)
+# Bench build into folder $(1) with extra Verilator flags $(2)
+define bench_build
+	@mkdir -p $(1)
+	@rm -rf $(1)/obj
+	verilator $(BENCH_VFLAGS) $(2) --Mdir $(1)/obj --top-module epimac_tb -o ../epimac_tb \
+	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) > $(1)/build.log 2>&1 \
+	  || (tail -n 40 $(1)/build.log; exit 1)
+	large=$$(cd $(1)/obj && find . -name '*.cpp' -size +4M -printf '%f\n' | sed 's/cpp$$/o/'); \
+	( [ -z "$$large" ] || $(MAKE) -s -C $(1)/obj -f Vepimac_tb.mk -j $(BENCH_JOBS) OBJCACHE= OPT_FAST=-O0 $$large ) \
+	  >> $(1)/build.log 2>&1 \
+	  && rm -f $(1)/obj/*.gch \
+	  && $(MAKE) -s -C $(1)/obj -f Vepimac_tb.mk -j $(BENCH_JOBS) OBJCACHE= OPT_FAST=-O1 OPT_GLOBAL=-O1 \
+	     Vepimac_tb__pch.h.fast.gch Vepimac_tb__pch.h.slow.gch >> $(1)/build.log 2>&1 \
+	  && (cd $(1)/obj && touch $$large) \
+	  && $(MAKE) -s -C $(1)/obj -f Vepimac_tb.mk -j $(BENCH_JOBS) OBJCACHE= OPT_FAST=-O1 OPT_GLOBAL=-O1 \
+	     >> $(1)/build.log 2>&1 \
+	  || (tail -n 40 $(1)/build.log; exit 1)
+endef
+
+$(BENCH_DIR)/epimac_tb: $(BENCH_DEPS)
+	$(call bench_build,$(BENCH_DIR),)
 
 # ----------------------------------------------------------------------------
 # One line per run, failing when any run fails
@@ -48,20 +55,35 @@ $(BENCH_DIR)/epimac_tb: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) tb/epimac_
 define bench_loop
 	@failed=0; \
 	for run in $(1); do \
-	  $(BENCH_DIR)/epimac_tb +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
-	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -n 1); \
+	  $(2)/epimac_tb +test=$$run +period_ns=$(BENCH_PERIOD) > $(2)/$$run.log 2>&1; \
+	  last=$$(grep -v '^- ' $(2)/$$run.log | tail -n 1); \
 	  printf '%-14s %s\n' $$run "$$last"; \
 	  [ "$$last" = "BENCH PASS" ] || failed=1; \
 	done; \
 	exit $$failed
 endef
 
-.PHONY: bench bench-extra
+.PHONY: bench bench-extra bench-eight
 bench: $(BENCH_DIR)/epimac_tb
-	$(call bench_loop,$(BENCH_RUNS))
+	$(call bench_loop,$(BENCH_RUNS),$(BENCH_DIR))
 
 bench-extra: $(BENCH_DIR)/epimac_tb
-	$(call bench_loop,$(BENCH_EXTRA_RUNS))
+	$(call bench_loop,$(BENCH_EXTRA_RUNS),$(BENCH_DIR))
+
+# ----------------------------------------------------------------------------
+# Eight classes
+# ----------------------------------------------------------------------------
+
+# The runs that need eight classes, on a bench built with NUM_CLASSES = 8.
+# EPIMAC_TB_CLASSES passes the bench parameter on to the block.
+BENCH8_DIR  := build/bench8
+BENCH8_RUNS := restart_eight restart_eight_express
+
+$(BENCH8_DIR)/epimac_tb: $(BENCH_DEPS)
+	$(call bench_build,$(BENCH8_DIR),-GNUM_CLASSES=8 +define+EPIMAC_TB_CLASSES)
+
+bench-eight: $(BENCH8_DIR)/epimac_tb
+	$(call bench_loop,$(BENCH8_RUNS),$(BENCH8_DIR))
 
 # ----------------------------------------------------------------------------
 # Seed sweep

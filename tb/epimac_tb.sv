@@ -2,7 +2,9 @@
 // epimac_tb.sv : self-checking top-level testbench of epimac
 // ============================================================================
 
-module epimac_tb;
+module epimac_tb #(
+  parameter int NUM_CLASSES = 4
+);
   import epimac_tb_pkg::*;
 
   // ==========================================================================
@@ -209,7 +211,13 @@ module epimac_tb;
   logic         axi_rvalid;
   logic         axi_rready;
 
+  // The netlists have no parameter, so the override is compiled only into
+  // a bench built for another class count (EPIMAC_TB_CLASSES).
+`ifdef EPIMAC_TB_CLASSES
+  epimac #(.NUM_CLASSES(NUM_CLASSES)) dut (
+`else
   epimac dut (
+`endif
     .core_clk      (functional_clk),
     .rx_clk0       (rx_clk[0]),
     .rx_clk1       (rx_clk[1]),
@@ -394,6 +402,7 @@ module epimac_tb;
   int      am_interval = 256;
   int      ack_interval = 64;
   int      replay_timeout = 1024;
+  int      far_buffers = 32;
   bit      check_tx_valid = 0;
   int      one_buffer_class = -1;
   longint  watchdog_cycles = 200000;
@@ -749,7 +758,7 @@ module epimac_tb;
     default_classes();
     to_partner = new("design to far end");
     to_design  = new("far end to design");
-    configure_models(8, 32);
+    configure_models(8, far_buffers);
     zero_classes_to_models();
     rst_n         = 0;
     rx_rst_n      = '0;
@@ -773,6 +782,7 @@ module epimac_tb;
       fail($sformatf("NUM_CLASSES reads %0d", value));
       value = 8;
     end
+    check(value == NUM_CLASSES, $sformatf("NUM_CLASSES reads %0d, the bench was built for %0d", value, NUM_CLASSES));
     num_classes     = int'(value);
     slots_per_class = 64 / num_classes;
     default_classes();
@@ -954,6 +964,9 @@ module epimac_tb;
       end
       "transmit_cases": run_transmit_cases();
       "receive_cases":  run_receive_cases();
+      "restart_eight":  run_receive_cases('{"restart_eight"});
+      "restart_eight_express":
+                        run_receive_cases('{"restart_eight_express"});
       "init_flood":     run_init_flood();
       "idle_repeats":   run_idle_repeats();
       "scan_stopped":   run_scan_stopped();

@@ -662,6 +662,233 @@
   endtask
 
   // ==========================================================================
+  // restart_eight: interface specification, sections 2.5 to 2.7,
+  // specification section 3.1, the far end's rounds and INIT answers
+  // after rst_n
+  // ==========================================================================
+
+  // Every class is retried and every gate open, the block's ACK_INTERVAL
+  // is 64 and the far end takes blocks at lane rate. For each far
+  // ACK_INTERVAL the block is reset RESTART_EIGHT_LINKS times while the far
+  // end stays up and idle. Both ends then wait, the far end ends its wait
+  // first, answers each INIT that the block still sends, and starts its
+  // whole rounds 0 to 3 cycles after its own INIT with waiting clear. The
+  // reset falls 0 to 300 cycles after a marker group of the far end, so the
+  // alignment, and with it the link-up, moves against the far end's blocks.
+  // The whole transmit credit is offered on fab_tx during the wait. The far
+  // end holds RESTART_EIGHT_BUFFERS receive buffers per class, so each
+  // class also needs CREDIT blocks after its second one.
+  localparam int RESTART_EIGHT_FIRST   = 16;
+  localparam int RESTART_EIGHT_LAST    = 63;
+  localparam int RESTART_EIGHT_LINKS   = 8;
+  localparam int RESTART_EIGHT_BUFFERS = 4;
+  localparam int RESTART_EIGHT_WAIT    = 6000;
+
+  // Cycles from the far end's second CREDIT block of every class, or from
+  // the last acceptance on fab_tx if later, to the last block of the last
+  // frame at the far end (interface 2.5, 2.6 and 3.2). The terms are:
+  //   path     far gearbox (five block times, 14), receive latency (18),
+  //            CREDIT entries leaving one class a cycle (8)
+  //   pins     pick to pins, the 40-block allowance and the 28 blocks that
+  //            the lanes hold
+  //   line     each frame's blocks with two control blocks ahead of its
+  //            START, and one marker group, at 0.64 ns a block
+  //   renewal  for each class and each further RESTART_EIGHT_BUFFERS
+  //            frames, the far end's next round (its ACK_INTERVAL and
+  //            2 NUM_CLASSES + 2 blocks), then path and pins again
+  function automatic int restart_eight_bound(tb_frame frames [$], int far_interval);
+    real block_cycles = 0.64 / period_ns;
+    real path         = 14.0 + 18.0 + 8.0;
+    real pins         = 68.0 * block_cycles;
+    real line         = 4.0 * block_cycles;
+    real round        = real'(far_interval) + real'(2 * num_classes + 2) * block_cycles;
+    int  renewals     = (slots_per_class + RESTART_EIGHT_BUFFERS - 1) / RESTART_EIGHT_BUFFERS - 1;
+    foreach (frames[k])
+      line += real'(frames[k].data_blocks() + 4) * block_cycles;
+    return int'($ceil(path + pins + line + real'(num_classes * renewals) * (round + path + pins)));
+  endfunction
+
+  function automatic bit restart_eight_second_credit();
+    for (int c = 0; c < num_classes; c++)
+      if (partner.session_credits[c] < 2)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic restart_eight_link(string variant, int far_interval, int link, inout int hung,
+                                    inout int latest, inout int bound_max);
+    tb_frame     frames [$];
+    string       what = $sformatf("%s: far ACK_INTERVAL %0d, link-up %0d", variant, far_interval, link);
+    int          answers  = pin_init_answers;
+    int          restarts = partner.restarts;
+    int          bound    = -1;
+    int          started [8];
+    int          delivered [8];
+    longint      up_cycle     = -1;
+    longint      second_cycle = -1;
+    longint      done_cycle   = -1;
+    longint      from_cycle;
+    longint      deadline;
+    logic [31:0] status;
+    bit          accepted;
+    bit          done;
+
+    // reset 0 to 300 cycles after a far marker group
+    partner.ack_interval = far_interval;
+    partner.round_phase  = link % 4;
+    while ((partner.tx_lane_position - partner.am_first) % partner.am_period != 1)
+      cycles(1);
+    cycles($urandom_range(0, 300));
+    @(negedge core_clk);
+    rst_n = 0;
+    design_reset_begins();
+    for (int c = 0; c < 8; c++) begin
+      partner.pending_express[c] = class_express[c];
+      partner.pending_retried[c] = class_retried[c];
+    end
+    repeat ($urandom_range(2, 12)) @(negedge core_clk);
+    rst_n = 1;
+    @(posedge core_clk);
+    release_cycle = cycle;
+    apply_classes_to_models();
+
+    // class set during the wait, then the whole transmit credit
+    write_classes();
+    read_reg(REG_STATUS, status);
+    check(!status[5], $sformatf("%s: the link came up before the class set was written", what));
+    for (int c = 0; c < num_classes; c++)
+      repeat (slots_per_class)
+        frames.push_back(send_design(c, 16 * $urandom_range(1, 4) - $urandom_range(0, 15)));
+
+    // link-up, the far end's second round, then every frame at the far end
+    deadline = release_cycle + RESTART_EIGHT_WAIT;
+    done     = 0;
+    while (!done && cycle < deadline) begin
+      cycles(1);
+      if (up_cycle < 0 && pin_init_answers != answers)
+        up_cycle = cycle;
+      if (second_cycle < 0 && partner.restarts > restarts && partner.link_up && restart_eight_second_credit())
+        second_cycle = cycle;
+      accepted = 1;
+      done     = 1;
+      foreach (frames[k]) begin
+        accepted &= frames[k].accept_cycle > 0;
+        done     &= frames[k].delivery_mark > 0;
+      end
+      if (done)
+        done_cycle = cycle;
+      if (bound < 0 && second_cycle >= 0 && accepted) begin
+        from_cycle = second_cycle;
+        foreach (frames[k])
+          if (frames[k].accept_cycle > from_cycle)
+            from_cycle = frames[k].accept_cycle;
+        bound    = restart_eight_bound(frames, far_interval);
+        deadline = from_cycle + bound;
+      end
+    end
+
+    // outcome
+    if (bound > bound_max)
+      bound_max = bound;
+    if (up_cycle < 0) begin
+      fail($sformatf("%s: no INIT with waiting clear from the block within %0d cycles of rst_n (interface 2.7)", what,
+                     RESTART_EIGHT_WAIT));
+      return;
+    end
+    if (second_cycle < 0) begin
+      fail($sformatf("%s: the far end did not come up and send two CREDIT blocks of every class within %0d cycles of rst_n",
+                     what, RESTART_EIGHT_WAIT));
+      return;
+    end
+    if (bound < 0) begin
+      fail($sformatf("%s: the whole transmit credit was not accepted on fab_tx within %0d cycles of rst_n (interface 1.3)",
+                     what, RESTART_EIGHT_WAIT));
+      return;
+    end
+    if (done_cycle >= 0) begin
+      if (done_cycle - from_cycle > latest)
+        latest = int'(done_cycle - from_cycle);
+      return;
+    end
+
+    hung++;
+    for (int c = 0; c < 8; c++) begin
+      started[c]   = 0;
+      delivered[c] = 0;
+    end
+    foreach (frames[k]) begin
+      started[frames[k].cls]   += (frames[k].start_cycle >= 0) ? 1 : 0;
+      delivered[frames[k].cls] += (frames[k].delivery_mark > 0) ? 1 : 0;
+    end
+    $display("%s: block up at cycle %0d of the run, %0d after rst_n, far second round at %0d; frames started per class %s",
+             what, up_cycle, up_cycle - release_cycle, second_cycle - release_cycle,
+             restart_eight_counts(started));
+    for (int c = 0; c < num_classes; c++) begin
+      if (started[c] == 0)
+        fail($sformatf("%s: class %0d never got far credit, no START in %0d cycles although the far end sent %0d CREDIT blocks of the class after its link-up (interface 2.6, specification 3.1)",
+                       what, c, bound, partner.session_credits[c]));
+      else if (started[c] < slots_per_class)
+        fail($sformatf("%s: class %0d started %0d of %0d frames in %0d cycles, %0d far receive buffers, so a CREDIT block after its first was not taken (%0d sent after link-up) (interface 2.6, specification 3.1)",
+                       what, c, started[c], slots_per_class, bound, RESTART_EIGHT_BUFFERS, partner.session_credits[c]));
+      else if (delivered[c] < slots_per_class)
+        fail($sformatf("%s: class %0d delivered %0d of %0d frames at the far end in %0d cycles (interface 2.5, 3.2)",
+                       what, c, delivered[c], slots_per_class, bound));
+    end
+  endtask
+
+  function automatic string restart_eight_counts(int counts [8]);
+    string text = "";
+    for (int c = 0; c < num_classes; c++)
+      text = (c == 0) ? $sformatf("%0d", counts[c]) : $sformatf("%s %0d", text, counts[c]);
+    return text;
+  endfunction
+
+  task automatic case_restart_eight(bit top_express);
+    string variant = top_express ? "restart_eight_express" : "restart_eight";
+    int    links   = RESTART_EIGHT_LINKS;
+    int    first   = RESTART_EIGHT_FIRST;
+    int    last    = RESTART_EIGHT_LAST;
+    int    hung_all  = 0;
+    int    link_ups  = 0;
+    void'($value$plusargs("links=%d", links));
+    void'($value$plusargs("far_first=%d", first));
+    void'($value$plusargs("far_last=%d", last));
+    watchdog_cycles = cycle + longint'(last - first + 1) * links * 8000 + 20000;
+    ack_interval = 64;
+    far_buffers  = RESTART_EIGHT_BUFFERS;
+    case_power_on();
+    far_buffers  = 32;
+    for (int c = 0; c < 8; c++) begin
+      class_kind[c]     = 0;
+      class_retried[c]  = 1;
+      class_interval[c] = 0;
+      class_express[c]  = top_express && c >= num_classes - 2;
+    end
+    wait_link();
+    partner.lane_rate_pacing = 1;
+    partner.whole_rounds     = 1;
+    partner.round_due        = cycle;
+
+    for (int far_interval = first; far_interval <= last; far_interval++) begin
+      int hung      = 0;
+      int latest    = 0;
+      int bound_max = 0;
+      for (int link = 0; link < links; link++)
+        restart_eight_link(variant, far_interval, link, hung, latest, bound_max);
+      $display("%s: far ACK_INTERVAL %0d, %0d link-ups, %0d hung, last frame %0d cycles after the far second round, bound up to %0d",
+               variant, far_interval, links, hung, latest, bound_max);
+      hung_all += hung;
+      link_ups += links;
+    end
+    $display("%s: %0d classes, %0d link-ups at far ACK_INTERVAL %0d to %0d, %0d with frames not delivered within the bound",
+             variant, num_classes, link_ups, first, last, hung_all);
+    check(link_ups > 0, $sformatf("%s: no link-up", variant));
+    partner.whole_rounds     = 0;
+    partner.lane_rate_pacing = 0;
+    partner.ack_interval     = ack_interval;
+  endtask
+
+  // ==========================================================================
   // receive_cases: one case per receive rule, or the one named by +case
   // ==========================================================================
 
@@ -690,6 +917,9 @@
         "nak_hold":         case_nak_hold();
         "nak_number":       case_nak_number();
         "credit_restart":   case_credit_restart();
+        "restart_eight":    case_restart_eight(0);
+        "restart_eight_express":
+                            case_restart_eight(1);
       endcase
       close_scoreboards();
       ran++;

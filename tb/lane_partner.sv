@@ -89,6 +89,17 @@ module lane_partner
   int      restart_spacing = 0;
   int      restart_credit_order [$];
 
+  // Whole rounds, off unless a case sets whole_rounds. Every ack_interval
+  // cycles from round_phase cycles after the link came up, ACK(e) of every
+  // retried class from the top down while no frame is queued, then a CREDIT
+  // block of every class from class 0 up. A round starts only when the one
+  // before it has ended, and the link coming up sends no CREDIT block of
+  // its own.
+  bit      whole_rounds = 0;
+  int      round_phase  = 0;
+  longint  round_due;
+  int      round_turns [$];
+
   // Blocks sent as given ({payload, header}, payload unscrambled), ahead of
   // everything else between frames. A test queues a sequence whole,
   // because the far end fills any gap with its own blocks.
@@ -435,6 +446,7 @@ module lane_partner
     restart_pending = 0;
     restart_due     = -1;
     restart_lead.delete();
+    round_turns.delete();
     for (int i = 0; i < 4; i++) begin
       tx_history[i] = 58'h2A5A5A5A5A5A5A5 ^ 58'(i);
       rx_history[i] = '0;
@@ -491,6 +503,7 @@ module lane_partner
       sent_scoreboard.restart_with(again);
     forget_sequence_numbers();
     clear_receive_frames();
+    round_turns.delete();
     link_up       = 0;
     init_received = 1;
     own_tag       = new_tag(own_tag);
@@ -593,10 +606,12 @@ module lane_partner
       session_credits[c] = 0;
     end
     for (int c = 0; c < num_classes; c++) begin
-      pending_credit[c]     = 1;
+      pending_credit[c]     = !whole_rounds;
       ack_progress_cycle[c] = cycle;
     end
     last_repeat_cycle = cycle;
+    round_due         = cycle + round_phase;
+    round_turns.delete();
   endfunction
 
   // ==========================================================================
@@ -754,9 +769,37 @@ module lane_partner
     return 0;
   endfunction
 
+  // Next block of a whole round. A turn holds the class, plus 8 for a
+  // CREDIT block, and the block is made when it is sent.
+  function automatic bit round_block(output logic [55:0] body);
+    int c;
+    if (round_turns.size() == 0 && cycle >= round_due) begin
+      round_due += ack_interval;
+      if (!busy())
+        for (int k = num_classes - 1; k >= 0; k--)
+          if (class_retried[k])
+            round_turns.push_back(k);
+      for (int k = 0; k < num_classes; k++)
+        round_turns.push_back(k + 8);
+    end
+    if (round_turns.size() == 0)
+      return 0;
+    c = round_turns.pop_front();
+    if (c < 8) begin
+      body = body_ack(c, 0, expected_seq[c]);
+    end else begin
+      c -= 8;
+      last_credit_sent[c] = cycle;
+      body = body_credit(c, credit_total[c], next_seq[c]);
+    end
+    return 1;
+  endfunction
+
   // One block of the turn of repeated ACK and CREDIT blocks.
   function automatic bit repeat_block(output logic [55:0] body);
     int turns = 2 * num_classes;
+    if (whole_rounds)
+      return round_block(body);
     if (cycle - last_repeat_cycle < ack_interval)
       return 0;
     last_repeat_cycle = cycle;
