@@ -76,4 +76,6 @@ model-reference:
 	python3 model/epimac_ref.py bound --config tests/cases/window_edge_gate4.json
 	python3 model/epimac_ref.py bound --config tests/cases/bound_lower_top7.json
 	python3 model/epimac_ref.py bound --config tests/cases/bound_lower_top9.json
+	python3 model/epimac_ref.py bound --config tests/cases/bound_express_lower.json
+	python3 model/epimac_ref.py bound --config tests/cases/bound_express_lower8.json
 	! python3 model/epimac_ref.py bound --config tests/cases/gate_too_short.json
