@@ -24,7 +24,8 @@ the top from preempting. Their cases fail on the RTL of release 2.0. Row
 R-26 is a change of the architecture that the widened R-22 left, which
 holds a preemptable frame at a beat boundary while an express frame waits.
 Rows R-27 to R-29 are faults that came with R-26, and their cases fail on
-the RTL of release 2.3.
+the RTL of release 2.3. Rows R-30 to R-32 are faults found at the ports of
+the RTL of release 2.4, and their cases fail on that RTL.
 
 A serious finding loses or corrupts data, hangs the link or misses a target.
 A moderate one gives a wrong outcome in a corner case or leaves a figure
@@ -321,6 +322,33 @@ R-29   A 9-beat top-class frame that became a         serious   While a preempta
        and the remainder in its room, two items, and            higher frame finds room for itself beside the
        missed its slot (319.03 ns against 317.36 ns             remainder (section 3.2, specification 5.2).
        at eight classes).
+
+R-30   After a link restart at eight classes the far  serious   The queue holds 12 entries, the hold level of  ``make bench-eight``
+       end's answer INITs came between the blocks of            four and two blocks from each of the four      (``restart_eight``,
+       its back-to-back rounds. An INIT at the head             reads still on their way, however long an INIT ``restart_eight_express``)
+       of the eight-entry ACK and INIT queue waited             holds its head. An answer INIT equal to the
+       for the CREDIT entries that arrived before it,           last INIT decoded is dropped, so answers
+       the reads already let through overfilled the             between round blocks add no events
+       queue, and the INIT written over left every              (specification 3.1).
+       later CREDIT entry waiting. No class got far
+       credit again and the accepted frames never
+       started.
+
+R-31   A one-beat express class 1 frame that the      serious   An eligible express class wins the pick over   ``bench test=transmit_cases``
+       reserve kept from cutting a class 2 frame lost           every preemptable class and every RESUME, the  (``delay_bound_express``,
+       the pick to the next class 2 frame once that             highest class number first within each group,  ``pick_priority``)
+       frame's last beat was read, twice in a slot,             so the express frame waits only for the
+       and started 327.76 ns after acceptance against           preemptable frame that B_c counts (section
+       a limit of 314.49 ns.                                    3.2, specification 5.1 and 5.2).
+
+R-32   At lane rate one lane ran dry for one lane     serious   A control block no longer restarts the idle    ``bench test=transmit_cases`` (seed
+       cycle. A 16-beat preemptable frame was picked            group's wait, and one sent when the group is   1)
+       with 20 blocks ahead and an express frame                due carries three idle blocks, so the group
+       three cycles later. With STARTs owed, a CREDIT           stays one block per lane. A START held behind
+       block took the cycle of the framer's idle                a control block counts as coming (section 3.2,
+       group and restarted its wait, and a second               specification 5.2).
+       control block went ahead of the START, so the
+       framer passed two blocks in six cycles.
 
 ====== ============================================== ========= ============================================== ====================================
 
