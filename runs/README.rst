@@ -86,6 +86,9 @@ release_2_5                 placement    -11.4     -0.478     -10.9     --      
 release_2_5                 clock trees  -25.5     -0.566     -10.6     --         --    --
 release_2_5                 global route -10.0     -0.054     +3.8      0          --    --
 release_2_5                 final (SS)   +16.3     0.0        +8.0      0          0     21,056
+release_2_6                 placement    -20.0     -0.471     -11.1     --         --    --
+release_2_6                 clock trees  +0.6      0.0        -17.7     --         --    --
+release_2_6                 global route +9.0      0.0        -2.3      0          --    --
 =========================== ============ ========= ========== ========= ========== ===== ==========
 
 The final row of second_pass is the flow's own extracted timing in the
@@ -191,3 +194,8 @@ an empty ``build/`` at 3ddf625: release 2.4's RTL with the ECO stage that
 may swap a register driving a net over the slew limit (clean clone, the
 flow part of ``make signoff``). The record also holds the netlist
 simulation of the sign-off command on its synthesized netlist.
+
+The release_2_6 rows (runs/release_2_6) are a rebuild from an empty
+``build/`` at d620be1, the RTL with the mends of design review R-30 to
+R-32, at 14 threads. The record also holds the bench before and after the
+mends.

@@ -14,27 +14,38 @@ placed cells in release 2.4 (88,832 after synthesis; release 1.0 had
 
 ![Routed block of release 2.5](runs/release_2_5.png)
 
-**Release 1.0 is signed off; no later release is yet.** `make signoff`
-from a clean clone of 87f12c0 with an empty `build/` rebuilt every stage of
-release 1.0 and its whole `signoff run` gave SIGNOFF PASS, with every own
-script passing, and `signoff run --release` gave SIGNOFF PASS with 29
-checks passed (runs/release_1_0). Releases 2.0 to 2.3 carry the mended RTL
-and were each laid out anew from an empty `build/` (runs/release_2_0 to
-runs/release_2_3). Release 2.4 (bc4b26a) adds the mends of design review
-R-27 to R-29 (runs/transmit_stop_bound) and was laid out the same way
-(runs/release_2_4); its whole `signoff run` failed the electrical check on
-one pin's slew at SS (349.5 ps against 320 ps, behind the scan flop
-`align.read_block[220]`). Release 2.5 (3ddf625) is the same RTL with an
-ECO stage whose slew pass may swap such a register to its SLVT twin
-(`flow/eco.tcl`), laid out anew from an empty `build/` (runs/release_2_5).
-Its ECO stage swapped that flop and closed at +16.3 ps of setup and
-+8.0 ps of hold, and its whole `signoff run` passed the electrical check.
-On its synthesized netlist the sign-off command's
-netlist simulation fails the workload run from the seed2 start, the
-listed miss `bench_idle_gap` (an idle block while a class 0 frame
-had been queued 462 cycles, against the bench's allowance of 100), so
-no whole run on this RTL can end in SIGNOFF PASS. The whole `signoff
-run` on release 2.5 had not ended when this was written.
+**Release 1.0 (87f12c0) is the last signed-off layout; no later release
+is signed off.** `make signoff` from a clean clone of 87f12c0 with an empty
+`build/` rebuilt every stage of release 1.0 and its whole `signoff run`
+gave SIGNOFF PASS, with every own script passing, and `signoff run
+--release` gave SIGNOFF PASS with 29 checks passed (runs/release_1_0).
+Releases 2.0 to 2.5 carry mended RTL and were each laid out anew from an
+empty `build/` (runs/release_2_0 to runs/release_2_5), and none of them
+has a whole sign-off run that ended in SIGNOFF PASS. Release 2.4 (bc4b26a)
+failed the electrical check on one pin's slew at SS. Release 2.5 (3ddf625)
+is the same RTL with an ECO slew pass that swapped that pin's driver, and
+its netlist simulation fails the workload run from the seed2 start (the
+listed miss `bench_idle_gap`); its whole run did not end.
+
+The RTL of d620be1 adds the mends of design review R-30 to R-32, each with
+a bench case that fails on the RTL of release 2.4. The decoder's ACK and
+INIT queue holds twelve entries and drops repeated answer INITs, so it no
+longer overfills after a link restart at eight classes (`make bench-eight`:
+`restart_eight` hung 48 of 384 link-ups on the RTL of release 2.4 and
+passes now). An eligible express class wins the pick over every
+preemptable class, so an express class below the top meets the delay bound
+of specification 5.2 at the ports: in `delay_bound_express` its latest
+START came 296.73 ns after acceptance against a limit of 317.40 ns, where
+the RTL of release 2.4 reached 327.76 ns against 314.49 ns. A control
+block no longer puts off the framer's idle group, so no lane runs dry in
+`transmit_cases` on the default seed and seeds 1 to 8, where seed 1 failed
+before. That RTL is being laid out from synthesis as release 2.6
+(runs/release_2_6), whose flow had passed global routing (setup +9.0 ps, hold -2.3 ps before its hold repair) when this was written. Its whole sign-off run and release run
+have not been made, so release 2.6 is not signed off, and the delay bound
+of an express class below the top is met in no signed-off layout (the
+listed miss `bound_lower_express`). No whole run on this RTL can end in
+SIGNOFF PASS while the netlist simulations' workload run meets
+`bench_idle_gap`, which the framer's mend makes more frequent (19 of seeds 1 to 40 fail, against 6 on the RTL of release 2.4).
 
 Release 2.1 mends the faults found at the ports and in the floorplan
 check of release 1.0 (design review rows R-13 to R-24) and one that came
@@ -74,6 +85,7 @@ commit 0962766.
 | 2.3 | 75246c4 | every express class preempts again (R-26), laid out anew from synthesis (runs/release_2_3) | not run; the whole `signoff run` gave SIGNOFF PASS (28 passed), and the layout is to be run again from the ECO stage with 81550c5 | pass but `make report-clocks` (scan_clk at FF 81.1 ps) |
 | 2.4 | bc4b26a | transmit stop, top-class count and reserve (R-27 to R-29), laid out anew from synthesis (runs/release_2_4) | stopped by hand once the whole `signoff run` failed electrical (one pin's slew at SS, 349.5 ps against 320) | pass |
 | 2.5 | 3ddf625 | release 2.4's RTL with the ECO slew pass that may swap a register, laid out anew from synthesis (runs/release_2_5) | not run: the netlist simulation's workload run fails from its seed2 start (listed miss); the whole `signoff run` had not ended when this was written | pass (scan simulation, reports, power sources, floorplan and grid checks, with their negative runs); the view checks had not ended |
+| 2.6 | d620be1 | decoder queue and repeated answer INITs, express-first pick, framer idle group (R-30 to R-32), laid out anew from synthesis at 14 threads (runs/release_2_6) | not run: the flow had passed global routing when this was written | not run |
 
 Listed misses and weaknesses, one for each row of `signoff/pending`:
 
@@ -82,16 +94,18 @@ Listed misses and weaknesses, one for each row of `signoff/pending`:
 | `bench_pick_inversion` | listed miss | `+lower_run_pair` (gate) fails: it reads interface section 3.2 as it stood before the hold after a pick and the commit limit, so under today's rule class 3 goes first and the case fails on its set-up ("class 3 START ahead of the class 0 frame picked before it") |
 | `bench_preemptable_pair` | listed miss | `+room_preemptable_pair` (gate) fails ("class 0 aimed at its room with 60 blocks ahead, which hold every pick"), reading section 3.2 as letting a second preemptable frame be picked while the first is in flight; the commit limit holds every pick there |
 | `bench_class_set_wait` | listed miss | `+class_set_wait_frame +class_set_at_next_restart` (reset_lane) fails under the reading that a class-set write takes effect at the next restart; section 3.3 gives the effect when the restart wait ends, and the case passes that way (runs/class_set_wait) |
-| `bench_idle_gap` | listed miss | `test=workload` fails on seeds 2, 10, 11, 15, 34 and 38 of 1 to 40 (RTL of bc4b26a; the default seed and the other 34 pass): under the commit limit a lane FIFO falls below the framer's top-up level of three blocks while a START is owed, and the framer sends one idle group ahead of that START (2.56 ns of line, runs/idle_gap, specification 5.2) while a class 0 frame held by priority and the limit was accepted over 100 cycles before |
-| `epimac:gatesim:synth/test=workload` | listed miss | the `bench_idle_gap` case in the netlist simulation of the sign-off command: the workload run on the synthesized netlist fails from its seed2 start with the same figure as RTL seed 2 ("idle block while class 0 frame id 2477 has been queued since cycle 41219, 462 cycles"); the seed1, seed3 and all-ones starts and the other eleven runs pass (`signoff run --only gatesim`, runs/release_2_5) |
-| `epimac:gatesim:final/test=workload` | listed miss | the same run on the final netlist, from the same start and with the same stimulus |
-| `bench_dry_lane` | listed miss | `test=transmit_cases` fails on seed 1 of 1 to 8 (RTL of bc4b26a): in `delay_bound_lower` one lane ran dry for one lane cycle when the gate opened on lanes holding only the idle top-up and a 16-beat preemptable frame and an express frame were picked three cycles apart, because a control block took the cycle of the framer's idle group; the lane-rate check fired in that case on the RTL of 75246c4 too |
-| `bench_bound_lower` | weakness | the START limit of `delay_bound_lower` rests on the largest of twelve lone-frame START delays measured for each class set, which moves by about 2 ns, and the trials that met the case are judged from far-end timing; `preempt_stop` sees only stalls of 2,000 cycles or more; NUM_CLASSES 8 is not built |
+| `bench_idle_gap` | listed miss | `test=workload` fails on 19 of seeds 1 to 40 on the RTL of d620be1 (2, 3, 9 to 12, 14, 15, 17, 19, 26, 27, 29, 31, 33, 35, 38 to 40; the default seed passes): under the commit limit a lane FIFO falls below the framer's top-up level of three blocks while a START is owed, and the framer sends one idle group ahead of that START (2.56 ns of line, runs/idle_gap, specification 5.2) while a class 0 frame held by priority and the limit was accepted over 100 cycles before (272 to 571 cycles). The RTL of bc4b26a failed 6 seeds; the framer's mend of R-32, whose idle group a control block no longer puts off, accounts for the rest (17 of seeds 9 to 40 with that mend alone) |
+| `epimac:gatesim:synth/test=workload` | listed miss | the `bench_idle_gap` case in the sign-off command's netlist simulation: on the synthesized netlist of bc4b26a the workload run failed from its seed2 start with the figure of RTL seed 2 ("idle block while class 0 frame id 2477 has been queued since cycle 41219, 462 cycles"; `signoff run --only gatesim`, runs/release_2_5); on the RTL of d620be1 seeds 2 and 3 fail, so the seed2 and seed3 starts are expected to fail; not yet run on release 2.6 |
+| `epimac:gatesim:final/test=workload` | listed miss | the same run on the final netlist, from the same starts and with the same stimulus; not yet run on release 2.6 |
+| `bench_bound_lower` | weakness | the START limit of `delay_bound_lower` rests on the largest of twelve lone-frame START delays measured for each class set, which moves by about 2 ns, and the trials that met the case are judged from far-end timing; `preempt_stop` sees only stalls of 2,000 cycles or more; the eight-class bench runs only the restart cases, so the eight-class forms of R-29 and `delay_bound_express` are not run |
 | `mutant_survivors` | weakness | 28 of 30 and 19 of 20 caught on the RTL of release 2.1 (whole sign-off run, runs/release_2_1); survivors 28, 34 and 106 are the former 26, 33 and 107 (33 and 107 proved equal at the ports on this RTL by `make formal`, 26 undecided at 1200 s on the earlier RTL, runs/mutant_proofs); mutant 16 (bit 0 of AM_INTERVAL where a write is taken for the group in progress), which survived before, is caught since the marker_groups case aims writes at that boundary |
 | `bench_spare_copies` | weakness | no normal run delivers a late copy before a resend, so that path is checked by reasoning only |
 | `bench_restart_check` | weakness | an acknowledged frame that no later frame of its class overtakes before a reset is not decided, since no receive latency bound is given |
 | `bench_room_check` | weakness | the room-limit cases aim at the commit limit (28 and 29 blocks) and at the room one block either side; R - 1 behind a preemptable frame is decided at the limit only by the lower-run trials, and the room of an express class while a frame is suspended is not aimed at the limit; the reserve of 41 blocks for each higher express class is not aimed at its limit either |
 | `nak_behind_ack` | weakness | found by reading, not run: a NAK raised in the cycle in which an ACK of its class goes out is cleared unsent, and the far end recovers by its replay timer |
+| `bound_lower_express` | listed miss | the delay bound of an express class below the top (specification 5.2) is met in no signed-off layout. On the RTL of release 2.4 `delay_bound_express` fails on the default seed and seeds 1 to 8 (327.76 ns against 314.49 ns, worst 331.64 ns); the RTL of release 1.0 was not run with this case. On the RTL of d620be1 it passes (296.73 ns against 317.40 ns), and its layout, release 2.6, is not signed off |
+| `bench_restart_eight` | weakness | `restart_eight`'s far end sends a CREDIT block with a changed total at once, also inside a round, where the interface puts it after the round's CREDIT blocks; its delivery bound counts credit renewals back to back (1,368 to 1,770 cycles against at most 439 seen); a CREDIT block not taken is judged from the STARTs; the eight-class bench is outside CI and the sign-off command |
+| `bench_pick_order` | weakness | no case aims an express frame against a RESUME at the pick; the express-first trials of `pick_priority` wait for a slot opening only; the START limit of `delay_bound_express` rests on the largest of twelve lone START delays (24.24 ns on the RTL of bc4b26a, 27.15 ns on d620be1) |
 
 ## Targets and measured results
 
@@ -177,13 +191,13 @@ Closed:
 
 Open:
 
-- Sign-off of the mended RTL: release 2.4's whole sign-off run failed the
-  electrical check on one pin's slew at SS (runs/release_2_4). Release
-  2.5's ECO stage swapped that pin's driver and its whole sign-off run
-  passed electrical; that run with the record and the view checks had not
-  ended when this was written (runs/release_2_5). No run on this RTL can give SIGNOFF PASS while the
-  netlist simulations' workload run from the seed2 start meets the
-  listed miss `bench_idle_gap`.
+- Sign-off of the mended RTL. Release 2.6 (d620be1) is laid out from
+  synthesis (runs/release_2_6); its whole sign-off run with the record,
+  its release run and the own scripts on it have not been made. No run on
+  this RTL can give SIGNOFF PASS while the netlist simulations' workload
+  run from the seed2 and seed3 starts meets the listed miss
+  `bench_idle_gap`. Release 1.0 (87f12c0) stays the last signed-off
+  layout.
 - `make formal` passes on the RTL of bc4b26a since the miters connect the
   ports added for preemption (638fbf3); before that its negative task
   `transmit_107:broken` failed on the wrong assertion on the RTL of
@@ -210,6 +224,7 @@ rumur (Debian package `rumur`), and `make formal` SymbiYosys with Yices.
 | `make signoff` | rebuilds `build/flow` from synthesis to GDS, runs the scan simulation, the reports and the feed-point check on it, then the whole `signoff run` of `signoff/epimac.toml`, whose figures it records in `runs/signoff.csv` (outside CI) |
 | `make bench` | the twelve sign-off runs of the testbench under Verilator, one line each, where `reset_lane`, `replay`, `gate`, `skew`, `backpressure` and `line_errors` end with their directed cases (`make bench-seeds SEEDS=40` repeats them over seeds) |
 | `make bench-extra` | the bench's runs outside the twelve: `init_flood`, `idle_repeats`, `scan_stopped`, and `transmit_cases` and `receive_cases`, which run every directed case (`+case=NAME` runs one) |
+| `make bench-eight` | the bench built with `NUM_CLASSES = 8` in `build/bench8`, running `restart_eight` and `restart_eight_express`, the link restarts at eight classes (outside CI and the sign-off command, which build the block at four classes) |
 | `make flow-place` | synthesis, floorplan, power grid, scan swap, global placement with scan stitch, detailed placement (`build/flow/`) |
 | `make flow-cts`, `flow-route`, `flow-hold`, `flow-droute`, `flow-eco`, `flow-final`, `flow-gds` | clock trees with the lanes' scan clock balance, global routing with repair, shift-mode hold repair, detailed routing, Vt swaps for timing, the lanes' scan clock balance and shift-mode hold, fill and final views, GDS; each stage reruns when its inputs' content changes |
 | `make check-ir`, `check-floorplan`, `check-slvt` | grid analysis at the floorplan, floorplan and scan targets, SLVT share (each has a `-negative` target) |
