@@ -109,7 +109,8 @@ Listed misses and weaknesses, one for each row of `signoff/pending`:
 
 ## Targets and measured results
 
-The figures below are release 2.4's layout (runs/release_2_4): a clean
+No sign-off figures of release 2.6 exist yet. The figures below are
+release 2.4's layout (runs/release_2_4): a clean
 clone with an empty `build/` rebuilt every flow stage from synthesis to GDS
 from the flow inputs of bc4b26a. Slack, area, power, routing and the bench
 come from `signoff run --record --only
@@ -198,8 +199,8 @@ Open:
   run from the seed2 and seed3 starts meets the listed miss
   `bench_idle_gap`. Release 1.0 (87f12c0) stays the last signed-off
   layout.
-- `make formal` passes on the RTL of bc4b26a since the miters connect the
-  ports added for preemption (638fbf3); before that its negative task
+- `make formal` passes on the RTL of d620be1, as it did on bc4b26a once the
+  miters connected the ports added for preemption (638fbf3); before that its negative task
   `transmit_107:broken` failed on the wrong assertion on the RTL of
   75246c4 too.
 - `make views` and `make reports` both build the bench into `build/bench`
