@@ -197,5 +197,6 @@ simulation of the sign-off command on its synthesized netlist.
 
 The release_2_6 rows (runs/release_2_6) are a rebuild from an empty
 ``build/`` at d620be1, the RTL with the mends of design review R-30 to
-R-32, at 14 threads. The record also holds the bench before and after the
-mends.
+R-32, at 14 threads. Its detailed routing was stopped by the
+out-of-memory killer, so there is no final row yet. The record also holds
+the bench before and after the mends.

@@ -96,6 +96,9 @@ Placement WNS / TNS            -11.4 / -477.8 ps -20.0 / -471.1 ps
 Clock trees WNS / hold         -25.5 / -10.6 ps  +0.6 / -17.7 ps
 Global route WNS / hold        -10.0 / +3.8 ps   +9.0 / -2.3 ps
 Global route overflow          0                 0
+Shift hold buffers             2,232             2,328
+Shift hold after repair, SS/FF --                +28.4 / +8.6 ps
+Detailed route                 0 violations      not ended
 ============================== ================= =================
 
 Global routing's congestion report (``build/flow/route.log``)::
@@ -108,9 +111,21 @@ Global routing's congestion report (``build/flow/route.log``)::
    M6        584395    82315     14.09%    0
    M7        379416      586      0.15%    0
 
+Detailed routing was stopped by the kernel's out-of-memory killer at
+07:18, in its second iteration (22,929 violations left at 50%), with the
+router at 36.4 GB and a bench compile of the sign-off command beside it::
+
+   Out of memory: Killed process 4136 (openroad.bin) total-vm:38001844kB,
+   anon-rss:36425772kB
+
+At 14 threads the router needs about 36 GB, so it must run alone on the
+48 GB machine. The stages up to the shift-mode hold repair stand in the
+clone's ``build/flow``, and the flow goes on from detailed routing.
+
 4 Not run
 =========
 
-The whole ``signoff run`` with the record, ``signoff run --release``, the
-netlist simulations, the own scripts and the view checks have not been
-run on release 2.6, so it is not signed off.
+Detailed routing, the ECO, final and GDS stages, the whole ``signoff
+run`` with the record, ``signoff run --release``, the netlist
+simulations, the own scripts and the view checks have not been run on
+release 2.6, so it is not signed off.

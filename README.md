@@ -40,7 +40,11 @@ the RTL of release 2.4 reached 327.76 ns against 314.49 ns. A control
 block no longer puts off the framer's idle group, so no lane runs dry in
 `transmit_cases` on the default seed and seeds 1 to 8, where seed 1 failed
 before. That RTL is being laid out from synthesis as release 2.6
-(runs/release_2_6), whose flow had passed global routing (setup +9.0 ps, hold -2.3 ps before its hold repair) when this was written. Its whole sign-off run and release run
+(runs/release_2_6). Its flow passed global routing (setup +9.0 ps, no
+overflow) and the shift-mode hold repair, and its detailed routing was
+stopped by the out-of-memory killer with a bench compile beside it, so the
+layout has not finished. The last finished layout is release 2.5
+(3ddf625), and the last signed-off one release 1.0 (87f12c0). Its whole sign-off run and release run
 have not been made, so release 2.6 is not signed off, and the delay bound
 of an express class below the top is met in no signed-off layout (the
 listed miss `bound_lower_express`). No whole run on this RTL can end in
@@ -85,7 +89,7 @@ commit 0962766.
 | 2.3 | 75246c4 | every express class preempts again (R-26), laid out anew from synthesis (runs/release_2_3) | not run; the whole `signoff run` gave SIGNOFF PASS (28 passed), and the layout is to be run again from the ECO stage with 81550c5 | pass but `make report-clocks` (scan_clk at FF 81.1 ps) |
 | 2.4 | bc4b26a | transmit stop, top-class count and reserve (R-27 to R-29), laid out anew from synthesis (runs/release_2_4) | stopped by hand once the whole `signoff run` failed electrical (one pin's slew at SS, 349.5 ps against 320) | pass |
 | 2.5 | 3ddf625 | release 2.4's RTL with the ECO slew pass that may swap a register, laid out anew from synthesis (runs/release_2_5) | not run: the netlist simulation's workload run fails from its seed2 start (listed miss); the whole `signoff run` had not ended when this was written | pass (scan simulation, reports, power sources, floorplan and grid checks, with their negative runs); the view checks had not ended |
-| 2.6 | d620be1 | decoder queue and repeated answer INITs, express-first pick, framer idle group (R-30 to R-32), laid out anew from synthesis at 14 threads (runs/release_2_6) | not run: the flow had passed global routing when this was written | not run |
+| 2.6 | d620be1 | decoder queue and repeated answer INITs, express-first pick, framer idle group (R-30 to R-32), laid out anew from synthesis at 14 threads (runs/release_2_6) | not run: detailed routing was stopped by the out-of-memory killer, so the layout has not finished | not run |
 
 Listed misses and weaknesses, one for each row of `signoff/pending`:
 
@@ -193,7 +197,8 @@ Closed:
 Open:
 
 - Sign-off of the mended RTL. Release 2.6 (d620be1) is laid out from
-  synthesis (runs/release_2_6); its whole sign-off run with the record,
+  synthesis up to detailed routing, which has to be run again alone
+  (runs/release_2_6); its whole sign-off run with the record,
   its release run and the own scripts on it have not been made. No run on
   this RTL can give SIGNOFF PASS while the netlist simulations' workload
   run from the seed2 and seed3 starts meets the listed miss
