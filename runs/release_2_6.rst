@@ -60,6 +60,7 @@ seed                                       fails the new checks
 ``pick_priority`` express-first trials     6 of 6 fail                    pass
 ``transmit_cases``, seeds 1 to 8           seed 1 fails (dry lane)        8 pass
 ``workload``, seeds 1 to 40                6 fail (``bench_idle_gap``)    19 fail (``bench_idle_gap``)
+The other fifteen runs, seeds 1 to 4       not run                        60 of 60 pass
 ========================================== ============================== ==============================
 
 The new checks on the RTL of bc4b26a come from the case writers' runs on
