@@ -39,17 +39,20 @@ START came 296.73 ns after acceptance against a limit of 317.40 ns, where
 the RTL of release 2.4 reached 327.76 ns against 314.49 ns. A control
 block no longer puts off the framer's idle group, so no lane runs dry in
 `transmit_cases` on the default seed and seeds 1 to 8, where seed 1 failed
-before. That RTL is being laid out from synthesis as release 2.6
-(runs/release_2_6). Its flow passed global routing (setup +9.0 ps, no
-overflow) and the shift-mode hold repair, and its detailed routing was
-stopped by the out-of-memory killer with a bench compile beside it, so the
-layout has not finished. The last finished layout is release 2.5
-(3ddf625), and the last signed-off one release 1.0 (87f12c0). Its whole sign-off run and release run
-have not been made, so release 2.6 is not signed off, and the delay bound
-of an express class below the top is met in no signed-off layout (the
-listed miss `bound_lower_express`). No whole run on this RTL can end in
-SIGNOFF PASS while the netlist simulations' workload run meets
-`bench_idle_gap`, which the framer's mend makes more frequent (19 of seeds 1 to 40 fail, against 6 on the RTL of release 2.4).
+before.
+
+That RTL is laid out from synthesis as release 2.6 (runs/release_2_6).
+Its flow passed global routing (setup +9.0 ps, no overflow) and the
+shift-mode hold repair, and its detailed routing was stopped by the
+out-of-memory killer with a bench compile beside it, so the layout has not
+finished. The last finished layout is release 2.5 (3ddf625), and the last
+signed-off one is release 1.0 (87f12c0). Release 2.6 has had no whole
+sign-off run and no release run, so it is not signed off, and the delay
+bound of an express class below the top is met in no signed-off layout
+(the listed miss `bound_lower_express`). No whole run on this RTL can end
+in SIGNOFF PASS while the netlist simulations' workload run meets
+`bench_idle_gap`, which the framer's mend makes more frequent (19 of seeds
+1 to 40 fail, against 6 on the RTL of release 2.4).
 
 Release 2.1 mends the faults found at the ports and in the floorplan
 check of release 1.0 (design review rows R-13 to R-24) and one that came
