@@ -53,8 +53,8 @@ Run                                        RTL of bc4b26a                 RTL of
                                            express-first trials
 ``make bench-extra`` (5 runs), default     4 pass, ``transmit_cases``     5 pass
 seed                                       fails the new checks
-``restart_eight``, default seed            48 of 384 link-ups hung        pass, seeds 1 to 3 too
-``restart_eight_express``, default seed    43 of 384 link-ups hung        pass
+``restart_eight``, default seed            48 of 384 link-ups hung        pass, seeds 1 to 8 too
+``restart_eight_express``, default seed    43 of 384 link-ups hung        pass, seeds 1 to 4 too
 ``delay_bound_express``, default seed      5 of 423 STARTs over, 327.76   0 over, 296.73 ns against
                                            ns against 314.49 ns           317.40 ns
 ``pick_priority`` express-first trials     6 of 6 fail                    pass
