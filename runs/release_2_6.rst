@@ -38,7 +38,7 @@ the RTL of bc4b26a.
   and one sent when the group is due carries three idle blocks.
 
 The RTL of these mends is d620be1. Its bench cases came from a second
-writer, from the specification (f234df0, 4453a30, 6921509).
+writer, from the specification (001377d, 4453a30, 6921509).
 
 2 Bench
 =======
